@@ -1,0 +1,50 @@
+# Featherfoil-PGEN lane partition: the specification's limits.
+# Port budgets of the partition follow from the top's and stand in its own configuration.
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 26,000 cells.
+cells = 52000
+
+[limits]
+# 3% a rail in all, of which the lane takes 0.5% and the top 2.5%.
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+# Gray pointer buses between rx_clk and clk_core: 470 ps datapath at most.
+max_delay_ns = 0.470
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+# Recovered clock up to 300 ppm fast.
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 0.9408
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "tx_fwd"
+modes = ["func"]
+period_ns = 0.941
+uncertainty_ns = [0.008, 0.028]
+
+# Scan shift at 100 MHz on every domain.
+[[timing.clock]]
+name = "*"
+modes = ["scan_shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# 40-bit words a cycle at the TX pins and through the comparator.
+[[goal]]
+figure = "bench_lane_gbps"
+min = 42.5
