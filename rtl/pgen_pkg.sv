@@ -76,4 +76,20 @@ package pgen_pkg;
   localparam logic [5:0] LREG_CNT_WORDERR_HI = 6'h25;
   localparam logic [5:0] LREG_FAIL_LOST = 6'h26;
 
+  // Top registers, word address paddr[5:2]
+  localparam logic [31:0] TOP_ID = 32'h50474E01;
+  localparam logic [3:0] TREG_ID = 4'h0;
+  localparam logic [3:0] TREG_CTRL = 4'h1;
+  localparam logic [3:0] TREG_FILL_LANE = 4'h2;
+  localparam logic [3:0] TREG_BOND_START = 4'h3;
+  localparam logic [3:0] TREG_BOND_STATUS = 4'h4;
+  localparam logic [3:0] TREG_CNT_CTRL = 4'h5;
+  localparam logic [3:0] TREG_IRQ_STATUS = 4'h6;
+  localparam logic [3:0] TREG_IRQ_ENABLE = 4'h7;
+  localparam logic [3:0] TREG_FAIL_KEPT = 4'h8;
+  localparam logic [3:0] TREG_FAIL_LOST = 4'h9;
+  localparam logic [3:0] TREG_PROG_STATUS = 4'hA;
+  localparam logic [3:0] TREG_LANE_STATUS = 4'hB;
+  localparam int IRQ_BITS = 10;
+
 endpackage

@@ -1,0 +1,248 @@
+// Core side of the APB handshake: global registers, the lane register windows, counter
+// strobes and the interrupt. A request is taken when the synchronized req is high and is
+// answered with ack until req falls, and a lane access drives that lane's cfg bus for one
+// cycle and collects cfg_rdata a cycle later. A request that is already high when the core
+// leaves reset is refused with ack_error.
+module regs import pgen_pkg::*; (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   sync_rst_n,
+  input  logic                   req,
+  input  logic [9:0]             req_addr,
+  input  logic                   req_write,
+  input  logic [31:0]            req_wdata,
+  output logic                   ack,
+  output logic                   ack_error,
+  output logic [31:0]            ack_rdata,
+  output logic                   irq,
+  output logic [LANES-1:0]       cfg_wr_en,
+  output logic [LANES-1:0]       cfg_rd_en,
+  output logic [5:0]             cfg_addr,
+  output logic [31:0]            cfg_wdata,
+  input  logic [LANES-1:0][31:0] cfg_rdata,
+  output logic [LANES-1:0]       cnt_snap,
+  output logic [LANES-1:0]       cnt_clear,
+  input  logic [LANES-1:0]       stat_locked,
+  input  logic [LANES-1:0]       stat_running,
+  input  logic [LANES-1:0]       stat_comparing,
+  input  logic [LANES-1:0]       stat_fault,
+  input  logic [LANES-1:0]       prog_loaded,
+  input  logic [LANES-1:0]       prog_active,
+  input  logic [LANES:0]         bond_status,
+  input  logic [31:0]            fail_kept,
+  input  logic [31:0]            fail_lost,
+  input  logic                   fail_lost_event,
+  output logic                   fail_enable,
+  output logic                   start_pulse,
+  output logic [2:0]             fill_lane,
+  output logic [15:0]            bond_start
+);
+
+  typedef enum logic [2:0] {
+    REG_FLUSH,
+    REG_IDLE,
+    REG_ACCESS,
+    REG_LANE_WAIT,
+    REG_LANE_DATA,
+    REG_ACK
+  } reg_state_t;
+
+  reg_state_t          state;
+  logic                req_seen;
+  logic [1:0]          flush;
+  logic [9:0]          addr;
+  logic                write;
+  logic [31:0]         wdata;
+  logic                lane_access;
+  logic [2:0]          lane;
+  logic [3:0]          word;
+  logic                global_write;
+  logic [31:0]         global_rdata;
+  logic [LANES-1:0]    locked;
+  logic [LANES-1:0]    running;
+  logic [LANES-1:0]    running_last;
+  logic [LANES-1:0]    comparing;
+  logic [LANES-1:0]    fault;
+  logic [LANES-1:0]    loaded;
+  logic [LANES-1:0]    active;
+  logic [IRQ_BITS-1:0] irq_status;
+  logic [IRQ_BITS-1:0] irq_enable;
+  logic [IRQ_BITS-1:0] irq_set;
+  logic [IRQ_BITS-1:0] irq_clear;
+
+  sync_bit u_req (
+    .clk   (clk),
+    .rst_n (sync_rst_n),
+    .d     (req),
+    .q     (req_seen)
+  );
+
+  assign lane_access = addr[9];
+  assign lane = addr[8:6];
+  assign word = addr[3:0];
+  assign global_write = (state == REG_ACCESS) && !lane_access && write;
+
+  // Request sequencing
+  // After reset the synchronizer needs two cycles to show the true req. A req that is high
+  // then was raised before or during the reset and is answered with ack_error, untouched,
+  // because the slave may already have reported it as failed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= REG_FLUSH;
+      flush <= '0;
+      ack <= 1'b0;
+      cfg_wr_en <= '0;
+      cfg_rd_en <= '0;
+      cfg_addr <= '0;
+      cfg_wdata <= '0;
+    end else begin
+      flush <= {flush[0], 1'b1};
+      cfg_wr_en <= '0;
+      cfg_rd_en <= '0;
+      case (state)
+        REG_FLUSH: begin
+          if (flush[1]) begin
+            ack <= req_seen;
+            state <= req_seen ? REG_ACK : REG_IDLE;
+          end
+        end
+        REG_IDLE: begin
+          if (req_seen) begin
+            state <= REG_ACCESS;
+          end
+        end
+        REG_ACCESS: begin
+          if (lane_access) begin
+            cfg_wr_en[lane] <= write;
+            cfg_rd_en[lane] <= !write;
+            cfg_addr <= addr[5:0];
+            cfg_wdata <= wdata;
+            state <= REG_LANE_WAIT;
+          end else begin
+            ack <= 1'b1;
+            state <= REG_ACK;
+          end
+        end
+        REG_LANE_WAIT: begin
+          state <= REG_LANE_DATA;
+        end
+        REG_LANE_DATA: begin
+          ack <= 1'b1;
+          state <= REG_ACK;
+        end
+        default: begin
+          if (!req_seen) begin
+            ack <= 1'b0;
+            state <= REG_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Request payload and response
+  always_ff @(posedge clk) begin
+    if (state == REG_FLUSH && flush[1]) begin
+      ack_error <= 1'b1;
+    end
+    if (state == REG_ACCESS || state == REG_LANE_DATA) begin
+      ack_error <= 1'b0;
+    end
+    if (state == REG_IDLE && req_seen) begin
+      addr <= req_addr;
+      write <= req_write;
+      wdata <= req_wdata;
+    end
+    if (state == REG_ACCESS) begin
+      ack_rdata <= global_rdata;
+    end
+    if (state == REG_LANE_DATA) begin
+      ack_rdata <= cfg_rdata[lane];
+    end
+  end
+
+  // Lane status capture
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= '0;
+      running <= '0;
+      running_last <= '0;
+      comparing <= '0;
+      fault <= '0;
+      loaded <= '0;
+      active <= '0;
+    end else begin
+      locked <= stat_locked;
+      running <= stat_running;
+      running_last <= running;
+      comparing <= stat_comparing;
+      fault <= stat_fault;
+      loaded <= prog_loaded;
+      active <= prog_active;
+    end
+  end
+
+  // Global registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_enable <= 1'b0;
+      fill_lane <= '0;
+      bond_start <= '0;
+      irq_enable <= '0;
+      start_pulse <= 1'b0;
+      cnt_snap <= '0;
+      cnt_clear <= '0;
+    end else begin
+      start_pulse <= global_write && (word == TREG_CTRL) && wdata[8];
+      cnt_snap <= (global_write && (word == TREG_CNT_CTRL)) ? wdata[7:0] : '0;
+      cnt_clear <= (global_write && (word == TREG_CNT_CTRL)) ? wdata[15:8] : '0;
+      if (global_write && (word == TREG_CTRL)) begin
+        fail_enable <= wdata[0];
+      end
+      if (global_write && (word == TREG_FILL_LANE)) begin
+        fill_lane <= wdata[2:0];
+      end
+      if (global_write && (word == TREG_BOND_START)) begin
+        bond_start <= wdata[15:0];
+      end
+      if (global_write && (word == TREG_IRQ_ENABLE)) begin
+        irq_enable <= wdata[IRQ_BITS-1:0];
+      end
+    end
+  end
+
+  // Interrupt
+  // A lane fault bit is set again in every cycle in which the lane still reports a fault,
+  // so the lane's own sticky bits must be cleared before IRQ_STATUS can be cleared.
+  assign irq_set = {|(running_last & ~running), fail_lost_event, fault};
+  assign irq_clear = (global_write && (word == TREG_IRQ_STATUS)) ? wdata[IRQ_BITS-1:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+      irq <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | irq_set;
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // Global read mux
+  always_comb begin
+    case (word)
+      TREG_ID: global_rdata = TOP_ID;
+      TREG_CTRL: global_rdata = {31'd0, fail_enable};
+      TREG_FILL_LANE: global_rdata = {29'd0, fill_lane};
+      TREG_BOND_START: global_rdata = {16'd0, bond_start};
+      TREG_BOND_STATUS: global_rdata = {{(31-LANES){1'b0}}, bond_status};
+      TREG_IRQ_STATUS: global_rdata = {{(32-IRQ_BITS){1'b0}}, irq_status};
+      TREG_IRQ_ENABLE: global_rdata = {{(32-IRQ_BITS){1'b0}}, irq_enable};
+      TREG_FAIL_KEPT: global_rdata = fail_kept;
+      TREG_FAIL_LOST: global_rdata = fail_lost;
+      TREG_PROG_STATUS: global_rdata = {16'd0, active, loaded};
+      TREG_LANE_STATUS: global_rdata = {8'd0, comparing, running, locked};
+      default: global_rdata = '0;
+    endcase
+  end
+
+endmodule
