@@ -11,7 +11,9 @@ module apb_slave import pgen_pkg::*; (
   input  logic        core_arst_n,
   input  logic [11:0] paddr,
   input  logic        psel,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        penable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        pwrite,
   input  logic [31:0] pwdata,
   output logic [31:0] prdata,
@@ -83,9 +85,9 @@ module apb_slave import pgen_pkg::*; (
   assign mapped = (paddr[1:0] == 2'd0) && (global_hit || lane_hit);
 
   // Handshake and completion
-  // A transfer starts in its setup phase (psel without penable), so that the request is on
-  // its way one cycle early. wake holds off new accesses for two cycles after reset, until
-  // core_up is valid.
+  // A transfer starts on psel alone, in its setup phase when the slave is idle, or in its
+  // access phase when the previous handshake was still closing, so penable is not needed.
+  // wake holds off new accesses for two cycles after reset, until core_up is valid.
   // A waiting access gives up only after core_up has been low for eight cycles. core_up
   // lags the core reset by up to six cycles at its two edges, so a short core reset that
   // ended before req rose cannot hold it low that long; such a request may already have
@@ -105,7 +107,7 @@ module apb_slave import pgen_pkg::*; (
       pslverr <= 1'b0;
       case (state)
         APB_IDLE: begin
-          if (psel && !penable && wake[1]) begin
+          if (psel && !pready && wake[1]) begin
             if (mapped && core_up) begin
               req <= 1'b1;
               down_count <= '0;
