@@ -2,9 +2,10 @@
 //
 // Before a release we drop every word until the alignment marker arrives, hold the
 // marker at the head of an 8-word FIFO and queue the words behind it. A release that
-// finds the marker there pops it and the lane starts comparing, with the FIFO passing one
-// word a cycle on to the comparator. A lane that missed its release stays idle until the
-// next start.
+// finds the marker there pops it and the lane starts comparing. From then on a word
+// leaves only when a word arrives, so the FIFO keeps the depth it had at the release and
+// the lanes stay aligned through the elastic buffer's pauses. A lane that missed its
+// release stays idle until the next start.
 module deskew
   import pgen_pkg::*;
 (
@@ -42,8 +43,8 @@ module deskew
   logic       release_bad;
   logic       hold_marker;
   logic       push;
-  logic       release_first;
-  logic [1:0] pop_count;
+  logic       bypass;
+  logic       pop;
   logic       full_hit;
   logic       flush;
 
@@ -51,11 +52,11 @@ module deskew
   assign release_good = bond_release & ~comparing & ~parked & ready_state;
   assign release_bad = bond_release & ~comparing & ~parked & ~ready_state;
   assign hold_marker = ~comparing & ~parked & word_valid & word_marker & ~release_good;
-  assign release_first = release_good & (count >= 4'd2);
-  assign pop_count = (comparing && count != 4'd0) ? 2'd1 : {release_first, release_good & ~release_first};
+  assign bypass = comparing & (count == 4'd0);
+  assign pop = comparing ? (word_valid & (count != 4'd0)) : release_good;
   assign full_hit = ~comparing & ~parked & ~release_good & word_valid & ~word_marker
                     & (count == 4'(SLOTS));
-  assign push = word_valid & ~full_hit & ~hold_marker
+  assign push = word_valid & ~full_hit & ~hold_marker & ~bypass
                 & (comparing | (~parked & (count != 4'd0)));
   assign flush = seq_start | restart | hold_marker | full_hit;
 
@@ -77,8 +78,8 @@ module deskew
 
   always_comb begin
     wr_ptr_next = wr_ptr + 3'(push);
-    rd_ptr_next = rd_ptr + 3'(pop_count);
-    count_next = count + 4'(push) - 4'(pop_count);
+    rd_ptr_next = rd_ptr + 3'(pop);
+    count_next = count + 4'(push) - 4'(pop);
     overflowed_next = overflowed;
     comparing_next = comparing | release_good;
     parked_next = parked;
@@ -123,15 +124,10 @@ module deskew
   end
 
   // Outputs
-  // A good release pops the marker and hands the word behind it to the comparator in the
-  // same cycle, so the first compare follows the release without a gap.
-  logic [2:0] after_ptr;
-
-  assign after_ptr = rd_ptr + 3'd1;
-  assign data_valid = ~seq_start & ~restart
-                      & ((comparing & (count != 4'd0) & slot_compare[rd_ptr])
-                         | (release_first & slot_compare[after_ptr]));
-  assign data = comparing ? slot_data[rd_ptr] : slot_data[after_ptr];
+  // An empty FIFO after the release passes the arriving word straight on.
+  assign data_valid = ~seq_start & ~restart & comparing & word_valid
+                      & (bypass ? (~word_skp & ~word_marker) : slot_compare[rd_ptr]);
+  assign data = bypass ? word_data : slot_data[rd_ptr];
   assign compare_start = release_good & ~seq_start & ~restart;
 
   always_ff @(posedge clk_core) begin
