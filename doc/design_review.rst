@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan of Featherfoil-PGEN was reviewed before design work by working concrete cases
+through it. Findings R1 to R18 come from that review and S1 to S3 from a second reading of
+the plan, and the plan was fixed for each of them except where the table gives a reason.
+The lane bench is ``tb/pgen_lane_tb.sv`` and the top bench ``tb/pgen_top_tb.sv``. Runs are
+named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 29 30
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - in 8b/10b loopback at -5,300 ppm the far end returns COM SKP SKP, and every later
+       word is framed a symbol off. In 128b/130b a SKP block changes by 32 bits and moves all
+       later payload off the 40-bit grid
+     - serious
+     - ``rx_dec`` turns every SKP set, of any allowed length, into one SKP lane word and
+       repacks what follows. The elastic buffer adds and drops only those words
+     - lane bench, runs ``test=vectors8,ppm=300``, ``test=vectors8,ppm=-5300``,
+       ``test=long130,ppm=300`` and ``test=long130,ppm=-5300``. Top bench, run
+       ``test=workload`` (lanes at both ppm ends)
+   * - R2
+     - in 128b/130b at 0 ppm the receive side gives 64 words in 65 cycles, while the buffer
+       is read every cycle and runs empty after about 500 cycles
+     - serious
+     - the lane word has a valid bit, and the buffer's read side pauses one cycle in 65
+     - lane bench, runs ``test=long130`` at ppm 0, 300 and -5300, with the fill band checked
+   * - R3
+     - 128b/130b lock at block 3: every received word holds 16 bits of one vector and 24 of
+       the next
+     - serious
+     - the transmitter starts every marker block on a vector boundary, and ``rx_dec`` takes
+       its cut phase from the marker
+     - lane bench, run ``test=phases`` (all five block phases)
+   * - R4
+     - lane 0's marker arrives 7 words early and the release takes 2 to 3 more cycles
+       through the top, so the FIFO needs 9 entries in 8
+     - serious
+     - the compare start is a core-cycle count, ``bond_release`` reaches all lanes in that
+       cycle, and each lane checks its own FIFO head
+     - top bench, runs ``test=skew,skew=7`` and ``test=skew,skew=8``
+   * - R5
+     - a far end that sends its own PRBS31 at -5,300 ppm makes the expect queue gain a word
+       every 189 cycles and overflow in 1.4 us
+     - serious
+     - vector compare is defined for loopback only, and a self-seeding PRBS31 check needs no
+       expected stream
+     - lane bench, runs ``test=prbs8`` and ``test=prbs130`` at ppm 300 and -5300, errors
+       counted against the model
+   * - R6
+     - ``rx_rst_n0`` in mid-traffic clears three pointer bits at once, and the core side reads a
+       fill of 10 or 27 and passes stale words
+     - serious
+     - a reset of either side resets both halves of the buffer through synchronizers, the
+       pointers restart at zero, and the lane waits for a new release
+     - lane bench, runs ``test=reset_core`` and ``test=reset_rx``. Top bench, runs
+       ``test=reset_core``, ``test=reset_apb`` and ``test=reset_rx``
+   * - R7
+     - lane 2 swaps to buffer B with 60 of 200 words written, and later beats hit the buffer
+       being read
+     - serious
+     - the fill target is fixed up to ``fill_last``, a swap happens only between programs and
+       after ``fill_last``, and ``fill_ready`` stays low while a loaded buffer waits
+     - top bench, run ``test=swap``
+   * - R8
+     - in ``literal A, loop {B, C}, literal D`` the loop word emits no vector, and lane 0
+       falls a word behind lane 1
+     - serious
+     - every instruction word yields a vector, and loop-backs are taken at fetch from stored
+       addresses
+     - lane bench, run ``test=vectors8`` (nested loops, repeats and literals, latency of every
+       vector). Top bench, run ``test=workload`` (latency spread over the lanes)
+   * - R9
+     - a noise burst fails all lanes at once, one record is taken and seven vanish
+     - serious
+     - a 4-record fail FIFO in each lane, lost-record counts, round-robin order
+     - top bench, run ``test=fail`` (kept plus lost equals failures, order checked)
+   * - R10
+     - the top grid leaves the SRAMs' M4 supply pins and the top's own rows unconnected
+     - minor
+     - rails with M5 and M6 straps in the top rows, an M5 grid over each SRAM, ties to M7
+     - connectivity checked in the top floorplan run. Sign-off grid and IR checks of the top
+       not yet covered
+   * - R11
+     - sixteen 6 mW SRAMs in a 440 by 84 um band draw about 2.6 W/mm2, 2.1 to 4.4% drop
+       against a top share of 2.0%
+     - minor
+     - split changed to 0.5% lane and 2.5% top, fed at a stated bump pitch with pad-sized
+       points
+     - not yet covered (IR at both levels and their sum)
+   * - R12
+     - at SS, with about 30 ps setup and 0.35 ns latency, the RX share is 0.603 ns, not 0.650
+     - minor
+     - budget rows rewritten with setup, hold and both derates, and lane port budgets derived
+       in the specification
+     - not yet covered (slack of the routed lane, flat timing)
+   * - R13
+     - sized at 0.14 um2 a cell, routed growth of 8 to 24% brings the lane to 63 to 72%
+     - minor
+     - sized from routed cells at about 0.16 um2, 49 by 147 um
+     - placed lane checked by the floorplan script. Routed utilization not yet covered
+   * - R14
+     - a ``global_start`` in the first cycle after reset reaches sequencers still in reset and
+       is lost
+     - minor
+     - top and lanes leave reset from one final stage with equal depth
+     - top bench, run ``test=reset_core`` (a start in each of the first six cycles)
+   * - R15
+     - ``EB_DEPTH`` of 20 or 12: the wrap of a plain reflected code changes three bits
+     - minor
+     - even depths only, with a cyclic Gray code of length 2 x ``EB_DEPTH``
+     - not yet covered. The benches run depth 16, whose code is plainly reflected, and the
+       Gray-bus report is not written yet
+   * - R16
+     - a 10^-14 run needs 3 x 10^14 bits, past 2^48, and the bits counter wraps
+     - minor
+     - the three counters saturate together with a sticky overflow bit
+     - lane bench, run ``test=saturate``. Top bench, run ``test=skew,skew=7`` (lane 3 preset
+       near saturation)
+   * - R17
+     - both words of a beat go to one single-port buffer, so half the fill stream is used
+     - minor
+     - none, the fill rate and the compression it needs are stated in the specification
+     - top bench, run ``test=workload`` (refills while the lanes play)
+   * - R18
+     - ``fail_data`` from a flop clocked 0.55 ns after the port edge misses 0.518 ns
+     - not a fault
+     - none, port budgets count from the mean clock arrival at the port registers, as the
+       integration notes state
+     - constraints checked by early sign-off of the placed top. Slack at the top not yet
+       covered
+   * - S1
+     - in 8b/10b at -5,300 ppm with one K28.0 dropped from every set, 187 symbols arrive in
+       46.75 ``rx_clk`` cycles and hold 46 data words, which with the SKP word need 47 writes
+       through a one-word port, so the repacker overflows
+     - serious
+     - a SKP word is written only into a free write slot. Otherwise the next data word
+       carries ``skp_point``, where the elastic buffer may add SKP words
+     - lane bench, run ``test=vectors8,ppm=-5300``
+   * - S2
+     - an expect queue that starts empty at the compare start cannot take received words that
+       arrive early (128b/130b gearbox stall, SKP drop at +300 ppm)
+     - serious
+     - the program author places the first expected word so that it enters the queue four
+       cycles before the release, and the queue starts half full. The offset is stated in the
+       interface document
+     - lane bench, runs ``test=vectors8,ppm=300`` and ``test=long130,ppm=300``, which release
+       with four words queued
+   * - S3
+     - every 128b/130b SKP block (130 line bits, about 3.2 word times) becomes one SKP word,
+       so the buffer loses about 2.2 words a block and underflows after a few blocks at 0 ppm
+       if it adds only one word
+     - serious
+     - the elastic buffer repeats SKP words until its fill is back at TARGET
+     - lane bench, run ``test=long130,ppm=0`` (fill band checked)

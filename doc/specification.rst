@@ -1,0 +1,643 @@
+Featherfoil-PGEN specification
+==============================
+
+Featherfoil-PGEN is one engine of a SerDes tester pin ASIC. It drives eight PHY lanes with
+pattern data and checks what comes back, one 40-bit PHY word per lane per cycle in each
+direction, which is 42.5 Gb/s a lane at 1.0625 GHz. The engine is built in ASAP7 as two
+levels. The lane partition ``pgen_lane`` is hardened once and placed eight times. The top,
+``pgen_top``, holds the program buffers, the fail logs, the register file and the control
+that spans lanes. The ports, registers and their cycle relations are listed in
+``interface.rst``, and the numbers there are not repeated here.
+
+Levels
+------
+
+======== ============= ============================ ===================================================
+level    module        instances                    memories
+======== ============= ============================ ===================================================
+top      ``pgen_top``  1                            16 x ``fakeram_256x128``, 2 x ``fakeram_256x64``
+lane     ``pgen_lane`` ``u_lane0`` to ``u_lane7``   none
+======== ============= ============================ ===================================================
+
+The lane is instantiated with no parameter override. Its lane number comes in on the tied
+input ``lane_id[2:0]``. The one sizing constant is ``EB_DEPTH`` in ``rtl/pgen_pkg.sv``, the
+elastic buffer depth in lane words. It must be even and between 12 and 24, and it is 16.
+
+Clocks and modes
+----------------
+
+============== ======================================== ========== =====================================
+clock          source                                   period     domain
+============== ======================================== ========== =====================================
+``clk_core``   top port, tester PLL                     0.941 ns   top and the core side of every lane
+``rx_clkN``    PHY CDR of lane N (lane port ``rx_clk``) 0.9408 ns  receive side of one lane
+``tx_fwdN``    ``clk_core`` through the lane's gate     0.941 ns   PHY transmit capture
+``pclk``       top port                                 10 ns      APB slave
+============== ======================================== ========== =====================================
+
+The recovered clocks run between +300 and -5,300 ppm of ``clk_core``. The 0.9408 ns period
+is the fast end. Every pair of clocks is asynchronous except ``tx_fwd`` with ``clk_core``.
+In the ``scan_shift`` mode every clock runs at 10 ns from its own port and ``scan_en`` is 1.
+
+Resets
+------
+
+There is one reset per domain: ``rst_core_n``, ``presetn`` and ``rx_rst_n0`` to
+``rx_rst_n7``. Each is asserted asynchronously at a reset synchronizer and released
+synchronously. Functional flip-flops take the synchronized reset as a synchronous reset,
+because the kit's scan flip-flops have no asynchronous clear. Only the synchronizers are
+cleared asynchronously, and no Gray pointer ever is.
+
+The top's core logic and the eight lanes leave reset in the same cycle. The core reset
+synchronizer feeds one final stage, copied once per lane and once per top unit, so every
+path from the release to a reset flip-flop has the same depth. A ``global_start`` in the
+first cycle after the release therefore reaches sequencers that are already running.
+
+A domain in reset drops its side of every crossing to idle, and no port accepts a transfer
+while the logic behind it is in reset. What each reset does alone:
+
+================ =======================================================================================
+reset            effect
+================ =======================================================================================
+``rst_core_n``   Lanes and top core logic restart and every register returns to its reset value, so
+                 the lanes' transmitters and receivers are disabled until software sets them up
+                 again. The receive half of each elastic buffer is reset too, through its own
+                 synchronizer, and both pointers restart at zero. APB accesses complete at once with
+                 ``pslverr`` and have no effect. ``fill_ready`` and ``fail_valid`` are low.
+``rx_rst_nN``    Lane N's aligner and decoder restart, and both halves of its elastic buffer are reset
+                 (the core half through a five-stage synchronizer). ``EB restart`` is set in the
+                 lane's status, the deskew FIFO is emptied and the lane stops comparing. Expected words
+                 keep arriving, so the expect queue fills and ``expect overrun`` sets while the program
+                 plays. The lane is compared again only after a new start, marker and release.
+``presetn``      The APB slave restarts. A request in flight is dropped on the APB side. The core side
+                 finishes the access it holds, so a write can still take effect, and its acknowledge
+                 is ignored.
+================ =======================================================================================
+
+Lane operation
+--------------
+
+Transmit data flows from the program-read pins on the lane's north edge to the TX pins on
+the south edge. Received words flow from the RX pins up through the elastic buffer and the
+deskew FIFO to the comparator and the fail and counter logic at the north edge.
+
+======== ========= ==========================================================================================
+unit     clock     job
+======== ========= ==========================================================================================
+seq      core      fetches 128-bit instructions, expands literal, repeat, loop and PRBS31 fill into one
+                   vector a cycle (drive word, expected word, mask), and schedules SKP and marker slots
+tx_enc   core      8b/10b encoder, or 40-bit scrambler and 128b/130b sync-header gearbox
+tx_phy   core      TX port register and the ``tx_fwd`` clock gate
+rx_align rx        RX port register, comma or sync-header search, 80-to-40 realignment shifter
+rx_dec   rx        8b/10b decode or header strip and descrambler, SKP normalization, marker tagging
+eb       rx / core elastic buffer of ``EB_DEPTH`` lane words, SKP add and drop
+deskew   core      8-word FIFO that holds the marker at its head until ``bond_release``
+cmp      core      expect queue, masked compare or PRBS31 check, counters, fail FIFO
+======== ========= ==========================================================================================
+
+Lane word
+~~~~~~~~~
+
+Every unit from ``rx_dec`` to ``cmp`` passes lane words (``lane_word_t``).
+
+============== ====== ============================================================================================
+field          bits   meaning
+============== ====== ============================================================================================
+``data``       40     8b/10b: bytes 3 to 0 in [31:0] (byte 0 is the first symbol), K flags in [35:32], [39:36] zero.
+                      128b/130b: 40 descrambled payload bits, bit 0 first
+``valid``      1      the word carries data, SKP or a marker
+``skp``        1      SKP word, carries no data (its ``data`` is 0)
+``skp_point``  1      a SKP ordered set was removed just before this data word, and no SKP word could be written
+``marker``     1      alignment marker word
+``code_err``   1      8b/10b code or disparity error, or a bad 128b/130b sync header
+============== ====== ============================================================================================
+
+Program format
+~~~~~~~~~~~~~~
+
+A program is a list of 128-bit instruction words in a 256-word buffer. Every word read
+yields exactly one vector, so the transmit pipeline needs no queue.
+
+============ ====================================================================================================
+bits         field
+============ ====================================================================================================
+[39:0]       ``drive``, the drive word (8b/10b: bytes in [31:0], K flags in [35:32])
+[79:40]      ``expect``, the expected word, same layout
+[82:80]      ``mask_sel``, one of the eight mask registers (a set mask bit excludes that bit from the compare)
+[83]         ``expect_valid``, the vector carries an expected word
+[84]         ``drive_prbs``, the drive word comes from the drive PRBS31 generator
+[85]         ``expect_prbs``, the expected word comes from the expect PRBS31 generator
+[86]         ``loop_arm``, arms loop level ``loop_level`` with the three fields below
+[88:87]      ``loop_level``, 0 (outermost) to 3
+[96:89]      ``loop_start``, address jumped back to
+[104:97]     ``loop_end``, address after whose read the jump is taken
+[116:105]    ``loop_count``, extra passes, so the body runs ``loop_count`` + 1 times
+[117]        ``last``, arms the program's last address
+[125:118]    ``last_addr``, address of the program's last word
+[127:126]    reserved, zero
+============ ====================================================================================================
+
+The mask register that ``mask_sel`` names is read when the expected word leaves the
+sequencer, six cycles after the word's read, so a mask written while a program plays takes
+effect from that point.
+
+Fetch rules
+~~~~~~~~~~~
+
+The fetch unit takes loop-backs and the program end from stored addresses, so the read
+address stream stays one word a vector. After reading address A it looks only at the
+innermost armed loop level. If A is that loop's end and passes remain, the next read is the
+loop's start. If A is its end and no passes remain, the level disarms and the next enclosing
+level is checked at the same address, which lets nested loops share an end word. Otherwise,
+if A is the last address, the program ends, and if neither holds, the next read is A + 1. A
+loop jump at the last address is taken before the program end.
+
+The decision after reading a word can only see the fields of words read at least two reads
+earlier, because the word in the lane's input register is forwarded to the fetch unit but the
+word being read is not. This gives the arming rules:
+
+* A word that arms a loop must be read at least two reads before that loop's end word. A
+  word therefore cannot arm its own repeat, and a repeat of one word (start equal to end)
+  is armed by a word two or more reads ahead of it.
+* A word that arms ``last`` must be read at least two reads before the last word. Word 0
+  normally carries ``last``, so a program has at least three words.
+* Loops nest properly, with deeper level numbers inside. Arming a level again inside an
+  outer body reloads its count, which is how an inner loop restarts on every outer pass.
+* No word in the last two reads of an enclosing loop's body may arm a deeper level for a
+  loop that lies outside that body. The new level would be the innermost armed one at the
+  enclosing loop's end and hide it.
+
+For example, with words 0 to 9, word 1 can arm level 0 over words 3 to 8 with count 2, and
+word 4 can arm level 1 over words 6 to 7 with count 4. Words 6 and 7 then run five times on
+each of the three passes of words 3 to 8, because word 4 reloads level 1 on every pass.
+
+A program boundary (a start or a program end) clears every loop level and ``last``, so the
+first words of every program must arm them again. When a program ends with ``loop_program``
+set, the next vector slot reads address 0, with no gap, and ``prog_buf`` toggles first if
+``seq_swap`` is high and no toggle happened in the last four cycles. The hold covers the time
+that ``seq_swap`` needs to fall after a swap. Without ``loop_program`` the next vector slot
+goes out idle and the sequencer stops until the next ``seq_start``. ``stat_running`` is high
+from the start, marker wait included, until that idle slot.
+
+A ``seq_start`` is taken at any time. It begins at address 0 of the current buffer, after
+the same swap check, clears the loops, reloads both PRBS seeds and empties the expect queue
+and the deskew FIFO. Vectors that were already read still go out. ``prog_buf`` never changes
+inside a program.
+
+Starting a program
+~~~~~~~~~~~~~~~~~~
+
+The sequencer registers ``seq_start`` at its input, and the scheduler decides the marker
+slot in the next cycle. In 8b/10b mode the marker takes the slot directly before the first
+vector, and the first program word is read four cycles after the lane samples
+``seq_start``.
+
+In 128b/130b mode the marker block must begin on a block boundary, so the start waits for
+the next boundary and then for the marker block to go out. The first program word is read
+six to nine cycles after the lane samples ``seq_start``, depending on the block phase. The
+block phase counts from reset in both modes, whatever the configuration, so all lanes that
+left reset together have the same phase and start on the same cycle.
+
+Transmit schedule
+~~~~~~~~~~~~~~~~~
+
+The sequencer decides at the read, for every cycle, what the encoder will send in that slot:
+a vector, a SKP, a marker, a pause or idle. The slot type travels with the vector down the
+pipeline, and the encoder carries it out without deciding anything itself. Because the
+schedule is fixed at the read, every vector reaches the PHY pin the same number of cycles
+after its read, on every lane and in both modes.
+
+In 8b/10b mode the first slot after a start is the marker, and one slot in
+``SKP_INTERVAL`` + 1 is a SKP word (46 by default, one SKP word in 47). Before a start and
+after a program that does not loop, every slot is a SKP word, which gives the far end's
+aligner commas to lock on.
+
+In 128b/130b mode four 130-bit blocks fill 13 PHY words. The stream of 40-bit vectors is the
+payload of data blocks, cut every 128 bits, so a vector can straddle two blocks and an
+ordered-set block between them. The scheduler replays the gearbox's bit accounting, and a
+slot takes a new vector only when its 40-bit window needs more payload than is pending.
+Without ordered sets the vector stream stalls one cycle in 65 (64 vectors in 65 cycles).
+A SKP block follows every ``SKP_INTERVAL`` data blocks, and the stream stalls for it too.
+``SKP_INTERVAL`` must be set to 32 in this mode, because the reset value of 46 is too long
+for the far end to follow -5,300 ppm (see the sizes below). While idle the encoder sends data
+blocks of zero payload, scrambled, and SKP blocks at the interval.
+
+The marker block is sent first after a start, on a vector boundary and a block boundary.
+Payload that is pending when a marker block begins (the part of a vector that did not fit
+in the last data block, or idle payload) is dropped. The scrambler then takes exactly those
+bits back out of its history, one cycle later during the marker block, so that its state
+again matches the bits on the line and the far end's descrambler stays in step. The
+receiver cuts lane words from bit 0 of the first data block after the marker, so received
+words line up with the vectors.
+
+``SKP_INTERVAL`` must be at least 1 in both modes. A value of 0 sends only SKP. The mode is
+changed only while the lane is stopped. With ``tx_enable`` low the TX port register holds 0
+and ``tx_fwd`` stops, while the sequencer and the expected words run on.
+
+Transmit pipeline
+~~~~~~~~~~~~~~~~~
+
+Counting from the clock edge at which the program buffer reads the word (E0), the lane's
+input register captures it at E1. Decode (PRBS fill, mask choice) at E2, expansion into the
+encoder's 40-bit word at E3 and two encoder stages follow, and the TX port register is loaded
+at E6. That is six cycles from read to pin, the same in both modes and on every lane, against
+a limit of 9. The expected word and its mask leave the sequencer in the cycle the vector
+reaches the TX port register.
+
+PRBS fill
+~~~~~~~~~
+
+Both PRBS31 generators use the polynomial 1 + x^28 + x^31 of the link test in *A Novel
+Architecture Prototype of Space Solid State Recorder*, section 4.2.2, so each new bit is the
+XOR of the bits 28 and 31 places before it. A generator holds the 31 most recent bits, bit 0
+the oldest, and a vector takes the next 40 bits, bit 0 first. The output is not inverted.
+Each generator is loaded from its seed register at every start and advances 40 bits only on
+vectors that use it. An all-zero seed gives all zeros.
+
+In 8b/10b mode a PRBS word keeps bits [31:0] and has [39:32] zero, so it carries no K flags.
+The generator still advances 40 bits a vector, so the line carries 32 of every 40 sequence
+bits. Expected PRBS words follow the same rule, so an expect generator with the drive seed,
+used on as many vectors, reproduces the drive words in order.
+
+Line formats
+~~~~~~~~~~~~
+
+PHY word bit 0 is sent first.
+
+8b/10b uses the standard code. Symbol i of a word occupies bits [10i+9:10i], with code bit
+*a* at the lower index. The running disparity carries from symbol 0 to symbol 3 and on to
+the next word. K28.5 is the comma used for alignment, as in the physical layer described
+in *Key technologies and applications of integrated high-performance storage and data
+transmission system for satellites*, section 2.1.
+
+============ =======================================================================
+word         symbols, first to last
+============ =======================================================================
+SKP          K28.5 (COM), K28.0, K28.0, K28.0
+marker       K28.3, D0.0, D0.0, D0.0
+vector       the drive word's four bytes with their K flags
+============ =======================================================================
+
+The encoder sends a K flag only on the twelve control codes (K28.0 to K28.7, K23.7, K27.7,
+K29.7 and K30.7). A K flag on any other byte is sent as that data byte, which the receiver
+then reports with its K flag clear, so the expected word must have it clear too. Three drive
+words are reserved for the link itself. A vector must not contain K28.5, which would open a
+SKP set at the receiver, must not start with K28.0, which after a SKP slot would be taken
+into the set, and must not equal the marker word.
+
+A far end may add or drop single K28.0 symbols, so a received SKP set is COM followed by one
+to five K28.0.
+
+128b/130b blocks carry a two-bit sync header, (0, 1) for a data block and (1, 0) for an
+ordered-set block in the order sent, then 128 bits, byte 0 first, each byte LSB first.
+Data payload passes through the self-synchronizing scrambler 1 + x^39 + x^58, which
+advances over data payload bits only and starts from all ones at reset. Ordered sets are not
+scrambled.
+
+============ =====================================================================================
+block        payload
+============ =====================================================================================
+SKP          0xAA repeated 12 times, then 0xE1 and three 0x00. A far end adds or drops groups of
+             four 0xAA, so a received SKP block has 8 to 24 bytes
+marker       16 bytes of 0x1E
+data         128 scrambled payload bits
+============ =====================================================================================
+
+Receive path and SKP normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 8b/10b mode the aligner searches K28.5 at all 40 bit positions of the two newest words
+and locks to a symbol phase after three commas there with none at another phase in between.
+It drops lock after four words with code errors within sixteen. Word framing is left to the
+SKP repacker, and after lock nothing is written until the first SKP set fixes it. In
+128b/130b mode the block parser asks the aligner for a one-bit slip after every bad sync
+header while it searches. It locks after 16 good headers in a row and unlocks on 4 bad ones
+within 64. Because the search goes bit by bit, lock takes 1,000 to 1,650 ``rx_clk`` cycles.
+A received word reaches the elastic buffer 7 cycles after the pin in 8b/10b mode and 9 in
+128b/130b mode.
+
+The far end adds or drops SKP in its own link's unit, one symbol in 8b/10b and four bytes in
+128b/130b. A whole-word elastic buffer cannot follow that directly, so ``rx_dec`` removes
+every received SKP ordered set, whatever its length, and repacks the symbols after it onto
+word boundaries, dropping any partial word in front of the set. In 128b/130b mode the SKP
+block's length is found from where its 0xE1 byte falls, and one with no 0xE1 in an allowed
+place is taken as 130 bits.
+
+In the set's place ``rx_dec`` writes at most one SKP lane word, and only into a free write
+slot. The write port takes one lane word a cycle, and after a shortened set the repacked
+data can fill every slot for a while. A far end at -5,300 ppm that drops one K28.0 from every
+set delivers 187 symbols in 46.75 ``rx_clk`` cycles, which after removing the set are 46
+data words. With a SKP word as well, that would be 47 writes in 46.75 cycles, and the
+repacker would overflow. So the SKP word waits for the first cycle without a data word, and
+if a data word takes the slot first, that word carries ``skp_point`` instead and the elastic
+buffer may insert SKP words in front of it. A second set that is removed while one is still
+pending merges with it. A pending SKP passes a marker word, which never carries
+``skp_point``.
+
+In 128b/130b mode a block with a bad sync header is treated as a data block, and the lane
+words that take its bits carry ``code_err``. ``rx_dec`` cuts data payload into lane words from
+bit 0 of the first data block after a marker block. Data words are also written before the
+first marker, which keeps the elastic buffer fed, and the deskew FIFO drops them. The marker
+word carries data 0 in 128b/130b mode and the decoded marker in 8b/10b mode.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The elastic buffer holds ``EB_DEPTH`` lane words in flip-flops. The write side runs on
+``rx_clk`` and writes every valid word, together with the lap bit of its write pointer. The
+write pointer counts modulo 2 x ``EB_DEPTH`` in a cyclic Gray code of that length, the middle
+segment of the reflected code of the next power of two, so that the wrap also changes one
+bit. It is registered on ``rx_clk`` and crosses through a two-flop synchronizer on each bit.
+No read pointer crosses back, because the write side never waits. A word that the writer overwrites
+before it is read is found at the read by its lap bit and reported as an EB overflow.
+
+The core side loads the head word and the word behind it into registers a cycle ahead, so
+the drop and add decision works from core flip-flops alone and is taken in the cycle that
+outputs the word. The fill that the core side sees trails the true fill by the crossing, so
+LOW, TARGET and HIGH are compared with the seen fill plus a lag allowance, the constant
+``FILL_LAG`` in ``eb.sv`` (1 word). ``EB_FILL`` reports the seen fill.
+
+After reset or an empty read, the read side waits until the fill reaches TARGET. From then on,
+every core cycle:
+
+* In 128b/130b mode one core cycle in 65 outputs nothing, to match the 64 words in 65
+  cycles of the receive side.
+* Add: the head is a SKP word or carries ``skp_point`` and the fill is below LOW. A SKP word
+  is output and the head stays. This repeats every cycle until the fill reaches TARGET.
+* Drop: the head is a SKP word, the fill is above HIGH and a second word is there. The SKP
+  word is discarded and the word behind it is output in the same cycle.
+* Otherwise the head is output. A read with nothing to output is an EB underflow, and the
+  read side waits for TARGET again.
+
+LOW, TARGET and HIGH default to ``EB_DEPTH``/2 - 2, ``EB_DEPTH``/2 and ``EB_DEPTH``/2 + 2.
+The add that repeats up to TARGET matters in 128b/130b mode. Each SKP block, 130 line bits or
+about 3.2 word times, becomes a single SKP word, so the buffer falls about 2.2 words at every
+SKP block even at 0 ppm. An add of one SKP word a block would let it run empty after a few
+blocks.
+
+A reset of either side resets both halves of the buffer, each through its own reset
+synchronizer fed from the raw receive reset and a registered copy of the core reset. The
+core half keeps five synchronizer stages, so the cleared write pointer has crossed before
+the core half leaves reset, even after a very short pulse. Both pointers restart at zero.
+A receive reset alone sets ``EB restart``.
+
+Deskew and bonding
+~~~~~~~~~~~~~~~~~~
+
+The compare-start cycle is the top's ``BOND_START`` register, counted in core cycles from
+``seq_start``. The top's bonding control counts to it and sends ``bond_release`` so that it
+reaches all eight lanes in that very cycle through equal pipeline depth, with no round trip
+through the lanes. A new start restarts the count. A release in the start cycle itself
+(``BOND_START`` = 0) never starts a compare, because the start empties the deskew FIFO.
+
+Before a release, each lane's deskew FIFO drops words until a marker arrives, holds the
+marker at its head and queues later words (SKP words included) behind it. A later marker
+replaces the held one. ``bond_ready`` is high while the marker is at the head and the FIFO
+has not overflowed. A marker that arrives up to 7 words before the release fits. An eighth
+word behind the marker is an overflow, which empties the FIFO and is reported at once. The
+lane then waits for the next marker, which clears the overflow.
+
+At the release a ready lane pops the marker and hands the word behind it to the comparator
+in the same cycle, so the first compare follows the release without a gap. The FIFO then
+passes one word a cycle. A lane whose marker is late or whose FIFO overflowed
+records that in its status, is not compared and stays parked until the next start. The top
+only gathers ``bond_ready`` as status. The PRBS31 check starts the same way, so a far end
+that sends its own PRBS31 also sends a marker ahead of it.
+
+In 128b/130b mode the FIFO keeps passing a word in the elastic buffer's pause cycles while
+it holds any, so the words held behind the marker at the release drain away, one every 65
+cycles. A lane that held k words then compares up to k - 1 words earlier than at the
+release, relative to its expected words. A release placed just after the latest lane's
+marker keeps k as small as the lane skew allows.
+
+Compare
+~~~~~~~
+
+Compare follows the tester's vector model, which needs a far end that loops the tester's
+own words back. A vector carries what is driven and what is expected in the same tester
+cycle, and the program author places expected words at the calibrated round-trip latency.
+Expected words, with their masks resolved, enter an 8-word expect queue from ``seq_start``
+on. Transmit SKP slots carry no expected word and received SKP words and markers are not
+compared, so the expected stream has no SKP in it. After the release each valid received
+data word is compared with the queue head, which it pops. An expected word that finds the
+queue full sets ``expect overrun`` and is dropped. A received word that finds the queue
+empty sets ``expect underrun`` and is not counted. Idle zero-payload words after a program
+ends in 128b/130b mode, and the last received words of any program whose expected words
+trail its drive words, do this, so ``expect underrun`` is normal at the end of a run.
+
+The queue must not start empty, because received words also arrive early now and then
+(at a 128b/130b gearbox stall, or when a SKP is dropped at +300 ppm) and an empty queue
+cannot absorb them. So the program author places the first expected word so that it enters
+the queue four cycles before the release takes effect at the lane. The queue then holds four
+words, half its depth, at the first compare. The exact offset is given in
+``interface.rst``.
+
+A far end that sends its own PRBS31 on its own clock is checked by the self-seeding PRBS31
+mode (``cmp_prbs``) instead, which needs no expected stream. In 8b/10b mode the checker takes
+data bits [31:0] of each word as 32 consecutive sequence bits, in 128b/130b mode all 40 bits.
+At every release the first received data word seeds it. Its first 31 bits are loaded and not
+compared, and every later bit is predicted and compared. The checker does not reseed on
+errors, so a slip at the far end shows as a burst of errors. Masks do not apply in this mode.
+
+Three 48-bit counters count bits compared (unmasked bits), bit errors and word errors. A
+word passes a four-stage count pipeline before it reaches them. If an increment would take
+any of them past 2^48 - 1, all three keep their values from then on and a sticky overflow
+bit records it, so their ratio stays valid. The bit error rate of a run is bit errors divided
+by bits compared. The confidence of a run with few errors follows *A Novel Architecture
+Prototype of Space Solid State Recorder*, section 4.2.1.
+
+A word with any error pushes a 64-bit fail record (error bits, low 21 bits of the compared
+word's index since the release, ``lane_id``) into a 4-record fail FIFO. A record that finds
+the FIFO full is dropped and counted in ``FAIL_LOST``.
+
+Top operation
+-------------
+
+============== ======= =======================================================================================
+unit           clock   job
+============== ======= =======================================================================================
+apb_slave      pclk    APB3 slave, passes each access to the core side by a request/acknowledge handshake
+regs           core    configuration, play control, status, counter strobes, interrupt, lane windows
+fill           core    256-bit fill stream into the target lane's idle program buffer
+prog_bank x8   core    a lane's two program buffers, ping-pong
+bond           core    compare-start count and ``bond_release``
+start          core    ``global_start`` to all eight sequencers in the same cycle
+fail_log       core    round-robin collection of fail records into two 256x64 logs, drained as a stream
+============== ======= =======================================================================================
+
+The APB slave passes every access to the core side by a four-phase handshake, holding
+address, direction and data still while the request is high. Request, acknowledge, the
+interrupt and the core reset cross through synchronizers, and address, write data and read
+data are taken only behind the handshake.
+
+Each lane plays from one of its two program buffers while the other is filled. The buffer
+that the lane's ``prog_buf`` selects answers its reads, and fill writes go to the other one,
+so a lane never reads a buffer that is being written. A fill beat writes its two 128-bit
+words to consecutive addresses, one a cycle, so the fill unit takes a beat every second
+cycle. A burst's target lane is ``FILL_LANE`` when ``fill_ready`` rises for its first beat,
+and it stays fixed until the beat with ``fill_last``. The last write marks the idle buffer
+loaded, which the lane sees as ``seq_swap``. ``fill_ready`` then stays low for that lane until
+the lane has swapped the buffer in, which empties the old active buffer for the next fill.
+
+The fail log takes at most one record a cycle from the lanes' fail FIFOs, offering
+``fail_rec_ready`` to one lane a cycle in round-robin order from a registered grant. The grant
+is chosen from the valid flags of the cycle before, so a grant that finds the FIFO empty is
+wasted. One log collects while the other is read out in address order through a four-entry
+queue to the fail stream. The logs swap when every record of the draining log has been read
+and the collecting log holds at least one. A record taken while the collecting log is full
+is lost and counted, so records kept, records lost at the top and records lost in the lanes
+add up to the failing words. With ``CTRL.fail_enable`` low no records are taken, and the lanes
+count what they drop.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 66
+
+   * - item
+     - value
+     - reason
+   * - SKP interval, 8b/10b
+     - 46
+     - one symbol a set covers 5,300 ppm only if sets come every 47.2 words or sooner
+   * - SKP interval, 128b/130b
+     - 32
+     - one 32-bit step a SKP block covers 5,300 ppm only if the interval is at most 45 data
+       blocks, and 32 gives 7,460 ppm
+   * - ``EB_DEPTH``
+     - 16
+     - a TARGET of 8 covers the 128b/130b SKP dip, pause and drift plus the crossing lag, and
+       HIGH of 10 plus lag and a write burst stays below 16. A 24-byte SKP block takes nearly
+       all of the margin
+   * - deskew FIFO
+     - 8 words
+     - marker plus 7 words. The elastic buffer bands of two lanes differ by up to 4 words,
+       which leaves 3 words (2.8 ns) for PHY, channel and far-end skew
+   * - expect queue
+     - 8 words
+     - four-word lead at the release, covering up to four words of drift either way
+   * - fail FIFO
+     - 4 records
+     - a burst of four failing words on all eight lanes at once is kept whole
+   * - counters
+     - 48 bits
+     - 2^48 bits take 110 minutes at 42.5 Gb/s, and a 10^-14 run needs 3 x 10^14
+   * - lane outline
+     - 49 x 147 um
+     - 26,000 cells at 0.16 um2 routed, 58% utilization, 1:3
+   * - fill rate
+     - 1 word a cycle
+     - every program word must expand to about 8 vectors for gap-free ping-pong
+
+SKP interval
+   At -5,300 ppm the two clocks slip one symbol every 1 / 5.3 x 10^-3 = 189 symbols. A far
+   end that moves one K28.0 a set needs a set at least every 189 symbols, which is 47.2
+   words, so one SKP word in 47 slots (``SKP_INTERVAL`` = 46) is the longest interval that
+   works. It gives 5,319 ppm. In 128b/130b mode the far end moves 32 bits a SKP block, and
+   with N data blocks an interval spans (N + 1) x 130 bits, so 32 / ((N + 1) x 130) must
+   reach 5.3 x 10^-3, which holds up to N = 45. With 32 the range is 7,460 ppm, and the
+   reset value of 46 would give only 5,240 ppm. Our own elastic buffer moves whole 40-bit
+   words and has range to spare in both modes.
+
+Elastic buffer depth
+   Below TARGET the buffer must carry, between two add decisions, the 128b/130b SKP block
+   deficit of about 2.2 words, the read pause against the receive gap (1 word), the drift
+   between SKP blocks at -5,300 ppm (107 words x 5.3 x 10^-3 = 0.6 word) and the crossing
+   lag (about 3 words), which is 6.8 words, so TARGET is 8. HIGH = TARGET + 2 keeps adds and
+   drops apart. Above HIGH the fill grows until the next SKP word reaches the head, by the
+   crossing lag and one word of write burst, to about 14 of 16. A depth of 12 leaves TARGET
+   at 6, below what the dip needs. A far end that has added two groups of 0xAA sends a
+   24-byte SKP block of 4.85 word times, whose deficit is 3.85 words instead of 2.2. That
+   brings the seen fill down to about 1 at the default levels, so the margin for this case
+   is small. Higher LOW and TARGET through ``EB_LEVELS``, or a depth of 20, would restore it
+   at the cost of latency. The lane testbench checks the fill band in every run that plays.
+
+Deskew FIFO
+   Markers leave every lane in the same cycle, so their arrival spread at the deskew FIFOs
+   comes from the lanes' round trips. Each elastic buffer may sit anywhere in its band of
+   HIGH - LOW = 4 words, and the rest is PHY, channel and far-end skew, for which 3 words
+   remain in the 7 that fit behind the marker.
+
+Expect queue
+   After the release the expected and the compared streams drift against each other by the
+   elastic buffer's movement within its band, the 128b/130b pause phases (1 word) and the
+   SKP block transient (up to 2 words). An add alone moves the fill from below LOW back to
+   TARGET, up to three words at once. A lead of four words in an 8-word queue takes up to
+   four words of drift either way. At -5,300 ppm the received latency spreads over about five
+   words, which fits with little room. In 128b/130b mode the drain of the deskew FIFO
+   described above also uses the margin for early words.
+
+Fail FIFO
+   The top serves each lane at least once in eight cycles. When every lane fails at once,
+   each FIFO holds four records until its turn, so a burst of up to four failing words on
+   all lanes loses nothing. Longer bursts are counted as lost rather than stalling the
+   compare.
+
+Counters
+   A 95% confidence that the error rate is below 10^-14 with no errors needs
+   -ln(0.05) / 10^-14 = 3.0 x 10^14 bits, about 118 minutes of one lane at 42.5 Gb/s. That is
+   more than 2^48 = 2.8 x 10^14, so the counters saturate together with a sticky overflow
+   bit rather than wrap, and software takes a snapshot and clears them (one ``CNT_CTRL``
+   write does both) at least every 100 minutes and adds up the intervals.
+
+Lane outline
+   The lane is planned at 26,000 cells. Synthesized cells come to about 0.14 um2 each, and
+   scan, the clock tree and repair add 8 to 24%, so routed cells take about 0.16 um2. At 58%
+   utilization that is 26,000 x 0.16 / 0.58 = 7,170 um2, which at 1:3 is 49 by 147 um (48.978
+   by 146.88 um on the site and row grid).
+
+Fill rate
+   The fill stream delivers one 128-bit program word a cycle for all eight lanes together,
+   while each lane plays up to one vector a cycle. A lane's next program of W words can only
+   be loaded in its turn, so a round of eight fills takes about 8 W cycles, and each program
+   must play at least that long. On average every program word must therefore expand to
+   about eight vectors (7.8 in 8b/10b, where one slot in 47 is a SKP), through repeats, loops
+   and PRBS fill. For example, a 200-word program that plays 2,000 vectors keeps eight lanes
+   busy without a gap.
+
+Floorplan
+---------
+
+The lane is a 1:3 outline with its short edge south to the PHY, at 58% utilization of the
+routed cells, routed on M1 to M6. The south edge carries the PHY pins, the TX group west of
+the RX group, each clock pin in the middle of its group. All other pins are on the north
+edge. The receive domain is kept in the southern third, so that the ``rx_clk`` tree is short.
+
+The top places the eight lanes in a row along its south edge, lane 0 west, in one
+orientation and at most 10 um apart, above a thin strip of rows for the port buffers. Each
+lane's two program buffers stand directly north of it as a pair whose pin edges face each
+other across a channel that holds the lane's read mux and fill staging. A logic band across
+the north holds the fill unit, registers and bonding, and at the west end the APB slave,
+start and the fail logs with their two 256x64 SRAMs. The die is about 470 by 290 um.
+
+Power uses M1 and M2 rails with M5 and M6 straps in both levels. The lane presents its
+supply pins on M6. The top adds an M5 macro grid over each SRAM, M7 ties down to the lanes
+and SRAM grids, and an M8 and M9 mesh. The IR budget of 3% a rail is split as 0.5% in the
+lane and 2.5% in the top, because the SRAM band draws about 2.6 W/mm2.
+
+Budgets
+-------
+
+Port budgets count from the mean clock arrival at the port registers, the convention of the
+sign-off command. The top's output flops are balanced to the lanes' internal latency, so
+they are clocked about 0.55 ns after the port edge, and counted from the edge itself the
+fail stream could not meet its budget.
+
+================== ===========================================================================================
+path               budget
+================== ===========================================================================================
+RX pin to port     0.9408 - 0.612 - 0.028 - setup (about 0.03) = 0.27 ns, plus the port register's ``rx_clk``
+register           latency derated early by 5%. Hold needs 0.200 ns plus the path to exceed that latency derated
+                   late, plus 8 ps and the hold time
+TX port register   0.941 - 0.612 - 0.028 = 0.30 ns less clock-to-output, plus ``tx_fwd`` latency (early) minus
+to pin             the register's (late)
+lane north ports   0.490 ns each way, the top's 0.425 ns north-edge budget plus about 65 ps of port buffer and
+                   channel wire
+program read       SRAM clock to output 0.218 ns plus 10%, into the lane's input register in one cycle
+Gray pointer bus   0.470 ns datapath and 0.120 ns spread of bit arrivals, at both corners
+``clk_core``       0.595 ns insertion from the top port (about 0.30 in the top, 0.25 in the lane), 100 ps skew
+                   across all lanes
+``rx_clk``         0.350 ns insertion, port registers near the mean, 80 ps skew within a lane
+================== ===========================================================================================
