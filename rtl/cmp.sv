@@ -1,6 +1,6 @@
 // Comparator with expect queue, PRBS31 checker, error counters and fail FIFO
 //
-// In vector mode every received data word is compared with the head of an 8-word queue
+// In vector mode every received data word is compared with the head of a 16-word queue
 // of expected words and masks, filled by the sequencer. In PRBS mode the first 31
 // received bits seed a PRBS31 generator, which then predicts every later bit. The masked
 // differences are counted over a pipeline (popcount in three stages, then the 48-bit
@@ -44,7 +44,8 @@ module cmp
   output logic                 counter_overflow
 );
 
-  localparam int QUEUE_SLOTS = 8;
+  localparam int QUEUE_SLOTS = EXPECT_DEPTH;
+  localparam int QUEUE_BITS = $clog2(QUEUE_SLOTS);
   localparam int FAIL_SLOTS = 4;
   localparam int PRBS_ORDER = 31;
   localparam int INDEX_BITS = 21;
@@ -53,16 +54,16 @@ module cmp
   // Expect queue
   logic [WORD_BITS-1:0] queue_data [QUEUE_SLOTS];
   logic [WORD_BITS-1:0] queue_mask [QUEUE_SLOTS];
-  logic [2:0]           queue_wr;
-  logic [2:0]           queue_rd;
-  logic [3:0]           queue_count;
+  logic [QUEUE_BITS-1:0] queue_wr;
+  logic [QUEUE_BITS-1:0] queue_rd;
+  logic [QUEUE_BITS:0]   queue_count;
   logic                 collecting;
   logic                 queue_push;
   logic                 queue_pop;
   logic                 queue_full_hit;
-  assign queue_pop = word_valid & ~cmp_prbs & (queue_count != 4'd0);
+  assign queue_pop = word_valid & ~cmp_prbs & (queue_count != '0);
   assign queue_full_hit = expect_valid & collecting & ~cmp_prbs
-                          & (queue_count == 4'(QUEUE_SLOTS)) & ~queue_pop;
+                          & (queue_count == (QUEUE_BITS+1)'(QUEUE_SLOTS)) & ~queue_pop;
   assign queue_push = expect_valid & collecting & ~cmp_prbs & ~queue_full_hit;
 
   always_ff @(posedge clk_core) begin
@@ -85,12 +86,12 @@ module cmp
       collecting <= 1'b1;
     end else begin
       if (queue_push) begin
-        queue_wr <= queue_wr + 3'd1;
+        queue_wr <= queue_wr + 1'b1;
       end
       if (queue_pop) begin
-        queue_rd <= queue_rd + 3'd1;
+        queue_rd <= queue_rd + 1'b1;
       end
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+      queue_count <= queue_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_pop);
     end
   end
 
@@ -161,7 +162,7 @@ module cmp
     end
   end
 
-  assign compared_next = word_valid & (cmp_prbs | (queue_count != 4'd0));
+  assign compared_next = word_valid & (cmp_prbs | (queue_count != '0));
 
   always_ff @(posedge clk_core) begin
     diff <= (word_data ^ expected) & ~ignored;
@@ -177,7 +178,7 @@ module cmp
       word_index <= '0;
     end else begin
       compared <= compared_next;
-      expect_underrun <= word_valid & ~cmp_prbs & (queue_count == 4'd0);
+      expect_underrun <= word_valid & ~cmp_prbs & (queue_count == '0);
       expect_overrun <= queue_full_hit;
       if (compare_start) begin
         word_index <= INDEX_BITS'(compared_next);

@@ -4,6 +4,9 @@ package pgen_pkg;
   // Elastic buffer depth in lane words (even, 12 to 24)
   localparam int EB_DEPTH = 16;
 
+  // Expect queue depth in words; the first expected word leads the release by half of it
+  localparam int EXPECT_DEPTH = 16;
+
   localparam int WORD_BITS = 40;
   localparam int PROG_BITS = 128;
   localparam int PROG_ADDR_BITS = 8;

@@ -1,0 +1,505 @@
+// Link partner on rx_clk: a loopback retimer with SKP add and drop, or a free-running PRBS31 source
+module lane_far_end
+  import lane_tb_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rx_clk,
+  input  logic [39:0] tx_data,
+  output logic [39:0] rx_data,
+  input  logic        enable,
+  input  logic        mode,
+  input  logic        prbs_source,
+  // latency of the loop in bits; SKP add and drop steer the buffer to it
+  input  int          target_bits,
+  // a change of shift_strobe inserts shift_bits zero bits into the returned stream
+  input  logic        shift_strobe,
+  input  int          shift_bits,
+  input  logic        inject_enable,
+  input  logic        prbs_go,
+  input  int          prbs_words,
+  input  logic [30:0] prbs_seed,
+  input  int unsigned random_seed
+);
+
+  localparam int FIFO_BITS = 16384;
+  localparam int INPUT_BITS = 4096;
+  localparam int HYSTERESIS = 30;
+  localparam int MAX_INJECTIONS = 64;
+  localparam int LOCK_BLOCKS = 16;
+
+  // bit buffer toward rx_data
+  // Each side publishes its pointer with a non-blocking write, so that edges of the two
+  // clocks in the same time step give the same result whichever side runs first.
+  bit fifo [0:FIFO_BITS-1];
+  longint unsigned written = 0;
+  longint unsigned taken = 0;
+  longint unsigned written_shown = 0;
+  longint unsigned taken_shown = 0;
+  logic primed = 1'b0;
+  logic shift_seen = 1'b0;
+  int underflows = 0;
+  int skp_added = 0;
+  int skp_dropped = 0;
+
+  // blocks of the returned 128b/130b stream, for lock and marker timing
+  longint unsigned block_starts [$];
+  int block_kinds [$];
+  int blocks_out = 0;
+  int marker_block_out = -1;
+  int markers_out = 0;
+
+  // injection list: [63:40] word or payload-bit index, [39:0] symbol or inverted bits
+  logic [63:0] injections [0:MAX_INJECTIONS-1];
+  int injection_count = 0;
+  int injection_next;
+
+  // 8b/10b retimer state
+  logic set_open = 1'b0;
+  int set_skips;
+  int set_added;
+  int set_dropped;
+  logic [9:0] last_skip;
+  logic after_marker = 1'b0;
+  int data_index;
+
+  // 128b/130b retimer state
+  bit input_bits [0:INPUT_BITS-1];
+  longint unsigned input_head = 0;
+  longint unsigned input_tail = 0;
+  logic block_locked = 1'b0;
+  int good_headers = 0;
+  longint unsigned payload_index;
+
+  // PRBS source state
+  logic [30:0] prbs_state;
+  logic source_rd_plus = 1'b0;
+  logic [57:0] scrambler = '1;
+  int unsigned random_state;
+  logic source_started = 1'b0;
+  logic marker_sent = 1'b0;
+  int words_sent = 0;
+  int words_since_skp = 0;
+  int blocks_since_skp = 0;
+  longint unsigned source_payload = 0;
+
+  initial begin
+    string path;
+    string test_name;
+    test_name = "vectors8";
+    void'($value$plusargs("test=%s", test_name));
+    path = $sformatf("tests/cases/%s/inj.hex", test_name);
+    for (int i = 0; i < MAX_INJECTIONS; i++)
+      injections[i] = '1;
+    $readmemh(path, injections);
+    while (injection_count < MAX_INJECTIONS && injections[injection_count] != '1)
+      injection_count++;
+  end
+
+  function automatic int fill();
+    return int'(written - taken_shown);
+  endfunction
+
+  function automatic int fill_out();
+    return int'(written_shown - taken);
+  endfunction
+
+  int fill_bits;
+  always @(posedge clk_core)
+    fill_bits <= fill();
+
+  function automatic void push_bit(bit value);
+    fifo[written % FIFO_BITS] = value;
+    written++;
+  endfunction
+
+  function automatic void push_symbol(logic [9:0] symbol);
+    for (int i = 0; i < 10; i++)
+      push_bit(symbol[i]);
+  endfunction
+
+  function automatic void push_byte(logic [7:0] value);
+    for (int i = 0; i < 8; i++)
+      push_bit(value[i]);
+  endfunction
+
+  function automatic void note_block(int kind);
+    block_starts.push_back(written);
+    block_kinds.push_back(kind);
+  endfunction
+
+  // D.x.1 <-> D.x.5 and D.x.2 <-> D.x.6: legal, balanced, and bit 7 of the byte differs
+  function automatic logic [9:0] swap_code(logic [9:0] symbol);
+    logic [3:0] four;
+    four = symbol[9:6];
+    if (symbol[5:0] == 6'b111100 || symbol[5:0] == 6'b000011)
+      return symbol;
+    if (four == 4'b1001 || four == 4'b0101 || four == 4'b1010 || four == 4'b0110)
+      return {~symbol[9:8], symbol[7:0]};
+    return symbol;
+  endfunction
+
+  function automatic logic [9:0] injected_symbol(logic [9:0] symbol, int word_index, int position);
+    logic [9:0] result;
+    result = symbol;
+    while (injection_next < injection_count && int'(injections[injection_next][63:40]) < word_index)
+      injection_next++;
+    for (int i = injection_next; i < injection_count && int'(injections[i][63:40]) == word_index; i++)
+      if (int'(injections[i][7:0]) == position)
+        result = swap_code(symbol);
+    return result;
+  endfunction
+
+  // 8b/10b: SKP sets keep one to five K28.0
+  function automatic void retime_8b(logic [39:0] word);
+    logic [9:0] symbol;
+    logic data_word;
+    symbol = word[9:0];
+    data_word = 1'b0;
+    if (is_marker(symbol)) begin
+      after_marker = 1'b1;
+      data_index = -1;
+      injection_next = 0;
+    end else if (!is_comma(symbol) && after_marker) begin
+      data_word = 1'b1;
+      data_index++;
+    end
+    for (int s = 0; s < 4; s++) begin
+      symbol = word[10 * s +: 10];
+      if (set_open && !is_skip(symbol)) begin
+        while (set_skips < 5 && set_added < 2 && fill() < target_bits - HYSTERESIS) begin
+          push_symbol(last_skip);
+          set_skips++;
+          set_added++;
+          skp_added++;
+        end
+        set_open = 1'b0;
+      end
+      if (is_comma(symbol)) begin
+        set_open = 1'b1;
+        set_skips = 0;
+        set_added = 0;
+        set_dropped = 0;
+        push_symbol(symbol);
+      end else if (set_open && is_skip(symbol)) begin
+        last_skip = symbol;
+        if (set_skips >= 1 && set_dropped < 2 && fill() > target_bits + HYSTERESIS) begin
+          set_dropped++;
+          skp_dropped++;
+        end else begin
+          push_symbol(symbol);
+          set_skips++;
+        end
+      end else begin
+        if (data_word && inject_enable)
+          symbol = injected_symbol(symbol, data_index, s);
+        push_symbol(symbol);
+      end
+    end
+  endfunction
+
+  function automatic bit input_bit(longint unsigned position);
+    return input_bits[position % INPUT_BITS];
+  endfunction
+
+  function automatic logic [7:0] input_byte(longint unsigned position);
+    logic [7:0] value;
+    for (int i = 0; i < 8; i++)
+      value[i] = input_bit(position + i);
+    return value;
+  endfunction
+
+  function automatic void forward_raw(int count);
+    for (int i = 0; i < count; i++)
+      push_bit(input_bit(input_head + i));
+    input_head += count;
+  endfunction
+
+  function automatic bit payload_injected(longint unsigned index);
+    while (injection_next < injection_count && longint'(injections[injection_next][63:40]) < index)
+      injection_next++;
+    return injection_next < injection_count && longint'(injections[injection_next][63:40]) == index;
+  endfunction
+
+  // length of the ordered set starting at input_head, 0 when not yet complete, -1 when bad
+  function automatic int ordered_set_bits(output int skip_groups);
+    longint unsigned available;
+    int bytes;
+    available = input_tail - input_head;
+    skip_groups = 0;
+    if (input_byte(input_head + 2) == 8'h1E)
+      return 130;
+    if (input_byte(input_head + 2) != 8'hAA)
+      return -1;
+    bytes = 0;
+    while (2 + 8 * (bytes + 1) <= available && input_byte(input_head + 2 + 8 * bytes) == 8'hAA)
+      bytes++;
+    if (2 + 8 * (bytes + 4) > available)
+      return 0;
+    if (bytes % 4 != 0 || bytes > 20 || input_byte(input_head + 2 + 8 * bytes) != 8'hE1)
+      return -1;
+    skip_groups = bytes / 4;
+    return 2 + 8 * (bytes + 4);
+  endfunction
+
+  // 128b/130b: SKP blocks keep four to twenty 0xAA bytes
+  function automatic void retime_130();
+    int length;
+    int groups;
+    int change;
+    while (input_tail - input_head >= 200) begin
+      // Take output arguments in plain statements: Verilator lost them when the call sat inside
+      // an expression.
+      length = 130;
+      if (input_bit(input_head) == 1'b1 && input_bit(input_head + 1) == 1'b0)
+        length = ordered_set_bits(groups);
+      else if (input_bit(input_head) == input_bit(input_head + 1))
+        length = -1;
+      if (!block_locked) begin
+        if (length > 0) begin
+          good_headers++;
+          if (good_headers >= LOCK_BLOCKS)
+            block_locked = 1'b1;
+          forward_raw(130);
+        end else begin
+          good_headers = 0;
+          forward_raw(1);
+        end
+        continue;
+      end
+      if (input_bit(input_head) == 1'b0 && input_bit(input_head + 1) == 1'b1) begin
+        note_block(BLOCK_DATA);
+        push_bit(1'b0);
+        push_bit(1'b1);
+        for (int i = 0; i < 128; i++) begin
+          bit value;
+          value = input_bit(input_head + 2 + i);
+          if (after_marker && inject_enable && payload_injected(payload_index))
+            value = !value;
+          push_bit(value);
+          payload_index++;
+        end
+        input_head += 130;
+        continue;
+      end
+      if (length <= 0) begin
+        block_locked = 1'b0;
+        good_headers = 0;
+        forward_raw(1);
+        continue;
+      end
+      if (length == 130 && input_byte(input_head + 2) == 8'h1E) begin
+        note_block(BLOCK_MARKER);
+        forward_raw(130);
+        after_marker = 1'b1;
+        payload_index = 0;
+        injection_next = 0;
+        continue;
+      end
+      change = 0;
+      if (fill() > target_bits + HYSTERESIS)
+        change = -((fill() - target_bits) / 32 > 2 ? 2 : (fill() - target_bits) / 32);
+      else if (fill() < target_bits - HYSTERESIS)
+        change = (target_bits - fill()) / 32 > 2 ? 2 : (target_bits - fill()) / 32;
+      if (groups + change < 1)
+        change = 1 - groups;
+      if (groups + change > 5)
+        change = 5 - groups;
+      if (change > 0)
+        skp_added += change;
+      else
+        skp_dropped -= change;
+      note_block(BLOCK_SKP);
+      push_bit(1'b1);
+      push_bit(1'b0);
+      for (int i = 0; i < 4 * (groups + change); i++)
+        push_byte(8'hAA);
+      push_byte(8'hE1);
+      push_byte(8'h00);
+      push_byte(8'h00);
+      push_byte(8'h00);
+      input_head += length;
+    end
+  endfunction
+
+  // PRBS source: 8b/10b words and SKP sets
+  function automatic void source_symbol(logic [7:0] value, logic control);
+    logic [9:0] symbol;
+    logic rd_plus;
+    rd_plus = source_rd_plus;
+    symbol = encode_symbol(value, control, rd_plus);
+    source_rd_plus = rd_plus;
+    push_symbol(symbol);
+  endfunction
+
+  function automatic void source_skip_set(int skips);
+    source_symbol(8'hBC, 1'b1);
+    for (int i = 0; i < skips; i++)
+      source_symbol(8'h1C, 1'b1);
+  endfunction
+
+  function automatic logic [39:0] error_bits(int word_index);
+    while (injection_next < injection_count && int'(injections[injection_next][63:40]) < word_index)
+      injection_next++;
+    if (injection_next < injection_count && int'(injections[injection_next][63:40]) == word_index)
+      return injections[injection_next][39:0];
+    return '0;
+  endfunction
+
+  function automatic void source_unit_8b();
+    int unsigned draw;
+    logic [31:0] data;
+    logic [39:0] errors;
+    if (!source_started || (prbs_words != 0 && words_sent >= prbs_words)) begin
+      source_skip_set(3);
+    end else if (!marker_sent) begin
+      source_symbol(8'h7C, 1'b1);
+      source_symbol(8'h00, 1'b0);
+      source_symbol(8'h00, 1'b0);
+      source_symbol(8'h00, 1'b0);
+      marker_sent = 1'b1;
+      words_since_skp = 0;
+    end else if (words_since_skp == 46) begin
+      draw = next_random(random_state);
+      source_skip_set(1 + int'(draw % 5));
+      words_since_skp = 0;
+    end else begin
+      for (int i = 0; i < 32; i++)
+        data[i] = prbs_step(prbs_state);
+      errors = error_bits(words_sent);
+      data ^= errors[31:0];
+      for (int s = 0; s < 4; s++)
+        source_symbol(data[8 * s +: 8], 1'b0);
+      words_sent++;
+      words_since_skp++;
+    end
+  endfunction
+
+  function automatic void source_scrambled(bit value);
+    bit out;
+    out = value ^ scrambler[38] ^ scrambler[57];
+    scrambler = {scrambler[56:0], out};
+    push_bit(out);
+  endfunction
+
+  // PRBS source: 128b/130b blocks, SKP block length drawn at random
+  function automatic void source_block_130();
+    logic [39:0] errors;
+    int word_index;
+    if (blocks_since_skp == 32) begin
+      int groups;
+      int unsigned draw;
+      draw = next_random(random_state);
+      groups = 1 + int'(draw % 5);
+      note_block(BLOCK_SKP);
+      push_bit(1'b1);
+      push_bit(1'b0);
+      for (int i = 0; i < 4 * groups; i++)
+        push_byte(8'hAA);
+      push_byte(8'hE1);
+      push_byte(8'h00);
+      push_byte(8'h00);
+      push_byte(8'h00);
+      blocks_since_skp = 0;
+    end else if (source_started && !marker_sent) begin
+      note_block(BLOCK_MARKER);
+      push_bit(1'b1);
+      push_bit(1'b0);
+      for (int i = 0; i < 16; i++)
+        push_byte(8'h1E);
+      marker_sent = 1'b1;
+      source_payload = 0;
+    end else begin
+      note_block(BLOCK_DATA);
+      push_bit(1'b0);
+      push_bit(1'b1);
+      for (int i = 0; i < 128; i++) begin
+        bit value;
+        value = 1'b0;
+        if (marker_sent) begin
+          word_index = int'(source_payload / 40);
+          errors = error_bits(word_index);
+          value = prbs_step(prbs_state);
+          value ^= errors[source_payload % 40];
+          source_payload++;
+        end
+        source_scrambled(value);
+      end
+      words_sent = int'(source_payload / 40);
+      blocks_since_skp++;
+    end
+  endfunction
+
+  // input side, on the lane's transmit clock
+  always @(posedge clk_core) begin
+    if (enable && !prbs_source) begin
+      if (shift_strobe != shift_seen) begin
+        shift_seen = shift_strobe;
+        for (int i = 0; i < shift_bits; i++)
+          push_bit(1'b0);
+      end
+      if (mode == 1'b0) begin
+        retime_8b(tx_data);
+      end else begin
+        for (int i = 0; i < 40; i++)
+          input_bits[(input_tail + i) % INPUT_BITS] = tx_data[i];
+        input_tail += 40;
+        retime_130();
+      end
+    end
+    written_shown <= written;
+  end
+
+  // output side, on rx_clk
+  always @(posedge rx_clk) begin
+    logic [39:0] word;
+    if (!enable) begin
+      rx_data <= '0;
+    end else begin
+      if (prbs_source) begin
+        if (!source_started && prbs_go) begin
+          source_started = 1'b1;
+          injection_next = 0;
+        end
+        while (int'(written - taken) < 400) begin
+          if (mode == 1'b0)
+            source_unit_8b();
+          else
+            source_block_130();
+        end
+        written_shown = written;
+      end
+      if (!primed && fill_out() >= target_bits)
+        primed = 1'b1;
+      if (primed && fill_out() >= 40) begin
+        for (int i = 0; i < 40; i++)
+          word[i] = fifo[(taken + i) % FIFO_BITS];
+        while (block_starts.size() != 0 && block_starts[0] < taken + 40) begin
+          void'(block_starts.pop_front());
+          if (block_kinds.pop_front() == BLOCK_MARKER) begin
+            marker_block_out = blocks_out;
+            markers_out++;
+          end
+          blocks_out++;
+        end
+        taken += 40;
+        taken_shown <= taken;
+        rx_data <= word;
+      end else begin
+        if (primed)
+          underflows++;
+        rx_data <= '0;
+      end
+    end
+  end
+
+  initial begin
+    prbs_state = 31'h7FFFFFFF;
+    random_state = 32'h1234_5678;
+    wait (enable);
+    prbs_state = prbs_seed;
+    random_state = random_seed | 32'h1;
+    for (int i = 0; i < shift_bits; i++)
+      push_bit(1'b0);
+  end
+
+endmodule

@@ -1,0 +1,1048 @@
+// Lane testbench: program buffers, far end and the top's side of every lane port
+module pgen_lane_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import lane_tb_pkg::*;
+
+  // The first compare comes two cycles after the release, so a lead of half the queue less
+  // two leaves the queue half full at the first compare.
+  localparam int EXPECT_LEAD = pgen_pkg::EXPECT_DEPTH / 2 - 2;
+
+  // run settings
+  string test_name = "vectors8";
+  string run_name;
+  string case_dir;
+  int ppm = 0;
+  int unsigned seed = 1;
+  real period_ns = 0.941;
+  real rx_period_ns;
+  int unsigned random_state;
+
+  // lane ports
+  logic        clk_core = 1'b0;
+  logic        rx_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        rx_rst_n = 1'b0;
+  logic [2:0]  lane_id = '0;
+  logic [39:0] rx_data;
+  logic        tx_fwd;
+  logic [39:0] tx_data;
+  logic        prog_rd_en;
+  logic        prog_buf;
+  logic [7:0]  prog_addr;
+  logic [127:0] prog_data = '0;
+  logic        cfg_wr_en = 1'b0;
+  logic        cfg_rd_en = 1'b0;
+  logic [5:0]  cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic [31:0] cfg_rdata;
+  logic        cnt_snap = 1'b0;
+  logic        cnt_clear = 1'b0;
+  logic        seq_start = 1'b0;
+  logic        seq_swap;
+  logic        bond_release = 1'b0;
+  logic        bond_ready;
+  logic        fail_rec_valid;
+  logic        fail_rec_ready = 1'b1;
+  logic [63:0] fail_rec_data;
+  logic        stat_locked;
+  logic        stat_running;
+  logic        stat_comparing;
+  logic        stat_fault;
+  logic        scan_en = 1'b0;
+  logic [1:0]  scan_in = '0;
+  logic [1:0]  scan_out;
+
+  pgen_lane dut (
+    .clk_core       (clk_core),
+    .core_rst_n     (core_rst_n),
+    .lane_id        (lane_id),
+    .rx_clk         (rx_clk),
+    .rx_rst_n       (rx_rst_n),
+    .rx_data        (rx_data),
+    .tx_fwd         (tx_fwd),
+    .tx_data        (tx_data),
+    .prog_rd_en     (prog_rd_en),
+    .prog_buf       (prog_buf),
+    .prog_addr      (prog_addr),
+    .prog_data      (prog_data),
+    .cfg_wr_en      (cfg_wr_en),
+    .cfg_rd_en      (cfg_rd_en),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_rdata      (cfg_rdata),
+    .cnt_snap       (cnt_snap),
+    .cnt_clear      (cnt_clear),
+    .seq_start      (seq_start),
+    .seq_swap       (seq_swap),
+    .bond_release   (bond_release),
+    .bond_ready     (bond_ready),
+    .fail_rec_valid (fail_rec_valid),
+    .fail_rec_ready (fail_rec_ready),
+    .fail_rec_data  (fail_rec_data),
+    .stat_locked    (stat_locked),
+    .stat_running   (stat_running),
+    .stat_comparing (stat_comparing),
+    .stat_fault     (stat_fault),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // far end and transmit checker
+  logic far_enable = 1'b0;
+  logic far_mode = 1'b0;
+  logic far_prbs = 1'b0;
+  int   far_target_bits = 240;
+  logic far_shift_strobe = 1'b0;
+  int   far_shift_bits = 0;
+  logic far_inject = 1'b0;
+  logic far_go = 1'b0;
+  int   far_prbs_words = 0;
+  logic [30:0] far_prbs_seed = 31'h7FFFFFFF;
+  int unsigned far_random_seed = 1;
+  logic check_strobe = 1'b0;
+  int   check_stream = -1;
+  int unsigned cycle = 0;
+
+  lane_far_end u_far_end (
+    .clk_core      (clk_core),
+    .rx_clk        (rx_clk),
+    .tx_data       (tx_data),
+    .rx_data       (rx_data),
+    .enable        (far_enable),
+    .mode          (far_mode),
+    .prbs_source   (far_prbs),
+    .target_bits   (far_target_bits),
+    .shift_strobe  (far_shift_strobe),
+    .shift_bits    (far_shift_bits),
+    .inject_enable (far_inject),
+    .prbs_go       (far_go),
+    .prbs_words    (far_prbs_words),
+    .prbs_seed     (far_prbs_seed),
+    .random_seed   (far_random_seed)
+  );
+
+  lane_tx_check u_tx_check (
+    .clk_core   (clk_core),
+    .cycle      (cycle),
+    .tx_data    (tx_data),
+    .prog_rd_en (prog_rd_en),
+    .prog_buf   (prog_buf),
+    .prog_addr  (prog_addr),
+    .mode       (far_mode),
+    .arm_strobe (check_strobe),
+    .arm_stream (check_stream)
+  );
+
+  // case files
+  logic [31:0] params [0:31];
+  logic [39:0] register_writes [0:63];
+  logic [63:0] results [0:8191];
+  logic [127:0] image_file [0:255];
+
+  // program buffers, as the top's two SRAMs of this lane
+  logic [127:0] bank [0:511];
+  logic loaded [0:1] = '{1'b0, 1'b0};
+  logic active_buffer = 1'b0;
+
+  // checks
+  int failures = 0;
+  logic cfg_busy = 1'b0;
+  logic [63:0] records [$];
+  int record_mark = 0;
+  logic [31:0] ctrl_value;
+  int mode;
+  int expect_offset;
+  int eb_low;
+  int eb_target;
+  int eb_high;
+  logic eb_poll = 1'b0;
+  int eb_min = 1000;
+  int eb_max = -1;
+  int eb_samples = 0;
+  int release_cycle = -1;
+  int calibration_round_trip;
+  int loop_passes_seen = 0;
+  int watchdog_cycles = 20000;
+  int lock_block;
+
+  // clocks
+  initial begin
+    real next_edge;
+    next_edge = period_ns / 2.0;
+    forever begin
+      #(next_edge - $realtime);
+      clk_core = ~clk_core;
+      next_edge += period_ns / 2.0;
+    end
+  end
+
+  initial begin
+    real next_edge;
+    wait (rx_period_ns > 0.0);
+    next_edge = rx_period_ns * real'(random_state % 1000) / 1000.0;
+    forever begin
+      #(next_edge - $realtime);
+      rx_clk = ~rx_clk;
+      next_edge += rx_period_ns / 2.0;
+    end
+  end
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  int tx_fwd_edges = 0;
+  always @(posedge tx_fwd)
+    tx_fwd_edges++;
+
+  // program buffer reads and swaps
+  assign seq_swap = loaded[!active_buffer];
+
+  always @(posedge clk_core) begin
+    if (prog_rd_en)
+      prog_data <= bank[{prog_buf, prog_addr}];
+    if (prog_rd_en && prog_buf == 1'b0 && prog_addr == 8'd0)
+      loop_passes_seen <= loop_passes_seen + 1;
+  end
+
+  // a toggle of prog_buf leaves the old buffer idle and empty
+  always @(negedge clk_core)
+    if (prog_buf != active_buffer) begin
+      loaded[active_buffer] = 1'b0;
+      active_buffer = prog_buf;
+    end
+
+  // last rise of bond_ready, as the cycle after which it shows
+  int ready_rise_cycle = -1;
+  logic ready_previous = 1'b0;
+  always @(posedge clk_core) begin
+    if (bond_ready && !ready_previous)
+      ready_rise_cycle <= int'(cycle);
+    ready_previous <= bond_ready;
+  end
+
+  // fail records taken by the top
+  int record_cycles [$];
+  always @(posedge clk_core)
+    if (fail_rec_valid && fail_rec_ready) begin
+      records.push_back(fail_rec_data);
+      record_cycles.push_back(int'(cycle));
+    end
+
+  // elastic buffer level, polled through the register bus
+  initial begin
+    logic [31:0] value;
+    forever begin
+      @(negedge clk_core);
+      if (eb_poll && !cfg_busy) begin
+        cfg_read(REG_EB_FILL, value);
+        eb_samples++;
+        if (int'(value[5:0]) < eb_min)
+          eb_min = int'(value[5:0]);
+        if (int'(value[5:0]) > eb_max)
+          eb_max = int'(value[5:0]);
+      end
+    end
+  end
+
+  function automatic void fail(string text);
+    failures++;
+    if (failures <= 30)
+      $display("BENCH FAIL %s: cycle %0d: %s", run_name, cycle, text);
+  endfunction
+
+  task automatic tick(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic cfg_write(logic [5:0] address, logic [31:0] data);
+    while (cfg_busy)
+      @(negedge clk_core);
+    cfg_busy = 1'b1;
+    @(negedge clk_core);
+    cfg_wr_en = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = data;
+    @(negedge clk_core);
+    cfg_wr_en = 1'b0;
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic cfg_read(logic [5:0] address, output logic [31:0] data);
+    while (cfg_busy)
+      @(negedge clk_core);
+    cfg_busy = 1'b1;
+    @(negedge clk_core);
+    cfg_rd_en = 1'b1;
+    cfg_addr = address;
+    @(negedge clk_core);
+    cfg_rd_en = 1'b0;
+    data = cfg_rdata;
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic pulse_start();
+    @(negedge clk_core);
+    seq_start = 1'b1;
+    @(negedge clk_core);
+    seq_start = 1'b0;
+  endtask
+
+  task automatic pulse_snap();
+    @(negedge clk_core);
+    cnt_snap = 1'b1;
+    @(negedge clk_core);
+    cnt_snap = 1'b0;
+  endtask
+
+  task automatic pulse_clear();
+    @(negedge clk_core);
+    cnt_clear = 1'b1;
+    @(negedge clk_core);
+    cnt_clear = 1'b0;
+  endtask
+
+  task automatic pulse_release();
+    @(negedge clk_core);
+    bond_release = 1'b1;
+    @(negedge clk_core);
+    bond_release = 1'b0;
+  endtask
+
+  task automatic load_case();
+    string path;
+    case_dir = $sformatf("tests/cases/%s", test_name);
+    path = $sformatf("%s/params.hex", case_dir);
+    $readmemh(path, params);
+    for (int i = 0; i < 64; i++)
+      register_writes[i] = {8'hFF, 32'd0};
+    path = $sformatf("%s/regs.hex", case_dir);
+    $readmemh(path, register_writes);
+    if (register_writes[0][39:32] == 8'hFF) begin
+      $display("BENCH FAIL %s: no case files in %s", run_name, case_dir);
+      $finish;
+    end
+    mode = int'(params[P_MODE]);
+    expect_offset = int'(params[P_EXPECT_OFFSET]);
+    lane_id = params[P_LANE_ID][2:0];
+  endtask
+
+  task automatic load_image(int index, int buffer);
+    string path;
+    path = $sformatf("%s/img_%0d.hex", case_dir, index);
+    $readmemh(path, image_file);
+    for (int a = 0; a < 256; a++)
+      bank[buffer * 256 + a] = image_file[a];
+    loaded[buffer] = 1'b1;
+  endtask
+
+  task automatic load_results(int index);
+    string path;
+    for (int i = 0; i < 8192; i++)
+      results[i] = '0;
+    path = $sformatf("%s/res_%0d.hex", case_dir, index);
+    $readmemh(path, results);
+  endtask
+
+  task automatic arm_check(int stream);
+    check_stream = stream;
+    check_strobe = !check_strobe;
+    @(negedge clk_core);
+  endtask
+
+  task automatic configure();
+    for (int i = 0; i < 64 && register_writes[i][39:32] != 8'hFF; i++) begin
+      if (register_writes[i][37:32] == REG_CTRL)
+        ctrl_value = register_writes[i][31:0];
+      if (register_writes[i][37:32] == REG_EB_LEVELS) begin
+        eb_low = int'(register_writes[i][4:0]);
+        eb_target = int'(register_writes[i][12:8]);
+        eb_high = int'(register_writes[i][20:16]);
+      end
+      cfg_write(register_writes[i][37:32], register_writes[i][31:0]);
+    end
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] value;
+    for (int i = 0; i < 64 && register_writes[i][39:32] != 8'hFF; i++) begin
+      cfg_read(register_writes[i][37:32], value);
+      if (value !== register_writes[i][31:0])
+        fail($sformatf("register %02h reads %08h, written %08h", register_writes[i][37:32], value,
+                       register_writes[i][31:0]));
+    end
+  endtask
+
+  task automatic wait_lock(int limit);
+    int waited;
+    waited = 0;
+    while (!stat_locked && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    lock_block = u_far_end.blocks_out;
+    if (!stat_locked)
+      fail($sformatf("receive side not locked after %0d cycles", limit));
+  endtask
+
+  task automatic clear_sticky();
+    logic [31:0] status;
+    cfg_write(REG_STATUS, STICKY_BITS);
+    cfg_read(REG_STATUS, status);
+    if ((status & STICKY_BITS) != 0)
+      fail($sformatf("sticky STATUS bits %05h still set after the w1c write", status & STICKY_BITS));
+    tick(2);
+    if (stat_fault)
+      fail("stat_fault high with no sticky fault");
+  endtask
+
+  // reset, far end, registers and lock
+  task automatic setup();
+    int edges;
+    load_case();
+    far_mode = mode[0];
+    far_prbs = params[P_FAR_KIND] == 1;
+    far_shift_bits = int'(params[P_OFFSET_FIRST]);
+    far_prbs_words = int'(params[P_PRBS_WORDS]);
+    far_prbs_seed = params[P_PRBS_SEED][30:0];
+    far_random_seed = seed * 32'h9E37_79B9 + 1;
+    far_target_bits = 240;
+    tick(8);
+    core_rst_n = 1'b1;
+    #(rx_period_ns * 3.3);
+    rx_rst_n = 1'b1;
+    tick(4);
+    far_enable = 1'b1;
+    configure();
+    check_registers();
+
+    // forwarded clock runs with the core clock
+    edges = tx_fwd_edges;
+    tick(100);
+    edges = tx_fwd_edges - edges;
+    if (edges < 99 || edges > 101)
+      fail($sformatf("tx_fwd gave %0d edges in 100 core cycles", edges));
+
+    wait_lock(20000);
+    tick(300);
+    clear_sticky();
+  endtask
+
+  // Calibration: a short program with no expected words measures the round trip from the
+  // transmit pin to the deskew head. The far end then takes up the difference to the
+  // program's expect offset, and the start is repeated until the round trip fits.
+  task automatic calibrate();
+    int ready_cycle;
+    int ready_cycles;
+    int spacing;
+    int shift;
+    int waited;
+    load_image(0, 0);
+    loaded[1] = 1'b0;
+    for (int round = 0; round < 4; round++) begin
+      arm_check(0);
+      pulse_start();
+      waited = 0;
+      while (!bond_ready && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (!bond_ready) begin
+        fail("bond_ready never rose in the calibration start");
+        return;
+      end
+      ready_cycle = int'(cycle);
+      ready_cycles = 0;
+      while (bond_ready && ready_cycles < 40) begin
+        @(negedge clk_core);
+        ready_cycles++;
+      end
+      if (mode == 0 ? ready_cycles != 8 : (ready_cycles < 8 || ready_cycles > 9))
+        fail($sformatf("bond_ready held %0d cycles before the deskew FIFO overflowed, eight words fit behind the marker",
+                       ready_cycles));
+      wait (u_tx_check.state == 3 || u_tx_check.state == 0);
+      calibration_round_trip = ready_cycle - u_tx_check.vector_edge[0];
+      spacing = u_tx_check.vector_edge[expect_offset] - u_tx_check.vector_edge[0];
+      shift = spacing + EXPECT_LEAD - 4 - calibration_round_trip;
+      $display("calibration: marker at the deskew head %0d cycles after vector 0, expect offset %0d cycles, far end adds %0d",
+               calibration_round_trip, spacing, shift);
+      tick(20);
+      check_sticky_set(ST_DESKEW_OVERFLOW, "deskew overflow after a start with no release");
+      if (far_target_bits + 40 * shift < 120)
+        fail($sformatf("round trip of %0d cycles is longer than the program's expect offset", calibration_round_trip));
+      if (shift >= -1 && shift <= 1)
+        break;
+      far_target_bits = far_target_bits + 40 * shift;
+      if (far_target_bits < 120)
+        far_target_bits = 120;
+      settle_far_end();
+    end
+    clear_sticky();
+  endtask
+
+  task automatic settle_far_end();
+    int waited;
+    waited = 0;
+    while (waited < 8000 && (u_far_end.fill_bits > far_target_bits + 50 || u_far_end.fill_bits < far_target_bits - 50)) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 8000)
+      fail($sformatf("far end did not reach its latency target (%0d bits, holds %0d)", far_target_bits, u_far_end.fill_bits));
+    tick(40);
+  endtask
+
+  task automatic check_sticky_set(int bit_index, string what);
+    logic [31:0] status;
+    cfg_read(REG_STATUS, status);
+    if (!status[bit_index])
+      fail($sformatf("STATUS bit %0d (%s) not set, STATUS %08h", bit_index, what, status));
+  endtask
+
+  // The main start: the first expected word enters half an expect queue before the release
+  // and the marker has one to six words behind it then. A start that misses this is left to run
+  // out unreleased, the far end's latency is corrected by the miss, and it starts again.
+  task automatic play(int stream, logic swap, logic inject);
+    int start_cycle;
+    int vector_cycle;
+    int ready_cycle;
+    int miss;
+    logic placed;
+    far_inject = inject;
+    placed = 1'b0;
+    for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
+      record_mark = records.size();
+      arm_check(stream);
+      if (!swap || attempt > 0)
+        loaded[!active_buffer] = 1'b0;
+      pulse_start();
+      start_cycle = int'(cycle);
+      forever begin
+        @(negedge clk_core);
+        if (u_tx_check.state == 0 || u_tx_check.state == 3) begin
+          fail("the program never reached its first expected word");
+          return;
+        end
+        if (u_tx_check.vectors_seen <= expect_offset)
+          continue;
+        vector_cycle = u_tx_check.vector_edge[expect_offset];
+        ready_cycle = ready_rise_cycle >= start_cycle ? ready_rise_cycle : -1;
+        if (ready_cycle >= 0 || int'(cycle) >= vector_cycle + 30)
+          break;
+      end
+      miss = ready_cycle < 0 ? -30 : vector_cycle - ready_cycle;
+      if (miss >= 1 - EXPECT_LEAD && miss <= 6 - EXPECT_LEAD && int'(cycle) <= vector_cycle + EXPECT_LEAD - 1) begin
+        placed = 1'b1;
+        while (int'(cycle) < vector_cycle + EXPECT_LEAD - 1)
+          @(negedge clk_core);
+      end else begin
+        $display("start %0d: marker at the deskew head %0d cycles off the first expected word, far end moves %0d cycles",
+                 attempt, -miss, miss);
+        wait_done(100);
+        far_target_bits = far_target_bits + 40 * (miss + EXPECT_LEAD - 4);
+        if (far_target_bits < 120)
+          far_target_bits = 120;
+        settle_far_end();
+        clear_sticky();
+      end
+    end
+    if (!placed) begin
+      fail("no start put the marker at the deskew head in time for the release");
+      return;
+    end
+    bond_release = 1'b1;
+    @(negedge clk_core);
+    bond_release = 1'b0;
+    release_cycle = int'(cycle);
+    $display("release: marker at the deskew head %0d cycles and first expected word %0d cycles before the release",
+             release_cycle - ready_rise_cycle, release_cycle - vector_cycle);
+    if (!bond_ready)
+      fail("bond_ready low when bond_release arrived");
+    tick(3);
+    if (!stat_comparing)
+      fail("stat_comparing low after a release with the marker at the deskew head");
+    if (!stat_running)
+      fail("stat_running low while the program plays");
+  endtask
+
+  task automatic wait_done(int drain);
+    wait (u_tx_check.state == 3 || u_tx_check.state == 0);
+    tick(drain);
+    if (stat_running)
+      fail("stat_running still high after the program ended");
+  endtask
+
+  task automatic read_counters(output logic [47:0] bits, output logic [47:0] bit_errors,
+                               output logic [47:0] word_errors, output logic overflow,
+                               output logic [31:0] lost);
+    logic [31:0] low;
+    logic [31:0] high;
+    pulse_snap();
+    tick(2);
+    cfg_read(REG_CNT_BITS_LO, low);
+    cfg_read(REG_CNT_BITS_HI, high);
+    bits = {high[15:0], low};
+    cfg_read(REG_CNT_BITERR_LO, low);
+    cfg_read(REG_CNT_BITERR_HI, high);
+    bit_errors = {high[15:0], low};
+    cfg_read(REG_CNT_WORDERR_LO, low);
+    cfg_read(REG_CNT_WORDERR_HI, high);
+    word_errors = {high[15:0], low};
+    overflow = high[31];
+    cfg_read(REG_FAIL_LOST, lost);
+  endtask
+
+  logic [47:0] last_bits;
+
+  task automatic check_results(int index, logic exact_bits);
+    logic [47:0] bits;
+    logic [47:0] bit_errors;
+    logic [47:0] word_errors;
+    logic overflow;
+    logic [31:0] lost;
+    logic [31:0] status;
+    int expected_records;
+    load_results(index);
+    read_counters(bits, bit_errors, word_errors, overflow, lost);
+    last_bits = bits;
+    if (exact_bits && bits !== results[R_BITS][47:0])
+      fail($sformatf("bits compared %0d, model %0d", bits, results[R_BITS][47:0]));
+    if (bit_errors !== results[R_BIT_ERRORS][47:0])
+      fail($sformatf("bit errors %0d, model %0d", bit_errors, results[R_BIT_ERRORS][47:0]));
+    if (word_errors !== results[R_WORD_ERRORS][47:0])
+      fail($sformatf("word errors %0d, model %0d", word_errors, results[R_WORD_ERRORS][47:0]));
+    if (overflow !== results[R_OVERFLOW][0])
+      fail($sformatf("counter overflow bit %0d, model %0d", overflow, results[R_OVERFLOW][0]));
+    if (lost !== results[R_FAIL_LOST][31:0])
+      fail($sformatf("FAIL_LOST %0d, model %0d", lost, results[R_FAIL_LOST][31:0]));
+    expected_records = int'(results[R_RECORDS]);
+    if (records.size() - record_mark != expected_records)
+      fail($sformatf("%0d fail records taken, model %0d", records.size() - record_mark, expected_records));
+    for (int i = 0; i < expected_records && record_mark + i < records.size(); i++)
+      if (records[record_mark + i] !== results[R_FIRST_RECORD + i]) begin
+        fail($sformatf("fail record %0d taken in cycle %0d is %016h, model %016h", i,
+                       record_cycles[record_mark + i], records[record_mark + i], results[R_FIRST_RECORD + i]));
+        break;
+      end
+    cfg_read(REG_STATUS, status);
+    if (((status ^ results[R_STICKY_VALUE][31:0]) & results[R_STICKY_MASK][31:0]) != 0)
+      fail($sformatf("STATUS %08h, model sticky bits %05h", status, results[R_STICKY_VALUE][31:0]));
+    tick(2);
+    if (stat_fault !== ((status & STICKY_BITS) != 0))
+      fail($sformatf("stat_fault %0d with STATUS %08h", stat_fault, status));
+    $display("counters: bits %0d, bit errors %0d, word errors %0d, records %0d, lost %0d",
+             bits, bit_errors, word_errors, records.size() - record_mark, lost);
+  endtask
+
+  // records taken before an interrupted start must be the model's first ones
+  task automatic check_record_prefix(int index);
+    load_results(index);
+    for (int i = record_mark; i < records.size(); i++)
+      if (i - record_mark >= int'(results[R_RECORDS]) || records[i] !== results[R_FIRST_RECORD + i - record_mark])
+        fail($sformatf("fail record %0d before the reset is %016h, not the model's", i - record_mark, records[i]));
+  endtask
+
+  // Adds start only at a SKP word and refill to TARGET. Until the next one the fill can
+  // lose a 24-byte SKP block (four words of write gap), half a word of -5,300 ppm, a word
+  // of read phase and the word still crossing into EB_FILL, so the floor is TARGET - 7.
+  // Drops act above HIGH at a SKP word, which leaves two words over HIGH at most.
+  task automatic check_eb_band();
+    int floor_level;
+    int ceiling_level;
+    eb_poll = 1'b0;
+    tick(4);
+    floor_level = eb_target - 7 > 1 ? eb_target - 7 : 1;
+    ceiling_level = eb_high + 2;
+    $display("elastic buffer fill %0d..%0d over %0d samples, band %0d..%0d", eb_min, eb_max, eb_samples,
+             floor_level, ceiling_level);
+    $display("FIGURE eb_fill_min %0d", eb_min);
+    $display("FIGURE eb_fill_max %0d", eb_max);
+    if (eb_samples < 10 || eb_min < floor_level || eb_max > ceiling_level)
+      fail($sformatf("elastic buffer fill %0d..%0d outside %0d..%0d", eb_min, eb_max, floor_level, ceiling_level));
+  endtask
+
+  task automatic check_far_end_followed();
+    if (ppm > 0 && u_far_end.skp_added == 0)
+      fail("far end added no SKP although its clock is fast");
+    if (ppm < 0 && u_far_end.skp_dropped == 0)
+      fail("far end dropped no SKP although its clock is slow");
+    if (u_far_end.underflows != 0)
+      fail($sformatf("far end ran dry %0d times", u_far_end.underflows));
+    $display("far end: %0d SKP added, %0d dropped (%s)", u_far_end.skp_added, u_far_end.skp_dropped,
+             mode == 0 ? "K28.0 symbols" : "groups of four 0xAA");
+  endtask
+
+  task automatic report_tx();
+    real gbps;
+    gbps = 40.0 * real'(u_tx_check.matched_words) / (u_tx_check.last_check_ns - u_tx_check.first_check_ns + period_ns);
+    $display("transmit: %0d words checked, %0d matched, vector latency %0d..%0d cycles",
+             u_tx_check.checked_words, u_tx_check.matched_words, u_tx_check.latency_min, u_tx_check.latency_max);
+    $display("FIGURE tx_latency_cycles %0d", u_tx_check.latency_max);
+    if (test_name == "workload")
+      $display("FIGURE lane_gbps %0.2f", gbps);
+  endtask
+
+  // payload the comparator counts, between two snapshots while the long loop plays
+  task automatic measure_compare_rate();
+    logic [47:0] bits;
+    logic [47:0] bit_errors;
+    logic [47:0] word_errors;
+    logic overflow;
+    logic [31:0] lost;
+    logic [47:0] first_bits;
+    real first_ns;
+    tick(2000);
+    read_counters(first_bits, bit_errors, word_errors, overflow, lost);
+    first_ns = $realtime;
+    tick(10000);
+    read_counters(bits, bit_errors, word_errors, overflow, lost);
+    $display("FIGURE lane_compare_gbps %0.2f", real'(bits - first_bits) / ($realtime - first_ns));
+  endtask
+
+  // loopback programs: literal, repeats, nested loops, PRBS fill
+  task automatic run_vectors();
+    setup();
+    calibrate();
+    load_image(1, 1);
+    eb_poll = 1'b1;
+    play(1, 1'b1, 1'b1);
+    if (test_name == "workload")
+      measure_compare_rate();
+    wait_done(200);
+    check_eb_band();
+    check_results(1, 1'b1);
+    check_far_end_followed();
+    report_tx();
+  endtask
+
+  // a program that swaps buffers at its end and then loops on the other buffer
+  task automatic run_long();
+    int passes;
+    setup();
+    calibrate();
+    passes = int'(params[P_LOOP_PASSES]);
+    load_image(1, 1);
+    eb_poll = 1'b1;
+    play(1, 1'b1, 1'b1);
+    cfg_write(REG_CTRL, ctrl_value | CTRL_LOOP_PROGRAM);
+    load_image(2, 0);
+    loop_passes_seen = 0;
+    wait (loop_passes_seen >= passes || u_tx_check.state != 2);
+    cfg_write(REG_CTRL, ctrl_value);
+    wait_done(200);
+    check_eb_band();
+    check_results(1, 1'b1);
+    check_far_end_followed();
+    report_tx();
+  endtask
+
+  // each of the five 128b/130b block phases between lock and marker
+  task automatic run_phases();
+    int start_block;
+    int blocks_to_marker;
+    int residue;
+    int wanted;
+    logic [4:0] covered;
+    int segment;
+    int seen_markers;
+    setup();
+    calibrate();
+    load_image(1, 1);
+    covered = '0;
+    blocks_to_marker = 40;
+    for (segment = 0; segment < 16 && covered != 5'b11111; segment++) begin
+      if (segment > 0) begin
+        far_shift_bits = 7 + 9 * segment;
+        rx_reset(far_shift_bits);
+        wait_lock(20000);
+        tick(200);
+        clear_sticky();
+      end
+      pulse_clear();
+      wanted = 0;
+      while (covered[wanted])
+        wanted++;
+      while ((u_far_end.blocks_out + blocks_to_marker - lock_block) % 5 != wanted)
+        @(negedge clk_core);
+      start_block = u_far_end.blocks_out;
+      seen_markers = u_far_end.markers_out;
+      play(1, segment == 0, 1'b1);
+      wait (u_far_end.markers_out != seen_markers);
+      residue = (u_far_end.marker_block_out - lock_block) % 5;
+      // a start that had to be repeated says nothing about the next first start
+      if (u_far_end.marker_block_out - start_block < blocks_to_marker || segment == 0)
+        blocks_to_marker = u_far_end.marker_block_out - start_block;
+      covered[residue] = 1'b1;
+      $display("segment %0d: far-end offset %0d bits, marker %0d blocks after lock (phase %0d)", segment,
+               far_shift_bits, u_far_end.marker_block_out - lock_block, residue);
+      wait_done(200);
+      check_results(1, 1'b1);
+    end
+    if (covered != 5'b11111)
+      fail($sformatf("lock-to-marker phases covered %05b, not all five", covered));
+    report_tx();
+  endtask
+
+  task automatic rx_reset(int shift);
+    #(rx_period_ns * real'(random_state % 97) / 97.0);
+    rx_rst_n = 1'b0;
+    far_shift_bits = shift;
+    far_shift_strobe = !far_shift_strobe;
+    #(rx_period_ns * 25.3);
+    rx_rst_n = 1'b1;
+  endtask
+
+  task automatic run_reset_core();
+    setup();
+    calibrate();
+    load_image(1, 1);
+    play(1, 1'b1, 1'b1);
+    tick(400);
+
+    // reset alone, with a write and a start that must have no effect
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    cfg_wr_en = 1'b1;
+    cfg_addr = REG_SKP_INTERVAL;
+    cfg_wdata = 32'd99;
+    seq_start = 1'b1;
+    @(negedge clk_core);
+    cfg_wr_en = 1'b0;
+    seq_start = 1'b0;
+    check_stream = -1;
+    check_strobe = !check_strobe;
+    tick(4);
+    check_record_prefix(1);
+    records.delete();
+    record_cycles.delete();
+    record_mark = 0;
+    core_rst_n = 1'b1;
+    cfg_rd_en = 1'b1;
+    cfg_addr = REG_SKP_INTERVAL;
+    @(negedge clk_core);
+    cfg_rd_en = 1'b0;
+    if (cfg_rdata !== 32'd46)
+      fail($sformatf("SKP_INTERVAL read in the first cycle after the core reset gives %0d, reset value 46", cfg_rdata));
+    if (stat_running || stat_comparing)
+      fail("sequencer running or comparing after the core reset");
+    loaded[0] = 1'b0;
+    loaded[1] = 1'b0;
+    active_buffer = 1'b0;
+
+    configure();
+    wait_lock(20000);
+    tick(300);
+    clear_sticky();
+    pulse_clear();
+    load_image(1, 0);
+    loaded[1] = 1'b0;
+    play(2, 1'b0, 1'b1);
+    wait_done(200);
+    check_results(1, 1'b1);
+    report_tx();
+  endtask
+
+  task automatic run_reset_rx();
+    setup();
+    calibrate();
+    load_image(1, 1);
+    play(1, 1'b1, 1'b1);
+    tick(400);
+
+    rx_reset(int'(params[P_OFFSET_SECOND]));
+    @(negedge clk_core);
+    cfg_rd_en = 1'b1;
+    cfg_addr = REG_STATUS;
+    @(negedge clk_core);
+    cfg_rd_en = 1'b0;
+    if (cfg_rdata[ST_LOCKED] !== 1'b0)
+      fail($sformatf("STATUS read in the first cycle after the rx reset shows locked (%08h)", cfg_rdata));
+    tick(6);
+    if (stat_comparing)
+      fail("still comparing after the receive side was reset");
+
+    wait_done(100);
+    wait_lock(20000);
+    tick(300);
+    check_sticky_set(ST_EB_RESTART, "EB restart after rx_rst_n");
+    check_sticky_set(ST_EXPECT_OVERRUN, "expected words kept arriving while nothing was compared");
+    check_record_prefix(1);
+    if (bond_ready)
+      fail("bond_ready high after the rx reset with no new marker");
+    clear_sticky();
+    pulse_clear();
+    play(1, 1'b0, 1'b1);
+    wait_done(200);
+    check_results(1, 1'b1);
+    report_tx();
+  endtask
+
+  task automatic run_saturate();
+    logic [31:0] load_values [0:5];
+    logic [47:0] bits;
+    logic [47:0] bit_errors;
+    logic [47:0] word_errors;
+    logic overflow;
+    logic [31:0] lost;
+    setup();
+    calibrate();
+    pulse_clear();
+    for (int i = 0; i < 6; i++)
+      cfg_write(REG_CNT_BITS_LO + 6'(i), params[P_PRESET_BITS_LO + i]);
+    read_counters(bits, bit_errors, word_errors, overflow, lost);
+    if (bits !== {params[P_PRESET_BITS_LO + 1][15:0], params[P_PRESET_BITS_LO]}
+        || bit_errors !== {params[P_PRESET_BITS_LO + 3][15:0], params[P_PRESET_BITS_LO + 2]}
+        || word_errors !== {params[P_PRESET_BITS_LO + 5][15:0], params[P_PRESET_BITS_LO + 4]})
+      fail($sformatf("counters read %012h %012h %012h after the preset writes", bits, bit_errors, word_errors));
+    load_image(1, 1);
+    play(1, 1'b1, 1'b1);
+    wait_done(200);
+    check_results(1, 1'b1);
+    check_sticky_set(ST_COUNTER_OVERFLOW, "counter overflow");
+
+    pulse_clear();
+    read_counters(bits, bit_errors, word_errors, overflow, lost);
+    if (bits != 0 || bit_errors != 0 || word_errors != 0 || overflow)
+      fail($sformatf("cnt_clear left %0d %0d %0d overflow %0d", bits, bit_errors, word_errors, overflow));
+    for (int i = 0; i < 6; i++) begin
+      load_values[i] = 32'h1357_9BDF ^ (32'h1111_1111 * i);
+      cfg_write(REG_CNT_BITS_LO + 6'(i), load_values[i]);
+    end
+    read_counters(bits, bit_errors, word_errors, overflow, lost);
+    if (bits !== {load_values[1][15:0], load_values[0]} || bit_errors !== {load_values[3][15:0], load_values[2]}
+        || word_errors !== {load_values[5][15:0], load_values[4]})
+      fail($sformatf("counters read %012h %012h %012h after the load writes", bits, bit_errors, word_errors));
+    report_tx();
+  endtask
+
+  task automatic run_fail_lost();
+    logic [47:0] bits;
+    logic [47:0] bit_errors;
+    logic [47:0] word_errors;
+    logic overflow;
+    logic [31:0] lost;
+    setup();
+    calibrate();
+    load_image(1, 1);
+    fail_rec_ready = 1'b0;
+    play(1, 1'b1, 1'b0);
+    wait_done(200);
+    fail_rec_ready = 1'b1;
+    tick(20);
+    check_results(1, 1'b1);
+
+    pulse_clear();
+    read_counters(bits, bit_errors, word_errors, overflow, lost);
+    if (lost != 0)
+      fail($sformatf("FAIL_LOST %0d after cnt_clear", lost));
+
+    // a release with no marker at the deskew head is late
+    clear_sticky();
+    arm_check(1);
+    loaded[!active_buffer] = 1'b0;
+    pulse_start();
+    pulse_release();
+    tick(8);
+    check_sticky_set(ST_LATE, "late release");
+    if (stat_comparing)
+      fail("comparing after a late release");
+    wait_done(200);
+    read_counters(bits, bit_errors, word_errors, overflow, lost);
+    if (bits != 0)
+      fail($sformatf("%0d bits compared after a late release", bits));
+    report_tx();
+  endtask
+
+  // a far end that sends its own PRBS31 on its own clock
+  task automatic run_prbs();
+    logic [47:0] bits;
+    logic [47:0] bit_errors;
+    logic [47:0] word_errors;
+    logic overflow;
+    logic [31:0] lost;
+    int waited;
+    int words_at_snap;
+    setup();
+    eb_poll = 1'b1;
+    far_go = 1'b1;
+    waited = 0;
+    while (!bond_ready && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!bond_ready)
+      fail("no marker from the far end at the deskew head");
+    tick(2);
+    bond_release = 1'b1;
+    @(negedge clk_core);
+    bond_release = 1'b0;
+    tick(3);
+    if (!stat_comparing)
+      fail("stat_comparing low after the release");
+    if (far_prbs_words != 0) begin
+      wait (u_far_end.words_sent >= far_prbs_words);
+      tick(300);
+      check_eb_band();
+      check_results(0, 1'b1);
+    end else begin
+      wait (u_far_end.words_sent >= 5000);
+      check_eb_band();
+      words_at_snap = u_far_end.words_sent;
+      check_results(0, 1'b0);
+      if (last_bits > 48'(40 * words_at_snap) || last_bits < 48'(40 * (words_at_snap - 80)))
+        fail($sformatf("%0d bits compared with %0d words sent", last_bits, words_at_snap));
+    end
+    $display("far end: %0d PRBS words sent", u_far_end.words_sent);
+  endtask
+
+  // watchdog
+  initial begin
+    wait (rx_period_ns > 0.0);
+    #1;
+    wait (cycle > watchdog_cycles);
+    $display("BENCH FAIL %s: watchdog after %0d cycles", run_name, cycle);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("ppm=%d", ppm));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    run_name = $sformatf("test=%s,ppm=%0d", test_name, ppm);
+    if ($test$plusargs("seed="))
+      run_name = $sformatf("%s,seed=%0d", run_name, seed);
+    random_state = seed * 32'h2545_F491 + 32'h1234_5677;
+    random_state = next_random(random_state);
+    case (test_name)
+      "workload": watchdog_cycles = 60000;
+      "long130": watchdog_cycles = 30000;
+      "phases": watchdog_cycles = 40000;
+      default: watchdog_cycles = 20000;
+    endcase
+    rx_period_ns = period_ns / (1.0 + real'(ppm) * 1.0e-6);
+
+    case (test_name)
+      "vectors8", "workload": run_vectors();
+      "long130": run_long();
+      "phases": run_phases();
+      "reset_core": run_reset_core();
+      "reset_rx": run_reset_rx();
+      "saturate": run_saturate();
+      "fail_lost": run_fail_lost();
+      "prbs8", "prbs130": run_prbs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    failures += u_tx_check.errors;
+    tick(4);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failures", run_name, failures);
+    $finish;
+  end
+
+endmodule
