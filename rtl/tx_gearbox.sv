@@ -143,7 +143,7 @@ module tx_gearbox (
 
   always_comb begin
     for (int j = 0; j < 39; j++) begin
-      remainder[j] = stream[7'(j) + 7'(take_q)];
+      remainder[j] = (7'(j) + 7'(take_q) < 7'(STREAM)) ? stream[7'(j) + 7'(take_q)] : 1'b0;
     end
   end
 
