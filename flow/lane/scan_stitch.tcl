@@ -1,0 +1,64 @@
+# Scan chains: one for each clock domain, stitched along a serpentine through the placed scan flops
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {int(4 * $row_height * $dbu)}]
+
+# The net on an instance pin, made if the pin has none
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+foreach {clock index} $scan_chains {
+  # Scan flops of this clock, in bands of four rows, west to east and back
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set key [expr {$row % 2 ? -$x : $x}]
+    lappend flops [list $row $key $inst]
+  }
+  set flops [lsort -integer -index 1 $flops]
+  set flops [lsort -integer -index 0 $flops]
+
+  # scan_in, through the flops, to scan_out
+  set port_in [$block findBTerm "scan_in\[$index\]"]
+  set previous [$port_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+    $port_in connect $previous
+  }
+  foreach entry $flops {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $previous
+    set previous [pin_net $inst QN]
+  }
+
+  # The RTL ties scan_out low through a port buffer: that buffer now takes the last flop
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set driver ""
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "scan_out\[$index\] is not driven by a port buffer"
+  }
+  set tie_net [[$driver findITerm A] getNet]
+  [$driver findITerm A] connect $previous
+  if {[llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  puts "Scan chain $index ($clock): [llength $flops] flops"
+}
