@@ -102,10 +102,10 @@ $(LANE)/equiv.sha: $(LANE)/3_2_detail_place.odb $(LANE)/synth/reference.v tools/
 $(LANE)/equiv/pass: $(LANE)/equiv.sha
 	python3 tools/equiv_job.py --folder $(EQUIV)/rtl --netlist $(LANE_NETLIST) --reference $(LANE)/synth/reference.v \
 		--reset core_rst_n=0 rx_rst_n=0 $(EQUIV_ARGS)
-	$(call equivalence,$(EQUIV)/rtl/job.yaml,$(EQUIV)/rtl/eqcheck.log)
+	$(call equivalence,$(EQUIV)/rtl/job.yaml,$(EQUIV)/rtl/equivalence.log)
 	python3 tools/equiv_job.py --folder $(EQUIV)/layout --netlist $(LANE)/3_2_detail_place.v --golden $(LANE_NETLIST) \
 		$(EQUIV_ARGS)
-	$(call equivalence,$(EQUIV)/layout/job.yaml,$(EQUIV)/layout/eqcheck.log)
+	$(call equivalence,$(EQUIV)/layout/job.yaml,$(EQUIV)/layout/equivalence.log)
 	touch $@
 equiv: $(LANE)/equiv/pass
 
