@@ -148,11 +148,11 @@ named by their plusargs.
      - an expect queue that starts empty at the compare start cannot take received words that
        arrive early (128b/130b gearbox stall, SKP drop at +300 ppm)
      - serious
-     - the program author places the first expected word so that it enters the queue four
-       cycles before the release, and the queue starts half full. The offset is stated in the
-       interface document
+     - the program author places the first expected word so that it enters the queue
+       ahead of the release, and the queue starts half full. The offset (now 6 cycles, see
+       S4) is stated in the interface document
      - lane bench, runs ``test=vectors8,ppm=300`` and ``test=long130,ppm=300``, which release
-       with four words queued
+       with the lead placed
    * - S3
      - every 128b/130b SKP block (130 line bits, about 3.2 word times) becomes one SKP word,
        so the buffer loses about 2.2 words a block and underflows after a few blocks at 0 ppm
@@ -160,3 +160,16 @@ named by their plusargs.
      - serious
      - the elastic buffer repeats SKP words until its fill is back at TARGET
      - lane bench, run ``test=long130,ppm=0`` (fill band checked)
+   * - S4
+     - with the fixes of S2 and S3 in place, an 8-word expect queue with a four-word lead
+       still over- and underruns in 128b/130b loopback: a SKP block stops expected words for
+       three to four cycles, and the elastic buffer's refill a round trip later stops
+       compares for up to eight, so the level swings by about ten words. Found by the lane
+       bench, not by reading the plan
+     - serious
+     - the expect queue is 16 words and the first expected word leads the release by 6
+       cycles, which leaves 8 words queued at the first compare. The deskew FIFO keeps its
+       release depth while comparing, so the words it held cannot drain away in the
+       buffer's pauses and eat the margin
+     - lane bench, runs ``test=workload,ppm=0``, ``test=long130,ppm=300``,
+       ``test=long130,ppm=-5300`` and ``test=phases,ppm=300,seed=3``

@@ -666,8 +666,8 @@ The relations below hold on every lane at once. R is the edge at which the lanes
      - ``bond_release`` at R = S + ``BOND_START``. The top samples ``bond_ready`` for
        ``BOND_STATUS`` at R
    * - ``bond_release`` at R, lane ready
-     - marker popped at R + 1, together with the word behind it if one is there, which is
-       compared at R + 1 as index 0. ``stat_comparing`` high after R + 1
+     - marker popped at R + 1. The first word behind it is compared at R + 2 as index 0,
+       or later if no word arrives then. ``stat_comparing`` high after R + 1
    * - ``bond_release`` at R, lane not ready
      - late or deskew-overflow pulse at R + 1, sticky bit after R + 2, ``stat_fault`` after
        R + 3
@@ -699,12 +699,13 @@ The relations below hold on every lane at once. R is the edge at which the lanes
    * - ``IRQ_STATUS`` bit set at edge X with its enable set
      - core-side interrupt at X + 1, ``irq`` after two more ``pclk`` edges
 
-Program authors place expected words for a four-word lead at the release. The first
-expected word must be written into the queue at R - 3, four edges before the first compare
-at R + 1, so that the queue holds four words, half its depth, when compares begin. A vector
-read at E0 reaches the queue at E0 + 7, so that vector is read at E0 = R - 10. In 8b/10b mode
-vector n of the program (counted from 0) is read at S + 4 + n plus one cycle for every SKP
-slot before it, which gives ``BOND_START`` = n + 14 plus those SKP slots.
+Program authors place expected words so that the 16-word expect queue is about half full
+when compares begin. The first expected word must be written into the queue at R - 5, so
+that seven words are queued at the first compare at R + 2 and an eighth arrives in that
+cycle. A vector read at E0 reaches the queue at E0 + 7, so that vector is read at
+E0 = R - 12. In 8b/10b mode vector n of the program (counted from 0) is read at S + 4 + n plus
+one cycle for every SKP slot before it, which gives ``BOND_START`` = n + 16 plus those SKP
+slots.
 
 
 Where requests meet

@@ -397,18 +397,15 @@ has not overflowed. A marker that arrives up to 7 words before the release fits.
 word behind the marker is an overflow, which empties the FIFO and is reported at once. The
 lane then waits for the next marker, which clears the overflow.
 
-At the release a ready lane pops the marker and hands the word behind it to the comparator
-in the same cycle, so the first compare follows the release without a gap. The FIFO then
-passes one word a cycle. A lane whose marker is late or whose FIFO overflowed
+At the release a ready lane pops the marker. From then on a word leaves the FIFO only when
+a word arrives from the elastic buffer, and an empty FIFO passes the arriving word straight
+on. The FIFO therefore keeps the depth it had at the release, and every lane delays its
+stream by the words it held, which is what lines the eight lanes up. The first compare
+comes two cycles after the release reaches the lane pin (the pin register, then the first
+word through the FIFO). A lane whose marker is late or whose FIFO overflowed
 records that in its status, is not compared and stays parked until the next start. The top
 only gathers ``bond_ready`` as status. The PRBS31 check starts the same way, so a far end
 that sends its own PRBS31 also sends a marker ahead of it.
-
-In 128b/130b mode the FIFO keeps passing a word in the elastic buffer's pause cycles while
-it holds any, so the words held behind the marker at the release drain away, one every 65
-cycles. A lane that held k words then compares up to k - 1 words earlier than at the
-release, relative to its expected words. A release placed just after the latest lane's
-marker keeps k as small as the lane skew allows.
 
 Compare
 ~~~~~~~
@@ -416,7 +413,7 @@ Compare
 Compare follows the tester's vector model, which needs a far end that loops the tester's
 own words back. A vector carries what is driven and what is expected in the same tester
 cycle, and the program author places expected words at the calibrated round-trip latency.
-Expected words, with their masks resolved, enter an 8-word expect queue from ``seq_start``
+Expected words, with their masks resolved, enter a 16-word expect queue from ``seq_start``
 on. Transmit SKP slots carry no expected word and received SKP words and markers are not
 compared, so the expected stream has no SKP in it. After the release each valid received
 data word is compared with the queue head, which it pops. An expected word that finds the
@@ -425,11 +422,14 @@ empty sets ``expect underrun`` and is not counted. Idle zero-payload words after
 ends in 128b/130b mode, and the last received words of any program whose expected words
 trail its drive words, do this, so ``expect underrun`` is normal at the end of a run.
 
-The queue must not start empty, because received words also arrive early now and then
-(at a 128b/130b gearbox stall, or when a SKP is dropped at +300 ppm) and an empty queue
-cannot absorb them. So the program author places the first expected word so that it enters
-the queue four cycles before the release takes effect at the lane. The queue then holds four
-words, half its depth, at the first compare. The exact offset is given in
+The queue must not start empty, because received words also arrive early now and then, and
+it must have room for words that arrive late. In 128b/130b mode each SKP block stops the
+expected words for three to four cycles at the transmitter, and about a round trip later
+the elastic buffer's refill after the same block stops the compares for up to eight cycles,
+so the queue level swings by about ten words within every SKP interval. The program author
+therefore places the first expected word so that it enters the queue ``EXPECT_DEPTH``/2 - 2
+= 6 cycles before the release reaches the lane. The queue then holds 8 words, half its
+depth, at the first compare two cycles after the release. The exact cycle relation is in
 ``interface.rst``.
 
 A far end that sends its own PRBS31 on its own clock is checked by the self-seeding PRBS31
@@ -507,17 +507,17 @@ Sizes and margins
      - one 32-bit step a SKP block covers 5,300 ppm only if the interval is at most 45 data
        blocks, and 32 gives 7,460 ppm
    * - ``EB_DEPTH``
-     - 16
-     - a TARGET of 8 covers the 128b/130b SKP dip, pause and drift plus the crossing lag, and
-       HIGH of 10 plus lag and a write burst stays below 16. A 24-byte SKP block takes nearly
-       all of the margin
+     - 12
+     - the depth that brings the lane nearest its planned 26,000 cells (25,560). Levels of
+       6, 8 and 10 are written for 128b/130b. The 24-byte SKP block case has no margin left
    * - deskew FIFO
      - 8 words
      - marker plus 7 words. The elastic buffer bands of two lanes differ by up to 4 words,
        which leaves 3 words (2.8 ns) for PHY, channel and far-end skew
    * - expect queue
-     - 8 words
-     - four-word lead at the release, covering up to four words of drift either way
+     - 16 words
+     - half full at the first compare, which covers the ten-word swing of a 128b/130b SKP
+       interval with three words to spare each way
    * - fail FIFO
      - 4 records
      - a burst of four failing words on all eight lanes at once is kept whole
@@ -545,14 +545,18 @@ Elastic buffer depth
    Below TARGET the buffer must carry, between two add decisions, the 128b/130b SKP block
    deficit of about 2.2 words, the read pause against the receive gap (1 word), the drift
    between SKP blocks at -5,300 ppm (107 words x 5.3 x 10^-3 = 0.6 word) and the crossing
-   lag (about 3 words), which is 6.8 words, so TARGET is 8. HIGH = TARGET + 2 keeps adds and
-   drops apart. Above HIGH the fill grows until the next SKP word reaches the head, by the
-   crossing lag and one word of write burst, to about 14 of 16. A depth of 12 leaves TARGET
-   at 6, below what the dip needs. A far end that has added two groups of 0xAA sends a
-   24-byte SKP block of 4.85 word times, whose deficit is 3.85 words instead of 2.2. That
-   brings the seen fill down to about 1 at the default levels, so the margin for this case
-   is small. Higher LOW and TARGET through ``EB_LEVELS``, or a depth of 20, would restore it
-   at the cost of latency. The lane testbench checks the fill band in every run that plays.
+   lag (about 3 words), which is 6.8 words, so TARGET must be about 8. HIGH = TARGET + 2
+   keeps adds and drops apart. The depth itself is set by size: at 12 the lane synthesizes
+   to 25,560 cells, nearest the planned 26,000, against 27,268 at 16 (run record
+   ``runs/lane_eb_depth.rst``). With levels of 6, 8 and 10 written through ``EB_LEVELS``
+   the fill stayed between 1 and 9 words in every lane bench run, at +300 and -5,300 ppm
+   in both modes. A far end that has added two groups of 0xAA sends a 24-byte SKP block of
+   4.85 word times, whose deficit is 3.85 words instead of 2.2, and brings the seen fill
+   down to 1. That case has no margin left at this depth. Above HIGH the fill can grow by
+   the crossing lag and a write burst before the next SKP word reaches the head, which at
+   HIGH = 10 can reach the depth of 12 at +300 ppm. The reset levels follow the depth
+   (``EB_DEPTH``/2 - 2, ``EB_DEPTH``/2 and ``EB_DEPTH``/2 + 2, so 4, 6 and 8) and suit
+   8b/10b, whose SKP words are single words.
 
 Deskew FIFO
    Markers leave every lane in the same cycle, so their arrival spread at the deskew FIFOs
@@ -563,11 +567,12 @@ Deskew FIFO
 Expect queue
    After the release the expected and the compared streams drift against each other by the
    elastic buffer's movement within its band, the 128b/130b pause phases (1 word) and the
-   SKP block transient (up to 2 words). An add alone moves the fill from below LOW back to
-   TARGET, up to three words at once. A lead of four words in an 8-word queue takes up to
-   four words of drift either way. At -5,300 ppm the received latency spreads over about five
-   words, which fits with little room. In 128b/130b mode the drain of the deskew FIFO
-   described above also uses the margin for early words.
+   SKP block transient. At the transmitter a SKP block stops expected words for three to
+   four cycles, and a round trip later the add after the same block stops compares for up
+   to eight, because the seen fill lags the true fill by three to four words. In the lane
+   bench at -5,300 ppm the queue level moved between 6 and 16 with an 8-word lead, so the
+   lead was cut to 6 at the release, which is 8 at the first compare. An 8-word queue with a
+   four-word lead over- and underran in every 128b/130b loopback run.
 
 Fail FIFO
    The top serves each lane at least once in eight cycles. When every lane fails at once,
