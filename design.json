@@ -39,47 +39,166 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "rx_clk0", "period_ns": 0.9408, "target_ns": 0.9408},
-    {"port": "rx_clk1", "period_ns": 0.9408, "target_ns": 0.9408},
-    {"port": "rx_clk2", "period_ns": 0.9408, "target_ns": 0.9408},
-    {"port": "rx_clk3", "period_ns": 0.9408, "target_ns": 0.9408},
-    {"port": "rx_clk4", "period_ns": 0.9408, "target_ns": 0.9408},
-    {"port": "rx_clk5", "period_ns": 0.9408, "target_ns": 0.9408},
-    {"port": "rx_clk6", "period_ns": 0.9408, "target_ns": 0.9408},
-    {"port": "rx_clk7", "period_ns": 0.9408, "target_ns": 0.9408},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 0.9408,
+      "target_ns": 0.9408
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 0.9408,
+      "target_ns": 0.9408
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 0.9408,
+      "target_ns": 0.9408
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 0.9408,
+      "target_ns": 0.9408
+    },
+    {
+      "port": "rx_clk4",
+      "period_ns": 0.9408,
+      "target_ns": 0.9408
+    },
+    {
+      "port": "rx_clk5",
+      "period_ns": 0.9408,
+      "target_ns": 0.9408
+    },
+    {
+      "port": "rx_clk6",
+      "period_ns": 0.9408,
+      "target_ns": 0.9408
+    },
+    {
+      "port": "rx_clk7",
+      "period_ns": 0.9408,
+      "target_ns": 0.9408
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false},
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false},
-    {"port": "rx_rst_n3", "active": "low", "sync": false},
-    {"port": "rx_rst_n4", "active": "low", "sync": false},
-    {"port": "rx_rst_n5", "active": "low", "sync": false},
-    {"port": "rx_rst_n6", "active": "low", "sync": false},
-    {"port": "rx_rst_n7", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n7",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pgen_top_tb",
-    "files": ["tb/models/pgen_tb_trace_pkg.sv", "tb/pgen_top_tb_pkg.sv", "tb/pgen_top_far_end.sv",
-              "tb/pgen_top_fail_sink.sv", "tb/pgen_top_tx_checker.sv", "tb/pgen_top_tb.sv"],
+    "files": [
+      "tb/models/pgen_tb_trace_pkg.sv",
+      "tb/pgen_top_tb_pkg.sv",
+      "tb/pgen_top_far_end.sv",
+      "tb/pgen_top_tx_checker.sv",
+      "tb/pgen_top_fail_sink.sv",
+      "tb/pgen_top_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/top_prog.hex",
+      "tests/cases/top_vec.hex",
+      "tests/cases/top_info.hex"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +ppm=mixed",
+      "+test=skew +skew=7 +ppm=300",
+      "+test=skew +skew=8 +ppm=300",
+      "+test=swap +ppm=-5300",
+      "+test=fail +ppm=mixed",
+      "+test=reset_core +ppm=-5300",
+      "+test=reset_apb +ppm=300",
+      "+test=reset_rx +ppm=mixed"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/top_model.py",
   "macros": [
-    {"name": "fakeram_256x128", "model": "tb/models/fakeram_256x128.v"},
-    {"name": "fakeram_256x64", "model": "tb/models/fakeram_256x64.v"},
-    {"name": "pgen_lane", "design": "designs/pgen_lane.json"}
+    {
+      "name": "fakeram_256x128",
+      "model": "tb/models/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "tb/models/fakeram_256x64.v"
+    },
+    {
+      "name": "pgen_lane",
+      "design": "designs/pgen_lane.json"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/top.mk", "sdc": ["constraints/pgen_top.sdc"]},
-  "goal": {"figure": "bench_lane_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/top.mk",
+    "sdc": [
+      "constraints/pgen_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

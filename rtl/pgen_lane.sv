@@ -52,20 +52,19 @@ module pgen_lane
   assign scan_out = 2'b00;
 
   // Control inputs for the receive half, registered at the north pins
-  // Every lane takes the same extra cycle, so release and start stay aligned across lanes.
-  logic bond_release_q;
+  // Every lane takes the same extra cycle, so start and counter commands stay aligned across
+  // lanes. The release is not registered here: the deskew FIFO must act on it in the cycle
+  // the top samples bond_ready, or a marker 7 words early overflows during that extra cycle.
   logic seq_start_q;
   logic cnt_snap_q;
   logic cnt_clear_q;
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      bond_release_q <= 1'b0;
       seq_start_q <= 1'b0;
       cnt_snap_q <= 1'b0;
       cnt_clear_q <= 1'b0;
     end else begin
-      bond_release_q <= bond_release;
       seq_start_q <= seq_start;
       cnt_snap_q <= cnt_snap;
       cnt_clear_q <= cnt_clear;
@@ -340,7 +339,7 @@ module pgen_lane
     .word_data     (eb_data),
     .word_skp      (eb_skp),
     .word_marker   (eb_marker),
-    .bond_release  (bond_release_q),
+    .bond_release  (bond_release),
     .bond_ready    (bond_ready),
     .data_valid    (compare_valid),
     .data          (compare_data),

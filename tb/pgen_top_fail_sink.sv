@@ -1,0 +1,99 @@
+// Fail stream sink: takes records as the bench allows and checks their contents and order
+module pgen_top_fail_sink (
+  input  logic        clk_core,
+  input  var int      cycle,
+  input  var realtime core_period,
+  input  logic        fail_valid,
+  input  logic [63:0] fail_data,
+  output logic        fail_ready
+);
+  timeunit 1ns;
+  timeprecision 1fs;
+  import pgen_top_tb_pkg::*;
+
+  bit expect_records = 0;
+  bit after_reset = 0;
+  bit flow = 0;
+  int allowance = 0;
+  int received = 0;
+  int received_lane [LANES] = '{default: 0};
+  int last_index [LANES] = '{default: -1};
+  int previous_lane = 0;
+  int order_breaks = 0;
+  int order_limit = 0;
+  int break_at [$];
+
+  initial begin
+    fail_ready = 1'b0;
+    clear();
+    after_reset = 1'b1;
+  end
+
+  // Later records continue the round robin from the lane after the last one served
+  function automatic void clear();
+    after_reset = 1'b0;
+    received = 0;
+    previous_lane = -1;
+    order_breaks = 0;
+    break_at.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      received_lane[lane] = 0;
+      last_index[lane] = -1;
+    end
+  endfunction
+
+  function automatic void set_flow(input bit value);
+    flow = value;
+  endfunction
+
+  // Let exactly count more records through, one at a time
+  task automatic take(input int count);
+    int goal;
+    goal = received + count;
+    allowance = count;
+    while (received < goal) @(negedge clk_core);
+  endtask
+
+  function automatic void check_record(input logic [63:0] record);
+    int lane;
+    int index;
+    lane = int'(record[63:61]);
+    index = int'(record[60:40]);
+    if (!expect_records) begin
+      fail_check($sformatf("cycle %0d: fail record %016h from lane %0d (index %0d, error bits %010h) in a clean run",
+                           cycle, record, lane, index, record[39:0]));
+      return;
+    end
+    if (record[39:0] != fail_pattern(lane)) begin
+      fail_check($sformatf("cycle %0d: record %0d of lane %0d has error bits %010h, expected %010h",
+                           cycle, received, lane, record[39:0], fail_pattern(lane)));
+    end
+    if (index <= last_index[lane]) begin
+      fail_check($sformatf("cycle %0d: lane %0d record index %0d after %0d", cycle, lane, index, last_index[lane]));
+    end
+    if (after_reset && received < 2 * LANES && lane != first_record_lane(received)) begin
+      fail_check($sformatf("record %0d came from lane %0d, the round robin gives lane %0d", received, lane, first_record_lane(received)));
+    end
+    if (received_lane[lane] == 0 && index != 0) begin
+      fail_check($sformatf("first record of lane %0d has index %0d, expected 0", lane, index));
+    end
+    if (previous_lane >= 0 && index < order_limit && lane != (previous_lane + 1) % LANES) begin
+      order_breaks++;
+      break_at.push_back(received);
+    end
+    previous_lane = lane;
+    last_index[lane] = index;
+    received_lane[lane]++;
+    received++;
+  endfunction
+
+  always @(negedge clk_core) begin
+    fail_ready <= flow || allowance > 0;
+    #(core_period * 0.4);
+    if (fail_ready && fail_valid) begin
+      check_record(fail_data);
+      if (allowance > 0) allowance--;
+    end
+  end
+
+endmodule
