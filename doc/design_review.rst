@@ -149,7 +149,7 @@ named by their plusargs.
        arrive early (128b/130b gearbox stall, SKP drop at +300 ppm)
      - serious
      - the program author places the first expected word so that it enters the queue
-       ahead of the release, and the queue starts half full. The offset (now 6 cycles, see
+       ahead of the release, and the queue starts half full. The offset (now 7 cycles, see
        S4) is stated in the interface document
      - lane bench, runs ``test=vectors8,ppm=300`` and ``test=long130,ppm=300``, which release
        with the lead placed
@@ -167,8 +167,8 @@ named by their plusargs.
        compares for up to eight, so the level swings by about ten words. Found by the lane
        bench, not by reading the plan
      - serious
-     - the expect queue is 16 words and the first expected word leads the release by 6
-       cycles, which leaves 8 words queued at the first compare. The deskew FIFO keeps its
+     - the expect queue is 16 words and the first expected word leads the release by 7
+       cycles, which leaves about 8 words queued at the first compare. The deskew FIFO keeps its
        release depth while comparing, so the words it held cannot drain away in the
        buffer's pauses and eat the margin
      - lane bench, runs ``test=workload,ppm=0``, ``test=long130,ppm=300``,

@@ -187,8 +187,8 @@ Compare start
    ``BOND_START`` is found once for a setup. Play a short program, read ``BOND_STATUS`` after
    each start, and step ``BOND_START`` until every lane shows its marker at the deskew head.
    The release must come after the latest lane's marker and within 7 words of the earliest
-   one. Then place the first expected word six cycles ahead of the release, which in
-   8b/10b mode means ``BOND_START`` = n + 16 plus the SKP slots before vector n, where n is the
+   one. Then place the first expected word seven cycles ahead of the release, which in
+   8b/10b mode means ``BOND_START`` = n + 17 plus the SKP slots before vector n, where n is the
    program vector that carries it (see ``interface.rst``).
 
 Play

@@ -666,11 +666,12 @@ The relations below hold on every lane at once. R is the edge at which the lanes
      - ``bond_release`` at R = S + ``BOND_START``. The top samples ``bond_ready`` for
        ``BOND_STATUS`` at R
    * - ``bond_release`` at R, lane ready
-     - marker popped at R + 1. The first word behind it is compared at R + 2 as index 0,
-       or later if no word arrives then. ``stat_comparing`` high after R + 1
+     - marker popped at R, the edge that samples the release and the edge at which the top
+       samples ``bond_ready``. The first word behind it is compared at R + 1 as index 0, or
+       later if no word arrives then. ``stat_comparing`` high after R
    * - ``bond_release`` at R, lane not ready
-     - late or deskew-overflow pulse at R + 1, sticky bit after R + 2, ``stat_fault`` after
-       R + 3
+     - late or deskew-overflow pulse after R, sticky bit after R + 1, ``stat_fault`` after
+       R + 2
    * - ``prog_rd_en``, ``prog_buf``, ``prog_addr`` change after E0 - 1
      - buffer read at E0, ``prog_data`` valid after E0, lane input register at E1
    * - vector read at E0
@@ -700,11 +701,11 @@ The relations below hold on every lane at once. R is the edge at which the lanes
      - core-side interrupt at X + 1, ``irq`` after two more ``pclk`` edges
 
 Program authors place expected words so that the 16-word expect queue is about half full
-when compares begin. The first expected word must be written into the queue at R - 5, so
-that seven words are queued at the first compare at R + 2 and an eighth arrives in that
+when compares begin. The first expected word must be written into the queue at R - 6, so
+that seven words are queued at the first compare at R + 1 and an eighth arrives in that
 cycle. A vector read at E0 reaches the queue at E0 + 7, so that vector is read at
-E0 = R - 12. In 8b/10b mode vector n of the program (counted from 0) is read at S + 4 + n plus
-one cycle for every SKP slot before it, which gives ``BOND_START`` = n + 16 plus those SKP
+E0 = R - 13. In 8b/10b mode vector n of the program (counted from 0) is read at S + 4 + n plus
+one cycle for every SKP slot before it, which gives ``BOND_START`` = n + 17 plus those SKP
 slots.
 
 

@@ -400,9 +400,9 @@ lane then waits for the next marker, which clears the overflow.
 At the release a ready lane pops the marker. From then on a word leaves the FIFO only when
 a word arrives from the elastic buffer, and an empty FIFO passes the arriving word straight
 on. The FIFO therefore keeps the depth it had at the release, and every lane delays its
-stream by the words it held, which is what lines the eight lanes up. The first compare
-comes two cycles after the release reaches the lane pin (the pin register, then the first
-word through the FIFO). A lane whose marker is late or whose FIFO overflowed
+stream by the words it held, which is what lines the eight lanes up. The release acts in
+the cycle it reaches the lane pin, the same cycle in which the top samples ``bond_ready``,
+and the first compare comes one cycle later. A lane whose marker is late or whose FIFO overflowed
 records that in its status, is not compared and stays parked until the next start. The top
 only gathers ``bond_ready`` as status. The PRBS31 check starts the same way, so a far end
 that sends its own PRBS31 also sends a marker ahead of it.
@@ -427,9 +427,9 @@ it must have room for words that arrive late. In 128b/130b mode each SKP block s
 expected words for three to four cycles at the transmitter, and about a round trip later
 the elastic buffer's refill after the same block stops the compares for up to eight cycles,
 so the queue level swings by about ten words within every SKP interval. The program author
-therefore places the first expected word so that it enters the queue ``EXPECT_DEPTH``/2 - 2
-= 6 cycles before the release reaches the lane. The queue then holds 8 words, half its
-depth, at the first compare two cycles after the release. The exact cycle relation is in
+therefore places the first expected word so that it enters the queue ``EXPECT_DEPTH``/2 - 1
+= 7 cycles before the release reaches the lane. The queue then holds 7 words, with an
+eighth arriving, at the first compare one cycle after the release. The exact cycle relation is in
 ``interface.rst``.
 
 A far end that sends its own PRBS31 on its own clock is checked by the self-seeding PRBS31
@@ -570,8 +570,9 @@ Expect queue
    SKP block transient. At the transmitter a SKP block stops expected words for three to
    four cycles, and a round trip later the add after the same block stops compares for up
    to eight, because the seen fill lags the true fill by three to four words. In the lane
-   bench at -5,300 ppm the queue level moved between 6 and 16 with an 8-word lead, so the
-   lead was cut to 6 at the release, which is 8 at the first compare. An 8-word queue with a
+   bench at -5,300 ppm the queue level moved between 6 and 16 with an 8-word lead, . A lead of 7
+   cycles at the release, which is about 8 words at the first compare, keeps it inside the
+   16 words. An 8-word queue with a
    four-word lead over- and underran in every 128b/130b loopback run.
 
 Fail FIFO
