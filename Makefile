@@ -28,7 +28,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDF* ICG*
 
 export PLATFORM_DIR TECH_LEF SC_LEF LIB_FILES DONT_USE_CELLS NUM_CORES
 
-.PHONY: all lane synth floorplan global_place place equiv early check_floorplan picture runs_picture clean_lane FORCE
+.PHONY: all lane synth floorplan global_place place cts global_route detail_route route gds views equiv early check_floorplan picture runs_picture clean_lane FORCE
 
 # Content stamp of the prerequisites; rewritten only when one of them changes
 define stamp
@@ -41,23 +41,39 @@ all: lane
 
 include tools/tools.mk
 include flow/top/top.mk
+-include flow/checks.mk
 
 # Lane partition
 LANE := build/lane
 LANE_DESIGN := designs/pgen_lane.json
 LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))')
 LANE_SDC := constraints/pgen_lane.sdc
-LANE_FLOW := $(wildcard flow/lane/*.tcl)
+LANE_COMMON := flow/lane/settings.tcl flow/lane/libraries.tcl
+LANE_FLOOR_FLOW := $(addprefix flow/lane/,floorplan.tcl pins.tcl pdn.tcl phy_region.tcl scan_swap.tcl)
 LANE_NETLIST := $(LANE)/synth/pgen_lane.v
 LANE_ENV = LANE_OUT=$(LANE) LANE_NETLIST=$(LANE_NETLIST) LANE_SDC=$(LANE_SDC)
 
-lane: place picture check_floorplan
+# Cell libraries of a corner: SS, TT or FF
+corner_libs = $(foreach vt,$(VT_TAGS), \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(call vt_name,$(vt))_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(call vt_name,$(vt))_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib)
+
+lane: gds views picture check_floorplan
 synth: $(LANE_NETLIST)
 floorplan: $(LANE)/2_floorplan.odb
 global_place: $(LANE)/3_1_global_place.odb
 place: $(LANE)/3_2_detail_place.odb
 
-$(LANE)/synth.sha: $(LANE_RTL) $(LANE_DESIGN) $(LANE_SDC) tools/synth.tcl tools/tools.mk Makefile FORCE
+# The Makefile's own settings of synthesis, kept apart so that other edits of the Makefile
+# leave the lane's netlist alone
+$(LANE)/synth.vars: FORCE
+	@mkdir -p $(@D)
+	@echo "$(LIB_FILES) | $(DONT_USE_CELLS) | $(SYNTH_EFFORT) | $(NUM_CORES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(LANE)/synth.sha: $(LANE_RTL) $(LANE_DESIGN) $(LANE_SDC) tools/synth.tcl tools/tools.mk $(LANE)/synth.vars FORCE
 	$(stamp)
 # Synthesis and the equivalence reference read one copy of the sources
 LANE_SOURCES := $(addprefix $(LANE)/synth/sources/,$(notdir $(LANE_RTL)))
@@ -69,21 +85,81 @@ $(LANE_NETLIST): $(LANE)/synth.sha
 	$(call reference,pgen_lane,$(LANE)/synth/reference.v,$(LANE_SOURCES),scan_out) > $(LANE)/logs/1_reference.log 2>&1
 $(LANE)/synth/reference.v: $(LANE_NETLIST) ;
 
-$(LANE)/floorplan.sha: $(LANE_NETLIST) $(LANE_SDC) $(LANE_FLOW) FORCE
+$(LANE)/floorplan.sha: $(LANE_NETLIST) $(LANE_SDC) $(LANE_COMMON) $(LANE_FLOOR_FLOW) FORCE
 	$(stamp)
 $(LANE)/2_floorplan.odb: $(LANE)/floorplan.sha
 	$(LANE_ENV) $(call layout,flow/lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
 
-$(LANE)/global_place.sha: $(LANE)/2_floorplan.odb $(LANE_SDC) $(LANE_FLOW) FORCE
+$(LANE)/global_place.sha: $(LANE)/2_floorplan.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/global_place.tcl flow/lane/scan_stitch.tcl FORCE
 	$(stamp)
 $(LANE)/3_1_global_place.odb: $(LANE)/global_place.sha
 	$(LANE_ENV) $(call layout,flow/lane/global_place.tcl,$(LANE)/logs/3_1_global_place.log)
 
-$(LANE)/place.sha: $(LANE)/3_1_global_place.odb $(LANE_SDC) $(LANE_FLOW) FORCE
+$(LANE)/place.sha: $(LANE)/3_1_global_place.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/detail_place.tcl FORCE
 	$(stamp)
 $(LANE)/3_2_detail_place.odb: $(LANE)/place.sha
 	$(LANE_ENV) $(call layout,flow/lane/detail_place.tcl,$(LANE)/logs/3_2_detail_place.log)
 	@grep -E "^worst slack|^tns" $(LANE)/logs/3_2_detail_place.log
+
+# Clock trees and repair behind them, at the slow and the fast corner
+cts: $(LANE)/4_cts.odb
+$(LANE)/cts.sha: $(LANE)/3_2_detail_place.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/cts.tcl FORCE
+	$(stamp)
+$(LANE)/4_cts.odb: $(LANE)/cts.sha
+	$(LANE_ENV) FAST_LIB_FILES="$(call corner_libs,FF)" $(call layout,flow/lane/cts.tcl,$(LANE)/logs/4_cts.log)
+	@grep -E "^worst slack|^tns" $(LANE)/logs/4_cts.log
+
+# Global routing, judged before the detailed route
+global_route: $(LANE)/5_1_global_route.odb
+$(LANE)/global_route.sha: $(LANE)/4_cts.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/global_route.tcl FORCE
+	$(stamp)
+$(LANE)/5_1_global_route.odb: $(LANE)/global_route.sha
+	$(LANE_ENV) FAST_LIB_FILES="$(call corner_libs,FF)" $(call layout,flow/lane/global_route.tcl,$(LANE)/logs/5_1_global_route.log)
+	@grep -E "^worst slack|^tns" $(LANE)/logs/5_1_global_route.log
+
+# Detailed routing
+detail_route: $(LANE)/5_2_route.odb
+$(LANE)/route.sha: $(LANE)/5_1_global_route.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/detail_route.tcl FORCE
+	$(stamp)
+$(LANE)/5_2_route.odb: $(LANE)/route.sha
+	$(LANE_ENV) FAST_LIB_FILES="$(call corner_libs,FF)" $(call layout,flow/lane/detail_route.tcl,$(LANE)/logs/5_2_route.log)
+
+# Fill, the final database, DEF, netlist and parasitics
+route: $(LANE)/6_final.odb
+$(LANE)/final.sha: $(LANE)/5_2_route.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/finish.tcl FORCE
+	$(stamp)
+$(LANE)/6_final.odb: $(LANE)/final.sha
+	$(LANE_ENV) FAST_LIB_FILES="$(call corner_libs,FF)" $(call layout,flow/lane/finish.tcl,$(LANE)/logs/6_final.log)
+	@grep -E "^worst slack|^tns" $(LANE)/logs/6_final.log
+$(LANE)/6_final.def $(LANE)/6_final.v $(LANE)/6_final.spef: $(LANE)/6_final.odb ;
+
+# GDS: the routed DEF with the kit's cell layouts merged in
+LANE_CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(LANE)/6_final.gds
+$(LANE)/6_final.gds: $(LANE)/6_final.def flow/lane/stream.py
+	klayout -zz -r flow/lane/stream.py -rd design=pgen_lane -rd def=$< -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(TECH_LEF) $(SC_LEF)" -rd cells="$(LANE_CELL_GDS)" -rd out=$(LANE)/6_final.new.gds > $(LANE)/logs/6_gds.log 2>&1
+	mv $(LANE)/6_final.new.gds $@
+
+# Views for the top: the abstract and one timing model a corner, each corner in a session of its
+# own, from the routed lane and its extracted wires
+LANE_CORNERS := slow typical fast
+CORNER_TAG_slow := SS
+CORNER_TAG_typical := TT
+CORNER_TAG_fast := FF
+LANE_VIEWS := $(LANE)/views/pgen_lane.lef $(foreach corner,$(LANE_CORNERS),$(LANE)/views/pgen_lane_$(corner).lib)
+
+views: $(LANE_VIEWS)
+$(LANE)/views.sha: $(LANE)/6_final.odb $(LANE)/6_final.spef $(LANE_SDC) flow/lane/views.tcl flow/lane/settings.tcl flow/lane/libraries.tcl FORCE
+	$(stamp)
+$(LANE)/views/pgen_lane_%.lib: $(LANE)/views.sha
+	@mkdir -p $(LANE)/views
+	$(LANE_ENV) VIEW_DB=$(LANE)/6_final.odb VIEW_SPEF=$(LANE)/6_final.spef VIEW_CORNER=$* \
+		LIB_FILES="$(call corner_libs,$(CORNER_TAG_$*))" $(call layout,flow/lane/views.tcl,$(LANE)/logs/views_$*.log)
+$(LANE)/views/pgen_lane.lef: $(LANE)/views/pgen_lane_slow.lib ;
+# One session at a time, to keep to the thread count
+$(LANE)/views/pgen_lane_typical.lib: | $(LANE)/views/pgen_lane_slow.lib
+$(LANE)/views/pgen_lane_fast.lib: | $(LANE)/views/pgen_lane_typical.lib
 
 # Checks of the placed lane
 check_floorplan: $(LANE)/3_2_detail_place.odb
@@ -109,13 +185,17 @@ $(LANE)/equiv/pass: $(LANE)/equiv.sha
 	touch $@
 equiv: $(LANE)/equiv/pass
 
-# Picture of the placed lane; runs/ keeps a copy for the documents (make runs_picture)
-picture: $(LANE)/pgen_lane_placed.png
+# Pictures of the placed and the routed lane; runs/ keeps copies for the documents (make runs_picture)
+picture: $(LANE)/pgen_lane_placed.png $(LANE)/pgen_lane_routed.png
 $(LANE)/pgen_lane_placed.png: $(LANE)/3_2_detail_place.odb scripts/lane_picture.tcl
 	QT_QPA_PLATFORM=offscreen LANE_DEF=$(LANE)/3_2_detail_place.def PICTURE=$@ \
 		openroad -no_init -no_splash -exit scripts/lane_picture.tcl > $(LANE)/logs/picture.log 2>&1
-runs_picture: $(LANE)/pgen_lane_placed.png
-	cp $< runs/pgen_lane_placed.png
+$(LANE)/pgen_lane_routed.png: $(LANE)/6_final.odb scripts/lane_picture.tcl
+	QT_QPA_PLATFORM=offscreen LANE_DEF=$(LANE)/6_final.def PICTURE=$@ \
+		openroad -no_init -no_splash -exit scripts/lane_picture.tcl > $(LANE)/logs/picture_routed.log 2>&1
+runs_picture: $(LANE)/pgen_lane_placed.png $(LANE)/pgen_lane_routed.png
+	cp $(LANE)/pgen_lane_placed.png runs/pgen_lane_placed.png
+	cp $(LANE)/pgen_lane_routed.png runs/pgen_lane_routed.png
 
 clean_lane:
 	rm -rf $(LANE)

@@ -51,6 +51,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The top two bits of the program word are reserved and zero
+[[allow]]
+what = "unread_input"
+names = ["prog_data[126]", "prog_data[127]"]
+reason = "reserved bits of the program word, which the lane never reads"
+
 # Scan comes in after synthesis: the layout swaps the flops and stitches one chain a clock
 [[inserted]]
 hold = { scan_en = 0 }

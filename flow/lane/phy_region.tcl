@@ -45,3 +45,54 @@ dict for {name side} $members {
 }
 puts [format "PHY region: %d rx_clk cells and %d TX port cells below y = %.2f um" $rx_count \
   [expr {[dict size $members] - $rx_count}] [expr {$region_top / double([$block getDbUnitsPerMicron])}]]
+
+# tx_fwd clock gate
+# The gate and the port buffer behind it stand in the second row right at the tx_fwd pin,
+# fixed against the placer, so that the forwarded clock leaves the tree beside the TX port
+# registers and runs no wire up the lane. The port buffer is kept from repair, which would
+# otherwise size it and move it away.
+set dbu [$block getDbUnitsPerMicron]
+set gate [$block findInst u_tx_phy.u_fwd_gate.u_icg]
+set port_cell [[lindex [[[$block findBTerm tx_fwd] getNet] getITerms] 0] getInst]
+set pair_width [expr {[[$gate getMaster] getWidth] + [[$port_cell getMaster] getWidth]}]
+set pin_box [[lindex [[$block findBTerm tx_fwd] getBPins] 0] getBBox]
+set row [lindex [$block getRows] 1]
+set site_width_dbu [[$row getSite] getWidth]
+lassign [$row getOrigin] row_x row_y
+set row_top [expr {$row_y + [[$row getSite] getHeight]}]
+set home [expr {$row_x + (([$pin_box xCenter] - $pair_width / 2 - $row_x) / $site_width_dbu) * $site_width_dbu}]
+
+# Taps are the only placed cells yet: take the nearest free sites
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < $row_top && [$box yMax] > $row_y} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set gate_x ""
+for {set step 0} {$step <= 40 && $gate_x eq ""} {incr step} {
+  set x [expr {$home + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site_width_dbu}]
+  set free 1
+  foreach span $taken {
+    if {[lindex $span 0] < $x + $pair_width && [lindex $span 1] > $x} {
+      set free 0
+    }
+  }
+  if {$free} {
+    set gate_x $x
+  }
+}
+if {$gate_x eq ""} {
+  error "no free sites for the tx_fwd clock gate beside its pin"
+}
+foreach {inst x} [list $gate $gate_x $port_cell [expr {$gate_x + [[$gate getMaster] getWidth]}]] {
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+}
+$port_cell setDoNotTouch 1
+puts [format "tx_fwd clock gate and port buffer at (%.3f, %.3f) um" [expr {$gate_x / double($dbu)}] \
+  [expr {$row_y / double($dbu)}]]

@@ -30,12 +30,17 @@ foreach {clock index} $scan_chains {
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
 
-  # scan_in, through the flops, to scan_out
+  # scan_in, through its port buffer and the flops, to scan_out
   set port_in [$block findBTerm "scan_in\[$index\]"]
   set previous [$port_in getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block "scan_in\[$index\]"]
     $port_in connect $previous
+  }
+  foreach iterm [$previous getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set previous [pin_net [$iterm getInst] Y]
+    }
   }
   foreach entry $flops {
     set inst [lindex $entry 2]

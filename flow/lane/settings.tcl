@@ -1,11 +1,14 @@
 # Lane partition settings, by stage
 
 # Floorplan
-# Routed cells grow 8 to 24% over the scan netlist (clock tree, hold and timing repair). We size
-# the outline for the middle of that range at 58% utilization, and the first routed pass corrects it.
+# Routed cells grow 8 to 24% over the scan netlist (clock tree, hold and timing repair). We sized
+# the outline for the middle of that range at 58% utilization. The first routed pass (25,560
+# synthesized cells) grew 7% to 53% of the rows, and its outline, 56.430 x 169.290 um, now stays.
 set outline_ratio 3.0
 set target_utilization 0.58
 set routed_growth 0.16
+set fixed_rows 619
+set fixed_sites 1005
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.27
@@ -15,7 +18,11 @@ set phy_region_share 0.3333
 set pin_layer M5
 set min_routing_layer M2
 set max_routing_layer M6
+set min_clock_layer M4
 set supply_pin_layer M6
+
+# Port buffers
+set port_buffer BUFx4_ASAP7_75t_R
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -26,3 +33,27 @@ set scan_chains {clk_core 0 rx_clk 1}
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# Clock wires are estimated on M5 (19 ohm/um), where the tree is routed, rather than by the
+# platform's 51 ohm/um average.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 40
+# Slew limit at register clock pins (SS), to keep the typical corner under 60 ps
+set clock_sink_slew 75
+
+# Repair behind the tree (ps)
+# Hold lost about 6 ps from the global routes to extraction, and flat timing at the top reads
+# hold inside a block a few ps worse than the block alone, so repair aims 15 ps past it.
+set cts_setup_margin 10
+set cts_hold_margin 15
+
+# Global routing
+set route_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 15
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
