@@ -29,8 +29,10 @@ module rx_block (
   import pgen_pkg::*;
 
   // A slip takes this many cycles to reach the parse stage, and the look-ahead
-  // window about as long to fill after reset, so header checks wait for either.
-  localparam int HOLDOFF = 10;
+  // window about as long to fill after reset, so header checks wait for either. A slip
+  // that wraps the shifter from 39 to 0 also leaves one word empty, which takes the
+  // eleventh cycle; with ten the check judged a stale header and skipped the alignment.
+  localparam int HOLDOFF = 11;
   localparam int LOCK_GOOD = 16;
   localparam int UNLOCK_BAD = 4;
   localparam int UNLOCK_WINDOW = 64;
