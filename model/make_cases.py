@@ -227,6 +227,8 @@ def add_masks_and_errors(blocks, mode, error_words=None, clean=False):
         b1[4].expect_flip = (1 << 0) | (1 << 7)
         b1[8].expect_flip = 1 << 35 if mode == MODE_8B10B else 1 << 39
         b1[9].expect_flip = 0x3
+        b1[10].expect_flip = 1 << 12
+        b1[11].expect_flip = 1 << 3
         b5[2].expect_flip = 0x100
         b5[7].expect_flip = 1 << 20
         loop[5].expect_flip = 1 << 31
@@ -241,7 +243,7 @@ def calibration_items(data):
     return [make(), make(), make(), Repeat(make(), 56), make(), make(), make()]
 
 
-def base_registers(mode, lane_id, seed_drive, cmp_prbs=False):
+def base_registers(mode, lane_id, seed_drive, cmp_prbs=False, eb_levels=0x000A0806):
     ctrl = CTRL_TX_ENABLE | CTRL_RX_ENABLE
     if mode == MODE_128B130B:
         ctrl |= CTRL_MODE
@@ -251,7 +253,7 @@ def base_registers(mode, lane_id, seed_drive, cmp_prbs=False):
                           drive_seed=seed_drive, expect_seed=seed_drive,
                           masks=list(MASKS), lane_id=lane_id)
     writes = [(REG_CTRL, ctrl), (REG_SKP_INTERVAL, registers.skp_interval),
-              (REG_EB_LEVELS, 0x000A0806),
+              (REG_EB_LEVELS, eb_levels),
               (REG_DRIVE_SEED, seed_drive), (REG_EXPECT_SEED, seed_drive)]
     for index, mask in enumerate(MASKS):
         writes.append((REG_MASK_BASE + 2 * index, mask & 0xFFFFFFFF))
@@ -385,9 +387,75 @@ def loopback_case(root, name, mode, lane_id, seed, passes, offsets, injections,
     return comparison
 
 
-def prbs_case(root, name, mode, lane_id, words, seed, errors, offset):
-    registers, writes = base_registers(mode, lane_id, 0x7FFFFFFF, cmp_prbs=True)
+# Marker train ahead of a 128b/130b PRBS start, as block kinds of the far end
+TRAIN_DATA = 0
+TRAIN_SKP = 1
+TRAIN_MARKER = 2
+DATA_BITS = 130
+MARKER_BITS = 130
+
+
+def skp_bits(groups):
+    return 2 + 8 * (4 * groups + 4)
+
+
+def train_periods():
+    """SKP lengths for 25 periods of marker, two data blocks and a SKP block.
+
+    The receive side sees the data of such a period as five or six words, by the phase of the
+    payload at the marker, and the SKP block as one more, so seven words at most queue behind a
+    marker before the next. Each period moves the next marker by a multiple of 8 bits in the word
+    and the payload phase by 16 bits. The sequence puts the next marker at each of the five
+    positions of its residue class with each of the five payload phases, and sends each SKP length
+    once at each of the five positions its SKP block can take.
+    """
+    periods = []
+    ends = set()
+    skips = set()
+
+    def extend(position, phase):
+        if len(periods) == 25:
+            return True
+        for groups in range(1, 6):
+            skp_position = (position + MARKER_BITS + 2 * DATA_BITS) % 40
+            following = (position + MARKER_BITS + 2 * DATA_BITS + skp_bits(groups)) % 40
+            if (following, phase) in ends or (skp_position, groups) in skips:
+                continue
+            ends.add((following, phase))
+            skips.add((skp_position, groups))
+            periods.append(groups)
+            if extend(following, (phase + 256) % 40):
+                return True
+            periods.pop()
+            ends.discard((following, phase))
+            skips.discard((skp_position, groups))
+        return False
+
+    if not extend(0, 0):
+        raise ValueError("no marker train covers every position")
+    return periods
+
+
+def marker_train():
+    """Block list: the 25 periods in each of the four residue classes of a marker position mod 8,
+    joined by a period of one data block and three SKP blocks, which moves the class by 2 bits and
+    leaves six words at most behind its marker. A last marker ends the train."""
+    blocks = []
+    periods = train_periods()
+    for residue in range(4):
+        if residue:
+            blocks += [(TRAIN_MARKER, 0), (TRAIN_DATA, 0)] + [(TRAIN_SKP, 1)] * 3
+        for groups in periods:
+            blocks += [(TRAIN_MARKER, 0), (TRAIN_DATA, 0), (TRAIN_DATA, 0), (TRAIN_SKP, groups)]
+    blocks.append((TRAIN_MARKER, 0))
+    return blocks
+
+
+def prbs_case(root, name, mode, lane_id, words, seed, errors, offset, eb_levels=0x000A0806):
+    registers, writes = base_registers(mode, lane_id, 0x7FFFFFFF, cmp_prbs=True, eb_levels=eb_levels)
     writer = CaseWriter(root, name)
+    if mode == MODE_128B130B:
+        writer.write("train.hex", 2, [kind << 4 | groups for kind, groups in marker_train()] + [0xFF])
     comparison = compare_prbs(words, errors, registers)
     writer.results(0, comparison, 0, STICKY_ALL)
     writer.injections(list(errors.items()))
@@ -418,7 +486,7 @@ def generate(root):
 
     prbs_case(root, "prbs8", MODE_8B10B, 3, 3000, 0x1ACE_B00C,
               {100: 1 << 3, 101: 0x0001_0100 | 1 << 31, 500: 1 << 31, 1000: 0x8040_2010,
-               2999: 1 << 0}, 9)
+               2999: 1 << 0}, 9, eb_levels=0x00060604)
     prbs_case(root, "prbs130", MODE_128B130B, 6, 0, 0x0BAD_CAFE,
               {200: 1 << 0, 201: 1 << 39 | 1 << 20, 640: 0xF0, 2000: 1 << 17, 3000: 1 << 38 | 1},
               22)

@@ -18,7 +18,26 @@ module lane_far_end
   input  logic        prbs_go,
   input  int          prbs_words,
   input  logic [30:0] prbs_seed,
-  input  int unsigned random_seed
+  input  int unsigned random_seed,
+  // 8b/10b: while comma_hold is set, each COM beyond commas_allowed goes out as a K28.2 of
+  // the same disparity; released comma number stray_comma goes out five bits off the grid
+  input  logic        comma_hold,
+  input  int          commas_allowed,
+  input  int          stray_comma,
+  // 8b/10b: a change of error_strobe corrupts one symbol in each output word k with error_mask[k]
+  input  logic        error_strobe,
+  input  logic [31:0] error_mask,
+  // 128b/130b: the blocks of train.hex go out ahead of the PRBS start while train_go is set
+  input  logic        train_go,
+  // 128b/130b: a change of header_strobe gives block k after the next SKP block a bad sync
+  // header when header_mask[k] is set and the block is a data block
+  input  logic        header_strobe,
+  input  logic [95:0] header_mask,
+  // 128b/130b: a change of search_strobe inserts search_bits zero bits at the next block and
+  // sends data blocks whose line payload is a one and 127 zeros for 64 blocks, with no SKP
+  // block, so that only the true header position reads as a valid sync header
+  input  logic        search_strobe,
+  input  int          search_bits
 );
 
   localparam int FIFO_BITS = 16384;
@@ -26,6 +45,7 @@ module lane_far_end
   localparam int HYSTERESIS = 30;
   localparam int MAX_INJECTIONS = 64;
   localparam int LOCK_BLOCKS = 16;
+  localparam int TRAIN_BLOCKS = 1024;
 
   // bit buffer toward rx_data
   // Each side publishes its pointer with a non-blocking write, so that edges of the two
@@ -53,6 +73,18 @@ module lane_far_end
   int injection_count = 0;
   int injection_next;
 
+  // 8b/10b comma release and code errors
+  int commas_released = 0;
+  logic trim_next = 1'b0;
+  int symbol_phase = 0;
+  longint unsigned comma_ends [$];
+  int commas_out = 0;
+  logic error_seen = 1'b0;
+  int error_word = 32;
+  logic [31:0] error_words;
+  int errors_injected = 0;
+  int comma_errors = 0;
+
   // 8b/10b retimer state
   logic set_open = 1'b0;
   int set_skips;
@@ -69,6 +101,26 @@ module lane_far_end
   logic block_locked = 1'b0;
   int good_headers = 0;
   longint unsigned payload_index;
+
+  // marker train: [5:4] block kind, [2:0] SKP groups
+  logic [7:0] train [0:TRAIN_BLOCKS-1];
+  int train_length = 0;
+  int train_markers = 0;
+  int train_next = 0;
+
+  // sync header errors
+  logic header_seen = 1'b0;
+  logic header_armed = 1'b0;
+  int header_block = 96;
+  logic [95:0] header_blocks;
+  int headers_broken = 0;
+
+  // slip search
+  logic search_seen = 1'b0;
+  int search_blocks = 0;
+  longint unsigned search_start = 0;
+  logic search_pending = 1'b0;
+  real search_out_ns = 0.0;
 
   // PRBS source state
   logic [30:0] prbs_state;
@@ -93,6 +145,16 @@ module lane_far_end
     $readmemh(path, injections);
     while (injection_count < MAX_INJECTIONS && injections[injection_count] != '1)
       injection_count++;
+    for (int i = 0; i < TRAIN_BLOCKS; i++)
+      train[i] = 8'hFF;
+    path = $sformatf("tests/cases/%s/train.hex", test_name);
+    if (test_name == "prbs130")
+      $readmemh(path, train);
+    while (train_length < TRAIN_BLOCKS && train[train_length] != 8'hFF) begin
+      if (train[train_length][5:4] == 2'(BLOCK_MARKER))
+        train_markers++;
+      train_length++;
+    end
   end
 
   function automatic int fill();
@@ -113,8 +175,82 @@ module lane_far_end
   endfunction
 
   function automatic void push_symbol(logic [9:0] symbol);
+    symbol_phase = int'(written % 10);
+    if (is_comma(symbol))
+      comma_ends.push_back(written + 10);
     for (int i = 0; i < 10; i++)
       push_bit(symbol[i]);
+  endfunction
+
+  // The filler around a stray comma holds no comma of its own at any offset
+  function automatic void push_filler();
+    for (int i = 0; i < 5; i++)
+      push_bit(i % 2 == 0);
+  endfunction
+
+  // K28.2 keeps the 6b block of the COM and a balanced 4b block, so the disparity is unchanged
+  function automatic logic [9:0] neutral_comma(logic [9:0] symbol);
+    return {~symbol[9:6], symbol[5:0]};
+  endfunction
+
+  // comma control on the loopback COM symbols
+  function automatic void push_comma(logic [9:0] symbol);
+    if (!comma_hold) begin
+      push_symbol(symbol);
+    end else if (commas_released >= commas_allowed) begin
+      push_symbol(neutral_comma(symbol));
+    end else begin
+      commas_released++;
+      if (commas_released == stray_comma) begin
+        push_filler();
+        push_symbol(symbol);
+        trim_next = 1'b1;
+      end else begin
+        push_symbol(symbol);
+      end
+    end
+  endfunction
+
+  // the symbol after a stray comma gives way to the second half of its filler
+  function automatic void push_data_symbol(logic [9:0] symbol);
+    if (trim_next) begin
+      trim_next = 1'b0;
+      push_filler();
+    end else begin
+      push_symbol(symbol);
+    end
+  endfunction
+
+  // A 6b block of weight four becomes 111100 and one of weight two 000011: both illegal, with
+  // the weight and so the disparity of the original. Symbol slots of an output word are taken
+  // from the symbol grid, so that the error lands in the receive word of this output word.
+  function automatic void corrupt_symbol(longint unsigned word_start);
+    longint unsigned start;
+    logic [9:0] symbol;
+    int chosen;
+    int ones;
+    chosen = -1;
+    for (int slot = 3; slot >= 0; slot--) begin
+      start = word_start + longint'(symbol_phase + 10 * slot);
+      for (int i = 0; i < 10; i++)
+        symbol[i] = fifo[(start + i) % FIFO_BITS];
+      ones = $countones(symbol[5:0]);
+      if (is_comma(symbol) || (chosen < 0 && (ones == 2 || ones == 4)))
+        chosen = slot;
+      if (is_comma(symbol))
+        break;
+    end
+    if (chosen < 0)
+      return;
+    start = word_start + longint'(symbol_phase + 10 * chosen);
+    for (int i = 0; i < 10; i++)
+      symbol[i] = fifo[(start + i) % FIFO_BITS];
+    if (is_comma(symbol))
+      comma_errors++;
+    ones = $countones(symbol[5:0]);
+    for (int i = 0; i < 6; i++)
+      fifo[(start + i) % FIFO_BITS] = (ones == 4) ? (i < 4) : (i >= 4);
+    errors_injected++;
   endfunction
 
   function automatic void push_byte(logic [7:0] value);
@@ -179,20 +315,20 @@ module lane_far_end
         set_skips = 0;
         set_added = 0;
         set_dropped = 0;
-        push_symbol(symbol);
+        push_comma(symbol);
       end else if (set_open && is_skip(symbol)) begin
         last_skip = symbol;
         if (set_skips >= 1 && set_dropped < 2 && fill() > target_bits + HYSTERESIS) begin
           set_dropped++;
           skp_dropped++;
         end else begin
-          push_symbol(symbol);
+          push_data_symbol(symbol);
           set_skips++;
         end
       end else begin
         if (data_word && inject_enable)
           symbol = injected_symbol(symbol, data_index, s);
-        push_symbol(symbol);
+        push_data_symbol(symbol);
       end
     end
   endfunction
@@ -381,37 +517,101 @@ module lane_far_end
     push_bit(out);
   endfunction
 
+  // 128b/130b blocks
+  function automatic void skp_block(int groups);
+    note_block(BLOCK_SKP);
+    push_bit(1'b1);
+    push_bit(1'b0);
+    for (int i = 0; i < 4 * groups; i++)
+      push_byte(8'hAA);
+    push_byte(8'hE1);
+    push_byte(8'h00);
+    push_byte(8'h00);
+    push_byte(8'h00);
+  endfunction
+
+  function automatic void marker_block();
+    note_block(BLOCK_MARKER);
+    push_bit(1'b1);
+    push_bit(1'b0);
+    for (int i = 0; i < 16; i++)
+      push_byte(8'h1E);
+  endfunction
+
+  // A broken header repeats one bit of the good one, alternately 00 and 11
+  function automatic void data_header();
+    if (header_block < 96 && header_blocks[header_block]) begin
+      push_bit(headers_broken % 2 == 1);
+      push_bit(headers_broken % 2 == 1);
+      headers_broken++;
+    end else begin
+      push_bit(1'b0);
+      push_bit(1'b1);
+    end
+  endfunction
+
+  function automatic void idle_data_block();
+    note_block(BLOCK_DATA);
+    data_header();
+    for (int i = 0; i < 128; i++)
+      source_scrambled(1'b0);
+  endfunction
+
+  function automatic void search_block();
+    note_block(BLOCK_DATA);
+    push_bit(1'b0);
+    push_bit(1'b1);
+    for (int i = 0; i < 128; i++)
+      push_bit(i == 0);
+  endfunction
+
   // PRBS source: 128b/130b blocks, SKP block length drawn at random
   function automatic void source_block_130();
     logic [39:0] errors;
     int word_index;
-    if (blocks_since_skp == 32) begin
-      int groups;
+    if (search_strobe != search_seen && !source_started) begin
+      search_seen = search_strobe;
+      search_start = written;
+      search_pending = 1'b1;
+      for (int i = 0; i < search_bits; i++)
+        push_bit(1'b0);
+      search_blocks = 64;
+    end
+    if (search_blocks > 0) begin
+      search_block();
+      search_blocks--;
+      return;
+    end
+    if (header_strobe != header_seen) begin
+      header_seen = header_strobe;
+      header_blocks = header_mask;
+      header_armed = 1'b1;
+    end
+    if (header_armed && blocks_since_skp == 0 && !train_go) begin
+      header_armed = 1'b0;
+      header_block = 0;
+    end else if (header_block < 96) begin
+      header_block++;
+    end
+    if (train_go && !source_started && train_next < train_length) begin
+      case (int'(train[train_next][5:4]))
+        BLOCK_SKP: skp_block(int'(train[train_next][2:0]));
+        BLOCK_MARKER: marker_block();
+        default: idle_data_block();
+      endcase
+      train_next++;
+    end else if (blocks_since_skp == 32) begin
       int unsigned draw;
       draw = next_random(random_state);
-      groups = 1 + int'(draw % 5);
-      note_block(BLOCK_SKP);
-      push_bit(1'b1);
-      push_bit(1'b0);
-      for (int i = 0; i < 4 * groups; i++)
-        push_byte(8'hAA);
-      push_byte(8'hE1);
-      push_byte(8'h00);
-      push_byte(8'h00);
-      push_byte(8'h00);
+      skp_block(1 + int'(draw % 5));
       blocks_since_skp = 0;
     end else if (source_started && !marker_sent) begin
-      note_block(BLOCK_MARKER);
-      push_bit(1'b1);
-      push_bit(1'b0);
-      for (int i = 0; i < 16; i++)
-        push_byte(8'h1E);
+      marker_block();
       marker_sent = 1'b1;
       source_payload = 0;
     end else begin
       note_block(BLOCK_DATA);
-      push_bit(1'b0);
-      push_bit(1'b1);
+      data_header();
       for (int i = 0; i < 128; i++) begin
         bit value;
         value = 1'b0;
@@ -471,8 +671,22 @@ module lane_far_end
       if (!primed && fill_out() >= target_bits)
         primed = 1'b1;
       if (primed && fill_out() >= 40) begin
+        if (error_strobe != error_seen) begin
+          error_seen = error_strobe;
+          error_words = error_mask;
+          error_word = 0;
+        end
+        if (error_word < 32) begin
+          if (error_words[error_word])
+            corrupt_symbol(taken);
+          error_word++;
+        end
         for (int i = 0; i < 40; i++)
           word[i] = fifo[(taken + i) % FIFO_BITS];
+        while (comma_ends.size() != 0 && comma_ends[0] <= taken + 40) begin
+          void'(comma_ends.pop_front());
+          commas_out++;
+        end
         while (block_starts.size() != 0 && block_starts[0] < taken + 40) begin
           void'(block_starts.pop_front());
           if (block_kinds.pop_front() == BLOCK_MARKER) begin
@@ -480,6 +694,10 @@ module lane_far_end
             markers_out++;
           end
           blocks_out++;
+        end
+        if (search_pending && search_start < taken + 40) begin
+          search_pending = 1'b0;
+          search_out_ns = $realtime;
         end
         taken += 40;
         taken_shown <= taken;

@@ -14,8 +14,10 @@ package lane_tb_pkg;
   localparam logic [5:0] REG_CNT_WORDERR_LO = 6'h24;
   localparam logic [5:0] REG_CNT_WORDERR_HI = 6'h25;
   localparam logic [5:0] REG_FAIL_LOST = 6'h26;
+  localparam logic [5:0] UNUSED_ADDRESSES [3] = '{6'h05, 6'h1A, 6'h3F};
 
   localparam logic [31:0] CTRL_LOOP_PROGRAM = 32'h4;
+  localparam logic [31:0] CTRL_TX_ENABLE = 32'h8;
   localparam logic [31:0] STICKY_BITS = 32'h1FF00;
   localparam int ST_LOCKED = 0;
   localparam int ST_BOND_READY = 1;

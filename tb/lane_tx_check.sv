@@ -3,13 +3,15 @@ module lane_tx_check
   import lane_tb_pkg::*;
 (
   input  logic        clk_core,
+  input  logic        judge,
   input  int unsigned cycle,
   input  logic [39:0] tx_data,
   input  logic        prog_rd_en,
   input  logic        prog_buf,
   input  logic [7:0]  prog_addr,
   input  logic        mode,
-  // a change of arm_strobe loads stream arm_stream (tx_N.hex, rd_N.hex); -1 disarms
+  // a change of arm_strobe loads stream arm_stream (tx_N.hex, rd_N.hex); -1 disarms, and -2
+  // stops checking the program that plays now
   input  logic        arm_strobe,
   input  int          arm_stream
 );
@@ -20,7 +22,7 @@ module lane_tx_check
   localparam int MAX_MESSAGES = 12;
   localparam int RECORDED_VECTORS = 256;
 
-  typedef enum int {IDLE, SEARCH, CHECK, DONE} state_t;
+  typedef enum int {IDLE, SEARCH, CHECK, DONE, IGNORE} state_t;
 
   logic [131:0] stream [0:STREAM_ENTRIES-1];
   logic [15:0] reads [0:READ_ENTRIES-1];
@@ -217,7 +219,9 @@ module lane_tx_check
     if (arm_strobe != armed_strobe) begin
       armed_strobe = arm_strobe;
       read_edges.delete();
-      if (arm_stream < 0) begin
+      if (arm_stream == -2) begin
+        state = IGNORE;
+      end else if (arm_stream < 0) begin
         state = IDLE;
       end else begin
         load(arm_stream);
@@ -233,7 +237,7 @@ module lane_tx_check
     end
 
     // program reads
-    if (prog_rd_en) begin
+    if (judge && prog_rd_en && state != IGNORE) begin
       if (state == IDLE || state == DONE) begin
         report($sformatf("cycle %0d: program read of %0d:%02h while no program plays", edge_count,
                          prog_buf, prog_addr));

@@ -5,9 +5,9 @@ module pgen_lane_tb;
 
   import lane_tb_pkg::*;
 
-  // The first compare comes two cycles after the release, so a lead of half the queue less
-  // two leaves the queue half full at the first compare.
-  localparam int EXPECT_LEAD = pgen_pkg::EXPECT_DEPTH / 2 - 2;
+  // The first compare comes one cycle after the release, so a lead of half the queue less
+  // one leaves the queue half full at the first compare.
+  localparam int EXPECT_LEAD = pgen_pkg::EXPECT_DEPTH / 2 - 1;
 
   // run settings
   string test_name = "vectors8";
@@ -44,7 +44,7 @@ module pgen_lane_tb;
   logic        bond_release = 1'b0;
   logic        bond_ready;
   logic        fail_rec_valid;
-  logic        fail_rec_ready = 1'b1;
+  logic        fail_rec_ready;
   logic [63:0] fail_rec_data;
   logic        stat_locked;
   logic        stat_running;
@@ -102,6 +102,16 @@ module pgen_lane_tb;
   int   far_prbs_words = 0;
   logic [30:0] far_prbs_seed = 31'h7FFFFFFF;
   int unsigned far_random_seed = 1;
+  logic far_comma_hold = 1'b0;
+  int   far_commas_allowed = 0;
+  int   far_stray_comma = 0;
+  logic far_error_strobe = 1'b0;
+  logic [31:0] far_error_mask = '0;
+  logic far_train = 1'b0;
+  logic far_header_strobe = 1'b0;
+  logic [95:0] far_header_mask = '0;
+  logic far_search_strobe = 1'b0;
+  int   far_search_bits = 0;
   logic check_strobe = 1'b0;
   int   check_stream = -1;
   int unsigned cycle = 0;
@@ -121,11 +131,25 @@ module pgen_lane_tb;
     .prbs_go       (far_go),
     .prbs_words    (far_prbs_words),
     .prbs_seed     (far_prbs_seed),
-    .random_seed   (far_random_seed)
+    .random_seed   (far_random_seed),
+    .comma_hold    (far_comma_hold),
+    .commas_allowed (far_commas_allowed),
+    .stray_comma   (far_stray_comma),
+    .error_strobe  (far_error_strobe),
+    .error_mask    (far_error_mask),
+    .train_go      (far_train),
+    .header_strobe (far_header_strobe),
+    .header_mask   (far_header_mask),
+    .search_strobe (far_search_strobe),
+    .search_bits   (far_search_bits)
   );
+
+  // No output is judged before the reset has acted: a gate-level start may hold anything
+  logic outputs_judged = 1'b0;
 
   lane_tx_check u_tx_check (
     .clk_core   (clk_core),
+    .judge      (outputs_judged),
     .cycle      (cycle),
     .tx_data    (tx_data),
     .prog_rd_en (prog_rd_en),
@@ -164,16 +188,21 @@ module pgen_lane_tb;
   int eb_samples = 0;
   int release_cycle = -1;
   int calibration_round_trip;
+  logic ready_at_release;
   int loop_passes_seen = 0;
   int watchdog_cycles = 20000;
   int lock_block;
 
   // clocks
+  real core_rise_ns = -1.0;
+
   initial begin
     real next_edge;
     next_edge = period_ns / 2.0;
     forever begin
       #(next_edge - $realtime);
+      if (!clk_core)
+        core_rise_ns = $realtime;
       clk_core = ~clk_core;
       next_edge += period_ns / 2.0;
     end
@@ -193,12 +222,52 @@ module pgen_lane_tb;
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
+  // Forwarded clock against the core clock
+  // tx_fwd must rise in the time step of a clk_core rise, and tx_data may only change in
+  // such a step. The one exception is the drop to zero in the edge after tx_enable clears,
+  // which the gate no longer forwards.
+  real fwd_rise_ns = -1.0;
+  real data_change_ns = -1.0;
+  real data_checked_ns = -1.0;
+  logic tx_enable_written = 1'b0;
   int tx_fwd_edges = 0;
-  always @(posedge tx_fwd)
+
+  always @(posedge tx_fwd) begin
     tx_fwd_edges++;
+    fwd_rise_ns = $realtime;
+    if (outputs_judged && (clk_core !== 1'b1 || $realtime != core_rise_ns))
+      fail($sformatf("tx_fwd rose at %0.3f ns, clk_core last rose at %0.3f ns and is %b", $realtime,
+                     core_rise_ns, clk_core));
+  end
+
+  always @(tx_data)
+    data_change_ns = $realtime;
+
+  always @(negedge clk_core) begin
+    if (outputs_judged && data_change_ns > data_checked_ns && data_change_ns != fwd_rise_ns
+        && !(tx_data === '0 && !tx_enable_written))
+      fail($sformatf("tx_data changed to %010h at %0.3f ns with no tx_fwd rise (last %0.3f ns)", tx_data,
+                     data_change_ns, fwd_rise_ns));
+    data_checked_ns = $realtime;
+  end
 
   // program buffer reads and swaps
   assign seq_swap = loaded[!active_buffer];
+
+  // The read address holds between reads, which keeps the buffer's address pins quiet. A
+  // core reset clears it.
+  logic [7:0] last_prog_addr = '0;
+  logic last_core_rst_n = 1'b0;
+  logic prog_addr_moved = 1'b0;
+  always @(negedge clk_core) begin
+    if (!prog_rd_en && outputs_judged && core_rst_n && last_core_rst_n && prog_addr !== last_prog_addr
+        && !prog_addr_moved) begin
+      prog_addr_moved = 1'b1;
+      fail($sformatf("prog_addr moved from %02h to %02h with no read", last_prog_addr, prog_addr));
+    end
+    last_prog_addr = prog_addr;
+    last_core_rst_n = core_rst_n;
+  end
 
   always @(posedge clk_core) begin
     if (prog_rd_en)
@@ -223,10 +292,17 @@ module pgen_lane_tb;
     ready_previous <= bond_ready;
   end
 
-  // fail records taken by the top
+  // fail records taken by the top, in some runs only every other cycle
+  logic fail_take = 1'b1;
+  logic fail_stutter = 1'b0;
+  logic stutter_phase = 1'b0;
+  always @(negedge clk_core)
+    stutter_phase <= !stutter_phase;
+  assign fail_rec_ready = fail_take && (!fail_stutter || stutter_phase);
+
   int record_cycles [$];
   always @(posedge clk_core)
-    if (fail_rec_valid && fail_rec_ready) begin
+    if (outputs_judged && fail_rec_valid && fail_rec_ready) begin
       records.push_back(fail_rec_data);
       record_cycles.push_back(int'(cycle));
     end
@@ -262,6 +338,8 @@ module pgen_lane_tb;
       @(negedge clk_core);
     cfg_busy = 1'b1;
     @(negedge clk_core);
+    if (address == REG_CTRL)
+      tx_enable_written = data[3];
     cfg_wr_en = 1'b1;
     cfg_addr = address;
     cfg_wdata = data;
@@ -373,6 +451,13 @@ module pgen_lane_tb;
         fail($sformatf("register %02h reads %08h, written %08h", register_writes[i][37:32], value,
                        register_writes[i][31:0]));
     end
+
+    // unused addresses read zero
+    foreach (UNUSED_ADDRESSES[i]) begin
+      cfg_read(UNUSED_ADDRESSES[i], value);
+      if (value !== '0)
+        fail($sformatf("unused register %02h reads %08h", UNUSED_ADDRESSES[i], value));
+    end
   endtask
 
   task automatic wait_lock(int limit);
@@ -385,6 +470,7 @@ module pgen_lane_tb;
     lock_block = u_far_end.blocks_out;
     if (!stat_locked)
       fail($sformatf("receive side not locked after %0d cycles", limit));
+    $display("lock after %0d cycles", waited);
   endtask
 
   task automatic clear_sticky();
@@ -413,10 +499,17 @@ module pgen_lane_tb;
     core_rst_n = 1'b1;
     #(rx_period_ns * 3.3);
     rx_rst_n = 1'b1;
-    tick(4);
+    tick(2);
+    outputs_judged = 1'b1;
+    edges = tx_fwd_edges;
+    tick(2);
+    if (tx_fwd_edges != edges || tx_data !== '0)
+      fail($sformatf("tx_fwd gave %0d edges and tx_data is %010h after reset, with tx_enable clear",
+                     tx_fwd_edges - edges, tx_data));
     far_enable = 1'b1;
     configure();
     check_registers();
+    check_tx_gate();
 
     // forwarded clock runs with the core clock
     edges = tx_fwd_edges;
@@ -428,6 +521,24 @@ module pgen_lane_tb;
     wait_lock(20000);
     tick(300);
     clear_sticky();
+  endtask
+
+  // tx_enable clear stops the forwarded clock and holds tx_data at zero
+  task automatic check_tx_gate();
+    int edges;
+    logic nonzero;
+    cfg_write(REG_CTRL, ctrl_value & ~CTRL_TX_ENABLE);
+    tick(2);
+    edges = tx_fwd_edges;
+    nonzero = 1'b0;
+    repeat (24) begin
+      @(negedge clk_core);
+      nonzero |= tx_data !== '0;
+    end
+    if (tx_fwd_edges != edges || nonzero)
+      fail($sformatf("tx_fwd gave %0d edges in 24 cycles with tx_enable clear, tx_data nonzero %0d",
+                     tx_fwd_edges - edges, nonzero));
+    cfg_write(REG_CTRL, ctrl_value);
   endtask
 
   // Calibration: a short program with no expected words measures the round trip from the
@@ -501,6 +612,9 @@ module pgen_lane_tb;
       fail($sformatf("STATUS bit %0d (%s) not set, STATUS %08h", bit_index, what, status));
   endtask
 
+  // set where the checked stream goes on past the program that play() starts
+  logic open_stream = 1'b0;
+
   // The main start: the first expected word enters half an expect queue before the release
   // and the marker has one to six words behind it then. A start that misses this is left to run
   // out unreleased, the far end's latency is corrected by the miss, and it starts again.
@@ -540,7 +654,13 @@ module pgen_lane_tb;
       end else begin
         $display("start %0d: marker at the deskew head %0d cycles off the first expected word, far end moves %0d cycles",
                  attempt, -miss, miss);
-        wait_done(100);
+        if (open_stream) begin
+          arm_check(-2);
+          wait (!stat_running);
+          tick(100);
+        end else begin
+          wait_done(100);
+        end
         far_target_bits = far_target_bits + 40 * (miss + EXPECT_LEAD - 4);
         if (far_target_bits < 120)
           far_target_bits = 120;
@@ -552,13 +672,15 @@ module pgen_lane_tb;
       fail("no start put the marker at the deskew head in time for the release");
       return;
     end
+    // bond_ready is judged at the edge that samples the release, as the top does
+    ready_at_release = bond_ready;
     bond_release = 1'b1;
     @(negedge clk_core);
     bond_release = 1'b0;
     release_cycle = int'(cycle);
     $display("release: marker at the deskew head %0d cycles and first expected word %0d cycles before the release",
              release_cycle - ready_rise_cycle, release_cycle - vector_cycle);
-    if (!bond_ready)
+    if (!ready_at_release)
       fail("bond_ready low when bond_release arrived");
     tick(3);
     if (!stat_comparing)
@@ -701,6 +823,25 @@ module pgen_lane_tb;
     $display("FIGURE lane_compare_gbps %0.2f", real'(bits - first_bits) / ($realtime - first_ns));
   endtask
 
+  // A snapshot holds while the counters run on, and the next one is larger
+  task automatic check_snapshot_holds();
+    logic [31:0] first;
+    logic [31:0] again;
+    logic [31:0] later;
+    tick(200);
+    pulse_snap();
+    tick(2);
+    cfg_read(REG_CNT_BITS_LO, first);
+    tick(30);
+    cfg_read(REG_CNT_BITS_LO, again);
+    pulse_snap();
+    tick(2);
+    cfg_read(REG_CNT_BITS_LO, later);
+    if (again !== first || later <= first)
+      fail($sformatf("CNT_BITS_LO snapshot read %0d, %0d 30 cycles later, and %0d after the next snapshot",
+                     first, again, later));
+  endtask
+
   // loopback programs: literal, repeats, nested loops, PRBS fill
   task automatic run_vectors();
     setup();
@@ -708,12 +849,15 @@ module pgen_lane_tb;
     load_image(1, 1);
     eb_poll = 1'b1;
     play(1, 1'b1, 1'b1);
+    check_snapshot_holds();
     if (test_name == "workload")
       measure_compare_rate();
     wait_done(200);
     check_eb_band();
     check_results(1, 1'b1);
     check_far_end_followed();
+    if (mode == 0)
+      check_unlock_and_lock(ppm < 0);
     report_tx();
   endtask
 
@@ -725,6 +869,7 @@ module pgen_lane_tb;
     passes = int'(params[P_LOOP_PASSES]);
     load_image(1, 1);
     eb_poll = 1'b1;
+    open_stream = 1'b1;
     play(1, 1'b1, 1'b1);
     cfg_write(REG_CTRL, ctrl_value | CTRL_LOOP_PROGRAM);
     load_image(2, 0);
@@ -785,6 +930,127 @@ module pgen_lane_tb;
     report_tx();
   endtask
 
+  // Code errors in the 8b/10b receive words, one symbol in each word of the mask
+  task automatic inject_code_errors(logic [31:0] mask);
+    int injected;
+    injected = u_far_end.errors_injected;
+    far_error_mask = mask;
+    far_error_strobe = !far_error_strobe;
+    tick(40);
+    if (u_far_end.errors_injected - injected != $countones(mask))
+      fail($sformatf("far end corrupted %0d words, mask %08h", u_far_end.errors_injected - injected, mask));
+  endtask
+
+  // Three words with code errors within sixteen keep the 8b/10b lock and four drop it. With
+  // COM held back at the far end, the lane then locks again on exactly the third comma at one
+  // phase, or with a stray comma at another phase as the second, on the fifth.
+  task automatic check_unlock_and_lock(logic stray);
+    logic [31:0] status;
+    logic dropped;
+    int commas;
+    int waited;
+    int needed;
+    if (!stat_locked)
+      fail("receive side not locked before the code error test");
+    clear_sticky();
+    dropped = 1'b0;
+    fork
+      inject_code_errors(32'h0001_0421);
+      repeat (40) begin
+        @(negedge clk_core);
+        dropped |= !stat_locked;
+      end
+    join
+    cfg_read(REG_STATUS, status);
+    if (dropped || !status[ST_LOCKED])
+      fail($sformatf("lock lost after code errors in words 0, 5, 10 and 16 (STATUS %08h)", status));
+    if (u_far_end.comma_errors == 0)
+      fail("no COM among the corrupted symbols");
+    else if (!status[ST_CODE_ERROR])
+      fail($sformatf("STATUS code error bit clear after a corrupted COM (STATUS %08h)", status));
+    $display("code errors in words 0, 5, 10 and 16: still locked, STATUS %08h", status);
+
+    far_comma_hold = 1'b1;
+    far_commas_allowed = u_far_end.commas_released;
+    far_stray_comma = stray ? far_commas_allowed + 2 : 0;
+    // let the commas already on the way drain
+    commas = u_far_end.commas_out;
+    waited = 0;
+    for (int i = 0; i < 400 && waited < 16; i++) begin
+      @(negedge clk_core);
+      waited = u_far_end.commas_out != commas ? 0 : waited + 1;
+      commas = u_far_end.commas_out;
+    end
+    inject_code_errors(32'h0000_8421);
+    waited = 0;
+    while (stat_locked && waited < 40) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    cfg_read(REG_STATUS, status);
+    if (stat_locked || status[ST_LOCKED])
+      fail($sformatf("still locked after code errors in words 0, 5, 10 and 15 (STATUS %08h)", status));
+
+    needed = stray ? 5 : 3;
+    for (int n = 1; n <= needed; n++) begin
+      commas = u_far_end.commas_out;
+      far_commas_allowed++;
+      waited = 0;
+      while (u_far_end.commas_out == commas && waited < 200) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      tick(20);
+      if (stat_locked !== (n == needed))
+        fail($sformatf("stat_locked %0d 20 cycles after comma %0d of %0d, stray comma %0d", stat_locked, n, needed,
+                       stray ? 2 : 0));
+    end
+    cfg_read(REG_STATUS, status);
+    if (!status[ST_LOCKED])
+      fail($sformatf("STATUS shows no lock after the commas (STATUS %08h)", status));
+    far_comma_hold = 1'b0;
+    $display("lock: lost on four code errors in 16 words, back on comma %0d", needed);
+  endtask
+
+  // EB_FILL in every cycle after an elastic buffer restart. The read side starts empty, no
+  // stale word may make it look fuller, and the fill moves by one write and at most two reads
+  // a cycle, so by four at most across a double write step.
+  task automatic trace_restart(int cycles, string what);
+    int previous;
+    int level;
+    int jumps;
+    int highest;
+    logic [31:0] status;
+    while (cfg_busy)
+      @(negedge clk_core);
+    cfg_busy = 1'b1;
+    cfg_rd_en = 1'b1;
+    cfg_addr = REG_EB_FILL;
+    @(negedge clk_core);
+    previous = int'(cfg_rdata[5:0]);
+    jumps = 0;
+    highest = previous;
+    repeat (cycles) begin
+      @(negedge clk_core);
+      level = int'(cfg_rdata[5:0]);
+      if (level > pgen_pkg::EB_DEPTH || level > previous + 4 || level < previous - 4) begin
+        if (jumps == 0)
+          fail($sformatf("EB_FILL went from %0d to %0d in one cycle after %s", previous, level, what));
+        jumps++;
+      end
+      if (level > highest)
+        highest = level;
+      previous = level;
+    end
+    cfg_rd_en = 1'b0;
+    cfg_busy = 1'b0;
+    cfg_read(REG_STATUS, status);
+    if (status[ST_EB_OVERFLOW] || status[ST_EB_UNDERFLOW])
+      fail($sformatf("elastic buffer fault after %s (STATUS %08h)", what, status));
+    if (highest < eb_target - 2)
+      fail($sformatf("EB_FILL stayed at %0d or below for %0d cycles after %s", highest, cycles, what));
+  endtask
+
   task automatic rx_reset(int shift);
     #(rx_period_ns * real'(random_state % 97) / 97.0);
     rx_rst_n = 1'b0;
@@ -832,6 +1098,7 @@ module pgen_lane_tb;
     active_buffer = 1'b0;
 
     configure();
+    trace_restart(200, "the core reset");
     wait_lock(20000);
     tick(300);
     clear_sticky();
@@ -841,6 +1108,15 @@ module pgen_lane_tb;
     play(2, 1'b0, 1'b1);
     wait_done(200);
     check_results(1, 1'b1);
+
+    // a one-cycle core reset
+    tick(31);
+    core_rst_n = 1'b0;
+    tx_enable_written = 1'b0;
+    @(negedge clk_core);
+    core_rst_n = 1'b1;
+    configure();
+    trace_restart(200, "a one-cycle core reset");
     report_tx();
   endtask
 
@@ -862,6 +1138,7 @@ module pgen_lane_tb;
     tick(6);
     if (stat_comparing)
       fail("still comparing after the receive side was reset");
+    trace_restart(300, "the rx reset");
 
     wait_done(100);
     wait_lock(20000);
@@ -876,6 +1153,21 @@ module pgen_lane_tb;
     play(1, 1'b0, 1'b1);
     wait_done(200);
     check_results(1, 1'b1);
+
+    // short pulses, each at another point of the read pointer's cycle
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      tick(20 + 23 * pulse);
+      #(rx_period_ns * real'((random_state >> pulse) % 89) / 89.0);
+      rx_rst_n = 1'b0;
+      #(rx_period_ns * 1.2);
+      rx_rst_n = 1'b1;
+      tick(2);
+      trace_restart(160, $sformatf("short rx reset %0d", pulse));
+      check_sticky_set(ST_EB_RESTART, "EB restart after a short rx_rst_n pulse");
+      if (bond_ready)
+        fail("bond_ready high after a short rx reset with no new marker");
+      clear_sticky();
+    end
     report_tx();
   endtask
 
@@ -926,10 +1218,10 @@ module pgen_lane_tb;
     setup();
     calibrate();
     load_image(1, 1);
-    fail_rec_ready = 1'b0;
+    fail_take = 1'b0;
     play(1, 1'b1, 1'b0);
     wait_done(200);
-    fail_rec_ready = 1'b1;
+    fail_take = 1'b1;
     tick(20);
     check_results(1, 1'b1);
 
@@ -955,6 +1247,123 @@ module pgen_lane_tb;
     report_tx();
   endtask
 
+  // Bad sync headers in the given blocks after a SKP block; returns whether the lock dropped
+  task automatic inject_bad_headers(logic [95:0] mask, output logic dropped);
+    int broken;
+    broken = u_far_end.headers_broken;
+    far_header_mask = mask;
+    far_header_strobe = !far_header_strobe;
+    dropped = 1'b0;
+    wait (u_far_end.header_seen == far_header_strobe);
+    for (int waited = 0; waited < 1200 && (u_far_end.header_armed || u_far_end.header_block < 96); waited++) begin
+      @(negedge clk_core);
+      dropped |= !stat_locked;
+    end
+    repeat (60) begin
+      @(negedge clk_core);
+      dropped |= !stat_locked;
+    end
+    if (u_far_end.headers_broken - broken != $countones(mask))
+      fail($sformatf("far end broke %0d sync headers, mask has %0d", u_far_end.headers_broken - broken,
+                     $countones(mask)));
+  endtask
+
+  // Three bad sync headers within 64 blocks keep the 128b/130b lock and four lose it
+  task automatic check_header_unlock();
+    logic dropped;
+    logic [31:0] status;
+    clear_sticky();
+    inject_bad_headers(96'h1 | 96'h1 << 20 | 96'h1 << 40 | 96'h1 << 64, dropped);
+    cfg_read(REG_STATUS, status);
+    if (dropped || !status[ST_LOCKED] || !status[ST_CODE_ERROR])
+      fail($sformatf("bad headers in blocks 0, 20, 40 and 64: lock dropped %0d, STATUS %08h (locked, code error expected)",
+                     dropped, status));
+    inject_bad_headers(96'h1 | 96'h1 << 20 | 96'h1 << 40 | 96'h1 << 63, dropped);
+    cfg_read(REG_STATUS, status);
+    if (!dropped)
+      fail($sformatf("bad headers in blocks 0, 20, 40 and 63 kept the lock (STATUS %08h)", status));
+    wait_lock(20000);
+    tick(300);
+    $display("sync headers: three bad in 64 kept the lock, four lost it, locked again");
+  endtask
+
+  // Shift the far end's stream by a few bits while only true sync headers read as valid. The
+  // lane drops its lock on four bad headers and slips one bit per bad header, each slip waiting
+  // out the ten-cycle hold-off and the next header. It is locked again 78 + 13 cycles a bit
+  // after the shift leaves the far end, within six cycles.
+  task automatic check_slip_search(int bits);
+    real start_ns;
+    int cycles;
+    int expected;
+    logic dropped;
+    far_search_bits = bits;
+    far_search_strobe = !far_search_strobe;
+    start_ns = u_far_end.search_out_ns;
+    wait (u_far_end.search_out_ns != start_ns);
+    dropped = 1'b0;
+    cycles = 0;
+    while (cycles < 1000 && !(dropped && stat_locked)) begin
+      @(negedge clk_core);
+      dropped |= !stat_locked;
+      cycles++;
+    end
+    expected = 78 + 13 * bits;
+    $display("slip search: %0d bits off, locked again after %0d cycles", bits, cycles);
+    if (!dropped || cycles < expected - 6 || cycles > expected + 6)
+      fail($sformatf("after a %0d-bit shift the lock came back after %0d cycles (dropped %0d), %0d +- 6 expected",
+                     bits, cycles, dropped, expected));
+    tick(300);
+  endtask
+
+  // Ordered sets at every 128b/130b header position, ahead of the PRBS start. Each marker of the
+  // train has at most seven words behind it before the next (data words and one SKP word), so
+  // with no SKP add or drop in the elastic buffer bond_ready rises at the first marker and falls
+  // only after the last, and SKP blocks of every length parse with no code error.
+  task automatic check_marker_train();
+    int markers;
+    int rises;
+    int falls;
+    int waited;
+    int after_last;
+    logic previous;
+    logic lock_lost;
+    logic [31:0] status;
+    cfg_write(REG_EB_LEVELS, 32'h001F_0800);
+    tick(4);
+    clear_sticky();
+    markers = u_far_end.markers_out;
+    previous = bond_ready;
+    rises = 0;
+    falls = 0;
+    lock_lost = 1'b0;
+    after_last = 0;
+    far_train = 1'b1;
+    for (waited = 0; waited < 4000 && after_last < 80; waited++) begin
+      @(negedge clk_core);
+      rises += int'(bond_ready && !previous);
+      falls += int'(!bond_ready && previous);
+      lock_lost |= !stat_locked;
+      previous = bond_ready;
+      if (u_far_end.markers_out - markers >= u_far_end.train_markers)
+        after_last++;
+    end
+    far_train = 1'b0;
+    cfg_read(REG_STATUS, status);
+    $display("marker train: %0d markers and %0d blocks in %0d cycles, bond_ready rose %0d and fell %0d times, STATUS %08h",
+             u_far_end.markers_out - markers, u_far_end.train_length, waited, rises, falls, status);
+    if (after_last == 0)
+      fail($sformatf("far end sent %0d of %0d train markers", u_far_end.markers_out - markers, u_far_end.train_markers));
+    if (rises != 1 || falls != 1 || bond_ready)
+      fail($sformatf("bond_ready rose %0d and fell %0d times over the marker train, once each expected", rises, falls));
+    if (lock_lost || status[ST_CODE_ERROR] || !status[ST_DESKEW_OVERFLOW])
+      fail($sformatf("marker train: lock lost %0d, STATUS %08h (code error clear and deskew overflow after the last marker expected)",
+                     lock_lost, status));
+    // The train leaves the buffer nearly empty, and adds wait for SKP blocks, a few per 400 cycles
+    cfg_write(REG_EB_LEVELS, {11'd0, 5'(eb_high), 3'd0, 5'(eb_target), 3'd0, 5'(eb_low)});
+    tick(400);
+    clear_sticky();
+  endtask
+
   // a far end that sends its own PRBS31 on its own clock
   task automatic run_prbs();
     logic [47:0] bits;
@@ -965,6 +1374,12 @@ module pgen_lane_tb;
     int waited;
     int words_at_snap;
     setup();
+    if (mode == 1) begin
+      check_header_unlock();
+      check_slip_search(2);
+      check_slip_search(6);
+      check_marker_train();
+    end
     eb_poll = 1'b1;
     far_go = 1'b1;
     waited = 0;
@@ -1016,10 +1431,11 @@ module pgen_lane_tb;
       run_name = $sformatf("%s,seed=%0d", run_name, seed);
     random_state = seed * 32'h2545_F491 + 32'h1234_5677;
     random_state = next_random(random_state);
+    fail_stutter = test_name == "vectors8" || test_name == "reset_core" || test_name == "workload";
     case (test_name)
       "workload": watchdog_cycles = 60000;
-      "long130": watchdog_cycles = 30000;
-      "phases": watchdog_cycles = 40000;
+      "long130", "reset_rx": watchdog_cycles = 30000;
+      "phases", "prbs130": watchdog_cycles = 40000;
       default: watchdog_cycles = 20000;
     endcase
     rx_period_ns = period_ns / (1.0 + real'(ppm) * 1.0e-6);
