@@ -41,7 +41,7 @@ all: lane
 
 include tools/tools.mk
 include flow/top/top.mk
--include flow/checks.mk
+include flow/checks.mk
 
 # Lane partition
 LANE := build/lane

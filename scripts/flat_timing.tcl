@@ -1,0 +1,128 @@
+# Flat timing of the routed top with each lane copy's routed netlist and parasitics, one mode and corner
+
+set out $::env(FLAT_OUT)
+set mode $::env(SIGNOFF_MODE)
+file mkdir $out
+
+# Cells, SRAMs and both levels' netlists
+foreach lib [concat $::env(FLAT_LIBS) $::env(FLAT_MACRO_LIBS)] {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design pgen_top
+
+# Parasitics by path
+set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == pgen_lane" *] {get_full_name $cell}]]
+if {[llength $lanes] != 8} {
+  error "[llength $lanes] lane instances in the top, not 8"
+}
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated [open $out/unannotated.txt w]
+puts $unannotated $annotation
+close $unannotated
+
+# Constraints as the sign-off modes read them, behind a built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Slack
+set results [open $out/results.txt w]
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+  puts $results "unannotated_drivers $count"
+}
+foreach {figure side} {setup max hold min} {
+  with_output_to_variable text {report_worst_slack -$side -digits 2}
+  if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} {
+    error "no worst $figure slack in: $text"
+  }
+  puts $results "${figure}_wns_ps $slack"
+  with_output_to_variable text {report_tns -$side -digits 2}
+  if {[regexp {tns \S+ (-?[0-9.]+)} $text -> tns]} {
+    puts $results "${figure}_tns_ps $tns"
+  }
+}
+close $results
+
+set paths [open $out/paths.rpt w]
+foreach side {max min} {
+  with_output_to_variable text {report_checks -path_delay $side -group_path_count 5 -format end -digits 1}
+  puts $paths $text
+  with_output_to_variable text {report_checks -path_delay $side -group_path_count 1 -digits 1 -fields {slew cap fanout}}
+  puts $paths $text
+}
+close $paths
+
+# Clocks and crossings are read in the functional mode alone
+if {$mode ne "func"} {
+  exit
+}
+
+# Clock, early and late arrival of the rising edge at a clock pin
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock early late]} {
+      return [list $clock $early $late]
+    }
+  }
+  return {}
+}
+
+# Clock arrival at every register and SRAM clock pin
+set clock_pins [all_registers -clock_pins -edge_triggered]
+foreach sram [get_cells -quiet -filter "ref_name =~ fakeram*" *] {
+  lappend clock_pins [get_pins [get_full_name $sram]/clk]
+}
+set clock_pins [lsort -unique $clock_pins]
+set arrivals [open $out/clock_arrivals.tsv w]
+puts $arrivals "pin\tcell\tclock\tearly_ps\tlate_ps"
+foreach pin $clock_pins {
+  set arrival [rise_arrival $pin]
+  if {[llength $arrival]} {
+    lassign $arrival clock early late
+    puts $arrivals "[get_full_name $pin]\t[get_property [$pin instance] ref_name]\t$clock\t$early\t$late"
+  }
+}
+close $arrivals
+
+# Crossings into synchronizer first stages: the worst path to each stage, with its launch and
+# capture clock arrivals. The crossing bound ignores clock latency, so the path's own arrival is
+# the datapath delay from the launching clock pin.
+set crossings [open $out/sync_crossings.tsv w]
+puts $crossings "endpoint\tstartpoint\tstart_clock\tend_clock\tdatapath_ps\tlaunch_late_ps\tlaunch_early_ps\tcapture_late_ps\tcapture_early_ps\tslack_ps"
+foreach cell [all_registers -cells -edge_triggered] {
+  set name [get_full_name $cell]
+  if {![regexp {stage\[0\]} $name]} continue
+  set data [get_pins -quiet $name/D]
+  if {![llength $data]} continue
+  foreach path [find_timing_paths -to $data -path_delay max] {
+    set start [get_property $path startpoint]
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock [get_property $path endpoint_clock]
+    if {$start_clock eq "" || $end_clock eq ""} continue
+    set start_clock [get_name $start_clock]
+    set end_clock [get_name $end_clock]
+    if {$start_clock eq $end_clock} continue
+    set start_cell [get_full_name [$start instance]]
+    set offset 0.0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_full_name [$pin instance]] eq $start_cell && [get_property $pin direction] eq "input"} {
+        set offset [get_property $point arrival]
+      }
+    }
+    set datapath [expr {[get_property $path arrival] - $offset}]
+    lassign [rise_arrival [get_pins $start_cell/CLK]] - launch_early launch_late
+    lassign [rise_arrival [get_pins $name/CLK]] - capture_early capture_late
+    puts $crossings [join [list $name/D [get_full_name $start] $start_clock $end_clock \
+      [format %.3f $datapath] $launch_late $launch_early $capture_late $capture_early \
+      [format %.3f [get_property $path slack]]] "\t"]
+  }
+}
+close $crossings
