@@ -80,7 +80,10 @@ if {$mode eq "scan_shift"} {
   set_input_delay -clock rx_clk -min 200 [get_ports {rx_data[*]}]
 
   # PHY transmit, against tx_fwd at the pin
-  set_output_delay -clock tx_fwd -max 612 [get_ports {tx_data[*]}]
+  # The top's buffers and wires on tx_data and on tx_fwd differ by up to about 10 ps (flat
+  # timing read 10 ps less slack than the top did through the lane's view), so the lane keeps
+  # 18 ps more than the top's 612 ps.
+  set_output_delay -clock tx_fwd -max 630 [get_ports {tx_data[*]}]
   set_output_delay -clock tx_fwd -min -40 [get_ports {tx_data[*]}]
 }
 
