@@ -65,6 +65,8 @@ if {!$shift} {
 }
 
 # PHY receive, against rx_clk at the pin
+# The flow's own mode repairs hold for both sign-off modes at once, so it takes the earliest
+# change of scan shift (at the clock edge) in place of the functional 200 ps.
 for {set lane 0} {$lane < 8} {incr lane} {
   set data [get_ports rx_data$lane*]
   if {$shift} {
@@ -72,7 +74,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set_input_delay {*}[at_mean_arrival rx_clk$lane] -min 0 $data
   } else {
     set_input_delay -clock rx_clk$lane -max 612 $data
-    set_input_delay -clock rx_clk$lane -min 200 $data
+    set_input_delay -clock rx_clk$lane -min [expr {$mode eq "flow" ? 0 : 200}] $data
   }
 }
 
@@ -128,6 +130,10 @@ for {set chain 0} {$chain < 18} {incr chain} {
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 0 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
+  # The pclk registers take scan_en as a static level, and hold from clk_core into pclk is cut
+  # already. Once the tree is built, the crossing bound would count the tree's mean arrival at
+  # the clk_core registers into the port's delay, so setup into pclk is cut as well.
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # Asynchronous resets

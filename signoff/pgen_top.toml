@@ -74,6 +74,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained by the layout flow after synthesis"
 
+# The lane is a hardened block with its own bench, which draws and catches its own mutants.
+# Here the lane is simulated as written, so that the top's mutants fall on the top's own logic
+# and on the wrappers that both levels share.
+[[mutants.keep]]
+module = "pgen_lane"
+reason = "lane partition, mutated and caught by the lane's own bench and sign-off run"
+
 # Flip-chip bumps: each rail on a 50 um grid, the two rails staggered by 25 um. A bump feeds the
 # M9 strap under its 16 um pad at four points (flow/top/bumps.py writes these from the placed DEF).
 [power]
@@ -87,6 +94,7 @@ sources.VDD = [
   ["M9", 326.160, 19.000], ["M9", 326.160, 23.000], ["M9", 326.160, 27.000], ["M9", 326.160, 31.000],
   ["M9", 374.160, 19.000], ["M9", 374.160, 23.000], ["M9", 374.160, 27.000], ["M9", 374.160, 31.000],
   ["M9", 422.160, 19.000], ["M9", 422.160, 23.000], ["M9", 422.160, 27.000], ["M9", 422.160, 31.000],
+  ["M9", 470.160, 19.000], ["M9", 470.160, 23.000], ["M9", 470.160, 27.000], ["M9", 470.160, 31.000],
   ["M9", 22.160, 69.000], ["M9", 22.160, 73.000], ["M9", 22.160, 77.000], ["M9", 22.160, 81.000],
   ["M9", 70.160, 69.000], ["M9", 70.160, 73.000], ["M9", 70.160, 77.000], ["M9", 70.160, 81.000],
   ["M9", 118.160, 69.000], ["M9", 118.160, 73.000], ["M9", 118.160, 77.000], ["M9", 118.160, 81.000],
@@ -96,6 +104,7 @@ sources.VDD = [
   ["M9", 326.160, 69.000], ["M9", 326.160, 73.000], ["M9", 326.160, 77.000], ["M9", 326.160, 81.000],
   ["M9", 374.160, 69.000], ["M9", 374.160, 73.000], ["M9", 374.160, 77.000], ["M9", 374.160, 81.000],
   ["M9", 422.160, 69.000], ["M9", 422.160, 73.000], ["M9", 422.160, 77.000], ["M9", 422.160, 81.000],
+  ["M9", 470.160, 69.000], ["M9", 470.160, 73.000], ["M9", 470.160, 77.000], ["M9", 470.160, 81.000],
   ["M9", 22.160, 119.000], ["M9", 22.160, 123.000], ["M9", 22.160, 127.000], ["M9", 22.160, 131.000],
   ["M9", 70.160, 119.000], ["M9", 70.160, 123.000], ["M9", 70.160, 127.000], ["M9", 70.160, 131.000],
   ["M9", 118.160, 119.000], ["M9", 118.160, 123.000], ["M9", 118.160, 127.000], ["M9", 118.160, 131.000],
@@ -105,6 +114,7 @@ sources.VDD = [
   ["M9", 326.160, 119.000], ["M9", 326.160, 123.000], ["M9", 326.160, 127.000], ["M9", 326.160, 131.000],
   ["M9", 374.160, 119.000], ["M9", 374.160, 123.000], ["M9", 374.160, 127.000], ["M9", 374.160, 131.000],
   ["M9", 422.160, 119.000], ["M9", 422.160, 123.000], ["M9", 422.160, 127.000], ["M9", 422.160, 131.000],
+  ["M9", 470.160, 119.000], ["M9", 470.160, 123.000], ["M9", 470.160, 127.000], ["M9", 470.160, 131.000],
   ["M9", 22.160, 169.000], ["M9", 22.160, 173.000], ["M9", 22.160, 177.000], ["M9", 22.160, 181.000],
   ["M9", 70.160, 169.000], ["M9", 70.160, 173.000], ["M9", 70.160, 177.000], ["M9", 70.160, 181.000],
   ["M9", 118.160, 169.000], ["M9", 118.160, 173.000], ["M9", 118.160, 177.000], ["M9", 118.160, 181.000],
@@ -114,6 +124,7 @@ sources.VDD = [
   ["M9", 326.160, 169.000], ["M9", 326.160, 173.000], ["M9", 326.160, 177.000], ["M9", 326.160, 181.000],
   ["M9", 374.160, 169.000], ["M9", 374.160, 173.000], ["M9", 374.160, 177.000], ["M9", 374.160, 181.000],
   ["M9", 422.160, 169.000], ["M9", 422.160, 173.000], ["M9", 422.160, 177.000], ["M9", 422.160, 181.000],
+  ["M9", 470.160, 169.000], ["M9", 470.160, 173.000], ["M9", 470.160, 177.000], ["M9", 470.160, 181.000],
   ["M9", 22.160, 219.000], ["M9", 22.160, 223.000], ["M9", 22.160, 227.000], ["M9", 22.160, 231.000],
   ["M9", 70.160, 219.000], ["M9", 70.160, 223.000], ["M9", 70.160, 227.000], ["M9", 70.160, 231.000],
   ["M9", 118.160, 219.000], ["M9", 118.160, 223.000], ["M9", 118.160, 227.000], ["M9", 118.160, 231.000],
@@ -123,6 +134,7 @@ sources.VDD = [
   ["M9", 326.160, 219.000], ["M9", 326.160, 223.000], ["M9", 326.160, 227.000], ["M9", 326.160, 231.000],
   ["M9", 374.160, 219.000], ["M9", 374.160, 223.000], ["M9", 374.160, 227.000], ["M9", 374.160, 231.000],
   ["M9", 422.160, 219.000], ["M9", 422.160, 223.000], ["M9", 422.160, 227.000], ["M9", 422.160, 231.000],
+  ["M9", 470.160, 219.000], ["M9", 470.160, 223.000], ["M9", 470.160, 227.000], ["M9", 470.160, 231.000],
   ["M9", 22.160, 269.000], ["M9", 22.160, 273.000], ["M9", 22.160, 277.000], ["M9", 22.160, 281.000],
   ["M9", 70.160, 269.000], ["M9", 70.160, 273.000], ["M9", 70.160, 277.000], ["M9", 70.160, 281.000],
   ["M9", 118.160, 269.000], ["M9", 118.160, 273.000], ["M9", 118.160, 277.000], ["M9", 118.160, 281.000],
@@ -131,7 +143,8 @@ sources.VDD = [
   ["M9", 278.160, 269.000], ["M9", 278.160, 273.000], ["M9", 278.160, 277.000], ["M9", 278.160, 281.000],
   ["M9", 326.160, 269.000], ["M9", 326.160, 273.000], ["M9", 326.160, 277.000], ["M9", 326.160, 281.000],
   ["M9", 374.160, 269.000], ["M9", 374.160, 273.000], ["M9", 374.160, 277.000], ["M9", 374.160, 281.000],
-  ["M9", 422.160, 269.000], ["M9", 422.160, 273.000], ["M9", 422.160, 277.000], ["M9", 422.160, 281.000]
+  ["M9", 422.160, 269.000], ["M9", 422.160, 273.000], ["M9", 422.160, 277.000], ["M9", 422.160, 281.000],
+  ["M9", 470.160, 269.000], ["M9", 470.160, 273.000], ["M9", 470.160, 277.000], ["M9", 470.160, 281.000]
 ]
 sources.VSS = [
   ["M9", 46.160, 44.000], ["M9", 46.160, 48.000], ["M9", 46.160, 52.000], ["M9", 46.160, 56.000],
@@ -143,6 +156,7 @@ sources.VSS = [
   ["M9", 350.160, 44.000], ["M9", 350.160, 48.000], ["M9", 350.160, 52.000], ["M9", 350.160, 56.000],
   ["M9", 398.160, 44.000], ["M9", 398.160, 48.000], ["M9", 398.160, 52.000], ["M9", 398.160, 56.000],
   ["M9", 446.160, 44.000], ["M9", 446.160, 48.000], ["M9", 446.160, 52.000], ["M9", 446.160, 56.000],
+  ["M9", 494.160, 44.000], ["M9", 494.160, 48.000], ["M9", 494.160, 52.000], ["M9", 494.160, 56.000],
   ["M9", 46.160, 94.000], ["M9", 46.160, 98.000], ["M9", 46.160, 102.000], ["M9", 46.160, 106.000],
   ["M9", 94.160, 94.000], ["M9", 94.160, 98.000], ["M9", 94.160, 102.000], ["M9", 94.160, 106.000],
   ["M9", 142.160, 94.000], ["M9", 142.160, 98.000], ["M9", 142.160, 102.000], ["M9", 142.160, 106.000],
@@ -152,6 +166,7 @@ sources.VSS = [
   ["M9", 350.160, 94.000], ["M9", 350.160, 98.000], ["M9", 350.160, 102.000], ["M9", 350.160, 106.000],
   ["M9", 398.160, 94.000], ["M9", 398.160, 98.000], ["M9", 398.160, 102.000], ["M9", 398.160, 106.000],
   ["M9", 446.160, 94.000], ["M9", 446.160, 98.000], ["M9", 446.160, 102.000], ["M9", 446.160, 106.000],
+  ["M9", 494.160, 94.000], ["M9", 494.160, 98.000], ["M9", 494.160, 102.000], ["M9", 494.160, 106.000],
   ["M9", 46.160, 144.000], ["M9", 46.160, 148.000], ["M9", 46.160, 152.000], ["M9", 46.160, 156.000],
   ["M9", 94.160, 144.000], ["M9", 94.160, 148.000], ["M9", 94.160, 152.000], ["M9", 94.160, 156.000],
   ["M9", 142.160, 144.000], ["M9", 142.160, 148.000], ["M9", 142.160, 152.000], ["M9", 142.160, 156.000],
@@ -161,6 +176,7 @@ sources.VSS = [
   ["M9", 350.160, 144.000], ["M9", 350.160, 148.000], ["M9", 350.160, 152.000], ["M9", 350.160, 156.000],
   ["M9", 398.160, 144.000], ["M9", 398.160, 148.000], ["M9", 398.160, 152.000], ["M9", 398.160, 156.000],
   ["M9", 446.160, 144.000], ["M9", 446.160, 148.000], ["M9", 446.160, 152.000], ["M9", 446.160, 156.000],
+  ["M9", 494.160, 144.000], ["M9", 494.160, 148.000], ["M9", 494.160, 152.000], ["M9", 494.160, 156.000],
   ["M9", 46.160, 194.000], ["M9", 46.160, 198.000], ["M9", 46.160, 202.000], ["M9", 46.160, 206.000],
   ["M9", 94.160, 194.000], ["M9", 94.160, 198.000], ["M9", 94.160, 202.000], ["M9", 94.160, 206.000],
   ["M9", 142.160, 194.000], ["M9", 142.160, 198.000], ["M9", 142.160, 202.000], ["M9", 142.160, 206.000],
@@ -170,6 +186,7 @@ sources.VSS = [
   ["M9", 350.160, 194.000], ["M9", 350.160, 198.000], ["M9", 350.160, 202.000], ["M9", 350.160, 206.000],
   ["M9", 398.160, 194.000], ["M9", 398.160, 198.000], ["M9", 398.160, 202.000], ["M9", 398.160, 206.000],
   ["M9", 446.160, 194.000], ["M9", 446.160, 198.000], ["M9", 446.160, 202.000], ["M9", 446.160, 206.000],
+  ["M9", 494.160, 194.000], ["M9", 494.160, 198.000], ["M9", 494.160, 202.000], ["M9", 494.160, 206.000],
   ["M9", 46.160, 244.000], ["M9", 46.160, 248.000], ["M9", 46.160, 252.000], ["M9", 46.160, 256.000],
   ["M9", 94.160, 244.000], ["M9", 94.160, 248.000], ["M9", 94.160, 252.000], ["M9", 94.160, 256.000],
   ["M9", 142.160, 244.000], ["M9", 142.160, 248.000], ["M9", 142.160, 252.000], ["M9", 142.160, 256.000],
@@ -178,5 +195,16 @@ sources.VSS = [
   ["M9", 302.160, 244.000], ["M9", 302.160, 248.000], ["M9", 302.160, 252.000], ["M9", 302.160, 256.000],
   ["M9", 350.160, 244.000], ["M9", 350.160, 248.000], ["M9", 350.160, 252.000], ["M9", 350.160, 256.000],
   ["M9", 398.160, 244.000], ["M9", 398.160, 248.000], ["M9", 398.160, 252.000], ["M9", 398.160, 256.000],
-  ["M9", 446.160, 244.000], ["M9", 446.160, 248.000], ["M9", 446.160, 252.000], ["M9", 446.160, 256.000]
+  ["M9", 446.160, 244.000], ["M9", 446.160, 248.000], ["M9", 446.160, 252.000], ["M9", 446.160, 256.000],
+  ["M9", 494.160, 244.000], ["M9", 494.160, 248.000], ["M9", 494.160, 252.000], ["M9", 494.160, 256.000],
+  ["M9", 46.160, 294.000], ["M9", 46.160, 298.000], ["M9", 46.160, 302.000], ["M9", 46.160, 306.000],
+  ["M9", 94.160, 294.000], ["M9", 94.160, 298.000], ["M9", 94.160, 302.000], ["M9", 94.160, 306.000],
+  ["M9", 142.160, 294.000], ["M9", 142.160, 298.000], ["M9", 142.160, 302.000], ["M9", 142.160, 306.000],
+  ["M9", 206.160, 294.000], ["M9", 206.160, 298.000], ["M9", 206.160, 302.000], ["M9", 206.160, 306.000],
+  ["M9", 254.160, 294.000], ["M9", 254.160, 298.000], ["M9", 254.160, 302.000], ["M9", 254.160, 306.000],
+  ["M9", 302.160, 294.000], ["M9", 302.160, 298.000], ["M9", 302.160, 302.000], ["M9", 302.160, 306.000],
+  ["M9", 350.160, 294.000], ["M9", 350.160, 298.000], ["M9", 350.160, 302.000], ["M9", 350.160, 306.000],
+  ["M9", 398.160, 294.000], ["M9", 398.160, 298.000], ["M9", 398.160, 302.000], ["M9", 398.160, 306.000],
+  ["M9", 446.160, 294.000], ["M9", 446.160, 298.000], ["M9", 446.160, 302.000], ["M9", 446.160, 306.000],
+  ["M9", 494.160, 294.000], ["M9", 494.160, 298.000], ["M9", 494.160, 302.000], ["M9", 494.160, 306.000]
 ]

@@ -70,6 +70,7 @@ source $flow_dir/pdn.tcl
 # Flops become scan flops before placement, so that placement sees their size
 source $flow_dir/scan.tcl
 scan_swap
+global_connect
 
 report_design_area
 write_db $out/floorplan.odb

@@ -1,0 +1,301 @@
+# Top clock trees
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out $::env(TOP_OUT)
+
+source $flow_dir/views.tcl
+read_db $out/placed.odb
+read_sdc $::env(TOP_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Clock wires are estimated on M5 (19 ohm/um), where the trees run, rather than by the
+# platform's average of 51 ohm/um
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc centre {box} {
+  set dbu $::dbu
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A placed clock buffer on input_net, with a new clock net on its output
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Sinks of clk_core
+set port [$block findBTerm clk_core]
+set clock_net [$port getNet]
+set lanes {}
+set column_sinks {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getName] eq "pgen_lane"} {
+    lappend lanes [list [lindex [centre [$iterm getBBox]] 0] $iterm]
+  } else {
+    lappend column_sinks $iterm
+  }
+}
+set lanes [lsort -real -index 0 $lanes]
+if {[llength $lanes] != 8} {
+  error "clk_core reaches [llength $lanes] lanes, not 8"
+}
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+
+# Heights of the tree: the lanes' top edge, the program buffer band and the core's top
+set lane_top 0
+set band_bottom 1e9
+set band_top 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    pgen_lane {
+      set lane_top [expr {max($lane_top, [$box yMax] / double($dbu))}]
+    }
+    fakeram_256x128 {
+      set band_bottom [expr {min($band_bottom, [$box yMin] / double($dbu))}]
+      set band_top [expr {max($band_top, [$box yMax] / double($dbu))}]
+    }
+  }
+}
+set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set tree_y [expr {($lane_top + $band_bottom) / 2}]
+
+# Trunk
+# The port sits in the middle of the north edge, above the channel between the two middle
+# program buffer pairs. The trunk runs down that channel to the middle of the strip between the
+# lanes and the program buffers, with a repeater above the band and one halfway down it.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+lassign [centre [$port getBBox]] port_x
+set net $clock_net
+set index 0
+foreach y [list [expr {$core_top - 2.0}] [expr {$band_top + 1.0}] [expr {($band_top + $tree_y) / 2}]] {
+  set net [clock_buffer clk_core_trunk$index $trunk_buffer $port_x $y $net]
+  incr index
+}
+
+# H-tree
+# Every node stands at the middle of the lane pins below it, so every lane's path has the
+# same wire and the same buffers. A span longer than repeat_span gets a repeater halfway.
+set repeat_span 80.0
+set tap_buffer BUFx12_ASAP7_75t_L
+set column_buffer BUFx8_ASAP7_75t_L
+set column_nets {}
+proc branch {input_net lanes name} {
+  set x 0.0
+  foreach lane $lanes {
+    set x [expr {$x + [lindex $lane 0] / [llength $lanes]}]
+  }
+  if {[llength $lanes] == 1} {
+    set iterm [lindex $lanes 0 1]
+    set index [regsub {^u_lane} [[$iterm getInst] getName] {}]
+    set tap [clock_buffer clk_core_tap$index $::tap_buffer $x [expr {$::lane_top + 1.0}] $input_net]
+    $iterm connect $tap
+    lappend ::column_nets [clock_buffer clk_core_column$index $::column_buffer $x [expr {$::lane_top + 2.0}] $input_net]
+    return
+  }
+  set node [clock_buffer $name $::trunk_buffer $x $::tree_y $input_net]
+  set half [expr {[llength $lanes] / 2}]
+  foreach side {0 1} part [list [lrange $lanes 0 [expr {$half - 1}]] [lrange $lanes $half end]] {
+    set child 0.0
+    foreach lane $part {
+      set child [expr {$child + [lindex $lane 0] / [llength $part]}]
+    }
+    set feed $node
+    if {abs($child - $x) > $::repeat_span} {
+      set feed [clock_buffer ${name}_${side}_repeater $::trunk_buffer [expr {($x + $child) / 2}] $::tree_y $node]
+    }
+    branch $feed $part ${name}_$side
+  }
+}
+branch $net $lanes clk_core_h
+
+# Column branches
+# Each program buffer pair, and every register of the top, hangs on the branch of the lane
+# column that it stands in, the fail logs and the north band included. The column buffer
+# stands beside the lane's tap rather than behind it, since the registers' own tree is deeper
+# than the lane's.
+set columns {}
+foreach lane $lanes column_net $column_nets {
+  lappend columns [list [lindex $lane 0] $column_net]
+}
+foreach iterm $column_sinks {
+  lassign [centre [[$iterm getInst] getBBox]] x
+  set nearest [lindex [lsort -real -index 0 [lmap column $columns {list [expr {abs([lindex $column 0] - $x)}] [lindex $column 1]}]] 0 1]
+  $iterm connect $nearest
+}
+global_connect
+
+# Register trees under the column branches, and the APB clock's own tree
+set tree_nets [lmap net $column_nets {$net getName}]
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -max_sink_slew 75
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance
+# The registers and SRAMs of a column are brought to the arrival at the lane's own registers,
+# which is the arrival at its clk_core pin plus the internal latency that the lane's view
+# gives (the mean of its earliest and latest register at that pin's slew). A view without a
+# built tree gives none, and the column then only follows the lane pin.
+proc lane_latency {slew} {
+  if {![info exists ::env(LANE_LIB)] || $::env(LANE_LIB) eq ""} {
+    return 0.0
+  }
+  set stream [open $::env(LANE_LIB)]
+  set text [read $stream]
+  close $stream
+  set start [string first {pin("clk_core")} $text]
+  set end [string first {pin(} $text [expr {$start + 1}]]
+  set body [string range $text $start $end]
+  set sum 0.0
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\)\s*.\s*values\("([^"]+)"\)}]
+    if {![regexp $pattern $body -> template values]} {
+      return 0.0
+    }
+    regexp [string map [list NAME $template] {lu_table_template\(NAME\)\s*.[^.]*?index_1\("([^"]+)"\)}] $text -> slews
+    set slews [split $slews ,]
+    set values [split $values ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $slews]} {incr i} {
+      set high [lindex $slews $i]
+      if {$slew <= $high || $i == [llength $slews] - 1} {
+        set low [lindex $slews [expr {$i - 1}]]
+        set share [expr {max(0.0, min(1.0, double($slew - $low) / ($high - $low)))}]
+        set value [expr {[lindex $values [expr {$i - 1}]] + $share * ([lindex $values $i] - [lindex $values [expr {$i - 1}]])}]
+        break
+      }
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / 2}]
+}
+
+# Members of each column: every clock pin that its branch reaches
+proc column_pins {net} {
+  set pins {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set next {}
+    foreach net $todo {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set inst [$iterm getInst]
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [[$inst getMaster] getName] ne "pgen_lane" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        } else {
+          lappend pins $iterm
+        }
+      }
+    }
+    set todo $next
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Delay cells go between the lane tap and the column buffer
+proc pad_column {index count} {
+  set block [ord::get_db_block]
+  set column [$block findInst clk_core_column$index]
+  set input [$column findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  lassign [$column getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name clk_core_column${index}_delay[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_column${index}_delay*]]
+    set net [clock_buffer $name BUFx4_ASAP7_75t_R [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + 0.27}] $net]
+  }
+  $input connect $net
+}
+
+set members {}
+foreach net $column_nets {
+  lappend members [column_pins $net]
+}
+set step 20.0
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach lane $lanes net $column_nets pins $members {
+    set index [regsub {^clk_core_column} [$net getName] {}]
+    set lane_pin [get_pins u_lane$index/clk_core]
+    set target [expr {[get_property $lane_pin arrival_max_rise] + [lane_latency [get_property $lane_pin slew_max_rise]]}]
+    set mean [mean_arrival $pins]
+    set count [expr {int(round(($target - $mean) / $step))}]
+    puts [format "column %d: lane pin %.1f ps, target %.1f ps, registers %.1f ps, %d delay cells more" $index \
+      [get_property $lane_pin arrival_max_rise] $target $mean [expr {max($count, 0)}]]
+    if {$count > 0} {
+      pad_column $index $count
+      incr added $count
+    }
+  }
+  if {!$added} break
+  global_connect
+  estimate_parasitics -placement
+}
+report_clock_latency -include_internal_latency
+report_clock_skew -include_internal_latency
+foreach lane $lanes {
+  set pin [sta::db_to_sta_pin [lindex $lane 1]]
+  puts [format "%s: %.1f ps at the pin, slew %.1f ps, %.1f ps inside" [get_full_name $pin] [get_property $pin arrival_max_rise] \
+    [get_property $pin slew_max_rise] [lane_latency [get_property $pin slew_max_rise]]]
+}
+
+# Port budgets count from the tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# Repair behind the tree, hold at both corners
+# Every SRAM input needs about 50 ps of hold, so hold repair keeps a margin of 8 ps on top.
+repair_design
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -hold -hold_margin 8
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_latency -include_internal_latency
+report_clock_skew -include_internal_latency
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/cts.odb
+write_def $out/cts.def

@@ -1,0 +1,30 @@
+level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,date_commit_note
+top,top_place_interim_view,placed,74.1,0,,,,92805,2026-12-20 527b9c2 interim lane views from the placed lane (52.22 x 156.87 um)
+top,top_place_lane_view,placed,43.5,0,49.4,,,103779,2026-12-20 57d3564 lane views from the placed lane (56.43 x 169.29 um) and die 502.416 x 315.36 um
+top,top_place_lane_view,placed,-18.8,-788.9,,,,103791,2026-12-20 57d3564 routed-lane views with the lane's tree and 30 ps assigned at macro clock pins
+top,top_clock_tree,cts,13.1,0,8.0,,,103773,2026-12-20 57d3564 designed trunk and H-tree with column branches and both corners
+top,top_clock_tree,global_route,6.3,0,11.5,40,,104101,2026-12-20 57d3564 after repair on the routes (raw -123.9 setup)
+top,top_clock_tree,final,17.9,0,12.9,,0,104101,2026-12-20 57d3564 extracted and both corners after detailed routing
+top,top_place_lane_view,placed,-36.7,-3736.9,,,,103779,2026-12-20 114b84f lane views after the bond_release change (second routed pass)
+top,top_clock_tree,cts,4.8,0,7.7,,,103822,2026-12-20 114b84f second routed-lane views
+top,top_clock_tree,global_route,13.9,0,11.7,17,,104175,2026-12-20 114b84f after repair on the routes (raw -148.3 setup)
+top,top_clock_tree,final,8.3,0,11.3,,0,104175,2026-12-20 114b84f extracted and both corners after detailed routing; GDS merged with the lane's
+top,top_clock_tree,cts,5.0,0,7.8,,,103931,2026-12-20 114b84f receive data held for scan shift in the flow mode
+top,top_clock_tree,global_route,-2.8,-2.8,11.3,28,,104284,2026-12-20 114b84f after repair on the routes (raw -102.6 setup)
+top,top_clock_tree,final,4.5,0,8.5,,0,104284,2026-12-20 114b84f extracted and both corners; sign-off slack and clocks and electrical passed
+lane,lane_place_eb12,placed,42.4,0,-6.6,,,,2026-12-20 57d3564 EB_DEPTH 12 (25560 cells) in 56.430 x 169.290 um; ideal clocks
+lane,lane_clock_tree,cts,21.7,0,-39.4,,,,2026-12-20 a7d1c66 trees built once the PHY region is removed; before repair
+lane,lane_clock_tree,cts,31.0,0,8.3,,,4828,2026-12-20 a7d1c66 repair at SS and FF with an 8 ps hold margin
+lane,lane_route_first,global_route,18.4,0,10.6,0,,4840,2026-12-20 a7d1c66 hold margin 8 ps
+lane,lane_route_first,routed,23.9,0,4.9,0,0,4840,2026-12-20 a7d1c66 hold margin 8 ps; extracted
+lane,lane_route_first,routed,23.9,0,10.9,0,0,4852,2026-12-20 a7d1c66 hold margin 15 ps; extracted
+lane,lane_route_first,routed,37.2,0,12.7,0,0,4841,2026-12-20 a7d1c66 inputs buffered; extracted
+lane,lane_route_first,placed,43.0,0,20.3,,,4770,2026-12-20 6ecb3f5 final: 25661 cells; all ports buffered; outline kept; ideal clocks
+lane,lane_route_first,cts,31.3,0,15.0,,,4879,2026-12-20 6ecb3f5 final
+lane,lane_route_first,global_route,32.4,0,15.0,0,,4889,2026-12-20 6ecb3f5 final
+lane,lane_route_first,routed,34.7,0,12.6,0,0,4889,2026-12-20 6ecb3f5 final; extracted
+lane,lane_signoff_full,signoff,37.3,0,4.7,0,0,4835,2026-12-20 6ecb3f5 whole sign-off of the final layout; fails only bench coverage gatesim
+top,top_place_lane_view,placed,-9.1,-342.7,,,,103772,2026-12-20 aa951a0 third routed-lane views
+top,top_clock_tree,cts,10.6,0,7.9,,,103849,2026-12-20 aa951a0 third routed-lane views
+top,top_clock_tree,global_route,36.8,0,8.3,18,,104173,2026-12-20 aa951a0 after repair on the routes (raw -34.7 setup)
+top,top_clock_tree,final,37.3,0,3.5,,0,104173,2026-12-20 aa951a0 extracted and both corners; sign-off slack +37.4 and hold +8.9; GDS merged with the lane's third pass
