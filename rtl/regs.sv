@@ -1,7 +1,8 @@
 // Core side of the APB handshake: global registers, the lane register windows, counter
 // strobes and the interrupt. A request is taken when the synchronized req is high and is
 // answered with ack until req falls, and a lane access drives that lane's cfg bus for one
-// cycle and collects cfg_rdata a cycle later. A request that is already high when the core
+// cycle and collects cfg_rdata two cycles later, through a register of every lane's read
+// data. A request that is already high when the core
 // leaves reset is refused with ack_error.
 module regs import pgen_pkg::*; (
   input  logic                   clk,
@@ -43,6 +44,7 @@ module regs import pgen_pkg::*; (
     REG_IDLE,
     REG_ACCESS,
     REG_LANE_WAIT,
+    REG_LANE_PIPE,
     REG_LANE_DATA,
     REG_ACK
   } reg_state_t;
@@ -58,6 +60,7 @@ module regs import pgen_pkg::*; (
   logic [3:0]          word;
   logic                global_write;
   logic [31:0]         global_rdata;
+  logic [LANES-1:0][31:0] lane_rdata;
   logic [LANES-1:0]    locked;
   logic [LANES-1:0]    running;
   logic [LANES-1:0]    running_last;
@@ -124,6 +127,9 @@ module regs import pgen_pkg::*; (
           end
         end
         REG_LANE_WAIT: begin
+          state <= REG_LANE_PIPE;
+        end
+        REG_LANE_PIPE: begin
           state <= REG_LANE_DATA;
         end
         REG_LANE_DATA: begin
@@ -157,7 +163,16 @@ module regs import pgen_pkg::*; (
       ack_rdata <= global_rdata;
     end
     if (state == REG_LANE_DATA) begin
-      ack_rdata <= cfg_rdata[lane];
+      ack_rdata <= lane_rdata[lane];
+    end
+  end
+
+  // Lane read data, registered before the lane select
+  // The far lanes' cfg_rdata crosses most of the die, which leaves no room for the 8:1
+  // select in the same cycle (routed top: -33 ps from u_lane7 into ack_rdata).
+  always_ff @(posedge clk) begin
+    if (state == REG_LANE_PIPE) begin
+      lane_rdata <= cfg_rdata;
     end
   end
 
