@@ -42,6 +42,13 @@ lef = "$lane/pgen_lane.lef"
 gds = "build/lane/6_final.gds"
 lib = { slow = "$lane/pgen_lane_slow.lib", typical = "$lane/pgen_lane_typical.lib", fast = "$lane/pgen_lane_fast.lib" }
 
+# The APB slave takes a transfer on psel alone, in its setup or its access phase, and ends it
+# with pready, so penable carries nothing that it needs.
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the APB slave starts on psel in either phase and completes with pready"
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -24,13 +24,14 @@ proc centre {box} {
 }
 
 # A placed clock buffer on input_net, with a new clock net on its output
+# The net takes the suffix _out: a cell and a net of one name stop netlist readers.
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
@@ -242,7 +243,7 @@ set step 20.0
 for {set round 0} {$round < 3} {incr round} {
   set added 0
   foreach lane $lanes net $column_nets pins $members {
-    set index [regsub {^clk_core_column} [$net getName] {}]
+    set index [regsub {^clk_core_column(\d+)_out$} [$net getName] {\1}]
     set lane_pin [get_pins u_lane$index/clk_core]
     set target [expr {[get_property $lane_pin arrival_max_rise] + [lane_latency [get_property $lane_pin slew_max_rise]]}]
     set mean [mean_arrival $pins]
