@@ -1,6 +1,7 @@
 // Fail stream sink: takes records as the bench allows and checks their contents and order
 module pgen_top_fail_sink (
   input  logic        clk_core,
+  input  logic        rst_core_n,
   input  var int      cycle,
   input  var realtime core_period,
   input  logic        fail_valid,
@@ -22,6 +23,10 @@ module pgen_top_fail_sink (
   int order_breaks = 0;
   int order_limit = 0;
   int break_at [$];
+  int round_size = 0;
+  int last_cycle = 0;
+  bit held_valid = 0;
+  logic [63:0] held_data;
 
   initial begin
     fail_ready = 1'b0;
@@ -68,7 +73,7 @@ module pgen_top_fail_sink (
       fail_check($sformatf("cycle %0d: record %0d of lane %0d has error bits %010h, expected %010h",
                            cycle, received, lane, record[39:0], fail_pattern(lane)));
     end
-    if (index <= last_index[lane]) begin
+    if (round_size == 0 && index <= last_index[lane]) begin
       fail_check($sformatf("cycle %0d: lane %0d record index %0d after %0d", cycle, lane, index, last_index[lane]));
     end
     if (after_reset && received < 2 * LANES && lane != first_record_lane(received)) begin
@@ -77,6 +82,12 @@ module pgen_top_fail_sink (
     if (received_lane[lane] == 0 && index != 0) begin
       fail_check($sformatf("first record of lane %0d has index %0d, expected 0", lane, index));
     end
+    // Rounds of held records: each lane's first words since its release, in order
+    if (round_size > 0 && index != received_lane[lane] % round_size) begin
+      fail_check($sformatf("cycle %0d: record %0d of lane %0d has index %0d, expected %0d", cycle, received, lane, index,
+                           received_lane[lane] % round_size));
+    end
+    last_cycle = cycle;
     if (previous_lane >= 0 && index < order_limit && lane != (previous_lane + 1) % LANES) begin
       order_breaks++;
       break_at.push_back(received);
@@ -90,7 +101,18 @@ module pgen_top_fail_sink (
   always @(negedge clk_core) begin
     fail_ready <= flow || allowance > 0;
     #(core_period * 0.4);
-    if (fail_ready && fail_valid) begin
+
+    // A stalled record stays on the port unchanged
+    if (held_valid && rst_core_n && (fail_valid !== 1'b1 || fail_data !== held_data)) begin
+      fail_check($sformatf("cycle %0d: fail record %016h offered without fail_ready was withdrawn or changed (valid %0b, data %016h)",
+                           cycle, held_data, fail_valid, fail_data));
+    end
+    // Nothing on the port is judged while the core reset is asserted: a random start may
+    // offer anything until the reset has acted, and a reset drops the stream to idle.
+    held_valid = fail_valid === 1'b1 && !fail_ready && rst_core_n;
+    held_data = fail_data;
+
+    if (fail_ready && fail_valid && rst_core_n) begin
       check_record(fail_data);
       if (allowance > 0) allowance--;
     end

@@ -8,6 +8,8 @@ module pgen_top_tb;
   localparam int APB_TIMEOUT = 200;
   localparam realtime WATCHDOG_NS = 60000.0;
   localparam int SETTLE_LIMIT = 3000;
+  localparam logic [31:0] LONG_BOND_START = 32'h8155;
+  localparam int HELD_ROUNDS = 5;
 
   // Run settings
   string test;
@@ -153,6 +155,7 @@ module pgen_top_tb;
 
   pgen_top_fail_sink u_fail (
     .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
     .cycle       (cycle),
     .core_period (core_period),
     .fail_valid  (fail_valid),
@@ -217,10 +220,36 @@ module pgen_top_tb;
   bit apb_now = 0;
   int apb_longest = 0;
   int apb_waits = 0;
+  int pclk_edges = 0;
+  int apb_setup_edge = 0;
+  int apb_free_edge = 0;
+  int apb_up_edges = 0;
+  int apb_down_edges = 0;
+  int core_down_edge = 0;
+
+  // pready and pslverr only in the access phase of a transfer
+  always @(posedge pclk) begin
+    pclk_edges++;
+    if (apb_up_edges >= 3 && (pready !== 1'b0 || pslverr !== 1'b0) && !(psel && penable)) begin
+      fail_check($sformatf("pclk edge %0d: pready %0b, pslverr %0b outside an access phase (psel %0b, penable %0b)",
+                           pclk_edges, pready, pslverr, psel, penable));
+    end
+    if (apb_up_edges >= 3 && pslverr === 1'b1 && pready !== 1'b1) begin
+      fail_check($sformatf("pclk edge %0d: pslverr without pready", pclk_edges));
+    end
+    if (apb_down_edges >= 3 && (pready !== 1'b0 || pslverr !== 1'b0 || irq !== 1'b0)) begin
+      fail_check($sformatf("pclk edge %0d: pready %0b, pslverr %0b, irq %0b while presetn holds the APB side in reset",
+                           pclk_edges, pready, pslverr, irq));
+    end
+    apb_up_edges = presetn ? apb_up_edges + 1 : 0;
+    apb_down_edges = presetn ? 0 : apb_down_edges + 1;
+    if (core_in_reset) core_down_edge = pclk_edges;
+  end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit aborted);
     int waited;
+    int setup_up_edges;
     while (apb_busy) @(negedge pclk);
     apb_busy = 1'b1;
     aborted = 1'b0;
@@ -233,6 +262,8 @@ module pgen_top_tb;
     pwrite = write;
     paddr = address;
     pwdata = wdata;
+    apb_setup_edge = pclk_edges + 1;
+    setup_up_edges = apb_up_edges;
     @(negedge pclk);
     penable = 1'b1;
     waited = 0;
@@ -255,6 +286,17 @@ module pgen_top_tb;
       rdata = prdata;
       error = pslverr;
       apb_waits = waited;
+      // Three wait states from an idle slave; the handshake of the access before
+      // closes four edges after its pready
+      if (!error && !core_in_reset && apb_setup_edge > core_down_edge + 12 && setup_up_edges >= 10) begin
+        int expected_waits;
+        expected_waits = 3 + (apb_free_edge > apb_setup_edge ? apb_free_edge - apb_setup_edge : 0);
+        if (waited != expected_waits) begin
+          fail_check($sformatf("APB access to %03h set up at pclk edge %0d completed after %0d wait states, expected %0d",
+                               address, apb_setup_edge, waited, expected_waits));
+        end
+      end
+      if (waited > 0) apb_free_edge = pclk_edges + 4;
       if (waited + 2 > apb_longest) apb_longest = waited + 2;
       @(negedge pclk);
     end
@@ -306,6 +348,7 @@ module pgen_top_tb;
 
   task automatic fill_program(input int lane, input int id, input int pause_after = -1, input int pause_cycles = 0);
     int beats;
+    int previous_beat;
     beats = (program_words(id) + 1) / 2;
     if (fill_lane != lane) fail_check($sformatf("bench: burst for lane %0d while FILL_LANE is %0d", lane, fill_lane));
     @(negedge clk_core);
@@ -327,7 +370,11 @@ module pgen_top_tb;
       if (beat == 0) begin
         first_beat_cycle = cycle + 1;
         ->first_beat_taken;
+      end else if (beat != pause_after && cycle + 1 != previous_beat + 2) begin
+        fail_check($sformatf("lane %0d burst: beat %0d taken at edge %0d, two edges after the one before at %0d expected",
+                             lane, beat, cycle + 1, previous_beat));
       end
+      previous_beat = cycle + 1;
       @(negedge clk_core);
     end
     fill_valid = 1'b0;
@@ -990,14 +1037,20 @@ module pgen_top_tb;
 
     // A burst paused across the end of the play: the program must replay
     boundary = u_tx.play_start_read[lane] + program_vectors(sb) + program_vectors(sb) / 46;
+    // FILL_LANE names another lane while the burst pauses and resumes
     set_fill_lane(lane);
     fork
       fill_program(lane, sc, 3, boundary + 40 - cycle);
       begin
+        @(negedge fill_valid);
+        apb_write(REG_FILL_LANE, lane + 1);
         while (cycle < boundary) @(negedge clk_core);
         apb_expect(REG_PROG_STATUS, 32'h0, 32'h1 << lane, "idle buffer not loaded during the burst");
+        wait (fill_valid === 1'b1);
+        apb_write(REG_FILL_LANE, lane);
       end
     join
+    $display("swap: paused burst done at cycle %0d, the next program end near %0d", cycle, boundary + program_vectors(sb));
     if (cycle > boundary + program_vectors(sb) - 60) fail_check("bench: the paused burst ended too close to the next program end");
     apb_expect(REG_PROG_STATUS, 32'h1 << lane, 32'h1 << lane, "idle buffer loaded after fill_last");
 
@@ -1009,12 +1062,10 @@ module pgen_top_tb;
       fail_check($sformatf("lane %0d played %0d, %0d, %0d after the paused burst, expected %0d, %0d, %0d", lane,
                            u_tx.played[lane][count], u_tx.played[lane][count + 1], u_tx.played[lane][count + 2], sb, sc, sd));
     end
-    if (second_first_beat <= u_tx.played_read[lane][count + 1]) begin
-      fail_check($sformatf("second burst took its first beat at cycle %0d, before lane %0d swapped in the waiting program at %0d",
-                           second_first_beat, lane, u_tx.played_read[lane][count + 1]));
-    end else if (second_first_beat > u_tx.played_read[lane][count + 1] + 16) begin
-      fail_check($sformatf("second burst waited until cycle %0d although the swap freed the buffer at %0d",
-                           second_first_beat, u_tx.played_read[lane][count + 1]));
+    // prog_buf changes after E0 - 1 of the first read, so fill_ready is high after E0 + 2
+    if (second_first_beat != u_tx.played_read[lane][count + 1] + 3) begin
+      fail_check($sformatf("second burst took its first beat at edge %0d, expected %0d, three edges after lane %0d swapped in the waiting program",
+                           second_first_beat, u_tx.played_read[lane][count + 1] + 3, lane));
     end
     $display("swap: second burst first beat at cycle %0d, the waiting program's first read at %0d", second_first_beat,
              u_tx.played_read[lane][count + 1]);
@@ -1027,6 +1078,8 @@ module pgen_top_tb;
 
   task automatic run_fail();
     int lead [LANES];
+    int previous_lane;
+    int first_drained;
     int kept_first;
     int kept_second;
     int lost_top;
@@ -1129,13 +1182,49 @@ module pgen_top_tb;
     end
     if (u_fail.received != int'(kept)) fail_check($sformatf("records reached the fail stream with fail_enable low (%0d in all)", u_fail.received));
 
-    // Enabled again, the log collects the records that waited in the lanes
+    // Enabled again with the stream stalled, the logs collect the records that
+    // waited in the lanes, four a lane in index order. Sixteen of them leave,
+    // which swaps the logs, and four more rounds fill the collecting log with
+    // exactly 128 records. Once fail_ready rises the rest leave one a cycle,
+    // with one cycle for the swap.
+    previous_lane = u_fail.previous_lane;
     u_fail.clear();
+    u_fail.previous_lane = previous_lane;
+    u_fail.round_size = 4;
+    u_fail.set_flow(1'b0);
     apb_write(REG_CTRL, 32'h1);
     repeat (200) @(negedge clk_core);
     apb_expect(REG_FAIL_KEPT, kept + 4 * LANES, '1, "FAIL_KEPT after fail_enable returns");
-    if (u_fail.received != 4 * LANES) fail_check($sformatf("%0d held records drained after fail_enable returned, expected %0d", u_fail.received, 4 * LANES));
+    if (u_fail.received != 0) fail_check($sformatf("%0d records taken with fail_ready low", u_fail.received));
+    u_fail.take(16);
+    for (int round = 1; round < HELD_ROUNDS; round++) begin
+      apb_write(REG_CTRL, 32'h0);
+      rearm('1);
+      clear_lane_status();
+      pulse_start();
+      wait_idle(3000);
+      repeat (200) @(negedge clk_core);
+      apb_write(REG_CTRL, 32'h1);
+      repeat (100) @(negedge clk_core);
+    end
+    apb_expect(REG_FAIL_KEPT, kept + HELD_ROUNDS * 4 * LANES, '1, "FAIL_KEPT after the rounds of held records");
+    if (u_fail.received != 16) fail_check($sformatf("%0d records taken with fail_ready low, expected 16", u_fail.received));
+
+    u_fail.set_flow(1'b1);
+    while (u_fail.received == 16 && cycle < start_cycle + 20000) @(negedge clk_core);
+    first_drained = u_fail.last_cycle;
+    repeat (400) @(negedge clk_core);
+    if (u_fail.received != HELD_ROUNDS * 4 * LANES) begin
+      fail_check($sformatf("%0d held records reached the fail stream, expected %0d", u_fail.received, HELD_ROUNDS * 4 * LANES));
+    end
     if (u_fail.order_breaks != 0) fail_check($sformatf("held records left the round-robin order %0d times", u_fail.order_breaks));
+    $display("fail: %0d held records, the last %0d drained in cycles %0d to %0d, first lane after %0d", u_fail.received,
+             u_fail.received - 16, first_drained, u_fail.last_cycle, previous_lane);
+    if (u_fail.last_cycle - first_drained > HELD_ROUNDS * 4 * LANES - 16) begin
+      fail_check($sformatf("%0d held records took %0d cycles to drain with fail_ready high, expected one a cycle and one for the swap",
+                           HELD_ROUNDS * 4 * LANES - 16, u_fail.last_cycle - first_drained + 1));
+    end
+    u_fail.round_size = 0;
   endtask
 
   // Core reset alone in mid-traffic, then the first cycle after it
@@ -1285,6 +1374,58 @@ module pgen_top_tb;
     end
   endtask
 
+  // Every field of the writable registers reads back, unused bits read 0 and
+  // writes to read-only registers change nothing
+  task automatic check_register_fields();
+    logic [11:0] read_only [6] = '{REG_BOND_STATUS, REG_FAIL_KEPT, REG_FAIL_LOST, REG_PROG_STATUS, REG_LANE_STATUS, REG_ID};
+    logic [31:0] kept_value [6];
+    logic [31:0] value;
+
+    // No lane has left its program yet
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h200, "program end bit while every lane loops");
+
+    // Writable top registers
+    apb_write(REG_CTRL, 32'hFFFF_FEFE);
+    apb_expect(REG_CTRL, 32'h0, '1, "CTRL with fail_enable 0");
+    apb_write(REG_CTRL, 32'hFFFF_FEFF);
+    apb_expect(REG_CTRL, 32'h1, '1, "CTRL with fail_enable 1");
+    foreach (FIELD_PATTERNS[i]) begin
+      value = FIELD_PATTERNS[i];
+      apb_write(REG_FILL_LANE, value);
+      apb_write(REG_BOND_START, ~value);
+      apb_write(REG_IRQ_ENABLE, value);
+      apb_expect(REG_FILL_LANE, value & 32'h7, '1, "FILL_LANE read back");
+      apb_expect(REG_BOND_START, ~value & 32'hFFFF, '1, "BOND_START read back");
+      apb_expect(REG_IRQ_ENABLE, value & 32'h3FF, '1, "IRQ_ENABLE read back");
+    end
+
+    // Read-only registers, with the writable ones holding the last pattern
+    foreach (read_only[i]) apb_read(read_only[i], kept_value[i]);
+    foreach (read_only[i]) apb_write(read_only[i], ~kept_value[i]);
+    foreach (read_only[i]) apb_expect(read_only[i], kept_value[i], '1, "read-only register after a write");
+    apb_expect(REG_CTRL, 32'h1, '1, "CTRL after writes to read-only registers");
+    apb_expect(REG_FILL_LANE, value & 32'h7, '1, "FILL_LANE after writes to read-only registers");
+    apb_expect(REG_BOND_START, ~value & 32'hFFFF, '1, "BOND_START after writes to read-only registers");
+    apb_expect(REG_IRQ_ENABLE, value & 32'h3FF, '1, "IRQ_ENABLE after writes to read-only registers");
+
+    // One mask register in every lane window, each lane its own value
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_write(lane, LREG_MASK_BASE + 14, 32'h5A00_0000 | (lane << 16) | (~lane & 'hFF));
+      lane_write(lane, LREG_MASK_BASE + 15, 32'hFFFF_FF00 | (8'h11 * lane));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      apb_expect(lane_reg(lane, LREG_MASK_BASE + 14), 32'h5A00_0000 | (lane << 16) | (~lane & 'hFF), '1, $sformatf("lane %0d MASK7_LO", lane));
+      apb_expect(lane_reg(lane, LREG_MASK_BASE + 15), 8'h11 * lane, '1, $sformatf("lane %0d MASK7_HI", lane));
+      lane_write(lane, LREG_MASK_BASE + 14, 32'h0);
+      lane_write(lane, LREG_MASK_BASE + 15, 32'h0);
+    end
+
+    // Restore the run's settings
+    apb_write(REG_FILL_LANE, fill_lane);
+    apb_write(REG_BOND_START, LONG_BOND_START);
+    apb_write(REG_IRQ_ENABLE, 32'h0F0);
+  endtask
+
   // APB reset alone in mid-traffic
 
   task automatic run_reset_apb();
@@ -1295,7 +1436,7 @@ module pgen_top_tb;
     bit aborted;
 
     bring_up(LCTRL_TX | LCTRL_RX | LCTRL_LOOP, 1'b1);
-    apb_write(REG_BOND_START, 32'h155);
+    apb_write(REG_BOND_START, LONG_BOND_START);
     apb_write(REG_IRQ_ENABLE, 32'h0F0);
     fill_all(KIND_HOLD);
 
@@ -1328,9 +1469,11 @@ module pgen_top_tb;
     apb_now = 1'b1;
     apb_access(1'b0, REG_ID, '0, data, error, aborted);
     if (error || aborted || data != ID_VALUE) fail_check($sformatf("first read after presetn: %08h, pslverr %0d, aborted %0d", data, error, aborted));
+    // Set up at the first edge and taken at the sixth, three wait states later
+    if (apb_waits != 8) fail_check($sformatf("first read after presetn completed after %0d wait states, expected 8", apb_waits));
     apb_read(REG_IRQ_ENABLE, data);
     if (data[9:0] != 10'h0F0 && data[9:0] != 10'h2AA) fail_check($sformatf("IRQ_ENABLE %03h after a write cut by presetn", data[9:0]));
-    apb_expect(REG_BOND_START, 32'h155, 32'hFFFF, "core register kept across presetn");
+    apb_expect(REG_BOND_START, LONG_BOND_START, 32'hFFFF, "core register kept across presetn");
     apb_expect(REG_FILL_LANE, 32'h5, 32'h7, "FILL_LANE kept across presetn");
 
     // Error completions: no wait state, pslverr, prdata 0, no effect
@@ -1347,12 +1490,39 @@ module pgen_top_tb;
     apb_write(REG_ID, 32'h0);
     apb_expect(REG_ID, ID_VALUE, '1, "ID after a write to it");
     apb_expect(REG_CNT_CTRL, 32'h0, '1, "CNT_CTRL reads 0");
+    check_register_fields();
 
     // Core traffic went on: the play continues and a fill still lands
     fill_program(5, program_id(KIND_W0, 5));
     wait_play(5, program_id(KIND_W0, 5), 2000, "lane 5 swapping in the program filled after presetn");
     for (int lane = 0; lane < LANES; lane++) set_loop(lane, 1'b0);
     wait_idle(2000);
+    check_irq_enables();
+
+    // The bonding count runs through all sixteen bits to its release
+    while (cycle < start_cycle + LONG_BOND_START - 100) @(negedge clk_core);
+    apb_expect(REG_BOND_STATUS, 32'h0, 32'h100, "no release before BOND_START");
+    while (cycle < start_cycle + LONG_BOND_START + 40) @(negedge clk_core);
+    apb_expect(REG_BOND_STATUS, 32'h100, 32'h100, "release at BOND_START");
+  endtask
+
+  // irq follows each IRQ_STATUS bit through its own enable alone
+  task automatic check_irq_enables();
+    logic [31:0] status;
+    apb_read(REG_IRQ_STATUS, status);
+    if (!status[9]) fail_check($sformatf("IRQ_STATUS %03h lacks the program end bit after the lanes stopped", status[9:0]));
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      apb_write(REG_IRQ_ENABLE, 32'h1 << bit_index);
+      repeat (4) @(negedge pclk);
+      if (irq !== status[bit_index]) begin
+        fail_check($sformatf("irq %0b with IRQ_STATUS %03h and only enable bit %0d set", irq, status[9:0], bit_index));
+      end
+    end
+    apb_write(REG_IRQ_ENABLE, ~status);
+    repeat (4) @(negedge pclk);
+    if (irq !== 1'b0) fail_check($sformatf("irq %0b with every set IRQ_STATUS bit disabled", irq));
+    apb_write(REG_IRQ_STATUS, 32'h200);
+    apb_expect(REG_IRQ_STATUS, status & 32'h1FF, 32'h3FF, "IRQ_STATUS after clearing the program end bit");
   endtask
 
   // Rx reset of one lane in mid-traffic

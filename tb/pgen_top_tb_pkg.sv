@@ -20,6 +20,9 @@ package pgen_top_tb_pkg;
   localparam logic [11:0] REG_LANE_STATUS = 12'h02C;
   localparam logic [31:0] ID_VALUE = 32'h50474E01;
 
+  // Read-back patterns: alternate bits, their inverse and walking groups
+  localparam logic [31:0] FIELD_PATTERNS [4] = '{32'hAAAA_AAAA, 32'h5555_5555, 32'hF0F0_3C3C, 32'h0F0F_C3C3};
+
   // Lane registers, as word addresses in a lane window
   localparam int LREG_CTRL = 'h00;
   localparam int LREG_SKP_INTERVAL = 'h01;
