@@ -64,8 +64,8 @@ placement buffers), which ``runs/top_place_lane_view.rst`` describes.
 The top's mutants
 -----------------
 
-The top's mutants are left out of ``make ci`` for now (``make ci_top_mutants`` runs them). The
-top bench passes, but it does not catch enough of them. The first run drew mutants over the
+The top's mutants were first left out of ``make ci``, because the top bench passed but did
+not catch enough of them. The first run drew mutants over the
 whole design, the lane's modules included, took 1,926 s and caught 18 of 30 and 5 of 20. The
 lane has its own bench and mutant check, so ``signoff/pgen_top.toml`` now keeps ``pgen_lane``
 free of mutants at the top. The run then took 219 s and caught 21 of 30 (85% needed) and 11
@@ -78,6 +78,11 @@ for example::
 
 The others are in ``apb_slave.sv`` (2), ``regs.sv`` (2), ``fill.sv`` and ``sram_256x64.sv``.
 They are for the bench to answer.
+
+The bench then gained checks of the APB phases and wait states, of a stalled fail record,
+of the log swap over five stalled rounds, of fill beat spacing and of every register field.
+With them the top's mutant check passes, 30 of 30 and 19 of 20 at seed 1 and 28 of 30 and
+20 of 20 at seed 2, and ``make ci`` runs it together with coverage on both levels.
 
 Lane rules started from the top
 -------------------------------

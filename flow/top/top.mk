@@ -22,7 +22,7 @@ TOP_ENV = TOP_OUT=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) THREADS=$
 	SLOW_LIBS="$(LIB_FILES)" CELL_LEFS="$(SC_LEF)" DONT_USE="$(DONT_USE_CELLS)" \
 	MACRO_LEFS="$(SRAM_LEFS) $(TOP_LANE_LEF)" MACRO_LIBS="$(SRAM_LIBS) $(TOP_LANE_LIB)"
 
-.PHONY: top top_synth top_floorplan top_place top_cts top_global_route top_route top_final top_gds top_early top_check top_picture clean_top ci ci_function ci_lane ci_top ci_top_mutants
+.PHONY: top top_synth top_floorplan top_place top_cts top_global_route top_route top_final top_gds top_early top_check top_picture clean_top ci ci_function ci_lane ci_top
 
 top: top_place top_check top_picture
 
@@ -130,13 +130,8 @@ CI_OUT := build/ci
 ci: ci_function ci_lane ci_top
 
 ci_function:
-	signoff run signoff/pgen_lane.toml --only lock,design,bench,mutants --out $(CI_OUT)/lane_function -j $(NUM_CORES)
-	signoff run signoff/pgen_top.toml --only lock,design,bench --out $(CI_OUT)/top_function -j $(NUM_CORES)
-
-# The top bench does not catch enough of the top's mutants yet, mostly in the fail log, so they
-# stay out of ci until it does
-ci_top_mutants:
-	signoff run signoff/pgen_top.toml --only mutants --out $(CI_OUT)/top_mutants -j $(NUM_CORES)
+	signoff run signoff/pgen_lane.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane_function -j $(NUM_CORES)
+	signoff run signoff/pgen_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top_function -j $(NUM_CORES)
 
 # The lane variables are set after this file is read, so the target names its path. Cells
 # stand off their rows until detailed placement, so the grid is traced without them.
