@@ -215,3 +215,89 @@ sources.VSS = [
   ["M9", 446.160, 294.000], ["M9", 446.160, 298.000], ["M9", 446.160, 302.000], ["M9", 446.160, 306.000],
   ["M9", 494.160, 294.000], ["M9", 494.160, 298.000], ["M9", 494.160, 302.000], ["M9", 494.160, 306.000]
 ]
+
+# The lane is hardened and has its own bench and coverage check at its level, which covers
+# its 128b/130b and PRBS31 modes; the top bench plays the lanes in 8b/10b vector mode.
+[[coverage.exclude]]
+module = "pgen_lane"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "lane_regs"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "tx_sched"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "seq"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "enc_8b10b"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "tx_scrambler"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "tx_gearbox"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "tx_enc"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "tx_phy"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "rx_align"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "dec_8b10b"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "rx_sym"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "rx_repack"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "rx_block"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "rx_cut"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "rx_descrambler"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "rx_payload"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "rx_dec"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "eb"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "deskew"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+[[coverage.exclude]]
+module = "cmp"
+reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
