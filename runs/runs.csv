@@ -28,3 +28,5 @@ top,top_place_lane_view,placed,-9.1,-342.7,,,,103772,2026-12-20 aa951a0 third ro
 top,top_clock_tree,cts,10.6,0,7.9,,,103849,2026-12-20 aa951a0 third routed-lane views
 top,top_clock_tree,global_route,36.8,0,8.3,18,,104173,2026-12-20 aa951a0 after repair on the routes (raw -34.7 setup)
 top,top_clock_tree,final,37.3,0,3.5,,0,104173,2026-12-20 aa951a0 extracted and both corners; sign-off slack +37.4 and hold +8.9; GDS merged with the lane's third pass
+lane,lane_signoff_full,signoff,58.0,0,3.2,0,0,4814,2026-12-20 5b85ebb whole sign-off run: SIGNOFF PASS
+top,top_signoff_full,signoff,-34.2,-175.8,9.3,0,0,3433,2026-12-20 5b85ebb whole sign-off run: slack, ir and coverage failed

@@ -4,16 +4,33 @@ pgen_lane,bench_eb_fill_min,1
 pgen_lane,bench_lane_compare_gbps,40.49
 pgen_lane,bench_lane_gbps,42.51
 pgen_lane,bench_tx_latency_cycles,6
-pgen_lane,cell_area_um2,4834.92
+pgen_lane,cell_area_um2,4813.98
 pgen_lane,core_area_um2,9070.15
 pgen_lane,die_area_um2,9553.03
 pgen_lane,excepted_endpoints,612
 pgen_lane,exceptions,7
-pgen_lane,hold_slack_ns,0.004677
+pgen_lane,hold_slack_ns,0.00322
 pgen_lane,max_delays_ns,0.47
 pgen_lane,period_ns,0.941
-pgen_lane,power_mw,17.6197
-pgen_lane,setup_slack_ns,0.03728
-pgen_lane,synth_cells,25661
+pgen_lane,power_mw,17.3377
+pgen_lane,setup_slack_ns,0.05796
+pgen_lane,synth_cells,25647
 pgen_lane,timed_endpoints,27568
-pgen_lane,wire_length_um,146981
+pgen_lane,wire_length_um,150317
+pgen_top,bench_cycles,11722
+pgen_top,bench_lane_gbps,42.51
+pgen_top,bench_tx_latency_cycles,6
+pgen_top,bench_tx_latency_spread_cycles,0
+pgen_top,cell_area_um2,3432.5
+pgen_top,core_area_um2,154928
+pgen_top,die_area_um2,158442
+pgen_top,excepted_endpoints,530
+pgen_top,exceptions,10
+pgen_top,hold_slack_ns,0.009301
+pgen_top,max_delays_ns,0.47
+pgen_top,period_ns,0.941
+pgen_top,power_mw,303.1
+pgen_top,setup_slack_ns,-0.03419
+pgen_top,synth_cells,10755
+pgen_top,timed_endpoints,20336
+pgen_top,wire_length_um,458803

@@ -18,8 +18,9 @@ plan in `doc/design_review.rst`.
 ## Status
 
 The design is **not signed off**. The lane gives SIGNOFF PASS on its own (run record
-`runs/lane_signoff_full.rst`), but the top has open items and so do some of the project's
-own checks. Every open item stands in `signoff/pending` with its figure.
+`runs/lane_signoff_full.rst`). The top misses setup at the slow corner by 34 ps and its
+ground rail's IR budget, and three of the project's own checks are open with them. Every
+open item stands in `signoff/pending` with its figure and cause.
 
 RTL freeze is declared at the commit that adds this line. The routed lane holds 25,643
 cells in 4,814 um2 of cell area (sign-off run of the lane). Later RTL changes need a reason
@@ -29,20 +30,23 @@ from a report, a review or a failing test.
 |---|---|---|---|
 | lane cells (planned) | 26,000 | 25,647 synthesized, `EB_DEPTH` = 12 | lane sign-off, `runs/lane_eb_depth.rst` |
 | top's own cells (planned) | 15,000 | about 10,000 synthesized | `runs/top_place_lane_view.rst` |
-| lane setup and hold, routed, every mode and corner | >= 0 | +58.0 ps, +3.2 ps | lane sign-off (`runs/signoff.csv`) |
-| top setup and hold, routed, through the lane's views | >= 0 | see `runs/runs.csv` | `runs/top_clock_tree.rst` |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | -5.3 ps setup on `tx_data` (before the lane budget fix) | `runs/own_checks.rst` |
+| lane setup and hold, routed, every mode and corner | >= 0 | +58.0 ps, +3.2 ps | lane sign-off, `runs/signoff.csv` |
+| top setup, routed, through the lane's views | >= 0 | -34.2 ps at func SS (12 endpoints), other modes and corners met | top sign-off, `runs/signoff.csv` |
+| top hold, routed | >= 0 | met in every mode and corner | top sign-off |
+| placed SS setup, before the clock tree | >= -47 ps (5% of the period) | lane +43.0 ps, top -3.4 ps | `runs/lane_route_first.rst`, `runs/runs.csv` |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | -48.7 ps setup at func SS, same paths as the top's miss | `runs/own_checks.rst` |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane bench `test=workload,ppm=0`, top bench `test=workload,ppm=mixed` |
 | `tx_latency_cycles` | <= 9 | 6 | top bench workload |
 | `tx_latency_spread_cycles` | 0 | 0 | top bench workload |
-| `clk_core` insertion, skew across lanes | 595 ps, 100 ps | 421 ps, 21 ps | `runs/own_checks.rst` |
-| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 142 ps, 12 ps | `runs/own_checks.rst` |
-| Gray pointer buses, datapath and spread | 470 ps, 120 ps | 151 ps, 11 ps | `runs/gray_skew.rst` |
+| `clk_core` insertion, skew across lanes | 595 ps, 100 ps | 454 ps, 44 ps (SS) | `runs/own_checks.rst` |
+| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 137 ps, 7 ps (SS) | `runs/own_checks.rst` |
+| Gray pointer buses, datapath and spread | 470 ps, 120 ps | 160 ps, 14 ps (SS) | `runs/gray_skew.rst` |
 | SLVT share, each level | 32% | 0% | `runs/own_checks.rst` |
-| lane outline and utilization of routed cells | 1:3, 58% | 1:3, 53.1% | lane sign-off |
+| lane outline and utilization of routed cells | 1:3, 58% | 1:3, 53.7% | lane sign-off |
 | channels between lanes | 10 um | 4.9 um | `runs/own_checks.rst` |
-| IR drop, lane | 0.5% | 0.32% | lane sign-off |
-| lane DRC, LVS, antennas | clean | clean (the kit has no antenna rules) | lane sign-off |
+| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.32%, top VSS 4.11% | both sign-off runs |
+| DRC, LVS (both levels) | clean | lane clean, top LVS clean | both sign-off runs |
+| mutants, coverage, gate-level runs | the command's bars | pass at both levels | both sign-off runs |
 
 Figures come from the commit that adds this README unless the run record names another.
 
@@ -54,14 +58,12 @@ Figures come from the commit that adds this README unless the run record names a
     make signoff   # both levels from a clean checkout, the sign-off command, then own checks
     make own_checks
 
-`make ci` runs the sign-off command's lock, design, bench and mutant checks on the lane
-and lock, design and bench on the top, the lane flow through global placement with its stop
+`make ci` runs the sign-off command's lock, design, bench, mutant and coverage checks on
+both levels, the lane flow through global placement with its stop
 checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), equivalence of the synthesized lane with its RTL, the early
-constraint checks of both levels and both floorplan checks. It took about eight minutes
-from a clean clone. The top's mutant check (`make ci_top_mutants`) is not in it yet,
-because the top bench does not catch enough mutants (listed in `signoff/pending`). The
-build writes into `build/`, which may be a link to a cache folder.
+constraint checks of both levels and both floorplan checks. It took about twelve minutes
+from a clean clone. The build writes into `build/`, which may be a link to a cache folder.
 
 ## Tools
 
