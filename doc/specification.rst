@@ -570,10 +570,10 @@ Expect queue
    SKP block transient. At the transmitter a SKP block stops expected words for three to
    four cycles, and a round trip later the add after the same block stops compares for up
    to eight, because the seen fill lags the true fill by three to four words. In the lane
-   bench at -5,300 ppm the queue level moved between 6 and 16 with an 8-word lead, . A lead of 7
-   cycles at the release, which is about 8 words at the first compare, keeps it inside the
-   16 words. An 8-word queue with a
-   four-word lead over- and underran in every 128b/130b loopback run.
+   bench at -5,300 ppm the queue level moved between 6 and 16 with an 8-word lead. A lead of
+   7 cycles at the release, which is about 8 words at the first compare, keeps it inside the
+   16 words. An 8-word queue with a four-word lead over- and underran in every 128b/130b
+   loopback run.
 
 Fail FIFO
    The top serves each lane at least once in eight cycles. When every lane fails at once,
