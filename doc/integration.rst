@@ -14,7 +14,7 @@ Lane partition
 
 The lane is hardened once, from ``designs/pgen_lane.json``, and placed eight times. It has
 no parameter, and its lane number arrives on ``lane_id``, which the top ties to a constant
-for each instance. Its outline is 48.978 by 146.88 um on the site and row grid, with the
+for each instance. Its outline is 54.054 by 162.27 um on the site and row grid, with the
 short edge south. It routes on M1 to M6, keeps its signal pins on M5 and presents its
 supply pins on M6 straps.
 
@@ -24,7 +24,7 @@ other pins are on the north edge and face the lane's program buffers. The receiv
 sits in the southern third of the lane.
 
 The top places ``u_lane0`` to ``u_lane7`` in a row along its south edge, lane 0 west, all in
-the same orientation (R0), at a pitch of 53.568 um, so 4.59 um apart. A strip of rows 6.48 um
+the same orientation (R0), at a pitch of 58.752 um, so 4.698 um apart. A strip of rows 6.48 um
 high below them holds the buffers of the PHY ports, and each PHY port sits right under the
 lane pin that it reaches. Each lane's two program buffers stand directly north of it. The
 top routes to M7 and keeps M8 and M9 for power.

@@ -170,12 +170,13 @@ def main():
     cell_area = sum(cells[master][0] * cells[master][1] for _, master in placed if not master.startswith(("FILLER", "DECAP")))
     utilization = cell_area / row_area
     target = float(setting["target_utilization"])
-    growth = float(setting["routed_growth"])
-    low, high = target / 1.24, target / 1.08
+    band = float(setting["utilization_band"])
+    growth = float(setting["placed_growth"])
+    low, high = (target - band) / (1 + growth), target + band
     check.hold(not unplaced, "placed", f"{len(placed)} cells placed, {len(unplaced)} not")
     check.hold(low <= utilization <= high, "utilization",
-               f"{100 * utilization:.1f}% of {row_area:.0f} um2 of rows; {100 * target:.0f}% routed after 8 to 24% growth needs "
-               f"{100 * low:.1f} to {100 * high:.1f}% now (sized for {100 * growth:.0f}%)")
+               f"{100 * utilization:.1f}% of {row_area:.0f} um2 of rows; {100 * target:.0f}% +-{100 * band:.0f} routed, with up to "
+               f"{100 * growth:.0f}% growth after placement, needs {100 * low:.1f} to {100 * high:.1f}% now")
 
     # Pins: sides, layers, order
     south, north, other = [], [], []

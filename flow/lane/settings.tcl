@@ -1,14 +1,18 @@
 # Lane partition settings, by stage
 
 # Floorplan
-# Routed cells grow 8 to 24% over the scan netlist (clock tree, hold and timing repair). We sized
-# the outline for the middle of that range at 58% utilization. The first routed pass (25,560
-# synthesized cells) grew 7% to 53% of the rows, and its outline, 56.430 x 169.290 um, now stays.
+# Routed cells grow 8 to 24% over the scan netlist (clock tree, hold and timing repair). The first
+# routed pass (4,814 um2 of cells) filled 53.7% of a 56.430 x 169.290 um outline. The outline is
+# now fixed at 58% of that routed area, 1:3, which gives a 51.894 x 160.11 um core.
 set outline_ratio 3.0
 set target_utilization 0.58
+set utilization_band 0.03
 set routed_growth 0.16
-set fixed_rows 619
-set fixed_sites 1005
+# From placement to routing the lane grew 2% on this outline (clock tree, hold and timing
+# repair). The placement check allows up to 8%.
+set placed_growth 0.08
+set fixed_rows 593
+set fixed_sites 961
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.27
