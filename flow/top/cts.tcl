@@ -126,24 +126,33 @@ proc branch {input_net lanes name} {
 }
 branch $net $lanes clk_core_h
 
-# Column branches
-# Each program buffer pair, and every register of the top, hangs on the branch of the lane
-# column that it stands in, the fail logs and the north band included. The column buffer
-# stands beside the lane's tap rather than behind it, since the registers' own tree is deeper
-# than the lane's.
+# Column branches and the register branch
+# Each program buffer pair hangs on the branch of the lane column that it stands over, and each
+# fail log on the nearest one. The column buffer stands beside the lane's tap rather than behind
+# it, since the SRAMs' own tree is deeper than the lane's. Every register of the top hangs on
+# one register branch from the H-tree's root instead, because paths run between all columns
+# (lane read data into the register file, fail records into the fail logs) and the columns
+# differed by up to 93 ps when each carried the registers above it.
 set columns {}
 foreach lane $lanes column_net $column_nets {
   lappend columns [list [lindex $lane 0] $column_net]
 }
+set root [$block findInst clk_core_h]
+lassign [centre [$root getBBox]] root_x root_y
+set register_net [clock_buffer clk_core_registers $column_buffer [expr {$root_x + 3.0}] $root_y $net]
 foreach iterm $column_sinks {
+  if {![[$iterm getInst] isBlock]} {
+    $iterm connect $register_net
+    continue
+  }
   lassign [centre [[$iterm getInst] getBBox]] x
   set nearest [lindex [lsort -real -index 0 [lmap column $columns {list [expr {abs([lindex $column 0] - $x)}] [lindex $column 1]}]] 0 1]
   $iterm connect $nearest
 }
 global_connect
 
-# Register trees under the column branches, and the APB clock's own tree
-set tree_nets [lmap net $column_nets {$net getName}]
+# Trees under the column branches and the register branch, and the APB clock's own tree
+set tree_nets [lmap net [concat $column_nets [list $register_net]] {$net getName}]
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -max_sink_slew 75
@@ -220,38 +229,47 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Delay cells go between the lane tap and the column buffer
-proc pad_column {index count} {
+# Delay cells go in front of a branch buffer
+proc pad_branch {name count} {
   set block [ord::get_db_block]
-  set column [$block findInst clk_core_column$index]
+  set column [$block findInst $name]
   set input [$column findITerm A]
   set net [$input getNet]
   $input disconnect
   lassign [$column getLocation] x y
   for {set stage 0} {$stage < $count} {incr stage} {
-    set name clk_core_column${index}_delay[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clk_core_column${index}_delay*]]
-    set net [clock_buffer $name BUFx4_ASAP7_75t_R [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + 0.27}] $net]
+    set delay ${name}_delay[llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${name}_delay*]]
+    set net [clock_buffer $delay BUFx4_ASAP7_75t_R [expr {$x / double($::dbu)}] [expr {$y / double($::dbu) + 0.27}] $net]
   }
   $input connect $net
 }
 
-set members {}
-foreach net $column_nets {
-  lappend members [column_pins $net]
+# Each column aims at its own lane, and the register branch at the mean of the eight
+proc lane_target {index} {
+  set lane_pin [get_pins u_lane$index/clk_core]
+  return [expr {[get_property $lane_pin arrival_max_rise] + [lane_latency [get_property $lane_pin slew_max_rise]]}]
 }
-set step 20.0
+set branches {}
+foreach net $column_nets {
+  set index [regsub {^clk_core_column(\d+)_out$} [$net getName] {\1}]
+  lappend branches [list clk_core_column$index [column_pins $net] [list $index]]
+}
+lappend branches [list clk_core_registers [column_pins $register_net] [lsort -integer [lmap lane $lanes {regsub {^u_lane} [[[lindex $lane 1] getInst] getName] {}}]]]
+# A BUFx4 delay cell adds about 34 ps at the slow corner (two gave a column 67 ps)
+set step 34.0
 for {set round 0} {$round < 3} {incr round} {
   set added 0
-  foreach lane $lanes net $column_nets pins $members {
-    set index [regsub {^clk_core_column(\d+)_out$} [$net getName] {\1}]
-    set lane_pin [get_pins u_lane$index/clk_core]
-    set target [expr {[get_property $lane_pin arrival_max_rise] + [lane_latency [get_property $lane_pin slew_max_rise]]}]
+  foreach branch $branches {
+    lassign $branch name pins indices
+    set target 0.0
+    foreach index $indices {
+      set target [expr {$target + [lane_target $index] / [llength $indices]}]
+    }
     set mean [mean_arrival $pins]
     set count [expr {int(round(($target - $mean) / $step))}]
-    puts [format "column %d: lane pin %.1f ps, target %.1f ps, registers %.1f ps, %d delay cells more" $index \
-      [get_property $lane_pin arrival_max_rise] $target $mean [expr {max($count, 0)}]]
+    puts [format "%s: %d sinks, target %.1f ps, sinks %.1f ps, %d delay cells more" $name [llength $pins] $target $mean [expr {max($count, 0)}]]
     if {$count > 0} {
-      pad_column $index $count
+      pad_branch $name $count
       incr added $count
     }
   }
