@@ -173,3 +173,15 @@ named by their plusargs.
        buffer's pauses and eat the margin
      - lane bench, runs ``test=workload,ppm=0``, ``test=long130,ppm=300``,
        ``test=long130,ppm=-5300`` and ``test=phases,ppm=300,seed=3``
+   * - S5
+     - a 128b/130b marker block leaves a write gap of three or four words in front of its marker
+       word and brings no SKP word, so a buffer that rests near LOW runs empty a few cycles
+       after the marker. Found by a seed sweep of the lane bench (``test=phases,ppm=0`` in 101
+       of 241 seeds)
+     - serious
+     - the cycle after a marker is an add point, and that add needs no word at the head. The
+       marker leaves the buffer in the same cycle as before, so its arrival at the deskew FIFO
+       does not move. At -5,300 ppm a buffer resting at LOW can still run empty in front of
+       the marker, which is listed as open
+     - lane bench, run ``test=workload,ppm=0``, whose lowest fill rose from 1 to 2. The
+       failing seeds are not among the committed runs

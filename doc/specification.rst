@@ -362,8 +362,9 @@ every core cycle:
 
 * In 128b/130b mode one core cycle in 65 outputs nothing, to match the 64 words in 65
   cycles of the receive side.
-* Add: the head is a SKP word or carries ``skp_point`` and the fill is below LOW. A SKP word
-  is output and the head stays. This repeats every cycle until the fill reaches TARGET.
+* Add: the head is a SKP word or carries ``skp_point``, or the last word output was a marker,
+  and the fill is below LOW. A SKP word is output and the head stays. This repeats every
+  cycle until the fill reaches TARGET.
 * Drop: the head is a SKP word, the fill is above HIGH and a second word is there. The SKP
   word is discarded and the word behind it is output in the same cycle.
 * Otherwise the head is output. A read with nothing to output is an EB underflow, and the
@@ -374,6 +375,17 @@ The add that repeats up to TARGET matters in 128b/130b mode. Each SKP block, 130
 about 3.2 word times, becomes a single SKP word, so the buffer falls about 2.2 words at every
 SKP block even at 0 ppm. An add of one SKP word a block would let it run empty after a few
 blocks.
+
+A marker block costs the buffer about as much, but brings no SKP word. Its 130 bits and the
+payload dropped in front of it leave a write gap of three or four words, and the marker word
+is written at the end of that gap. We therefore make the cycle after a marker an add point.
+The marker leaves the buffer in the same cycle as without the add, so its arrival at the
+deskew FIFO does not depend on the fill, and the added SKP words queue behind it there like
+any other word. Adding in front of the marker instead would delay it by the number of words
+added, which differs from one start to the next. An add after a marker is taken even when the
+next word has not crossed yet, because it only outputs a SKP word. For example, a marker that
+leaves with a seen fill of 1 is followed by SKP words until the fill is back at TARGET, where
+the buffer would otherwise run empty a few cycles later.
 
 A reset of either side resets both halves of the buffer, each through its own reset
 synchronizer fed from the raw receive reset and a registered copy of the core reset. The
@@ -549,15 +561,20 @@ Elastic buffer depth
    lag (about 3 words), which is 6.8 words, so TARGET must be about 8. HIGH = TARGET + 2
    keeps adds and drops apart. The depth itself is set by size: at 12 the lane synthesizes
    to 25,560 cells, nearest the planned 26,000, against 27,268 at 16 (run record
-   ``runs/lane_eb_depth.rst``). With levels of 6, 8 and 10 written through ``EB_LEVELS``
-   the fill stayed between 1 and 9 words in every lane bench run, at +300 and -5,300 ppm
-   in both modes. A far end that has added two groups of 0xAA sends a 24-byte SKP block of
-   4.85 word times, whose deficit is 3.85 words instead of 2.2, and brings the seen fill
-   down to 1. That case has no margin left at this depth. Above HIGH the fill can grow by
-   the crossing lag and a write burst before the next SKP word reaches the head, which at
-   HIGH = 10 can reach the depth of 12 at +300 ppm. The reset levels follow the depth
-   (``EB_DEPTH``/2 - 2, ``EB_DEPTH``/2 and ``EB_DEPTH``/2 + 2, so 4, 6 and 8) and suit
-   8b/10b, whose SKP words are single words.
+   ``runs/lane_eb_depth.rst``). With levels of 6, 8 and 10 written through ``EB_LEVELS`` the
+   fill stayed between 1 and 9 words in every lane bench run, at +300 and -5,300 ppm in both
+   modes. A far end that has added two groups of 0xAA sends a 24-byte SKP block of 4.85 word
+   times, whose deficit is 3.85 words instead of 2.2, and brings the seen fill down to 1.
+   That case has no margin left at this depth. A marker block's gap is carried only in front
+   of its marker word, since the add after the marker refills the buffer. The fill can rest
+   at LOW after a SKP block, though, and at -5,300 ppm the read phase, the drift and a
+   marker gap of three or four words then take the seen fill from LOW - 1 = 5 to 0 before
+   the marker is out. The lane bench met this in 4 of 240 seeds of
+   ``test=prbs130,ppm=-5300``, at the far end's own marker. That case has no margin at these
+   levels either. Above HIGH the fill can grow by the crossing lag and a write burst before
+   the next SKP word reaches the head, which at HIGH = 10 can reach the depth of 12 at
+   +300 ppm. The reset levels follow the depth (``EB_DEPTH``/2 - 2, ``EB_DEPTH``/2 and
+   ``EB_DEPTH``/2 + 2, so 4, 6 and 8) and suit 8b/10b, whose SKP words are single words.
 
 Deskew FIFO
    Markers leave every lane in the same cycle, so their arrival spread at the deskew FIFOs

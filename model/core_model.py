@@ -68,10 +68,11 @@ class ElasticBufferReader:
 
     Words written by the receive side are appended with write(). step(fill) applies, in this
     order: the 128b/130b pause (one cycle in 65 outputs nothing), priming (nothing is read
-    until the fill reaches TARGET, after reset and after an underflow), underflow (a read is
-    due and the fill is zero), add (the head is a SKP word or carries skp_point and the fill
-    is below LOW, or below TARGET once adding has begun: a bare SKP word is output and the
-    head stays), drop (the head is a SKP word, the fill is above HIGH and at least two: the
+    until the fill reaches TARGET, after reset and after an underflow), add (the head is a SKP
+    word or carries skp_point, or the last word output was a marker, and the fill is below
+    LOW, or below TARGET once adding has begun: a bare SKP word is output and the head stays,
+    and after a marker no head is needed), underflow (a read is due, nothing was added and the
+    fill is zero), drop (the head is a SKP word, the fill is above HIGH and at least two: the
     SKP word is discarded and the next word is output), and otherwise the head is output.
 
     The RTL sees its fill a few cycles late and compares the three levels with the seen
@@ -86,6 +87,7 @@ class ElasticBufferReader:
         self.words = deque()
         self.started = False
         self.adding = False
+        self.after_marker = False
         self.pause_count = 0
         self.underflows = 0
         self.adds = 0
@@ -115,19 +117,21 @@ class ElasticBufferReader:
             return None
         if pause:
             return None
-        if fill == 0:
-            self.started = False
-            self.adding = False
-            self.underflows += 1
-            return None
 
-        head = self.words[0]
         limit = self.target if self.adding else self.low
-        if (head.skp or head.skp_point) and level < limit:
+        add_point = self.after_marker or (fill > 0 and (self.words[0].skp or self.words[0].skp_point))
+        if add_point and level < limit:
             self.adding = True
             self.adds += 1
             return SKP_WORD
         self.adding = False
+
+        if fill == 0:
+            self.started = False
+            self.underflows += 1
+            return None
+
+        head = self.words[0]
 
         if head.skp and level > self.high and fill >= 2:
             self.words.popleft()
@@ -135,6 +139,7 @@ class ElasticBufferReader:
             word = self.words.popleft()
         else:
             word = self.words.popleft()
+        self.after_marker = word.marker
         return LaneWord(word.data, word.skp, False, word.marker, word.code_err)
 
 

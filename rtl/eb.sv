@@ -180,6 +180,7 @@ module eb
   logic [5:0]       level;
   logic             started;
   logic             adding;
+  logic             after_marker;
   logic [6:0]       pause_count;
 
   assign rd_count_far[0] = count_step(rd_count[2], 2'd1);
@@ -246,6 +247,9 @@ module eb
   assign above_high = level > seen_high;
 
   // Same-cycle read decision
+  // A marker block leaves a gap of three or four words in front of its marker word and
+  // brings no SKP word, so the cycle after a marker is an add point as well. That add needs
+  // no word at the head, which may still be crossing, because it only outputs a SKP word.
   logic pause;
   logic read_due;
   logic take_add;
@@ -255,8 +259,8 @@ module eb
 
   assign pause = mode_130b && pause_count == 7'(PAUSE_PERIOD - 1);
   assign read_due = started & ~pause;
-  assign empty_read = read_due & ~has_one;
-  assign take_add = read_due & has_one & (head.skp | head.skp_point)
+  assign empty_read = read_due & ~has_one & ~take_add;
+  assign take_add = read_due & ((has_one & (head.skp | head.skp_point)) | after_marker)
                     & (adding ? below_target : below_low);
   assign take_drop = read_due & has_one & ~take_add & head.skp & above_high & has_two;
   assign take_head = read_due & has_one & ~take_add & ~take_drop;
@@ -294,6 +298,7 @@ module eb
       level <= '0;
       started <= 1'b0;
       adding <= 1'b0;
+      after_marker <= 1'b0;
       pause_count <= '0;
       out_valid <= 1'b0;
       out_data <= '0;
@@ -328,6 +333,10 @@ module eb
       end
 
       adding <= take_add | (adding & pause);
+
+      if (take_drop | take_head) begin
+        after_marker <= source_marker;
+      end
 
       if (!mode_130b || pause) begin
         pause_count <= '0;
