@@ -88,132 +88,127 @@ reason = "scan flops are swapped in and chained by the layout flow after synthes
 module = "pgen_lane"
 reason = "lane partition, mutated and caught by the lane's own bench and sign-off run"
 
-# Flip-chip bumps: each rail on a 50 um grid, the two rails staggered by 25 um. A bump feeds the
-# M9 strap under its 16 um pad at four points (flow/top/bumps.py writes these from the placed DEF).
+# Flip-chip bumps: each rail on a 50 um grid, the two rails staggered by 25 um. A bump feeds each
+# of its rail's M9 straps under its 16 um pad at four points (flow/top/bumps.py writes these from
+# the routed DEF).
 [power]
 sources.VDD = [
-  ["M9", 22.160, 19.000], ["M9", 22.160, 23.000], ["M9", 22.160, 27.000], ["M9", 22.160, 31.000],
-  ["M9", 70.160, 19.000], ["M9", 70.160, 23.000], ["M9", 70.160, 27.000], ["M9", 70.160, 31.000],
-  ["M9", 118.160, 19.000], ["M9", 118.160, 23.000], ["M9", 118.160, 27.000], ["M9", 118.160, 31.000],
-  ["M9", 182.160, 19.000], ["M9", 182.160, 23.000], ["M9", 182.160, 27.000], ["M9", 182.160, 31.000],
-  ["M9", 230.160, 19.000], ["M9", 230.160, 23.000], ["M9", 230.160, 27.000], ["M9", 230.160, 31.000],
-  ["M9", 278.160, 19.000], ["M9", 278.160, 23.000], ["M9", 278.160, 27.000], ["M9", 278.160, 31.000],
-  ["M9", 326.160, 19.000], ["M9", 326.160, 23.000], ["M9", 326.160, 27.000], ["M9", 326.160, 31.000],
-  ["M9", 374.160, 19.000], ["M9", 374.160, 23.000], ["M9", 374.160, 27.000], ["M9", 374.160, 31.000],
-  ["M9", 422.160, 19.000], ["M9", 422.160, 23.000], ["M9", 422.160, 27.000], ["M9", 422.160, 31.000],
-  ["M9", 470.160, 19.000], ["M9", 470.160, 23.000], ["M9", 470.160, 27.000], ["M9", 470.160, 31.000],
-  ["M9", 22.160, 69.000], ["M9", 22.160, 73.000], ["M9", 22.160, 77.000], ["M9", 22.160, 81.000],
-  ["M9", 70.160, 69.000], ["M9", 70.160, 73.000], ["M9", 70.160, 77.000], ["M9", 70.160, 81.000],
-  ["M9", 118.160, 69.000], ["M9", 118.160, 73.000], ["M9", 118.160, 77.000], ["M9", 118.160, 81.000],
-  ["M9", 182.160, 69.000], ["M9", 182.160, 73.000], ["M9", 182.160, 77.000], ["M9", 182.160, 81.000],
-  ["M9", 230.160, 69.000], ["M9", 230.160, 73.000], ["M9", 230.160, 77.000], ["M9", 230.160, 81.000],
-  ["M9", 278.160, 69.000], ["M9", 278.160, 73.000], ["M9", 278.160, 77.000], ["M9", 278.160, 81.000],
-  ["M9", 326.160, 69.000], ["M9", 326.160, 73.000], ["M9", 326.160, 77.000], ["M9", 326.160, 81.000],
-  ["M9", 374.160, 69.000], ["M9", 374.160, 73.000], ["M9", 374.160, 77.000], ["M9", 374.160, 81.000],
-  ["M9", 422.160, 69.000], ["M9", 422.160, 73.000], ["M9", 422.160, 77.000], ["M9", 422.160, 81.000],
-  ["M9", 470.160, 69.000], ["M9", 470.160, 73.000], ["M9", 470.160, 77.000], ["M9", 470.160, 81.000],
-  ["M9", 22.160, 119.000], ["M9", 22.160, 123.000], ["M9", 22.160, 127.000], ["M9", 22.160, 131.000],
-  ["M9", 70.160, 119.000], ["M9", 70.160, 123.000], ["M9", 70.160, 127.000], ["M9", 70.160, 131.000],
-  ["M9", 118.160, 119.000], ["M9", 118.160, 123.000], ["M9", 118.160, 127.000], ["M9", 118.160, 131.000],
-  ["M9", 182.160, 119.000], ["M9", 182.160, 123.000], ["M9", 182.160, 127.000], ["M9", 182.160, 131.000],
-  ["M9", 230.160, 119.000], ["M9", 230.160, 123.000], ["M9", 230.160, 127.000], ["M9", 230.160, 131.000],
-  ["M9", 278.160, 119.000], ["M9", 278.160, 123.000], ["M9", 278.160, 127.000], ["M9", 278.160, 131.000],
-  ["M9", 326.160, 119.000], ["M9", 326.160, 123.000], ["M9", 326.160, 127.000], ["M9", 326.160, 131.000],
-  ["M9", 374.160, 119.000], ["M9", 374.160, 123.000], ["M9", 374.160, 127.000], ["M9", 374.160, 131.000],
-  ["M9", 422.160, 119.000], ["M9", 422.160, 123.000], ["M9", 422.160, 127.000], ["M9", 422.160, 131.000],
-  ["M9", 470.160, 119.000], ["M9", 470.160, 123.000], ["M9", 470.160, 127.000], ["M9", 470.160, 131.000],
-  ["M9", 22.160, 169.000], ["M9", 22.160, 173.000], ["M9", 22.160, 177.000], ["M9", 22.160, 181.000],
-  ["M9", 70.160, 169.000], ["M9", 70.160, 173.000], ["M9", 70.160, 177.000], ["M9", 70.160, 181.000],
-  ["M9", 118.160, 169.000], ["M9", 118.160, 173.000], ["M9", 118.160, 177.000], ["M9", 118.160, 181.000],
-  ["M9", 182.160, 169.000], ["M9", 182.160, 173.000], ["M9", 182.160, 177.000], ["M9", 182.160, 181.000],
-  ["M9", 230.160, 169.000], ["M9", 230.160, 173.000], ["M9", 230.160, 177.000], ["M9", 230.160, 181.000],
-  ["M9", 278.160, 169.000], ["M9", 278.160, 173.000], ["M9", 278.160, 177.000], ["M9", 278.160, 181.000],
-  ["M9", 326.160, 169.000], ["M9", 326.160, 173.000], ["M9", 326.160, 177.000], ["M9", 326.160, 181.000],
-  ["M9", 374.160, 169.000], ["M9", 374.160, 173.000], ["M9", 374.160, 177.000], ["M9", 374.160, 181.000],
-  ["M9", 422.160, 169.000], ["M9", 422.160, 173.000], ["M9", 422.160, 177.000], ["M9", 422.160, 181.000],
-  ["M9", 470.160, 169.000], ["M9", 470.160, 173.000], ["M9", 470.160, 177.000], ["M9", 470.160, 181.000],
-  ["M9", 22.160, 219.000], ["M9", 22.160, 223.000], ["M9", 22.160, 227.000], ["M9", 22.160, 231.000],
-  ["M9", 70.160, 219.000], ["M9", 70.160, 223.000], ["M9", 70.160, 227.000], ["M9", 70.160, 231.000],
-  ["M9", 118.160, 219.000], ["M9", 118.160, 223.000], ["M9", 118.160, 227.000], ["M9", 118.160, 231.000],
-  ["M9", 182.160, 219.000], ["M9", 182.160, 223.000], ["M9", 182.160, 227.000], ["M9", 182.160, 231.000],
-  ["M9", 230.160, 219.000], ["M9", 230.160, 223.000], ["M9", 230.160, 227.000], ["M9", 230.160, 231.000],
-  ["M9", 278.160, 219.000], ["M9", 278.160, 223.000], ["M9", 278.160, 227.000], ["M9", 278.160, 231.000],
-  ["M9", 326.160, 219.000], ["M9", 326.160, 223.000], ["M9", 326.160, 227.000], ["M9", 326.160, 231.000],
-  ["M9", 374.160, 219.000], ["M9", 374.160, 223.000], ["M9", 374.160, 227.000], ["M9", 374.160, 231.000],
-  ["M9", 422.160, 219.000], ["M9", 422.160, 223.000], ["M9", 422.160, 227.000], ["M9", 422.160, 231.000],
-  ["M9", 470.160, 219.000], ["M9", 470.160, 223.000], ["M9", 470.160, 227.000], ["M9", 470.160, 231.000],
-  ["M9", 22.160, 269.000], ["M9", 22.160, 273.000], ["M9", 22.160, 277.000], ["M9", 22.160, 281.000],
-  ["M9", 70.160, 269.000], ["M9", 70.160, 273.000], ["M9", 70.160, 277.000], ["M9", 70.160, 281.000],
-  ["M9", 118.160, 269.000], ["M9", 118.160, 273.000], ["M9", 118.160, 277.000], ["M9", 118.160, 281.000],
-  ["M9", 182.160, 269.000], ["M9", 182.160, 273.000], ["M9", 182.160, 277.000], ["M9", 182.160, 281.000],
-  ["M9", 230.160, 269.000], ["M9", 230.160, 273.000], ["M9", 230.160, 277.000], ["M9", 230.160, 281.000],
-  ["M9", 278.160, 269.000], ["M9", 278.160, 273.000], ["M9", 278.160, 277.000], ["M9", 278.160, 281.000],
-  ["M9", 326.160, 269.000], ["M9", 326.160, 273.000], ["M9", 326.160, 277.000], ["M9", 326.160, 281.000],
-  ["M9", 374.160, 269.000], ["M9", 374.160, 273.000], ["M9", 374.160, 277.000], ["M9", 374.160, 281.000],
-  ["M9", 422.160, 269.000], ["M9", 422.160, 273.000], ["M9", 422.160, 277.000], ["M9", 422.160, 281.000],
-  ["M9", 470.160, 269.000], ["M9", 470.160, 273.000], ["M9", 470.160, 277.000], ["M9", 470.160, 281.000]
+  ["M9", 27.660, 19.000], ["M9", 27.660, 23.000], ["M9", 27.660, 27.000], ["M9", 27.660, 31.000], ["M9", 21.660, 19.000], ["M9", 21.660, 23.000], ["M9", 21.660, 27.000], ["M9", 21.660, 31.000],
+  ["M9", 81.660, 19.000], ["M9", 81.660, 23.000], ["M9", 81.660, 27.000], ["M9", 81.660, 31.000], ["M9", 75.660, 19.000], ["M9", 75.660, 23.000], ["M9", 75.660, 27.000], ["M9", 75.660, 31.000], ["M9", 69.660, 19.000], ["M9", 69.660, 23.000], ["M9", 69.660, 27.000], ["M9", 69.660, 31.000],
+  ["M9", 129.660, 19.000], ["M9", 129.660, 23.000], ["M9", 129.660, 27.000], ["M9", 129.660, 31.000], ["M9", 123.660, 19.000], ["M9", 123.660, 23.000], ["M9", 123.660, 27.000], ["M9", 123.660, 31.000], ["M9", 117.660, 19.000], ["M9", 117.660, 23.000], ["M9", 117.660, 27.000], ["M9", 117.660, 31.000],
+  ["M9", 177.660, 19.000], ["M9", 177.660, 23.000], ["M9", 177.660, 27.000], ["M9", 177.660, 31.000], ["M9", 171.660, 19.000], ["M9", 171.660, 23.000], ["M9", 171.660, 27.000], ["M9", 171.660, 31.000],
+  ["M9", 231.660, 19.000], ["M9", 231.660, 23.000], ["M9", 231.660, 27.000], ["M9", 231.660, 31.000], ["M9", 225.660, 19.000], ["M9", 225.660, 23.000], ["M9", 225.660, 27.000], ["M9", 225.660, 31.000], ["M9", 219.660, 19.000], ["M9", 219.660, 23.000], ["M9", 219.660, 27.000], ["M9", 219.660, 31.000],
+  ["M9", 279.660, 19.000], ["M9", 279.660, 23.000], ["M9", 279.660, 27.000], ["M9", 279.660, 31.000], ["M9", 273.660, 19.000], ["M9", 273.660, 23.000], ["M9", 273.660, 27.000], ["M9", 273.660, 31.000], ["M9", 267.660, 19.000], ["M9", 267.660, 23.000], ["M9", 267.660, 27.000], ["M9", 267.660, 31.000],
+  ["M9", 327.660, 19.000], ["M9", 327.660, 23.000], ["M9", 327.660, 27.000], ["M9", 327.660, 31.000], ["M9", 321.660, 19.000], ["M9", 321.660, 23.000], ["M9", 321.660, 27.000], ["M9", 321.660, 31.000],
+  ["M9", 381.660, 19.000], ["M9", 381.660, 23.000], ["M9", 381.660, 27.000], ["M9", 381.660, 31.000], ["M9", 375.660, 19.000], ["M9", 375.660, 23.000], ["M9", 375.660, 27.000], ["M9", 375.660, 31.000], ["M9", 369.660, 19.000], ["M9", 369.660, 23.000], ["M9", 369.660, 27.000], ["M9", 369.660, 31.000],
+  ["M9", 429.660, 19.000], ["M9", 429.660, 23.000], ["M9", 429.660, 27.000], ["M9", 429.660, 31.000], ["M9", 423.660, 19.000], ["M9", 423.660, 23.000], ["M9", 423.660, 27.000], ["M9", 423.660, 31.000], ["M9", 417.660, 19.000], ["M9", 417.660, 23.000], ["M9", 417.660, 27.000], ["M9", 417.660, 31.000],
+  ["M9", 477.660, 19.000], ["M9", 477.660, 23.000], ["M9", 477.660, 27.000], ["M9", 477.660, 31.000], ["M9", 471.660, 19.000], ["M9", 471.660, 23.000], ["M9", 471.660, 27.000], ["M9", 471.660, 31.000],
+  ["M9", 27.660, 69.000], ["M9", 27.660, 73.000], ["M9", 27.660, 77.000], ["M9", 27.660, 81.000], ["M9", 21.660, 69.000], ["M9", 21.660, 73.000], ["M9", 21.660, 77.000], ["M9", 21.660, 81.000],
+  ["M9", 81.660, 69.000], ["M9", 81.660, 73.000], ["M9", 81.660, 77.000], ["M9", 81.660, 81.000], ["M9", 75.660, 69.000], ["M9", 75.660, 73.000], ["M9", 75.660, 77.000], ["M9", 75.660, 81.000], ["M9", 69.660, 69.000], ["M9", 69.660, 73.000], ["M9", 69.660, 77.000], ["M9", 69.660, 81.000],
+  ["M9", 129.660, 69.000], ["M9", 129.660, 73.000], ["M9", 129.660, 77.000], ["M9", 129.660, 81.000], ["M9", 123.660, 69.000], ["M9", 123.660, 73.000], ["M9", 123.660, 77.000], ["M9", 123.660, 81.000], ["M9", 117.660, 69.000], ["M9", 117.660, 73.000], ["M9", 117.660, 77.000], ["M9", 117.660, 81.000],
+  ["M9", 177.660, 69.000], ["M9", 177.660, 73.000], ["M9", 177.660, 77.000], ["M9", 177.660, 81.000], ["M9", 171.660, 69.000], ["M9", 171.660, 73.000], ["M9", 171.660, 77.000], ["M9", 171.660, 81.000],
+  ["M9", 231.660, 69.000], ["M9", 231.660, 73.000], ["M9", 231.660, 77.000], ["M9", 231.660, 81.000], ["M9", 225.660, 69.000], ["M9", 225.660, 73.000], ["M9", 225.660, 77.000], ["M9", 225.660, 81.000], ["M9", 219.660, 69.000], ["M9", 219.660, 73.000], ["M9", 219.660, 77.000], ["M9", 219.660, 81.000],
+  ["M9", 279.660, 69.000], ["M9", 279.660, 73.000], ["M9", 279.660, 77.000], ["M9", 279.660, 81.000], ["M9", 273.660, 69.000], ["M9", 273.660, 73.000], ["M9", 273.660, 77.000], ["M9", 273.660, 81.000], ["M9", 267.660, 69.000], ["M9", 267.660, 73.000], ["M9", 267.660, 77.000], ["M9", 267.660, 81.000],
+  ["M9", 327.660, 69.000], ["M9", 327.660, 73.000], ["M9", 327.660, 77.000], ["M9", 327.660, 81.000], ["M9", 321.660, 69.000], ["M9", 321.660, 73.000], ["M9", 321.660, 77.000], ["M9", 321.660, 81.000],
+  ["M9", 381.660, 69.000], ["M9", 381.660, 73.000], ["M9", 381.660, 77.000], ["M9", 381.660, 81.000], ["M9", 375.660, 69.000], ["M9", 375.660, 73.000], ["M9", 375.660, 77.000], ["M9", 375.660, 81.000], ["M9", 369.660, 69.000], ["M9", 369.660, 73.000], ["M9", 369.660, 77.000], ["M9", 369.660, 81.000],
+  ["M9", 429.660, 69.000], ["M9", 429.660, 73.000], ["M9", 429.660, 77.000], ["M9", 429.660, 81.000], ["M9", 423.660, 69.000], ["M9", 423.660, 73.000], ["M9", 423.660, 77.000], ["M9", 423.660, 81.000], ["M9", 417.660, 69.000], ["M9", 417.660, 73.000], ["M9", 417.660, 77.000], ["M9", 417.660, 81.000],
+  ["M9", 477.660, 69.000], ["M9", 477.660, 73.000], ["M9", 477.660, 77.000], ["M9", 477.660, 81.000], ["M9", 471.660, 69.000], ["M9", 471.660, 73.000], ["M9", 471.660, 77.000], ["M9", 471.660, 81.000],
+  ["M9", 27.660, 119.000], ["M9", 27.660, 123.000], ["M9", 27.660, 127.000], ["M9", 27.660, 131.000], ["M9", 21.660, 119.000], ["M9", 21.660, 123.000], ["M9", 21.660, 127.000], ["M9", 21.660, 131.000],
+  ["M9", 81.660, 119.000], ["M9", 81.660, 123.000], ["M9", 81.660, 127.000], ["M9", 81.660, 131.000], ["M9", 75.660, 119.000], ["M9", 75.660, 123.000], ["M9", 75.660, 127.000], ["M9", 75.660, 131.000], ["M9", 69.660, 119.000], ["M9", 69.660, 123.000], ["M9", 69.660, 127.000], ["M9", 69.660, 131.000],
+  ["M9", 129.660, 119.000], ["M9", 129.660, 123.000], ["M9", 129.660, 127.000], ["M9", 129.660, 131.000], ["M9", 123.660, 119.000], ["M9", 123.660, 123.000], ["M9", 123.660, 127.000], ["M9", 123.660, 131.000], ["M9", 117.660, 119.000], ["M9", 117.660, 123.000], ["M9", 117.660, 127.000], ["M9", 117.660, 131.000],
+  ["M9", 177.660, 119.000], ["M9", 177.660, 123.000], ["M9", 177.660, 127.000], ["M9", 177.660, 131.000], ["M9", 171.660, 119.000], ["M9", 171.660, 123.000], ["M9", 171.660, 127.000], ["M9", 171.660, 131.000],
+  ["M9", 231.660, 119.000], ["M9", 231.660, 123.000], ["M9", 231.660, 127.000], ["M9", 231.660, 131.000], ["M9", 225.660, 119.000], ["M9", 225.660, 123.000], ["M9", 225.660, 127.000], ["M9", 225.660, 131.000], ["M9", 219.660, 119.000], ["M9", 219.660, 123.000], ["M9", 219.660, 127.000], ["M9", 219.660, 131.000],
+  ["M9", 279.660, 119.000], ["M9", 279.660, 123.000], ["M9", 279.660, 127.000], ["M9", 279.660, 131.000], ["M9", 273.660, 119.000], ["M9", 273.660, 123.000], ["M9", 273.660, 127.000], ["M9", 273.660, 131.000], ["M9", 267.660, 119.000], ["M9", 267.660, 123.000], ["M9", 267.660, 127.000], ["M9", 267.660, 131.000],
+  ["M9", 327.660, 119.000], ["M9", 327.660, 123.000], ["M9", 327.660, 127.000], ["M9", 327.660, 131.000], ["M9", 321.660, 119.000], ["M9", 321.660, 123.000], ["M9", 321.660, 127.000], ["M9", 321.660, 131.000],
+  ["M9", 381.660, 119.000], ["M9", 381.660, 123.000], ["M9", 381.660, 127.000], ["M9", 381.660, 131.000], ["M9", 375.660, 119.000], ["M9", 375.660, 123.000], ["M9", 375.660, 127.000], ["M9", 375.660, 131.000], ["M9", 369.660, 119.000], ["M9", 369.660, 123.000], ["M9", 369.660, 127.000], ["M9", 369.660, 131.000],
+  ["M9", 429.660, 119.000], ["M9", 429.660, 123.000], ["M9", 429.660, 127.000], ["M9", 429.660, 131.000], ["M9", 423.660, 119.000], ["M9", 423.660, 123.000], ["M9", 423.660, 127.000], ["M9", 423.660, 131.000], ["M9", 417.660, 119.000], ["M9", 417.660, 123.000], ["M9", 417.660, 127.000], ["M9", 417.660, 131.000],
+  ["M9", 477.660, 119.000], ["M9", 477.660, 123.000], ["M9", 477.660, 127.000], ["M9", 477.660, 131.000], ["M9", 471.660, 119.000], ["M9", 471.660, 123.000], ["M9", 471.660, 127.000], ["M9", 471.660, 131.000],
+  ["M9", 27.660, 169.000], ["M9", 27.660, 173.000], ["M9", 27.660, 177.000], ["M9", 27.660, 181.000], ["M9", 21.660, 169.000], ["M9", 21.660, 173.000], ["M9", 21.660, 177.000], ["M9", 21.660, 181.000],
+  ["M9", 81.660, 169.000], ["M9", 81.660, 173.000], ["M9", 81.660, 177.000], ["M9", 81.660, 181.000], ["M9", 75.660, 169.000], ["M9", 75.660, 173.000], ["M9", 75.660, 177.000], ["M9", 75.660, 181.000], ["M9", 69.660, 169.000], ["M9", 69.660, 173.000], ["M9", 69.660, 177.000], ["M9", 69.660, 181.000],
+  ["M9", 129.660, 169.000], ["M9", 129.660, 173.000], ["M9", 129.660, 177.000], ["M9", 129.660, 181.000], ["M9", 123.660, 169.000], ["M9", 123.660, 173.000], ["M9", 123.660, 177.000], ["M9", 123.660, 181.000], ["M9", 117.660, 169.000], ["M9", 117.660, 173.000], ["M9", 117.660, 177.000], ["M9", 117.660, 181.000],
+  ["M9", 177.660, 169.000], ["M9", 177.660, 173.000], ["M9", 177.660, 177.000], ["M9", 177.660, 181.000], ["M9", 171.660, 169.000], ["M9", 171.660, 173.000], ["M9", 171.660, 177.000], ["M9", 171.660, 181.000],
+  ["M9", 231.660, 169.000], ["M9", 231.660, 173.000], ["M9", 231.660, 177.000], ["M9", 231.660, 181.000], ["M9", 225.660, 169.000], ["M9", 225.660, 173.000], ["M9", 225.660, 177.000], ["M9", 225.660, 181.000], ["M9", 219.660, 169.000], ["M9", 219.660, 173.000], ["M9", 219.660, 177.000], ["M9", 219.660, 181.000],
+  ["M9", 279.660, 169.000], ["M9", 279.660, 173.000], ["M9", 279.660, 177.000], ["M9", 279.660, 181.000], ["M9", 273.660, 169.000], ["M9", 273.660, 173.000], ["M9", 273.660, 177.000], ["M9", 273.660, 181.000], ["M9", 267.660, 169.000], ["M9", 267.660, 173.000], ["M9", 267.660, 177.000], ["M9", 267.660, 181.000],
+  ["M9", 327.660, 169.000], ["M9", 327.660, 173.000], ["M9", 327.660, 177.000], ["M9", 327.660, 181.000], ["M9", 321.660, 169.000], ["M9", 321.660, 173.000], ["M9", 321.660, 177.000], ["M9", 321.660, 181.000],
+  ["M9", 381.660, 169.000], ["M9", 381.660, 173.000], ["M9", 381.660, 177.000], ["M9", 381.660, 181.000], ["M9", 375.660, 169.000], ["M9", 375.660, 173.000], ["M9", 375.660, 177.000], ["M9", 375.660, 181.000], ["M9", 369.660, 169.000], ["M9", 369.660, 173.000], ["M9", 369.660, 177.000], ["M9", 369.660, 181.000],
+  ["M9", 429.660, 169.000], ["M9", 429.660, 173.000], ["M9", 429.660, 177.000], ["M9", 429.660, 181.000], ["M9", 423.660, 169.000], ["M9", 423.660, 173.000], ["M9", 423.660, 177.000], ["M9", 423.660, 181.000], ["M9", 417.660, 169.000], ["M9", 417.660, 173.000], ["M9", 417.660, 177.000], ["M9", 417.660, 181.000],
+  ["M9", 477.660, 169.000], ["M9", 477.660, 173.000], ["M9", 477.660, 177.000], ["M9", 477.660, 181.000], ["M9", 471.660, 169.000], ["M9", 471.660, 173.000], ["M9", 471.660, 177.000], ["M9", 471.660, 181.000],
+  ["M9", 27.660, 219.000], ["M9", 27.660, 223.000], ["M9", 27.660, 227.000], ["M9", 27.660, 231.000], ["M9", 21.660, 219.000], ["M9", 21.660, 223.000], ["M9", 21.660, 227.000], ["M9", 21.660, 231.000],
+  ["M9", 81.660, 219.000], ["M9", 81.660, 223.000], ["M9", 81.660, 227.000], ["M9", 81.660, 231.000], ["M9", 75.660, 219.000], ["M9", 75.660, 223.000], ["M9", 75.660, 227.000], ["M9", 75.660, 231.000], ["M9", 69.660, 219.000], ["M9", 69.660, 223.000], ["M9", 69.660, 227.000], ["M9", 69.660, 231.000],
+  ["M9", 129.660, 219.000], ["M9", 129.660, 223.000], ["M9", 129.660, 227.000], ["M9", 129.660, 231.000], ["M9", 123.660, 219.000], ["M9", 123.660, 223.000], ["M9", 123.660, 227.000], ["M9", 123.660, 231.000], ["M9", 117.660, 219.000], ["M9", 117.660, 223.000], ["M9", 117.660, 227.000], ["M9", 117.660, 231.000],
+  ["M9", 177.660, 219.000], ["M9", 177.660, 223.000], ["M9", 177.660, 227.000], ["M9", 177.660, 231.000], ["M9", 171.660, 219.000], ["M9", 171.660, 223.000], ["M9", 171.660, 227.000], ["M9", 171.660, 231.000],
+  ["M9", 231.660, 219.000], ["M9", 231.660, 223.000], ["M9", 231.660, 227.000], ["M9", 231.660, 231.000], ["M9", 225.660, 219.000], ["M9", 225.660, 223.000], ["M9", 225.660, 227.000], ["M9", 225.660, 231.000], ["M9", 219.660, 219.000], ["M9", 219.660, 223.000], ["M9", 219.660, 227.000], ["M9", 219.660, 231.000],
+  ["M9", 279.660, 219.000], ["M9", 279.660, 223.000], ["M9", 279.660, 227.000], ["M9", 279.660, 231.000], ["M9", 273.660, 219.000], ["M9", 273.660, 223.000], ["M9", 273.660, 227.000], ["M9", 273.660, 231.000], ["M9", 267.660, 219.000], ["M9", 267.660, 223.000], ["M9", 267.660, 227.000], ["M9", 267.660, 231.000],
+  ["M9", 327.660, 219.000], ["M9", 327.660, 223.000], ["M9", 327.660, 227.000], ["M9", 327.660, 231.000], ["M9", 321.660, 219.000], ["M9", 321.660, 223.000], ["M9", 321.660, 227.000], ["M9", 321.660, 231.000],
+  ["M9", 381.660, 219.000], ["M9", 381.660, 223.000], ["M9", 381.660, 227.000], ["M9", 381.660, 231.000], ["M9", 375.660, 219.000], ["M9", 375.660, 223.000], ["M9", 375.660, 227.000], ["M9", 375.660, 231.000], ["M9", 369.660, 219.000], ["M9", 369.660, 223.000], ["M9", 369.660, 227.000], ["M9", 369.660, 231.000],
+  ["M9", 429.660, 219.000], ["M9", 429.660, 223.000], ["M9", 429.660, 227.000], ["M9", 429.660, 231.000], ["M9", 423.660, 219.000], ["M9", 423.660, 223.000], ["M9", 423.660, 227.000], ["M9", 423.660, 231.000], ["M9", 417.660, 219.000], ["M9", 417.660, 223.000], ["M9", 417.660, 227.000], ["M9", 417.660, 231.000],
+  ["M9", 477.660, 219.000], ["M9", 477.660, 223.000], ["M9", 477.660, 227.000], ["M9", 477.660, 231.000], ["M9", 471.660, 219.000], ["M9", 471.660, 223.000], ["M9", 471.660, 227.000], ["M9", 471.660, 231.000],
+  ["M9", 27.660, 269.000], ["M9", 27.660, 273.000], ["M9", 27.660, 277.000], ["M9", 27.660, 281.000], ["M9", 21.660, 269.000], ["M9", 21.660, 273.000], ["M9", 21.660, 277.000], ["M9", 21.660, 281.000],
+  ["M9", 81.660, 269.000], ["M9", 81.660, 273.000], ["M9", 81.660, 277.000], ["M9", 81.660, 281.000], ["M9", 75.660, 269.000], ["M9", 75.660, 273.000], ["M9", 75.660, 277.000], ["M9", 75.660, 281.000], ["M9", 69.660, 269.000], ["M9", 69.660, 273.000], ["M9", 69.660, 277.000], ["M9", 69.660, 281.000],
+  ["M9", 129.660, 269.000], ["M9", 129.660, 273.000], ["M9", 129.660, 277.000], ["M9", 129.660, 281.000], ["M9", 123.660, 269.000], ["M9", 123.660, 273.000], ["M9", 123.660, 277.000], ["M9", 123.660, 281.000], ["M9", 117.660, 269.000], ["M9", 117.660, 273.000], ["M9", 117.660, 277.000], ["M9", 117.660, 281.000],
+  ["M9", 177.660, 269.000], ["M9", 177.660, 273.000], ["M9", 177.660, 277.000], ["M9", 177.660, 281.000], ["M9", 171.660, 269.000], ["M9", 171.660, 273.000], ["M9", 171.660, 277.000], ["M9", 171.660, 281.000],
+  ["M9", 231.660, 269.000], ["M9", 231.660, 273.000], ["M9", 231.660, 277.000], ["M9", 231.660, 281.000], ["M9", 225.660, 269.000], ["M9", 225.660, 273.000], ["M9", 225.660, 277.000], ["M9", 225.660, 281.000], ["M9", 219.660, 269.000], ["M9", 219.660, 273.000], ["M9", 219.660, 277.000], ["M9", 219.660, 281.000],
+  ["M9", 279.660, 269.000], ["M9", 279.660, 273.000], ["M9", 279.660, 277.000], ["M9", 279.660, 281.000], ["M9", 273.660, 269.000], ["M9", 273.660, 273.000], ["M9", 273.660, 277.000], ["M9", 273.660, 281.000], ["M9", 267.660, 269.000], ["M9", 267.660, 273.000], ["M9", 267.660, 277.000], ["M9", 267.660, 281.000],
+  ["M9", 327.660, 269.000], ["M9", 327.660, 273.000], ["M9", 327.660, 277.000], ["M9", 327.660, 281.000], ["M9", 321.660, 269.000], ["M9", 321.660, 273.000], ["M9", 321.660, 277.000], ["M9", 321.660, 281.000],
+  ["M9", 381.660, 269.000], ["M9", 381.660, 273.000], ["M9", 381.660, 277.000], ["M9", 381.660, 281.000], ["M9", 375.660, 269.000], ["M9", 375.660, 273.000], ["M9", 375.660, 277.000], ["M9", 375.660, 281.000], ["M9", 369.660, 269.000], ["M9", 369.660, 273.000], ["M9", 369.660, 277.000], ["M9", 369.660, 281.000],
+  ["M9", 429.660, 269.000], ["M9", 429.660, 273.000], ["M9", 429.660, 277.000], ["M9", 429.660, 281.000], ["M9", 423.660, 269.000], ["M9", 423.660, 273.000], ["M9", 423.660, 277.000], ["M9", 423.660, 281.000], ["M9", 417.660, 269.000], ["M9", 417.660, 273.000], ["M9", 417.660, 277.000], ["M9", 417.660, 281.000],
+  ["M9", 477.660, 269.000], ["M9", 477.660, 273.000], ["M9", 477.660, 277.000], ["M9", 477.660, 281.000], ["M9", 471.660, 269.000], ["M9", 471.660, 273.000], ["M9", 471.660, 277.000], ["M9", 471.660, 281.000]
 ]
 sources.VSS = [
-  ["M9", 46.160, 44.000], ["M9", 46.160, 48.000], ["M9", 46.160, 52.000], ["M9", 46.160, 56.000],
-  ["M9", 94.160, 44.000], ["M9", 94.160, 48.000], ["M9", 94.160, 52.000], ["M9", 94.160, 56.000],
-  ["M9", 142.160, 44.000], ["M9", 142.160, 48.000], ["M9", 142.160, 52.000], ["M9", 142.160, 56.000],
-  ["M9", 206.160, 44.000], ["M9", 206.160, 48.000], ["M9", 206.160, 52.000], ["M9", 206.160, 56.000],
-  ["M9", 254.160, 44.000], ["M9", 254.160, 48.000], ["M9", 254.160, 52.000], ["M9", 254.160, 56.000],
-  ["M9", 302.160, 44.000], ["M9", 302.160, 48.000], ["M9", 302.160, 52.000], ["M9", 302.160, 56.000],
-  ["M9", 350.160, 44.000], ["M9", 350.160, 48.000], ["M9", 350.160, 52.000], ["M9", 350.160, 56.000],
-  ["M9", 398.160, 44.000], ["M9", 398.160, 48.000], ["M9", 398.160, 52.000], ["M9", 398.160, 56.000],
-  ["M9", 446.160, 44.000], ["M9", 446.160, 48.000], ["M9", 446.160, 52.000], ["M9", 446.160, 56.000],
-  ["M9", 494.160, 44.000], ["M9", 494.160, 48.000], ["M9", 494.160, 52.000], ["M9", 494.160, 56.000],
-  ["M9", 46.160, 94.000], ["M9", 46.160, 98.000], ["M9", 46.160, 102.000], ["M9", 46.160, 106.000],
-  ["M9", 94.160, 94.000], ["M9", 94.160, 98.000], ["M9", 94.160, 102.000], ["M9", 94.160, 106.000],
-  ["M9", 142.160, 94.000], ["M9", 142.160, 98.000], ["M9", 142.160, 102.000], ["M9", 142.160, 106.000],
-  ["M9", 206.160, 94.000], ["M9", 206.160, 98.000], ["M9", 206.160, 102.000], ["M9", 206.160, 106.000],
-  ["M9", 254.160, 94.000], ["M9", 254.160, 98.000], ["M9", 254.160, 102.000], ["M9", 254.160, 106.000],
-  ["M9", 302.160, 94.000], ["M9", 302.160, 98.000], ["M9", 302.160, 102.000], ["M9", 302.160, 106.000],
-  ["M9", 350.160, 94.000], ["M9", 350.160, 98.000], ["M9", 350.160, 102.000], ["M9", 350.160, 106.000],
-  ["M9", 398.160, 94.000], ["M9", 398.160, 98.000], ["M9", 398.160, 102.000], ["M9", 398.160, 106.000],
-  ["M9", 446.160, 94.000], ["M9", 446.160, 98.000], ["M9", 446.160, 102.000], ["M9", 446.160, 106.000],
-  ["M9", 494.160, 94.000], ["M9", 494.160, 98.000], ["M9", 494.160, 102.000], ["M9", 494.160, 106.000],
-  ["M9", 46.160, 144.000], ["M9", 46.160, 148.000], ["M9", 46.160, 152.000], ["M9", 46.160, 156.000],
-  ["M9", 94.160, 144.000], ["M9", 94.160, 148.000], ["M9", 94.160, 152.000], ["M9", 94.160, 156.000],
-  ["M9", 142.160, 144.000], ["M9", 142.160, 148.000], ["M9", 142.160, 152.000], ["M9", 142.160, 156.000],
-  ["M9", 206.160, 144.000], ["M9", 206.160, 148.000], ["M9", 206.160, 152.000], ["M9", 206.160, 156.000],
-  ["M9", 254.160, 144.000], ["M9", 254.160, 148.000], ["M9", 254.160, 152.000], ["M9", 254.160, 156.000],
-  ["M9", 302.160, 144.000], ["M9", 302.160, 148.000], ["M9", 302.160, 152.000], ["M9", 302.160, 156.000],
-  ["M9", 350.160, 144.000], ["M9", 350.160, 148.000], ["M9", 350.160, 152.000], ["M9", 350.160, 156.000],
-  ["M9", 398.160, 144.000], ["M9", 398.160, 148.000], ["M9", 398.160, 152.000], ["M9", 398.160, 156.000],
-  ["M9", 446.160, 144.000], ["M9", 446.160, 148.000], ["M9", 446.160, 152.000], ["M9", 446.160, 156.000],
-  ["M9", 494.160, 144.000], ["M9", 494.160, 148.000], ["M9", 494.160, 152.000], ["M9", 494.160, 156.000],
-  ["M9", 46.160, 194.000], ["M9", 46.160, 198.000], ["M9", 46.160, 202.000], ["M9", 46.160, 206.000],
-  ["M9", 94.160, 194.000], ["M9", 94.160, 198.000], ["M9", 94.160, 202.000], ["M9", 94.160, 206.000],
-  ["M9", 142.160, 194.000], ["M9", 142.160, 198.000], ["M9", 142.160, 202.000], ["M9", 142.160, 206.000],
-  ["M9", 206.160, 194.000], ["M9", 206.160, 198.000], ["M9", 206.160, 202.000], ["M9", 206.160, 206.000],
-  ["M9", 254.160, 194.000], ["M9", 254.160, 198.000], ["M9", 254.160, 202.000], ["M9", 254.160, 206.000],
-  ["M9", 302.160, 194.000], ["M9", 302.160, 198.000], ["M9", 302.160, 202.000], ["M9", 302.160, 206.000],
-  ["M9", 350.160, 194.000], ["M9", 350.160, 198.000], ["M9", 350.160, 202.000], ["M9", 350.160, 206.000],
-  ["M9", 398.160, 194.000], ["M9", 398.160, 198.000], ["M9", 398.160, 202.000], ["M9", 398.160, 206.000],
-  ["M9", 446.160, 194.000], ["M9", 446.160, 198.000], ["M9", 446.160, 202.000], ["M9", 446.160, 206.000],
-  ["M9", 494.160, 194.000], ["M9", 494.160, 198.000], ["M9", 494.160, 202.000], ["M9", 494.160, 206.000],
-  ["M9", 46.160, 244.000], ["M9", 46.160, 248.000], ["M9", 46.160, 252.000], ["M9", 46.160, 256.000],
-  ["M9", 94.160, 244.000], ["M9", 94.160, 248.000], ["M9", 94.160, 252.000], ["M9", 94.160, 256.000],
-  ["M9", 142.160, 244.000], ["M9", 142.160, 248.000], ["M9", 142.160, 252.000], ["M9", 142.160, 256.000],
-  ["M9", 206.160, 244.000], ["M9", 206.160, 248.000], ["M9", 206.160, 252.000], ["M9", 206.160, 256.000],
-  ["M9", 254.160, 244.000], ["M9", 254.160, 248.000], ["M9", 254.160, 252.000], ["M9", 254.160, 256.000],
-  ["M9", 302.160, 244.000], ["M9", 302.160, 248.000], ["M9", 302.160, 252.000], ["M9", 302.160, 256.000],
-  ["M9", 350.160, 244.000], ["M9", 350.160, 248.000], ["M9", 350.160, 252.000], ["M9", 350.160, 256.000],
-  ["M9", 398.160, 244.000], ["M9", 398.160, 248.000], ["M9", 398.160, 252.000], ["M9", 398.160, 256.000],
-  ["M9", 446.160, 244.000], ["M9", 446.160, 248.000], ["M9", 446.160, 252.000], ["M9", 446.160, 256.000],
-  ["M9", 494.160, 244.000], ["M9", 494.160, 248.000], ["M9", 494.160, 252.000], ["M9", 494.160, 256.000],
-  ["M9", 46.160, 294.000], ["M9", 46.160, 298.000], ["M9", 46.160, 302.000], ["M9", 46.160, 306.000],
-  ["M9", 94.160, 294.000], ["M9", 94.160, 298.000], ["M9", 94.160, 302.000], ["M9", 94.160, 306.000],
-  ["M9", 142.160, 294.000], ["M9", 142.160, 298.000], ["M9", 142.160, 302.000], ["M9", 142.160, 306.000],
-  ["M9", 206.160, 294.000], ["M9", 206.160, 298.000], ["M9", 206.160, 302.000], ["M9", 206.160, 306.000],
-  ["M9", 254.160, 294.000], ["M9", 254.160, 298.000], ["M9", 254.160, 302.000], ["M9", 254.160, 306.000],
-  ["M9", 302.160, 294.000], ["M9", 302.160, 298.000], ["M9", 302.160, 302.000], ["M9", 302.160, 306.000],
-  ["M9", 350.160, 294.000], ["M9", 350.160, 298.000], ["M9", 350.160, 302.000], ["M9", 350.160, 306.000],
-  ["M9", 398.160, 294.000], ["M9", 398.160, 298.000], ["M9", 398.160, 302.000], ["M9", 398.160, 306.000],
-  ["M9", 446.160, 294.000], ["M9", 446.160, 298.000], ["M9", 446.160, 302.000], ["M9", 446.160, 306.000],
-  ["M9", 494.160, 294.000], ["M9", 494.160, 298.000], ["M9", 494.160, 302.000], ["M9", 494.160, 306.000]
+  ["M9", 54.660, 44.000], ["M9", 54.660, 48.000], ["M9", 54.660, 52.000], ["M9", 54.660, 56.000], ["M9", 48.660, 44.000], ["M9", 48.660, 48.000], ["M9", 48.660, 52.000], ["M9", 48.660, 56.000], ["M9", 42.660, 44.000], ["M9", 42.660, 48.000], ["M9", 42.660, 52.000], ["M9", 42.660, 56.000],
+  ["M9", 102.660, 44.000], ["M9", 102.660, 48.000], ["M9", 102.660, 52.000], ["M9", 102.660, 56.000], ["M9", 96.660, 44.000], ["M9", 96.660, 48.000], ["M9", 96.660, 52.000], ["M9", 96.660, 56.000],
+  ["M9", 156.660, 44.000], ["M9", 156.660, 48.000], ["M9", 156.660, 52.000], ["M9", 156.660, 56.000], ["M9", 150.660, 44.000], ["M9", 150.660, 48.000], ["M9", 150.660, 52.000], ["M9", 150.660, 56.000], ["M9", 144.660, 44.000], ["M9", 144.660, 48.000], ["M9", 144.660, 52.000], ["M9", 144.660, 56.000],
+  ["M9", 204.660, 44.000], ["M9", 204.660, 48.000], ["M9", 204.660, 52.000], ["M9", 204.660, 56.000], ["M9", 198.660, 44.000], ["M9", 198.660, 48.000], ["M9", 198.660, 52.000], ["M9", 198.660, 56.000], ["M9", 192.660, 44.000], ["M9", 192.660, 48.000], ["M9", 192.660, 52.000], ["M9", 192.660, 56.000],
+  ["M9", 252.660, 44.000], ["M9", 252.660, 48.000], ["M9", 252.660, 52.000], ["M9", 252.660, 56.000], ["M9", 246.660, 44.000], ["M9", 246.660, 48.000], ["M9", 246.660, 52.000], ["M9", 246.660, 56.000],
+  ["M9", 306.660, 44.000], ["M9", 306.660, 48.000], ["M9", 306.660, 52.000], ["M9", 306.660, 56.000], ["M9", 300.660, 44.000], ["M9", 300.660, 48.000], ["M9", 300.660, 52.000], ["M9", 300.660, 56.000], ["M9", 294.660, 44.000], ["M9", 294.660, 48.000], ["M9", 294.660, 52.000], ["M9", 294.660, 56.000],
+  ["M9", 354.660, 44.000], ["M9", 354.660, 48.000], ["M9", 354.660, 52.000], ["M9", 354.660, 56.000], ["M9", 348.660, 44.000], ["M9", 348.660, 48.000], ["M9", 348.660, 52.000], ["M9", 348.660, 56.000], ["M9", 342.660, 44.000], ["M9", 342.660, 48.000], ["M9", 342.660, 52.000], ["M9", 342.660, 56.000],
+  ["M9", 402.660, 44.000], ["M9", 402.660, 48.000], ["M9", 402.660, 52.000], ["M9", 402.660, 56.000], ["M9", 396.660, 44.000], ["M9", 396.660, 48.000], ["M9", 396.660, 52.000], ["M9", 396.660, 56.000],
+  ["M9", 456.660, 44.000], ["M9", 456.660, 48.000], ["M9", 456.660, 52.000], ["M9", 456.660, 56.000], ["M9", 450.660, 44.000], ["M9", 450.660, 48.000], ["M9", 450.660, 52.000], ["M9", 450.660, 56.000], ["M9", 444.660, 44.000], ["M9", 444.660, 48.000], ["M9", 444.660, 52.000], ["M9", 444.660, 56.000],
+  ["M9", 54.660, 94.000], ["M9", 54.660, 98.000], ["M9", 54.660, 102.000], ["M9", 54.660, 106.000], ["M9", 48.660, 94.000], ["M9", 48.660, 98.000], ["M9", 48.660, 102.000], ["M9", 48.660, 106.000], ["M9", 42.660, 94.000], ["M9", 42.660, 98.000], ["M9", 42.660, 102.000], ["M9", 42.660, 106.000],
+  ["M9", 102.660, 94.000], ["M9", 102.660, 98.000], ["M9", 102.660, 102.000], ["M9", 102.660, 106.000], ["M9", 96.660, 94.000], ["M9", 96.660, 98.000], ["M9", 96.660, 102.000], ["M9", 96.660, 106.000],
+  ["M9", 156.660, 94.000], ["M9", 156.660, 98.000], ["M9", 156.660, 102.000], ["M9", 156.660, 106.000], ["M9", 150.660, 94.000], ["M9", 150.660, 98.000], ["M9", 150.660, 102.000], ["M9", 150.660, 106.000], ["M9", 144.660, 94.000], ["M9", 144.660, 98.000], ["M9", 144.660, 102.000], ["M9", 144.660, 106.000],
+  ["M9", 204.660, 94.000], ["M9", 204.660, 98.000], ["M9", 204.660, 102.000], ["M9", 204.660, 106.000], ["M9", 198.660, 94.000], ["M9", 198.660, 98.000], ["M9", 198.660, 102.000], ["M9", 198.660, 106.000], ["M9", 192.660, 94.000], ["M9", 192.660, 98.000], ["M9", 192.660, 102.000], ["M9", 192.660, 106.000],
+  ["M9", 252.660, 94.000], ["M9", 252.660, 98.000], ["M9", 252.660, 102.000], ["M9", 252.660, 106.000], ["M9", 246.660, 94.000], ["M9", 246.660, 98.000], ["M9", 246.660, 102.000], ["M9", 246.660, 106.000],
+  ["M9", 306.660, 94.000], ["M9", 306.660, 98.000], ["M9", 306.660, 102.000], ["M9", 306.660, 106.000], ["M9", 300.660, 94.000], ["M9", 300.660, 98.000], ["M9", 300.660, 102.000], ["M9", 300.660, 106.000], ["M9", 294.660, 94.000], ["M9", 294.660, 98.000], ["M9", 294.660, 102.000], ["M9", 294.660, 106.000],
+  ["M9", 354.660, 94.000], ["M9", 354.660, 98.000], ["M9", 354.660, 102.000], ["M9", 354.660, 106.000], ["M9", 348.660, 94.000], ["M9", 348.660, 98.000], ["M9", 348.660, 102.000], ["M9", 348.660, 106.000], ["M9", 342.660, 94.000], ["M9", 342.660, 98.000], ["M9", 342.660, 102.000], ["M9", 342.660, 106.000],
+  ["M9", 402.660, 94.000], ["M9", 402.660, 98.000], ["M9", 402.660, 102.000], ["M9", 402.660, 106.000], ["M9", 396.660, 94.000], ["M9", 396.660, 98.000], ["M9", 396.660, 102.000], ["M9", 396.660, 106.000],
+  ["M9", 456.660, 94.000], ["M9", 456.660, 98.000], ["M9", 456.660, 102.000], ["M9", 456.660, 106.000], ["M9", 450.660, 94.000], ["M9", 450.660, 98.000], ["M9", 450.660, 102.000], ["M9", 450.660, 106.000], ["M9", 444.660, 94.000], ["M9", 444.660, 98.000], ["M9", 444.660, 102.000], ["M9", 444.660, 106.000],
+  ["M9", 54.660, 144.000], ["M9", 54.660, 148.000], ["M9", 54.660, 152.000], ["M9", 54.660, 156.000], ["M9", 48.660, 144.000], ["M9", 48.660, 148.000], ["M9", 48.660, 152.000], ["M9", 48.660, 156.000], ["M9", 42.660, 144.000], ["M9", 42.660, 148.000], ["M9", 42.660, 152.000], ["M9", 42.660, 156.000],
+  ["M9", 102.660, 144.000], ["M9", 102.660, 148.000], ["M9", 102.660, 152.000], ["M9", 102.660, 156.000], ["M9", 96.660, 144.000], ["M9", 96.660, 148.000], ["M9", 96.660, 152.000], ["M9", 96.660, 156.000],
+  ["M9", 156.660, 144.000], ["M9", 156.660, 148.000], ["M9", 156.660, 152.000], ["M9", 156.660, 156.000], ["M9", 150.660, 144.000], ["M9", 150.660, 148.000], ["M9", 150.660, 152.000], ["M9", 150.660, 156.000], ["M9", 144.660, 144.000], ["M9", 144.660, 148.000], ["M9", 144.660, 152.000], ["M9", 144.660, 156.000],
+  ["M9", 204.660, 144.000], ["M9", 204.660, 148.000], ["M9", 204.660, 152.000], ["M9", 204.660, 156.000], ["M9", 198.660, 144.000], ["M9", 198.660, 148.000], ["M9", 198.660, 152.000], ["M9", 198.660, 156.000], ["M9", 192.660, 144.000], ["M9", 192.660, 148.000], ["M9", 192.660, 152.000], ["M9", 192.660, 156.000],
+  ["M9", 252.660, 144.000], ["M9", 252.660, 148.000], ["M9", 252.660, 152.000], ["M9", 252.660, 156.000], ["M9", 246.660, 144.000], ["M9", 246.660, 148.000], ["M9", 246.660, 152.000], ["M9", 246.660, 156.000],
+  ["M9", 306.660, 144.000], ["M9", 306.660, 148.000], ["M9", 306.660, 152.000], ["M9", 306.660, 156.000], ["M9", 300.660, 144.000], ["M9", 300.660, 148.000], ["M9", 300.660, 152.000], ["M9", 300.660, 156.000], ["M9", 294.660, 144.000], ["M9", 294.660, 148.000], ["M9", 294.660, 152.000], ["M9", 294.660, 156.000],
+  ["M9", 354.660, 144.000], ["M9", 354.660, 148.000], ["M9", 354.660, 152.000], ["M9", 354.660, 156.000], ["M9", 348.660, 144.000], ["M9", 348.660, 148.000], ["M9", 348.660, 152.000], ["M9", 348.660, 156.000], ["M9", 342.660, 144.000], ["M9", 342.660, 148.000], ["M9", 342.660, 152.000], ["M9", 342.660, 156.000],
+  ["M9", 402.660, 144.000], ["M9", 402.660, 148.000], ["M9", 402.660, 152.000], ["M9", 402.660, 156.000], ["M9", 396.660, 144.000], ["M9", 396.660, 148.000], ["M9", 396.660, 152.000], ["M9", 396.660, 156.000],
+  ["M9", 456.660, 144.000], ["M9", 456.660, 148.000], ["M9", 456.660, 152.000], ["M9", 456.660, 156.000], ["M9", 450.660, 144.000], ["M9", 450.660, 148.000], ["M9", 450.660, 152.000], ["M9", 450.660, 156.000], ["M9", 444.660, 144.000], ["M9", 444.660, 148.000], ["M9", 444.660, 152.000], ["M9", 444.660, 156.000],
+  ["M9", 54.660, 194.000], ["M9", 54.660, 198.000], ["M9", 54.660, 202.000], ["M9", 54.660, 206.000], ["M9", 48.660, 194.000], ["M9", 48.660, 198.000], ["M9", 48.660, 202.000], ["M9", 48.660, 206.000], ["M9", 42.660, 194.000], ["M9", 42.660, 198.000], ["M9", 42.660, 202.000], ["M9", 42.660, 206.000],
+  ["M9", 102.660, 194.000], ["M9", 102.660, 198.000], ["M9", 102.660, 202.000], ["M9", 102.660, 206.000], ["M9", 96.660, 194.000], ["M9", 96.660, 198.000], ["M9", 96.660, 202.000], ["M9", 96.660, 206.000],
+  ["M9", 156.660, 194.000], ["M9", 156.660, 198.000], ["M9", 156.660, 202.000], ["M9", 156.660, 206.000], ["M9", 150.660, 194.000], ["M9", 150.660, 198.000], ["M9", 150.660, 202.000], ["M9", 150.660, 206.000], ["M9", 144.660, 194.000], ["M9", 144.660, 198.000], ["M9", 144.660, 202.000], ["M9", 144.660, 206.000],
+  ["M9", 204.660, 194.000], ["M9", 204.660, 198.000], ["M9", 204.660, 202.000], ["M9", 204.660, 206.000], ["M9", 198.660, 194.000], ["M9", 198.660, 198.000], ["M9", 198.660, 202.000], ["M9", 198.660, 206.000], ["M9", 192.660, 194.000], ["M9", 192.660, 198.000], ["M9", 192.660, 202.000], ["M9", 192.660, 206.000],
+  ["M9", 252.660, 194.000], ["M9", 252.660, 198.000], ["M9", 252.660, 202.000], ["M9", 252.660, 206.000], ["M9", 246.660, 194.000], ["M9", 246.660, 198.000], ["M9", 246.660, 202.000], ["M9", 246.660, 206.000],
+  ["M9", 306.660, 194.000], ["M9", 306.660, 198.000], ["M9", 306.660, 202.000], ["M9", 306.660, 206.000], ["M9", 300.660, 194.000], ["M9", 300.660, 198.000], ["M9", 300.660, 202.000], ["M9", 300.660, 206.000], ["M9", 294.660, 194.000], ["M9", 294.660, 198.000], ["M9", 294.660, 202.000], ["M9", 294.660, 206.000],
+  ["M9", 354.660, 194.000], ["M9", 354.660, 198.000], ["M9", 354.660, 202.000], ["M9", 354.660, 206.000], ["M9", 348.660, 194.000], ["M9", 348.660, 198.000], ["M9", 348.660, 202.000], ["M9", 348.660, 206.000], ["M9", 342.660, 194.000], ["M9", 342.660, 198.000], ["M9", 342.660, 202.000], ["M9", 342.660, 206.000],
+  ["M9", 402.660, 194.000], ["M9", 402.660, 198.000], ["M9", 402.660, 202.000], ["M9", 402.660, 206.000], ["M9", 396.660, 194.000], ["M9", 396.660, 198.000], ["M9", 396.660, 202.000], ["M9", 396.660, 206.000],
+  ["M9", 456.660, 194.000], ["M9", 456.660, 198.000], ["M9", 456.660, 202.000], ["M9", 456.660, 206.000], ["M9", 450.660, 194.000], ["M9", 450.660, 198.000], ["M9", 450.660, 202.000], ["M9", 450.660, 206.000], ["M9", 444.660, 194.000], ["M9", 444.660, 198.000], ["M9", 444.660, 202.000], ["M9", 444.660, 206.000],
+  ["M9", 54.660, 244.000], ["M9", 54.660, 248.000], ["M9", 54.660, 252.000], ["M9", 54.660, 256.000], ["M9", 48.660, 244.000], ["M9", 48.660, 248.000], ["M9", 48.660, 252.000], ["M9", 48.660, 256.000], ["M9", 42.660, 244.000], ["M9", 42.660, 248.000], ["M9", 42.660, 252.000], ["M9", 42.660, 256.000],
+  ["M9", 102.660, 244.000], ["M9", 102.660, 248.000], ["M9", 102.660, 252.000], ["M9", 102.660, 256.000], ["M9", 96.660, 244.000], ["M9", 96.660, 248.000], ["M9", 96.660, 252.000], ["M9", 96.660, 256.000],
+  ["M9", 156.660, 244.000], ["M9", 156.660, 248.000], ["M9", 156.660, 252.000], ["M9", 156.660, 256.000], ["M9", 150.660, 244.000], ["M9", 150.660, 248.000], ["M9", 150.660, 252.000], ["M9", 150.660, 256.000], ["M9", 144.660, 244.000], ["M9", 144.660, 248.000], ["M9", 144.660, 252.000], ["M9", 144.660, 256.000],
+  ["M9", 204.660, 244.000], ["M9", 204.660, 248.000], ["M9", 204.660, 252.000], ["M9", 204.660, 256.000], ["M9", 198.660, 244.000], ["M9", 198.660, 248.000], ["M9", 198.660, 252.000], ["M9", 198.660, 256.000], ["M9", 192.660, 244.000], ["M9", 192.660, 248.000], ["M9", 192.660, 252.000], ["M9", 192.660, 256.000],
+  ["M9", 252.660, 244.000], ["M9", 252.660, 248.000], ["M9", 252.660, 252.000], ["M9", 252.660, 256.000], ["M9", 246.660, 244.000], ["M9", 246.660, 248.000], ["M9", 246.660, 252.000], ["M9", 246.660, 256.000],
+  ["M9", 306.660, 244.000], ["M9", 306.660, 248.000], ["M9", 306.660, 252.000], ["M9", 306.660, 256.000], ["M9", 300.660, 244.000], ["M9", 300.660, 248.000], ["M9", 300.660, 252.000], ["M9", 300.660, 256.000], ["M9", 294.660, 244.000], ["M9", 294.660, 248.000], ["M9", 294.660, 252.000], ["M9", 294.660, 256.000],
+  ["M9", 354.660, 244.000], ["M9", 354.660, 248.000], ["M9", 354.660, 252.000], ["M9", 354.660, 256.000], ["M9", 348.660, 244.000], ["M9", 348.660, 248.000], ["M9", 348.660, 252.000], ["M9", 348.660, 256.000], ["M9", 342.660, 244.000], ["M9", 342.660, 248.000], ["M9", 342.660, 252.000], ["M9", 342.660, 256.000],
+  ["M9", 402.660, 244.000], ["M9", 402.660, 248.000], ["M9", 402.660, 252.000], ["M9", 402.660, 256.000], ["M9", 396.660, 244.000], ["M9", 396.660, 248.000], ["M9", 396.660, 252.000], ["M9", 396.660, 256.000],
+  ["M9", 456.660, 244.000], ["M9", 456.660, 248.000], ["M9", 456.660, 252.000], ["M9", 456.660, 256.000], ["M9", 450.660, 244.000], ["M9", 450.660, 248.000], ["M9", 450.660, 252.000], ["M9", 450.660, 256.000], ["M9", 444.660, 244.000], ["M9", 444.660, 248.000], ["M9", 444.660, 252.000], ["M9", 444.660, 256.000],
+  ["M9", 54.660, 294.000], ["M9", 54.660, 298.000], ["M9", 54.660, 302.000], ["M9", 54.660, 306.000], ["M9", 48.660, 294.000], ["M9", 48.660, 298.000], ["M9", 48.660, 302.000], ["M9", 48.660, 306.000], ["M9", 42.660, 294.000], ["M9", 42.660, 298.000], ["M9", 42.660, 302.000], ["M9", 42.660, 306.000],
+  ["M9", 102.660, 294.000], ["M9", 102.660, 298.000], ["M9", 102.660, 302.000], ["M9", 102.660, 306.000], ["M9", 96.660, 294.000], ["M9", 96.660, 298.000], ["M9", 96.660, 302.000], ["M9", 96.660, 306.000],
+  ["M9", 156.660, 294.000], ["M9", 156.660, 298.000], ["M9", 156.660, 302.000], ["M9", 156.660, 306.000], ["M9", 150.660, 294.000], ["M9", 150.660, 298.000], ["M9", 150.660, 302.000], ["M9", 150.660, 306.000], ["M9", 144.660, 294.000], ["M9", 144.660, 298.000], ["M9", 144.660, 302.000], ["M9", 144.660, 306.000],
+  ["M9", 204.660, 294.000], ["M9", 204.660, 298.000], ["M9", 204.660, 302.000], ["M9", 204.660, 306.000], ["M9", 198.660, 294.000], ["M9", 198.660, 298.000], ["M9", 198.660, 302.000], ["M9", 198.660, 306.000], ["M9", 192.660, 294.000], ["M9", 192.660, 298.000], ["M9", 192.660, 302.000], ["M9", 192.660, 306.000],
+  ["M9", 252.660, 294.000], ["M9", 252.660, 298.000], ["M9", 252.660, 302.000], ["M9", 252.660, 306.000], ["M9", 246.660, 294.000], ["M9", 246.660, 298.000], ["M9", 246.660, 302.000], ["M9", 246.660, 306.000],
+  ["M9", 306.660, 294.000], ["M9", 306.660, 298.000], ["M9", 306.660, 302.000], ["M9", 306.660, 306.000], ["M9", 300.660, 294.000], ["M9", 300.660, 298.000], ["M9", 300.660, 302.000], ["M9", 300.660, 306.000], ["M9", 294.660, 294.000], ["M9", 294.660, 298.000], ["M9", 294.660, 302.000], ["M9", 294.660, 306.000],
+  ["M9", 354.660, 294.000], ["M9", 354.660, 298.000], ["M9", 354.660, 302.000], ["M9", 354.660, 306.000], ["M9", 348.660, 294.000], ["M9", 348.660, 298.000], ["M9", 348.660, 302.000], ["M9", 348.660, 306.000], ["M9", 342.660, 294.000], ["M9", 342.660, 298.000], ["M9", 342.660, 302.000], ["M9", 342.660, 306.000],
+  ["M9", 402.660, 294.000], ["M9", 402.660, 298.000], ["M9", 402.660, 302.000], ["M9", 402.660, 306.000], ["M9", 396.660, 294.000], ["M9", 396.660, 298.000], ["M9", 396.660, 302.000], ["M9", 396.660, 306.000],
+  ["M9", 456.660, 294.000], ["M9", 456.660, 298.000], ["M9", 456.660, 302.000], ["M9", 456.660, 306.000], ["M9", 450.660, 294.000], ["M9", 450.660, 298.000], ["M9", 450.660, 302.000], ["M9", 450.660, 306.000], ["M9", 444.660, 294.000], ["M9", 444.660, 298.000], ["M9", 444.660, 302.000], ["M9", 444.660, 306.000]
 ]
 
 # The lane is hardened and has its own bench and coverage check at its level, which covers
