@@ -7,20 +7,28 @@ import sys
 
 
 def level_drops(path):
-    """Worst drop of one level and {rail: percent} where the report names a rail."""
+    """Worst drop of one level and {rail: percent} from the ir check's items."""
     with open(path) as reader:
         report = json.load(reader)
+    check = report.get("checks", {}).get("ir", {})
     figures = dict(report.get("figures", {}))
-    figures.update(report.get("checks", {}).get("ir", {}).get("figures", {}))
+    figures.update(check.get("figures", {}))
     if "ir_drop_pct" not in figures:
         state = "not run" if "ir" in report.get("not_run", []) else "without figures"
         raise ValueError("%s has no ir_drop_pct (ir %s)" % (path, state))
+    worst = figures["ir_drop_pct"]
+    if isinstance(worst, dict):
+        worst = worst["value"]
     drops = {}
-    for key, value in figures.items():
-        match = re.fullmatch(r"ir_drop_(\w+)_pct", key)
-        if match:
-            drops[match.group(1)] = float(value)
-    return float(figures["ir_drop_pct"]), drops
+    for item in check.get("items", []):
+        match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        if not match:
+            continue
+        value = re.match(r"\s*([0-9.]+) %", item.get("text", ""))
+        if not value:
+            raise ValueError("%s: unparsed ir item %s: %s" % (path, item["name"], item.get("text")))
+        drops[match.group(1)] = float(value.group(1))
+    return float(worst), drops
 
 
 def main():
