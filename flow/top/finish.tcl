@@ -4,7 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set out $::env(TOP_OUT)
 
 source $flow_dir/views.tcl
-read_db $out/route_balanced.odb
+read_db $out/route_eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis; these are the

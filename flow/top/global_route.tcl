@@ -18,14 +18,17 @@ set_global_routing_layer_adjustment M2-M7 0.25
 file mkdir $out/reports
 global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 
-# Repair on the routes, at both corners
+# Repair on the routes, setup and hold in one call
+# The setup repair here protects hold, and on the global routes, which read the H-tree about
+# 30 ps slower than extracted, hold into the lanes already misses. Setup alone was then taken
+# back whole, and setup followed by hold left one layout 554 ps short on the lanes'
+# configuration bus. One call weighs both. Hold is repaired again on the extracted wires.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -skip_pin_swap
-repair_timing -hold -hold_margin 8
+repair_timing -setup_margin 5 -hold_margin 8 -skip_pin_swap
 detailed_placement
 global_route -end_incremental
 check_placement

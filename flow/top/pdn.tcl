@@ -16,10 +16,9 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
 # The mesh carries the SRAM band's current sideways from the bumps, and at 1.6 um straps every
 # 16 um it gave most of a 3.7% drop. M8 and M9 allow 2 um at most, so the straps stand closer
-# instead, and each rail covers 30% of both layers. They stay under 1.805 um, above which a
-# via needs two cuts.
-add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
-add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.5
+# instead, and each rail covers 29% of both layers.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 1.5
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 1.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

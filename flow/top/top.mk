@@ -22,7 +22,7 @@ TOP_ENV = TOP_OUT=$(TOP) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) THREADS=$
 	SLOW_LIBS="$(LIB_FILES)" CELL_LEFS="$(SC_LEF)" DONT_USE="$(DONT_USE_CELLS)" \
 	MACRO_LEFS="$(SRAM_LEFS) $(TOP_LANE_LEF)" MACRO_LIBS="$(SRAM_LIBS) $(TOP_LANE_LIB)"
 
-.PHONY: top top_synth top_floorplan top_place top_cts top_global_route top_route top_balance top_final top_gds top_early top_check top_picture clean_top ci ci_function ci_lane ci_top
+.PHONY: top top_synth top_floorplan top_place top_cts top_global_route top_route top_eco top_final top_gds top_early top_check top_picture clean_top ci ci_function ci_lane ci_top
 
 top: top_place top_check top_picture
 
@@ -86,16 +86,17 @@ top_route: $(TOP)/route.odb
 $(TOP)/route.odb: $(TOP)/global_route.odb flow/top/detail_route.tcl
 	$(TOP_ENV) $(call layout,flow/top/detail_route.tcl,$(TOP)/logs/5_2_route.log)
 
-# The clock branches brought to the lanes on the extracted wires, as an ECO of the routed top.
-# It measures at the slow corner alone, as the tree step does.
-top_balance: $(TOP)/route_balanced.odb
-$(TOP)/route_balanced.odb: $(TOP)/route.odb $(TOP_SDC) flow/top/clock_balance.tcl flow/top/clock_procs.tcl
-	$(TOP_ENV) LANE_LIB="$(TOP_LANE_LIB)" $(call layout,flow/top/clock_balance.tcl,$(TOP)/logs/5_3_clock_balance.log)
-	@grep -E "delay cells more|^worst slack|^tns" $(TOP)/logs/5_3_clock_balance.log
+# ECO on the routed top: the clock branches brought to the lanes and hold repaired at both
+# corners, on extracted wires
+top_eco: $(TOP)/route_eco.odb
+$(TOP)/route_eco.odb: $(TOP)/route.odb $(TOP_SDC) flow/top/route_eco.tcl flow/top/clock_procs.tcl
+	$(TOP_ENV) FAST_LIBS="$(TOP_FAST_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIBS) $(TOP_LANE_FAST_LIB)" LANE_LIB="$(TOP_LANE_LIB)" \
+		$(call layout,flow/top/route_eco.tcl,$(TOP)/logs/5_3_route_eco.log)
+	@grep -E "delay cells more|nets rerouted|^worst slack|^tns" $(TOP)/logs/5_3_route_eco.log
 
 # Fill, the final database and its timing on extracted wires
 top_final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/route_balanced.odb flow/top/finish.tcl
+$(TOP)/final.odb: $(TOP)/route_eco.odb flow/top/finish.tcl
 	$(TOP_ENV) FAST_LIBS="$(TOP_FAST_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIBS) $(TOP_LANE_FAST_LIB)" \
 		$(call layout,flow/top/finish.tcl,$(TOP)/logs/6_final.log)
 	@grep -E "^worst slack|^tns" $(TOP)/logs/6_final.log

@@ -1,0 +1,133 @@
+# Top ECO on the routed database: clock balance and hold, on extracted wires
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out $::env(TOP_OUT)
+
+source $flow_dir/views.tcl
+read_db $out/route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+source $flow_dir/clock_procs.tcl
+set block [ord::get_db_block]
+
+# One set of RC rules serves both corners, so the same parasitics go to each
+proc extracted_timing {} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::out/route_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::out/route_eco.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# The nets of each cell pin, to find the nets that an edit touched
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $pins
+}
+
+# An edit: only new cells move, and the router redoes only the nets that changed
+proc eco_begin {} {
+  set ::held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend ::held $inst
+    }
+  }
+  set ::before [net_pins]
+  global_route -start_incremental
+}
+
+proc eco_end {name} {
+  global_connect
+  detailed_placement
+  foreach inst $::held {
+    $inst setPlacementStatus PLACED
+  }
+  set changed 0
+  dict for {net pins} [net_pins] {
+    if {[dict exists $::before $net] && [dict get $::before $net] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $net] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  puts "$name: $changed nets rerouted"
+  global_route -end_incremental
+  check_placement
+  detailed_route -output_drc $::out/reports/eco_${name}_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  check_wiring
+  extracted_timing
+}
+
+extracted_timing
+
+# Branches against their lanes
+# The tree step balances on estimated wires. Once routed, the register branch came out 32 ps
+# faster than estimated and the lanes' pins 17 ps slower, so the top's registers ran 59 ps
+# ahead of the lanes' registers. Each branch that is early by more than half a delay cell gets
+# the cells it lacks here, measured on the extracted wires at the slow corner.
+set lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pgen_lane"} {
+    lappend lanes [regsub {^u_lane} [$inst getName] {}]
+  }
+}
+set branches [list [list clk_core_registers $lanes]]
+foreach lane $lanes {
+  lappend branches [list clk_core_column$lane [list $lane]]
+}
+
+set step 34.0
+set added {}
+foreach branch $branches {
+  lassign $branch name indices
+  set buffer [$block findInst $name]
+  if {$buffer eq "NULL"} {
+    error "no clock branch $name"
+  }
+  set pins [column_pins [[$buffer findITerm Y] getNet]]
+  set target 0.0
+  foreach index $indices {
+    set target [expr {$target + [lane_target $index] / [llength $indices]}]
+  }
+  set mean [mean_arrival $pins]
+  set count [expr {int(round(($target - $mean) / $step))}]
+  puts [format "%s: %d sinks, target %.1f ps, sinks %.1f ps on the routed wires, %d delay cells more" \
+    $name [llength $pins] $target $mean [expr {max($count, 0)}]]
+  if {$count > 0} {
+    lappend added [list $name $count]
+  }
+}
+if {[llength $added]} {
+  eco_begin
+  foreach item $added {
+    pad_branch {*}$item
+  }
+  eco_end balance
+}
+
+# Hold at both corners
+# Every SRAM input needs about 50 ps of hold, so the repair keeps 8 ps on top, as at the tree.
+report_worst_slack -min
+eco_begin
+repair_timing -hold -hold_margin 8
+eco_end hold
+
+report_clock_latency -include_internal_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+
+write_db $out/route_eco.odb
+write_def $out/route_eco.def
