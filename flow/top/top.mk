@@ -121,10 +121,13 @@ top_early: $(TOP)/placed.odb
 	signoff run signoff/pgen_top.toml --early $(TOP)/placed.def -D lane=$(patsubst %/,%,$(dir $(TOP_LANE_LEF))) \
 		--out build/signoff_top_early -j $(NUM_CORES)
 
-top_picture: runs/pgen_top_placed.png
+top_picture: runs/pgen_top_placed.png runs/pgen_top_routed.png
 runs/pgen_top_placed.png: $(TOP)/placed.odb flow/top/picture.tcl
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ \
 		openroad -no_init -no_splash -gui -exit flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
+runs/pgen_top_routed.png: $(TOP)/final.odb flow/top/picture.tcl
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$@ \
+		openroad -no_init -no_splash -gui -exit flow/top/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1
 
 clean_top:
 	rm -rf $(TOP)
