@@ -4,6 +4,7 @@ Design review
 The plan of Featherfoil-PGEN was reviewed before design work by working concrete cases
 through it. Findings R1 to R18 come from that review and S1 to S3 from a second reading of
 the plan, and the plan was fixed for each of them except where the table gives a reason.
+S4 to S7 were found later by the benches and the sign-off runs, each as its row says.
 The lane bench is ``tb/pgen_lane_tb.sv`` and the top bench ``tb/pgen_top_tb.sv``. Runs are
 named by their plusargs.
 
@@ -185,3 +186,23 @@ named by their plusargs.
        the marker, which is listed as open
      - lane bench, run ``test=workload,ppm=0``, whose lowest fill rose from 1 to 2. The
        failing seeds are not among the committed runs
+   * - S6
+     - the plan hangs every register of the top on the clock branch of the lane column that it
+       stands over. Paths between columns (lane read data into the register file, fail records
+       into the fail logs, configuration out to the lanes) then see the difference between two
+       branches, up to 93 ps, and the top missed setup by 34 ps at the slow corner. Found by
+       the top's sign-off run
+     - serious
+     - the column branches keep only their SRAMs, and the top's registers share one register
+       branch from the H-tree's root, balanced to the mean of the lanes' registers. An ECO
+       stage after routing balances every branch again on extracted wires, where the register
+       tree came out 32 ps faster than estimated
+     - top sign-off, check ``slack``, and the flat timing check across the lanes
+   * - S7
+     - the plan's M8 and M9 mesh with 1.6 um straps every 16 um for each rail carries the
+       SRAM band's current too far sideways: the ground drop reached 3.7% at the north-west
+       fail log against 2.5%. Found by the top's sign-off run
+     - serious
+     - the straps stand 5.6 um apart for each rail, and each bump feeds every strap of its rail
+       under its pad
+     - top sign-off, check ``ir``, and the IR sum of both levels

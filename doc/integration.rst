@@ -68,8 +68,18 @@ asynchronous to ``clk_core``, to ``pclk`` and to each other. ``tx_fwdN`` stops w
 ``CTRL.tx_enable`` is 0, and ``scan_en`` holds every gate open. In the scan shift mode every
 clock runs at 10 ns from its own port.
 
-The clock trees are not built yet. The figures above are the targets that the tree must
-meet.
+``clk_core`` enters at the middle of the north edge and runs down a trunk of three buffers,
+placed by the flow, to the root of an H-tree in the strip between the lanes and the program
+buffers. Every lane pin sits behind the same wire and the same buffers, and the pins are
+reached within about 10 ps of each other. Each column branch beside a lane's tap carries only
+that column's two program buffers (column 0 and column 7 also take a fail log). The top's
+2,727 registers share one register branch from the H-tree's root, so that paths between
+columns see the skew of a single tree. Every branch is brought to the lanes' own registers,
+first on estimated wires when the tree is built (delay cells of about 34 ps each in front of
+the branch buffer) and again on extracted wires by the ECO stage after detailed routing, which
+also repairs hold at both corners. The lane's ``rx_clk`` tree is built inside the lane, with
+the RX port registers near its mean. Insertion and skew of both, from flat timing of the
+routed levels, are in ``runs/closure_second_pass.rst``.
 
 
 Resets

@@ -644,6 +644,13 @@ supply pins on M6. The top adds an M5 macro grid over each SRAM, M7 ties down to
 and SRAM grids, and an M8 and M9 mesh. The IR budget of 3% a rail is split as 0.5% in the
 lane and 2.5% in the top, because the SRAM band draws about 2.6 W/mm2.
 
+The top is fed from flip-chip bumps at a 50 um pitch for each rail, the two rails staggered
+by 25 um in both directions, and each bump feeds every strap of its rail under its 16 um pad.
+The mesh has to carry the SRAM band's current sideways to those bumps. With 1.6 um straps every
+16 um for each rail the ground drop reached 3.7% at the north-west fail log, most of it in the
+mesh, so the M8 and M9 straps stand 5.6 um apart for each rail (1.6 um wide, since M8 and M9
+allow 2 um at most), which covers 29% of both layers with each rail.
+
 Budgets
 -------
 
