@@ -31,7 +31,7 @@ top routes to M7 and keeps M8 and M9 for power.
 
 The top's timing sees the lane through its abstract and Liberty views. Until the lane flow
 writes them, the top is placed with a stand-in abstract made from the lane's ports at the
-planned outline, which has no timing (see the views below).
+lane's outline, which has no timing (see the views below).
 
 
 Clocks
@@ -251,7 +251,7 @@ installed tools. Not all of them exist yet.
      - ``constraints/pgen_lane.sdc`` and ``constraints/pgen_top.sdc``, both modes
      - none
    * - LEF
-     - a stand-in abstract of the lane from its ports at the planned outline, for the top's
+     - a stand-in abstract of the lane from its ports at its outline, for the top's
        floorplan
      - the lane's own abstract
    * - Liberty

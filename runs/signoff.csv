@@ -21,16 +21,16 @@ pgen_top,bench_cycles,11722
 pgen_top,bench_lane_gbps,42.51
 pgen_top,bench_tx_latency_cycles,6
 pgen_top,bench_tx_latency_spread_cycles,0
-pgen_top,cell_area_um2,3432.5
-pgen_top,core_area_um2,154928
-pgen_top,die_area_um2,158442
+pgen_top,cell_area_um2,3887.33
+pgen_top,core_area_um2,145385
+pgen_top,die_area_um2,148781
 pgen_top,excepted_endpoints,530
 pgen_top,exceptions,10
-pgen_top,hold_slack_ns,0.009301
+pgen_top,hold_slack_ns,0.012718
 pgen_top,max_delays_ns,0.47
 pgen_top,period_ns,0.941
-pgen_top,power_mw,303.1
-pgen_top,setup_slack_ns,-0.03419
-pgen_top,synth_cells,10755
+pgen_top,power_mw,303.881
+pgen_top,setup_slack_ns,0.019602
+pgen_top,synth_cells,10866
 pgen_top,timed_endpoints,20336
-pgen_top,wire_length_um,458803
+pgen_top,wire_length_um,448487

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stand-in LEF abstract of pgen_lane, made from its RTL ports and the planned outline."""
+"""Stand-in LEF abstract of pgen_lane, made from its RTL ports and the given outline."""
 
 import argparse
 import re
