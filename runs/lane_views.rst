@@ -46,10 +46,8 @@ view sessions. At the fast corner it lies from ``scan_in[1]`` into the first flo
 models carry this as hold constraints on those pins, and the top's port cells and wires add
 to the data path.
 
-The writer warns that it leaves out exceptions with ``-through`` or ``-to``::
-
-   [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to:
-   the model may be too tight.
+The writer warns that it leaves out exceptions with ``-through`` or ``-to`` (its message is
+in ``tools/README.rst``).
 
 The lane's only such exceptions are the crossing bounds between ``rx_clk`` and ``clk_core``,
 which stay inside the lane, so the models lose nothing that the top needs. The models have
