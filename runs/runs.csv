@@ -30,3 +30,9 @@ top,top_clock_tree,global_route,36.8,0,8.3,18,,104173,2026-12-20 aa951a0 after r
 top,top_clock_tree,final,37.3,0,3.5,,0,104173,2026-12-20 aa951a0 extracted and both corners; sign-off slack +37.4 and hold +8.9; GDS merged with the lane's third pass
 lane,lane_signoff_full,signoff,58.0,0,3.2,0,0,4814,2026-12-20 5b85ebb whole sign-off run: SIGNOFF PASS
 top,top_signoff_full,signoff,-34.2,-175.8,9.3,0,0,3433,2026-12-20 5b85ebb whole sign-off run: slack, ir and coverage failed
+lane,closure_second_pass,final,38.4,0,10.2,,,4861,2026-12-20 0348afd outline 54.054 x 162.27 um (58%) with the elastic buffer's add after a marker
+lane,closure_second_pass,signoff,40.2,0,3.1,0,0,4809,2026-12-20 0348afd lane sign-off with --record: SIGNOFF PASS
+top,closure_second_pass,signoff,36.9,0,8.6,,,,2026-12-20 9642167 --only slack after the register branch (1.6 um M8 and M9 straps every 16 um); ir failed at 3.70% VSS
+top,closure_second_pass,final,12.4,0,13.4,,,,2026-12-20 a6e5ca9 after the routed ECO (clock balance and hold) and the 5.6 um mesh
+top,closure_second_pass,signoff,19.6,0,12.7,,,3887,2026-12-20 299f864 size to ir with --record; ir 1.33% VDD and 1.49% VSS
+both,closure_second_pass,signoff,19.6,0,12.7,0,0,3887,2026-12-20 299f864 clean-checkout make signoff: SIGNOFF PASS on pgen_lane and pgen_top; own checks pass

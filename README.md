@@ -9,7 +9,7 @@ The lane partition `pgen_lane` is hardened once and placed eight times in the to
 `pgen_top`, which holds sixteen 256x128 program buffers, two 256x64 fail logs, the
 register file, the fill and fail streams and the bonding control.
 
-![routed top](runs/pgen_top_placed.png)
+![routed top](runs/pgen_top_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the
@@ -17,44 +17,47 @@ plan in `doc/design_review.rst`.
 
 ## Status
 
-The design is **not signed off**. The lane gives SIGNOFF PASS on its own (run record
-`runs/lane_signoff_full.rst`). The top misses setup at the slow corner by 34 ps and its
-ground rail's IR budget, and three of the project's own checks are open with them. Every
-open item stands in `signoff/pending` with its figure and cause.
+Both levels were built from a clean checkout to GDS, and the sign-off command gives SIGNOFF
+PASS on each: the lane on its own, then the top with the lane's views, GDS and report
+(`runs/closure_second_pass.rst`). The project's own checks pass on the same build: scan
+flush, four-state reset, flat timing across the hierarchy, clock and Gray-bus reports, SLVT
+share, lane outline and the IR sum of both levels. That meets the specification's definition
+of sign-off. Open beside it, in `signoff/pending` and under Known weaknesses below: at
+-5,300 ppm the elastic buffer can still run empty in front of a 128b/130b marker at a few
+bench seeds (4 of 240), which no committed run shows, and each level leaves one mutant alive.
 
-RTL freeze is declared at the commit that adds this line. The routed lane holds 25,643
-cells in 4,814 um2 of cell area (sign-off run of the lane). Later RTL changes need a reason
-from a report, a review or a failing test.
+RTL freeze was declared with the lane at 4,814 um2 of routed cells. The one RTL change since
+then, the elastic buffer's add after a marker (review row S5), came from a failing seed sweep
+of the lane bench. The routed lane now holds 4,809 um2 of cells on an outline of 54.054 x
+162.27 um set from that area at 58%.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| lane cells (planned) | 26,000 | 25,647 synthesized, `EB_DEPTH` = 12 | lane sign-off, `runs/lane_eb_depth.rst` |
-| top's own cells (planned) | 15,000 | about 10,000 synthesized | `runs/top_place_lane_view.rst` |
-| lane setup and hold, routed, every mode and corner | >= 0 | +58.0 ps, +3.2 ps | lane sign-off, `runs/signoff.csv` |
-| top setup, routed, through the lane's views | >= 0 | -34.2 ps at func SS (12 endpoints), other modes and corners met | top sign-off, `runs/signoff.csv` |
-| top hold, routed | >= 0 | met in every mode and corner | top sign-off |
-| placed SS setup, before the clock tree | >= -47 ps (5% of the period) | lane +43.0 ps, top -3.4 ps | `runs/lane_route_first.rst`, `runs/runs.csv` |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | -48.7 ps setup at func SS, same paths as the top's miss | `runs/own_checks.rst` |
+| lane cells (planned) | 26,000 | 25,591 synthesized, `EB_DEPTH` = 12 | lane sign-off |
+| top's own cells (planned) | 15,000 | 10,866 synthesized | top sign-off |
+| lane setup and hold, routed, every mode and corner | >= 0 | +40.2 ps, +3.1 ps | lane sign-off, `runs/signoff.csv` |
+| top setup and hold, routed, through the lane's views | >= 0 | +19.6 ps, +12.7 ps | top sign-off, `runs/signoff.csv` |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | setup +10.1 ps (func SS), hold +13.4 ps (FF) | own checks |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane bench `test=workload,ppm=0`, top bench `test=workload,ppm=mixed` |
 | `tx_latency_cycles` | <= 9 | 6 | top bench workload |
 | `tx_latency_spread_cycles` | 0 | 0 | top bench workload |
-| `clk_core` insertion, skew across lanes | 595 ps, 100 ps | 454 ps, 44 ps (SS) | `runs/own_checks.rst` |
-| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 137 ps, 7 ps (SS) | `runs/own_checks.rst` |
-| Gray pointer buses, datapath and spread | 470 ps, 120 ps | 160 ps, 14 ps (SS) | `runs/gray_skew.rst` |
-| SLVT share, each level | 32% | 0% | `runs/own_checks.rst` |
-| lane outline and utilization of routed cells | 1:3, 58% | 1:3, 53.7% | lane sign-off |
-| channels between lanes | 10 um | 4.9 um | `runs/own_checks.rst` |
-| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.32%, top VSS 4.11% | both sign-off runs |
-| DRC, LVS (both levels) | clean | lane clean, top LVS clean | both sign-off runs |
-| mutants, coverage, gate-level runs | the command's bars | pass at both levels | both sign-off runs |
+| `clk_core` insertion, skew across lanes | 595 ps, 100 ps | 416.9 ps, 18.7 ps (SS) | own checks |
+| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 138.4 ps, 5.3 ps (SS) | own checks |
+| Gray pointer buses, datapath and spread | 470 ps, 120 ps | 164.0 ps, 21.8 ps (SS) | `runs/gray_skew.rst` |
+| SLVT share, each level | 32% | 0% | own checks |
+| lane outline and utilization of routed cells | 1:3, 58% | 1:3.002, 58.5% | own checks |
+| channels between lanes | 10 um | 4.698 um | own checks |
+| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.30%, 0.35%; top 1.33%, 1.49%; sum 1.63%, 1.84% (VDD, VSS) | both sign-off runs, own checks |
+| DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | both sign-off runs |
+| mutants, coverage, gate-level runs | the command's bars | pass at both levels, one mutant alive at each | both sign-off runs |
 
-Figures come from the commit that adds this README unless the run record names another.
+"Sign-off" and "own checks" name the clean-checkout run of `runs/closure_second_pass.rst`.
 
 ## Building and testing
 
     make ci        # the landing checks: this is the test command
     make           # lane: synthesis to GDS, abstract views, pictures, floorplan check
-    make top_gds   # top: synthesis to GDS, with the lane's views and GDS
+    make top_gds   # top: synthesis to GDS with the lane's views and GDS, and the routed ECO
     make signoff   # both levels from a clean checkout, the sign-off command, then own checks
     make own_checks
 
@@ -62,8 +65,30 @@ Figures come from the commit that adds this README unless the run record names a
 both levels, the lane flow through global placement with its stop
 checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), equivalence of the synthesized lane with its RTL, the early
-constraint checks of both levels and both floorplan checks. It took about twelve minutes
+constraint checks of both levels and both floorplan checks. It took about fifteen minutes
 from a clean clone. The build writes into `build/`, which may be a link to a cache folder.
+
+The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
+extracts the wires, brings each clock branch to the lanes' registers with delay cells and
+repairs hold at both corners, routing only the nets that changed.
+
+## Known weaknesses
+
+- At -5,300 ppm in 128b/130b the elastic buffer can run empty in front of a marker when its
+  fill rests at LOW after a SKP block (lane bench `test=prbs130,ppm=-5300` at seeds 22, 47,
+  93 and 179 of 240). No committed run shows it, and it stands in `signoff/pending`.
+- The lane bench's `phases` and `long130` runs fail at a few seeds (3 of 200 and 5 of 200)
+  with "no start put the marker at the deskew head in time for the release", the same seeds
+  before and after the elastic buffer change. The bench's block-phase targeting, not the
+  RTL, is the likely cause, and it is not mended.
+- One lane mutant survives (`rtl/rx_repack.sv:146`, bit 1 of the 3-bit `total` stuck at 0 in
+  `total >= 3'd4`). That comparison reads only bit 2, so the mutant is equivalent and no test
+  can catch it; the sign-off command did not prove it so.
+- One top mutant survives (`rtl/apb_slave.sv:95`, bit 2 of `down_count` inverted), which
+  changes how long a waiting APB access holds on while the core is in reset. The top bench
+  does not catch it, and a test for it is still owed.
+- The top's IR figures use bumps at a 50 um pitch for each rail, which is this project's
+  assumption for the package, not a given.
 
 ## Tools
 
