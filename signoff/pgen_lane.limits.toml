@@ -48,3 +48,9 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_lane_gbps"
 min = 42.5
+
+# Outline at 58% utilization of the routed cells with a 16-word elastic buffer (about 5,000 um2
+# of cells, 8,600 um2 of core), 1:3, with the core's edge margins.
+[[goal]]
+figure = "die_area_um2"
+max = 9200
