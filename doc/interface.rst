@@ -509,7 +509,7 @@ Lane registers
 ``A`` is the lane's ``cfg_addr``. The counter registers read the snapshot registers, which
 change only on ``cnt_snap``. A write to a counter register loads the live counter instead,
 which is meant for presetting it in tests. The reset values of ``EB_LEVELS`` follow from
-``EB_DEPTH`` = 12.
+``EB_DEPTH`` = 16 (LOW = TARGET = ``EB_DEPTH`` - 6, HIGH = ``EB_DEPTH`` - 5).
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +535,7 @@ which is meant for presetting it in tests. The reset values of ``EB_LEVELS`` fol
    * - 0x02
      - ``EB_LEVELS``
      - rw
-     - 0x00080604
+     - 0x000B0A0A
      - [4:0] LOW, [12:8] TARGET, [20:16] HIGH, in words
    * - 0x03
      - ``DRIVE_SEED``

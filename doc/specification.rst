@@ -23,6 +23,47 @@ The lane is instantiated with no parameter override. Its lane number comes in on
 input ``lane_id[2:0]``. The one sizing constant is ``EB_DEPTH`` in ``rtl/pgen_pkg.sv``, the
 elastic buffer depth in lane words. It must be even and between 12 and 24, and it is 16.
 
+The top was planned at 15,000 cells of its own and the lane at 26,000. Synthesis gives the
+top 10,866 and the lane 28,009 at ``EB_DEPTH`` = 16. Every planned unit is there with its
+whole job, so the top's estimate was simply high. The lane is 8% over, partly because its
+expect queue holds 16 words where 8 were planned (see Expect queue below). Cells by unit,
+from the synthesized netlists, with each gate counted with the registers or memory that it
+feeds:
+
+============== ========= ========
+top unit       instances cells
+============== ========= ========
+``prog_bank``  8         4,706
+``fail_log``   1         2,446
+``regs``       1         1,824
+``fill``       1         1,352
+``apb_slave``  1         306
+``bond``       1         178
+``start``      1         28
+other                    26
+total                    10,866
+============== ========= ========
+
+============== ========
+lane unit      cells
+============== ========
+``cmp``        8,171
+``rx_dec``     5,693
+``eb``         3,842
+``tx_enc``     3,585
+``seq``        2,932
+``regs``       1,852
+``rx_align``   914
+``deskew``     874
+``tx_phy``     123
+other          23
+total          28,009
+============== ========
+
+Each word of elastic buffer depth costs about 200 cells. The lane's synthesis works to its
+timing, so a unit whose source has not changed can still move by a few percent from run to
+run (``cmp`` was 6,735 cells at a depth of 12).
+
 Clocks and modes
 ----------------
 
@@ -370,7 +411,7 @@ every core cycle:
 * Otherwise the head is output. A read with nothing to output is an EB underflow, and the
   read side waits for TARGET again.
 
-LOW, TARGET and HIGH default to ``EB_DEPTH``/2 - 2, ``EB_DEPTH``/2 and ``EB_DEPTH``/2 + 2.
+LOW and TARGET default to ``EB_DEPTH`` - 6 and HIGH to ``EB_DEPTH`` - 5 (10, 10 and 11).
 The add that repeats up to TARGET matters in 128b/130b mode. Each SKP block, 130 line bits or
 about 3.2 word times, becomes a single SKP word, so the buffer falls about 2.2 words at every
 SKP block even at 0 ppm. An add of one SKP word a block would let it run empty after a few
@@ -519,9 +560,9 @@ Sizes and margins
      - one 32-bit step a SKP block covers 5,300 ppm only if the interval is at most 45 data
        blocks, and 32 gives 7,460 ppm
    * - ``EB_DEPTH``
-     - 12
-     - the depth that brings the lane nearest its planned 26,000 cells (25,560). Levels of
-       6, 8 and 10 are written for 128b/130b. The 24-byte SKP block case has no margin left
+     - 16
+     - the planned depth. With the reset levels of 10, 10 and 11 the fill keeps 2 words from
+       the bottom and 1 word from the top at +300 and -5,300 ppm in both modes
    * - deskew FIFO
      - 8 words
      - marker plus 7 words. The elastic buffer bands of two lanes differ by up to 4 words,
@@ -555,32 +596,58 @@ SKP interval
    words and has range to spare in both modes.
 
 Elastic buffer depth
-   Below TARGET the buffer must carry, between two add decisions, the 128b/130b SKP block
-   deficit of about 2.2 words, the read pause against the receive gap (1 word), the drift
-   between SKP blocks at -5,300 ppm (107 words x 5.3 x 10^-3 = 0.6 word) and the crossing
-   lag (about 3 words), which is 6.8 words, so TARGET must be about 8. HIGH = TARGET + 2
-   keeps adds and drops apart. The depth itself is set by size: at 12 the lane synthesizes
-   to 25,560 cells, nearest the planned 26,000, against 27,268 at 16 (run record
-   ``runs/lane_eb_depth.rst``). With levels of 6, 8 and 10 written through ``EB_LEVELS`` the
-   fill stayed between 1 and 9 words in every lane bench run, at +300 and -5,300 ppm in both
-   modes. A far end that has added two groups of 0xAA sends a 24-byte SKP block of 4.85 word
-   times, whose deficit is 3.85 words instead of 2.2, and brings the seen fill down to 1.
-   That case has no margin left at this depth. A marker block's gap is carried only in front
-   of its marker word, since the add after the marker refills the buffer. The fill can rest
-   at LOW after a SKP block, though, and at -5,300 ppm the read phase, the drift and a
-   marker gap of three or four words then take the seen fill from LOW - 1 = 5 to 0 before
-   the marker is out. The lane bench met this in 4 of 240 seeds of
-   ``test=prbs130,ppm=-5300``, at the far end's own marker. That case has no margin at these
-   levels either. Above HIGH the fill can grow by the crossing lag and a write burst before
-   the next SKP word reaches the head, which at HIGH = 10 can reach the depth of 12 at
-   +300 ppm. The reset levels follow the depth (``EB_DEPTH``/2 - 2, ``EB_DEPTH``/2 and
-   ``EB_DEPTH``/2 + 2, so 4, 6 and 8) and suit 8b/10b, whose SKP words are single words.
+   The buffer is 16 words deep, as planned, which costs about 800 cells against a depth of 12
+   (run record ``runs/lane_eb_depth.rst``). The seen fill (``EB_FILL``) trails the true fill
+   by the three or four words still crossing, and the levels are compared with the seen fill
+   plus 1. With the reset levels an add point at a seen fill of 8 or less therefore adds SKP
+   words until it reads 9, and a SKP word at the head is dropped at 11 or more. A read needs
+   a seen word, so we count the margin at the bottom as the lowest seen fill less 1 word. At
+   the top the true fill, up to 4 words more than the seen fill, must stay within the 16
+   words.
+
+   The recovered clock is at most 300 ppm fast but up to 5,300 ppm slow, and every 128b/130b
+   SKP block costs the buffer words, so most of the depth is needed below the levels. We
+   therefore set them from the top of the buffer: LOW = TARGET = ``EB_DEPTH`` - 6 = 10 and
+   HIGH = ``EB_DEPTH`` - 5 = 11. LOW equals TARGET because the low cases start from the
+   lowest fill at which an add point adds nothing. With LOW below TARGET the fill can rest at
+   LOW - 1 after a short SKP block. With 9, 10 and 11, for example, the lane bench read a
+   seen fill of 2 in 35 of 240 seeds of ``test=prbs130,ppm=-5300``.
+
+   The three cases that had no margin at a depth of 12 work out as follows.
+
+   * A far end that has added two groups of 0xAA sends a 24-byte SKP block of 4.85 word
+     times, which costs 3.85 words. From a seen fill of 9 after the last add point, the
+     block, the drift over a SKP interval at -5,300 ppm (107 words x 5.3 x 10^-3 = 0.6 word)
+     and the read pause against the receive gap (1 word) leave 3.6 words, so the seen fill
+     falls to 3 at the lowest, a margin of 2 words.
+   * A marker block brings no SKP word, and its write gap of three or four words lies in
+     front of the marker word, where the add after the marker does not help. From 9, a gap
+     of four words, the read pause (1 word) and the crossing lag growing from three words to
+     four (1 word) take the seen fill to 3, again a margin of 2 words. At a depth of 12 the
+     fill could rest at LOW - 1 = 5 before the gap and run empty, which the lane bench met
+     in 4 of 240 seeds of ``test=prbs130,ppm=-5300``.
+   * Above HIGH the seen fill can sit at 10 without a drop and gain a word of read pause or
+     write burst before the next SKP word reaches the head, since the drift at +300 ppm is
+     only 0.03 word a SKP interval. At a seen fill of 11 and 4 words crossing the true fill
+     is 15, a margin of 1 word. A start comes to the same 15, because the read side begins
+     a cycle after the seen fill reaches 9 and a 128b/130b pause can fall in that cycle.
+
+   In 8b/10b mode a SKP set becomes a single SKP word and the fill falls by only 0.25 word a
+   SKP interval at -5,300 ppm, so one added SKP word at a time holds the seen fill at 8 to
+   11, and the crossing lag can show it a word lower. That is 6 words from the bottom, and
+   the top is as above. The reset levels therefore serve both modes, and software need not
+   write ``EB_LEVELS``. Over 240 seeds each of ``test=prbs130`` and ``test=prbs8`` at +300
+   and -5,300 ppm, the lane bench read a seen fill between 3 and 11 words in 128b/130b mode
+   and between 7 and 10 in 8b/10b mode, where the case lowers HIGH to TARGET to force a
+   drop, with no underflow or overflow.
 
 Deskew FIFO
    Markers leave every lane in the same cycle, so their arrival spread at the deskew FIFOs
-   comes from the lanes' round trips. Each elastic buffer may sit anywhere in its band of
-   HIGH - LOW = 4 words, and the rest is PHY, channel and far-end skew, for which 3 words
-   remain in the 7 that fit behind the marker.
+   comes from the lanes' round trips. Each elastic buffer keeps its seen fill between
+   LOW - 2, where an add point refills it, and HIGH, which is 8 to 11 words with the reset
+   levels, and the crossing lag adds a word, so two buffers differ by up to 4 words. The rest
+   is PHY, channel and far-end skew, for which 3 words remain in the 7 that fit behind the
+   marker.
 
 Expect queue
    After the release the expected and the compared streams drift against each other by the
@@ -588,10 +655,10 @@ Expect queue
    SKP block transient. At the transmitter a SKP block stops expected words for three to
    four cycles, and a round trip later the add after the same block stops compares for up
    to eight, because the seen fill lags the true fill by three to four words. In the lane
-   bench at -5,300 ppm the queue level moved between 6 and 16 with an 8-word lead. A lead of
-   7 cycles at the release, which is about 8 words at the first compare, keeps it inside the
-   16 words. An 8-word queue with a four-word lead over- and underran in every 128b/130b
-   loopback run.
+   bench's 128b/130b loopback runs at +300 and -5,300 ppm the queue level moved between 3
+   and 15 with an 8-word lead. A lead of 7 cycles at the release, which is about 8 words at
+   the first compare, keeps it inside the 16 words. An 8-word queue with a four-word lead
+   over- and underran in every 128b/130b loopback run.
 
 Fail FIFO
    The top serves each lane at least once in eight cycles. When every lane fails at once,

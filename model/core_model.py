@@ -19,6 +19,7 @@ FAIL_SLOTS = 4
 PAUSE_PERIOD = 65
 PRBS_ORDER = 31
 PRBS_TAP = 28
+EB_DEPTH = 16
 
 
 @dataclass(frozen=True)
@@ -37,7 +38,7 @@ SKP_WORD = LaneWord(skp=True)
 
 def default_levels(depth):
     """Return the reset values (LOW, TARGET, HIGH) of EB_LEVELS for an elastic buffer depth."""
-    return depth // 2 - 2, depth // 2, depth // 2 + 2
+    return depth - 6, depth - 6, depth - 5
 
 
 def cyclic_gray(count, length):
@@ -79,7 +80,7 @@ class ElasticBufferReader:
     fill plus one; fill_lag=1 with the RTL's own EB_FILL as the fill reproduces that.
     """
 
-    def __init__(self, depth=16, levels=None, mode_130b=False, fill_lag=0):
+    def __init__(self, depth=EB_DEPTH, levels=None, mode_130b=False, fill_lag=0):
         self.depth = depth
         self.low, self.target, self.high = levels or default_levels(depth)
         self.mode_130b = mode_130b

@@ -9,6 +9,7 @@ import sys
 import tempfile
 
 from program import Loop, Repeat, Vector, VECTOR_K_BYTES, assemble
+from core_model import EB_DEPTH, default_levels
 from lane_model import (
     COUNTER_MAX, MODE_128B130B, MODE_8B10B, LaneModel, Registers, compare, compare_prbs,
     tx_blocks_130, tx_stream_8b)
@@ -29,6 +30,8 @@ REG_EB_LEVELS = 0x02
 REG_DRIVE_SEED = 0x03
 REG_EXPECT_SEED = 0x04
 REG_MASK_BASE = 0x08
+
+RESET_LEVELS = default_levels(EB_DEPTH)
 
 MASKS = [
     0x00_0000_0000,
@@ -243,7 +246,11 @@ def calibration_items(data):
     return [make(), make(), make(), Repeat(make(), 56), make(), make(), make()]
 
 
-def base_registers(mode, lane_id, seed_drive, cmp_prbs=False, eb_levels=0x000A0806):
+def level_word(low, target, high):
+    return high << 16 | target << 8 | low
+
+
+def base_registers(mode, lane_id, seed_drive, cmp_prbs=False, eb_levels=RESET_LEVELS):
     ctrl = CTRL_TX_ENABLE | CTRL_RX_ENABLE
     if mode == MODE_128B130B:
         ctrl |= CTRL_MODE
@@ -253,7 +260,7 @@ def base_registers(mode, lane_id, seed_drive, cmp_prbs=False, eb_levels=0x000A08
                           drive_seed=seed_drive, expect_seed=seed_drive,
                           masks=list(MASKS), lane_id=lane_id)
     writes = [(REG_CTRL, ctrl), (REG_SKP_INTERVAL, registers.skp_interval),
-              (REG_EB_LEVELS, eb_levels),
+              (REG_EB_LEVELS, level_word(*eb_levels)),
               (REG_DRIVE_SEED, seed_drive), (REG_EXPECT_SEED, seed_drive)]
     for index, mask in enumerate(MASKS):
         writes.append((REG_MASK_BASE + 2 * index, mask & 0xFFFFFFFF))
@@ -451,7 +458,7 @@ def marker_train():
     return blocks
 
 
-def prbs_case(root, name, mode, lane_id, words, seed, errors, offset, eb_levels=0x000A0806):
+def prbs_case(root, name, mode, lane_id, words, seed, errors, offset, eb_levels=RESET_LEVELS):
     registers, writes = base_registers(mode, lane_id, 0x7FFFFFFF, cmp_prbs=True, eb_levels=eb_levels)
     writer = CaseWriter(root, name)
     if mode == MODE_128B130B:
@@ -484,9 +491,12 @@ def generate(root):
     loopback_case(root, "fail_lost", MODE_8B10B, 0, 18, 4, (38, 38), [],
                   fail_ready=False, error_words=10)
 
+    # HIGH lowered to TARGET, so that the buffer drops a SKP word soon after its start, which
+    # the reset levels would not do in so short a run
+    low, target, _ = RESET_LEVELS
     prbs_case(root, "prbs8", MODE_8B10B, 3, 3000, 0x1ACE_B00C,
               {100: 1 << 3, 101: 0x0001_0100 | 1 << 31, 500: 1 << 31, 1000: 0x8040_2010,
-               2999: 1 << 0}, 9, eb_levels=0x00060604)
+               2999: 1 << 0}, 9, eb_levels=(low, target, target))
     prbs_case(root, "prbs130", MODE_128B130B, 6, 0, 0x0BAD_CAFE,
               {200: 1 << 0, 201: 1 << 39 | 1 << 20, 640: 0xF0, 2000: 1 << 17, 3000: 1 << 38 | 1},
               22)

@@ -95,9 +95,12 @@ module lane_regs
       cfg_tx_enable <= 1'b0;
       cfg_rx_enable <= 1'b0;
       cfg_skp_interval <= 12'd46;
-      cfg_level_low <= 5'(DEPTH / 2 - 2);
-      cfg_level_target <= 5'(DEPTH / 2);
-      cfg_level_high <= 5'(DEPTH / 2 + 2);
+      // The recovered clock is at most 300 ppm fast but up to 5,300 ppm slow, so the levels
+      // sit near the top. HIGH leaves five words for the crossing lag and a write burst, and
+      // LOW equals TARGET, so that any add point below TARGET refills the buffer.
+      cfg_level_low <= 5'(DEPTH - 6);
+      cfg_level_target <= 5'(DEPTH - 6);
+      cfg_level_high <= 5'(DEPTH - 5);
       cfg_drive_seed <= '1;
       cfg_expect_seed <= '1;
       cfg_masks <= '0;

@@ -2,7 +2,7 @@
 package pgen_pkg;
 
   // Elastic buffer depth in lane words (even, 12 to 24)
-  localparam int EB_DEPTH = 12;
+  localparam int EB_DEPTH = 16;
 
   // Expect queue depth in words; the first expected word leads the release by half of it
   localparam int EXPECT_DEPTH = 16;
