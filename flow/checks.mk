@@ -102,8 +102,10 @@ $(CHECK_OUT)/flat/%/results.txt: $(CHECK_OUT)/flat/inputs.sha $(CHECK_OUT)/netli
 		$(call layout,scripts/flat_timing.tcl,$(@D)/session.log) || \
 		{ echo "FAIL flat_timing $*: the session stopped, see $(@D)/session.log"; exit 1; }
 
+# A driver left without parasitics passes only where the level's layout has no wire on its net
 flat_timing: $(foreach session,$(FLAT_SESSIONS),$(CHECK_OUT)/flat/$(session)/results.txt)
-	@python3 scripts/flat_timing_report.py $(foreach session,$(FLAT_SESSIONS),--session $(subst -, ,$(session)) $(CHECK_OUT)/flat/$(session))
+	@python3 scripts/flat_timing_report.py $(foreach session,$(FLAT_SESSIONS),--session $(subst -, ,$(session)) $(CHECK_OUT)/flat/$(session)) \
+		--layout pgen_lane $(CHECK_LANE_DEF) --layout pgen_top $(CHECK_TOP_DEF)
 
 # Clock insertion and skew, and the Gray-skew report, from the functional sessions
 clock_report: $(CHECK_OUT)/flat/func-SS/results.txt $(CHECK_OUT)/flat/func-FF/results.txt
@@ -137,10 +139,11 @@ own_checks:
 	echo "PASS own checks"
 
 # Whole sign-off: both levels built to GDS, the sign-off command on the lane, then on the top,
-# then the own checks
+# then the own checks. SIGNOFF_FLAGS passes --record or --release to both runs.
+SIGNOFF_FLAGS ?=
 signoff: gds views top_gds
 	@status=0; \
-	signoff run signoff/pgen_lane.toml --out $(SIGNOFF_OUT)/pgen_lane -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/pgen_top.toml --out $(SIGNOFF_OUT)/pgen_top -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pgen_lane.toml --out $(SIGNOFF_OUT)/pgen_lane -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pgen_top.toml --out $(SIGNOFF_OUT)/pgen_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status

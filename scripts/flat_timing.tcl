@@ -17,6 +17,9 @@ set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == pgen_lan
 if {[llength $lanes] != 8} {
   error "[llength $lanes] lane instances in the top, not 8"
 }
+
+# The top's parasitics go first. Read after a lane's, they leave the nets through that lane's
+# ports partly annotated.
 read_spef $::env(FLAT_TOP_SPEF)
 foreach lane $lanes {
   read_spef -path $lane $::env(FLAT_LANE_SPEF)
@@ -25,6 +28,71 @@ with_output_to_variable annotation {report_parasitic_annotation -report_unannota
 set unannotated [open $out/unannotated.txt w]
 puts $unannotated $annotation
 close $unannotated
+
+# Drivers without parasitics, by class. A pin without a net (no_net) or a driver alone on its net
+# (no_load) has no wire in the layout. A net with a load or a lane port (load, port), a partly
+# annotated one (partial) and a name that can't be found (unknown) are routed nets whose
+# parasitics were lost, and the report fails them.
+set drivers {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
+    set section [expr {$partly eq "" ? "none" : "partial"}]
+  } elseif {[info exists section] && [string trim $line] ne ""} {
+    lappend drivers $section [string trim $line]
+  }
+}
+
+set classes [dict create no_net 0 no_load 0 load 0 port 0 partial 0 unknown 0]
+set listing [open $out/unannotated.tsv w]
+puts $listing "driver\tcell\tpin\tlevel\tinstance\tnet\tloads\tclass"
+foreach {section name} $drivers {
+  # Brackets in the reported names are literal, not a pattern
+  set pin [get_pins -quiet [string map {\\[ \\[ \\] \\] [ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    dict incr classes unknown
+    puts $listing [join [list $name - - - - - - unknown] "\t"]
+    continue
+  }
+
+  # Level and instance as the level's own layout names them
+  set instance [get_full_name [$pin instance]]
+  set level [current_design]
+  foreach lane $lanes {
+    if {[string first "$lane/" $instance] == 0} {
+      set level [get_property [get_cells $lane] ref_name]
+      set instance [string range $instance [string length "$lane/"] end]
+    }
+  }
+
+  set cell [get_property [$pin instance] ref_name]
+  set port [get_property $pin lib_pin_name]
+  set net [$pin net]
+  set net_name -
+  set loads 0
+  if {$net eq "NULL" || $net eq ""} {
+    set class no_net
+  } else {
+    set net_name [get_full_name $net]
+    with_output_to_variable text {report_net $net}
+    regexp {Number of loads: (\d+)} $text -> loads
+    if {$loads > 0} {
+      set class load
+    } elseif {[regexp {Hierarchical pins} $text]} {
+      set class port
+    } else {
+      set class no_load
+    }
+  }
+  if {$section eq "partial"} {
+    set class partial
+  }
+  dict incr classes $class
+  puts $listing [join [list $name $cell $port $level $instance $net_name $loads $class] "\t"]
+}
+close $listing
+dict for {class count} $classes {
+  puts "unannotated $class $count"
+}
 
 # Constraints as the sign-off modes read them, behind a built tree
 set ::clock_tree_built 1
@@ -35,6 +103,9 @@ set_propagated_clock [all_clocks]
 set results [open $out/results.txt w]
 if {[regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
   puts $results "unannotated_drivers $count"
+}
+dict for {class count} $classes {
+  puts $results "unannotated_$class $count"
 }
 foreach {figure side} {setup max hold min} {
   with_output_to_variable text {report_worst_slack -$side -digits 2}

@@ -1,9 +1,16 @@
 """Setup and hold of the flat top in each mode and corner, from the flat timing sessions."""
 
 import argparse
+import collections
 import os
 import re
 import sys
+
+# Classes of driver without parasitics that have no wire in the layout
+WIRELESS = {"no_net": "pins without a net", "no_load": "nets without a load"}
+FAILING = {"load": "net with a load", "port": "net to a lane port", "partial": "partly annotated net",
+           "unknown": "pin not in the netlist"}
+ROUTING = ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD")
 
 
 def read_results(folder):
@@ -25,32 +32,132 @@ def read_results(folder):
     return figures
 
 
+def read_drivers(folder, figures):
+    """Drivers without parasitics as the session classed them."""
+    with open(os.path.join(folder, "unannotated.tsv")) as reader:
+        header = reader.readline().rstrip("\n").split("\t")
+        drivers = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in reader if line.strip()]
+    if "unannotated_drivers" not in figures:
+        raise ValueError("%s/results.txt has no count of drivers without parasitics" % folder)
+    if len(drivers) < figures["unannotated_drivers"]:
+        raise ValueError("unannotated.tsv lists %d of %d drivers without parasitics" % (
+            len(drivers), figures["unannotated_drivers"]))
+    return drivers
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def def_wiring(path, wanted):
+    """For each wanted (instance, pin) of a DEF: its net, the number of pins on it and whether it is routed."""
+    found = {}
+    with open(path) as reader:
+        for line in reader:
+            if line.startswith("NETS "):
+                break
+        net = None
+        for line in reader:
+            if line.startswith("END NETS"):
+                break
+            text = line.strip()
+            if text.startswith("- "):
+                net = {"name": text.split()[1], "pins": [], "routed": False}
+                heading = True
+            if net is None:
+                continue
+            if heading:
+                connections = text.split(" + ")[0] if text.startswith("- ") else text
+                if connections.startswith("+"):
+                    heading = False
+                else:
+                    net["pins"].extend(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections))
+            if any(word in text for word in ROUTING) or text.startswith("NEW "):
+                net["routed"] = True
+                heading = False
+            elif " + " in text:
+                heading = False
+            if text.endswith(";"):
+                for instance, pin in net["pins"]:
+                    key = (plain(instance), pin)
+                    if key in wanted:
+                        found[key] = net
+                net = None
+    return found
+
+
+def check_wiring(sessions, layouts):
+    """Names of drivers without parasitics whose net is routed in its level's layout."""
+    wanted = collections.defaultdict(set)
+    for drivers in sessions:
+        for driver in drivers:
+            if driver["class"] in WIRELESS:
+                wanted[driver["level"]].add((plain(driver["instance"]), driver["pin"]))
+    failures = []
+    for level, keys in sorted(wanted.items()):
+        if level not in layouts:
+            failures.append("no layout of %s is given to look up %d drivers without parasitics" % (level, len(keys)))
+            continue
+        found = def_wiring(layouts[level], keys)
+        for key in sorted(keys):
+            net = found.get(key)
+            if net and (net["routed"] or len(net["pins"]) > 1):
+                failures.append("%s/%s of %s drives net %s, which has %d pins%s in %s but no parasitics" % (
+                    key[0], key[1], level, net["name"], len(net["pins"]), " and a wire" if net["routed"] else "",
+                    layouts[level]))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--session", nargs=3, action="append", required=True, metavar=("MODE", "CORNER", "FOLDER"))
+    parser.add_argument("--layout", nargs=2, action="append", default=[], metavar=("LEVEL", "DEF"))
     arguments = parser.parse_args()
+    layouts = dict(arguments.layout)
 
     failed = False
+    sessions = []
     print("%-11s %-6s %12s %12s %12s %12s" % ("mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS"))
     for mode, corner, folder in arguments.session:
         try:
             figures = read_results(folder)
+            drivers = read_drivers(folder, figures)
         except (OSError, ValueError) as error:
             print("FAIL flat_timing %s %s: %s" % (mode, corner, error))
             failed = True
             continue
-        print("%-11s %-6s %9.2f ps %9.2f ps %9.2f ps %9.2f ps   %d drivers without parasitics" % (
+        sessions.append(drivers)
+        classes = collections.Counter(driver["class"] for driver in drivers)
+        print("%-11s %-6s %9.2f ps %9.2f ps %9.2f ps %9.2f ps   %d drivers without parasitics: %s" % (
             mode, corner, figures["setup_wns_ps"], figures.get("setup_tns_ps", float("nan")),
-            figures["hold_wns_ps"], figures.get("hold_tns_ps", float("nan")), figures.get("unannotated_drivers", -1)))
+            figures["hold_wns_ps"], figures.get("hold_tns_ps", float("nan")), len(drivers),
+            ", ".join("%d %s" % (count, WIRELESS.get(name, FAILING.get(name, name)))
+                      for name, count in sorted(classes.items())) or "none"))
         if figures["setup_wns_ps"] < 0 or figures["hold_wns_ps"] < 0:
             failed = True
             print("FAIL flat_timing %s %s: setup %.2f ps, hold %.2f ps (see %s/paths.rpt)" % (
                 mode, corner, figures["setup_wns_ps"], figures["hold_wns_ps"], folder))
+        for driver in drivers:
+            if driver["class"] not in WIRELESS:
+                failed = True
+                print("FAIL flat_timing %s %s: %s has no parasitics (%s, %s loads, net %s)" % (
+                    mode, corner, driver["driver"], FAILING.get(driver["class"], driver["class"]),
+                    driver["loads"], driver["net"]))
+
+    # The layout must agree that the rest have no wire
+    try:
+        wired = check_wiring(sessions, layouts)
+    except OSError as error:
+        wired = ["layout unreadable: %s" % error]
+    for failure in wired:
+        failed = True
+        print("FAIL flat_timing: %s" % failure)
+
     if failed:
-        print("FAIL flat_timing: negative slack or a session without results")
+        print("FAIL flat_timing: negative slack, a routed net without parasitics or a session without results")
         return 1
-    print("PASS flat_timing: no negative setup or hold slack in %d sessions (func and scan_shift, SS and FF)" % (
-        len(arguments.session)))
+    print("PASS flat_timing: no negative setup or hold slack in %d sessions (func and scan_shift, SS and FF), "
+          "and every routed net has parasitics" % len(arguments.session))
     return 0
 
 
