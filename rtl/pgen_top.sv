@@ -118,8 +118,8 @@ module pgen_top import pgen_pkg::*; (
   logic [LANES-1:0][PROG_BITS-1:0]      prog_data;
   logic [LANES-1:0]                     cfg_wr_en;
   logic [LANES-1:0]                     cfg_rd_en;
-  logic [5:0]                           cfg_addr;
-  logic [31:0]                          cfg_wdata;
+  logic [LANES-1:0][5:0]                cfg_addr;
+  logic [LANES-1:0][31:0]               cfg_wdata;
   logic [LANES-1:0][31:0]               cfg_rdata;
   logic [LANES-1:0]                     cnt_snap;
   logic [LANES-1:0]                     cnt_clear;
@@ -304,8 +304,8 @@ module pgen_top import pgen_pkg::*; (
     .prog_data      (prog_data[0]),
     .cfg_wr_en      (cfg_wr_en[0]),
     .cfg_rd_en      (cfg_rd_en[0]),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_addr       (cfg_addr[0]),
+    .cfg_wdata      (cfg_wdata[0]),
     .cfg_rdata      (cfg_rdata[0]),
     .cnt_snap       (cnt_snap[0]),
     .cnt_clear      (cnt_clear[0]),
@@ -357,8 +357,8 @@ module pgen_top import pgen_pkg::*; (
     .prog_data      (prog_data[1]),
     .cfg_wr_en      (cfg_wr_en[1]),
     .cfg_rd_en      (cfg_rd_en[1]),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_addr       (cfg_addr[1]),
+    .cfg_wdata      (cfg_wdata[1]),
     .cfg_rdata      (cfg_rdata[1]),
     .cnt_snap       (cnt_snap[1]),
     .cnt_clear      (cnt_clear[1]),
@@ -410,8 +410,8 @@ module pgen_top import pgen_pkg::*; (
     .prog_data      (prog_data[2]),
     .cfg_wr_en      (cfg_wr_en[2]),
     .cfg_rd_en      (cfg_rd_en[2]),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_addr       (cfg_addr[2]),
+    .cfg_wdata      (cfg_wdata[2]),
     .cfg_rdata      (cfg_rdata[2]),
     .cnt_snap       (cnt_snap[2]),
     .cnt_clear      (cnt_clear[2]),
@@ -463,8 +463,8 @@ module pgen_top import pgen_pkg::*; (
     .prog_data      (prog_data[3]),
     .cfg_wr_en      (cfg_wr_en[3]),
     .cfg_rd_en      (cfg_rd_en[3]),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_addr       (cfg_addr[3]),
+    .cfg_wdata      (cfg_wdata[3]),
     .cfg_rdata      (cfg_rdata[3]),
     .cnt_snap       (cnt_snap[3]),
     .cnt_clear      (cnt_clear[3]),
@@ -516,8 +516,8 @@ module pgen_top import pgen_pkg::*; (
     .prog_data      (prog_data[4]),
     .cfg_wr_en      (cfg_wr_en[4]),
     .cfg_rd_en      (cfg_rd_en[4]),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_addr       (cfg_addr[4]),
+    .cfg_wdata      (cfg_wdata[4]),
     .cfg_rdata      (cfg_rdata[4]),
     .cnt_snap       (cnt_snap[4]),
     .cnt_clear      (cnt_clear[4]),
@@ -569,8 +569,8 @@ module pgen_top import pgen_pkg::*; (
     .prog_data      (prog_data[5]),
     .cfg_wr_en      (cfg_wr_en[5]),
     .cfg_rd_en      (cfg_rd_en[5]),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_addr       (cfg_addr[5]),
+    .cfg_wdata      (cfg_wdata[5]),
     .cfg_rdata      (cfg_rdata[5]),
     .cnt_snap       (cnt_snap[5]),
     .cnt_clear      (cnt_clear[5]),
@@ -622,8 +622,8 @@ module pgen_top import pgen_pkg::*; (
     .prog_data      (prog_data[6]),
     .cfg_wr_en      (cfg_wr_en[6]),
     .cfg_rd_en      (cfg_rd_en[6]),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_addr       (cfg_addr[6]),
+    .cfg_wdata      (cfg_wdata[6]),
     .cfg_rdata      (cfg_rdata[6]),
     .cnt_snap       (cnt_snap[6]),
     .cnt_clear      (cnt_clear[6]),
@@ -675,8 +675,8 @@ module pgen_top import pgen_pkg::*; (
     .prog_data      (prog_data[7]),
     .cfg_wr_en      (cfg_wr_en[7]),
     .cfg_rd_en      (cfg_rd_en[7]),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
+    .cfg_addr       (cfg_addr[7]),
+    .cfg_wdata      (cfg_wdata[7]),
     .cfg_rdata      (cfg_rdata[7]),
     .cnt_snap       (cnt_snap[7]),
     .cnt_clear      (cnt_clear[7]),

@@ -2,8 +2,8 @@
 // strobes and the interrupt. A request is taken when the synchronized req is high and is
 // answered with ack until req falls, and a lane access drives that lane's cfg bus for one
 // cycle and collects cfg_rdata two cycles later, through a register of every lane's read
-// data. A request that is already high when the core
-// leaves reset is refused with ack_error.
+// data. Each lane has its own copy of the cfg address and data registers. A request that
+// is already high when the core leaves reset is refused with ack_error.
 module regs import pgen_pkg::*; (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -18,8 +18,8 @@ module regs import pgen_pkg::*; (
   output logic                   irq,
   output logic [LANES-1:0]       cfg_wr_en,
   output logic [LANES-1:0]       cfg_rd_en,
-  output logic [5:0]             cfg_addr,
-  output logic [31:0]            cfg_wdata,
+  output logic [LANES-1:0][5:0]  cfg_addr,
+  output logic [LANES-1:0][31:0] cfg_wdata,
   input  logic [LANES-1:0][31:0] cfg_rdata,
   output logic [LANES-1:0]       cnt_snap,
   output logic [LANES-1:0]       cnt_clear,
@@ -61,6 +61,7 @@ module regs import pgen_pkg::*; (
   logic                global_write;
   logic [31:0]         global_rdata;
   logic [LANES-1:0][31:0] lane_rdata;
+  logic [31:0]         lane_rdata_any;
   logic [LANES-1:0]    locked;
   logic [LANES-1:0]    running;
   logic [LANES-1:0]    running_last;
@@ -118,8 +119,8 @@ module regs import pgen_pkg::*; (
           if (lane_access) begin
             cfg_wr_en[lane] <= write;
             cfg_rd_en[lane] <= !write;
-            cfg_addr <= addr[5:0];
-            cfg_wdata <= wdata;
+            cfg_addr <= {LANES{addr[5:0]}};
+            cfg_wdata <= {LANES{wdata}};
             state <= REG_LANE_WAIT;
           end else begin
             ack <= 1'b1;
@@ -163,16 +164,25 @@ module regs import pgen_pkg::*; (
       ack_rdata <= global_rdata;
     end
     if (state == REG_LANE_DATA) begin
-      ack_rdata <= lane_rdata[lane];
+      ack_rdata <= lane_rdata_any;
     end
   end
 
-  // Lane read data, registered before the lane select
+  // Lane read data, registered before it is combined
   // The far lanes' cfg_rdata crosses most of the die, which leaves no room for the 8:1
-  // select in the same cycle (routed top: -33 ps from u_lane7 into ack_rdata).
+  // select in the same cycle (routed top: -33 ps from u_lane7 into ack_rdata). A lane's
+  // cfg_rdata is 0 in every cycle but the one after its cfg_rd_en, so the registered read
+  // data of all lanes are ORed, and no lane select runs out to the far lanes' registers.
   always_ff @(posedge clk) begin
     if (state == REG_LANE_PIPE) begin
       lane_rdata <= cfg_rdata;
+    end
+  end
+
+  always_comb begin
+    lane_rdata_any = '0;
+    for (int i = 0; i < LANES; i++) begin
+      lane_rdata_any |= lane_rdata[i];
     end
   end
 
