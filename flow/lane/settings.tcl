@@ -1,9 +1,10 @@
 # Lane partition settings, by stage
 
 # Floorplan
-# Routed cells grow 8 to 24% over the scan netlist (clock tree, hold and timing repair). The first
-# routed pass (4,814 um2 of cells) filled 53.7% of a 56.430 x 169.290 um outline. The outline is
-# now fixed at 58% of that routed area, 1:3, which gives a 51.894 x 160.11 um core.
+# Routed cells grow 8 to 24% over the scan netlist (clock tree, hold and timing repair). With the
+# 16-word elastic buffer a routed pass held 5,057 um2 of cells and taps on the old 961 x 593
+# outline. The outline is now fixed at 58.4% of that area, 1:3 on the die, which gives a
+# 53.028 x 163.35 um core inside a 55.188 x 165.51 um die.
 set outline_ratio 3.0
 set target_utilization 0.58
 set utilization_band 0.03
@@ -11,8 +12,8 @@ set routed_growth 0.16
 # From placement to routing the lane grew 2% on this outline (clock tree, hold and timing
 # repair). The placement check allows up to 8%.
 set placed_growth 0.08
-set fixed_rows 593
-set fixed_sites 961
+set fixed_rows 605
+set fixed_sites 982
 set core_margin 1.08
 set site_width 0.054
 set row_height 0.27

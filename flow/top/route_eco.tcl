@@ -99,7 +99,10 @@ foreach branch $branches {
     set target [expr {$target + [lane_target $index] / [llength $indices]}]
   }
   set mean [mean_arrival $pins]
-  set count [expr {int(round(($target - $mean) / $step))}]
+  # A branch that ends up late costs hold buffers at its SRAMs' inputs, three times slower
+  # at the slow corner than at the fast one, so a delay cell goes in only where the branch
+  # then stays within 0.3 of a cell of its target.
+  set count [expr {int(floor(($target - $mean) / $step + 0.3))}]
   puts [format "%s: %d sinks, target %.1f ps, sinks %.1f ps on the routed wires, %d delay cells more" \
     $name [llength $pins] $target $mean [expr {max($count, 0)}]]
   if {$count > 0} {

@@ -29,7 +29,7 @@ top: top_place top_check top_picture
 # Stand-in lane abstract at the lane's outline, for a top built before the lane (CI)
 $(TOP)/standin/pgen_lane.lef: rtl/pgen_lane.sv rtl/pgen_pkg.sv flow/top/lane_standin.py
 	@mkdir -p $(@D)
-	python3 flow/top/lane_standin.py --rtl rtl/pgen_lane.sv --package rtl/pgen_pkg.sv --width 54.054 --height 162.27 -o $@
+	python3 flow/top/lane_standin.py --rtl rtl/pgen_lane.sv --package rtl/pgen_pkg.sv --width 55.188 --height 165.51 -o $@
 
 # The lane flow makes its views, and the top only reads the ones that exist. Their content goes
 # into a stamp of its own, so that no rule of the lane is ever started from here.
