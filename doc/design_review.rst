@@ -182,10 +182,10 @@ named by their plusargs.
      - serious
      - the cycle after a marker is an add point, and that add needs no word at the head. The
        marker leaves the buffer in the same cycle as before, so its arrival at the deskew FIFO
-       does not move. At -5,300 ppm a buffer resting at LOW can still run empty in front of
-       the marker, which is listed as open
-     - lane bench, run ``test=workload,ppm=0``, whose lowest fill rose from 1 to 2. The
-       failing seeds are not among the committed runs
+       does not move. At -5,300 ppm a buffer resting at LOW could still run empty in front of
+       the marker, which S8 closes
+     - lane bench, run ``test=workload,ppm=0``, whose lowest fill rose from 1 to 2, and the
+       seed sweep of S8
    * - S6
      - the plan hangs every register of the top on the clock branch of the lane column that it
        stands over. Paths between columns (lane read data into the register file, fail records
@@ -206,3 +206,29 @@ named by their plusargs.
      - the straps stand 5.6 um apart for each rail, and each bump feeds every strap of its rail
        under its pad
      - top sign-off, check ``ir``, and the IR sum of both levels
+   * - S8
+     - at the 12-word elastic buffer that was built to meet the planned cell count, three
+       cases have no margin: a 24-byte SKP block at -5,300 ppm brings the seen fill to 1, a
+       marker gap after a SKP block at -5,300 ppm runs the buffer empty (lane bench
+       ``test=prbs130,ppm=-5300`` at seeds 22, 47, 93 and 179 of 240), and above HIGH the fill
+       can reach the depth at +300 ppm. Found by working the specification's derivation
+       through each case and by a seed sweep
+     - serious
+     - ``EB_DEPTH`` is 16, as planned, with reset levels of 10, 10 and 11 placed for the
+       asymmetric range (LOW = TARGET, so that no add point leaves the fill below TARGET).
+       The specification derives 2, 2 and 1 words of margin, and the lane grows to 28,009
+       cells and a 9,134 um2 die
+     - lane bench runs ``test=skp24,ppm=-5300`` and the formerly failing prbs130 seeds, and
+       the seed sweep (``make sweep``, ``runs/seed_sweep.rst``)
+   * - S9
+     - the register file drives one cfg address and data bus to all eight lanes and reads
+       their cfg_rdata back through an 8:1 select. With the wider 16-word lane the top is
+       10 um wider, and on the routed top the bus to lane 7 missed setup by 84 to 116 ps and
+       the select into ``ack_rdata`` by 65 to 87 ps. Found by the top's routed timing
+     - serious
+     - every lane has its own copy of the cfg address and data registers, which stands near
+       the lane, and the lanes' registered read data are ORed, since a lane's cfg_rdata is 0
+       except in the cycle after its cfg_rd_en (a rule of the lane's interface). No cycle of
+       the register access changes
+     - top bench (a distinct mask value written into every lane window and read back),
+       top sign-off, check ``slack``, and the flat timing check

@@ -578,9 +578,9 @@ Sizes and margins
      - 48 bits
      - 2^48 bits take 110 minutes at 42.5 Gb/s, and a 10^-14 run needs 3 x 10^14
    * - lane outline
-     - 54.054 x 162.27 um
+     - 55.188 x 165.51 um
      - planned at 49 x 147 um for 26,000 cells at 0.16 um2 routed, 58% utilization, 1:3, and
-       set at RTL freeze from the routed cell area
+       set from the routed cell area of the 16-word lane
    * - fill rate
      - 1 word a cycle
      - every program word must expand to about 8 vectors for gap-free ping-pong
@@ -677,10 +677,12 @@ Lane outline
    The lane is planned at 26,000 cells. Synthesized cells come to about 0.14 um2 each, and
    scan, the clock tree and repair add 8 to 24%, so routed cells take about 0.16 um2. At 58%
    utilization that is 26,000 x 0.16 / 0.58 = 7,170 um2, which at 1:3 is 49 by 147 um (48.978
-   by 146.88 um on the site and row grid). At RTL freeze the routed lane held 4,814 um2 of
-   cells, more than planned, and 4,814 / 0.58 = 8,300 um2 of core at 1:3 gives the outline that
-   is built: a core of 51.894 by 160.11 um (961 sites by 593 rows) inside a die of 54.054 by
-   162.27 um.
+   by 146.88 um on the site and row grid). With the 16-word elastic buffer the lane
+   synthesizes to 28,009 cells, and a routed pass held 5,057 um2 of cells and taps. At 58.4%
+   that needs 8,660 um2 of core, and 1:3 on the die gives the outline that is built: a core
+   of 53.028 by 163.35 um (982 sites by 605 rows) inside a die of 55.188 by 165.51 um, or
+   9,134 um2. The die must stay within 9,200 um2, which leaves room for about 1% more cells
+   at this utilization.
 
 Fill rate
    The fill stream delivers one 128-bit program word a cycle for all eight lanes together,
@@ -704,7 +706,7 @@ orientation and at most 10 um apart, above a thin strip of rows for the port buf
 lane's two program buffers stand directly north of it as a pair whose pin edges face each
 other across a channel that holds the lane's read mux and fill staging. A logic band across
 the north holds the fill unit, registers and bonding, and at the west end the APB slave,
-start and the fail logs with their two 256x64 SRAMs. The die is 481.68 by 308.88 um.
+start and the fail logs with their two 256x64 SRAMs. The die is 492.048 by 311.04 um.
 
 Power uses M1 and M2 rails with M5 and M6 straps in both levels. The lane presents its
 supply pins on M6. The top adds an M5 macro grid over each SRAM, M7 ties down to the lanes
