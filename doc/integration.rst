@@ -19,9 +19,9 @@ short edge south. It routes on M1 to M6, keeps its signal pins on M5 and present
 supply pins on M6 straps.
 
 The south edge carries the PHY pins, the TX group (``tx_data``, ``tx_fwd``) west of the RX
-group (``rx_data``, ``rx_clk``, ``rx_rst_n``), each clock pin in the middle of its group. All
-other pins are on the north edge and face the lane's program buffers. The receive domain
-sits in the southern third of the lane.
+group (``rx_data``, ``rx_clk``, ``rx_rst_n``), each clock pin in the middle of its group (see
+`PHY-edge pin order`_). All other pins are on the north edge and face the lane's program
+buffers. The receive domain sits in the southern third of the lane.
 
 The top places ``u_lane0`` to ``u_lane7`` in a row along its south edge, lane 0 west, all in
 the same orientation (R0), at a pitch of 58.752 um, so 4.698 um apart. A strip of rows 6.48 um
@@ -29,9 +29,9 @@ high below them holds the buffers of the PHY ports, and each PHY port sits right
 lane pin that it reaches. Each lane's two program buffers stand directly north of it. The
 top routes to M7 and keeps M8 and M9 for power.
 
-The top's timing sees the lane through its abstract and Liberty views. Until the lane flow
-writes them, the top is placed with a stand-in abstract made from the lane's ports at the
-lane's outline, which has no timing (see the views below).
+The top's timing sees the lane through its abstract and Liberty views (see `Partition
+abstracts`_). A top built before the lane, as in the landing checks, is placed with a stand-in
+abstract made from the lane's ports at the lane's outline, which has no timing.
 
 
 Clocks
@@ -78,8 +78,41 @@ columns see the skew of a single tree. Every branch is brought to the lanes' own
 first on estimated wires when the tree is built (delay cells of about 34 ps each in front of
 the branch buffer) and again on extracted wires by the ECO stage after detailed routing, which
 also repairs hold at both corners. The lane's ``rx_clk`` tree is built inside the lane, with
-the RX port registers near its mean. Insertion and skew of both, from flat timing of the
-routed levels, are in ``runs/closure_second_pass.rst``.
+the RX port registers near its mean.
+
+The chip's ``clk_core`` tree ends at the ``clk_core`` pin of each of the four engines, and the
+engine adds the insertion below, from that pin to its register clock pins (late arrivals). The
+chip should balance its tree to the pins and count this insertion as common to all four
+engines. Paths between engines, if the chip adds any, see the spread of the ranges. The
+engine's Liberty views carry the insertion of the top's own registers as clock tree path arcs
+on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - registers behind the engine's ``clk_core`` pin
+     - SS (ps)
+     - FF (ps)
+     - count
+   * - top registers
+     - 380.7 to 396.0
+     - 225.4 to 239.5
+     - 2,727
+   * - SRAM clock pins
+     - 386.7 to 410.8
+     - 238.4 to 255.7
+     - 18
+   * - lane registers, all eight lanes
+     - 398.2 to 416.9
+     - 246.2 to 266.4
+     - 37,232
+
+The insertion limit is 0.595 ns and the skew limit across the lanes 100 ps. The receive
+clocks reach their registers 137.7 to 138.4 ps (SS) and 80.7 to 81.0 ps (FF) after the
+``rx_clkN`` pin, with 5.3 ps (SS) and 4.5 ps (FF) of skew in a lane. All figures come from the
+own clock report (``make clock_report``) on the flat timing sessions func-SS and func-FF of the
+layouts signed off in ``runs/signoff.csv``.
 
 
 Resets
@@ -145,11 +178,13 @@ the PHY ports as the exception.
      - ``tx_fwdN`` at the pin
    * - ``scan_in``, ``scan_out``
      - north
-     - 4.0 in scan shift, 0.400 in func
+     - 4.0 in scan shift, 0.300 in func
      - the chain's clock at the port registers
 
 The PHY pins see a 5 fF load and a ``BUFx4``-sized driver, and every other port 10 fF. The
-resets are asynchronous and have no budget.
+resets are asynchronous and have no budget. ``scan_en`` is a constant of each mode (0 in func,
+1 in scan shift) and has none either. The east edge carries no pins. The SDC of each mode
+in the hand-off views gives every budget with the register that it counts from.
 
 
 What the PHY must provide
@@ -159,8 +194,10 @@ For each lane the PHY gives a recovered clock and a 40-bit receive word a cycle,
 first bit received, which changes between 0.200 and 0.612 ns after each ``rx_clkN`` edge at
 the pin. It captures ``tx_dataN``, bit 0 sent first, with ``tx_fwdN`` and needs 0.612 ns of
 setup and 0.040 ns of hold at the pin, so the engine changes ``tx_dataN`` between 0.040 and
-0.329 ns after each ``tx_fwdN`` edge. It holds ``rx_rst_nN`` low while its CDR is not locked. Lane alignment, 8b/10b and 128b/130b coding are all done in the engine, so the PHY
-only serializes and deserializes.
+0.329 ns after each ``tx_fwdN`` edge. It holds ``rx_rst_nN`` low while its CDR is not locked.
+Lane alignment, 8b/10b and 128b/130b coding are all done in the engine, so the PHY only
+serializes and deserializes. Its pins face the engine's in the order given under `PHY-edge pin
+order`_, and in scan test it must let the chip drive ``rx_clkN`` with the shift clock.
 
 The link partner at the far end decides what can be compared.
 
@@ -175,6 +212,188 @@ The link partner at the far end decides what can be compared.
 * The markers of the eight lanes must reach the engine within 7 words of each other. The
   elastic buffers use up to 4 of these, which leaves about 2.8 ns for PHY, channel and far-end
   skew.
+
+
+PHY-edge pin order
+------------------
+
+Each lane's PHY pins stand in one row on M5 along its south edge, and the top repeats that row
+once for every lane on its own south edge. The lane flow places the lane's pins, and the top
+flow puts each PHY port of the top at the x position of the lane pin that it reaches, so the
+two rows match pin for pin. A port of the top carries its lane's number, for example
+``tx_data3[7]`` reaches ``tx_data[7]`` of ``u_lane3``. The lanes are all placed R0 at a pitch
+of 58.752 um, so every lane's row is the same, shifted by that pitch.
+
+The lane flow builds the row from two groups of pins, each spread evenly over its half of the
+edge and snapped to the M5 tracks (0.576 or 0.624 um apart):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - group
+     - pins, west to east
+     - span from the lane's west edge
+   * - TX
+     - ``tx_data[0]`` to ``tx_data[19]``, ``tx_fwd``, ``tx_data[20]`` to ``tx_data[39]``
+     - 1.08 um to 0.5 um short of the middle
+   * - RX
+     - ``rx_rst_n``, ``rx_data[0]`` to ``rx_data[19]``, ``rx_clk``, ``rx_data[20]`` to
+       ``rx_data[39]``
+     - 0.5 um past the middle to 1.08 um short of the east edge
+
+What the PHY needs to know about this order:
+
+* The TX group lies west of the RX group and the two never interleave, so the PHY's transmit
+  and receive pins can be kept apart in the same way. The lane's transmit column lies under
+  the west half of the lane (its program read pins face it on the north edge), so ``tx_data``
+  leaves the lane close to the logic that drives it.
+* Each clock pin stands in the middle of its data bits, ``tx_fwd`` between ``tx_data[19]`` and
+  ``tx_data[20]`` and ``rx_clk`` between ``rx_data[19]`` and ``rx_data[20]``. No data pin is
+  more than 12.5 um from its clock pin, and the PHY keeps its clock and data wires matched most
+  easily by running its clock from the middle of the group too. ``rx_rst_n`` takes the west end
+  of the RX group, so ``rx_clk`` has 21 pins west of it and 20 east.
+* Bit 0 is the westmost pin of its bus and the index rises to the east. Bit 0 is the first bit
+  sent or received.
+
+The table below is written from the routed DEFs by ``scripts/pin_order.py`` (``make
+pin_order``), so it follows the layout when the flow changes.
+
+.. include:: pin_order.rst
+
+
+Scan
+----
+
+The engine has 18 scan chains, each on a single clock, shifted together with ``scan_en`` at 1.
+Chain k enters at ``scan_in[k]`` and leaves at ``scan_out[k]``, all on the north edge. The top's
+layout flow stitches its own registers into chains 0 and 1, and each lane brings two chains
+of its own through its ``scan_in`` and ``scan_out`` pins. Synchronizer flops keep their
+asynchronous clear, have no scan twin and stay out of the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 20 26
+
+   * - chain
+     - registers
+     - shift clock
+     - length (flops)
+   * - 0
+     - the top's ``clk_core`` registers
+     - ``clk_core``
+     - 2,723
+   * - 1
+     - the top's ``pclk`` registers
+     - ``pclk``
+     - 87
+   * - 2 + 2L
+     - lane L's ``clk_core`` registers (L = 0 to 7)
+     - ``clk_core``
+     - 4,637
+   * - 3 + 2L
+     - lane L's receive registers
+     - ``rx_clkL``
+     - 2,187
+
+Every chain inverts, so a pattern shifted in comes out complemented after as many shifts as the
+chain is long. The longest chains take 4,637 shifts, which is 46.4 us at the shift period of
+10 ns that the scan shift mode times every clock at. The shift clocks enter at their own ports,
+so in test the chip must drive ``rx_clk0`` to ``rx_clk7`` with the shift clock as well, which
+the PHY normally drives from its CDRs. ``tx_fwdN`` runs during shift, because ``scan_en`` holds
+every lane's clock gate open. The lengths come from the own scan flush check (``make
+scan_flush``, ``scripts/scan_flush.py``), which traces every chain in the routed netlists of the
+layouts signed off in ``runs/signoff.csv`` and shifts 256 bits through each.
+
+
+Power and supply
+----------------
+
+The engine has one supply, ``VDD`` with its return ``VSS``, and the figures below count for
+both rails. They come from the sign-off runs of both levels recorded in ``runs/signoff.csv``,
+on the sustained workload (test ``workload``), mode func, at the typical corner, with activity from a simulation without cell
+delays, so glitch power is left out. The top's run counts each lane with the power of the
+lane's own run. The SRAMs have a typical model only and their power is what that model states,
+so the SRAM share and the total are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part of one engine
+     - power (mW)
+     - source
+   * - the top's own cells (clock 2.71, registers 3.49, logic 2.55)
+     - 8.75
+     - top sign-off, check ``power``
+   * - eight lanes, 17.42 each
+     - 139.35
+     - lane sign-off, check ``power``
+   * - 18 SRAMs (estimate)
+     - 155.78
+     - top sign-off, macro power less the lanes
+   * - engine (estimate)
+     - 303.88
+     - top sign-off, ``power_mw``
+
+At 0.70 V the engine draws 434 mA, and the four engines of the chip 1.22 W and 1.74 A. The
+lane's figure comes from its run at zero ppm offset and the top's from its mixed-offset run
+(recorded in ``runs/signoff.csv``).
+
+The IR budget is 3% of the supply for each rail, split as 0.5% in the lane and 2.5% in the top
+(see the specification, section "Floorplan"). The sign-off runs find these static drops, each
+with ideal supplies at its level's own feed points (the lane's M6 pins, the top's bumps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - lane (limit 0.5%)
+     - top (limit 2.5%, estimate)
+     - sum (limit 3%)
+   * - ``VDD``
+     - 0.300% (2.1 mV)
+     - 1.325% (9.27 mV)
+     - 1.63%
+   * - ``VSS``
+     - 0.351% (2.46 mV)
+     - 1.494% (10.5 mV)
+     - 1.85%
+
+The figures are those of check ``ir`` in the same runs, and the own check ``make ir_sum`` adds
+the two levels rail by rail from their reports. The top's drop rests on the SRAMs' estimated
+power, and its worst ``VSS`` point is the fail log SRAM in the north-west corner.
+
+The top's drop assumes the bump plan below, and the package must provide it. The bumps lie on
+a 50 um grid for each rail, the two rails staggered by 25 um in both directions, with 16 um
+pads on the M9 straps (1.6 um wide, 5.6 um apart for each rail). Positions are bump centres from
+the engine's south-west corner, in its own orientation (R0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - rail
+     - bumps
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 60 (10 x 6)
+     - 25 to 475, every 50
+     - 25 to 275, every 50
+   * - ``VSS``
+     - 54 (9 x 6)
+     - 50 to 450, every 50
+     - 50 to 300, every 50
+
+Each bump feeds every strap of its rail under its pad at four points (``flow/top/bumps.py``
+writes them from the routed DEF into the ``[power]`` sources of ``signoff/pgen_top.toml``). The
+sign-off run holds every bump at the nominal supply, so the package's own drop comes on top of
+the 3% and must be budgeted by the chip. At the typical corner the bumps carry 7.2 mA (``VDD``)
+and 8.0 mA (``VSS``) on average. Every bump of the plan must be present and connected, and an
+engine can only be placed where the chip's bump grid falls on these positions, at a multiple
+of 50 um in both directions and without mirroring.
 
 
 What tester software does
@@ -230,39 +449,144 @@ Interrupts
 Hand-off views
 --------------
 
-The Makefile builds each view under ``build/``, and only from its own checkout and the
-installed tools. Not all of them exist yet.
+``make handoff`` writes the views of both levels into ``build/handoff``, one folder a level,
+from the routed databases of the flows. It depends on the flows' final databases through their
+own targets, so it builds what is missing first, and it stages the inputs of its sessions by
+content, as the flows do. Its timing sessions run one at a time at ``HANDOFF_CORES`` threads
+(2 unless set). Nothing under ``build/`` is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 44 42
+   :widths: 30 22 48
 
-   * - view
-     - built now
-     - not built yet
-   * - netlist
-     - synthesized lane (``make synth``) and placed lane (``make place``), top synthesized
-       with the lanes as black boxes (``make top_synth``)
-     - routed netlists of the lane and the top
-   * - DEF
-     - placed lane and placed top (``make place``, ``make top_place``)
-     - routed lane and top
-   * - SDC
-     - ``constraints/pgen_lane.sdc`` and ``constraints/pgen_top.sdc``, both modes
-     - none
-   * - LEF
-     - a stand-in abstract of the lane from its ports at its outline, for the top's
-       floorplan
-     - the lane's own abstract
-   * - Liberty
-     - none
-     - the lane's timing views at the slow, typical and fast corners
-   * - SPEF
-     - none
-     - lane and top
-   * - GDS
-     - none
-     - lane and top
+   * - file (``<level>`` is ``pgen_lane`` or ``pgen_top``)
+     - view
+     - made by
+   * - ``<level>.gds``
+     - merged layout
+     - copy of the flow's GDS (``make gds``, ``make top_gds``) with the kit's cells, and for the
+       top the lane's layout, merged in; the SRAMs stay abstracts
+   * - ``<level>.lef``
+     - abstract
+     - the lane's from ``make views``, the top's from the top's slow session below
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model (SS, TT, FF)
+     - the lane's from ``make views``, the top's from one session a corner
+   * - ``<level>.v``
+     - routed netlist
+     - copy of the flow's final netlist
+   * - ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics
+     - extracted from the routed database, one session a corner
+   * - ``<level>_func.sdc``, ``_scan_shift.sdc``
+     - constraints of each mode
+     - written by the timer after it read the project's SDC for that mode
 
-Pictures of the placed lane and top are written to ``runs/``. The sign-off configurations in
-``signoff/`` already name the final views that the routed flow is to write.
+Each timing model is written in a session with only its own corner's libraries loaded, from
+the level's SDC in func mode without ``set_driving_cell``, on the level's extracted wires. The
+top's sessions read the lane's model of the same corner and the SRAMs' Liberty, which has a
+typical model only, so the top's slow and fast models are estimates wherever an arc passes an
+SRAM, and their first line says so. The top's abstract has its signal pins on M5 (south and
+north edges) and M4 (west edge), ``VDD`` and ``VSS`` as 85 M9 straps each, and blocks M1 to M9
+over the whole die.
+
+The kit's extraction rules hold a single model, and the flows extract one set of parasitics.
+The hand-off extracts it again in each corner's session, so the three SPEF files of a level
+hold the same wires. For the top they are identical to the flow's. For the lane every net
+keeps the same total capacitance, and a few hundred of the 1.28 million lines split a net's
+capacitance and resistance slightly differently from one extraction to the next.
+
+The SDC of each mode is the project's constraints as the timer holds them once read, with the
+mode set as the sign-off command sets it (``SIGNOFF_MODE``), clocks propagated, and each port
+budget tied to the register that stands at the mean clock arrival of its clock on this layout.
+These reference registers change with the layout, so the SDC is written again with every build.
+
+
+Partition abstracts
+~~~~~~~~~~~~~~~~~~~
+
+The lane's abstract (``pgen_lane.lef``) is a block of 54.054 by 162.27 um with 379 signal pins,
+224 inputs and 155 outputs, all on M5: 83 on the south edge (see `PHY-edge pin order`_) and
+296 on the north edge. ``VDD`` and ``VSS`` are 30 M6 straps each, 0.288 um wide, across the
+lane at a pitch of 5.4 um. M1 to M6 are blocked over the whole outline, together with the
+threshold-voltage layers, so the top routes over the lane on M7 only.
+
+The lane's timing models hold one cell, ``pgen_lane``, in the libraries ``pgen_lane_slow`` (SS,
+0.63 V, 100 C), ``pgen_lane_typical`` (TT, 0.70 V, 25 C) and ``pgen_lane_fast`` (FF, 0.77 V,
+0 C). Each arc comes as two timing groups, a late and an early one, 758 groups in all:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 28
+
+   * - pins
+     - arc or check
+     - against
+   * - 178 inputs of the core domain (the north edge, ``rx_rst_n`` and ``scan_in[0]``)
+     - setup and hold
+     - ``clk_core``
+   * - ``rx_data[39:0]``, ``scan_in[1]``, ``rx_rst_n``
+     - setup and hold
+     - ``rx_clk``
+   * - 153 outputs, ``tx_data`` and the north edge
+     - clock to output
+     - ``clk_core``
+   * - ``scan_out[1]``
+     - clock to output
+     - ``rx_clk``
+   * - ``tx_fwd``
+     - combinational (through the clock gate)
+     - ``clk_core``
+   * - ``clk_core``, ``rx_clk``
+     - insertion (min and max clock tree path), minimum period, minimum pulse width
+     - their own pin
+
+``scan_en`` has no arc, because func mode holds it at 0, so the models time the functional
+mode only. ``prog_data[127:126]`` have no arc either, since the lane does not read them. At the
+smallest slew the lane's ``clk_core`` insertion reads 113.4 to 132.6 ps (SS) and 68.2 to
+86.0 ps (FF), and its internal paths set a minimum period of 865.5 ps (SS) and 456.4 ps (FF).
+
+To see how closely the models stand in for the lane, a few boundary paths were timed both ways
+on the layouts signed off in ``runs/signoff.csv``. The flat side is the own check ``make
+flat_timing`` (sessions func-SS and func-FF, with the lane's netlist and parasitics in every
+lane). The model side is a timing session of the routed top with the lane's slow or fast model
+in each lane, in func mode with the project's SDC. Both read the same top netlist and
+parasitics, and the lane's models are those of ``make views`` on the same lane layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 12 12 13 13
+
+   * - path (slack in ps)
+     - check
+     - SS flat
+     - SS model
+     - FF flat
+     - FF model
+   * - ``rx_data0[28]`` to ``u_lane0`` ``u_rx_align.port_q[28]`` (input to first register)
+     - setup
+     - 96.0
+     - 96.5
+     - 221.3
+     - 221.7
+   * - ``u_lane0`` ``u_tx_phy.tx_data[11]`` to ``tx_data0[11]`` (register to output)
+     - setup
+     - 27.2
+     - 22.3
+     - 173.0
+     - 170.0
+   * - ``u_lane0`` ``u_tx_phy.tx_data[14]`` to ``tx_data0[14]`` (register to output)
+     - hold
+     - 99.9
+     - 95.5
+     - 18.7
+     - 16.0
+
+Data arrivals agree within 1 ps. For example, the top's first cell behind ``tx_data[11]``
+switches at 702.9 ps in flat timing and at 703.9 ps on the model (SS). The receive input's
+setup check on the model is 0.4 to 0.5 ps optimistic. The transmit paths come out 2.7 to 4.9 ps
+pessimistic on the model, almost all of it from clock reconvergence pessimism. In flat timing
+``clk_core`` and ``tx_fwd`` share their path down into the lane, and 38.8 ps (SS) and 24.5 ps
+(FF) of pessimism are given back for it. On the model they part at the lane's ``clk_core`` pin,
+and only 34.5 ps and 21.9 ps come back. The lane's constraints already keep 18 ps more than the
+top's budget on ``tx_data`` for such differences.

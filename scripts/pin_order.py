@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""South-edge pin order of the lane and of the top above each lane, from the routed DEFs."""
+
+import argparse
+import re
+import sys
+
+
+# DEF orientation as a map of a pin shape's corner (x, y) relative to its placement point
+TRANSFORMS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
+
+
+def read_def(path):
+    """Units, die box, pins and block instances of a DEF."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+
+    pins = []
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if not section:
+        sys.exit(f"{path}: no PINS section")
+    for entry in section.group(1).split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if not (name and shape and place):
+            continue
+        if re.search(r"\+ USE (POWER|GROUND)", entry):
+            continue
+        layer = shape.group(1)
+        x0, y0, x1, y1 = (int(value) for value in shape.groups()[1:])
+        px, py, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        corners = [TRANSFORMS[orient](x, y) for x, y in ((x0, y0), (x1, y1))]
+        xs = sorted(px + x for x, _ in corners)
+        ys = sorted(py + y for _, y in corners)
+        pins.append({"name": name.group(1), "layer": layer, "box": (xs[0], ys[0], xs[1], ys[1])})
+
+    instances = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if section:
+        for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", section.group(1)):
+            instances[match.group(1)] = {"master": match.group(2), "x": int(match.group(3)),
+                                         "y": int(match.group(4)), "orient": match.group(5)}
+    return units, die, pins, instances
+
+
+def read_lef_size(path, macro):
+    text = open(path).read()
+    block = re.search(rf"MACRO {re.escape(macro)}\b(.*?)END {re.escape(macro)}\b", text, re.S)
+    if not block:
+        sys.exit(f"{path}: no macro {macro}")
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", block.group(1))
+    return float(size.group(1)), float(size.group(2))
+
+
+def south_pins(units, die, pins):
+    """Pins whose shape touches the die's south edge, west to east."""
+    found = []
+    for pin in pins:
+        x0, y0, x1, y1 = pin["box"]
+        if y0 != die[1]:
+            continue
+        found.append({"name": pin["name"], "layer": pin["layer"],
+                      "centre": (x0 + x1) / 2 / units, "width": (x1 - x0) / units})
+    return sorted(found, key=lambda pin: pin["centre"])
+
+
+def table(headers, rows):
+    widths = [max(len(headers[index]), *(len(row[index]) for row in rows)) for index in range(len(headers))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(header.ljust(width) for header, width in zip(headers, widths)).rstrip(), rule]
+    lines += [" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--lane-lef", required=True, help="abstract that the top places")
+    parser.add_argument("--lane-master", default="pgen_lane")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    lane_units, lane_die, lane_pins, _ = read_def(args.lane_def)
+    lane_order = south_pins(lane_units, lane_die, lane_pins)
+    lane_offset = {pin["name"]: pin["centre"] - lane_die[0] / lane_units for pin in lane_order}
+    if not lane_order:
+        sys.exit(f"{args.lane_def}: no pins on the south edge")
+
+    top_units, top_die, top_pins, instances = read_def(args.top_def)
+    lane_width, _ = read_lef_size(args.lane_lef, args.lane_master)
+    lanes = sorted(((name, inst) for name, inst in instances.items() if inst["master"] == args.lane_master),
+                   key=lambda item: item[1]["x"])
+    if not lanes:
+        sys.exit(f"{args.top_def}: no instance of {args.lane_master}")
+    for name, inst in lanes:
+        if inst["orient"] != "N":
+            sys.exit(f"{args.top_def}: {name} is placed {inst['orient']}; only N is read")
+    top_order = south_pins(top_units, top_die, top_pins)
+    top_west = top_die[0] / top_units
+
+    lines = [f".. Generated by scripts/pin_order.py from {args.lane_def} and {args.top_def} "
+             f"(make pin_order); do not edit.", ""]
+
+    # Lane
+    rows = []
+    for index, pin in enumerate(lane_order):
+        rows.append([str(index), f"``{pin['name']}``", pin["layer"], f"{lane_offset[pin['name']]:.3f}",
+                     f"{pin['width']:.3f}"])
+    lines += [f"South-edge pins of ``{args.lane_master}``, west to east, with the offset of each pin's centre "
+              f"from the lane's west edge ({len(lane_order)} pins, die "
+              f"{(lane_die[2] - lane_die[0]) / lane_units:.3f} um wide):", ""]
+    lines += table(["#", "pin", "layer", "offset (um)", "width (um)"], rows)
+    lines.append("")
+
+    # Top, lane by lane
+    placed = set()
+    misses = []
+    summary = []
+    sections = []
+    for name, inst in lanes:
+        west = inst["x"] / top_units
+        east = west + lane_width
+        suffix = re.sub(r"^\D*", "", name)
+        group = [pin for pin in top_order if west <= pin["centre"] <= east]
+        placed.update(pin["name"] for pin in group)
+        rows = []
+        worst = 0.0
+        for pin in group:
+            from_lane = pin["centre"] - west
+            lane_pin = re.sub(rf"^([a-z_]+?){suffix}(\[\d+\])?$", r"\1\2", pin["name"])
+            if lane_pin not in lane_offset:
+                misses.append(f"{pin['name']} over {name} reaches no south pin of the lane by its name")
+                shift = "--"
+            else:
+                delta = round(from_lane - lane_offset[lane_pin], 3) + 0.0
+                worst = max(worst, abs(delta))
+                shift = f"{delta:+.3f}"
+            rows.append([f"``{pin['name']}``", pin["layer"], f"{pin['centre'] - top_west:.3f}", f"{from_lane:.3f}",
+                         shift, f"{pin['width']:.3f}"])
+        summary.append([f"``{name}``", f"{west - top_west:.3f}", str(len(group)), f"{worst:.3f}"])
+        sections.append((name, west - top_west, rows))
+
+    outside = [pin["name"] for pin in top_order if pin["name"] not in placed]
+    lines += [f"The lanes in ``{args.top_def}``, each {lane_width:.3f} um wide, west to east. The last column is "
+              f"the largest distance between a top port and the lane pin of the same name:", ""]
+    lines += table(["lane", "west edge (um)", "south ports", "largest shift (um)"], summary)
+    lines.append("")
+    if outside:
+        lines += ["South-edge ports of the top outside every lane: " + ", ".join(f"``{name}``" for name in outside) + ".", ""]
+
+    for name, west, rows in sections:
+        lines += [f"South-edge ports of the top over ``{name}`` (west edge at {west:.3f} um), west to east:", ""]
+        lines += table(["port", "layer", "from top (um)", "from lane (um)", "from lane pin (um)", "width (um)"], rows)
+        lines.append("")
+
+    with open(args.output, "w") as out:
+        out.write("\n".join(lines))
+
+    for miss in misses:
+        print(f"FAIL pin_order: {miss}")
+    print(f"pin_order: {len(lane_order)} lane pins, {len(top_order)} top ports on the south edge, "
+          f"{len(lanes)} lanes; written to {args.output}")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
