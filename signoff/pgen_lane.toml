@@ -86,3 +86,18 @@ scheme = "reset"
 modes = ["func"]
 from = ["rx_rst_n", "u_eb.core_rst_copy_n"]
 reason = "either side's reset clears both halves of the elastic buffer through reset synchronizers"
+
+# Faults of the own checks at the lane
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py"
+command = "make scan_flush"
+says = "FAIL scan_flush pgen_lane"
+needs = ["build/lane/6_final.v", "build/top/final.v"]
+release = true
+
+[[fault]]
+name = "tx_enable_unreset"
+patch = "tests/faults/tx_enable_unreset.patch"
+command = "make four_state"
+says = "FAIL four_state pgen_lane"

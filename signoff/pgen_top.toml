@@ -296,3 +296,20 @@ reason = "a lane module, covered by the lane bench in the lane's own sign-off ru
 [[coverage.exclude]]
 module = "cmp"
 reason = "a lane module, covered by the lane bench in the lane's own sign-off run"
+
+# Faults of the own checks at the top. Each build step edits a copy of a routed view in build/.
+[[fault]]
+name = "gray_bit_late"
+build = "python3 tests/faults/gray_bit_delay.py"
+command = "make gray_report NUM_CORES=2"
+says = "FAIL gray_report SS"
+needs = ["build/lane/6_final.v", "build/lane/6_final.spef", "build/top/final.v", "build/top/final.spef"]
+release = true
+
+[[fault]]
+name = "tx_extra_stage"
+build = "python3 tests/faults/tx_extra_stage.py"
+command = "make tx_latency"
+says = "FAIL tx_latency: the lanes differ"
+needs = ["build/lane/6_final.v", "build/top/final.v"]
+release = true
