@@ -97,8 +97,6 @@ module regs import pgen_pkg::*; (
       ack <= 1'b0;
       cfg_wr_en <= '0;
       cfg_rd_en <= '0;
-      cfg_addr <= '0;
-      cfg_wdata <= '0;
     end else begin
       flush <= {flush[0], 1'b1};
       cfg_wr_en <= '0;
@@ -119,8 +117,6 @@ module regs import pgen_pkg::*; (
           if (lane_access) begin
             cfg_wr_en[lane] <= write;
             cfg_rd_en[lane] <= !write;
-            cfg_addr <= {LANES{addr[5:0]}};
-            cfg_wdata <= {LANES{wdata}};
             state <= REG_LANE_WAIT;
           end else begin
             ack <= 1'b1;
@@ -145,6 +141,18 @@ module regs import pgen_pkg::*; (
         end
       endcase
     end
+  end
+
+  // Lane cfg bus copies
+  // Every lane has its own copy, which stands near the lane, and the copies follow the
+  // request's address and data in every cycle. A load enable decoded from the state would run
+  // out to all of them across the die (routed top: -4 ps into lane 7's copy). A lane looks at
+  // cfg_addr and cfg_wdata only with its cfg_wr_en or cfg_rd_en, which come a cycle after
+  // REG_ACCESS, when the copies already hold the request. Like the request registers they
+  // carry data only, and take no reset.
+  always_ff @(posedge clk) begin
+    cfg_addr <= {LANES{addr[5:0]}};
+    cfg_wdata <= {LANES{wdata}};
   end
 
   // Request payload and response
