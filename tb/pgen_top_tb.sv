@@ -17,6 +17,7 @@ module pgen_top_tb;
   realtime core_period = 0.941;
   realtime rx_period [LANES];
   realtime rx_phase [LANES];
+  realtime pclk_phase = 3.3;
   bit settings_ready = 0;
 
   // Clocks
@@ -187,7 +188,7 @@ module pgen_top_tb;
   initial begin
     pclk = 1'b0;
     wait (settings_ready);
-    #3.3;
+    #(pclk_phase);
     forever begin
       #(PCLK_PERIOD / 2.0);
       pclk = ~pclk;
@@ -211,6 +212,7 @@ module pgen_top_tb;
     #(WATCHDOG_NS);
     fail_check("watchdog: the run did not finish");
     $display("BENCH FAIL");
+    $error("watchdog expired");
     $finish;
   end
 
@@ -749,6 +751,20 @@ module pgen_top_tb;
 
   // Settings
 
+  int seed = 0;
+
+  // Fraction in [0, 1) from an integer hash of seed and index
+  function automatic real seed_fraction(input int value, input int index);
+    logic [31:0] mixed;
+    mixed = 32'(value) * 32'h9E3779B9 ^ 32'(index + 1) * 32'h7FEB352D;
+    mixed = mixed ^ (mixed >> 16);
+    mixed = mixed * 32'h85EBCA6B;
+    mixed = mixed ^ (mixed >> 13);
+    mixed = mixed * 32'hC2B2AE35;
+    mixed = mixed ^ (mixed >> 16);
+    return real'(mixed % 1000) / 1000.0;
+  endfunction
+
   initial begin
     real period_ns;
     string arg;
@@ -779,6 +795,19 @@ module pgen_top_tb;
       rx_phase[lane] = ppm == "mixed" ? 0.113 * lane : 0.2;
       far_delay[lane] = 0;
       far_slip[lane] = test == "skew" ? 13 : (7 * lane + 3) % 40;
+    end
+
+    // Clock phases drawn from +seed; the runs without it keep the fixed phases.
+    // The skew test keeps its receive phases. At other phases and -5,300 ppm the
+    // markers can reach the deskew FIFOs a word nearer or further apart than the
+    // far-end delays set, and its skews of 7 and 8 words no longer hold.
+    if ($value$plusargs("seed=%d", seed)) begin
+      pclk_phase = 1.0 + 8.0 * seed_fraction(seed, LANES);
+      if (test != "skew") begin
+        for (int lane = 0; lane < LANES; lane++) rx_phase[lane] = rx_period[lane] * seed_fraction(seed, lane);
+      end
+      $display("seed %0d: pclk phase %.3f ns, rx phases %.3f %.3f %.3f %.3f %.3f %.3f %.3f %.3f ns", seed, pclk_phase,
+               rx_phase[0], rx_phase[1], rx_phase[2], rx_phase[3], rx_phase[4], rx_phase[5], rx_phase[6], rx_phase[7]);
     end
     $readmemh("tests/cases/top_prog.hex", case_beats);
     $readmemh("tests/cases/top_vec.hex", case_vectors);
@@ -1347,6 +1376,50 @@ module pgen_top_tb;
       apb_read(REG_BOND_STATUS, data);
       if (data[8] != (offset >= 4)) fail_check($sformatf("start sampled at edge %0d after the core reset: bonding release %0d", offset, data[8]));
     end
+
+    // Core reset asserted at steps across the three pclk cycles before an access
+    // starts and held past its end. The APB side sees the reset from the second
+    // pclk edge after the assertion, so the access either fails at once or waits
+    // until the APB side has seen the core in reset for eight cycles.
+    for (int delay = 6; delay <= 34; delay += 4) begin
+      bit write;
+      int asserted_edge;
+      int seen_edge;
+      int expected_waits;
+
+      write = delay % 8 == 6;
+      @(negedge pclk);
+      fork
+        begin
+          repeat (2) @(negedge pclk);
+          apb_access(write, write ? REG_BOND_START : REG_ID, 32'h5A5A, data, error, aborted);
+        end
+        begin
+          #(delay);
+          rst_core_n = 1'b0;
+          core_in_reset = 1'b1;
+          core_reset_cycle = cycle;
+          u_tx.core_reset();
+          asserted_edge = pclk_edges;
+          repeat (16) @(negedge pclk);
+        end
+      join
+      release_core_reset();
+
+      seen_edge = asserted_edge + 3;
+      expected_waits = seen_edge <= apb_setup_edge ? 0 : seen_edge - apb_setup_edge + 7;
+      $display("reset_core: core reset %0d ns after a negedge, %0d edges before the setup edge: %s with %0d wait states, pslverr %0d",
+               delay, apb_setup_edge - asserted_edge, write ? "write" : "read", apb_waits, error);
+      if (aborted || !error || data != '0) begin
+        fail_check($sformatf("%s set up at pclk edge %0d across a core reset asserted after edge %0d: pslverr %0d, prdata %08h, aborted %0d",
+                             write ? "write" : "read", apb_setup_edge, asserted_edge, error, data, aborted));
+      end else if (apb_waits != expected_waits) begin
+        fail_check($sformatf("%s set up at pclk edge %0d across a core reset asserted after edge %0d: %0d wait states, expected %0d",
+                             write ? "write" : "read", apb_setup_edge, asserted_edge, apb_waits, expected_waits));
+      end
+      wait_apb_sees_core();
+    end
+    apb_expect(REG_BOND_START, 32'h0, '1, "BOND_START after writes refused across a core reset");
 
     // Back to traffic
     bring_up_lanes_after_reset();
