@@ -179,7 +179,7 @@ Every port of ``pgen_top`` is a scalar or a packed vector. ``N`` runs from 0 to 
      - per chain
      - chain 0 top ``clk_core``, 1 top ``pclk``, 2 + 2L lane L ``clk_core``, 3 + 2L lane L
        ``rx_clk``
-     - 4.0 (scan shift), 0.400 (func)
+     - 4.0 (scan shift), 0.300 (func)
 
 The PHY ports carry a 5 fF load and are driven as by a ``BUFx4`` cell. Every other port is
 budgeted for 10 fF.
