@@ -42,6 +42,7 @@ all: lane
 include tools/tools.mk
 include flow/top/top.mk
 include flow/checks.mk
+include flow/sweep.mk
 include flow/release_checks.mk
 include flow/handoff.mk
 

@@ -19,6 +19,8 @@ module lane_far_end
   input  int          prbs_words,
   input  logic [30:0] prbs_seed,
   input  int unsigned random_seed,
+  // PRBS source, 128b/130b: groups of four 0xAA in every SKP block, or 0 for one to five at random
+  input  int          skp_groups,
   // 8b/10b: while comma_hold is set, each COM beyond commas_allowed goes out as a K28.2 of
   // the same disparity; released comma number stray_comma goes out five bits off the grid
   input  logic        comma_hold,
@@ -61,9 +63,15 @@ module lane_far_end
   int skp_added = 0;
   int skp_dropped = 0;
 
+  // Steering at the last SKP set or block: the bench takes one that needed no change as the
+  // sign that the latency has reached its target
+  int skp_decisions = 0;
+  int last_change = 0;
+
   // blocks of the returned 128b/130b stream, for lock and marker timing
   longint unsigned block_starts [$];
   int block_kinds [$];
+  int blocks_in = 0;
   int blocks_out = 0;
   int marker_block_out = -1;
   int markers_out = 0;
@@ -136,10 +144,11 @@ module lane_far_end
 
   initial begin
     string path;
-    string test_name;
-    test_name = "vectors8";
-    void'($value$plusargs("test=%s", test_name));
-    path = $sformatf("tests/cases/%s/inj.hex", test_name);
+    string case_name;
+    case_name = "vectors8";
+    void'($value$plusargs("test=%s", case_name));
+    void'($value$plusargs("case=%s", case_name));
+    path = $sformatf("tests/cases/%s/inj.hex", case_name);
     for (int i = 0; i < MAX_INJECTIONS; i++)
       injections[i] = '1;
     $readmemh(path, injections);
@@ -147,8 +156,8 @@ module lane_far_end
       injection_count++;
     for (int i = 0; i < TRAIN_BLOCKS; i++)
       train[i] = 8'hFF;
-    path = $sformatf("tests/cases/%s/train.hex", test_name);
-    if (test_name == "prbs130")
+    path = $sformatf("tests/cases/%s/train.hex", case_name);
+    if (case_name == "prbs130")
       $readmemh(path, train);
     while (train_length < TRAIN_BLOCKS && train[train_length] != 8'hFF) begin
       if (train[train_length][5:4] == 2'(BLOCK_MARKER))
@@ -261,6 +270,7 @@ module lane_far_end
   function automatic void note_block(int kind);
     block_starts.push_back(written);
     block_kinds.push_back(kind);
+    blocks_in++;
   endfunction
 
   // D.x.1 <-> D.x.5 and D.x.2 <-> D.x.6: legal, balanced, and bit 7 of the byte differs
@@ -309,6 +319,8 @@ module lane_far_end
           skp_added++;
         end
         set_open = 1'b0;
+        last_change = set_added - set_dropped;
+        skp_decisions++;
       end
       if (is_comma(symbol)) begin
         set_open = 1'b1;
@@ -444,6 +456,8 @@ module lane_far_end
         skp_added += change;
       else
         skp_dropped -= change;
+      last_change = change;
+      skp_decisions++;
       note_block(BLOCK_SKP);
       push_bit(1'b1);
       push_bit(1'b0);
@@ -565,7 +579,7 @@ module lane_far_end
       push_bit(i == 0);
   endfunction
 
-  // PRBS source: 128b/130b blocks, SKP block length drawn at random
+  // PRBS source: 128b/130b blocks
   function automatic void source_block_130();
     logic [39:0] errors;
     int word_index;
@@ -603,7 +617,7 @@ module lane_far_end
     end else if (blocks_since_skp == 32) begin
       int unsigned draw;
       draw = next_random(random_state);
-      skp_block(1 + int'(draw % 5));
+      skp_block(skp_groups > 0 ? skp_groups : 1 + int'(draw % 5));
       blocks_since_skp = 0;
     end else if (source_started && !marker_sent) begin
       marker_block();

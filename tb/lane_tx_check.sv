@@ -207,10 +207,11 @@ module lane_tx_check
   endfunction
 
   initial begin
-    string test_name;
-    test_name = "vectors8";
-    void'($value$plusargs("test=%s", test_name));
-    case_dir = $sformatf("tests/cases/%s", test_name);
+    string case_name;
+    case_name = "vectors8";
+    void'($value$plusargs("test=%s", case_name));
+    void'($value$plusargs("case=%s", case_name));
+    case_dir = $sformatf("tests/cases/%s", case_name);
   end
 
   always @(posedge clk_core) begin

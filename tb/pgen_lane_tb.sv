@@ -9,8 +9,16 @@ module pgen_lane_tb;
   // one leaves the queue half full at the first compare.
   localparam int EXPECT_LEAD = pgen_pkg::EXPECT_DEPTH / 2 - 1;
 
+  // The deskew FIFO holds the marker and seven words, so the marker may reach its head one to
+  // seven cycles ahead of the edge that samples the release. The elastic buffer's fill moves
+  // its arrival by a few cycles from one start to the next, so starts aim at the middle.
+  localparam int READY_LEAD_MIN = 1;
+  localparam int READY_LEAD_MAX = 7;
+  localparam int READY_LEAD_AIM = 4;
+
   // run settings
   string test_name = "vectors8";
+  string case_name;
   string run_name;
   string case_dir;
   int ppm = 0;
@@ -102,6 +110,7 @@ module pgen_lane_tb;
   int   far_prbs_words = 0;
   logic [30:0] far_prbs_seed = 31'h7FFFFFFF;
   int unsigned far_random_seed = 1;
+  int   far_skp_groups = 0;
   logic far_comma_hold = 1'b0;
   int   far_commas_allowed = 0;
   int   far_stray_comma = 0;
@@ -132,6 +141,7 @@ module pgen_lane_tb;
     .prbs_words    (far_prbs_words),
     .prbs_seed     (far_prbs_seed),
     .random_seed   (far_random_seed),
+    .skp_groups    (far_skp_groups),
     .comma_hold    (far_comma_hold),
     .commas_allowed (far_commas_allowed),
     .stray_comma   (far_stray_comma),
@@ -190,6 +200,7 @@ module pgen_lane_tb;
   int calibration_round_trip;
   logic ready_at_release;
   int loop_passes_seen = 0;
+  int play_starts = 0;
   int watchdog_cycles = 20000;
   int lock_block;
 
@@ -391,7 +402,7 @@ module pgen_lane_tb;
 
   task automatic load_case();
     string path;
-    case_dir = $sformatf("tests/cases/%s", test_name);
+    case_dir = $sformatf("tests/cases/%s", case_name);
     path = $sformatf("%s/params.hex", case_dir);
     $readmemh(path, params);
     for (int i = 0; i < 64; i++)
@@ -434,13 +445,17 @@ module pgen_lane_tb;
     for (int i = 0; i < 64 && register_writes[i][39:32] != 8'hFF; i++) begin
       if (register_writes[i][37:32] == REG_CTRL)
         ctrl_value = register_writes[i][31:0];
-      if (register_writes[i][37:32] == REG_EB_LEVELS) begin
-        eb_low = int'(register_writes[i][4:0]);
-        eb_target = int'(register_writes[i][12:8]);
-        eb_high = int'(register_writes[i][20:16]);
-      end
       cfg_write(register_writes[i][37:32], register_writes[i][31:0]);
     end
+  endtask
+
+  // Fill band of the elastic buffer from the levels in force, written or reset values
+  task automatic read_levels();
+    logic [31:0] value;
+    cfg_read(REG_EB_LEVELS, value);
+    eb_low = int'(value[4:0]);
+    eb_target = int'(value[12:8]);
+    eb_high = int'(value[20:16]);
   endtask
 
   task automatic check_registers();
@@ -509,6 +524,7 @@ module pgen_lane_tb;
     far_enable = 1'b1;
     configure();
     check_registers();
+    read_levels();
     check_tx_gate();
 
     // forwarded clock runs with the core clock
@@ -576,7 +592,7 @@ module pgen_lane_tb;
       wait (u_tx_check.state == 3 || u_tx_check.state == 0);
       calibration_round_trip = ready_cycle - u_tx_check.vector_edge[0];
       spacing = u_tx_check.vector_edge[expect_offset] - u_tx_check.vector_edge[0];
-      shift = spacing + EXPECT_LEAD - 4 - calibration_round_trip;
+      shift = spacing + EXPECT_LEAD - 1 - READY_LEAD_AIM - calibration_round_trip;
       $display("calibration: marker at the deskew head %0d cycles after vector 0, expect offset %0d cycles, far end adds %0d",
                calibration_round_trip, spacing, shift);
       tick(20);
@@ -593,14 +609,26 @@ module pgen_lane_tb;
     clear_sticky();
   endtask
 
+  // The far end has reached its new latency once it passes a SKP set or block unchanged. Its
+  // fill alone does not show that: in 128b/130b it moves by a whole block between writes, and
+  // a start taken while it happened to be near the target found the far end up to three
+  // cycles off.
   task automatic settle_far_end();
     int waited;
+    int decisions;
+    logic settled;
     waited = 0;
-    while (waited < 8000 && (u_far_end.fill_bits > far_target_bits + 50 || u_far_end.fill_bits < far_target_bits - 50)) begin
+    settled = 1'b0;
+    decisions = u_far_end.skp_decisions;
+    while (waited < 8000 && !settled) begin
       @(negedge clk_core);
       waited++;
+      if (u_far_end.skp_decisions != decisions) begin
+        decisions = u_far_end.skp_decisions;
+        settled = u_far_end.last_change == 0;
+      end
     end
-    if (waited >= 8000)
+    if (!settled)
       fail($sformatf("far end did not reach its latency target (%0d bits, holds %0d)", far_target_bits, u_far_end.fill_bits));
     tick(40);
   endtask
@@ -615,18 +643,20 @@ module pgen_lane_tb;
   // set where the checked stream goes on past the program that play() starts
   logic open_stream = 1'b0;
 
-  // The main start: the first expected word enters half an expect queue before the release
-  // and the marker has one to six words behind it then. A start that misses this is left to run
-  // out unreleased, the far end's latency is corrected by the miss, and it starts again.
+  // The main start: the first expected word enters half an expect queue before the release,
+  // and the marker reaches the deskew head READY_LEAD_MIN to READY_LEAD_MAX cycles before the
+  // release edge. A start that misses this is left to run out unreleased, the far end's
+  // latency is corrected by the distance from the aim, and it starts again.
   task automatic play(int stream, logic swap, logic inject);
     int start_cycle;
     int vector_cycle;
     int ready_cycle;
-    int miss;
+    int lead;
     logic placed;
     far_inject = inject;
     placed = 1'b0;
     for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
+      play_starts = attempt + 1;
       record_mark = records.size();
       arm_check(stream);
       if (!swap || attempt > 0)
@@ -646,14 +676,17 @@ module pgen_lane_tb;
         if (ready_cycle >= 0 || int'(cycle) >= vector_cycle + 30)
           break;
       end
-      miss = ready_cycle < 0 ? -30 : vector_cycle - ready_cycle;
-      if (miss >= 1 - EXPECT_LEAD && miss <= 6 - EXPECT_LEAD && int'(cycle) <= vector_cycle + EXPECT_LEAD - 1) begin
+      // a marker not there 30 cycles after the first expected word counts as arriving then
+      if (ready_cycle < 0)
+        ready_cycle = vector_cycle + 30;
+      lead = vector_cycle + EXPECT_LEAD - 1 - ready_cycle;
+      if (lead >= READY_LEAD_MIN && lead <= READY_LEAD_MAX && int'(cycle) <= vector_cycle + EXPECT_LEAD - 1) begin
         placed = 1'b1;
         while (int'(cycle) < vector_cycle + EXPECT_LEAD - 1)
           @(negedge clk_core);
       end else begin
-        $display("start %0d: marker at the deskew head %0d cycles off the first expected word, far end moves %0d cycles",
-                 attempt, -miss, miss);
+        $display("start %0d: marker at the deskew head %0d cycles before the release edge, far end moves %0d cycles",
+                 attempt, lead, lead - READY_LEAD_AIM);
         if (open_stream) begin
           arm_check(-2);
           wait (!stat_running);
@@ -661,7 +694,7 @@ module pgen_lane_tb;
         end else begin
           wait_done(100);
         end
-        far_target_bits = far_target_bits + 40 * (miss + EXPECT_LEAD - 4);
+        far_target_bits = far_target_bits + 40 * (lead - READY_LEAD_AIM);
         if (far_target_bits < 120)
           far_target_bits = 120;
         settle_far_end();
@@ -883,7 +916,10 @@ module pgen_lane_tb;
     report_tx();
   endtask
 
-  // each of the five 128b/130b block phases between lock and marker
+  // Each of the five 128b/130b block phases between lock and marker. The far end numbers the
+  // transmitted blocks as they reach it, and the marker keeps its number on the way out, so
+  // the start is timed by that count. The blocks from a start to its marker are then set by
+  // the transmitter alone, whatever latency play() gives the far end in between.
   task automatic run_phases();
     int start_block;
     int blocks_to_marker;
@@ -896,28 +932,38 @@ module pgen_lane_tb;
     calibrate();
     load_image(1, 1);
     covered = '0;
-    blocks_to_marker = 40;
+    blocks_to_marker = -1;
     for (segment = 0; segment < 16 && covered != 5'b11111; segment++) begin
       if (segment > 0) begin
         far_shift_bits = 7 + 9 * segment;
         rx_reset(far_shift_bits);
         wait_lock(20000);
         tick(200);
+        // the far end still holds the inserted bits until its SKP blocks have taken them out
+        settle_far_end();
         clear_sticky();
       end
       pulse_clear();
       wanted = 0;
       while (covered[wanted])
         wanted++;
-      while ((u_far_end.blocks_out + blocks_to_marker - lock_block) % 5 != wanted)
+
+      // start in the cycle after a block arrives
+      start_block = u_far_end.blocks_in;
+      forever begin
         @(negedge clk_core);
-      start_block = u_far_end.blocks_out;
+        if (u_far_end.blocks_in != start_block
+            && (blocks_to_marker < 0 || (u_far_end.blocks_in + blocks_to_marker - lock_block) % 5 == wanted))
+          break;
+        start_block = u_far_end.blocks_in;
+      end
+      start_block = u_far_end.blocks_in;
       seen_markers = u_far_end.markers_out;
       play(1, segment == 0, 1'b1);
       wait (u_far_end.markers_out != seen_markers);
       residue = (u_far_end.marker_block_out - lock_block) % 5;
       // a start that had to be repeated says nothing about the next first start
-      if (u_far_end.marker_block_out - start_block < blocks_to_marker || segment == 0)
+      if (play_starts == 1)
         blocks_to_marker = u_far_end.marker_block_out - start_block;
       covered[residue] = 1'b1;
       $display("segment %0d: far-end offset %0d bits, marker %0d blocks after lock (phase %0d)", segment,
@@ -1328,7 +1374,7 @@ module pgen_lane_tb;
     logic previous;
     logic lock_lost;
     logic [31:0] status;
-    cfg_write(REG_EB_LEVELS, 32'h001F_0800);
+    cfg_write(REG_EB_LEVELS, {11'd0, 5'd31, 3'd0, 5'(eb_target), 8'd0});
     tick(4);
     clear_sticky();
     markers = u_far_end.markers_out;
@@ -1374,7 +1420,7 @@ module pgen_lane_tb;
     int waited;
     int words_at_snap;
     setup();
-    if (mode == 1) begin
+    if (mode == 1 && test_name != "skp24") begin
       check_header_unlock();
       check_slip_search(2);
       check_slip_search(6);
@@ -1423,6 +1469,8 @@ module pgen_lane_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("ppm=%d", ppm));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1435,7 +1483,7 @@ module pgen_lane_tb;
     case (test_name)
       "workload": watchdog_cycles = 60000;
       "long130", "reset_rx": watchdog_cycles = 30000;
-      "phases", "prbs130": watchdog_cycles = 40000;
+      "phases", "prbs130", "skp24": watchdog_cycles = 40000;
       default: watchdog_cycles = 20000;
     endcase
     rx_period_ns = period_ns / (1.0 + real'(ppm) * 1.0e-6);
@@ -1449,6 +1497,10 @@ module pgen_lane_tb;
       "saturate": run_saturate();
       "fail_lost": run_fail_lost();
       "prbs8", "prbs130": run_prbs();
+      "skp24": begin
+        far_skp_groups = 5;
+        run_prbs();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
