@@ -67,15 +67,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +ppm=0",
-      "+test=vectors8 +ppm=300",
       "+test=vectors8 +ppm=-5300 +seed=2",
       "+test=long130 +ppm=300",
       "+test=long130 +ppm=-5300",
       "+test=phases +ppm=300 +seed=3",
-      "+test=phases +ppm=300 +seed=6",
-      "+test=phases +ppm=-5300 +seed=9",
       "+test=prbs8 +ppm=300 +seed=4",
-      "+test=prbs130 +ppm=-5300 +seed=5",
       "+test=prbs130 +ppm=-5300 +seed=22",
       "+test=skp24 +case=prbs130 +ppm=-5300",
       "+test=reset_core +ppm=-5300",

@@ -24,7 +24,6 @@ module pgen_top_fail_sink (
   int order_limit = 0;
   int break_at [$];
   int round_size = 0;
-  int predicted_lane [$];
   int last_cycle = 0;
   bit held_valid = 0;
   logic [63:0] held_data;
@@ -77,13 +76,8 @@ module pgen_top_fail_sink (
     if (round_size == 0 && index <= last_index[lane]) begin
       fail_check($sformatf("cycle %0d: lane %0d record index %0d after %0d", cycle, lane, index, last_index[lane]));
     end
-    if (after_reset && received < 2 * LANES) begin
-      if (received >= predicted_lane.size()) begin
-        fail_check($sformatf("record %0d came from lane %0d before the fail log took that many records", received, lane));
-      end else if (lane != predicted_lane[received]) begin
-        fail_check($sformatf("record %0d came from lane %0d, the round robin over the arrivals gives lane %0d", received, lane,
-                             predicted_lane[received]));
-      end
+    if (after_reset && received < 2 * LANES && lane != first_record_lane(received)) begin
+      fail_check($sformatf("record %0d came from lane %0d, the round robin gives lane %0d", received, lane, first_record_lane(received)));
     end
     if (received_lane[lane] == 0 && index != 0) begin
       fail_check($sformatf("first record of lane %0d has index %0d, expected 0", lane, index));

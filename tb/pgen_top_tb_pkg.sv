@@ -225,6 +225,10 @@ package pgen_top_tb_pkg;
     return {case_info[base + 1][7:0], case_info[base]};
   endfunction
 
+  function automatic int first_record_lane(input int index);
+    return int'(case_info[case_info[6] + 21 + index]);
+  endfunction
+
   // Skew cases (0 skew7, 1 skew8): per-lane skew, expected status, per-lane outcome
   function automatic int skew_field(input int which, input int field);
     return int'(case_info[case_info[7] + 17 * which + field]);
