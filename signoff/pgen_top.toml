@@ -102,7 +102,7 @@ sources.VDD = [
   ["M9", 328.460, 19.000], ["M9", 328.460, 23.000], ["M9", 328.460, 27.000], ["M9", 328.460, 31.000], ["M9", 322.860, 19.000], ["M9", 322.860, 23.000], ["M9", 322.860, 27.000], ["M9", 322.860, 31.000], ["M9", 317.260, 19.000], ["M9", 317.260, 23.000], ["M9", 317.260, 27.000], ["M9", 317.260, 31.000],
   ["M9", 378.860, 19.000], ["M9", 378.860, 23.000], ["M9", 378.860, 27.000], ["M9", 378.860, 31.000], ["M9", 373.260, 19.000], ["M9", 373.260, 23.000], ["M9", 373.260, 27.000], ["M9", 373.260, 31.000], ["M9", 367.660, 19.000], ["M9", 367.660, 23.000], ["M9", 367.660, 27.000], ["M9", 367.660, 31.000],
   ["M9", 429.260, 19.000], ["M9", 429.260, 23.000], ["M9", 429.260, 27.000], ["M9", 429.260, 31.000], ["M9", 423.660, 19.000], ["M9", 423.660, 23.000], ["M9", 423.660, 27.000], ["M9", 423.660, 31.000], ["M9", 418.060, 19.000], ["M9", 418.060, 23.000], ["M9", 418.060, 27.000], ["M9", 418.060, 31.000],
-  ["M9", 474.060, 19.000], ["M9", 474.060, 23.000], ["M9", 474.060, 27.000], ["M9", 474.060, 31.000], ["M9", 468.460, 19.000], ["M9", 468.460, 23.000], ["M9", 468.460, 27.000], ["M9", 468.460, 31.000],
+  ["M9", 479.660, 19.000], ["M9", 479.660, 23.000], ["M9", 479.660, 27.000], ["M9", 479.660, 31.000], ["M9", 474.060, 19.000], ["M9", 474.060, 23.000], ["M9", 474.060, 27.000], ["M9", 474.060, 31.000], ["M9", 468.460, 19.000], ["M9", 468.460, 23.000], ["M9", 468.460, 27.000], ["M9", 468.460, 31.000],
   ["M9", 31.660, 69.000], ["M9", 31.660, 73.000], ["M9", 31.660, 77.000], ["M9", 31.660, 81.000], ["M9", 26.060, 69.000], ["M9", 26.060, 73.000], ["M9", 26.060, 77.000], ["M9", 26.060, 81.000], ["M9", 20.460, 69.000], ["M9", 20.460, 73.000], ["M9", 20.460, 77.000], ["M9", 20.460, 81.000],
   ["M9", 82.060, 69.000], ["M9", 82.060, 73.000], ["M9", 82.060, 77.000], ["M9", 82.060, 81.000], ["M9", 76.460, 69.000], ["M9", 76.460, 73.000], ["M9", 76.460, 77.000], ["M9", 76.460, 81.000], ["M9", 70.860, 69.000], ["M9", 70.860, 73.000], ["M9", 70.860, 77.000], ["M9", 70.860, 81.000],
   ["M9", 132.460, 69.000], ["M9", 132.460, 73.000], ["M9", 132.460, 77.000], ["M9", 132.460, 81.000], ["M9", 126.860, 69.000], ["M9", 126.860, 73.000], ["M9", 126.860, 77.000], ["M9", 126.860, 81.000], ["M9", 121.260, 69.000], ["M9", 121.260, 73.000], ["M9", 121.260, 77.000], ["M9", 121.260, 81.000],
@@ -112,7 +112,7 @@ sources.VDD = [
   ["M9", 328.460, 69.000], ["M9", 328.460, 73.000], ["M9", 328.460, 77.000], ["M9", 328.460, 81.000], ["M9", 322.860, 69.000], ["M9", 322.860, 73.000], ["M9", 322.860, 77.000], ["M9", 322.860, 81.000], ["M9", 317.260, 69.000], ["M9", 317.260, 73.000], ["M9", 317.260, 77.000], ["M9", 317.260, 81.000],
   ["M9", 378.860, 69.000], ["M9", 378.860, 73.000], ["M9", 378.860, 77.000], ["M9", 378.860, 81.000], ["M9", 373.260, 69.000], ["M9", 373.260, 73.000], ["M9", 373.260, 77.000], ["M9", 373.260, 81.000], ["M9", 367.660, 69.000], ["M9", 367.660, 73.000], ["M9", 367.660, 77.000], ["M9", 367.660, 81.000],
   ["M9", 429.260, 69.000], ["M9", 429.260, 73.000], ["M9", 429.260, 77.000], ["M9", 429.260, 81.000], ["M9", 423.660, 69.000], ["M9", 423.660, 73.000], ["M9", 423.660, 77.000], ["M9", 423.660, 81.000], ["M9", 418.060, 69.000], ["M9", 418.060, 73.000], ["M9", 418.060, 77.000], ["M9", 418.060, 81.000],
-  ["M9", 474.060, 69.000], ["M9", 474.060, 73.000], ["M9", 474.060, 77.000], ["M9", 474.060, 81.000], ["M9", 468.460, 69.000], ["M9", 468.460, 73.000], ["M9", 468.460, 77.000], ["M9", 468.460, 81.000],
+  ["M9", 479.660, 69.000], ["M9", 479.660, 73.000], ["M9", 479.660, 77.000], ["M9", 479.660, 81.000], ["M9", 474.060, 69.000], ["M9", 474.060, 73.000], ["M9", 474.060, 77.000], ["M9", 474.060, 81.000], ["M9", 468.460, 69.000], ["M9", 468.460, 73.000], ["M9", 468.460, 77.000], ["M9", 468.460, 81.000],
   ["M9", 31.660, 119.000], ["M9", 31.660, 123.000], ["M9", 31.660, 127.000], ["M9", 31.660, 131.000], ["M9", 26.060, 119.000], ["M9", 26.060, 123.000], ["M9", 26.060, 127.000], ["M9", 26.060, 131.000], ["M9", 20.460, 119.000], ["M9", 20.460, 123.000], ["M9", 20.460, 127.000], ["M9", 20.460, 131.000],
   ["M9", 82.060, 119.000], ["M9", 82.060, 123.000], ["M9", 82.060, 127.000], ["M9", 82.060, 131.000], ["M9", 76.460, 119.000], ["M9", 76.460, 123.000], ["M9", 76.460, 127.000], ["M9", 76.460, 131.000], ["M9", 70.860, 119.000], ["M9", 70.860, 123.000], ["M9", 70.860, 127.000], ["M9", 70.860, 131.000],
   ["M9", 132.460, 119.000], ["M9", 132.460, 123.000], ["M9", 132.460, 127.000], ["M9", 132.460, 131.000], ["M9", 126.860, 119.000], ["M9", 126.860, 123.000], ["M9", 126.860, 127.000], ["M9", 126.860, 131.000], ["M9", 121.260, 119.000], ["M9", 121.260, 123.000], ["M9", 121.260, 127.000], ["M9", 121.260, 131.000],
@@ -122,7 +122,7 @@ sources.VDD = [
   ["M9", 328.460, 119.000], ["M9", 328.460, 123.000], ["M9", 328.460, 127.000], ["M9", 328.460, 131.000], ["M9", 322.860, 119.000], ["M9", 322.860, 123.000], ["M9", 322.860, 127.000], ["M9", 322.860, 131.000], ["M9", 317.260, 119.000], ["M9", 317.260, 123.000], ["M9", 317.260, 127.000], ["M9", 317.260, 131.000],
   ["M9", 378.860, 119.000], ["M9", 378.860, 123.000], ["M9", 378.860, 127.000], ["M9", 378.860, 131.000], ["M9", 373.260, 119.000], ["M9", 373.260, 123.000], ["M9", 373.260, 127.000], ["M9", 373.260, 131.000], ["M9", 367.660, 119.000], ["M9", 367.660, 123.000], ["M9", 367.660, 127.000], ["M9", 367.660, 131.000],
   ["M9", 429.260, 119.000], ["M9", 429.260, 123.000], ["M9", 429.260, 127.000], ["M9", 429.260, 131.000], ["M9", 423.660, 119.000], ["M9", 423.660, 123.000], ["M9", 423.660, 127.000], ["M9", 423.660, 131.000], ["M9", 418.060, 119.000], ["M9", 418.060, 123.000], ["M9", 418.060, 127.000], ["M9", 418.060, 131.000],
-  ["M9", 474.060, 119.000], ["M9", 474.060, 123.000], ["M9", 474.060, 127.000], ["M9", 474.060, 131.000], ["M9", 468.460, 119.000], ["M9", 468.460, 123.000], ["M9", 468.460, 127.000], ["M9", 468.460, 131.000],
+  ["M9", 479.660, 119.000], ["M9", 479.660, 123.000], ["M9", 479.660, 127.000], ["M9", 479.660, 131.000], ["M9", 474.060, 119.000], ["M9", 474.060, 123.000], ["M9", 474.060, 127.000], ["M9", 474.060, 131.000], ["M9", 468.460, 119.000], ["M9", 468.460, 123.000], ["M9", 468.460, 127.000], ["M9", 468.460, 131.000],
   ["M9", 31.660, 169.000], ["M9", 31.660, 173.000], ["M9", 31.660, 177.000], ["M9", 31.660, 181.000], ["M9", 26.060, 169.000], ["M9", 26.060, 173.000], ["M9", 26.060, 177.000], ["M9", 26.060, 181.000], ["M9", 20.460, 169.000], ["M9", 20.460, 173.000], ["M9", 20.460, 177.000], ["M9", 20.460, 181.000],
   ["M9", 82.060, 169.000], ["M9", 82.060, 173.000], ["M9", 82.060, 177.000], ["M9", 82.060, 181.000], ["M9", 76.460, 169.000], ["M9", 76.460, 173.000], ["M9", 76.460, 177.000], ["M9", 76.460, 181.000], ["M9", 70.860, 169.000], ["M9", 70.860, 173.000], ["M9", 70.860, 177.000], ["M9", 70.860, 181.000],
   ["M9", 132.460, 169.000], ["M9", 132.460, 173.000], ["M9", 132.460, 177.000], ["M9", 132.460, 181.000], ["M9", 126.860, 169.000], ["M9", 126.860, 173.000], ["M9", 126.860, 177.000], ["M9", 126.860, 181.000], ["M9", 121.260, 169.000], ["M9", 121.260, 173.000], ["M9", 121.260, 177.000], ["M9", 121.260, 181.000],
@@ -132,7 +132,7 @@ sources.VDD = [
   ["M9", 328.460, 169.000], ["M9", 328.460, 173.000], ["M9", 328.460, 177.000], ["M9", 328.460, 181.000], ["M9", 322.860, 169.000], ["M9", 322.860, 173.000], ["M9", 322.860, 177.000], ["M9", 322.860, 181.000], ["M9", 317.260, 169.000], ["M9", 317.260, 173.000], ["M9", 317.260, 177.000], ["M9", 317.260, 181.000],
   ["M9", 378.860, 169.000], ["M9", 378.860, 173.000], ["M9", 378.860, 177.000], ["M9", 378.860, 181.000], ["M9", 373.260, 169.000], ["M9", 373.260, 173.000], ["M9", 373.260, 177.000], ["M9", 373.260, 181.000], ["M9", 367.660, 169.000], ["M9", 367.660, 173.000], ["M9", 367.660, 177.000], ["M9", 367.660, 181.000],
   ["M9", 429.260, 169.000], ["M9", 429.260, 173.000], ["M9", 429.260, 177.000], ["M9", 429.260, 181.000], ["M9", 423.660, 169.000], ["M9", 423.660, 173.000], ["M9", 423.660, 177.000], ["M9", 423.660, 181.000], ["M9", 418.060, 169.000], ["M9", 418.060, 173.000], ["M9", 418.060, 177.000], ["M9", 418.060, 181.000],
-  ["M9", 474.060, 169.000], ["M9", 474.060, 173.000], ["M9", 474.060, 177.000], ["M9", 474.060, 181.000], ["M9", 468.460, 169.000], ["M9", 468.460, 173.000], ["M9", 468.460, 177.000], ["M9", 468.460, 181.000],
+  ["M9", 479.660, 169.000], ["M9", 479.660, 173.000], ["M9", 479.660, 177.000], ["M9", 479.660, 181.000], ["M9", 474.060, 169.000], ["M9", 474.060, 173.000], ["M9", 474.060, 177.000], ["M9", 474.060, 181.000], ["M9", 468.460, 169.000], ["M9", 468.460, 173.000], ["M9", 468.460, 177.000], ["M9", 468.460, 181.000],
   ["M9", 31.660, 219.000], ["M9", 31.660, 223.000], ["M9", 31.660, 227.000], ["M9", 31.660, 231.000], ["M9", 26.060, 219.000], ["M9", 26.060, 223.000], ["M9", 26.060, 227.000], ["M9", 26.060, 231.000], ["M9", 20.460, 219.000], ["M9", 20.460, 223.000], ["M9", 20.460, 227.000], ["M9", 20.460, 231.000],
   ["M9", 82.060, 219.000], ["M9", 82.060, 223.000], ["M9", 82.060, 227.000], ["M9", 82.060, 231.000], ["M9", 76.460, 219.000], ["M9", 76.460, 223.000], ["M9", 76.460, 227.000], ["M9", 76.460, 231.000], ["M9", 70.860, 219.000], ["M9", 70.860, 223.000], ["M9", 70.860, 227.000], ["M9", 70.860, 231.000],
   ["M9", 132.460, 219.000], ["M9", 132.460, 223.000], ["M9", 132.460, 227.000], ["M9", 132.460, 231.000], ["M9", 126.860, 219.000], ["M9", 126.860, 223.000], ["M9", 126.860, 227.000], ["M9", 126.860, 231.000], ["M9", 121.260, 219.000], ["M9", 121.260, 223.000], ["M9", 121.260, 227.000], ["M9", 121.260, 231.000],
@@ -142,7 +142,7 @@ sources.VDD = [
   ["M9", 328.460, 219.000], ["M9", 328.460, 223.000], ["M9", 328.460, 227.000], ["M9", 328.460, 231.000], ["M9", 322.860, 219.000], ["M9", 322.860, 223.000], ["M9", 322.860, 227.000], ["M9", 322.860, 231.000], ["M9", 317.260, 219.000], ["M9", 317.260, 223.000], ["M9", 317.260, 227.000], ["M9", 317.260, 231.000],
   ["M9", 378.860, 219.000], ["M9", 378.860, 223.000], ["M9", 378.860, 227.000], ["M9", 378.860, 231.000], ["M9", 373.260, 219.000], ["M9", 373.260, 223.000], ["M9", 373.260, 227.000], ["M9", 373.260, 231.000], ["M9", 367.660, 219.000], ["M9", 367.660, 223.000], ["M9", 367.660, 227.000], ["M9", 367.660, 231.000],
   ["M9", 429.260, 219.000], ["M9", 429.260, 223.000], ["M9", 429.260, 227.000], ["M9", 429.260, 231.000], ["M9", 423.660, 219.000], ["M9", 423.660, 223.000], ["M9", 423.660, 227.000], ["M9", 423.660, 231.000], ["M9", 418.060, 219.000], ["M9", 418.060, 223.000], ["M9", 418.060, 227.000], ["M9", 418.060, 231.000],
-  ["M9", 474.060, 219.000], ["M9", 474.060, 223.000], ["M9", 474.060, 227.000], ["M9", 474.060, 231.000], ["M9", 468.460, 219.000], ["M9", 468.460, 223.000], ["M9", 468.460, 227.000], ["M9", 468.460, 231.000],
+  ["M9", 479.660, 219.000], ["M9", 479.660, 223.000], ["M9", 479.660, 227.000], ["M9", 479.660, 231.000], ["M9", 474.060, 219.000], ["M9", 474.060, 223.000], ["M9", 474.060, 227.000], ["M9", 474.060, 231.000], ["M9", 468.460, 219.000], ["M9", 468.460, 223.000], ["M9", 468.460, 227.000], ["M9", 468.460, 231.000],
   ["M9", 31.660, 269.000], ["M9", 31.660, 273.000], ["M9", 31.660, 277.000], ["M9", 31.660, 281.000], ["M9", 26.060, 269.000], ["M9", 26.060, 273.000], ["M9", 26.060, 277.000], ["M9", 26.060, 281.000], ["M9", 20.460, 269.000], ["M9", 20.460, 273.000], ["M9", 20.460, 277.000], ["M9", 20.460, 281.000],
   ["M9", 82.060, 269.000], ["M9", 82.060, 273.000], ["M9", 82.060, 277.000], ["M9", 82.060, 281.000], ["M9", 76.460, 269.000], ["M9", 76.460, 273.000], ["M9", 76.460, 277.000], ["M9", 76.460, 281.000], ["M9", 70.860, 269.000], ["M9", 70.860, 273.000], ["M9", 70.860, 277.000], ["M9", 70.860, 281.000],
   ["M9", 132.460, 269.000], ["M9", 132.460, 273.000], ["M9", 132.460, 277.000], ["M9", 132.460, 281.000], ["M9", 126.860, 269.000], ["M9", 126.860, 273.000], ["M9", 126.860, 277.000], ["M9", 126.860, 281.000], ["M9", 121.260, 269.000], ["M9", 121.260, 273.000], ["M9", 121.260, 277.000], ["M9", 121.260, 281.000],
@@ -152,7 +152,7 @@ sources.VDD = [
   ["M9", 328.460, 269.000], ["M9", 328.460, 273.000], ["M9", 328.460, 277.000], ["M9", 328.460, 281.000], ["M9", 322.860, 269.000], ["M9", 322.860, 273.000], ["M9", 322.860, 277.000], ["M9", 322.860, 281.000], ["M9", 317.260, 269.000], ["M9", 317.260, 273.000], ["M9", 317.260, 277.000], ["M9", 317.260, 281.000],
   ["M9", 378.860, 269.000], ["M9", 378.860, 273.000], ["M9", 378.860, 277.000], ["M9", 378.860, 281.000], ["M9", 373.260, 269.000], ["M9", 373.260, 273.000], ["M9", 373.260, 277.000], ["M9", 373.260, 281.000], ["M9", 367.660, 269.000], ["M9", 367.660, 273.000], ["M9", 367.660, 277.000], ["M9", 367.660, 281.000],
   ["M9", 429.260, 269.000], ["M9", 429.260, 273.000], ["M9", 429.260, 277.000], ["M9", 429.260, 281.000], ["M9", 423.660, 269.000], ["M9", 423.660, 273.000], ["M9", 423.660, 277.000], ["M9", 423.660, 281.000], ["M9", 418.060, 269.000], ["M9", 418.060, 273.000], ["M9", 418.060, 277.000], ["M9", 418.060, 281.000],
-  ["M9", 474.060, 269.000], ["M9", 474.060, 273.000], ["M9", 474.060, 277.000], ["M9", 474.060, 281.000], ["M9", 468.460, 269.000], ["M9", 468.460, 273.000], ["M9", 468.460, 277.000], ["M9", 468.460, 281.000]
+  ["M9", 479.660, 269.000], ["M9", 479.660, 273.000], ["M9", 479.660, 277.000], ["M9", 479.660, 281.000], ["M9", 474.060, 269.000], ["M9", 474.060, 273.000], ["M9", 474.060, 277.000], ["M9", 474.060, 281.000], ["M9", 468.460, 269.000], ["M9", 468.460, 273.000], ["M9", 468.460, 277.000], ["M9", 468.460, 281.000]
 ]
 sources.VSS = [
   ["M9", 56.860, 44.000], ["M9", 56.860, 48.000], ["M9", 56.860, 52.000], ["M9", 56.860, 56.000], ["M9", 51.260, 44.000], ["M9", 51.260, 48.000], ["M9", 51.260, 52.000], ["M9", 51.260, 56.000], ["M9", 45.660, 44.000], ["M9", 45.660, 48.000], ["M9", 45.660, 52.000], ["M9", 45.660, 56.000],
