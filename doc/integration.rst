@@ -14,20 +14,22 @@ Lane partition
 
 The lane is hardened once, from ``designs/pgen_lane.json``, and placed eight times. It has
 no parameter, and its lane number arrives on ``lane_id``, which the top ties to a constant
-for each instance. Its outline is 54.054 by 162.27 um on the site and row grid, with the
-short edge south. It routes on M1 to M6, keeps its signal pins on M5 and presents its
-supply pins on M6 straps.
+for each instance. Its outline is 55.188 by 165.51 um around a core of 982 sites by 605 rows,
+with the short edge south. It routes on M1 to M6, keeps its signal pins on M5 and presents its
+supply pins on M6 straps. These sizes, and the top's below, are those of the routed layouts of
+the clean-checkout build of ``runs/closure_third_pass.rst`` (the sign-off reports of both
+levels and the top's routed DEF).
 
 The south edge carries the PHY pins, the TX group (``tx_data``, ``tx_fwd``) west of the RX
 group (``rx_data``, ``rx_clk``, ``rx_rst_n``), each clock pin in the middle of its group (see
 `PHY-edge pin order`_). All other pins are on the north edge and face the lane's program
 buffers. The receive domain sits in the southern third of the lane.
 
-The top places ``u_lane0`` to ``u_lane7`` in a row along its south edge, lane 0 west, all in
-the same orientation (R0), at a pitch of 58.752 um, so 4.698 um apart. A strip of rows 6.48 um
-high below them holds the buffers of the PHY ports, and each PHY port sits right under the
-lane pin that it reaches. Each lane's two program buffers stand directly north of it. The
-top routes to M7 and keeps M8 and M9 for power.
+The top, 492.048 by 311.04 um, places ``u_lane0`` to ``u_lane7`` in a row along its south
+edge, lane 0 west, all in the same orientation (R0), at a pitch of 60.048 um, so 4.86 um
+apart. A strip of rows 6.48 um high below them holds the buffers of the PHY ports, and each
+PHY port sits right under the lane pin that it reaches. Each lane's two program buffers stand
+directly north of it. The top routes to M7 and keeps M8 and M9 for power.
 
 The top's timing sees the lane through its abstract and Liberty views (see `Partition
 abstracts`_). A top built before the lane, as in the landing checks, is placed with a stand-in
@@ -70,15 +72,17 @@ clock runs at 10 ns from its own port.
 
 ``clk_core`` enters at the middle of the north edge and runs down a trunk of three buffers,
 placed by the flow, to the root of an H-tree in the strip between the lanes and the program
-buffers. Every lane pin sits behind the same wire and the same buffers, and the pins are
-reached within about 10 ps of each other. Each column branch beside a lane's tap carries only
-that column's two program buffers (column 0 and column 7 also take a fail log). The top's
-2,727 registers share one register branch from the H-tree's root, so that paths between
-columns see the skew of a single tree. Every branch is brought to the lanes' own registers,
-first on estimated wires when the tree is built (delay cells of about 34 ps each in front of
-the branch buffer) and again on extracted wires by the ECO stage after detailed routing, which
-also repairs hold at both corners. The lane's ``rx_clk`` tree is built inside the lane, with
-the RX port registers near its mean.
+buffers. Every lane pin sits behind the same wire and the same buffers, and the pins are reached
+within 7.0 ps (SS) and 4.7 ps (FF) of each other, 273.4 to 280.4 ps after the ``clk_core`` port
+at SS. These are late arrivals in a timing session of the routed top of the clean-checkout build
+of ``runs/closure_third_pass.rst`` with the lane's models. Each column branch beside a lane's
+tap carries only that column's two program buffers (column 0 and column 7 also take a fail log).
+The top's 2,993 registers share one register branch from the H-tree's root, so that paths
+between columns see the skew of a single tree. Every branch is brought to the lanes' own
+registers, first on estimated wires when the tree is built (delay cells of about 34 ps each in
+front of the branch buffer) and again on extracted wires by the ECO stage after detailed
+routing, which also repairs hold at both corners. The lane's ``rx_clk`` tree is built inside the
+lane, with the RX port registers near its mean.
 
 The chip's ``clk_core`` tree ends at the ``clk_core`` pin of each of the four engines, and the
 engine adds the insertion below, from that pin to its register clock pins (late arrivals). The
@@ -96,23 +100,28 @@ on ``clk_core``.
      - FF (ps)
      - count
    * - top registers
-     - 380.7 to 396.0
-     - 225.4 to 239.5
-     - 2,727
+     - 376.0 to 400.3
+     - 223.3 to 247.2
+     - 2,993
    * - SRAM clock pins
-     - 386.7 to 410.8
-     - 238.4 to 255.7
+     - 394.0 to 414.9
+     - 243.0 to 257.2
      - 18
    * - lane registers, all eight lanes
-     - 398.2 to 416.9
-     - 246.2 to 266.4
-     - 37,232
+     - 406.2 to 423.3
+     - 252.3 to 268.2
+     - 37,264
 
-The insertion limit is 0.595 ns and the skew limit across the lanes 100 ps. The receive
-clocks reach their registers 137.7 to 138.4 ps (SS) and 80.7 to 81.0 ps (FF) after the
-``rx_clkN`` pin, with 5.3 ps (SS) and 4.5 ps (FF) of skew in a lane. All figures come from the
-own clock report (``make clock_report``) on the flat timing sessions func-SS and func-FF of the
-layouts signed off in ``runs/signoff.csv``.
+The insertion limit is 0.595 ns and the skew limit across the lanes 100 ps. The registers of
+all eight lanes lie within 17.1 ps (SS) and 15.9 ps (FF) of each other. The receive clocks
+reach their registers 134.8 to 141.4 ps (SS) and 77.6 to 83.1 ps (FF) after the ``rx_clkN``
+pin, with at most 6.5 ps (SS) and 5.5 ps (FF) of skew in a lane. These figures come from the
+flat timing sessions func-SS and func-FF of the clean-checkout build of
+``runs/closure_third_pass.rst``, as the own clock report (``make clock_report``) reads them. The
+SRAMs' clock pin loads come from their typical model, so the SRAM rows are estimates at SS and
+FF. Inside the lane alone, the lane's sign-off report of that build puts the mean arrival at
+its port registers 145.2 ps (SS) and 84.3 ps (FF) after its own ``clk_core`` pin, and 125.2 ps
+and 73.6 ps after ``rx_clk``.
 
 
 Resets
@@ -144,9 +153,11 @@ Port budgets
 
 Budgets count from the mean arrival of the clock at the block's port registers. This is the
 sign-off command's convention, and it matters at the top, whose output flops sit on the
-balanced ``clk_core`` tree about 0.55 ns after the clock port. The chip must therefore time
-the paths to and from these ports against that mean arrival, not against the clock pin, with
-the PHY ports as the exception.
+balanced ``clk_core`` tree about 0.36 ns (SS) and 0.22 ns (FF) after the clock port (361.8 ps
+and 218.7 ps, the mean over its 331 port registers in the top's sign-off report of the
+clean-checkout build of ``runs/closure_third_pass.rst``). The chip must therefore time the
+paths to and from these ports against that mean arrival, not against the clock pin, with the
+PHY ports as the exception.
 
 .. list-table::
    :header-rows: 1
@@ -222,10 +233,10 @@ once for every lane on its own south edge. The lane flow places the lane's pins,
 flow puts each PHY port of the top at the x position of the lane pin that it reaches, so the
 two rows match pin for pin. A port of the top carries its lane's number, for example
 ``tx_data3[7]`` reaches ``tx_data[7]`` of ``u_lane3``. The lanes are all placed R0 at a pitch
-of 58.752 um, so every lane's row is the same, shifted by that pitch.
+of 60.048 um, so every lane's row is the same, shifted by that pitch.
 
 The lane flow builds the row from two groups of pins, each spread evenly over its half of the
-edge and snapped to the M5 tracks (0.576 or 0.624 um apart):
+edge and snapped to the M5 tracks (0.576 to 0.672 um apart):
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +261,7 @@ What the PHY needs to know about this order:
   leaves the lane close to the logic that drives it.
 * Each clock pin stands in the middle of its data bits, ``tx_fwd`` between ``tx_data[19]`` and
   ``tx_data[20]`` and ``rx_clk`` between ``rx_data[19]`` and ``rx_data[20]``. No data pin is
-  more than 12.5 um from its clock pin, and the PHY keeps its clock and data wires matched most
+  more than 12.8 um from its clock pin, and the PHY keeps its clock and data wires matched most
   easily by running its clock from the middle of the group too. ``rx_rst_n`` takes the west end
   of the RX group, so ``rx_clk`` has 21 pins west of it and 20 east.
 * Bit 0 is the westmost pin of its bus and the index rises to the east. Bit 0 is the first bit
@@ -282,7 +293,7 @@ asynchronous clear, have no scan twin and stay out of the chains.
    * - 0
      - the top's ``clk_core`` registers
      - ``clk_core``
-     - 2,723
+     - 2,989
    * - 1
      - the top's ``pclk`` registers
      - ``pclk``
@@ -290,31 +301,33 @@ asynchronous clear, have no scan twin and stay out of the chains.
    * - 2 + 2L
      - lane L's ``clk_core`` registers (L = 0 to 7)
      - ``clk_core``
-     - 4,637
+     - 4,641
    * - 3 + 2L
      - lane L's receive registers
      - ``rx_clkL``
-     - 2,187
+     - 2,371
 
 Every chain inverts, so a pattern shifted in comes out complemented after as many shifts as the
-chain is long. The longest chains take 4,637 shifts, which is 46.4 us at the shift period of
+chain is long. The longest chains take 4,641 shifts, which is 46.4 us at the shift period of
 10 ns that the scan shift mode times every clock at. The shift clocks enter at their own ports,
 so in test the chip must drive ``rx_clk0`` to ``rx_clk7`` with the shift clock as well, which
 the PHY normally drives from its CDRs. ``tx_fwdN`` runs during shift, because ``scan_en`` holds
 every lane's clock gate open. The lengths come from the own scan flush check (``make
-scan_flush``, ``scripts/scan_flush.py``), which traces every chain in the routed netlists of the
-layouts signed off in ``runs/signoff.csv`` and shifts 256 bits through each.
+scan_flush``, ``scripts/scan_flush.py``), which traced every chain in the routed netlists of the
+clean-checkout build of ``runs/closure_third_pass.rst`` and shifted 256 bits through each
+without error.
 
 
 Power and supply
 ----------------
 
 The engine has one supply, ``VDD`` with its return ``VSS``, and the figures below count for
-both rails. They come from the sign-off runs of both levels recorded in ``runs/signoff.csv``,
-on the sustained workload (test ``workload``), mode func, at the typical corner, with activity from a simulation without cell
-delays, so glitch power is left out. The top's run counts each lane with the power of the
-lane's own run. The SRAMs have a typical model only and their power is what that model states,
-so the SRAM share and the total are estimates.
+both rails. They come from the sign-off reports of both levels on the clean-checkout build of
+``runs/closure_third_pass.rst``, on the sustained workload (test ``workload``), mode func, at
+the typical corner, with activity from a simulation without cell delays, so glitch power is
+left out. The top's run counts each lane with the power of the lane's own run. The SRAMs have a
+typical model only and their power is what that model states, so the SRAM share and every
+figure that includes it are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -323,22 +336,22 @@ so the SRAM share and the total are estimates.
    * - part of one engine
      - power (mW)
      - source
-   * - the top's own cells (clock 2.71, registers 3.49, logic 2.55)
-     - 8.75
+   * - the top's own cells (clock 2.82, registers 3.83, logic 2.48)
+     - 9.13
      - top sign-off, check ``power``
-   * - eight lanes, 17.42 each
-     - 139.35
+   * - eight lanes, 18.05 each
+     - 144.41
      - lane sign-off, check ``power``
    * - 18 SRAMs (estimate)
      - 155.78
      - top sign-off, macro power less the lanes
    * - engine (estimate)
-     - 303.88
+     - 309.31
      - top sign-off, ``power_mw``
 
-At 0.70 V the engine draws 434 mA, and the four engines of the chip 1.22 W and 1.74 A. The
-lane's figure comes from its run at zero ppm offset and the top's from its mixed-offset run
-(recorded in ``runs/signoff.csv``).
+At 0.70 V the engine draws 442 mA, and the four engines of the chip 1.24 W and 1.77 A (all
+estimates). The lane's figure comes from its run at zero ppm offset and the top's from its
+mixed-offset run.
 
 The IR budget is 3% of the supply for each rail, split as 0.5% in the lane and 2.5% in the top
 (see the specification, section "Floorplan"). The sign-off runs find these static drops, each
@@ -351,19 +364,21 @@ with ideal supplies at its level's own feed points (the lane's M6 pins, the top'
    * - rail
      - lane (limit 0.5%)
      - top (limit 2.5%, estimate)
-     - sum (limit 3%)
+     - sum (limit 3%, estimate)
    * - ``VDD``
-     - 0.300% (2.1 mV)
-     - 1.325% (9.27 mV)
-     - 1.63%
+     - 0.297% (2.08 mV)
+     - 1.028% (7.2 mV)
+     - 1.33%
    * - ``VSS``
-     - 0.351% (2.46 mV)
-     - 1.494% (10.5 mV)
-     - 1.85%
+     - 0.284% (1.99 mV)
+     - 1.516% (10.6 mV)
+     - 1.80%
 
-The figures are those of check ``ir`` in the same runs, and the own check ``make ir_sum`` adds
-the two levels rail by rail from their reports. The top's drop rests on the SRAMs' estimated
-power, and its worst ``VSS`` point is the fail log SRAM in the north-west corner.
+The figures are those of check ``ir`` in the sign-off reports of both levels on the
+clean-checkout build of ``runs/closure_third_pass.rst``, and the sums are those of the own
+check's script (``scripts/ir_sum.py``, as ``make ir_sum`` runs it), which adds the two levels
+rail by rail from these reports. The top's drop rests on the SRAMs' estimated power, and its
+worst ``VSS`` point is the fail log SRAM in the north-west corner.
 
 The top's drop assumes the bump plan below, and the package must provide it. The bumps lie on
 a 50 um grid for each rail, the two rails staggered by 25 um in both directions, with 16 um
@@ -389,11 +404,14 @@ the engine's south-west corner, in its own orientation (R0):
 
 Each bump feeds every strap of its rail under its pad at four points (``flow/top/bumps.py``
 writes them from the routed DEF into the ``[power]`` sources of ``signoff/pgen_top.toml``). The
-sign-off run holds every bump at the nominal supply, so the package's own drop comes on top of
-the 3% and must be budgeted by the chip. At the typical corner the bumps carry 7.2 mA (``VDD``)
-and 8.0 mA (``VSS``) on average. Every bump of the plan must be present and connected, and an
-engine can only be placed where the chip's bump grid falls on these positions, at a multiple
-of 50 um in both directions and without mirroring.
+sources in the clean-checkout build of ``runs/closure_third_pass.rst`` were still written from
+the DEF of the earlier, 481.68 um wide top, so on the wider top the six ``VDD`` bumps at
+x = 475 um feed two of the three straps under their pads (648 ``VDD`` points, where the routed DEF
+now gives 672). The sign-off run holds every bump at the nominal supply, so the package's own
+drop comes on top of the 3% and must be budgeted by the chip. At the typical corner the bumps
+carry 7.4 mA (``VDD``) and 8.2 mA (``VSS``) on average (estimates). Every bump of the plan must
+be present and connected, and an engine can only be placed where the chip's bump grid falls on
+these positions, at a multiple of 50 um in both directions and without mirroring.
 
 
 What tester software does
@@ -487,14 +505,18 @@ the level's SDC in func mode without ``set_driving_cell``, on the level's extrac
 top's sessions read the lane's model of the same corner and the SRAMs' Liberty, which has a
 typical model only, so the top's slow and fast models are estimates wherever an arc passes an
 SRAM, and their first line says so. The top's abstract has its signal pins on M5 (south and
-north edges) and M4 (west edge), ``VDD`` and ``VSS`` as 85 M9 straps each, and blocks M1 to M9
-over the whole die.
+north edges) and M4 (west edge), ``VDD`` and ``VSS`` as M9 straps, and blocks M1 to M9 over the
+whole die. The routed DEF of the clean-checkout build of ``runs/closure_third_pass.rst`` holds
+87 M9 straps of each rail, and the abstract carries the DEF's straps. The hand-off itself was
+not run on that build.
 
 The kit's extraction rules hold a single model, and the flows extract one set of parasitics.
 The hand-off extracts it again in each corner's session, so the three SPEF files of a level
 hold the same wires. For the top they are identical to the flow's. For the lane every net
-keeps the same total capacitance, and a few hundred of the 1.28 million lines split a net's
-capacitance and resistance slightly differently from one extraction to the next.
+keeps the same total capacitance, and a few hundred lines split a net's capacitance and
+resistance slightly differently from one extraction to the next. This was seen on the lane of
+``runs/closure_second_pass.rst``, whose SPEF had 1.28 million lines, against 1.26 million in
+the clean-checkout build's.
 
 The SDC of each mode is the project's constraints as the timer holds them once read, with the
 mode set as the sign-off command sets it (``SIGNOFF_MODE``), clocks propagated, and each port
@@ -505,11 +527,13 @@ These reference registers change with the layout, so the SDC is written again wi
 Partition abstracts
 ~~~~~~~~~~~~~~~~~~~
 
-The lane's abstract (``pgen_lane.lef``) is a block of 54.054 by 162.27 um with 379 signal pins,
+The lane's abstract (``pgen_lane.lef``) is a block of 55.188 by 165.51 um with 379 signal pins,
 224 inputs and 155 outputs, all on M5: 83 on the south edge (see `PHY-edge pin order`_) and
-296 on the north edge. ``VDD`` and ``VSS`` are 30 M6 straps each, 0.288 um wide, across the
-lane at a pitch of 5.4 um. M1 to M6 are blocked over the whole outline, together with the
-threshold-voltage layers, so the top routes over the lane on M7 only.
+296 on the north edge. ``VDD`` has 30 and ``VSS`` 31 M6 straps, 0.288 um wide, across the lane
+at a pitch of 5.4 um for each rail. M1 to M6 are blocked over the whole outline, together with
+the threshold-voltage layers, so the top routes over the lane on M7 only. This section reads
+the abstract and timing models that ``make views`` wrote in the clean-checkout build of
+``runs/closure_third_pass.rst``.
 
 The lane's timing models hold one cell, ``pgen_lane``, in the libraries ``pgen_lane_slow`` (SS,
 0.63 V, 100 C), ``pgen_lane_typical`` (TT, 0.70 V, 25 C) and ``pgen_lane_fast`` (FF, 0.77 V,
@@ -543,15 +567,16 @@ The lane's timing models hold one cell, ``pgen_lane``, in the libraries ``pgen_l
 
 ``scan_en`` has no arc, because func mode holds it at 0, so the models time the functional
 mode only. ``prog_data[127:126]`` have no arc either, since the lane does not read them. At the
-smallest slew the lane's ``clk_core`` insertion reads 113.4 to 132.6 ps (SS) and 68.2 to
-86.0 ps (FF), and its internal paths set a minimum period of 865.5 ps (SS) and 456.4 ps (FF).
+smallest slew the lane's ``clk_core`` insertion reads 114.9 to 132.1 ps (SS) and 69.9 to
+84.7 ps (FF), and its internal paths set a minimum period of 892.6 ps (SS) and 456.4 ps (FF).
 
 To see how closely the models stand in for the lane, a few boundary paths were timed both ways
-on the layouts signed off in ``runs/signoff.csv``. The flat side is the own check ``make
-flat_timing`` (sessions func-SS and func-FF, with the lane's netlist and parasitics in every
-lane). The model side is a timing session of the routed top with the lane's slow or fast model
-in each lane, in func mode with the project's SDC. Both read the same top netlist and
-parasitics, and the lane's models are those of ``make views`` on the same lane layout.
+on the clean-checkout build of ``runs/closure_third_pass.rst``. The flat side is a timing
+session set up as the own check ``make flat_timing`` (func mode at SS and FF, with the lane's
+routed netlist and parasitics in every lane), which reports these paths. The model side is a
+timing session of the routed top with the lane's slow or fast model in each lane, in func mode
+with the project's SDC. Both read the same top netlist and parasitics, and the lane's models
+are those of ``make views`` on the same lane layout.
 
 .. list-table::
    :header-rows: 1
@@ -565,28 +590,28 @@ parasitics, and the lane's models are those of ``make views`` on the same lane l
      - FF model
    * - ``rx_data0[28]`` to ``u_lane0`` ``u_rx_align.port_q[28]`` (input to first register)
      - setup
-     - 96.0
-     - 96.5
-     - 221.3
-     - 221.7
+     - 91.9
+     - 92.4
+     - 221.5
+     - 222.0
    * - ``u_lane0`` ``u_tx_phy.tx_data[11]`` to ``tx_data0[11]`` (register to output)
      - setup
-     - 27.2
-     - 22.3
-     - 173.0
-     - 170.0
+     - 74.9
+     - 62.1
+     - 195.9
+     - 188.2
    * - ``u_lane0`` ``u_tx_phy.tx_data[14]`` to ``tx_data0[14]`` (register to output)
      - hold
-     - 99.9
-     - 95.5
-     - 18.7
-     - 16.0
+     - 99.5
+     - 87.0
+     - 23.0
+     - 15.5
 
-Data arrivals agree within 1 ps. For example, the top's first cell behind ``tx_data[11]``
-switches at 702.9 ps in flat timing and at 703.9 ps on the model (SS). The receive input's
-setup check on the model is 0.4 to 0.5 ps optimistic. The transmit paths come out 2.7 to 4.9 ps
+Data arrivals agree within 1.5 ps. For example, the top's first cell behind ``tx_data[11]``
+switches at 712.4 ps in flat timing and at 713.8 ps on the model (SS). The receive input's
+setup check on the model is 0.5 ps optimistic. The transmit paths come out 7.5 to 12.8 ps
 pessimistic on the model, almost all of it from clock reconvergence pessimism. In flat timing
-``clk_core`` and ``tx_fwd`` share their path down into the lane, and 38.8 ps (SS) and 24.5 ps
+``clk_core`` and ``tx_fwd`` share their path down into the lane, and 46.9 ps (SS) and 29.3 ps
 (FF) of pessimism are given back for it. On the model they part at the lane's ``clk_core`` pin,
-and only 34.5 ps and 21.9 ps come back. The lane's constraints already keep 18 ps more than the
+and only 34.9 ps and 22.1 ps come back. The lane's constraints already keep 18 ps more than the
 top's budget on ``tx_data`` for such differences.

@@ -24,45 +24,46 @@ input ``lane_id[2:0]``. The one sizing constant is ``EB_DEPTH`` in ``rtl/pgen_pk
 elastic buffer depth in lane words. It must be even and between 12 and 24, and it is 16.
 
 The top was planned at 15,000 cells of its own and the lane at 26,000. Synthesis gives the
-top 10,866 and the lane 28,009 at ``EB_DEPTH`` = 16. Every planned unit is there with its
-whole job, so the top's estimate was simply high. The lane is 8% over, partly because its
-expect queue holds 16 words where 8 were planned (see Expect queue below). Cells by unit,
-from the synthesized netlists, with each gate counted with the registers or memory that it
-feeds:
+top 11,206 and the lane 26,443 at ``EB_DEPTH`` = 16. Every planned unit is there with its
+whole job, so the top's estimate was simply high. The lane's expect queue holds 16 words
+where 8 were planned (see Expect queue below). Cells by unit, from the synthesized netlists
+of the signed-off build, with each gate counted with the registers or memory that it feeds:
 
 ============== ========= ========
 top unit       instances cells
 ============== ========= ========
-``prog_bank``  8         4,706
-``fail_log``   1         2,446
-``regs``       1         1,824
-``fill``       1         1,352
-``apb_slave``  1         306
-``bond``       1         178
-``start``      1         28
-other                    26
-total                    10,866
+``prog_bank``  8         4,704
+``fail_log``   1         2,392
+``regs``       1         2,221
+``fill``       1         1,351
+``apb_slave``  1         310
+``bond``       1         173
+``start``      1         27
+other                    28
+total                    11,206
 ============== ========= ========
 
 ============== ========
 lane unit      cells
 ============== ========
-``cmp``        8,171
-``rx_dec``     5,693
-``eb``         3,842
-``tx_enc``     3,585
-``seq``        2,932
-``regs``       1,852
-``rx_align``   914
-``deskew``     874
-``tx_phy``     123
-other          23
-total          28,009
+``cmp``        6,764
+``rx_dec``     5,656
+``eb``         3,857
+``tx_enc``     3,561
+``seq``        2,920
+``regs``       1,856
+``rx_align``   908
+``deskew``     774
+``tx_phy``     122
+other          25
+total          26,443
 ============== ========
 
-Each word of elastic buffer depth costs about 200 cells. The lane's synthesis works to its
-timing, so a unit whose source has not changed can still move by a few percent from run to
-run (``cmp`` was 6,735 cells at a depth of 12).
+Each word of elastic buffer depth costs about 200 cells, and the register file's copies of
+the cfg bus for every lane about 400. The lane's synthesis works to its timing, so a unit
+whose source has not changed can still move by several percent from run to run (``cmp``
+came to 8,171 cells in an earlier synthesis at the same depth with other reset levels, and
+the lane to 28,009).
 
 Clocks and modes
 ----------------
@@ -678,7 +679,8 @@ Lane outline
    scan, the clock tree and repair add 8 to 24%, so routed cells take about 0.16 um2. At 58%
    utilization that is 26,000 x 0.16 / 0.58 = 7,170 um2, which at 1:3 is 49 by 147 um (48.978
    by 146.88 um on the site and row grid). With the 16-word elastic buffer the lane
-   synthesizes to 28,009 cells, and a routed pass held 5,057 um2 of cells and taps. At 58.4%
+   synthesized to 28,009 cells in a first pass, and that routed lane held 5,057 um2 of cells
+   and taps. At 58.4%
    that needs 8,660 um2 of core, and 1:3 on the die gives the outline that is built: a core
    of 53.028 by 163.35 um (982 sites by 605 rows) inside a die of 55.188 by 165.51 um, or
    9,134 um2. The die must stay within 9,200 um2, which leaves room for about 1% more cells
