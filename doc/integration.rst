@@ -507,8 +507,9 @@ typical model only, so the top's slow and fast models are estimates wherever an 
 SRAM, and their first line says so. The top's abstract has its signal pins on M5 (south and
 north edges) and M4 (west edge), ``VDD`` and ``VSS`` as M9 straps, and blocks M1 to M9 over the
 whole die. The routed DEF of the clean-checkout build of ``runs/closure_third_pass.rst`` holds
-87 M9 straps of each rail, and the abstract carries the DEF's straps. The hand-off itself was
-not run on that build.
+87 M9 straps of each rail, and the abstract carries the DEF's straps. ``make handoff`` ran on
+that build after its release runs and wrote every view listed above (about two minutes at
+eight threads).
 
 The kit's extraction rules hold a single model, and the flows extract one set of parasitics.
 The hand-off extracts it again in each corner's session, so the three SPEF files of a level

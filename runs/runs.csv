@@ -36,3 +36,16 @@ top,closure_second_pass,signoff,36.9,0,8.6,,,,2026-12-20 9642167 --only slack af
 top,closure_second_pass,final,12.4,0,13.4,,,,2026-12-20 a6e5ca9 after the routed ECO (clock balance and hold) and the 5.6 um mesh
 top,closure_second_pass,signoff,19.6,0,12.7,,,3887,2026-12-20 299f864 size to ir with --record; ir 1.33% VDD and 1.49% VSS
 both,closure_second_pass,signoff,19.6,0,12.7,0,0,3887,2026-12-20 299f864 clean-checkout make signoff: SIGNOFF PASS on pgen_lane and pgen_top; own checks pass
+lane,closure_third_pass,final,27.1,0,8.2,,,5062,2026-12-20 explore 16-word buffer on the 982 x 605 outline (flow timing)
+top,closure_third_pass,final,-84.4,-836,10.9,,,,2026-12-20 explore new lane outline with the second pass's scripts: cfg bus to lane 7 and the read select
+top,closure_third_pass,final,-105.6,,10.9,,,,2026-12-20 explore H-tree on wide M6 and M7 (not kept)
+top,closure_third_pass,final,-114.0,-1082,10.9,,,,2026-12-20 explore H-tree at twice the spacing on M6 and M7 (not kept)
+top,closure_third_pass,final,-116.2,-2105,13.5,,,,2026-12-20 explore wide rule for late nets (not kept)
+top,closure_third_pass,final,39.8,0,14.0,,,,2026-12-20 explore per-lane cfg copies and balance rounding
+lane,closure_third_pass,final,35.7,0,13.5,,,5032,2026-12-20 20e5604 clean build
+top,closure_third_pass,final,-4.3,-4.3,14.8,,,,2026-12-20 20e5604 clean build: enable into lane 7's cfg copy
+top,closure_third_pass,final,38.6,0,13.3,,,,2026-12-20 850fd4b clean build: cfg copies without enable
+lane,closure_third_pass,signoff,38.5,0,2.4,0,0,4979,2026-12-20 6f94366 clean-checkout make signoff with --record: SIGNOFF PASS
+top,closure_third_pass,signoff,39.2,0,13.5,0,0,4031,2026-12-20 6f94366 clean-checkout make signoff with --record: SIGNOFF PASS; own checks pass
+lane,closure_third_pass,release,38.5,0,2.4,0,0,4979,2026-12-20 6f94366 signoff run --release: SIGNOFF PASS (faults 2 of 2)
+top,closure_third_pass,release,39.2,0,13.5,0,0,4031,2026-12-20 9c03871 signoff run --release: SIGNOFF PASS (faults 2 of 2); IR 1.03%/1.52% at the new feed points

@@ -15,43 +15,49 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the
 plan in `doc/design_review.rst`.
 
-## Status
+## Release 1.0
 
-Both levels were built from a clean checkout to GDS, and the sign-off command gives SIGNOFF
-PASS on each: the lane on its own, then the top with the lane's views, GDS and report
-(`runs/closure_second_pass.rst`). The project's own checks pass on the same build: scan
-flush, four-state reset, flat timing across the hierarchy, clock and Gray-bus reports, SLVT
-share, lane outline and the IR sum of both levels. That meets the specification's definition
-of sign-off. Open beside it, in `signoff/pending` and under Known weaknesses below: at
--5,300 ppm the elastic buffer can still run empty in front of a 128b/130b marker at a few
-bench seeds (4 of 240), which no committed run shows, and each level leaves one mutant alive.
+Release 1.0 is the build of commit `9c03871`, made from a clean checkout, on which
+`signoff run --release` passes at both levels. Later commits add only its records and
+documents.
 
-RTL freeze was declared with the lane at 4,814 um2 of routed cells. The one RTL change since
-then, the elastic buffer's add after a marker (review row S5), came from a failing seed sweep
-of the lane bench. The routed lane now holds 4,809 um2 of cells on an outline of 54.054 x
-162.27 um set from that area at 58%.
+Both levels were built from a clean checkout to GDS, with the 16-word elastic buffer, and
+the sign-off command gives SIGNOFF PASS on each: the lane on its own, then the top with the
+lane's views, GDS and report. The project's own checks pass on the same build: scan flush,
+four-state reset, flat timing across the hierarchy, clock and Gray-bus reports at both
+corners, SLVT share, lane outline and channels, the IR sum of both levels, and the transmit
+latency on the routed netlists. `runs/closure_third_pass.rst` records the run, and
+`doc/integration.rst` describes the views that `make handoff` builds for the chip.
+
+Closed in this release: the elastic buffer at its planned 16 words with a margin of at least
+one word in every case of the specification's derivation, seed sweeps of both benches with
+no failure (`runs/seed_sweep.rst`), flat timing with every routed net annotated, the top
+placed again around the larger lane, and the hand-off views and integration notes. Open:
+see Known weaknesses below.
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| lane cells (planned) | 26,000 | 25,591 synthesized, `EB_DEPTH` = 12 | lane sign-off |
-| top's own cells (planned) | 15,000 | 10,866 synthesized | top sign-off |
-| lane setup and hold, routed, every mode and corner | >= 0 | +40.2 ps, +3.1 ps | lane sign-off, `runs/signoff.csv` |
-| top setup and hold, routed, through the lane's views | >= 0 | +19.6 ps, +12.7 ps | top sign-off, `runs/signoff.csv` |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | setup +10.1 ps (func SS), hold +13.4 ps (FF) | own checks |
-| `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane bench `test=workload,ppm=0`, top bench `test=workload,ppm=mixed` |
-| `tx_latency_cycles` | <= 9 | 6 | top bench workload |
-| `tx_latency_spread_cycles` | 0 | 0 | top bench workload |
-| `clk_core` insertion, skew across lanes | 595 ps, 100 ps | 416.9 ps, 18.7 ps (SS) | own checks |
-| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 138.4 ps, 5.3 ps (SS) | own checks |
-| Gray pointer buses, datapath and spread | 470 ps, 120 ps | 164.0 ps, 21.8 ps (SS) | `runs/gray_skew.rst` |
+| lane cells (planned) | 26,000 | 26,443 synthesized at `EB_DEPTH` = 16 | lane sign-off |
+| top's own cells (planned) | 15,000 | 11,206 synthesized, every planned unit at full size | top sign-off |
+| lane die area | at most 9,200 um2 | 9,134 um2 (55.188 x 165.51 um) | lane sign-off |
+| lane setup and hold, routed, every mode and corner | >= 0 | +38.5 ps, +2.4 ps | lane sign-off and release |
+| top setup and hold, routed, through the lane's views | >= 0 | +39.2 ps (`tx_data2[21]` output), +57.8 ps register to register; hold +13.5 ps | top release |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | setup +13.5 ps (func SS), hold +13.5 ps (FF) | own checks |
+| elastic buffer margin in words (24-byte SKP block, marker gap, above HIGH) | >= 1 each | 2, 2, 1 by derivation; seen fill 3 to 11 over 6,040 sweep runs | specification, `runs/seed_sweep.rst` |
+| `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane and top sign-off |
+| `tx_latency_cycles`, spread over the lanes | <= 9, 0 | 6, 0 (top bench and the routed netlists) | top sign-off, own checks |
+| `clk_core` insertion, skew across lanes | 595 ps, 100 ps | 423.3 ps, 17.1 ps (SS) | own checks |
+| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 141.4 ps, 6.5 ps (SS) | own checks |
+| Gray pointer buses, datapath and spread | 470 ps, 120 ps | 168.5 ps, 10.4 ps (SS) | `runs/gray_skew.rst` |
 | SLVT share, each level | 32% | 0% | own checks |
-| lane outline and utilization of routed cells | 1:3, 58% | 1:3.002, 58.5% | own checks |
-| channels between lanes | 10 um | 4.698 um | own checks |
-| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.30%, 0.35%; top 1.33%, 1.49%; sum 1.63%, 1.84% (VDD, VSS) | both sign-off runs, own checks |
-| DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | both sign-off runs |
-| mutants, coverage, gate-level runs | the command's bars | pass at both levels, one mutant alive at each | both sign-off runs |
+| lane outline and utilization of routed cells | 1:3, 58% | 1:2.999, 58.1% | own checks |
+| channels between lanes | 10 um | 4.860 um | own checks |
+| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.30%, 0.28%; top 1.03%, 1.52%; sum 1.33%, 1.80% (VDD, VSS) | both releases, own checks |
+| DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | both releases |
+| mutants, coverage, gate-level runs | the command's bars | pass at both levels; 29 of 30 and 19 of 20 caught at each | both releases |
 
-"Sign-off" and "own checks" name the clean-checkout run of `runs/closure_second_pass.rst`.
+"Sign-off", "release" and "own checks" name the clean-checkout runs of
+`runs/closure_third_pass.rst`.
 
 ## Building and testing
 
@@ -59,13 +65,17 @@ of the lane bench. The routed lane now holds 4,809 um2 of cells on an outline of
     make           # lane: synthesis to GDS, abstract views, pictures, floorplan check
     make top_gds   # top: synthesis to GDS with the lane's views and GDS, and the routed ECO
     make signoff   # both levels from a clean checkout, the sign-off command, then own checks
+    make signoff SIGNOFF_FLAGS=--record     # the same, writing runs/signoff.csv
     make own_checks
+    make handoff   # the chip's views of both levels into build/handoff
+    make pin_order # doc/pin_order.rst from the routed DEFs
+    make sweep     # every bench test over 240 (lane) or 40 (top) seeds, outside CI
 
 `make ci` runs the sign-off command's lock, design, bench, mutant and coverage checks on
 both levels, the lane flow through global placement with its stop
 checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), equivalence of the synthesized lane with its RTL, the early
-constraint checks of both levels and both floorplan checks. It took about fifteen minutes
+constraint checks of both levels and both floorplan checks. It took about CI_MINUTES minutes
 from a clean clone. The build writes into `build/`, which may be a link to a cache folder.
 
 The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
@@ -74,21 +84,28 @@ repairs hold at both corners, routing only the nets that changed.
 
 ## Known weaknesses
 
-- At -5,300 ppm in 128b/130b the elastic buffer can run empty in front of a marker when its
-  fill rests at LOW after a SKP block (lane bench `test=prbs130,ppm=-5300` at seeds 22, 47,
-  93 and 179 of 240). No committed run shows it, and it stands in `signoff/pending`.
-- The lane bench's `phases` and `long130` runs fail at a few seeds (3 of 200 and 5 of 200)
-  with "no start put the marker at the deskew head in time for the release", the same seeds
-  before and after the elastic buffer change. The bench's block-phase targeting, not the
-  RTL, is the likely cause, and it is not mended.
-- One lane mutant survives (`rtl/rx_repack.sv:146`, bit 1 of the 3-bit `total` stuck at 0 in
-  `total >= 3'd4`). That comparison reads only bit 2, so the mutant is equivalent and no test
-  can catch it; the sign-off command did not prove it so.
-- One top mutant survives (`rtl/apb_slave.sv:95`, bit 2 of `down_count` inverted), which
-  changes how long a waiting APB access holds on while the core is in reset. The top bench
-  does not catch it, and a test for it is still owed.
+- The top bench's `skew` and `fail` tests keep fixed clock phases at every seed, so the seed
+  sweep repeats one run of each. Their checks assume what only the lanes' insides could show,
+  which a bench may not read: that the markers reach the deskew FIFOs exactly as far apart
+  as the far-end delays set, and that every lane's first fail record reaches its FIFO in the
+  same cycle. With phases drawn from the seed, `skew` with 8 words failed at 3 of 40 seeds and
+  `fail` at 2 of 40, both at -5,300 ppm, from those assumptions and not from the RTL. Forms
+  of both tests that judge only what the ports show are owed.
+- Mutants that survive the sign-off command's draw, within its bars:
+  `rtl/rx_repack.sv:146` (bit 1 of `total` stuck at 0 in `total >= 3'd4`, which reads only
+  bit 2, so it is equivalent); `rtl/apb_slave.sv:95` (bit 2 of `down_count` inverted at the
+  register's output: from every load the count then reads 4, 1, 6, 3, 0, 5, 2, 7 and reaches
+  7 on the same eighth cycle, so it is equivalent too; the new `reset_core` check catches the
+  same bit inverted at its input); `rtl/sync_bit.sv:13` in the register file's request
+  synchronizer without its reset (the register file's flush waits out the synchronizer, so
+  we expect it to be equivalent, which is not proved); and `rtl/rx_align.sv:106` (bit 1 of
+  `comma_count` inverted at its output, which locks after one comma instead of three when
+  the first comma after reset comes at phase 0). A test for the last one is owed.
+- The lane bench's model expects an expect-queue underrun at the end of every run, so an
+  underrun in the middle of a run shows only in the counters and fail records, not in the
+  bench's STATUS comparison.
 - The top's IR figures use bumps at a 50 um pitch for each rail, which is this project's
-  assumption for the package, not a given.
+  assumption for the package (see `doc/integration.rst`), not a given.
 
 ## Tools
 
