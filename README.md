@@ -31,7 +31,7 @@ latency on the routed netlists. `runs/closure_third_pass.rst` records the run, a
 
 Closed in this release: the elastic buffer at its planned 16 words with a margin of at least
 one word in every case of the specification's derivation, seed sweeps of both benches with
-no failure (`runs/seed_sweep.rst`), flat timing with every routed net annotated, the top
+no failure (`runs/seed_sweep.rst`, where two top tests keep fixed phases), flat timing with every routed net annotated, the top
 placed again around the larger lane, and the hand-off views and integration notes. Open:
 see Known weaknesses below.
 
