@@ -75,7 +75,7 @@ see Known weaknesses below.
 both levels, the lane flow through global placement with its stop
 checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), equivalence of the synthesized lane with its RTL, the early
-constraint checks of both levels and both floorplan checks. It took about CI_MINUTES minutes
+constraint checks of both levels and both floorplan checks. It took about seventeen minutes
 from a clean clone. The build writes into `build/`, which may be a link to a cache folder.
 
 The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
