@@ -34,6 +34,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True, help="working folder, emptied first")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--top2", help="the candidate's top, where it differs")
     parser.add_argument("--netlist", required=True, help="the netlist to prove")
     golden = parser.add_mutually_exclusive_group(required=True)
     golden.add_argument("--reference", help="RTL reference of the synthesis step; its .boxes and stages/ lie beside it")
@@ -44,6 +45,8 @@ def main():
     parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--drop-ports", nargs="*", default=[])
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--from-reset", action="store_true",
+                        help="against a netlist: free registers, compared after --reset, unreset ones starting alike")
     args = parser.parse_args()
 
     folder = Path(args.folder)
@@ -53,7 +56,7 @@ def main():
     (folder / "in" / "net.v").write_text(netlist)
 
     libraries = ", ".join(f"'{lib}'" for lib in os.environ["LIB_FILES"].split())
-    job = [f"verilog_design1_top: '{args.top}'", f"verilog_design2_top: '{args.top}'", f"liberty_files: [{libraries}]"]
+    job = [f"verilog_design1_top: '{args.top}'", f"verilog_design2_top: '{args.top2 or args.top}'", f"liberty_files: [{libraries}]"]
     if args.reference:
         reference = Path(args.reference)
         shutil.copy(reference, folder / "in" / "ref.v")
@@ -74,7 +77,18 @@ def main():
     else:
         golden_netlist = drop_ports(Path(args.golden).read_text(), args.drop_ports)
         (folder / "in" / "golden.v").write_text(golden_netlist)
-        job += ["input_paths:", "  - ['in/golden.v']", "  - ['in/net.v']", "mode: strict"]
+        job += ["input_paths:", "  - ['in/golden.v']", "  - ['in/net.v']"]
+        if args.from_reset:
+            job += [
+                "mode: reset",
+                "registers: free",
+                f"reset: {{{pairs(args.reset)}}}",
+                f"reset_cycles: {args.reset_cycles}",
+                "unset_registers: coupled",
+                "golden_x: free",
+            ]
+        else:
+            job.append("mode: strict")
     job += [
         f"clock: [{', '.join(args.clocks)}]",
         # Several clocks: pulses and crossings are left to the crossing check of sign-off
