@@ -45,6 +45,7 @@ include flow/checks.mk
 include flow/sweep.mk
 include flow/release_checks.mk
 include flow/handoff.mk
+include flow/mutant_equivalence.mk
 
 # Lane partition
 LANE := build/lane

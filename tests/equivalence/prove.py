@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Sequential equivalence of two modules from a start of zeros, by a miter and PDR."""
+
+import argparse
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+MITER = """read_slang {sources} --top {golden}
+proc
+rename {golden} golden_top
+design -stash golden
+read_slang {candidate_sources} --top {candidate}
+proc
+rename {candidate} candidate_top
+design -stash candidate
+design -copy-from golden -as golden_top golden_top
+design -copy-from candidate -as candidate_top candidate_top
+miter -equiv -flatten -make_assert golden_top candidate_top miter
+hierarchy -top miter
+async2sync
+setundef -undriven -anyseq
+setundef -init -zero
+opt_clean
+write_rtlil miter.il
+"""
+
+JOB = """[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_rtlil miter.il
+prep -top miter
+
+[files]
+miter.il
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--folder", required=True, help="working folder, emptied first")
+    parser.add_argument("--golden", required=True, help="golden module")
+    parser.add_argument("--candidate", required=True, help="candidate module, with the golden's ports")
+    parser.add_argument("--sources", nargs="+", required=True, help="sources of the golden")
+    parser.add_argument("--replace", nargs="*", default=[],
+                        help="OLD=NEW: the candidate reads NEW in place of OLD")
+    parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+
+    folder = Path(args.folder)
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    swaps = dict(item.split("=", 1) for item in args.replace)
+    missing = [old for old in swaps if old not in args.sources]
+    if missing:
+        sys.exit(f"not among the sources: {' '.join(missing)}")
+    candidate_sources = [swaps.get(name, name) for name in args.sources]
+    root = Path.cwd()
+    script = MITER.format(sources=" ".join(str(root / name) for name in args.sources),
+                          candidate_sources=" ".join(str(root / name) for name in candidate_sources),
+                          golden=args.golden, candidate=args.candidate)
+    (folder / "miter.ys").write_text(script)
+    (folder / "proof.sby").write_text(JOB)
+
+    with open(folder / "miter.log", "w") as log:
+        built = subprocess.run(["yosys", "-q", "-s", "miter.ys"], cwd=folder, stdout=log, stderr=subprocess.STDOUT)
+    if built.returncode != 0 or not (folder / "miter.il").exists():
+        sys.exit(f"FAIL miter of {args.golden} and {args.candidate} not built, see {folder}/miter.log")
+
+    try:
+        with open(folder / "proof.log", "w") as log:
+            proof = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, stdout=log,
+                                   stderr=subprocess.STDOUT, timeout=args.timeout)
+        status = proof.returncode
+    except subprocess.TimeoutExpired:
+        sys.exit(f"FAIL proof of {args.golden} against {args.candidate}: no answer in {args.timeout} s")
+    text = (folder / "proof.log").read_text()
+    if "DONE (PASS" in text and status == 0:
+        verdict = "pass"
+    elif "DONE (FAIL" in text:
+        verdict = "fail"
+    else:
+        sys.exit(f"FAIL proof of {args.golden} against {args.candidate} ended without a verdict, see {folder}/proof.log")
+    words = {"pass": "equivalent", "fail": "not equivalent (counterexample in proof/engine_0/trace.vcd)"}
+    print(f"{args.golden} against {args.candidate}: {words[verdict]}, as expected" if verdict == args.expect
+          else f"FAIL {args.golden} against {args.candidate}: {words[verdict]}, expected {args.expect}")
+    return 0 if verdict == args.expect else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

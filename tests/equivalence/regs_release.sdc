@@ -1,0 +1,2 @@
+# Register file proof: one clock (ps)
+create_clock -name clk -period 941 [get_ports clk]
