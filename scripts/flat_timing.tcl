@@ -94,10 +94,91 @@ dict for {class count} $classes {
   puts "unannotated $class $count"
 }
 
-# Constraints as the sign-off modes read them, behind a built tree
+# Constraints as the sign-off modes read them, behind a built tree, with the top's port budgets
+# counted from the top's own registers (flat_port_reference.tcl)
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set ::flat_lanes $lanes
+set reader [open $::env(FLAT_SDC)]
+set constraints [read $reader]
+close $reader
+set helper "source /opt/signoff/sdc.tcl"
+if {[llength [lsearch -all -exact [split $constraints "\n"] $helper]] != 1} {
+  error "$::env(FLAT_SDC) does not source the arrival helper on one line of its own"
+}
+set writer [open $out/flat.sdc w]
+puts $writer [string map [list $helper "$helper\nsource [file normalize scripts/flat_port_reference.tcl]"] $constraints]
+close $writer
+read_sdc $out/flat.sdc
 set_propagated_clock [all_clocks]
+
+# Clock, early and late arrival of the rising edge at a clock pin
+proc rise_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock early late]} {
+      return [list $clock $early $late]
+    }
+  }
+  return {}
+}
+
+# Port references of the clocks with budgets: the register nearest the mean arrival over the
+# top's own registers, which the budgets use, and over every register of the flat top
+proc nearest_to_mean {pins} {
+  set mean [::clock_arrival::mean $pins]
+  set best {}
+  dict for {pin time} $pins {
+    set gap [expr {abs($time - $mean)}]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $pin $time]
+    }
+  }
+  return [list $mean {*}[lrange $best 1 2]]
+}
+
+set references [open $out/port_references.tsv w]
+puts $references "clock\treference\tregisters\tmean_ps\tpin\tearly_ps\tlate_ps"
+set shift [dict create]
+foreach clock {clk_core pclk} {
+  set arrivals {}
+  foreach {reference sinks} [list own [::clock_arrival::sinks $clock] all [::clock_arrival::sinks_of_all $clock]] {
+    if {[dict size $sinks] != 1} {
+      error "port reference of $clock: expected one corner, found [dict keys $sinks]"
+    }
+    set pins [lindex $sinks 1]
+    lassign [nearest_to_mean $pins] mean pin
+    lassign [rise_arrival $pin] - early late
+    dict set arrivals $reference [list $early $late]
+    puts $references [join [list $clock $reference [dict size $pins] [format %.1f $mean] [get_full_name $pin] $early $late] "\t"]
+  }
+  foreach {side index} {min 0 max 1} {
+    dict set shift $clock $side [expr {[lindex [dict get $arrivals all] $index] - [lindex [dict get $arrivals own] $index]}]
+  }
+}
+close $references
+
+# Worst paths from and to the ports with those budgets, with the slack under each reference. A
+# later reference delays an input's arrival and an output's required time alike.
+set port_paths [open $out/port_paths.tsv w]
+puts $port_paths "check\tdirection\tstartpoint\tendpoint\tclock\tslack_own_ps\tslack_all_ps"
+foreach {check side} {setup max hold min} {
+  foreach {direction ends} [list input [list -from [all_inputs]] output [list -to [all_outputs]]] {
+    foreach path [find_timing_paths {*}$ends -path_delay $side -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+      set clock_of [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]
+      set clock [get_property $path $clock_of]
+      if {$clock eq ""} continue
+      set clock [get_name $clock]
+      if {![dict exists $shift $clock]} continue
+      set slack [get_property $path slack]
+      set moved [dict get $shift $clock $side]
+      set sign [expr {($direction eq "input") == ($side eq "max") ? -1 : 1}]
+      puts $port_paths [join [list $check $direction [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]] $clock [format %.1f $slack] \
+        [format %.1f [expr {$slack + $sign * $moved}]]] "\t"]
+    }
+  }
+}
+close $port_paths
 
 # Slack
 set results [open $out/results.txt w]
@@ -134,16 +215,6 @@ if {$mode ne "func"} {
   exit
 }
 
-# Clock, early and late arrival of the rising edge at a clock pin
-proc rise_arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 3 $pin}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> clock early late]} {
-      return [list $clock $early $late]
-    }
-  }
-  return {}
-}
 
 # Clock arrival at every register and SRAM clock pin
 set clock_pins [all_registers -clock_pins -edge_triggered]

@@ -32,6 +32,29 @@ def read_results(folder):
     return figures
 
 
+def read_port_paths(folder):
+    """Port references and the worst port paths under each, as the session wrote them."""
+    tables = {}
+    for name in ("port_references", "port_paths"):
+        with open(os.path.join(folder, name + ".tsv")) as reader:
+            header = reader.readline().rstrip("\n").split("\t")
+            tables[name] = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in reader if line.strip()]
+    references = {(row["clock"], row["reference"]): row for row in tables["port_references"]}
+    for clock in ("clk_core", "pclk"):
+        for reference in ("own", "all"):
+            if (clock, reference) not in references:
+                raise ValueError("port_references.tsv has no %s reference of %s" % (reference, clock))
+    worst = {}
+    for row in tables["port_paths"]:
+        key = row["check"]
+        if key not in worst or float(row["slack_own_ps"]) < float(worst[key]["slack_own_ps"]):
+            worst[key] = row
+    for check in ("setup", "hold"):
+        if check not in worst:
+            raise ValueError("port_paths.tsv lists no %s path from or to a budgeted port" % check)
+    return references, worst
+
+
 def read_drivers(folder, figures):
     """Drivers without parasitics as the session classed them."""
     with open(os.path.join(folder, "unannotated.tsv")) as reader:
@@ -117,16 +140,19 @@ def main():
 
     failed = False
     sessions = []
+    ports = []
     print("%-11s %-6s %12s %12s %12s %12s" % ("mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS"))
     for mode, corner, folder in arguments.session:
         try:
             figures = read_results(folder)
             drivers = read_drivers(folder, figures)
+            references, worst = read_port_paths(folder)
         except (OSError, ValueError) as error:
             print("FAIL flat_timing %s %s: %s" % (mode, corner, error))
             failed = True
             continue
         sessions.append(drivers)
+        ports.append((mode, corner, references, worst))
         classes = collections.Counter(driver["class"] for driver in drivers)
         print("%-11s %-6s %9.2f ps %9.2f ps %9.2f ps %9.2f ps   %d drivers without parasitics: %s" % (
             mode, corner, figures["setup_wns_ps"], figures.get("setup_tns_ps", float("nan")),
@@ -143,6 +169,20 @@ def main():
                 print("FAIL flat_timing %s %s: %s has no parasitics (%s, %s loads, net %s)" % (
                     mode, corner, driver["driver"], FAILING.get(driver["class"], driver["class"]),
                     driver["loads"], driver["net"]))
+
+    # Port budgets count from the mean clk_core and pclk arrival at the top's own registers; the
+    # slack against the mean over every register of the flat top is shown beside it
+    print()
+    print("Worst port paths: slack with the top's own registers as the reference (with every register's)")
+    for mode, corner, references, worst in ports:
+        own = references[("clk_core", "own")]
+        every = references[("clk_core", "all")]
+        print("%-11s %-6s clk_core reference %s of %s own registers (%s of %s)" % (
+            mode, corner, own["pin"], own["registers"], every["pin"], every["registers"]))
+        for check in ("setup", "hold"):
+            row = worst[check]
+            print("%-11s %-6s %-5s %s -> %s: %s ps (%s ps)" % (
+                mode, corner, check, row["startpoint"], row["endpoint"], row["slack_own_ps"], row["slack_all_ps"]))
 
     # The layout must agree that the rest have no wire
     try:
