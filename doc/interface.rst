@@ -769,10 +769,11 @@ Where requests meet
        counters in the clear cycle is in neither. The overflow bit is cleared only by a clear
    * - counter about to pass 2^48 - 1
      - all three counters keep their values from then on and the overflow bit sets
-   * - marker entering the deskew FIFO at edge R itself
-     - the lane starts comparing, but ``BOND_STATUS`` shows it not ready, because the top
-       samples ``bond_ready`` at R and the lane acts on its FIFO state after R. An overflow at
-       R shows the reverse
+   * - marker entering the deskew FIFO, or the FIFO overflowing, at edge R itself
+     - the release acts on the FIFO as it stood before R, which is also what ``BOND_STATUS``
+       shows, so the two always agree. A marker that arrives at R finds the release first:
+       the lane is late and does not compare. A lane that was ready before R is released
+       and compares, and the overflow does not happen
    * - lane register read on the lane bus in the cycle after a write to it
      - returns the old value
 
