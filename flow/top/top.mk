@@ -138,7 +138,7 @@ clean_top:
 # abstract exists, early sign-off and the floorplan checks of both levels.
 CI_OUT := build/ci
 
-ci: ci_function ci_lane ci_top
+ci: ci_function ci_lane ci_top mutant_equivalence
 
 ci_function:
 	signoff run signoff/pgen_lane.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane_function -j $(NUM_CORES)
