@@ -163,8 +163,12 @@
       "+test=workload +ppm=mixed",
       "+test=skew +skew=7 +ppm=300",
       "+test=skew +skew=8 +ppm=300",
+      "+test=skew_ports +ppm=mixed +seed=1",
+      "+test=skew_ports +ppm=-5300 +seed=2",
       "+test=swap +ppm=-5300",
       "+test=fail +ppm=mixed",
+      "+test=fail_ports +ppm=mixed +seed=3",
+      "+test=fail_ports +ppm=-5300 +seed=4",
       "+test=reset_core +ppm=-5300",
       "+test=reset_apb +ppm=300",
       "+test=reset_rx +ppm=mixed"

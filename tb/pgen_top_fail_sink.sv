@@ -28,6 +28,11 @@ module pgen_top_fail_sink (
   bit held_valid = 0;
   logic [63:0] held_data;
 
+  // Records kept as taken, for tests that judge them after each phase
+  bit keep_records = 0;
+  logic [63:0] kept_records [$];
+  int kept_cycles [$];
+
   initial begin
     fail_ready = 1'b0;
     clear();
@@ -41,6 +46,8 @@ module pgen_top_fail_sink (
     previous_lane = -1;
     order_breaks = 0;
     break_at.delete();
+    kept_records.delete();
+    kept_cycles.delete();
     for (int lane = 0; lane < LANES; lane++) begin
       received_lane[lane] = 0;
       last_index[lane] = -1;
@@ -51,12 +58,19 @@ module pgen_top_fail_sink (
     flow = value;
   endfunction
 
-  // Let exactly count more records through, one at a time
-  task automatic take(input int count);
+  // Let exactly count more records through, one at a time, waiting at most limit cycles
+  // when limit is given
+  task automatic take(input int count, input int limit = 0);
     int goal;
+    int waited;
     goal = received + count;
     allowance = count;
-    while (received < goal) @(negedge clk_core);
+    waited = 0;
+    while (received < goal && (limit == 0 || waited < limit)) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    allowance = 0;
   endtask
 
   function automatic void check_record(input logic [63:0] record);
@@ -98,6 +112,15 @@ module pgen_top_fail_sink (
     received++;
   endfunction
 
+  function automatic void keep_record(input logic [63:0] record);
+    kept_records.push_back(record);
+    kept_cycles.push_back(cycle);
+    last_cycle = cycle;
+    previous_lane = int'(record[63:61]);
+    received_lane[previous_lane]++;
+    received++;
+  endfunction
+
   always @(negedge clk_core) begin
     fail_ready <= flow || allowance > 0;
     #(core_period * 0.4);
@@ -113,7 +136,8 @@ module pgen_top_fail_sink (
     held_data = fail_data;
 
     if (fail_ready && fail_valid && rst_core_n) begin
-      check_record(fail_data);
+      if (keep_records) keep_record(fail_data);
+      else check_record(fail_data);
       if (allowance > 0) allowance--;
     end
   end

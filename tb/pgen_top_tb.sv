@@ -828,8 +828,10 @@ module pgen_top_tb;
     case (test)
       "workload": run_workload();
       "skew": run_skew();
+      "skew_ports": run_skew_ports();
       "swap": run_swap();
       "fail": run_fail();
+      "fail_ports": run_fail_ports();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_rx": run_reset_rx();
@@ -1675,5 +1677,9 @@ module pgen_top_tb;
     repeat (200) @(negedge clk_core);
     check_scenario_counters(1, '1, "after the rx reset");
   endtask
+
+  // Port-only forms of the skew and fail tests, at phases drawn from the seed
+`include "tb/pgen_top_skew_ports.svh"
+`include "tb/pgen_top_fail_ports.svh"
 
 endmodule
