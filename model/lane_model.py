@@ -294,6 +294,8 @@ class Comparison:
     lost: int
     compared_words: int
     underrun: bool
+    # received word that first finds the expect queue empty, or None
+    first_underrun: object = None
 
 
 def compare(received, expected, registers, presets=(0, 0, 0), fail_ready=True,
@@ -301,7 +303,9 @@ def compare(received, expected, registers, presets=(0, 0, 0), fail_ready=True,
     """Received data words against the expect stream, in order, from the release on.
 
     expected: list of (word, mask). With fail_ready False the top takes no record until the
-    end, so the fail FIFO keeps the first four records and counts the others lost.
+    end, so the fail FIFO keeps the first four records and counts the others lost. Every
+    received word past the last expected one finds the queue empty, and so does the first idle
+    word after the program with underrun_after.
     """
     bits, bit_errors, word_errors = presets
     overflow = False
@@ -324,8 +328,13 @@ def compare(received, expected, registers, presets=(0, 0, 0), fail_ready=True,
             records.append(difference | (index & 0x1FFFFF) << 40 | (registers.lane_id & 7) << 61)
     kept = records if fail_ready else records[:FAIL_FIFO_DEPTH]
     lost = len(records) - len(kept)
-    underrun = underrun_after or len(received) > len(expected)
-    return Comparison(bits, bit_errors, word_errors, overflow, records, kept, lost, pairs, underrun)
+    first_underrun = None
+    if len(received) > len(expected):
+        first_underrun = len(expected)
+    elif underrun_after:
+        first_underrun = len(received)
+    return Comparison(bits, bit_errors, word_errors, overflow, records, kept, lost, pairs,
+                      first_underrun is not None, first_underrun)
 
 
 def compare_prbs(word_count, errors, registers):
@@ -383,4 +392,13 @@ class LaneModel:
         return received
 
     def expected_words(self, vectors):
+        """The compare pairs words in order only while the queue never runs dry, so the expected
+        words of a start must follow one another with no gap. A gap would empty the queue for a
+        time set by the loop latency, which this model does not follow."""
+        flags = [v.expect_valid for v in vectors]
+        if True in flags:
+            first = flags.index(True)
+            last = len(flags) - 1 - flags[::-1].index(True)
+            if not all(flags[first:last + 1]):
+                raise ValueError("expected words with a gap between them")
         return [(v.expect, v.mask) for v in vectors if v.expect_valid]

@@ -34,6 +34,7 @@ module pgen_lane_tb;
   logic        rx_rst_n = 1'b0;
   logic [2:0]  lane_id = '0;
   logic [39:0] rx_data;
+  logic [39:0] far_rx_data;
   logic        tx_fwd;
   logic [39:0] tx_data;
   logic        prog_rd_en;
@@ -129,7 +130,7 @@ module pgen_lane_tb;
     .clk_core      (clk_core),
     .rx_clk        (rx_clk),
     .tx_data       (tx_data),
-    .rx_data       (rx_data),
+    .rx_data       (far_rx_data),
     .enable        (far_enable),
     .mode          (far_mode),
     .prbs_source   (far_prbs),
@@ -153,6 +154,29 @@ module pgen_lane_tb;
     .search_strobe (far_search_strobe),
     .search_bits   (far_search_bits)
   );
+
+  // Receive words from the bench in place of the far end: D21.5 in every symbol, and a K28.5 of
+  // alternating disparity in symbol 0 for each comma asked for. Neither pattern, nor any seam
+  // between them, holds a comma at another bit offset.
+  localparam logic [39:0] PROBE_FILLER = 40'h55_5555_5555;
+
+  logic probe_drive = 1'b0;
+  int probe_commas = 0;
+  int probe_sent = 0;
+  logic probe_rd_plus = 1'b0;
+  logic [39:0] probe_data = PROBE_FILLER;
+
+  always @(posedge rx_clk) begin
+    if (probe_sent < probe_commas) begin
+      probe_data <= {PROBE_FILLER[39:10], probe_rd_plus ? K28_5_PLUS : K28_5_MINUS};
+      probe_rd_plus <= !probe_rd_plus;
+      probe_sent <= probe_sent + 1;
+    end else begin
+      probe_data <= PROBE_FILLER;
+    end
+  end
+
+  assign rx_data = probe_drive ? probe_data : far_rx_data;
 
   // No output is judged before the reset has acted: a gate-level start may hold anything
   logic outputs_judged = 1'b0;
@@ -791,6 +815,33 @@ module pgen_lane_tb;
              bits, bit_errors, word_errors, records.size() - record_mark, lost);
   endtask
 
+  // Sticky STATUS bits in the middle of a start, each read once the named vector has reached
+  // the transmit pin
+  logic [63:0] status_points [0:15];
+
+  task automatic check_status_points(int index);
+    string path;
+    int vector;
+    logic [31:0] status;
+    for (int i = 0; i < 16; i++)
+      status_points[i] = '1;
+    path = $sformatf("%s/status_%0d.hex", case_dir, index);
+    $readmemh(path, status_points);
+    for (int i = 0; i < 16 && status_points[i] != '1; i++) begin
+      vector = int'(status_points[i][63:32]);
+      wait (u_tx_check.vectors_seen > vector || u_tx_check.state == 3 || u_tx_check.state == 0);
+      if (u_tx_check.vectors_seen <= vector) begin
+        fail($sformatf("program ended after %0d vectors, before the STATUS read at vector %0d",
+                       u_tx_check.vectors_seen, vector));
+        return;
+      end
+      cfg_read(REG_STATUS, status);
+      if (((status ^ status_points[i][31:0]) & STICKY_BITS) != 0)
+        fail($sformatf("STATUS %08h once vector %0d reached the pin, model sticky bits %05h", status, vector,
+                       status_points[i][31:0]));
+    end
+  endtask
+
   // records taken before an interrupted start must be the model's first ones
   task automatic check_record_prefix(int index);
     load_results(index);
@@ -1214,7 +1265,48 @@ module pgen_lane_tb;
         fail("bond_ready high after a short rx reset with no new marker");
       clear_sticky();
     end
+    check_first_comma();
     report_tx();
+  endtask
+
+  // After an rx reset the lane locks on the third comma at one phase. The bench drives the
+  // receive words itself, so the first comma after the reset lands at phase 0, where the
+  // aligner's phase starts, and each comma is followed by plain data. The first comma comes
+  // 40, 41 and 42 cycles after the reset in three trials, so that it meets a comma count that
+  // has seen both an even and an odd number of edges without a comma.
+  task automatic check_first_comma();
+    logic [31:0] status;
+    probe_drive = 1'b1;
+    for (int extra = 0; extra < 3; extra++) begin
+      rx_rst_n = 1'b0;
+      #(rx_period_ns * 25.3);
+      rx_rst_n = 1'b1;
+      tick(40 + extra);
+      cfg_read(REG_STATUS, status);
+      if (stat_locked || status[ST_LOCKED])
+        fail($sformatf("stat_locked %0d, STATUS %08h after the rx reset with no comma", stat_locked, status));
+
+      for (int n = 1; n <= 3; n++) begin
+        probe_commas++;
+        tick(20);
+        cfg_read(REG_STATUS, status);
+        if (stat_locked !== (n == 3) || status[ST_LOCKED] !== (n == 3))
+          fail($sformatf("stat_locked %0d, STATUS %08h 20 cycles after comma %0d at phase 0, %0d cycles after the rx reset, lock expected on comma 3",
+                         stat_locked, status, n, 40 + extra));
+      end
+      if (status[ST_CODE_ERROR])
+        fail($sformatf("code error on plain data at the locked phase (STATUS %08h)", status));
+      $display("first comma %0d cycles after the rx reset at phase 0: locked on comma 3, STATUS %08h", 40 + extra, status);
+    end
+
+    // back to the far end
+    rx_rst_n = 1'b0;
+    probe_drive = 1'b0;
+    #(rx_period_ns * 25.3);
+    rx_rst_n = 1'b1;
+    wait_lock(20000);
+    tick(300);
+    clear_sticky();
   endtask
 
   task automatic run_saturate();
@@ -1266,6 +1358,7 @@ module pgen_lane_tb;
     load_image(1, 1);
     fail_take = 1'b0;
     play(1, 1'b1, 1'b0);
+    check_status_points(1);
     wait_done(200);
     fail_take = 1'b1;
     tick(20);
@@ -1290,6 +1383,16 @@ module pgen_lane_tb;
     read_counters(bits, bit_errors, word_errors, overflow, lost);
     if (bits != 0)
       fail($sformatf("%0d bits compared after a late release", bits));
+
+    // The same program with its expected words ending at block 6, so the queue runs dry there
+    // while the program goes on
+    clear_sticky();
+    pulse_clear();
+    load_image(2, 0);
+    play(2, 1'b1, 1'b0);
+    check_status_points(2);
+    wait_done(200);
+    check_results(2, 1'b1);
     report_tx();
   endtask
 
