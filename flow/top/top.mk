@@ -138,7 +138,16 @@ clean_top:
 # abstract exists, early sign-off and the floorplan checks of both levels.
 CI_OUT := build/ci
 
-ci: ci_function ci_lane ci_top mutant_equivalence
+ci: cases_check ci_function ci_lane ci_top mutant_equivalence
+
+# Bench cases, written by the models; the committed ones must match what the models write now
+.PHONY: cases cases_check
+cases:
+	python3 model/make_cases.py
+	python3 model/make_top_cases.py
+cases_check:
+	python3 model/make_cases.py --check
+	python3 model/make_top_cases.py --check
 
 ci_function:
 	signoff run signoff/pgen_lane.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane_function -j $(NUM_CORES)
