@@ -4,7 +4,8 @@ Design review
 The plan of Featherfoil-PGEN was reviewed before design work by working concrete cases
 through it. Findings R1 to R18 come from that review and S1 to S3 from a second reading of
 the plan, and the plan was fixed for each of them except where the table gives a reason.
-S4 to S7 were found later by the benches and the sign-off runs, each as its row says.
+S4 to S9 were found later by the benches and the sign-off runs, and S10 to S15 by the
+work on the first release's open items, each as its row says.
 The lane bench is ``tb/pgen_lane_tb.sv`` and the top bench ``tb/pgen_top_tb.sv``. Runs are
 named by their plusargs.
 
@@ -232,3 +233,93 @@ named by their plusargs.
        the register access changes
      - top bench (a distinct mask value written into every lane window and read back),
        top sign-off, check ``slack``, and the flat timing check
+   * - S10
+     - the top bench's ``skew`` and ``fail`` tests judged what only the lanes' insides show
+       (markers reaching the deskew FIFOs exactly as far apart as the far-end delays, every
+       lane's first fail record in its FIFO in the same cycle), so they ran at fixed clock
+       phases. With phases drawn from the seed they failed at 3 and 2 of 40 seeds at
+       -5,300 ppm. Found by the seed sweep
+     - minor
+     - port-only forms ``skew_ports`` and ``fail_ports`` at drawn phases. ``skew_ports`` aims
+       every lane at least two words clear of the window's edges, since the far end holds its
+       delay only to a word. Within reach all lanes bond and compare with the model's counts,
+       and beyond it each lane's ``BOND_STATUS`` and comparing bits and its late or
+       deskew-overflow bit match its aim, with no joint release. ``fail_ports`` counts the
+       failing words from its own stimulus and checks that every record arrives once or is
+       counted lost, each lane's order, and the round-robin merge where records wait from
+       reset. The fixed-phase runs stay
+     - top bench runs ``test=skew_ports,ppm=mixed,seed=1``, ``test=skew_ports,ppm=-5300,seed=2``,
+       ``test=fail_ports,ppm=mixed,seed=3`` and ``test=fail_ports,ppm=-5300,seed=4``, and the
+       seed sweep (``runs/seed_sweep.rst``)
+   * - S11
+     - the sign-off command's mutant ``rtl/rx_align.sv:106`` (bit 1 of ``comma_count`` inverted
+       at the register's output) survived the lane bench. No test sent the first comma after
+       a receive reset at phase 0 followed by plain data, where a count that starts at 2
+       locks on one comma. In the command's netlist the inverted bit also feeds the
+       register's own hold path, so it toggles in every cycle without a comma and the
+       count that the first comma meets depends on the parity of the wait
+     - minor (verification)
+     - ``reset_rx`` ends with three trials in which the bench drives the receive words after
+       an rx reset: commas at phase 0 with plain data between them, the first 40, 41 and 42
+       cycles after the reset, and ``stat_locked`` and ``STATUS`` must show lock on the third
+       comma and not before. Seen to fail on the RTL with the bit inverted and on the
+       command's mutant 100
+     - lane bench run ``test=reset_rx,ppm=300,seed=6``, lane sign-off check ``mutants``, and
+       the seed sweep of ``reset_rx``
+   * - S12
+     - the sign-off command's mutant draw leaves ``rtl/sync_bit.sv:13`` without its reset, in
+       the register file's request synchronizer ``u_regs.u_req``, as a survivor. Its proof cuts
+       the lanes out, and at the register file's own ports the mutant differs: at the edge
+       where the reset copies fall, the register file may still stand in ``REG_IDLE``, and the
+       mutant's synchronizer, not cleared, can load the unreset request registers, which the
+       cfg copies then show
+     - none (equivalent at the top's ports)
+     - the proof, cycle by cycle. ``rst_n`` and ``sync_rst_n`` are two copies of one register
+       of the synchronized core reset, so they are equal after the first edge of a reset. Let
+       them fall after edge k and rise after edge m. The written synchronizer is clear after
+       edges k to m + 1 and shows ``req`` of two edges before from edge m + 2 on. The mutant
+       shows ``req`` of two edges before at every edge, so the two differ only after edges k
+       to m + 1. At those edges, and at edge m + 2, the state is reset or ``REG_FLUSH`` with
+       ``flush[1]`` low, which reads no ``req_seen``. The one exception is edge k + 1, where
+       the unreset ``addr``, ``write`` and ``wdata`` may be loaded from a stale ``REG_IDLE``.
+       From edge m + 3 both read the same ``req_seen``. Leaving ``REG_FLUSH`` reaches
+       ``REG_ACK`` or ``REG_IDLE``, and every ``REG_ACCESS`` follows a ``REG_IDLE`` edge that
+       loads the request registers again. A lane reads the cfg copies only with its
+       ``cfg_wr_en`` or ``cfg_rd_en``, which rise an edge after ``REG_ACCESS``, when the copies
+       hold the new request. So no lane and no port of the top sees the difference
+     - ``make mutant_equivalence`` (in CI): the register file behind the top's reset release,
+       proved equal with the mutant at every output a lane reads, from a start of zeros
+       (``tests/equivalence/regs_release.sv``), the lane's register block proved to read
+       ``cfg_addr`` and ``cfg_wdata`` only with ``cfg_wr_en`` or ``cfg_rd_en``
+       (``tests/equivalence/lane_cfg.sv``), and a run on the raw cfg copies that must find
+       the difference. The team's equivalence tool proves the lane's claim and gives no
+       answer on the register file's (``make mutant_equivalence_tool``, tools/README.rst)
+   * - S13
+     - the lane bench's model took an expect underrun only at the end of a start, so the
+       ``STATUS`` comparison masked one in the middle of a run
+     - minor (verification)
+     - the model gives the first received word that finds the expect queue empty, and refuses
+       expected words with a gap, whose underrun it cannot time. ``fail_lost`` plays a third
+       start whose expected words end at vector 288 while the program drives on to vector
+       672, and reads ``STATUS`` twice in mid-run against the model (clear at vector 267,
+       underrun at vector 331, each 16 vectors clear of the point the model gives).
+       A bench image cut short against the model's full one, and the reverse, each fail it
+     - lane bench run ``test=fail_lost,ppm=-5300`` and the seed sweep of ``fail_lost``
+   * - S14
+     - flat timing referenced the top's port budgets to the mean ``clk_core`` arrival over
+       every register of the flat top, the lanes' included, 24.9 ps later at the slow corner
+       than the mean over the top's own registers. The interface counts a level's budgets from
+       its own registers, as each level's sign-off does. Found by comparing the worst flat
+       path (``fail_ready``, +13.5 ps) with the top's sign-off (+57.8 ps)
+     - minor
+     - the flat session narrows the constraints' arrival helper to the top's own registers,
+       and reports the worst port paths under both references
+     - own check ``make flat_timing`` (``runs/release_1_0_1.rst``)
+   * - S15
+     - the interface said that a marker entering the deskew FIFO at the release edge starts
+       the compare while ``BOND_STATUS`` shows the lane not ready, and that an overflow there
+       shows the reverse. The deskew FIFO resolves both on its state before the edge, as
+       ``BOND_STATUS`` does. Found by reading ``rtl/deskew.sv`` for ``skew_ports``
+     - minor (document)
+     - the interface's table of meeting requests gives the FIFO's outcome
+     - none at the edge itself: ``skew_ports`` keeps every lane two words clear of it

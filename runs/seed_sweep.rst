@@ -88,6 +88,38 @@ over. From ``e628377`` on it draws its pclk and receive clock phases from ``+see
 the sweep now passes to both benches. A top sweep at ``e628377`` (lane RTL as at
 ``5eaafe5``) passed all 760 runs at the same settings in 24.3 minutes.
 
+New and changed tests of release 1.0.1
+--------------------------------------
+
+The top bench's ``skew_ports`` and ``fail_ports`` draw the pclk and receive clock phases from
+``+seed`` and judge only ports and registers (review row S10). The lane bench's ``reset_rx``
+gained the first-comma trials (S11) and ``fail_lost`` the start whose expect queue runs dry
+in mid-run (S13). Each was swept on its own at the commit named, four jobs at a time on four
+processors, with ``make sweep SWEEP_TESTS=...``:
+
+===== ================ ===== ==== ====== ============= ========================================
+bench test             ppm   runs failed commit        sweep
+===== ================ ===== ==== ====== ============= ========================================
+top   skew_ports       mixed 40   0      ``d9c7aa5``   ``SWEEP_TESTS='test=(skew_ports|fail_ports)'``
+top   skew_ports       300   40   0      ``d9c7aa5``   the same
+top   skew_ports       -5300 40   0      ``d9c7aa5``   the same
+top   fail_ports       mixed 40   0      ``d9c7aa5``   the same
+top   fail_ports       300   40   0      ``d9c7aa5``   the same
+top   fail_ports       -5300 40   0      ``d9c7aa5``   the same
+lane  reset_rx         300   240  0      ``2f41419``   ``SWEEP_TESTS='test=reset_rx'``
+lane  reset_rx         -5300 240  0      ``2f41419``   the same
+lane  fail_lost        300   240  0      ``2f41419``   ``SWEEP_TESTS='test=fail_lost'``
+lane  fail_lost        -5300 240  0      ``2f41419``   the same
+===== ================ ===== ==== ====== ============= ========================================
+
+The top sweep took 13.6 minutes for 240 runs, the lane sweeps 3.6 and 2.2 minutes for 480
+runs each. Over the 120 ``skew_ports`` runs the lanes aimed within the deskew FIFO's reach
+landed 1 to 6 words ahead of the release and the overflowed ones 9 to 12 (from a copy of the
+bench that read the lanes' insides, which the bench itself may not do). Over the 120
+``fail_ports`` runs the stalled phase kept 553 to 774 records and lost 568 to 789 at the top.
+The other tests and the fixed-phase ``skew`` and ``fail`` runs are unchanged since the sweep
+above, so they were not swept again.
+
 Causes and fixes
 ----------------
 
