@@ -29,7 +29,7 @@ top,top_clock_tree,cts,10.6,0,7.9,,,103849,2026-12-20 aa951a0 third routed-lane 
 top,top_clock_tree,global_route,36.8,0,8.3,18,,104173,2026-12-20 aa951a0 after repair on the routes (raw -34.7 setup)
 top,top_clock_tree,final,37.3,0,3.5,,0,104173,2026-12-20 aa951a0 extracted and both corners; sign-off slack +37.4 and hold +8.9; GDS merged with the lane's third pass
 lane,lane_signoff_full,signoff,58.0,0,3.2,0,0,4814,2026-12-20 5b85ebb whole sign-off run: SIGNOFF PASS
-top,top_signoff_full,signoff,-34.2,-175.8,9.3,0,0,3433,2026-12-20 5b85ebb whole sign-off run: slack, ir and coverage failed
+top,top_signoff_full,signoff,-34.2,-175.8,9.3,0,0,3433,2026-12-20 5b85ebb whole sign-off run: slack; ir and coverage failed
 lane,closure_second_pass,final,38.4,0,10.2,,,4861,2026-12-20 0348afd outline 54.054 x 162.27 um (58%) with the elastic buffer's add after a marker
 lane,closure_second_pass,signoff,40.2,0,3.1,0,0,4809,2026-12-20 0348afd lane sign-off with --record: SIGNOFF PASS
 top,closure_second_pass,signoff,36.9,0,8.6,,,,2026-12-20 9642167 --only slack after the register branch (1.6 um M8 and M9 straps every 16 um); ir failed at 3.70% VSS
@@ -49,3 +49,5 @@ lane,closure_third_pass,signoff,38.5,0,2.4,0,0,4979,2026-12-20 6f94366 clean-che
 top,closure_third_pass,signoff,39.2,0,13.5,0,0,4031,2026-12-20 6f94366 clean-checkout make signoff with --record: SIGNOFF PASS; own checks pass
 lane,closure_third_pass,release,38.5,0,2.4,0,0,4979,2026-12-20 6f94366 signoff run --release: SIGNOFF PASS (faults 2 of 2)
 top,closure_third_pass,release,39.2,0,13.5,0,0,4031,2026-12-20 9c03871 signoff run --release: SIGNOFF PASS (faults 2 of 2); IR 1.03%/1.52% at the new feed points
+lane,release_1_0_1,release,38.5,0,2.4,0,0,4979,2026-12-21 5297195 clean clone; signoff run --release: SIGNOFF PASS (mutants 29/30 and 20/20; faults 2 of 2; record unchanged)
+top,release_1_0_1,release,39.2,0,13.5,0,0,4031,2026-12-21 5297195 clean clone; signoff run --release after the lane's PASS: SIGNOFF PASS (faults 2 of 2; record unchanged); own checks pass

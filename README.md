@@ -15,25 +15,38 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the
 plan in `doc/design_review.rst`.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the build of commit `9c03871`, made from a clean checkout, on which
+Release 1.0.1 is the build of commit `5297195`, made from a clean checkout, on which
 `signoff run --release` passes at both levels. Later commits add only its records and
-documents.
+documents. Its RTL and layout are those of release 1.0 (commit `9c03871`): the clean
+checkout rebuilt the same netlists, DEFs and parasitics bit for bit, and GDS files whose
+geometry is identical.
 
-Both levels were built from a clean checkout to GDS, with the 16-word elastic buffer, and
-the sign-off command gives SIGNOFF PASS on each: the lane on its own, then the top with the
-lane's views, GDS and report. The project's own checks pass on the same build: scan flush,
-four-state reset, flat timing across the hierarchy, clock and Gray-bus reports at both
-corners, SLVT share, lane outline and channels, the IR sum of both levels, and the transmit
-latency on the routed netlists. `runs/closure_third_pass.rst` records the run, and
-`doc/integration.rst` describes the views that `make handoff` builds for the chip.
+Closed in this release, with `runs/release_1_0_1.rst` as the record and review rows S10 to
+S15:
 
-Closed in this release: the elastic buffer at its planned 16 words with a margin of at least
-one word in every case of the specification's derivation, seed sweeps of both benches with
-no failure (`runs/seed_sweep.rst`, where two top tests keep fixed phases), flat timing with every routed net annotated, the top
-placed again around the larger lane, and the hand-off views and integration notes. Open:
-see Known weaknesses below.
+- top bench tests `skew_ports` and `fail_ports`, which draw the clock phases from the seed
+  and judge only ports and registers; 120 sweep runs of each pass, and the fixed-phase
+  `skew` and `fail` runs stay;
+- a lane test of the first comma after a receive reset, which catches the sign-off
+  command's mutant `rtl/rx_align.sv:106` (now caught in the lane's release run);
+- a proof that the top's surviving mutant `rtl/sync_bit.sv:13` (the register file's request
+  synchronizer without its reset) changes no port of the top (`make mutant_equivalence`,
+  run in CI);
+- the lane model's prediction of an expect underrun in mid-run, which the bench's STATUS
+  comparison now checks;
+- flat timing with the top's port budgets counted from the top's own registers, as the
+  interface defines them;
+- the interface's outcome of a marker or an overflow at the release edge, which it had
+  stated the wrong way round.
+
+No test found a fault in the RTL, so no functional ECO was made. Open items are listed
+under Known weaknesses below.
+
+Release 1.0 (commit `9c03871`) closed the elastic buffer at its planned 16 words, the seed
+sweeps of both benches, the top placed again around the larger lane, and the hand-off views
+and integration notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -42,7 +55,7 @@ see Known weaknesses below.
 | lane die area | at most 9,200 um2 | 9,134 um2 (55.188 x 165.51 um) | lane sign-off |
 | lane setup and hold, routed, every mode and corner | >= 0 | +38.5 ps, +2.4 ps | lane sign-off and release |
 | top setup and hold, routed, through the lane's views | >= 0 | +39.2 ps (`tx_data2[21]` output), +57.8 ps register to register; hold +13.5 ps | top release |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | setup +13.5 ps (func SS), hold +13.5 ps (FF) | own checks |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | setup +35.7 ps (func SS), hold +13.5 ps (FF); worst port path `fail_ready` +38.4 ps (+13.5 ps against every register's mean) | own checks of release 1.0.1 |
 | elastic buffer margin in words (24-byte SKP block, marker gap, above HIGH) | >= 1 each | 2, 2, 1 by derivation; seen fill 3 to 11 over 6,040 sweep runs | specification, `runs/seed_sweep.rst` |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane and top sign-off |
 | `tx_latency_cycles`, spread over the lanes | <= 9, 0 | 6, 0 (top bench and the routed netlists) | top sign-off, own checks |
@@ -54,10 +67,11 @@ see Known weaknesses below.
 | channels between lanes | 10 um | 4.860 um | own checks |
 | IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.30%, 0.28%; top 1.03%, 1.52%; sum 1.33%, 1.80% (VDD, VSS) | both releases, own checks |
 | DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | both releases |
-| mutants, coverage, gate-level runs | the command's bars | pass at both levels; 29 of 30 and 19 of 20 caught at each | both releases |
+| mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 29 of 30 and 20 of 20 caught, top 29 of 30 and 19 of 20 (its two survivors equivalent, one of them proved) | release 1.0.1 |
 
 "Sign-off", "release" and "own checks" name the clean-checkout runs of
-`runs/closure_third_pass.rst`.
+`runs/closure_third_pass.rst` (release 1.0) and `runs/release_1_0_1.rst` (release 1.0.1),
+which gave the same layout figures.
 
 ## Building and testing
 
@@ -70,13 +84,16 @@ see Known weaknesses below.
     make handoff   # the chip's views of both levels into build/handoff
     make pin_order # doc/pin_order.rst from the routed DEFs
     make sweep     # every bench test over 240 (lane) or 40 (top) seeds, outside CI
+    make cases     # the bench cases in tests/cases from the models
+    make mutant_equivalence        # proof that the top's surviving register-file mutant is equivalent
 
-`make ci` runs the sign-off command's lock, design, bench, mutant and coverage checks on
-both levels, the lane flow through global placement with its stop
-checks (an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-an unconnected supply), equivalence of the synthesized lane with its RTL, the early
-constraint checks of both levels and both floorplan checks. It took about seventeen minutes
-from a clean clone. The build writes into `build/`, which may be a link to a cache folder.
+`make ci` checks that the committed bench cases match what the models write, runs the
+sign-off command's lock, design, bench, mutant and coverage checks on both levels, the
+lane flow through global placement with its stop checks (an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected supply), equivalence
+of the synthesized lane with its RTL, the early constraint checks of both levels, both
+floorplan checks and the mutant equivalence proofs. It took about eighteen minutes from a
+clean clone. The build writes into `build/`, which may be a link to a cache folder.
 
 The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
 extracts the wires, brings each clock branch to the lanes' registers with delay cells and
@@ -84,26 +101,28 @@ repairs hold at both corners, routing only the nets that changed.
 
 ## Known weaknesses
 
-- The top bench's `skew` and `fail` tests keep fixed clock phases at every seed, so the seed
-  sweep repeats one run of each. Their checks assume what only the lanes' insides could show,
-  which a bench may not read: that the markers reach the deskew FIFOs exactly as far apart
-  as the far-end delays set, and that every lane's first fail record reaches its FIFO in the
-  same cycle. With phases drawn from the seed, `skew` with 8 words failed at 3 of 40 seeds and
-  `fail` at 2 of 40, both at -5,300 ppm, from those assumptions and not from the RTL. Forms
-  of both tests that judge only what the ports show are owed.
-- Mutants that survive the sign-off command's draw, within its bars:
+- `skew_ports` bonds the lanes at a spread of three words, of the seven that the deskew FIFO
+  holds, because the far end holds its delay only to a word and every lane is aimed two
+  words clear of the window's edges. The edges themselves are tested by the fixed-phase
+  `skew` runs only. A far end that holds its delay to a symbol would allow about five.
+- In the stalled phase of `fail_ports` the merge order between lanes is accepted as free,
+  because the ports do not show when the lanes' records arrive, and a lane's losses are
+  bounded only from above, because the top's losses name no lane. The exact identity
+  `FAIL_KEPT` + top `FAIL_LOST` + the lanes' `FAIL_LOST` = failing words is checked.
+- Mutants that survive the sign-off command's draw, within its bars, are equivalent:
   `rtl/rx_repack.sv:146` (bit 1 of `total` stuck at 0 in `total >= 3'd4`, which reads only
-  bit 2, so it is equivalent); `rtl/apb_slave.sv:95` (bit 2 of `down_count` inverted at the
-  register's output: from every load the count then reads 4, 1, 6, 3, 0, 5, 2, 7 and reaches
-  7 on the same eighth cycle, so it is equivalent too; the new `reset_core` check catches the
-  same bit inverted at its input); `rtl/sync_bit.sv:13` in the register file's request
-  synchronizer without its reset (the register file's flush waits out the synchronizer, so
-  we expect it to be equivalent, which is not proved); and `rtl/rx_align.sv:106` (bit 1 of
-  `comma_count` inverted at its output, which locks after one comma instead of three when
-  the first comma after reset comes at phase 0). A test for the last one is owed.
-- The lane bench's model expects an expect-queue underrun at the end of every run, so an
-  underrun in the middle of a run shows only in the counters and fail records, not in the
-  bench's STATUS comparison.
+  bit 2), `rtl/apb_slave.sv:95` (bit 2 of `down_count` inverted at the register's output,
+  from every load the count reads 4, 1, 6, 3, 0, 5, 2, 7 and reaches 7 on the same eighth
+  cycle; the `reset_core` check catches the same bit inverted at its input) and
+  `rtl/sync_bit.sv:13` in the register file's request synchronizer. The last is proved
+  (review row S12) by PDR from a start of zeros. The team's equivalence tool proves the
+  lane's half of that proof but gives no answer on the register file's half. The first two
+  rest on the reasoning given here.
+- The lane bench checks STATUS in mid-run in `fail_lost` only. The read points rely on a
+  measured delay of about 11 vectors from the transmit pin to STATUS, kept 16 vectors clear.
+- Flat timing and the top's sign-off differ by 19.4 ps on the worst port path, from the
+  sign-off command's own extraction and its choice of reference register
+  (`runs/release_1_0_1.rst`).
 - The top's IR figures use bumps at a 50 um pitch for each rail, which is this project's
   assumption for the package (see `doc/integration.rst`), not a given.
 
@@ -111,9 +130,10 @@ repairs hold at both corners, routing only the nets that changed.
 
 The project needs the installed sign-off command `signoff`, which is the project's
 sign-off: only its SIGNOFF PASS counts. Synthesis, place and route, simulation and
-equivalence run through the team's tools, whose versions and command lines are in
-`tools/` (see `tools/README.rst`). OpenROAD and KLayout draw the pictures and merge the
-GDS, and Verilator runs the scan flush. The PDK is ASAP7 from the installed flow scripts.
+equivalence run through the team's tools, whose versions and command lines are in `tools/`
+(see `tools/README.rst`). OpenROAD and KLayout draw the pictures and merge the GDS,
+Verilator runs the scan flush, and Yosys with SymbiYosys proves the mutant equivalence.
+The PDK is ASAP7 from the installed flow scripts.
 
 ## Repository
 
