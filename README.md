@@ -54,7 +54,7 @@ and integration notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
 | top's own cells (planned) | 15,000 | 11,206 synthesized, every planned unit at full size | top sign-off |
 | lane die area | at most 9,200 um2 | 9,134 um2 (55.188 x 165.51 um) | lane sign-off |
 | lane setup and hold, routed, every mode and corner | >= 0 | +38.5 ps, +2.4 ps | lane sign-off and release |
-| top setup and hold, routed, through the lane's views | >= 0 | +39.2 ps (`tx_data2[21]` output), +57.8 ps register to register; hold +13.5 ps | top release |
+| top setup and hold, routed, through the lane's views | >= 0 | +39.2 ps (`tx_data2[21]` output), +57.8 ps from the `fail_ready` input; hold +13.5 ps | top release |
 | flat timing across the hierarchy, SS and FF, both modes | >= 0 | setup +35.7 ps (func SS), hold +13.5 ps (FF); worst port path `fail_ready` +38.4 ps (+13.5 ps against every register's mean) | own checks of release 1.0.1 |
 | elastic buffer margin in words (24-byte SKP block, marker gap, above HIGH) | >= 1 each | 2, 2, 1 by derivation; seen fill 3 to 11 over 6,040 sweep runs | specification, `runs/seed_sweep.rst` |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane and top sign-off |
