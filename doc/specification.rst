@@ -705,19 +705,76 @@ edge. The receive domain is kept in the southern third, so that the ``rx_clk`` t
 
 The top places the eight lanes in a row along its south edge, lane 0 west, in one
 orientation and at most 10 um apart, above a thin strip of rows for the port buffers. Each
-lane's two program buffers stand directly north of it as a pair whose pin edges face each
-other across a channel that holds the lane's read mux and fill staging. A logic band across
-the north holds the fill unit, registers and bonding, and at the west end the APB slave,
-start and the fail logs with their two 256x64 SRAMs. The die is 492.048 by 311.04 um.
+lane's two program buffers stand north of it as a pair whose pin edges face each other across
+a 14.4 um channel that holds the lane's read mux. The two fail logs stand at the west end of
+the same row, one on the other, and there is no logic band above the row. From south to north
+(heights in um):
+
+================ ========= ===================================================================
+part             height    holds
+================ ========= ===================================================================
+core margin      2.16      no rows
+port strip       4.32      the PHY ports' buffers and hold delay cells, right under their lane
+                           pins (6.48 in 1.0.1)
+lane row         165.51    ``u_lane0`` to ``u_lane7`` at a 60.048 um pitch, 4.86 um apart, as in
+                           1.0.1
+tree strip       9.45      the ``clk_core`` H-tree, the lanes' north-edge pins' logic, and the
+                           buses that run along the row (5.13 in 1.0.1)
+buffer row       84.00     sixteen 256x128 program buffers, the two 256x64 fail logs stacked
+                           (2 x 42.00, one buffer high), the read muxes, and the top's logic
+                           in the channels and gaps
+north strip      4.56      the fill ports' buffers and registers and the fill staging, with
+                           the core clock, reset and scan ports
+core margin      2.16      no rows
+die              272.16    by 492.048 um: 133,916 um2 (1.0.1: 311.04, 153,047 um2)
+================ ========= ===================================================================
+
+The program buffers start on the 2.16 um grid, which with the SRAMs' height sets the strips'
+sizes: the tree strip takes the rows that the port strip gives up, and the north strip ends
+on the grid too.
+
+The fail logs face the west edge, where the fail stream and APB ports stand, across an 8.64
+um channel that holds the fail stream's queue, the port buffers and the APB side; their backs
+stand 1.42 um from the back of lane 0's west buffer. To make that room the buffer pairs move
+east only as far as they must: each pair keeps at least 4.32 um from the one west of it, so
+lane 0's channel stands 16.6 um east of its lane's middle, lane 1's 8.8 um and lane 2's 1.1
+um, while lanes 3 to 7 stay centred. Every pair's channel still lies over its own lane. The
+lane's program read pins take the west 1.2 to 24.4 um of its north edge, so the read data run
+west from the channel to them: from the middle of the channel to the middle of the pins, 15
+um in lanes 3 to 7 as in 1.0.1, and 31.4 um in lane 0. The
+gap between lane 3's and lane 4's pairs (12.2 um) stays at the middle of the die, under the
+``clk_core`` port, for the tree's trunk.
+
+The memories' abstracts block M1 to M4 only. The buses that ran in the old north band now run
+over the row and in the tree strip:
+
+- fill: the 256 fill ports land on M5 in the middle of the north edge; their buffers and
+  registers and the staging sit in the north strip under them and in the channels and gaps
+  below. The write data fan out east and west on M4 and M6 along the strip and on M6 over
+  the buffers, and down each pair's channel on M3 and M5 to the buffers' M4 pins;
+- fail records and configuration read data: each lane's buses leave its north edge into the
+  tree strip and run west there on M2 and M4, and on M6 over the buffers, to the collection
+  logic and the register file;
+- the register file's configuration copies: to each lane's north edge, along the tree strip
+  and over the row on M6, down the gaps on M5 and M7;
+- APB and the fail stream: M4 ports on the west edge, beside the logs, with their port
+  buffers and registers in the west channel and the north strip's west end.
+
+The top's cells, about 4,100 um2 at global routing in 1.0.1, then stand in about 23,000 um2
+of free rows (the row's 17,100 um2 between the memories, the tree strip's 4,600 and the north
+strip's 2,200). The placed figures are in the release record. The clock tree's shape is
+unchanged: a trunk from the north-edge port down the middle gap to an H-tree in the tree
+strip, a tap at each lane and a column branch for each pair, with each fail log on lane 0's
+column.
 
 Power uses M1 and M2 rails with M5 and M6 straps in both levels. The lane presents its
 supply pins on M6. The top adds an M5 macro grid over each SRAM, M7 ties down to the lanes
 and SRAM grids, and an M8 and M9 mesh. The IR budget of 3% a rail is split as 0.5% in the
-lane and 2.5% in the top, because the SRAM band draws about 2.6 W/mm2.
+lane and 2.5% in the top, because the SRAM row draws about 2.6 W/mm2.
 
 The top is fed from flip-chip bumps at a 50 um pitch for each rail, the two rails staggered
 by 25 um in both directions, and each bump feeds every strap of its rail under its 16 um pad.
-The mesh has to carry the SRAM band's current sideways to those bumps. With 1.6 um straps every
+The mesh has to carry the SRAM row's current sideways to those bumps. With 1.6 um straps every
 16 um for each rail the ground drop reached 3.7% at the north-west fail log, most of it in the
 mesh, so the M8 and M9 straps stand 5.6 um apart for each rail (1.6 um wide, since M8 and M9
 allow 2 um at most), which covers 29% of both layers with each rail.

@@ -22,7 +22,7 @@ GRAY_EXCERPT ?= runs/gray_skew.rst
 CHECK_LANE_SCAN ?= $(firstword $(wildcard $(CHECK_LANE_ROUTED)) $(CHECK_LANE_PLACED))
 CHECK_TOP_SCAN ?= $(firstword $(wildcard $(CHECK_TOP_ROUTED)) $(CHECK_TOP_PLACED))
 
-OWN_CHECKS := scan_flush four_state flat_timing clock_report gray_report slvt_share lane_outline ir_sum
+OWN_CHECKS := scan_flush four_state flat_timing clock_report gray_report slvt_share lane_outline ir_sum top_bumps_check
 
 .PHONY: signoff own_checks $(OWN_CHECKS)
 .PRECIOUS: $(CHECK_OUT)/netlists/%.sha $(CHECK_OUT)/netlists/%.v $(CHECK_OUT)/flat/%/results.txt
@@ -130,6 +130,14 @@ lane_outline:
 ir_sum:
 	@python3 scripts/ir_sum.py --report pgen_lane $(SIGNOFF_OUT)/pgen_lane/report.json \
 		--report pgen_top $(SIGNOFF_OUT)/pgen_top/report.json --max-pct 3.0
+
+# The supply sources of the top's IR run are the bumps over the routed top's M9 straps:
+# top_bumps writes them into the configuration, top_bumps_check fails where they differ
+.PHONY: top_bumps top_bumps_check
+top_bumps:
+	python3 flow/top/bumps.py --def $(CHECK_TOP_DEF) --write signoff/pgen_top.toml
+top_bumps_check:
+	@python3 flow/top/bumps.py --def $(CHECK_TOP_DEF) --check signoff/pgen_top.toml
 
 # Every own check, each one run even when an earlier one fails
 own_checks:

@@ -9,6 +9,8 @@ from pathlib import Path
 LANES = 8
 LANE_GAP_MAX = 10.0
 PORT_BUFFER_STRIP_MAX = 15.0
+NORTH_STRIP_MAX = 10.0
+LOG_SEAM_MAX = 0.1
 TOP_SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 SUPPLY_LAYERS = {"M8", "M9"}
 PIN_EDGE_WEST = {"N", "FS"}
@@ -141,34 +143,50 @@ def main():
         if not 0 <= gap <= LANE_GAP_MAX:
             faults.append(f"{gap:.2f} um between lanes {bare(west)} and {bare(east)}")
 
-    # Program buffer pairs north of their lane, pin edges facing
+    # Program buffer pairs north of their lane, pin edges facing across a channel over the lane
     bank_width, bank_height = sizes["fakeram_256x128"]
     banks = {name: one for name, one in components.items() if one["master"] == "fakeram_256x128"}
-    band_top = 0.0
+    row_bottom, row_top = None, 0.0
+    pairs = []
     for index, (name, lane) in zip(order, lanes):
         pair = sorted((one for bank, one in banks.items() if re.search(rf"bank{index}\b", bare(bank))), key=lambda one: one["x"])
         if len(pair) != 2:
             faults.append(f"lane {index} has {len(pair)} program buffers")
             continue
         west, east = pair
+        pairs.append((west["x"], east["x"] + bank_width))
         for bank in pair:
-            band_top = max(band_top, bank["y"] + bank_height)
-            if bank["y"] < lane["y"] + height or bank["x"] < lane["x"] - 5 or bank["x"] + bank_width > lane["x"] + width + 5:
+            row_top = max(row_top, bank["y"] + bank_height)
+            row_bottom = bank["y"] if row_bottom is None else min(row_bottom, bank["y"])
+            if bank["y"] < lane["y"] + height:
                 faults.append(f"a program buffer of lane {index} at ({bank['x']:.2f}, {bank['y']:.2f}) is not north of its lane")
+        channel = (west["x"] + bank_width + east["x"]) / 2
+        if not lane["x"] <= channel <= lane["x"] + width:
+            faults.append(f"the channel of lane {index}'s program buffers, at x {channel:.2f}, is not over the lane")
         if west["orient"] not in PIN_EDGE_EAST or east["orient"] not in PIN_EDGE_WEST or west["x"] + bank_width > east["x"]:
             faults.append(f"program buffers of lane {index} ({west['orient']}, {east['orient']}) do not face each other")
+    if len({one["y"] for one in banks.values()}) > 1:
+        faults.append("the program buffers do not stand in one row")
+    for (_, west_end), (east_start, _) in zip(pairs, pairs[1:]):
+        if east_start < west_end:
+            faults.append(f"program buffer pairs overlap at x {east_start:.2f}")
 
-    # Fail logs in the north band at the west end, facing each other
-    logs = sorted((one for one in components.values() if one["master"] == "fakeram_256x64"), key=lambda one: one["x"])
-    log_width = sizes.get("fakeram_256x64", (16.72, 42.0))[0]
+    # Fail logs at the west end of the buffer row, one on the other, pins facing the west edge
+    logs = sorted((one for one in components.values() if one["master"] == "fakeram_256x64"), key=lambda one: one["y"])
+    log_width, log_height = sizes.get("fakeram_256x64", (16.72, 42.0))
     if len(logs) != 2:
         faults.append(f"{len(logs)} fail logs placed, not 2")
-    else:
-        if logs[0]["orient"] not in PIN_EDGE_EAST or logs[1]["orient"] not in PIN_EDGE_WEST:
-            faults.append(f"fail logs ({logs[0]['orient']}, {logs[1]['orient']}) do not face each other")
-        for log in logs:
-            if log["y"] < band_top or log["x"] + log_width > die[0] + (die[2] - die[0]) / 4:
-                faults.append(f"a fail log at ({log['x']:.2f}, {log['y']:.2f}) is outside the west end of the north band")
+    elif row_bottom is not None:
+        if any(log["orient"] not in PIN_EDGE_WEST for log in logs):
+            faults.append(f"fail logs ({logs[0]['orient']}, {logs[1]['orient']}) do not face the west edge")
+        if logs[0]["x"] != logs[1]["x"] or logs[0]["y"] != row_bottom or not 0 <= logs[1]["y"] - row_bottom - log_height <= LOG_SEAM_MAX:
+            faults.append("the fail logs do not stand one on the other at the foot of the buffer row")
+        if pairs and logs[0]["x"] + log_width > pairs[0][0]:
+            faults.append(f"the fail logs at x {logs[0]['x']:.2f} are not west of the program buffers")
+    blocks = [one for one in components.values() if one["master"] in ("fakeram_256x128", "fakeram_256x64", "pgen_lane")]
+    north_strip = die[3] - row_top
+    if north_strip > NORTH_STRIP_MAX or any(one["y"] >= row_top for one in blocks):
+        faults.append(f"{north_strip:.2f} um above the buffer row, or a memory above it")
 
     # Port sides, PHY ports under their lane, layers
     lane_span = {index: (lane["x"], lane["x"] + width) for index, (_, lane) in zip(order, lanes)}
@@ -209,6 +227,7 @@ def main():
 
     for fault in faults:
         print(f"FAIL {fault}")
+    print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um = {(die[2] - die[0]) * (die[3] - die[1]):,.0f} um2")
     print(f"{len(lanes)} lanes, {len(banks)} program buffers, {len(logs)} fail logs, {len(pins)} ports, "
           f"chains of {lengths[0]} and {lengths[1]} flops: "
           f"{'floorplan holds' if not faults else f'{len(faults)} faults'}")

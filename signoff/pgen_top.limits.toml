@@ -119,3 +119,9 @@ max = 9
 [[goal]]
 figure = "bench_tx_latency_spread_cycles"
 max = 0
+
+# Outline: the lane row under the program-buffer row, with the fail logs and the fill
+# staging beside the buffers and no band above them (about 492 x 274 um).
+[[goal]]
+figure = "die_area_um2"
+max = 135000

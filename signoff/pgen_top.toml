@@ -142,17 +142,7 @@ sources.VDD = [
   ["M9", 328.460, 219.000], ["M9", 328.460, 223.000], ["M9", 328.460, 227.000], ["M9", 328.460, 231.000], ["M9", 322.860, 219.000], ["M9", 322.860, 223.000], ["M9", 322.860, 227.000], ["M9", 322.860, 231.000], ["M9", 317.260, 219.000], ["M9", 317.260, 223.000], ["M9", 317.260, 227.000], ["M9", 317.260, 231.000],
   ["M9", 378.860, 219.000], ["M9", 378.860, 223.000], ["M9", 378.860, 227.000], ["M9", 378.860, 231.000], ["M9", 373.260, 219.000], ["M9", 373.260, 223.000], ["M9", 373.260, 227.000], ["M9", 373.260, 231.000], ["M9", 367.660, 219.000], ["M9", 367.660, 223.000], ["M9", 367.660, 227.000], ["M9", 367.660, 231.000],
   ["M9", 429.260, 219.000], ["M9", 429.260, 223.000], ["M9", 429.260, 227.000], ["M9", 429.260, 231.000], ["M9", 423.660, 219.000], ["M9", 423.660, 223.000], ["M9", 423.660, 227.000], ["M9", 423.660, 231.000], ["M9", 418.060, 219.000], ["M9", 418.060, 223.000], ["M9", 418.060, 227.000], ["M9", 418.060, 231.000],
-  ["M9", 479.660, 219.000], ["M9", 479.660, 223.000], ["M9", 479.660, 227.000], ["M9", 479.660, 231.000], ["M9", 474.060, 219.000], ["M9", 474.060, 223.000], ["M9", 474.060, 227.000], ["M9", 474.060, 231.000], ["M9", 468.460, 219.000], ["M9", 468.460, 223.000], ["M9", 468.460, 227.000], ["M9", 468.460, 231.000],
-  ["M9", 31.660, 269.000], ["M9", 31.660, 273.000], ["M9", 31.660, 277.000], ["M9", 31.660, 281.000], ["M9", 26.060, 269.000], ["M9", 26.060, 273.000], ["M9", 26.060, 277.000], ["M9", 26.060, 281.000], ["M9", 20.460, 269.000], ["M9", 20.460, 273.000], ["M9", 20.460, 277.000], ["M9", 20.460, 281.000],
-  ["M9", 82.060, 269.000], ["M9", 82.060, 273.000], ["M9", 82.060, 277.000], ["M9", 82.060, 281.000], ["M9", 76.460, 269.000], ["M9", 76.460, 273.000], ["M9", 76.460, 277.000], ["M9", 76.460, 281.000], ["M9", 70.860, 269.000], ["M9", 70.860, 273.000], ["M9", 70.860, 277.000], ["M9", 70.860, 281.000],
-  ["M9", 132.460, 269.000], ["M9", 132.460, 273.000], ["M9", 132.460, 277.000], ["M9", 132.460, 281.000], ["M9", 126.860, 269.000], ["M9", 126.860, 273.000], ["M9", 126.860, 277.000], ["M9", 126.860, 281.000], ["M9", 121.260, 269.000], ["M9", 121.260, 273.000], ["M9", 121.260, 277.000], ["M9", 121.260, 281.000],
-  ["M9", 182.860, 269.000], ["M9", 182.860, 273.000], ["M9", 182.860, 277.000], ["M9", 182.860, 281.000], ["M9", 177.260, 269.000], ["M9", 177.260, 273.000], ["M9", 177.260, 277.000], ["M9", 177.260, 281.000], ["M9", 171.660, 269.000], ["M9", 171.660, 273.000], ["M9", 171.660, 277.000], ["M9", 171.660, 281.000],
-  ["M9", 227.660, 269.000], ["M9", 227.660, 273.000], ["M9", 227.660, 277.000], ["M9", 227.660, 281.000], ["M9", 222.060, 269.000], ["M9", 222.060, 273.000], ["M9", 222.060, 277.000], ["M9", 222.060, 281.000],
-  ["M9", 278.060, 269.000], ["M9", 278.060, 273.000], ["M9", 278.060, 277.000], ["M9", 278.060, 281.000], ["M9", 272.460, 269.000], ["M9", 272.460, 273.000], ["M9", 272.460, 277.000], ["M9", 272.460, 281.000],
-  ["M9", 328.460, 269.000], ["M9", 328.460, 273.000], ["M9", 328.460, 277.000], ["M9", 328.460, 281.000], ["M9", 322.860, 269.000], ["M9", 322.860, 273.000], ["M9", 322.860, 277.000], ["M9", 322.860, 281.000], ["M9", 317.260, 269.000], ["M9", 317.260, 273.000], ["M9", 317.260, 277.000], ["M9", 317.260, 281.000],
-  ["M9", 378.860, 269.000], ["M9", 378.860, 273.000], ["M9", 378.860, 277.000], ["M9", 378.860, 281.000], ["M9", 373.260, 269.000], ["M9", 373.260, 273.000], ["M9", 373.260, 277.000], ["M9", 373.260, 281.000], ["M9", 367.660, 269.000], ["M9", 367.660, 273.000], ["M9", 367.660, 277.000], ["M9", 367.660, 281.000],
-  ["M9", 429.260, 269.000], ["M9", 429.260, 273.000], ["M9", 429.260, 277.000], ["M9", 429.260, 281.000], ["M9", 423.660, 269.000], ["M9", 423.660, 273.000], ["M9", 423.660, 277.000], ["M9", 423.660, 281.000], ["M9", 418.060, 269.000], ["M9", 418.060, 273.000], ["M9", 418.060, 277.000], ["M9", 418.060, 281.000],
-  ["M9", 479.660, 269.000], ["M9", 479.660, 273.000], ["M9", 479.660, 277.000], ["M9", 479.660, 281.000], ["M9", 474.060, 269.000], ["M9", 474.060, 273.000], ["M9", 474.060, 277.000], ["M9", 474.060, 281.000], ["M9", 468.460, 269.000], ["M9", 468.460, 273.000], ["M9", 468.460, 277.000], ["M9", 468.460, 281.000]
+  ["M9", 479.660, 219.000], ["M9", 479.660, 223.000], ["M9", 479.660, 227.000], ["M9", 479.660, 231.000], ["M9", 474.060, 219.000], ["M9", 474.060, 223.000], ["M9", 474.060, 227.000], ["M9", 474.060, 231.000], ["M9", 468.460, 219.000], ["M9", 468.460, 223.000], ["M9", 468.460, 227.000], ["M9", 468.460, 231.000]
 ]
 sources.VSS = [
   ["M9", 56.860, 44.000], ["M9", 56.860, 48.000], ["M9", 56.860, 52.000], ["M9", 56.860, 56.000], ["M9", 51.260, 44.000], ["M9", 51.260, 48.000], ["M9", 51.260, 52.000], ["M9", 51.260, 56.000], ["M9", 45.660, 44.000], ["M9", 45.660, 48.000], ["M9", 45.660, 52.000], ["M9", 45.660, 56.000],
@@ -199,16 +189,7 @@ sources.VSS = [
   ["M9", 303.260, 244.000], ["M9", 303.260, 248.000], ["M9", 303.260, 252.000], ["M9", 303.260, 256.000], ["M9", 297.660, 244.000], ["M9", 297.660, 248.000], ["M9", 297.660, 252.000], ["M9", 297.660, 256.000], ["M9", 292.060, 244.000], ["M9", 292.060, 248.000], ["M9", 292.060, 252.000], ["M9", 292.060, 256.000],
   ["M9", 353.660, 244.000], ["M9", 353.660, 248.000], ["M9", 353.660, 252.000], ["M9", 353.660, 256.000], ["M9", 348.060, 244.000], ["M9", 348.060, 248.000], ["M9", 348.060, 252.000], ["M9", 348.060, 256.000], ["M9", 342.460, 244.000], ["M9", 342.460, 248.000], ["M9", 342.460, 252.000], ["M9", 342.460, 256.000],
   ["M9", 404.060, 244.000], ["M9", 404.060, 248.000], ["M9", 404.060, 252.000], ["M9", 404.060, 256.000], ["M9", 398.460, 244.000], ["M9", 398.460, 248.000], ["M9", 398.460, 252.000], ["M9", 398.460, 256.000], ["M9", 392.860, 244.000], ["M9", 392.860, 248.000], ["M9", 392.860, 252.000], ["M9", 392.860, 256.000],
-  ["M9", 454.460, 244.000], ["M9", 454.460, 248.000], ["M9", 454.460, 252.000], ["M9", 454.460, 256.000], ["M9", 448.860, 244.000], ["M9", 448.860, 248.000], ["M9", 448.860, 252.000], ["M9", 448.860, 256.000], ["M9", 443.260, 244.000], ["M9", 443.260, 248.000], ["M9", 443.260, 252.000], ["M9", 443.260, 256.000],
-  ["M9", 56.860, 294.000], ["M9", 56.860, 298.000], ["M9", 56.860, 302.000], ["M9", 56.860, 306.000], ["M9", 51.260, 294.000], ["M9", 51.260, 298.000], ["M9", 51.260, 302.000], ["M9", 51.260, 306.000], ["M9", 45.660, 294.000], ["M9", 45.660, 298.000], ["M9", 45.660, 302.000], ["M9", 45.660, 306.000],
-  ["M9", 107.260, 294.000], ["M9", 107.260, 298.000], ["M9", 107.260, 302.000], ["M9", 107.260, 306.000], ["M9", 101.660, 294.000], ["M9", 101.660, 298.000], ["M9", 101.660, 302.000], ["M9", 101.660, 306.000], ["M9", 96.060, 294.000], ["M9", 96.060, 298.000], ["M9", 96.060, 302.000], ["M9", 96.060, 306.000],
-  ["M9", 157.660, 294.000], ["M9", 157.660, 298.000], ["M9", 157.660, 302.000], ["M9", 157.660, 306.000], ["M9", 152.060, 294.000], ["M9", 152.060, 298.000], ["M9", 152.060, 302.000], ["M9", 152.060, 306.000], ["M9", 146.460, 294.000], ["M9", 146.460, 298.000], ["M9", 146.460, 302.000], ["M9", 146.460, 306.000],
-  ["M9", 202.460, 294.000], ["M9", 202.460, 298.000], ["M9", 202.460, 302.000], ["M9", 202.460, 306.000], ["M9", 196.860, 294.000], ["M9", 196.860, 298.000], ["M9", 196.860, 302.000], ["M9", 196.860, 306.000],
-  ["M9", 252.860, 294.000], ["M9", 252.860, 298.000], ["M9", 252.860, 302.000], ["M9", 252.860, 306.000], ["M9", 247.260, 294.000], ["M9", 247.260, 298.000], ["M9", 247.260, 302.000], ["M9", 247.260, 306.000],
-  ["M9", 303.260, 294.000], ["M9", 303.260, 298.000], ["M9", 303.260, 302.000], ["M9", 303.260, 306.000], ["M9", 297.660, 294.000], ["M9", 297.660, 298.000], ["M9", 297.660, 302.000], ["M9", 297.660, 306.000], ["M9", 292.060, 294.000], ["M9", 292.060, 298.000], ["M9", 292.060, 302.000], ["M9", 292.060, 306.000],
-  ["M9", 353.660, 294.000], ["M9", 353.660, 298.000], ["M9", 353.660, 302.000], ["M9", 353.660, 306.000], ["M9", 348.060, 294.000], ["M9", 348.060, 298.000], ["M9", 348.060, 302.000], ["M9", 348.060, 306.000], ["M9", 342.460, 294.000], ["M9", 342.460, 298.000], ["M9", 342.460, 302.000], ["M9", 342.460, 306.000],
-  ["M9", 404.060, 294.000], ["M9", 404.060, 298.000], ["M9", 404.060, 302.000], ["M9", 404.060, 306.000], ["M9", 398.460, 294.000], ["M9", 398.460, 298.000], ["M9", 398.460, 302.000], ["M9", 398.460, 306.000], ["M9", 392.860, 294.000], ["M9", 392.860, 298.000], ["M9", 392.860, 302.000], ["M9", 392.860, 306.000],
-  ["M9", 454.460, 294.000], ["M9", 454.460, 298.000], ["M9", 454.460, 302.000], ["M9", 454.460, 306.000], ["M9", 448.860, 294.000], ["M9", 448.860, 298.000], ["M9", 448.860, 302.000], ["M9", 448.860, 306.000], ["M9", 443.260, 294.000], ["M9", 443.260, 298.000], ["M9", 443.260, 302.000], ["M9", 443.260, 306.000]
+  ["M9", 454.460, 244.000], ["M9", 454.460, 248.000], ["M9", 454.460, 252.000], ["M9", 454.460, 256.000], ["M9", 448.860, 244.000], ["M9", 448.860, 248.000], ["M9", 448.860, 252.000], ["M9", 448.860, 256.000], ["M9", 443.260, 244.000], ["M9", 443.260, 248.000], ["M9", 443.260, 252.000], ["M9", 443.260, 256.000]
 ]
 
 # The lane is hardened and has its own bench and coverage check at its level, which covers

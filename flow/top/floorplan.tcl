@@ -29,16 +29,21 @@ proc snap_up {value step} {
 # Stack from south to north
 # Every corner steps by 2.16 um in y, a multiple of the row height and the M4 pitch, so that
 # rows line up and the SRAMs' M4 pins sit on tracks. The strip under the lanes holds the PHY
-# port buffers; the north band is as high as the fail logs.
+# port buffers. The program buffers and the two fail logs, stacked to one buffer's height,
+# share one row; the strip above it holds the fill ports' registers and staging.
 lassign [master_size pgen_lane] lane_width lane_height
 lassign [master_size fakeram_256x128] bank_width bank_height
 lassign [master_size fakeram_256x64] log_width log_height
+if {abs(2 * $log_height - $bank_height) > 0.001} {
+  error "two fail logs ([format %.3f [expr {2 * $log_height}]] um) are not one program buffer ([format %.3f $bank_height] um) high"
+}
 set core_margin 2.16
-set port_strip 6.48
+set port_strip 4.32
+set tree_strip 8.64
+set north_strip 4.32
 set lane_y [expr {$core_margin + $port_strip}]
-set bank_y [snap_up [expr {$lane_y + $lane_height + 4.32}] 2.16]
-set log_y [snap_up [expr {$bank_y + $bank_height + 1.08}] 2.16]
-set core_top [snap_up [expr {$log_y + $log_height + 1.08}] 0.27]
+set bank_y [snap_up [expr {$lane_y + $lane_height + $tree_strip}] 2.16]
+set core_top [snap_up [expr {$bank_y + $bank_height + $north_strip}] 2.16]
 set die_height [expr {$core_top + $core_margin}]
 
 # Lane row
