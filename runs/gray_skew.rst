@@ -19,10 +19,10 @@ SS     ``u_lane5/u_eb.wr_gray`` 5    168.5         10.4        pass
 SS     ``u_lane6/u_eb.wr_gray`` 5    168.5         10.4        pass
 SS     ``u_lane7/u_eb.wr_gray`` 5    168.5         10.4        pass
 FF     ``u_lane0/u_eb.wr_gray`` 5    76.4          5.4         pass
-FF     ``u_lane1/u_eb.wr_gray`` 5    76.4          5.4         pass
+FF     ``u_lane1/u_eb.wr_gray`` 5    76.4          5.3         pass
 FF     ``u_lane2/u_eb.wr_gray`` 5    76.4          5.4         pass
 FF     ``u_lane3/u_eb.wr_gray`` 5    76.4          5.4         pass
-FF     ``u_lane4/u_eb.wr_gray`` 5    76.4          5.4         pass
+FF     ``u_lane4/u_eb.wr_gray`` 5    76.4          5.3         pass
 FF     ``u_lane5/u_eb.wr_gray`` 5    76.4          5.4         pass
 FF     ``u_lane6/u_eb.wr_gray`` 5    76.4          5.4         pass
 FF     ``u_lane7/u_eb.wr_gray`` 5    76.4          5.4         pass

@@ -51,3 +51,13 @@ lane,closure_third_pass,release,38.5,0,2.4,0,0,4979,2026-12-20 6f94366 signoff r
 top,closure_third_pass,release,39.2,0,13.5,0,0,4031,2026-12-20 9c03871 signoff run --release: SIGNOFF PASS (faults 2 of 2); IR 1.03%/1.52% at the new feed points
 lane,release_1_0_1,release,38.5,0,2.4,0,0,4979,2026-12-21 5297195 clean clone; signoff run --release: SIGNOFF PASS (mutants 29/30 and 20/20; faults 2 of 2; record unchanged)
 top,release_1_0_1,release,39.2,0,13.5,0,0,4031,2026-12-21 5297195 clean clone; signoff run --release after the lane's PASS: SIGNOFF PASS (faults 2 of 2; record unchanged); own checks pass
+top,area_first_stack,global_route,31.4,0,11.7,60,,,2026-12-21 trial before 16ffb31; die 492.048 x 272.16; tree strip 5.13 um; north strip 6.72 um; logs west; 60 edges over in the first route (over the tree strip and over lane 3's west buffer)
+top,area_tree_strip_7,global_route,41.4,0,9.4,37,,,2026-12-21 trial before 16ffb31; tree strip 7.29 um; north strip 4.56 um; pair gap 4.32 um
+top,area_tree_strip_9,global_route,30.6,0,10.9,21,,,2026-12-21 trial before 16ffb31; port strip 4.32 um; tree strip 9.45 um; edges one track over at the tree strip's foot over the lanes' north pins
+top,area_port_strip_2,cts,-349.1,-9939,-288.6,,,,2026-12-21 trial before 16ffb31; port strip 2.16 um; tree strip 11.61 um; placement split the fail log's counters (-277 ps) and hold failed at the SRAM write inputs; stopped
+top,area_north_margin_1,global_route,1.4,0,8.1,28,,,2026-12-21 trial before 16ffb31; die 492.048 x 272.97 (134314 um2); tree strip 11.61 um; north margin 1.08 um; the overflow moved under the fill ports
+top,area_logs_east,global_route,38.5,0,8.2,18,,,2026-12-21 trial before 16ffb31; logs at the east end with the fail stream on the east edge; pairs over their lanes' read pins; no gain; not kept
+top,area_logs_stacked,detail_route,,,,21,3,,2026-12-21 trial before 16ffb31; logs abutted in R0; M4 short at the seam (rd_out[0] of the upper log)
+top,area_logs_mirrored,detail_route,,,,35,1,,2026-12-21 trial before 16ffb31; upper log mirrored and abutted; M4 spacing between the two logs' obstructions
+top,area_final_dev,final,28.8,0,14.5,3,0,3884,2026-12-21 16ffb31 upper log mirrored 0.072 um off; flow's own slack on extracted wires; die 133916 um2
+top,area_pin_edge_blockage,global_route,-21.4,-21,11.6,2,,,2026-12-21 trial on 16ffb31; 1.08 um placement blockage over each lane's north edge; 2 edges over at x 219 (lane 3's configuration pins); repair left -21 ps; not kept
