@@ -4,8 +4,9 @@ Design review
 The plan of Featherfoil-PGEN was reviewed before design work by working concrete cases
 through it. Findings R1 to R18 come from that review and S1 to S3 from a second reading of
 the plan, and the plan was fixed for each of them except where the table gives a reason.
-S4 to S9 were found later by the benches and the sign-off runs, and S10 to S15 by the
-work on the first release's open items, each as its row says.
+S4 to S9 were found later by the benches and the sign-off runs, S10 to S15 by the
+work on the first release's open items, and S16 to S19 by working the smaller top outline of
+release 1.1 through placement and routing, each as its row says.
 The lane bench is ``tb/pgen_lane_tb.sv`` and the top bench ``tb/pgen_top_tb.sv``. Runs are
 named by their plusargs.
 
@@ -323,3 +324,37 @@ named by their plusargs.
      - minor (document)
      - the interface's table of meeting requests gives the FIFO's outcome
      - none at the edge itself: ``skew_ports`` keeps every lane two words clear of it
+   * - S16
+     - two fail logs stacked edge to edge: the upper log's ``rd_out[0]`` pin lies 0.05 um from
+       its bottom edge inside its ``VSS`` stripe, and the lower log's M4 obstruction closes it
+       from below (a short on M4 after detailed routing). Mirrored and still abutted, the two
+       obstructions broke the M4 spacing at the seam
+     - serious (layout)
+     - the upper log is mirrored top to bottom and stands 0.072 um higher, which also keeps its
+       pins on the M4 tracks
+     - detailed routing with no violation; sign-off checks ``routing``, ``drc`` and ``lvs`` of
+       the top (``runs/top_area_recovery.rst``)
+   * - S17
+     - a 2.16 um strip under the lanes leaves no room beside the RX pins for the hold delay
+       cells of ``rx_dataN``: hold at the clock tree stage ended at -288 ps
+     - serious (layout)
+     - the strip stays 4.32 um high
+     - trial run in ``runs/top_area_recovery.rst``; hold at both corners in the top's sign-off
+   * - S18
+     - the buses that leave the lanes' north edges for the register file and the fail log run
+       west along the strip over the lanes, and only M6 runs east-west over the memories. With
+       the 1.0.1 strip of 5.13 um the global route left 60 edges over its adjusted capacity,
+       on the strip and over lane 3's west program buffer
+     - minor (layout)
+     - the strip is 9.45 um high, from rows that the port strip gives up. Three edges stay one
+       M2 track over at the strip's foot over lane 3's read pins, all with free tracks, and the
+       router closes them
+     - global route report and detailed routing of the top (``runs/top_area_recovery.rst``)
+   * - S19
+     - with the band gone the first ``VSS`` bump column stands at x = 50 um, and the west
+       channel beside the fail logs, which holds the logs' and the fail stream's logic, is the
+       point farthest from it
+     - minor (power)
+     - none needed: the top's ``VSS`` drop is 1.95% there against its 2.5% budget, 2.24% with
+       the lane's
+     - sign-off check ``ir`` of the top, own check ``make ir_sum``

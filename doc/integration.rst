@@ -17,19 +17,26 @@ no parameter, and its lane number arrives on ``lane_id``, which the top ties to 
 for each instance. Its outline is 55.188 by 165.51 um around a core of 982 sites by 605 rows,
 with the short edge south. It routes on M1 to M6, keeps its signal pins on M5 and presents its
 supply pins on M6 straps. These sizes, and the top's below, are those of the routed layouts of
-the clean-checkout build of ``runs/closure_third_pass.rst`` (the sign-off reports of both
-levels and the top's routed DEF).
+the clean-checkout build of release 1.1 (``runs/release_1_1.rst``), in the sign-off reports of
+both levels and the top's routed DEF.
 
 The south edge carries the PHY pins, the TX group (``tx_data``, ``tx_fwd``) west of the RX
 group (``rx_data``, ``rx_clk``, ``rx_rst_n``), each clock pin in the middle of its group (see
 `PHY-edge pin order`_). All other pins are on the north edge and face the lane's program
 buffers. The receive domain sits in the southern third of the lane.
 
-The top, 492.048 by 311.04 um, places ``u_lane0`` to ``u_lane7`` in a row along its south
-edge, lane 0 west, all in the same orientation (R0), at a pitch of 60.048 um, so 4.86 um
-apart. A strip of rows 6.48 um high below them holds the buffers of the PHY ports, and each
-PHY port sits right under the lane pin that it reaches. Each lane's two program buffers stand
-directly north of it. The top routes to M7 and keeps M8 and M9 for power.
+The top, 492.048 by 272.16 um, places ``u_lane0`` to ``u_lane7`` in a row along its south
+edge, lane 0 west, all in the same orientation (R0), at a pitch of 60.048 um, so 4.86 um apart
+and 6.48 um above the south edge. Below them, above a core margin of 2.16 um, a strip of rows
+4.32 um high holds the buffers of the PHY ports, and each PHY port sits right under the lane
+pin that it reaches. North of the lanes a strip 9.45 um high holds the ``clk_core`` H-tree,
+and above it a row 84 um high holds the program buffers and the fail logs. Each lane's two
+program buffers stand north of it, centred on the lane in lanes 3 to 7 and 16.6, 8.8 and
+1.1 um east of its middle in lanes 0, 1 and 2, which leaves room for the two fail logs at the
+west end of the row. The logs stand one on the other, their pins facing the west edge across
+an 8.64 um channel. A strip 4.56 um high along the north edge holds the fill ports' logic, and
+no logic band lies above the row (see the specification, section "Floorplan"). The top routes
+to M7 and keeps M8 and M9 for power.
 
 The top's timing sees the lane through its abstract and Liberty views (see `Partition
 abstracts`_). A top built before the lane, as in the landing checks, is placed with a stand-in
@@ -73,10 +80,11 @@ clock runs at 10 ns from its own port.
 ``clk_core`` enters at the middle of the north edge and runs down a trunk of three buffers,
 placed by the flow, to the root of an H-tree in the strip between the lanes and the program
 buffers. Every lane pin sits behind the same wire and the same buffers, and the pins are reached
-within 7.0 ps (SS) and 4.7 ps (FF) of each other, 273.4 to 280.4 ps after the ``clk_core`` port
+within 5.7 ps (SS) and 3.9 ps (FF) of each other, 254.4 to 260.1 ps after the ``clk_core`` port
 at SS. These are late arrivals in a timing session of the routed top of the clean-checkout build
-of ``runs/closure_third_pass.rst`` with the lane's models. Each column branch beside a lane's
-tap carries only that column's two program buffers (column 0 and column 7 also take a fail log).
+of release 1.1 (``runs/release_1_1.rst``) with its extracted wires and the lane's models.
+Each column branch beside a lane's tap carries only that column's two program buffers, and
+column 0 also takes both fail logs.
 The top's 2,993 registers share one register branch from the H-tree's root, so that paths
 between columns see the skew of a single tree. Every branch is brought to the lanes' own
 registers, first on estimated wires when the tree is built (delay cells of about 34 ps each in
@@ -100,24 +108,24 @@ on ``clk_core``.
      - FF (ps)
      - count
    * - top registers
-     - 376.0 to 400.3
-     - 223.3 to 247.2
+     - 355.2 to 372.6
+     - 212.7 to 226.0
      - 2,993
    * - SRAM clock pins
-     - 394.0 to 414.9
-     - 243.0 to 257.2
+     - 362.9 to 388.6
+     - 226.6 to 238.4
      - 18
    * - lane registers, all eight lanes
-     - 406.2 to 423.3
-     - 252.3 to 268.2
+     - 387.2 to 403.0
+     - 238.4 to 253.6
      - 37,264
 
 The insertion limit is 0.595 ns and the skew limit across the lanes 100 ps. The registers of
-all eight lanes lie within 17.1 ps (SS) and 15.9 ps (FF) of each other. The receive clocks
-reach their registers 134.8 to 141.4 ps (SS) and 77.6 to 83.1 ps (FF) after the ``rx_clkN``
+all eight lanes lie within 15.8 ps (SS) and 15.1 ps (FF) of each other. The receive clocks
+reach their registers 134.1 to 140.6 ps (SS) and 77.2 to 82.7 ps (FF) after the ``rx_clkN``
 pin, with at most 6.5 ps (SS) and 5.5 ps (FF) of skew in a lane. These figures come from the
-flat timing sessions func-SS and func-FF of the clean-checkout build of
-``runs/closure_third_pass.rst``, as the own clock report (``make clock_report``) reads them. The
+flat timing sessions func-SS and func-FF of the clean-checkout build of release 1.1
+(``runs/release_1_1.rst``), as the own clock report (``make clock_report``) reads them. The
 SRAMs' clock pin loads come from their typical model, so the SRAM rows are estimates at SS and
 FF. Inside the lane alone, the lane's sign-off report of that build puts the mean arrival at
 its port registers 145.2 ps (SS) and 84.3 ps (FF) after its own ``clk_core`` pin, and 125.2 ps
@@ -153,9 +161,9 @@ Port budgets
 
 Budgets count from the mean arrival of the clock at the block's port registers. This is the
 sign-off command's convention, and it matters at the top, whose output flops sit on the
-balanced ``clk_core`` tree about 0.36 ns (SS) and 0.22 ns (FF) after the clock port (361.8 ps
-and 218.7 ps, the mean over its 331 port registers in the top's sign-off report of the
-clean-checkout build of ``runs/closure_third_pass.rst``). The chip must therefore time the
+balanced ``clk_core`` tree about 0.34 ns (SS) and 0.20 ns (FF) after the clock port (338.6 ps
+and 204.6 ps, the mean over its 331 port registers in the top's sign-off report of the
+clean-checkout build of release 1.1, ``runs/release_1_1.rst``). The chip must therefore time the
 paths to and from these ports against that mean arrival, not against the clock pin, with the
 PHY ports as the exception.
 
@@ -314,7 +322,7 @@ so in test the chip must drive ``rx_clk0`` to ``rx_clk7`` with the shift clock a
 the PHY normally drives from its CDRs. ``tx_fwdN`` runs during shift, because ``scan_en`` holds
 every lane's clock gate open. The lengths come from the own scan flush check (``make
 scan_flush``, ``scripts/scan_flush.py``), which traced every chain in the routed netlists of the
-clean-checkout build of ``runs/closure_third_pass.rst`` and shifted 256 bits through each
+clean-checkout build of release 1.1 (``runs/release_1_1.rst``) and shifted 256 bits through each
 without error.
 
 
@@ -323,11 +331,11 @@ Power and supply
 
 The engine has one supply, ``VDD`` with its return ``VSS``, and the figures below count for
 both rails. They come from the sign-off reports of both levels on the clean-checkout build of
-``runs/closure_third_pass.rst``, on the sustained workload (test ``workload``), mode func, at
-the typical corner, with activity from a simulation without cell delays, so glitch power is
-left out. The top's run counts each lane with the power of the lane's own run. The SRAMs have a
-typical model only and their power is what that model states, so the SRAM share and every
-figure that includes it are estimates.
+release 1.1 (``runs/release_1_1.rst``), on the sustained workload (test ``workload``), mode
+func, at the typical corner, with activity from a simulation without cell delays, so glitch
+power is left out. The top's run counts each lane with the power of the lane's own run. The
+SRAMs have a typical model only and their power is what that model states, so the SRAM share
+and every figure that includes it are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -336,8 +344,8 @@ figure that includes it are estimates.
    * - part of one engine
      - power (mW)
      - source
-   * - the top's own cells (clock 2.82, registers 3.83, logic 2.48)
-     - 9.13
+   * - the top's own cells (clock 2.86, registers 3.83, logic 2.59)
+     - 9.28
      - top sign-off, check ``power``
    * - eight lanes, 18.05 each
      - 144.41
@@ -346,7 +354,7 @@ figure that includes it are estimates.
      - 155.78
      - top sign-off, macro power less the lanes
    * - engine (estimate)
-     - 309.31
+     - 309.46
      - top sign-off, ``power_mw``
 
 At 0.70 V the engine draws 442 mA, and the four engines of the chip 1.24 W and 1.77 A (all
@@ -367,18 +375,21 @@ with ideal supplies at its level's own feed points (the lane's M6 pins, the top'
      - sum (limit 3%, estimate)
    * - ``VDD``
      - 0.297% (2.08 mV)
-     - 1.028% (7.2 mV)
-     - 1.33%
+     - 1.160% (8.12 mV)
+     - 1.46%
    * - ``VSS``
      - 0.284% (1.99 mV)
-     - 1.516% (10.6 mV)
-     - 1.80%
+     - 1.952% (13.7 mV)
+     - 2.24%
 
 The figures are those of check ``ir`` in the sign-off reports of both levels on the
-clean-checkout build of ``runs/closure_third_pass.rst``, and the sums are those of the own
-check's script (``scripts/ir_sum.py``, as ``make ir_sum`` runs it), which adds the two levels
-rail by rail from these reports. The top's drop rests on the SRAMs' estimated power, and its
-worst ``VSS`` point is the fail log SRAM in the north-west corner.
+clean-checkout build of release 1.1 (``runs/release_1_1.rst``), and the sums are those of the
+own check's script (``scripts/ir_sum.py``, as ``make ir_sum`` runs it), which adds the two
+levels rail by rail from these reports. The top's drop rests on the SRAMs' estimated power. Its
+worst ``VSS`` point is a clock leaf buffer of lane 0's column at (8.1, 223.02) um, in the west
+channel beside the fail logs, and its worst ``VDD`` point a buffer of the register branch's
+clock tree at (249.75, 250.29) um. Maps of the top's drop on each rail are
+``runs/pgen_top_ir_vdd.png`` and ``runs/pgen_top_ir_vss.png``, drawn by ``scripts/ir_map.py``.
 
 The top's drop assumes the bump plan below, and the package must provide it. The bumps lie on
 a 50 um grid for each rail, the two rails staggered by 25 um in both directions, with 16 um
@@ -394,22 +405,21 @@ the engine's south-west corner, in its own orientation (R0):
      - x (um)
      - y (um)
    * - ``VDD``
-     - 60 (10 x 6)
+     - 50 (10 x 5)
      - 25 to 475, every 50
-     - 25 to 275, every 50
+     - 25 to 225, every 50
    * - ``VSS``
-     - 54 (9 x 6)
+     - 45 (9 x 5)
      - 50 to 450, every 50
-     - 50 to 300, every 50
+     - 50 to 250, every 50
 
 Each bump feeds every strap of its rail under its pad at four points (``flow/top/bumps.py``
-writes them from the routed DEF into the ``[power]`` sources of ``signoff/pgen_top.toml``). The
-sources in the clean-checkout build of ``runs/closure_third_pass.rst`` were still written from
-the DEF of the earlier, 481.68 um wide top, so on the wider top the six ``VDD`` bumps at
-x = 475 um feed two of the three straps under their pads (648 ``VDD`` points, where the routed DEF
-now gives 672). The sign-off run holds every bump at the nominal supply, so the package's own
+writes them from the routed DEF into the ``[power]`` sources of ``signoff/pgen_top.toml``). In
+the clean-checkout build of release 1.1 (``runs/release_1_1.rst``) the sources are those of
+its routed DEF, as the own check ``make top_bumps_check`` finds: 560 ``VDD`` points and 500
+``VSS`` points. The sign-off run holds every bump at the nominal supply, so the package's own
 drop comes on top of the 3% and must be budgeted by the chip. At the typical corner the bumps
-carry 7.4 mA (``VDD``) and 8.2 mA (``VSS``) on average (estimates). Every bump of the plan must
+carry 8.8 mA (``VDD``) and 9.8 mA (``VSS``) on average (estimates). Every bump of the plan must
 be present and connected, and an engine can only be placed where the chip's bump grid falls on
 these positions, at a multiple of 50 um in both directions and without mirroring.
 
@@ -506,10 +516,10 @@ top's sessions read the lane's model of the same corner and the SRAMs' Liberty, 
 typical model only, so the top's slow and fast models are estimates wherever an arc passes an
 SRAM, and their first line says so. The top's abstract has its signal pins on M5 (south and
 north edges) and M4 (west edge), ``VDD`` and ``VSS`` as M9 straps, and blocks M1 to M9 over the
-whole die. The routed DEF of the clean-checkout build of ``runs/closure_third_pass.rst`` holds
-87 M9 straps of each rail, and the abstract carries the DEF's straps. ``make handoff`` ran on
-that build after its release runs and wrote every view listed above (about two minutes at
-eight threads).
+whole die. The routed DEF of the clean-checkout build of release 1.1 (``runs/release_1_1.rst``)
+holds 87 M9 straps of each rail, and the abstract carries the DEF's straps. ``make handoff``
+ran on the clean-checkout build of ``runs/closure_third_pass.rst`` after its release runs and
+wrote every view listed above (about two minutes at eight threads).
 
 The kit's extraction rules hold a single model, and the flows extract one set of parasitics.
 The hand-off extracts it again in each corner's session, so the three SPEF files of a level
@@ -572,12 +582,12 @@ smallest slew the lane's ``clk_core`` insertion reads 114.9 to 132.1 ps (SS) and
 84.7 ps (FF), and its internal paths set a minimum period of 892.6 ps (SS) and 456.4 ps (FF).
 
 To see how closely the models stand in for the lane, a few boundary paths were timed both ways
-on the clean-checkout build of ``runs/closure_third_pass.rst``. The flat side is a timing
-session set up as the own check ``make flat_timing`` (func mode at SS and FF, with the lane's
-routed netlist and parasitics in every lane), which reports these paths. The model side is a
-timing session of the routed top with the lane's slow or fast model in each lane, in func mode
-with the project's SDC. Both read the same top netlist and parasitics, and the lane's models
-are those of ``make views`` on the same lane layout.
+on the clean-checkout build of ``runs/closure_third_pass.rst``, whose top was 311.04 um high.
+The flat side is a timing session set up as the own check ``make flat_timing`` (func mode at SS
+and FF, with the lane's routed netlist and parasitics in every lane), which reports these paths.
+The model side is a timing session of the routed top with the lane's slow or fast model in each
+lane, in func mode with the project's SDC. Both read the same top netlist and parasitics, and
+the lane's models are those of ``make views`` on the same lane layout.
 
 .. list-table::
    :header-rows: 1

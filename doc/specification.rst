@@ -760,12 +760,13 @@ over the row and in the tree strip:
 - APB and the fail stream: M4 ports on the west edge, beside the logs, with their port
   buffers and registers in the west channel and the north strip's west end.
 
-The top's cells, about 4,100 um2 at global routing in 1.0.1, then stand in about 23,000 um2
-of free rows (the row's 17,100 um2 between the memories, the tree strip's 4,600 and the north
-strip's 2,200). The placed figures are in the release record. The clock tree's shape is
-unchanged: a trunk from the north-edge port down the middle gap to an H-tree in the tree
-strip, a tap at each lane and a column branch for each pair, with each fail log on lane 0's
-column.
+The top's cells, 3,884 um2 routed, then stand in about 26,000 um2 of free rows: the
+buffer row's 17,094 um2 between the memories, the tree strip's 4,609, the north strip's 2,223
+and the port strip's 2,107. Routed, they fill 13.9% of the buffer row, 18.0% of the tree
+strip, 20.2% of the north strip and 10.6% of the port strip (``runs/top_area_recovery.rst``).
+The clock tree's shape is unchanged: a trunk from the north-edge port down the middle gap to
+an H-tree in the tree strip, a tap at each lane and a column branch for each pair, with both
+fail logs on lane 0's column.
 
 Power uses M1 and M2 rails with M5 and M6 straps in both levels. The lane presents its
 supply pins on M6. The top adds an M5 macro grid over each SRAM, M7 ties down to the lanes
@@ -774,10 +775,11 @@ lane and 2.5% in the top, because the SRAM row draws about 2.6 W/mm2.
 
 The top is fed from flip-chip bumps at a 50 um pitch for each rail, the two rails staggered
 by 25 um in both directions, and each bump feeds every strap of its rail under its 16 um pad.
-The mesh has to carry the SRAM row's current sideways to those bumps. With 1.6 um straps every
-16 um for each rail the ground drop reached 3.7% at the north-west fail log, most of it in the
-mesh, so the M8 and M9 straps stand 5.6 um apart for each rail (1.6 um wide, since M8 and M9
-allow 2 um at most), which covers 29% of both layers with each rail.
+The mesh has to carry the SRAM row's current sideways to those bumps. With 1.6 um straps
+every 16 um for each rail the ground drop of the 1.0 outline reached 3.7% at the north-west
+fail log, most of it in the mesh, so the M8 and M9 straps stand 5.6 um apart for each rail
+(1.6 um wide, since M8 and M9 allow 2 um at most), which covers 29% of both layers with each
+rail.
 
 Budgets
 -------

@@ -83,6 +83,7 @@ which gave the same layout figures.
     make own_checks
     make handoff   # the chip's views of both levels into build/handoff
     make pin_order # doc/pin_order.rst from the routed DEFs
+    make top_bumps # the top's bump feed points for the IR run, from its routed DEF, into signoff/pgen_top.toml
     make sweep     # every bench test over 240 (lane) or 40 (top) seeds, outside CI
     make cases     # the bench cases in tests/cases from the models
     make mutant_equivalence        # proof that the top's surviving register-file mutant is equivalent
@@ -120,9 +121,13 @@ repairs hold at both corners, routing only the nets that changed.
   rest on the reasoning given here.
 - The lane bench checks STATUS in mid-run in `fail_lost` only. The read points rely on a
   measured delay of about 11 vectors from the transmit pin to STATUS, kept 16 vectors clear.
-- Flat timing and the top's sign-off differ by 19.4 ps on the worst port path, from the
-  sign-off command's own extraction and its choice of reference register
-  (`runs/release_1_0_1.rst`).
+- Flat timing and the top's sign-off time port paths on different extractions and against
+  different reference registers. Release 1.0.1 measured 19.4 ps between them on the worst
+  port path (`runs/release_1_0_1.rst`); for 1.1 no path was compared one to one.
+- The top's global route ends with three gcell edges one M2 track over the router's adjusted
+  capacity, at the foot of the strip over lane 3's read pins (all with free tracks, tightest
+  area 98%); detailed routing closes them with no violation. Seven stacks and keep-outs were
+  tried without reaching zero (`runs/top_area_recovery.rst`).
 - The top's IR figures use bumps at a 50 um pitch for each rail, which is this project's
   assumption for the package (see `doc/integration.rst`), not a given.
 
