@@ -55,7 +55,7 @@ if {$lane_pitch - $lane_width > 10.0} {
   error "lane pitch [format %.3f $lane_pitch] leaves more than 10 um between lanes"
 }
 set row_width [expr {7 * $lane_pitch + $lane_width}]
-set die_width [expr {max(470.016, [snap_up [expr {$row_width + 2 * ($core_margin + 6.0)}] $grid_x])}]
+set die_width [snap_up [expr {$row_width + 2 * ($core_margin + 6.0)}] $grid_x]
 set lane_x0 [snap_up [expr {($die_width - $row_width) / 2}] $grid_x]
 
 initialize_floorplan -site asap7sc7p5t \
