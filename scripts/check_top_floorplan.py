@@ -96,7 +96,7 @@ def chain(name, components, nets):
             for inst, pin in nets[here]:
                 if (inst, pin) == port or pin == "SI":
                     reached.append((inst, pin))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", components.get(inst, {}).get("master", "")):
+                elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", components.get(inst, {}).get("master", "")):
                     after = by_pin.get((inst, "Y"))
                     if after is not None and after not in seen:
                         todo.append(after)
