@@ -518,8 +518,8 @@ SRAM, and their first line says so. The top's abstract has its signal pins on M5
 north edges) and M4 (west edge), ``VDD`` and ``VSS`` as M9 straps, and blocks M1 to M9 over the
 whole die. The routed DEF of the clean-checkout build of release 1.1 (``runs/release_1_1.rst``)
 holds 87 M9 straps of each rail, and the abstract carries the DEF's straps. ``make handoff``
-ran on the clean-checkout build of ``runs/closure_third_pass.rst`` after its release runs and
-wrote every view listed above (about two minutes at eight threads).
+ran on that build after its release runs and own checks and wrote every view listed above
+(about two minutes). The top's abstract is 492.048 by 272.16 um.
 
 The kit's extraction rules hold a single model, and the flows extract one set of parasitics.
 The hand-off extracts it again in each corner's session, so the three SPEF files of a level

@@ -61,3 +61,5 @@ top,area_logs_stacked,detail_route,,,,21,3,,2026-12-21 trial before 16ffb31; log
 top,area_logs_mirrored,detail_route,,,,35,1,,2026-12-21 trial before 16ffb31; upper log mirrored and abutted; M4 spacing between the two logs' obstructions
 top,area_final_dev,final,28.8,0,14.5,3,0,3884,2026-12-21 16ffb31 upper log mirrored 0.072 um off; flow's own slack on extracted wires; die 133916 um2
 top,area_pin_edge_blockage,global_route,-21.4,-21,11.6,2,,,2026-12-21 trial on 16ffb31; 1.08 um placement blockage over each lane's north edge; 2 edges over at x 219 (lane 3's configuration pins); repair left -21 ps; not kept
+lane,release_1_1,release,38.5,0,2.4,0,0,4979,2026-12-21 c26e50d clean clone; signoff run --release: SIGNOFF PASS (mutants 29/30 and 20/20; faults 2 of 2; record unchanged); lane rebuilt bit for bit
+top,release_1_1,release,28.9,0,14.6,3,0,3884,2026-12-21 c26e50d clean clone; signoff run --release after the lane's PASS: SIGNOFF PASS (die 133916 um2; goal 135000; faults 2 of 2; record as written from 16ffb31); own checks pass

@@ -15,38 +15,38 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the
 plan in `doc/design_review.rst`.
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is the build of commit `5297195`, made from a clean checkout, on which
+Release 1.1 is the build of commit `c26e50d`, made from a clean checkout, on which
 `signoff run --release` passes at both levels. Later commits add only its records and
-documents. Its RTL and layout are those of release 1.0 (commit `9c03871`): the clean
-checkout rebuilt the same netlists, DEFs and parasitics bit for bit, and GDS files whose
-geometry is identical.
+documents. The top is placed again on a smaller outline, 492.048 by 272.16 um (133,916 um2,
+against 153,047 um2 in 1.0.1), which meets the goal of at most 135,000 um2: the two fail logs
+stand one on the other at the west end of the program buffer row, and the band north of the
+row is gone. The lane is unchanged. The clean checkout rebuilt its netlist, DEF, parasitics
+and views bit for bit, and a GDS of identical geometry.
 
-Closed in this release, with `runs/release_1_0_1.rst` as the record and review rows S10 to
-S15:
+Closed in this release, with `runs/top_area_recovery.rst` and `runs/release_1_1.rst` as the
+records and review rows S16 to S19:
 
-- top bench tests `skew_ports` and `fail_ports`, which draw the clock phases from the seed
-  and judge only ports and registers; 120 sweep runs of each pass, and the fixed-phase
-  `skew` and `fail` runs stay;
-- a lane test of the first comma after a receive reset, which catches the sign-off
-  command's mutant `rtl/rx_align.sv:106` (now caught in the lane's release run);
-- a proof that the top's surviving mutant `rtl/sync_bit.sv:13` (the register file's request
-  synchronizer without its reset) changes no port of the top (`make mutant_equivalence`,
-  run in CI);
-- the lane model's prediction of an expect underrun in mid-run, which the bench's STATUS
-  comparison now checks;
-- flat timing with the top's port budgets counted from the top's own registers, as the
-  interface defines them;
-- the interface's outcome of a marker or an overflow at the release edge, which it had
-  stated the wrong way round.
+- the new top floorplan, first written into the specification's "Floorplan" section: the
+  stack of strips and rows with their heights, the fail logs' place, the buses that left the
+  old band and the layers they now run on;
+- floorplan, macro and pin scripts that take every size and position from the design, and
+  bumps derived again for the new outline (`make top_bumps`, held to the routed DEF by the own
+  check `top_bumps_check`);
+- every other target held at both levels, each figure against 1.0.1 in the area record;
+- the hand-off views, integration notes and pin order for the new outline.
 
-No test found a fault in the RTL, so no functional ECO was made. Open items are listed
-under Known weaknesses below.
+Open: global routing ends with three gcell edges one M2 track over the router's adjusted
+capacity, at the foot of the tree strip over lane 3's read pins, where zero was the aim.
+Detailed routing closes them with no violation (see Known weaknesses).
 
-Release 1.0 (commit `9c03871`) closed the elastic buffer at its planned 16 words, the seed
-sweeps of both benches, the top placed again around the larger lane, and the hand-off views
-and integration notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
+Release 1.0.1 (commit `5297195`, `runs/release_1_0_1.rst`) added port-only bench tests, the
+first-comma test after a receive reset, the proof of the register file's surviving mutant
+and the reference of flat timing's port budgets. Release 1.0 (commit `9c03871`) closed the
+elastic buffer at its planned 16 words, the seed sweeps of both benches, the top placed again
+around the larger lane, and the hand-off views and integration notes
+(`runs/closure_third_pass.rst`, `doc/integration.rst`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
@@ -54,24 +54,25 @@ and integration notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
 | top's own cells (planned) | 15,000 | 11,206 synthesized, every planned unit at full size | top sign-off |
 | lane die area | at most 9,200 um2 | 9,134 um2 (55.188 x 165.51 um) | lane sign-off |
 | lane setup and hold, routed, every mode and corner | >= 0 | +38.5 ps, +2.4 ps | lane sign-off and release |
-| top setup and hold, routed, through the lane's views | >= 0 | +39.2 ps (`tx_data2[21]` output), +57.8 ps from the `fail_ready` input; hold +13.5 ps | top release |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | setup +35.7 ps (func SS), hold +13.5 ps (FF); worst port path `fail_ready` +38.4 ps (+13.5 ps against every register's mean) | own checks of release 1.0.1 |
+| top die area | at most 135,000 um2 | 133,916 um2 (492.048 x 272.16 um) | top release |
+| top setup and hold, routed, through the lane's views | >= 0 | +28.9 ps (`tx_data0[22]` output), +41.0 ps into a register (`u_lane7/fail_rec_data[9]` to the fail log); hold +14.6 ps | top release |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | setup +35.7 ps (func SS), hold +13.5 ps (FF), both inside a lane; worst port path `scan_out[2]` +38.5 ps (+67.7 ps against every register's mean), `fail_ready` +87.6 ps | own checks |
 | elastic buffer margin in words (24-byte SKP block, marker gap, above HIGH) | >= 1 each | 2, 2, 1 by derivation; seen fill 3 to 11 over 6,040 sweep runs | specification, `runs/seed_sweep.rst` |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane and top sign-off |
 | `tx_latency_cycles`, spread over the lanes | <= 9, 0 | 6, 0 (top bench and the routed netlists) | top sign-off, own checks |
-| `clk_core` insertion, skew across lanes | 595 ps, 100 ps | 423.3 ps, 17.1 ps (SS) | own checks |
-| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 141.4 ps, 6.5 ps (SS) | own checks |
+| `clk_core` insertion, skew across lanes | 595 ps, 100 ps | 403.0 ps, 15.8 ps (SS) | own checks |
+| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 140.6 ps, 6.5 ps (SS) | own checks |
 | Gray pointer buses, datapath and spread | 470 ps, 120 ps | 168.5 ps, 10.4 ps (SS) | `runs/gray_skew.rst` |
 | SLVT share, each level | 32% | 0% | own checks |
 | lane outline and utilization of routed cells | 1:3, 58% | 1:2.999, 58.1% | own checks |
 | channels between lanes | 10 um | 4.860 um | own checks |
-| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.30%, 0.28%; top 1.03%, 1.52%; sum 1.33%, 1.80% (VDD, VSS) | both releases, own checks |
+| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.30%, 0.28%; top 1.16%, 1.95%; sum 1.46%, 2.24% (VDD, VSS) | both releases, own checks |
 | DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | both releases |
-| mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 29 of 30 and 20 of 20 caught, top 29 of 30 and 19 of 20 (its two survivors equivalent, one of them proved) | release 1.0.1 |
+| mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 29 of 30 and 20 of 20 caught, top 29 of 30 and 19 of 20 (its two survivors equivalent, one of them proved) | release 1.1 |
 
-"Sign-off", "release" and "own checks" name the clean-checkout runs of
-`runs/closure_third_pass.rst` (release 1.0) and `runs/release_1_0_1.rst` (release 1.0.1),
-which gave the same layout figures.
+"Sign-off", "release" and "own checks" name the clean-checkout runs of release 1.1
+(`runs/release_1_1.rst`). The lane's figures are those of its layout since release 1.0,
+which the release 1.1 build reproduced.
 
 ## Building and testing
 
@@ -93,8 +94,8 @@ sign-off command's lock, design, bench, mutant and coverage checks on both level
 lane flow through global placement with its stop checks (an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), equivalence
 of the synthesized lane with its RTL, the early constraint checks of both levels, both
-floorplan checks and the mutant equivalence proofs. It took about eighteen minutes from a
-clean clone. The build writes into `build/`, which may be a link to a cache folder.
+floorplan checks and the mutant equivalence proofs. It took about 22 minutes from a clean
+clone, run beside a release build. The build writes into `build/`, which may be a link to a cache folder.
 
 The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
 extracts the wires, brings each clock branch to the lanes' registers with delay cells and
