@@ -107,6 +107,14 @@ hold FF          +14.1 ps, a scan shift path in ``u_bank4``    +14.6 ps, a scan 
 output hold FF   +13.5 ps, ``tx_data5[17]``                    +15.1 ps, ``tx_data4[3]``
 ================ ============================================= =============================================
 
+The worst output, ``tx_data0[22]``, has 10.3 ps less than 1.0.1's worst (``tx_data2[21]``).
+On both, the routed ECO put a hold buffer for the fast corner's output hold. On
+``tx_data0[22]`` it is a BUFx2 after the port buffer that drives the port's 5 fF itself (42 ps
+at SS), where 1.0.1's stood ahead of the port buffer, so the lane pin to port delay grew from
+460.2 to 470.0 ps, against a capture clock that moved with the launch. The worst path into a
+register is now lane 7's fail record bus, which crosses the die to the collection registers at
+the west end along the tree strip and over the row.
+
 The named port paths, with the top's own registers as the reference (flat timing, func SS,
 routed), against their budgets of 425 ps (fill) and 395 ps (fail stream and
 ``global_start``):
