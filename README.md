@@ -94,8 +94,8 @@ sign-off command's lock, design, bench, mutant and coverage checks on both level
 lane flow through global placement with its stop checks (an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), equivalence
 of the synthesized lane with its RTL, the early constraint checks of both levels, both
-floorplan checks and the mutant equivalence proofs. It took about 22 minutes from a clean
-clone, run beside a release build. The build writes into `build/`, which may be a link to a cache folder.
+floorplan checks and the mutant equivalence proofs. It took about 13 minutes from a clean
+clone of release 1.1's record commit. The build writes into `build/`, which may be a link to a cache folder.
 
 The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
 extracts the wires, brings each clock branch to the lanes' registers with delay cells and
