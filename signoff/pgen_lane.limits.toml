@@ -54,3 +54,10 @@ min = 42.5
 [[goal]]
 figure = "die_area_um2"
 max = 9200
+
+# Power on the lane's workload at the typical corner, with the register banks that hold their
+# value on most cycles (elastic buffer, deskew FIFO, expect queue, fail store, configuration)
+# clock-gated: 18.05 mW without gating, about 58% of the 7,037 registers loaded by an enable.
+[[goal]]
+figure = "power_mw"
+max = 15.0

@@ -125,3 +125,9 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 135000
+
+# Power of the engine on the top's workload: eight lanes at their goal, the memories as above
+# and the top's own cells, with its held registers clock-gated (309.5 mW without gating).
+[[goal]]
+figure = "power_mw"
+max = 285.0
