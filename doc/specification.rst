@@ -781,6 +781,95 @@ fail log, most of it in the mesh, so the M8 and M9 straps stand 5.6 um apart for
 (1.6 um wide, since M8 and M9 allow 2 um at most), which covers 29% of both layers with each
 rail.
 
+Power
+-----
+
+Power is signed off at the typical corner on each level's workload, the lane's ``workload``
+test (vector mode in 8b/10b, every lane word compared) and the top's ``workload`` run. In
+release 1.1 the lane drew 18.05 mW, of which 10.67 mW was sequential, 3.69 mW the clock tree
+and 3.69 mW combinational. Most of the sequential figure is clock-pin power. A flop that
+holds its value costs 1.27 to 1.29 uW in that report, and a flop whose data toggles costs up
+to about 2.3 uW, so a bank that is written once in 16 cycles pays almost as much as one that
+changes every cycle. The engine drew 309.46 mW, that is eight lanes, 155.78 mW of SRAMs
+(their activity plus the fixed 6 mW and 3 mW that the limits add per macro) and 9.28 mW of
+the top's own cells.
+
+We recover this by clock gating every bank that is written under an enable and held on most
+cycles. Each gate is an instance of ``clock_gate`` (an ``ICGx1``), whose enable is exactly
+the condition under which the bank took a new value before, so the enable multiplexers go
+away and the bank's flops take their D input on the gated clock. The gate's test enable is
+``scan_en``, so scan shift clocks every flop, and in capture the gates follow their
+functional enables.
+
+Gate width
+   An ``ICGx1`` costs about 0.4 uW closed and 1.0 to 1.35 uW open (the ``tx_fwd`` gate, which
+   is open on almost every cycle, reads 1.35 uW with its output wire). Eight held flops cost
+   about 10 uW, so a gate on eight flops saves about 90% of their clock-pin power even while
+   it opens on one cycle in ten. A gate therefore never serves fewer than eight flops. One gate
+   serves each register group that is written together (an entry, a slot, a register), since
+   splitting a group adds gates without saving anything.
+
+Place in the tree
+   Every gate is a sink of its domain's tree at the lane's level (``clk_core``, or ``rx_clk``
+   for the elastic buffer's write side). The tree builder drives it from a leaf buffer and
+   builds a small tree under its output, and it balances these gated branches against the
+   free ones. The gate must be placed beside its bank, because the gated net is then short
+   and the subtree under it can be one or two buffers. The enable arrives from flops in the
+   same domain, and the gate latches it while the clock is low.
+
+The lane's banks, their enables and the share of the workload's cycles in which they are
+open follow. The measured power is the bank's own flops in the release 1.1 report
+(``power/instances.tsv`` of the lane's sign-off run), and the estimated saving is that figure
+times the closed share, less the gates' own power.
+
+============================= ===== ===== ============================================== ========= ====== =========
+bank                          flops gates enable                                         open      1.1 mW saving mW
+============================= ===== ===== ============================================== ========= ====== =========
+elastic buffer entries        720   16    ``rx_word.valid`` and the entry's write select 1/16      0.915  0.84
+expect queue entries          1,280 16    push and the entry's write pointer             1/16      1.630  1.51
+deskew FIFO slots             328   8     push and the slot's write pointer              1/8       0.423  0.36
+mask registers                320   8     write to the mask's two addresses, reset       0         0.411  0.41
+seed registers                62    2     write to the seed's address, reset             0         0.080  0.08
+CTRL, SKP_INTERVAL, EB_LEVELS 32    1     write to one of the three addresses, reset     0         0.041  0.04
+cfg write port                38    1     ``cfg_wr_en``                                  0         0.049  0.05
+fail FIFO slots               192   3     a failing word into the slot                   rare      0.244  0.24
+counter middle and high parts 126   3     a carry into them, preset, clear, reset        1/3, 0, 0 0.162  0.14
+counter snapshot              144   1     ``cnt_snap``, a late carry, reset              0         0.182  0.18
+lost-record count             32    1     a dropped record, clear, reset                 0         0.041  0.04
+PRBS31 checker history        31    1     a PRBS word                                    0         0.040  0.04
+PRBS31 fill generators        62    2     reseed, a vector that takes fill, reset        0         0.079  0.08
+total                         3,367 63                                                             4.296  4.01
+============================= ===== ===== ============================================== ========= ====== =========
+
+The open shares are those of the workload: a vector-mode run writes one expect word and one
+elastic buffer entry in nearly every cycle, spread over 16 entries, while the configuration
+is written only before the run. The counters' low part takes up to 40 bits a word and
+carries into the middle part about every third word on the bit counter, and almost never on
+the two error counters. In PRBS mode the expect queue stays closed and the checker history
+opens instead. The clock tree also saves, since the leaf buffers behind a closed gate stop
+too. About half of the 7,037 registers sit behind gates, so we expect roughly a third of the
+tree's 3.69 mW back, and the lane at about 13 mW against its goal of 15.0 mW.
+
+These registers stay on the free clock:
+
+- the PHY port registers (``tx_data``, the receive port register and its neighbours in
+  ``rx_align``) and the ``tx_fwd`` gate, which are timed against the PHY at the port.
+- pipeline registers that take a new value every cycle, such as the 128b/130b block
+  decoder's stage registers, the sequencer's decode and expand stages and the comparator's
+  difference and popcount stages. They have no enable, and most of them toggle.
+- the sequencer's loop registers, which are written from the effective loop state in every
+  cycle.
+- the fail record's output register, whose enable (the head is free) is true on almost every
+  cycle.
+- ``cfg_rdata``, which is cleared after each read and so changes with ``cfg_rd_en``, and
+  groups of fewer than eight flops such as the sticky status bits.
+
+At the top the same rule gates the program buffers' staging registers, the fill unit's write
+data, the fail log's queue and write data and the register file's lane read data, and leaves
+the top's port registers on the free clock. The SRAMs are not gated. Their model charges the
+clock pin on every cycle and the limits add a fixed figure per macro, so the engine's goal of
+285.0 mW is set without counting on them, and the run record gives their clock share apart.
+
 Budgets
 -------
 
