@@ -11,6 +11,7 @@ module cmp
 (
   input  logic                 clk_core,
   input  logic                 core_rst_n,
+  input  logic                 scan_en,
   input  logic [2:0]           lane_id,
   input  logic                 mode_130b,
   input  logic                 cmp_prbs,
@@ -66,11 +67,27 @@ module cmp
                           & (queue_count == (QUEUE_BITS+1)'(QUEUE_SLOTS)) & ~queue_pop;
   assign queue_push = expect_valid & collecting & ~cmp_prbs & ~queue_full_hit;
 
-  always_ff @(posedge clk_core) begin
-    if (queue_push) begin
-      queue_data[queue_wr] <= expect_data;
-      queue_mask[queue_wr] <= expect_mask;
+  // An entry is written once in sixteen pushes, so each has a clock gate that opens for its
+  // write; scan shift opens every gate.
+  for (genvar i = 0; i < QUEUE_SLOTS; i++) begin : g_queue
+    logic                 entry_clk;
+    logic [WORD_BITS-1:0] data;
+    logic [WORD_BITS-1:0] mask;
+
+    clock_gate u_gate (
+      .clk     (clk_core),
+      .en      (queue_push & (queue_wr == QUEUE_BITS'(i))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= expect_data;
+      mask <= expect_mask;
     end
+
+    assign queue_data[i] = data;
+    assign queue_mask[i] = mask;
   end
 
   always_ff @(posedge clk_core) begin
@@ -133,10 +150,18 @@ module cmp
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (word_valid && cmp_prbs) begin
-      history <= history_next;
-    end
+  // The history moves only with PRBS words, so it has a clock gate; scan shift opens it
+  logic history_clk;
+
+  clock_gate u_history_gate (
+    .clk     (clk_core),
+    .en      (word_valid & cmp_prbs),
+    .test_en (scan_en),
+    .gclk    (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history <= history_next;
   end
 
   // Compare stage
@@ -286,33 +311,58 @@ module cmp
                            & (carry_mid[k] ? mid_nearly_full : mid_full)
                            & (carry_high[k] ? high_nearly_full : high_full);
 
+    // The middle and high parts change only with a carry into them, a preset, a clear or
+    // reset, so they have a clock gate that opens in those cycles alone; scan shift opens it.
+    logic        upper_clk;
+    logic [20:0] mid;
+    logic [20:0] high;
+
+    clock_gate u_upper_gate (
+      .clk     (clk_core),
+      .en      (~core_rst_n | cnt_clear | load_low | load_high | carry_mid[k] | carry_high[k]),
+      .test_en (scan_en),
+      .gclk    (upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+      if (!core_rst_n || cnt_clear) begin
+        mid <= '0;
+        high <= '0;
+      end else if (load_low || load_high) begin
+        if (load_low) begin
+          mid <= cnt_load_data[26:6];
+          high[4:0] <= cnt_load_data[31:27];
+        end else begin
+          mid <= mid_settled[k];
+          high[4:0] <= high_settled[k][4:0];
+        end
+        if (load_high) begin
+          high[20:5] <= cnt_load_data[15:0];
+        end else begin
+          high[20:5] <= high_settled[k][20:5];
+        end
+      end else begin
+        mid <= mid_settled[k];
+        high <= high_settled[k];
+      end
+    end
+
+    assign count_mid[k] = mid;
+    assign count_high[k] = high;
+
     always_ff @(posedge clk_core) begin
       if (!core_rst_n || cnt_clear) begin
         count_low[k] <= '0;
-        count_mid[k] <= '0;
-        count_high[k] <= '0;
         carry_mid[k] <= 1'b0;
         carry_high[k] <= 1'b0;
       end else if (load_low || load_high) begin
         // A preset drops the carry that may be leaving the middle part in this cycle
         if (load_low) begin
           count_low[k] <= cnt_load_data[5:0];
-          count_mid[k] <= cnt_load_data[26:6];
-          count_high[k][4:0] <= cnt_load_data[31:27];
-        end else begin
-          count_mid[k] <= mid_settled[k];
-          count_high[k][4:0] <= high_settled[k][4:0];
-        end
-        if (load_high) begin
-          count_high[k][20:5] <= cnt_load_data[15:0];
-        end else begin
-          count_high[k][20:5] <= high_settled[k][20:5];
         end
         carry_mid[k] <= 1'b0;
         carry_high[k] <= 1'b0;
       end else begin
-        count_mid[k] <= mid_settled[k];
-        count_high[k] <= count_high[k] + 21'(carry_high[k]);
         carry_high[k] <= mid_wraps[k];
         if (add_valid && !stopped && !saturate) begin
           count_low[k] <= low_sum[k][5:0];
@@ -342,26 +392,43 @@ module cmp
 
   // Snapshot
   // A carry that leaves the middle part in the snapshot cycle is added to the high part
-  // one cycle later, so a snapshot is complete two cycles after cnt_snap.
+  // one cycle later, so a snapshot is complete two cycles after cnt_snap. The snapshot
+  // registers change only then and at reset, so they have a clock gate that opens in those
+  // cycles alone; scan shift opens it.
   logic [2:0] snap_wrap;
+  logic       snap_clk;
 
-  always_ff @(posedge clk_core) begin
+  clock_gate u_snap_gate (
+    .clk     (clk_core),
+    .en      (~core_rst_n | cnt_snap | (|snap_wrap)),
+    .test_en (scan_en),
+    .gclk    (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
     if (!core_rst_n) begin
       snap_bits <= '0;
       snap_bit_errors <= '0;
       snap_word_errors <= '0;
-      snap_overflow <= 1'b0;
-      snap_wrap <= '0;
     end else if (cnt_snap) begin
       snap_bits <= {high_settled[0], mid_settled[0], count_low[0]};
       snap_bit_errors <= {high_settled[1], mid_settled[1], count_low[1]};
       snap_word_errors <= {high_settled[2], mid_settled[2], count_low[2]};
-      snap_overflow <= stopped;
-      snap_wrap <= {mid_wraps[2], mid_wraps[1], mid_wraps[0]};
     end else begin
       snap_bits[47:27] <= snap_bits[47:27] + 21'(snap_wrap[0]);
       snap_bit_errors[47:27] <= snap_bit_errors[47:27] + 21'(snap_wrap[1]);
       snap_word_errors[47:27] <= snap_word_errors[47:27] + 21'(snap_wrap[2]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      snap_overflow <= 1'b0;
+      snap_wrap <= '0;
+    end else if (cnt_snap) begin
+      snap_overflow <= stopped;
+      snap_wrap <= {mid_wraps[2], mid_wraps[1], mid_wraps[0]};
+    end else begin
       snap_wrap <= '0;
     end
   end
@@ -412,12 +479,27 @@ module cmp
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    for (int i = 0; i < STORE_SLOTS; i++) begin
-      if (fail_new && !store_full && store_wr == 2'(i)) begin
-        fail_store[i] <= fail_record;
-      end
+  // A slot takes a record only when a word fails, so each slot has a clock gate that opens
+  // for its write; scan shift opens every gate.
+  for (genvar i = 0; i < STORE_SLOTS; i++) begin : g_store
+    logic                 slot_clk;
+    logic [FAIL_BITS-1:0] record;
+
+    clock_gate u_gate (
+      .clk     (clk_core),
+      .en      (fail_new & ~store_full & (store_wr == 2'(i))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      record <= fail_record;
     end
+
+    assign fail_store[i] = record;
+  end
+
+  always_ff @(posedge clk_core) begin
     if (head_free) begin
       fail_rec_data <= from_store ? store_head : fail_record;
     end
@@ -429,7 +511,6 @@ module cmp
       store_wr <= '0;
       store_rd <= '0;
       store_count <= '0;
-      fail_lost <= '0;
       fail_dropped <= 1'b0;
     end else begin
       fail_dropped <= fail_new & store_full;
@@ -444,11 +525,24 @@ module cmp
         store_wr <= keep_if_held ? wr_advanced : store_wr;
         store_count <= count_if_held;
       end
-      if (cnt_clear) begin
-        fail_lost <= '0;
-      end else if (fail_dropped && fail_lost != '1) begin
-        fail_lost <= fail_lost + 32'd1;
-      end
+    end
+  end
+
+  // Lost-record count, gated like the counters
+  logic lost_clk;
+
+  clock_gate u_lost_gate (
+    .clk     (clk_core),
+    .en      (~core_rst_n | cnt_clear | fail_dropped),
+    .test_en (scan_en),
+    .gclk    (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk) begin
+    if (!core_rst_n || cnt_clear) begin
+      fail_lost <= '0;
+    end else if (fail_lost != '1) begin
+      fail_lost <= fail_lost + 32'd1;
     end
   end
 

@@ -11,6 +11,7 @@ module deskew
 (
   input  logic       clk_core,
   input  logic       core_rst_n,
+  input  logic       scan_en,
   input  logic       seq_start,
   input  logic       restart,
   input  logic       word_valid,
@@ -61,11 +62,27 @@ module deskew
   assign flush = seq_start | restart | hold_marker | full_hit;
 
   // FIFO storage
-  always_ff @(posedge clk_core) begin
-    if (push) begin
-      slot_data[wr_ptr] <= word_data;
-      slot_compare[wr_ptr] <= ~word_skp & ~word_marker;
+  // A slot is written once in eight pushes, so each has a clock gate that opens for its
+  // write; scan shift opens every gate.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic                 slot_clk;
+    logic [WORD_BITS-1:0] word;
+    logic                 compare;
+
+    clock_gate u_gate (
+      .clk     (clk_core),
+      .en      (push & (wr_ptr == 3'(i))),
+      .test_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      word <= word_data;
+      compare <= ~word_skp & ~word_marker;
     end
+
+    assign slot_data[i] = word;
+    assign slot_compare[i] = compare;
   end
 
   // Pointers and state

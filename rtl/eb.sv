@@ -13,6 +13,7 @@ module eb
   input  logic                 rx_clk,
   input  logic                 rx_arst_n,
   input  lane_word_t           rx_word,
+  input  logic                 scan_en,
 
   input  logic                 clk_core,
   input  logic                 core_rst_n,
@@ -146,13 +147,25 @@ module eb
     end
   end
 
+  // Each entry is written once in DEPTH valid words, so each has a clock gate of its own
+  // that opens for its write; scan shift opens every gate.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    always_ff @(posedge rx_clk) begin
-      if (rx_word.valid && wr_select[i]) begin
-        array[i] <= {wr_lap, rx_word.data, rx_word.skp, rx_word.skp_point, rx_word.marker,
-                     rx_word.code_err};
-      end
+    logic   entry_clk;
+    entry_t entry;
+
+    clock_gate u_gate (
+      .clk     (rx_clk),
+      .en      (rx_word.valid & wr_select[i]),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {wr_lap, rx_word.data, rx_word.skp, rx_word.skp_point, rx_word.marker,
+                rx_word.code_err};
     end
+
+    assign array[i] = entry;
   end
 
   // Write pointer into the core clock

@@ -6,6 +6,7 @@ module lane_regs
 ) (
   input  logic                             clk_core,
   input  logic                             core_rst_n,
+  input  logic                             scan_en,
 
   input  logic                             cfg_wr_en,
   input  logic                             cfg_rd_en,
@@ -73,7 +74,18 @@ module lane_regs
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // The address and data are used only in the cycle after a write, so their flops take a
+  // new value only with a write.
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk     (clk_core),
+    .en      (cfg_wr_en),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_addr <= cfg_addr;
     write_data <= cfg_wdata;
   end
@@ -87,7 +99,38 @@ module lane_regs
   assign write_counter = write_q && write_addr[5:3] == 3'b100 && write_addr[2:0] <= 3'd5;
 
   // Configuration registers
-  always_ff @(posedge clk_core) begin
+  // They change only on a write to their address and at reset, so each group has a clock
+  // gate that opens in those cycles alone: CTRL, SKP_INTERVAL and EB_LEVELS share one, each
+  // seed and each mask has its own. Scan shift opens every gate.
+  logic       ctrl_clk;
+  logic       drive_seed_clk;
+  logic       expect_seed_clk;
+  logic [7:0] mask_clk;
+
+  clock_gate u_ctrl_gate (
+    .clk     (clk_core),
+    .en      (~core_rst_n | (write_q & (write_addr == LREG_CTRL
+                                        || write_addr == LREG_SKP_INTERVAL
+                                        || write_addr == LREG_EB_LEVELS))),
+    .test_en (scan_en),
+    .gclk    (ctrl_clk)
+  );
+
+  clock_gate u_drive_seed_gate (
+    .clk     (clk_core),
+    .en      (~core_rst_n | (write_q & write_addr == LREG_DRIVE_SEED)),
+    .test_en (scan_en),
+    .gclk    (drive_seed_clk)
+  );
+
+  clock_gate u_expect_seed_gate (
+    .clk     (clk_core),
+    .en      (~core_rst_n | (write_q & write_addr == LREG_EXPECT_SEED)),
+    .test_en (scan_en),
+    .gclk    (expect_seed_clk)
+  );
+
+  always_ff @(posedge ctrl_clk) begin
     if (!core_rst_n) begin
       cfg_mode <= 1'b0;
       cfg_cmp_prbs <= 1'b0;
@@ -101,9 +144,6 @@ module lane_regs
       cfg_level_low <= 5'(DEPTH - 6);
       cfg_level_target <= 5'(DEPTH - 6);
       cfg_level_high <= 5'(DEPTH - 5);
-      cfg_drive_seed <= '1;
-      cfg_expect_seed <= '1;
-      cfg_masks <= '0;
     end else if (write_q) begin
       case (write_addr)
         LREG_CTRL: begin
@@ -119,17 +159,49 @@ module lane_regs
           cfg_level_target <= write_data[12:8];
           cfg_level_high <= write_data[20:16];
         end
-        LREG_DRIVE_SEED: cfg_drive_seed <= write_data[30:0];
-        LREG_EXPECT_SEED: cfg_expect_seed <= write_data[30:0];
-        default: begin
-          if (mask_hit && write_addr[0]) begin
-            cfg_masks[mask_index][39:32] <= write_data[7:0];
-          end else if (mask_hit) begin
-            cfg_masks[mask_index][31:0] <= write_data;
-          end
-        end
+        default: ;
       endcase
     end
+  end
+
+  always_ff @(posedge drive_seed_clk) begin
+    if (!core_rst_n) begin
+      cfg_drive_seed <= '1;
+    end else begin
+      cfg_drive_seed <= write_data[30:0];
+    end
+  end
+
+  always_ff @(posedge expect_seed_clk) begin
+    if (!core_rst_n) begin
+      cfg_expect_seed <= '1;
+    end else begin
+      cfg_expect_seed <= write_data[30:0];
+    end
+  end
+
+  // A mask is written in two halves: the upper eight bits at the odd address
+  for (genvar k = 0; k < 8; k++) begin : g_mask
+    logic [WORD_BITS-1:0] mask;
+
+    clock_gate u_gate (
+      .clk     (clk_core),
+      .en      (~core_rst_n | (write_q & mask_hit & mask_index == 3'(k))),
+      .test_en (scan_en),
+      .gclk    (mask_clk[k])
+    );
+
+    always_ff @(posedge mask_clk[k]) begin
+      if (!core_rst_n) begin
+        mask <= '0;
+      end else if (write_addr[0]) begin
+        mask[39:32] <= write_data[7:0];
+      end else begin
+        mask[31:0] <= write_data;
+      end
+    end
+
+    assign cfg_masks[k] = mask;
   end
 
   // Counter loads pass straight to the comparator

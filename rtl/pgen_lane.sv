@@ -105,6 +105,7 @@ module pgen_lane
   lane_regs u_regs (
     .clk_core               (clk_core),
     .core_rst_n             (core_rst_n),
+    .scan_en                (scan_en),
     .cfg_wr_en              (cfg_wr_en),
     .cfg_rd_en              (cfg_rd_en),
     .cfg_addr               (cfg_addr),
@@ -165,6 +166,7 @@ module pgen_lane
   seq u_seq (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .cfg_mode     (cfg_mode),
     .loop_program (cfg_loop_program),
     .skp_interval (cfg_skp_interval),
@@ -311,6 +313,7 @@ module pgen_lane
     .rx_clk       (rx_clk),
     .rx_arst_n    (rx_rst_n),
     .rx_word      (rx_word),
+    .scan_en      (scan_en),
     .clk_core     (clk_core),
     .core_rst_n   (core_rst_n),
     .mode_130b    (cfg_mode),
@@ -333,6 +336,7 @@ module pgen_lane
   deskew u_deskew (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .seq_start     (seq_start_q),
     .restart       (eb_restart),
     .word_valid    (eb_valid),
@@ -352,6 +356,7 @@ module pgen_lane
   cmp u_cmp (
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .lane_id          (lane_id),
     .mode_130b        (cfg_mode),
     .cmp_prbs         (cfg_cmp_prbs),

@@ -11,6 +11,7 @@ module seq
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                cfg_mode,
   input  logic                                loop_program,
   input  logic [11:0]                         skp_interval,
@@ -436,20 +437,42 @@ module seq
   assign drive_word = use_drive_prbs ? (drive_run & prbs_keep) : input_word_q[INS_DRIVE_LSB +: WORD_BITS];
   assign expect_word = use_expect_prbs ? (expect_run & prbs_keep) : input_word_q[INS_EXPECT_LSB +: WORD_BITS];
 
-  always_ff @(posedge clk) begin
+  // Both generators move only on reseed and on vectors that take fill, so each has a clock
+  // gate; scan shift opens them
+  logic drive_prbs_clk;
+  logic expect_prbs_clk;
+
+  clock_gate u_drive_prbs_gate (
+    .clk     (clk),
+    .en      (~rst_n | input_reseed_q | (decode_vector & use_drive_prbs)),
+    .test_en (scan_en),
+    .gclk    (drive_prbs_clk)
+  );
+
+  clock_gate u_expect_prbs_gate (
+    .clk     (clk),
+    .en      (~rst_n | input_reseed_q | (decode_vector & use_expect_prbs)),
+    .test_en (scan_en),
+    .gclk    (expect_prbs_clk)
+  );
+
+  always_ff @(posedge drive_prbs_clk) begin
     if (!rst_n) begin
       drive_prbs_q <= '1;
-      expect_prbs_q <= '1;
     end else if (input_reseed_q) begin
       drive_prbs_q <= drive_seed;
+    end else begin
+      drive_prbs_q <= drive_run[39:9];
+    end
+  end
+
+  always_ff @(posedge expect_prbs_clk) begin
+    if (!rst_n) begin
+      expect_prbs_q <= '1;
+    end else if (input_reseed_q) begin
       expect_prbs_q <= expect_seed;
-    end else if (decode_vector) begin
-      if (use_drive_prbs) begin
-        drive_prbs_q <= drive_run[39:9];
-      end
-      if (use_expect_prbs) begin
-        expect_prbs_q <= expect_run[39:9];
-      end
+    end else begin
+      expect_prbs_q <= expect_run[39:9];
     end
   end
 

@@ -77,7 +77,7 @@ reason = "quasi-static settings of CTRL into the receive side, and the receive l
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_eb.array"]
+from = ["u_eb.g_entry[*].entry"]
 to = ["u_eb.head", "u_eb.after_head"]
 reason = "elastic buffer words, read only behind the synchronized write pointer"
 

@@ -53,6 +53,7 @@ module lane_cfg_open
   lane_regs u_regs (
     .clk_core               (clk_core),
     .core_rst_n             (core_rst_n),
+    .scan_en                (1'b0),
     .cfg_wr_en              (cfg_wr_en),
     .cfg_rd_en              (cfg_rd_en),
     .cfg_addr               (cfg_addr),
@@ -153,6 +154,7 @@ module lane_cfg_masked
   lane_regs u_regs (
     .clk_core               (clk_core),
     .core_rst_n             (core_rst_n),
+    .scan_en                (1'b0),
     .cfg_wr_en              (cfg_wr_en),
     .cfg_rd_en              (cfg_rd_en),
     .cfg_addr               (cfg_addr_read),

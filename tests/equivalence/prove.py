@@ -19,7 +19,7 @@ design -copy-from golden -as golden_top golden_top
 design -copy-from candidate -as candidate_top candidate_top
 miter -equiv -flatten -make_assert golden_top candidate_top miter
 hierarchy -top miter
-async2sync
+{clocking}
 setundef -undriven -anyseq
 setundef -init -zero
 opt_clean
@@ -28,7 +28,7 @@ write_rtlil miter.il
 
 JOB = """[options]
 mode prove
-
+{options}
 [engines]
 abc pdr
 
@@ -50,6 +50,9 @@ def main():
     parser.add_argument("--replace", nargs="*", default=[],
                         help="OLD=NEW: the candidate reads NEW in place of OLD")
     parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
+    parser.add_argument("--gated-clocks", action="store_true",
+                        help="the modules hold clock gates: every clock edge and latch is modelled "
+                             "as a step of its own (clk2fflogic) in place of one step a cycle")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
 
@@ -64,9 +67,10 @@ def main():
     root = Path.cwd()
     script = MITER.format(sources=" ".join(str(root / name) for name in args.sources),
                           candidate_sources=" ".join(str(root / name) for name in candidate_sources),
-                          golden=args.golden, candidate=args.candidate)
+                          golden=args.golden, candidate=args.candidate,
+                          clocking="clk2fflogic" if args.gated_clocks else "async2sync")
     (folder / "miter.ys").write_text(script)
-    (folder / "proof.sby").write_text(JOB)
+    (folder / "proof.sby").write_text(JOB.format(options="multiclock on\n" if args.gated_clocks else ""))
 
     with open(folder / "miter.log", "w") as log:
         built = subprocess.run(["yosys", "-q", "-s", "miter.ys"], cwd=folder, stdout=log, stderr=subprocess.STDOUT)
