@@ -5,9 +5,11 @@
 
 MUTANT_EQUIV := build/mutant_equiv
 MUTANT_PROVE := python3 tests/equivalence/prove.py --timeout 900
-REGS_SOURCES := rtl/pgen_pkg.sv rtl/sync_bit.sv rtl/sync_reset.sv rtl/regs.sv tests/equivalence/regs_release.sv
+REGS_SOURCES := rtl/pgen_pkg.sv rtl/clock_gate.sv tests/equivalence/icg_formal.sv rtl/sync_bit.sv rtl/sync_reset.sv rtl/regs.sv \
+	tests/equivalence/regs_release.sv
 LANE_CFG_SOURCES := rtl/pgen_pkg.sv rtl/clock_gate.sv tests/equivalence/icg_formal.sv rtl/lane_regs.sv tests/equivalence/lane_cfg.sv
 # Synthesis maps the clock gates to the kit's cell, so its netlists go without the formal model
+REGS_NETLIST_SOURCES := $(filter-out tests/equivalence/icg_formal.sv,$(REGS_SOURCES))
 LANE_CFG_NETLIST_SOURCES := $(filter-out tests/equivalence/icg_formal.sv,$(LANE_CFG_SOURCES))
 
 .PHONY: mutant_equivalence
@@ -20,13 +22,13 @@ $(MUTANT_EQUIV)/pass: $(MUTANT_EQUIV)/inputs.sha
 	mkdir -p $(MUTANT_EQUIV)
 	python3 tests/equivalence/sync_bit_unreset.py rtl/sync_bit.sv $(MUTANT_EQUIV)/sync_bit_unreset.sv
 	$(MUTANT_PROVE) --folder $(MUTANT_EQUIV)/regs --golden regs_release --candidate regs_release \
-		--sources $(REGS_SOURCES) --replace rtl/sync_bit.sv=$(MUTANT_EQUIV)/sync_bit_unreset.sv
+		--gated-clocks --sources $(REGS_SOURCES) --replace rtl/sync_bit.sv=$(MUTANT_EQUIV)/sync_bit_unreset.sv
 	$(MUTANT_PROVE) --folder $(MUTANT_EQUIV)/lane_cfg --golden lane_cfg_open --candidate lane_cfg_masked \
 		--gated-clocks --sources $(LANE_CFG_SOURCES)
 	sed 's/^\( *cfg_\(addr\|wdata\)_read\[lane\]\) = .*/\1 = cfg_\2[lane];/' \
 		tests/equivalence/regs_release.sv > $(MUTANT_EQUIV)/regs_release_raw.sv
 	$(MUTANT_PROVE) --folder $(MUTANT_EQUIV)/regs_raw --golden regs_release --candidate regs_release --expect fail \
-		--sources $(filter-out tests/equivalence/regs_release.sv,$(REGS_SOURCES)) $(MUTANT_EQUIV)/regs_release_raw.sv \
+		--gated-clocks --sources $(filter-out tests/equivalence/regs_release.sv,$(REGS_SOURCES)) $(MUTANT_EQUIV)/regs_release_raw.sv \
 		--replace rtl/sync_bit.sv=$(MUTANT_EQUIV)/sync_bit_unreset.sv
 	touch $@
 
@@ -40,10 +42,10 @@ mutant_netlist = RESET_INPUTS=$(4) $(call synthesize,$(1),$(MUTANT_TOOL)/$(2),$(
 .PHONY: mutant_equivalence_tool
 mutant_equivalence_tool: $(MUTANT_EQUIV)/pass
 	rm -rf $(MUTANT_TOOL) && mkdir -p $(MUTANT_TOOL)/sources
-	cp $(REGS_SOURCES) $(LANE_CFG_NETLIST_SOURCES) $(MUTANT_TOOL)/sources/
-	$(call mutant_netlist,regs_release,regs,$(addprefix $(MUTANT_TOOL)/sources/,$(notdir $(REGS_SOURCES))),rst_core_n,tests/equivalence/regs_release.sdc)
+	cp $(REGS_NETLIST_SOURCES) $(LANE_CFG_NETLIST_SOURCES) $(MUTANT_TOOL)/sources/
+	$(call mutant_netlist,regs_release,regs,$(addprefix $(MUTANT_TOOL)/sources/,$(notdir $(REGS_NETLIST_SOURCES))),rst_core_n,tests/equivalence/regs_release.sdc)
 	cp $(MUTANT_EQUIV)/sync_bit_unreset.sv $(MUTANT_TOOL)/sources/sync_bit.sv
-	$(call mutant_netlist,regs_release,regs_mutant,$(addprefix $(MUTANT_TOOL)/sources/,$(notdir $(REGS_SOURCES))),rst_core_n,tests/equivalence/regs_release.sdc)
+	$(call mutant_netlist,regs_release,regs_mutant,$(addprefix $(MUTANT_TOOL)/sources/,$(notdir $(REGS_NETLIST_SOURCES))),rst_core_n,tests/equivalence/regs_release.sdc)
 	$(call mutant_netlist,lane_cfg_open,lane_cfg_open,$(addprefix $(MUTANT_TOOL)/sources/,$(notdir $(LANE_CFG_NETLIST_SOURCES))),core_rst_n,tests/equivalence/lane_cfg.sdc)
 	$(call mutant_netlist,lane_cfg_masked,lane_cfg_masked,$(addprefix $(MUTANT_TOOL)/sources/,$(notdir $(LANE_CFG_NETLIST_SOURCES))),core_rst_n,tests/equivalence/lane_cfg.sdc)
 	tool=$$(realpath $(MUTANT_TOOL)); status=0; \

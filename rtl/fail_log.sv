@@ -5,6 +5,7 @@
 module fail_log import pgen_pkg::*; (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            enable,
   input  logic [LANES-1:0]                rec_valid,
   output logic [LANES-1:0]                rec_ready,
@@ -54,6 +55,14 @@ module fail_log import pgen_pkg::*; (
   logic [1:0]                            queue_rptr;
   logic [2:0]                            queue_count;
   logic                                  queue_pop;
+  logic                                  log_write;
+  logic                                  grant_clk;
+  logic                                  record_clk;
+  logic                                  write_clk;
+  logic                                  kept_clk;
+  logic                                  lost_clk;
+  logic                                  total_clk;
+  logic                                  drain_clk;
 
   // Round-robin grant
   // The grant is a register, so it is chosen from the valid flags of the cycle before;
@@ -66,15 +75,26 @@ module fail_log import pgen_pkg::*; (
     if (!rst_n) begin
       valid_seen <= '0;
       rec_ready <= '0;
-      after_last <= '1;
       took <= 1'b0;
     end else begin
       valid_seen <= rec_valid;
       rec_ready <= grant;
-      if (|grant) begin
-        after_last <= ~(grant | (grant - LANES'(1)));
-      end
       took <= |(rec_ready & rec_valid);
+    end
+  end
+
+  clock_gate u_grant_gate (
+    .clk     (clk),
+    .en      (!rst_n || (|grant)),
+    .test_en (scan_en),
+    .gclk    (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
+    if (!rst_n) begin
+      after_last <= '1;
+    end else begin
+      after_last <= ~(grant | (grant - LANES'(1)));
     end
   end
 
@@ -86,13 +106,23 @@ module fail_log import pgen_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // record, wr_addr and wr_data are read only by a log write, so they load only in the cycles
+  // that lead to one: record with a grant, the write registers with log_write.
+  clock_gate u_record_gate (
+    .clk     (clk),
+    .en      (|rec_ready),
+    .test_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
     record <= record_next;
   end
 
   // Collecting log
   assign collect_full = collect_count[8];
-  assign collect_count_next = collect_count + {8'd0, took && !collect_full};
+  assign log_write = took && !collect_full;
+  assign collect_count_next = collect_count + {8'd0, log_write};
   assign drain_empty = drain_ptr == drain_total;
   assign swap = drain_empty && (collect_count_next != 9'd0);
 
@@ -100,36 +130,82 @@ module fail_log import pgen_pkg::*; (
     if (!rst_n) begin
       wr_cmd <= 1'b0;
       wr_log <= 1'b0;
-      wr_addr <= '0;
       collect_sel <= 1'b0;
       collect_count <= '0;
-      drain_total <= '0;
-      kept <= '0;
-      lost <= '0;
       lost_event <= 1'b0;
     end else begin
-      wr_cmd <= took && !collect_full;
+      wr_cmd <= log_write;
       wr_log <= collect_sel;
-      wr_addr <= collect_count[7:0];
       lost_event <= took && collect_full;
-      if (took && !collect_full && (kept != 32'hFFFF_FFFF)) begin
-        kept <= kept + 32'd1;
-      end
-      if (took && collect_full && (lost != 32'hFFFF_FFFF)) begin
-        lost <= lost + 32'd1;
-      end
       if (swap) begin
         collect_sel <= !collect_sel;
         collect_count <= '0;
-        drain_total <= collect_count_next;
       end else begin
         collect_count <= collect_count_next;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (!rst_n || log_write),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    if (!rst_n) begin
+      wr_addr <= '0;
+    end else begin
+      wr_addr <= collect_count[7:0];
+    end
     wr_data <= record;
+  end
+
+  clock_gate u_total_gate (
+    .clk     (clk),
+    .en      (!rst_n || swap),
+    .test_en (scan_en),
+    .gclk    (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    if (!rst_n) begin
+      drain_total <= '0;
+    end else begin
+      drain_total <= collect_count_next;
+    end
+  end
+
+  // Record counters, saturating
+  clock_gate u_kept_gate (
+    .clk     (clk),
+    .en      (!rst_n || (log_write && (kept != 32'hFFFF_FFFF))),
+    .test_en (scan_en),
+    .gclk    (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    if (!rst_n) begin
+      kept <= '0;
+    end else begin
+      kept <= kept + 32'd1;
+    end
+  end
+
+  clock_gate u_lost_gate (
+    .clk     (clk),
+    .en      (!rst_n || (took && collect_full && (lost != 32'hFFFF_FFFF))),
+    .test_en (scan_en),
+    .gclk    (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk) begin
+    if (!rst_n) begin
+      lost <= '0;
+    end else begin
+      lost <= lost + 32'd1;
+    end
   end
 
   // Draining log
@@ -137,20 +213,29 @@ module fail_log import pgen_pkg::*; (
   // still be in flight, so the queue never overflows whatever fail_ready does.
   assign rd_issue = !drain_empty && ((queue_count + {2'd0, rd_cmd} + {2'd0, rd_valid}) < 3'(QUEUE_DEPTH));
 
+  clock_gate u_drain_gate (
+    .clk     (clk),
+    .en      (!rst_n || swap || rd_issue),
+    .test_en (scan_en),
+    .gclk    (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    if (!rst_n || swap) begin
+      drain_ptr <= '0;
+    end else begin
+      drain_ptr <= drain_ptr + 9'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drain_ptr <= '0;
       rd_cmd <= 1'b0;
       rd_log <= 1'b0;
       rd_addr <= '0;
       rd_valid <= 1'b0;
       rd_log_last <= 1'b0;
     end else begin
-      if (swap) begin
-        drain_ptr <= '0;
-      end else if (rd_issue) begin
-        drain_ptr <= drain_ptr + 9'd1;
-      end
       rd_cmd <= rd_issue;
       rd_log <= !collect_sel;
       rd_addr <= drain_ptr[7:0];
@@ -211,10 +296,25 @@ module fail_log import pgen_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      queue[queue_wptr] <= rd_log_last ? log_rdata[1] : log_rdata[0];
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+    logic                 entry_clk;
+    logic [FAIL_BITS-1:0] entry;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (rd_valid && (queue_wptr == 2'(k))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= rd_log_last ? log_rdata[1] : log_rdata[0];
     end
+
+    assign queue[k] = entry;
+  end
+
+  always_ff @(posedge clk) begin
     if (queue_pop) begin
       fail_data <= queue[queue_rptr];
     end

@@ -6,6 +6,7 @@
 module fill import pgen_pkg::*; (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   fill_valid,
   output logic                   fill_ready,
   input  logic [2*PROG_BITS-1:0] fill_data,
@@ -33,6 +34,8 @@ module fill import pgen_pkg::*; (
   logic [LANES-1:0]       held;
   logic [LANES-1:0]       held_next;
   logic                   ready_next;
+  logic                   address_clk;
+  logic                   data_clk;
 
   // Port registers
   // Data and last load only in cycles where fill_ready is high, so they still hold the
@@ -96,16 +99,13 @@ module fill import pgen_pkg::*; (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_en <= '0;
-      wr_addr <= '0;
       wr_last <= 1'b0;
       second <= 1'b0;
     end else if (beat) begin
       wr_en <= LANES'(1) << target;
-      wr_addr <= {beat_index, 1'b0};
       wr_last <= 1'b0;
       second <= 1'b1;
     end else if (second) begin
-      wr_addr[0] <= 1'b1;
       wr_last <= port_last;
       second <= 1'b0;
     end else begin
@@ -114,12 +114,32 @@ module fill import pgen_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat) begin
-      wr_data <= port_data[PROG_BITS-1:0];
-    end else if (second) begin
-      wr_data <= port_data[2*PROG_BITS-1:PROG_BITS];
+  clock_gate u_address_gate (
+    .clk     (clk),
+    .en      (!rst_n || beat || second),
+    .test_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (!rst_n) begin
+      wr_addr <= '0;
+    end else if (beat) begin
+      wr_addr <= {beat_index, 1'b0};
+    end else begin
+      wr_addr[0] <= 1'b1;
     end
+  end
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .en      (beat || second),
+    .test_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    wr_data <= beat ? port_data[PROG_BITS-1:0] : port_data[2*PROG_BITS-1:PROG_BITS];
   end
 
 endmodule

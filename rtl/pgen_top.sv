@@ -185,6 +185,7 @@ module pgen_top import pgen_pkg::*; (
   regs u_regs (
     .clk             (clk_core),
     .rst_n           (core_release[RELEASE_REGS]),
+    .scan_en         (scan_en),
     .sync_rst_n      (core_release[RELEASE_SYNC]),
     .req             (req),
     .req_addr        (req_addr),
@@ -230,6 +231,7 @@ module pgen_top import pgen_pkg::*; (
   bond u_bond (
     .clk          (clk_core),
     .rst_n        (core_release[RELEASE_START]),
+    .scan_en      (scan_en),
     .start_pulse  (start_pulse),
     .bond_start   (bond_start),
     .bond_ready   (bond_ready),
@@ -241,6 +243,7 @@ module pgen_top import pgen_pkg::*; (
   fill u_fill (
     .clk        (clk_core),
     .rst_n      (core_release[RELEASE_FILL]),
+    .scan_en    (scan_en),
     .fill_valid (fill_valid),
     .fill_ready (fill_ready),
     .fill_data  (fill_data),
@@ -257,6 +260,7 @@ module pgen_top import pgen_pkg::*; (
   fail_log u_fail_log (
     .clk        (clk_core),
     .rst_n      (core_release[RELEASE_FAIL]),
+    .scan_en    (scan_en),
     .enable     (fail_enable),
     .rec_valid  (fail_rec_valid),
     .rec_ready  (fail_rec_ready),
@@ -276,6 +280,7 @@ module pgen_top import pgen_pkg::*; (
   prog_bank u_bank0 (
     .clk        (clk_core),
     .rst_n      (core_release[0]),
+    .scan_en    (scan_en),
     .prog_rd_en (prog_rd_en[0]),
     .prog_buf   (prog_buf[0]),
     .prog_addr  (prog_addr[0]),
@@ -329,6 +334,7 @@ module pgen_top import pgen_pkg::*; (
   prog_bank u_bank1 (
     .clk        (clk_core),
     .rst_n      (core_release[1]),
+    .scan_en    (scan_en),
     .prog_rd_en (prog_rd_en[1]),
     .prog_buf   (prog_buf[1]),
     .prog_addr  (prog_addr[1]),
@@ -382,6 +388,7 @@ module pgen_top import pgen_pkg::*; (
   prog_bank u_bank2 (
     .clk        (clk_core),
     .rst_n      (core_release[2]),
+    .scan_en    (scan_en),
     .prog_rd_en (prog_rd_en[2]),
     .prog_buf   (prog_buf[2]),
     .prog_addr  (prog_addr[2]),
@@ -435,6 +442,7 @@ module pgen_top import pgen_pkg::*; (
   prog_bank u_bank3 (
     .clk        (clk_core),
     .rst_n      (core_release[3]),
+    .scan_en    (scan_en),
     .prog_rd_en (prog_rd_en[3]),
     .prog_buf   (prog_buf[3]),
     .prog_addr  (prog_addr[3]),
@@ -488,6 +496,7 @@ module pgen_top import pgen_pkg::*; (
   prog_bank u_bank4 (
     .clk        (clk_core),
     .rst_n      (core_release[4]),
+    .scan_en    (scan_en),
     .prog_rd_en (prog_rd_en[4]),
     .prog_buf   (prog_buf[4]),
     .prog_addr  (prog_addr[4]),
@@ -541,6 +550,7 @@ module pgen_top import pgen_pkg::*; (
   prog_bank u_bank5 (
     .clk        (clk_core),
     .rst_n      (core_release[5]),
+    .scan_en    (scan_en),
     .prog_rd_en (prog_rd_en[5]),
     .prog_buf   (prog_buf[5]),
     .prog_addr  (prog_addr[5]),
@@ -594,6 +604,7 @@ module pgen_top import pgen_pkg::*; (
   prog_bank u_bank6 (
     .clk        (clk_core),
     .rst_n      (core_release[6]),
+    .scan_en    (scan_en),
     .prog_rd_en (prog_rd_en[6]),
     .prog_buf   (prog_buf[6]),
     .prog_addr  (prog_addr[6]),
@@ -647,6 +658,7 @@ module pgen_top import pgen_pkg::*; (
   prog_bank u_bank7 (
     .clk        (clk_core),
     .rst_n      (core_release[7]),
+    .scan_en    (scan_en),
     .prog_rd_en (prog_rd_en[7]),
     .prog_buf   (prog_buf[7]),
     .prog_addr  (prog_addr[7]),

@@ -5,6 +5,7 @@
 module prog_bank import pgen_pkg::*; (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      prog_rd_en,
   input  logic                      prog_buf,
   input  logic [PROG_ADDR_BITS-1:0] prog_addr,
@@ -22,6 +23,7 @@ module prog_bank import pgen_pkg::*; (
   logic [PROG_ADDR_BITS-1:0]      stage_addr;
   logic [PROG_BITS-1:0]           stage_data;
   logic                           stage_last;
+  logic                           stage_clk;
   logic                           toggle;
   logic [1:0]                     ram_ce;
   logic [1:0]                     ram_we;
@@ -39,11 +41,16 @@ module prog_bank import pgen_pkg::*; (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_en) begin
-      stage_addr <= wr_addr;
-      stage_data <= wr_data;
-    end
+  clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (wr_en),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_addr <= wr_addr;
+    stage_data <= wr_data;
   end
 
   // Buffer state

@@ -8,6 +8,7 @@ module regs import pgen_pkg::*; (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   sync_rst_n,
+  input  logic                   scan_en,
   input  logic                   req,
   input  logic [9:0]             req_addr,
   input  logic                   req_write,
@@ -73,6 +74,14 @@ module regs import pgen_pkg::*; (
   logic [IRQ_BITS-1:0] irq_enable;
   logic [IRQ_BITS-1:0] irq_set;
   logic [IRQ_BITS-1:0] irq_clear;
+  logic                request_load;
+  logic                copy_load;
+  logic                request_clk;
+  logic                response_clk;
+  logic                lane_data_clk;
+  logic                status_clk;
+  logic                bond_start_clk;
+  logic                irq_enable_clk;
 
   sync_bit u_req (
     .clk   (clk),
@@ -85,6 +94,7 @@ module regs import pgen_pkg::*; (
   assign lane = addr[8:6];
   assign word = addr[3:0];
   assign global_write = (state == REG_ACCESS) && !lane_access && write;
+  assign request_load = (state == REG_IDLE) && req_seen;
 
   // Request sequencing
   // After reset the synchronizer needs two cycles to show the true req. A req that is high
@@ -143,19 +153,56 @@ module regs import pgen_pkg::*; (
     end
   end
 
-  // Lane cfg bus copies
-  // Every lane has its own copy, which stands near the lane, and the copies follow the
-  // request's address and data in every cycle. A load enable decoded from the state would run
-  // out to all of them across the die (routed top: -4 ps into lane 7's copy). A lane looks at
-  // cfg_addr and cfg_wdata only with its cfg_wr_en or cfg_rd_en, which come a cycle after
-  // REG_ACCESS, when the copies already hold the request. Like the request registers they
-  // carry data only, and take no reset.
-  always_ff @(posedge clk) begin
-    cfg_addr <= {LANES{addr[5:0]}};
-    cfg_wdata <= {LANES{wdata}};
+  // Request payload
+  clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (request_load),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    addr <= req_addr;
+    write <= req_write;
+    wdata <= req_wdata;
   end
 
-  // Request payload and response
+  // Lane cfg bus copies
+  // Every lane has its own copy, which stands near the lane. A lane looks at cfg_addr and
+  // cfg_wdata only with its cfg_wr_en or cfg_rd_en, which come a cycle after REG_ACCESS, when
+  // the copies already hold the request. Like the request registers they carry data only, and
+  // take no reset.
+  // Each copy's gate opens one cycle after the request registers load, so the copies still
+  // equal addr and wdata of the cycle before, as when they loaded in every cycle. The gates
+  // are opened by a register (copy_load) and not by a decode of the state, which would run out
+  // across the die like the load enable tried before (routed top: -4 ps into lane 7's copy).
+  // copy_load takes no reset, so that it follows request_load through a reset as well.
+  always_ff @(posedge clk) begin
+    copy_load <= request_load;
+  end
+
+  for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : g_copy
+    logic        copy_clk;
+    logic [5:0]  copy_addr;
+    logic [31:0] copy_wdata;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (copy_load),
+      .test_en (scan_en),
+      .gclk    (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      copy_addr <= addr[5:0];
+      copy_wdata <= wdata;
+    end
+
+    assign cfg_addr[lane_index] = copy_addr;
+    assign cfg_wdata[lane_index] = copy_wdata;
+  end
+
+  // Response
   always_ff @(posedge clk) begin
     if (state == REG_FLUSH && flush[1]) begin
       ack_error <= 1'b1;
@@ -163,17 +210,17 @@ module regs import pgen_pkg::*; (
     if (state == REG_ACCESS || state == REG_LANE_DATA) begin
       ack_error <= 1'b0;
     end
-    if (state == REG_IDLE && req_seen) begin
-      addr <= req_addr;
-      write <= req_write;
-      wdata <= req_wdata;
-    end
-    if (state == REG_ACCESS) begin
-      ack_rdata <= global_rdata;
-    end
-    if (state == REG_LANE_DATA) begin
-      ack_rdata <= lane_rdata_any;
-    end
+  end
+
+  clock_gate u_response_gate (
+    .clk     (clk),
+    .en      (state == REG_ACCESS || state == REG_LANE_DATA),
+    .test_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    ack_rdata <= (state == REG_LANE_DATA) ? lane_rdata_any : global_rdata;
   end
 
   // Lane read data, registered before it is combined
@@ -181,10 +228,15 @@ module regs import pgen_pkg::*; (
   // select in the same cycle (routed top: -33 ps from u_lane7 into ack_rdata). A lane's
   // cfg_rdata is 0 in every cycle but the one after its cfg_rd_en, so the registered read
   // data of all lanes are ORed, and no lane select runs out to the far lanes' registers.
-  always_ff @(posedge clk) begin
-    if (state == REG_LANE_PIPE) begin
-      lane_rdata <= cfg_rdata;
-    end
+  clock_gate u_lane_data_gate (
+    .clk     (clk),
+    .en      (state == REG_LANE_PIPE),
+    .test_en (scan_en),
+    .gclk    (lane_data_clk)
+  );
+
+  always_ff @(posedge lane_data_clk) begin
+    lane_rdata <= cfg_rdata;
   end
 
   always_comb begin
@@ -197,19 +249,34 @@ module regs import pgen_pkg::*; (
   // Lane status capture
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      locked <= '0;
       running <= '0;
       running_last <= '0;
-      comparing <= '0;
       fault <= '0;
+    end else begin
+      running <= stat_running;
+      running_last <= running;
+      fault <= stat_fault;
+    end
+  end
+
+  // The status that is only read back is taken just before REG_ACCESS, the one cycle in which
+  // global_rdata is used.
+  clock_gate u_status_gate (
+    .clk     (clk),
+    .en      (!rst_n || request_load),
+    .test_en (scan_en),
+    .gclk    (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (!rst_n) begin
+      locked <= '0;
+      comparing <= '0;
       loaded <= '0;
       active <= '0;
     end else begin
       locked <= stat_locked;
-      running <= stat_running;
-      running_last <= running;
       comparing <= stat_comparing;
-      fault <= stat_fault;
       loaded <= prog_loaded;
       active <= prog_active;
     end
@@ -220,8 +287,6 @@ module regs import pgen_pkg::*; (
     if (!rst_n) begin
       fail_enable <= 1'b0;
       fill_lane <= '0;
-      bond_start <= '0;
-      irq_enable <= '0;
       start_pulse <= 1'b0;
       cnt_snap <= '0;
       cnt_clear <= '0;
@@ -235,12 +300,36 @@ module regs import pgen_pkg::*; (
       if (global_write && (word == TREG_FILL_LANE)) begin
         fill_lane <= wdata[2:0];
       end
-      if (global_write && (word == TREG_BOND_START)) begin
-        bond_start <= wdata[15:0];
-      end
-      if (global_write && (word == TREG_IRQ_ENABLE)) begin
-        irq_enable <= wdata[IRQ_BITS-1:0];
-      end
+    end
+  end
+
+  clock_gate u_bond_start_gate (
+    .clk     (clk),
+    .en      (!rst_n || (global_write && (word == TREG_BOND_START))),
+    .test_en (scan_en),
+    .gclk    (bond_start_clk)
+  );
+
+  always_ff @(posedge bond_start_clk) begin
+    if (!rst_n) begin
+      bond_start <= '0;
+    end else begin
+      bond_start <= wdata[15:0];
+    end
+  end
+
+  clock_gate u_irq_enable_gate (
+    .clk     (clk),
+    .en      (!rst_n || (global_write && (word == TREG_IRQ_ENABLE))),
+    .test_en (scan_en),
+    .gclk    (irq_enable_clk)
+  );
+
+  always_ff @(posedge irq_enable_clk) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else begin
+      irq_enable <= wdata[IRQ_BITS-1:0];
     end
   end
 

@@ -62,6 +62,7 @@ module regs_release import pgen_pkg::*; (
     .clk             (clk),
     .rst_n           (release_copies[0]),
     .sync_rst_n      (release_copies[1]),
+    .scan_en         (1'b0),
     .req             (req),
     .req_addr        (req_addr),
     .req_write       (req_write),
