@@ -23,6 +23,18 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Bank clock gates take the stronger cell before the trees are built
+set gate_master [[ord::get_db] findMaster $bank_gate_cell]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [lsearch $kept_gates [$inst getName]] < 0} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "bank clock gates on $bank_gate_cell: $swapped"
+detailed_placement
+
 # Trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_sink_slew $clock_sink_slew

@@ -45,6 +45,10 @@ set place_density 0.62
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# Clock gates of the register banks: the x1 cell can't drive the tree under it, which cost
+# both trees a buffer level (about 45 ps of insertion). The forwarded clock's gate stays x1.
+set bank_gate_cell ICGx2_ASAP7_75t_R
+set kept_gates {u_tx_phy.u_fwd_gate.u_icg}
 set clock_max_skew 40
 # Slew limit at register clock pins (SS), to keep the typical corner under 60 ps
 set clock_sink_slew 75

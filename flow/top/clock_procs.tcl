@@ -67,6 +67,9 @@ proc column_pins {net} {
         if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
         set inst [$iterm getInst]
         set output [$inst findITerm Y]
+        if {$output eq "NULL"} {
+          set output [$inst findITerm GCLK]
+        }
         if {$output ne "NULL" && [[$inst getMaster] getName] ne "pgen_lane" && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
         } else {

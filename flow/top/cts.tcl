@@ -19,6 +19,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $flow_dir/clock_procs.tcl
 
+# Bank clock gates take the x2 cell, which drives the tree under it without a buffer level more
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_R]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "bank clock gates on ICGx2_ASAP7_75t_R: $swapped"
+detailed_placement
+
 # Sinks of clk_core
 set port [$block findBTerm clk_core]
 set clock_net [$port getNet]
@@ -133,8 +145,20 @@ foreach iterm $column_sinks {
 }
 global_connect
 
-# Trees under the column branches and the register branch, and the APB clock's own tree
+# Trees under the column branches and the register branch, under every clock gate on the
+# register branch, and the APB clock's own tree. A gate's own net gets no tree unless it is
+# listed here.
 set tree_nets [lmap net [concat $column_nets [list $register_net]] {$net getName}]
+set gated_nets 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output ne "NULL"} {
+    lappend tree_nets [$output getName]
+    incr gated_nets
+  }
+}
+puts "clock gates with a tree of their own: $gated_nets"
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -max_sink_slew 75
@@ -192,9 +216,12 @@ estimate_parasitics -placement
 
 # Repair behind the tree, hold at both corners
 # Every SRAM input needs about 50 ps of hold, so hold repair keeps a margin of 8 ps on top.
+source $flow_dir/port_nets.tcl
+hold_port_nets
 repair_design
 repair_timing -setup -setup_margin 10 -skip_pin_swap
 repair_timing -hold -hold_margin 8
+release_port_nets
 detailed_placement
 optimize_mirroring
 check_placement
