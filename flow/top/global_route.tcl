@@ -26,9 +26,12 @@ global_route -congestion_report_file $out/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+source $flow_dir/port_nets.tcl
+hold_port_nets
 global_route -start_incremental
 repair_design
 repair_timing -setup_margin 5 -hold_margin 8 -skip_pin_swap
+release_port_nets
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -30,8 +30,11 @@ global_placement -density 0.6 -pad_left 1 -pad_right 1
 source $flow_dir/scan.tcl
 scan_stitch
 
-# Every switching port gets its own buffer in the strip beside its pin
+# Every switching port gets its own buffer in the strip beside its pin, and from here on it
+# stays the cell next to its port
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+source $flow_dir/port_nets.tcl
+hold_port_nets
 
 # Timing-driven placement from the first one
 global_placement -timing_driven -incremental -density 0.6 -pad_left 1 -pad_right 1
@@ -44,8 +47,10 @@ check_placement
 # Setup repair at the slow corner
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+release_port_nets
 detailed_placement
 check_placement
+check_port_drivers
 
 estimate_parasitics -placement
 report_design_area

@@ -8,6 +8,7 @@ read_db $out/route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
 source $flow_dir/clock_procs.tcl
+source $flow_dir/port_nets.tcl
 set block [ord::get_db_block]
 
 # One set of RC rules serves both corners, so the same parasitics go to each
@@ -37,7 +38,7 @@ proc eco_begin {} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
-      lappend ::held $inst
+      lappend ::held [$inst getName]
     }
   }
   set ::before [net_pins]
@@ -47,8 +48,12 @@ proc eco_begin {} {
 proc eco_end {name} {
   global_connect
   detailed_placement
-  foreach inst $::held {
-    $inst setPlacementStatus PLACED
+  # A buffer that the edit removed is gone from the held list's database
+  foreach held_name $::held {
+    set inst [[ord::get_db_block] findInst $held_name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
   set changed 0
   dict for {net pins} [net_pins] {
@@ -117,12 +122,47 @@ if {[llength $added]} {
   eco_end balance
 }
 
+# Setup on the extracted wires
+# A long route can come out slower than its global route promised. A lane's receive scan
+# output crossed the top to the north edge through ten repair buffers 17 to 34 um apart
+# (-41 ps), and repair could not better it by sizing or adding. Its repair buffers go, and
+# the path is buffered again from the bare wire. Only missing endpoints are touched.
+set worst [worst_slack -max]
+puts [format "worst setup slack before the setup round: %.1f ps" $worst]
+if {$worst < 0} {
+  eco_begin
+  hold_port_nets
+  set stale {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set cell [[get_property $point pin] instance]
+      set name [get_full_name $cell]
+      if {[regexp {^(rebuffer|max_length|load_slew|split)\d+$} $name] && [lsearch $stale $name] < 0} {
+        lappend stale $name
+      }
+    }
+  }
+  puts "repair buffers taken off the missing paths: [llength $stale]"
+  if {[llength $stale]} {
+    remove_buffers {*}$stale
+    repair_design
+  }
+  # A handful of endpoints: area counts for little here
+  set_opt_config -area_per_period 20
+  repair_timing -setup -setup_margin 5 -skip_pin_swap
+  release_port_nets
+  eco_end setup
+}
+
 # Hold at both corners
 # Every SRAM input needs about 50 ps of hold, so the repair keeps 8 ps on top, as at the tree.
 report_worst_slack -min
 eco_begin
+hold_port_nets
 repair_timing -hold -hold_margin 8
+release_port_nets
 eco_end hold
+check_port_drivers
 
 report_clock_latency -include_internal_latency
 report_worst_slack -max

@@ -56,7 +56,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
 	$(TOP_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
 top_place: $(TOP)/placed.odb
-$(TOP)/place.sha: $(TOP)/floorplan.odb $(TOP_SDC) flow/top/place.tcl flow/top/scan.tcl scripts/check_stage.tcl $(TOP)/lane_views.sha FORCE
+$(TOP)/place.sha: $(TOP)/floorplan.odb $(TOP_SDC) flow/top/place.tcl flow/top/port_nets.tcl flow/top/scan.tcl scripts/check_stage.tcl $(TOP)/lane_views.sha FORCE
 	$(stamp)
 $(TOP)/placed.odb: $(TOP)/place.sha
 	$(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/3_place.log)
@@ -66,7 +66,7 @@ $(TOP)/placed.odb: $(TOP)/place.sha
 
 # Clock trees and the repair behind them, at the slow and the fast corner
 top_cts: $(TOP)/cts.odb
-$(TOP)/cts.sha: $(TOP)/placed.odb $(TOP_SDC) flow/top/cts.tcl flow/top/clock_procs.tcl $(TOP)/lane_views.sha FORCE
+$(TOP)/cts.sha: $(TOP)/placed.odb $(TOP_SDC) flow/top/cts.tcl flow/top/clock_procs.tcl flow/top/port_nets.tcl $(TOP)/lane_views.sha FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(TOP_ENV) FAST_LIBS="$(TOP_FAST_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIBS) $(TOP_LANE_FAST_LIB)" LANE_LIB="$(TOP_LANE_LIB)" \
@@ -75,7 +75,7 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 
 # Routing up to M7 under the M8 and M9 supply mesh, judged at global routing first
 top_global_route: $(TOP)/global_route.odb
-$(TOP)/global_route.sha: $(TOP)/cts.odb $(TOP_SDC) flow/top/global_route.tcl $(TOP)/lane_views.sha FORCE
+$(TOP)/global_route.sha: $(TOP)/cts.odb $(TOP_SDC) flow/top/global_route.tcl flow/top/port_nets.tcl $(TOP)/lane_views.sha FORCE
 	$(stamp)
 $(TOP)/global_route.odb: $(TOP)/global_route.sha
 	$(TOP_ENV) FAST_LIBS="$(TOP_FAST_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIBS) $(TOP_LANE_FAST_LIB)" \
@@ -89,7 +89,7 @@ $(TOP)/route.odb: $(TOP)/global_route.odb flow/top/detail_route.tcl
 # ECO on the routed top: the clock branches brought to the lanes and hold repaired at both
 # corners, on extracted wires
 top_eco: $(TOP)/route_eco.odb
-$(TOP)/route_eco.odb: $(TOP)/route.odb $(TOP_SDC) flow/top/route_eco.tcl flow/top/clock_procs.tcl
+$(TOP)/route_eco.odb: $(TOP)/route.odb $(TOP_SDC) flow/top/route_eco.tcl flow/top/clock_procs.tcl flow/top/port_nets.tcl
 	$(TOP_ENV) FAST_LIBS="$(TOP_FAST_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIBS) $(TOP_LANE_FAST_LIB)" LANE_LIB="$(TOP_LANE_LIB)" \
 		$(call layout,flow/top/route_eco.tcl,$(TOP)/logs/5_3_route_eco.log)
 	@grep -E "delay cells more|nets rerouted|^worst slack|^tns" $(TOP)/logs/5_3_route_eco.log
