@@ -107,6 +107,40 @@ flat_timing: $(foreach session,$(FLAT_SESSIONS),$(CHECK_OUT)/flat/$(session)/res
 	@python3 scripts/flat_timing_report.py $(foreach session,$(FLAT_SESSIONS),--session $(subst -, ,$(session)) $(CHECK_OUT)/flat/$(session)) \
 		--layout pgen_lane $(CHECK_LANE_DEF) --layout pgen_top $(CHECK_TOP_DEF)
 
+# The lane's timing models against flat timing on a few boundary paths, func mode at SS and FF.
+# The model sessions pick the worst paths between the top's registers and the lanes' pins, and
+# the flat sessions time those same paths, so each flat session waits for its corner's model.
+COMPARE_OUT = $(CHECK_OUT)/model_compare
+COMPARE_CORNERS := SS FF
+COMPARE_MODEL_SS = $(dir $(CHECK_LANE_ABSTRACT))pgen_lane_slow.lib
+COMPARE_MODEL_FF = $(dir $(CHECK_LANE_ABSTRACT))pgen_lane_fast.lib
+$(COMPARE_OUT)/inputs.sha: FORCE
+	$(call input_stamp,model_compare,$(FLAT_INPUTS) $(COMPARE_MODEL_SS) $(COMPARE_MODEL_FF))
+
+# $(1) side, $(2) corner
+compare_session = SIGNOFF_MODE=func COMPARE_SIDE=$(1) COMPARE_OUT=$(@D) COMPARE_SDC=$(CHECK_TOP_SDC) \
+	COMPARE_LIBS="$(call corner_libs,$(2))" COMPARE_MACRO_LIBS="$(SRAM_LIBS)" COMPARE_LANE_MODEL=$(COMPARE_MODEL_$(2)) \
+	COMPARE_LANE_NETLIST=$(CHECK_OUT)/netlists/lane_routed.v COMPARE_LANE_SPEF=$(CHECK_LANE_SPEF) \
+	COMPARE_TOP_NETLIST=$(CHECK_OUT)/netlists/top_routed.v COMPARE_TOP_SPEF=$(CHECK_TOP_SPEF) \
+	COMPARE_PICKS=$(COMPARE_OUT)/model-$(2)/paths.tsv \
+	$(call layout,scripts/model_compare.tcl,$(@D)/session.log) || \
+	{ echo "FAIL model_compare $(1)-$(2): the session stopped, see $(@D)/session.log"; exit 1; }
+
+$(COMPARE_OUT)/%/paths.tsv: NUM_CORES := 4
+$(COMPARE_OUT)/model-%/paths.tsv: $(COMPARE_OUT)/inputs.sha $(CHECK_OUT)/netlists/top_routed.v scripts/model_compare.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call compare_session,model,$*)
+$(COMPARE_OUT)/flat-%/paths.tsv: $(COMPARE_OUT)/model-%/paths.tsv $(CHECK_OUT)/netlists/lane_routed.v scripts/flat_port_reference.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call compare_session,flat,$*)
+
+.PHONY: model_compare
+model_compare: $(foreach corner,$(COMPARE_CORNERS),$(COMPARE_OUT)/flat-$(corner)/paths.tsv $(COMPARE_OUT)/model-$(corner)/paths.tsv)
+	@python3 scripts/model_compare.py $(foreach corner,$(COMPARE_CORNERS),--session $(corner) $(COMPARE_OUT)/flat-$(corner) $(COMPARE_OUT)/model-$(corner)) \
+		--table $(COMPARE_OUT)/table.txt
+
 # Clock insertion and skew, and the Gray-skew report, from the functional sessions
 clock_report: $(CHECK_OUT)/flat/func-SS/results.txt $(CHECK_OUT)/flat/func-FF/results.txt
 	@python3 scripts/clock_report.py --session SS $(CHECK_OUT)/flat/func-SS --session FF $(CHECK_OUT)/flat/func-FF
