@@ -78,7 +78,7 @@ module regs import pgen_pkg::*; (
   logic                copy_load;
   logic                request_clk;
   logic                response_clk;
-  logic                lane_data_clk;
+  logic                lane_data_load;
   logic                status_clk;
   logic                bond_start_clk;
   logic                irq_enable_clk;
@@ -228,15 +228,26 @@ module regs import pgen_pkg::*; (
   // select in the same cycle (routed top: -33 ps from u_lane7 into ack_rdata). A lane's
   // cfg_rdata is 0 in every cycle but the one after its cfg_rd_en, so the registered read
   // data of all lanes are ORed, and no lane select runs out to the far lanes' registers.
-  clock_gate u_lane_data_gate (
-    .clk     (clk),
-    .en      (state == REG_LANE_PIPE),
-    .test_en (scan_en),
-    .gclk    (lane_data_clk)
-  );
+  // Each lane's register has a gate of its own beside it, since one gate would have to reach
+  // registers across the whole die.
+  assign lane_data_load = state == REG_LANE_PIPE;
 
-  always_ff @(posedge lane_data_clk) begin
-    lane_rdata <= cfg_rdata;
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic        data_clk;
+    logic [31:0] data;
+
+    clock_gate u_gate (
+      .clk     (clk),
+      .en      (lane_data_load),
+      .test_en (scan_en),
+      .gclk    (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      data <= cfg_rdata[i];
+    end
+
+    assign lane_rdata[i] = data;
   end
 
   always_comb begin
