@@ -134,9 +134,17 @@ foreach lane $lanes column_net $column_nets {
 set root [$block findInst clk_core_h]
 lassign [centre [$root getBBox]] root_x root_y
 set register_net [clock_buffer clk_core_registers $column_buffer [expr {$root_x + 3.0}] $root_y $net]
+# The clock gates get a branch of their own from the root, so that the tree under each gate
+# starts as early as the register branch's leaves and not below them. Hung on the register
+# branch, the 256 lane read data flops behind one gate came to 591 ps.
+set gate_net [clock_buffer clk_core_gates $column_buffer [expr {$root_x + 6.0}] $root_y $net]
 foreach iterm $column_sinks {
   if {![[$iterm getInst] isBlock]} {
-    $iterm connect $register_net
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm connect $gate_net
+    } else {
+      $iterm connect $register_net
+    }
     continue
   }
   lassign [centre [[$iterm getInst] getBBox]] x
@@ -148,7 +156,7 @@ global_connect
 # Trees under the column branches and the register branch, under every clock gate on the
 # register branch, and the APB clock's own tree. A gate's own net gets no tree unless it is
 # listed here.
-set tree_nets [lmap net [concat $column_nets [list $register_net]] {$net getName}]
+set tree_nets [lmap net [concat $column_nets [list $register_net $gate_net]] {$net getName}]
 set gated_nets 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -175,7 +183,9 @@ foreach net $column_nets {
   set index [regsub {^clk_core_column(\d+)_out$} [$net getName] {\1}]
   lappend branches [list clk_core_column$index [column_pins $net] [list $index]]
 }
-lappend branches [list clk_core_registers [column_pins $register_net] [lsort -integer [lmap lane $lanes {regsub {^u_lane} [[[lindex $lane 1] getInst] getName] {}}]]]
+set lane_indices [lsort -integer [lmap lane $lanes {regsub {^u_lane} [[[lindex $lane 1] getInst] getName] {}}]]
+lappend branches [list clk_core_registers [column_pins $register_net] $lane_indices]
+lappend branches [list clk_core_gates [column_pins $gate_net] $lane_indices]
 # A BUFx4 delay cell adds about 34 ps at the slow corner (two gave a column 67 ps)
 set step 34.0
 for {set round 0} {$round < 3} {incr round} {

@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
     lappend lanes [regsub {^u_lane} [$inst getName] {}]
   }
 }
-set branches [list [list clk_core_registers $lanes]]
+set branches [list [list clk_core_registers $lanes] [list clk_core_gates $lanes]]
 foreach lane $lanes {
   lappend branches [list clk_core_column$lane [list $lane]]
 }
