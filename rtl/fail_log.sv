@@ -57,7 +57,6 @@ module fail_log import pgen_pkg::*; (
   logic                                  queue_pop;
   logic                                  log_write;
   logic                                  grant_clk;
-  logic                                  record_clk;
   logic                                  write_clk;
   logic                                  kept_clk;
   logic                                  lost_clk;
@@ -106,16 +105,11 @@ module fail_log import pgen_pkg::*; (
     end
   end
 
-  // record, wr_addr and wr_data are read only by a log write, so they load only in the cycles
-  // that lead to one: record with a grant, the write registers with log_write.
-  clock_gate u_record_gate (
-    .clk     (clk),
-    .en      (|rec_ready),
-    .test_en (scan_en),
-    .gclk    (record_clk)
-  );
-
-  always_ff @(posedge record_clk) begin
+  // The record register takes the lanes' fail_rec_data pins, so it stays on the free clock with
+  // the other port registers. Behind a gate it lay 52 ps from their mean arrival, over the 5%
+  // that the port skew allows. wr_addr and wr_data are read only by a log write, so they load
+  // only with log_write.
+  always_ff @(posedge clk) begin
     record <= record_next;
   end
 
