@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
 puts "clock gates with a tree of their own: $gated_nets"
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -max_sink_slew 75
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -max_sink_slew 75 -no_tree_balance
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
