@@ -57,7 +57,6 @@ module fail_log import pgen_pkg::*; (
   logic                                  queue_pop;
   logic                                  log_write;
   logic                                  grant_clk;
-  logic                                  write_clk;
   logic                                  kept_clk;
   logic                                  lost_clk;
   logic                                  total_clk;
@@ -107,8 +106,7 @@ module fail_log import pgen_pkg::*; (
 
   // The record register takes the lanes' fail_rec_data pins, so it stays on the free clock with
   // the other port registers. Behind a gate it lay 52 ps from their mean arrival, over the 5%
-  // that the port skew allows. wr_addr and wr_data are read only by a log write, so they load
-  // only with log_write.
+  // that the port skew allows.
   always_ff @(posedge clk) begin
     record <= record_next;
   end
@@ -140,19 +138,17 @@ module fail_log import pgen_pkg::*; (
     end
   end
 
-  clock_gate u_write_gate (
-    .clk     (clk),
-    .en      (!rst_n || log_write),
-    .test_en (scan_en),
-    .gclk    (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
+  // The log's write address and data drive the SRAMs' pins, so they stay on the free clock with
+  // the other port registers (behind a gate one of them lay 102 ps from their mean arrival)
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_addr <= '0;
     end else begin
       wr_addr <= collect_count[7:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     wr_data <= record;
   end
 
