@@ -358,3 +358,38 @@ named by their plusargs.
      - none needed: the top's ``VSS`` drop is 1.95% there against its 2.5% budget, 2.24% with
        the lane's
      - sign-off check ``ir`` of the top, own check ``make ir_sum``
+   * - S20
+     - the power plan gates each bank with the wrapper's ``ICGx1``. On the lane's trial layout
+       the tree builder could not drive 45 flops from that cell, put a buffer level under every
+       gate and delayed the free branches to match: the receive tree came to 222 ps (137 ps in
+       1.1), and the receive scan chain's output reached the top's north edge 41 ps late
+     - serious (timing)
+     - the layout gives every bank gate the ``ICGx2`` cell before the trees are built (180 ps),
+       the forwarded clock's gate stays ``ICGx1``, and the top's ECO buffers a missing path
+       again from its bare wire
+     - own check ``clock_report``; sign-off check ``slack`` of the top (output ``scan_out``)
+       and of the lane (``runs/power_recovery.rst``)
+   * - S21
+     - hold repair may buffer a port net itself, so that a hold buffer drives the port and its
+       5 fF. In 1.1 that cost ``tx_data0[22]`` 10.3 ps of output setup
+     - minor (timing)
+     - every port net is held against repair from ``buffer_ports`` on, and hold delay goes
+       ahead of the port buffer
+     - the top's ECO stage fails if any output is driven by a cell other than its port buffer
+       (``flow/top/port_nets.tcl``)
+   * - S22
+     - a gate's enable that stays true, or a gate clock inverted, changes only power in a
+       zero-delay simulation, so mutants there survive any functional bench. A stuck reset term
+       in a gate enable is visible, but only to a test that checks the register after reset
+     - minor (verification)
+     - no change to the design. The survivors of each run are listed with their cause in the
+       README, and the gated logic of every unit was proved equal to its 1.1 form
+     - sign-off check ``mutants`` of both levels; the proofs in ``runs/power_recovery.rst``
+   * - S23
+     - with the lane's core tree 45 ps deeper, clock reconvergence pessimism on the lane's
+       models grows: on the transmit outputs the model reads 22.3 ps worse than flat timing at
+       SS, beyond the 18 ps that the lane's ``tx_data`` budget keeps for it
+     - minor (timing)
+     - none needed: the top meets the transmit outputs on the models, so flat timing has that
+       much more margin. The integration notes give both figures
+     - ``make model_compare`` (``doc/integration.rst``)
