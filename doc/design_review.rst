@@ -386,9 +386,9 @@ named by their plusargs.
        README, and the gated logic of every unit was proved equal to its 1.1 form
      - sign-off check ``mutants`` of both levels; the proofs in ``runs/power_recovery.rst``
    * - S23
-     - with the lane's core tree 45 ps deeper, clock reconvergence pessimism on the lane's
-       models grows: on the transmit outputs the model reads 22.3 ps worse than flat timing at
-       SS, beyond the 18 ps that the lane's ``tx_data`` budget keeps for it
+     - with the lane's core tree deeper, clock reconvergence pessimism on the lane's models
+       grows: on the transmit outputs the model reads 17.9 ps (setup) and 23.0 ps (hold) worse
+       than flat timing at SS, against the 18 ps that the lane's ``tx_data`` budget keeps for it
      - minor (timing)
      - none needed: the top meets the transmit outputs on the models, so flat timing has that
        much more margin. The integration notes give both figures

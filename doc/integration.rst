@@ -17,7 +17,7 @@ no parameter, and its lane number arrives on ``lane_id``, which the top ties to 
 for each instance. Its outline is 55.188 by 165.51 um around a core of 982 sites by 605 rows,
 with the short edge south. It routes on M1 to M6, keeps its signal pins on M5 and presents its
 supply pins on M6 straps. These sizes, and the top's below, are those of the routed layouts of
-the clean-checkout build of release 1.1 (``runs/release_1_1.rst``), in the sign-off reports of
+the clean-checkout build of release 1.2 (``runs/release_1_2.rst``), in the sign-off reports of
 both levels and the top's routed DEF.
 
 The south edge carries the PHY pins, the TX group (``tx_data``, ``tx_fwd``) west of the RX
@@ -80,13 +80,15 @@ clock runs at 10 ns from its own port.
 ``clk_core`` enters at the middle of the north edge and runs down a trunk of three buffers,
 placed by the flow, to the root of an H-tree in the strip between the lanes and the program
 buffers. Every lane pin sits behind the same wire and the same buffers, and the pins are reached
-within 5.7 ps (SS) and 3.9 ps (FF) of each other, 254.4 to 260.1 ps after the ``clk_core`` port
-at SS. These are late arrivals in a timing session of the routed top of the clean-checkout build
-of release 1.1 (``runs/release_1_1.rst``) with its extracted wires and the lane's models.
-Each column branch beside a lane's tap carries only that column's two program buffers, and
-column 0 also takes both fail logs.
-The top's 2,993 registers share one register branch from the H-tree's root, so that paths
-between columns see the skew of a single tree. Every branch is brought to the lanes' own
+256.5 to 273.4 ps after the ``clk_core`` port at SS. These are late arrivals in a timing session
+of the routed top of the clean-checkout build of release 1.2 (``runs/release_1_2.rst``) with
+its extracted wires and the lane's models. Each column branch beside a lane's tap carries only
+that column's two program buffers, and column 0 also takes both fail logs.
+The top's 2,994 registers hang on two branches from the H-tree's root. The 706 free registers
+share the register branch, so that paths between columns see the skew of a single tree, and
+the 42 clock gates, with the 2,288 registers behind them, share a gate branch, so that each
+gate's own tree starts as early as the register branch's leaves. Every branch is brought to
+the lanes' own
 registers, first on estimated wires when the tree is built (delay cells of about 34 ps each in
 front of the branch buffer) and again on extracted wires by the ECO stage after detailed
 routing, which also repairs hold at both corners. The lane's ``rx_clk`` tree is built inside the
@@ -108,28 +110,34 @@ on ``clk_core``.
      - FF (ps)
      - count
    * - top registers
-     - 355.2 to 372.6
-     - 212.7 to 226.0
-     - 2,993
+     - 360.9 to 454.8
+     - 208.6 to 269.0
+     - 2,994
    * - SRAM clock pins
-     - 362.9 to 388.6
-     - 226.6 to 238.4
+     - 402.4 to 428.9
+     - 247.7 to 260.1
      - 18
    * - lane registers, all eight lanes
-     - 387.2 to 403.0
-     - 238.4 to 253.6
+     - 413.4 to 452.4
+     - 251.3 to 279.7
      - 37,264
 
 The insertion limit is 0.595 ns and the skew limit across the lanes 100 ps. The registers of
-all eight lanes lie within 15.8 ps (SS) and 15.1 ps (FF) of each other. The receive clocks
-reach their registers 134.1 to 140.6 ps (SS) and 77.2 to 82.7 ps (FF) after the ``rx_clkN``
-pin, with at most 6.5 ps (SS) and 5.5 ps (FF) of skew in a lane. These figures come from the
-flat timing sessions func-SS and func-FF of the clean-checkout build of release 1.1
-(``runs/release_1_1.rst``), as the own clock report (``make clock_report``) reads them. The
-SRAMs' clock pin loads come from their typical model, so the SRAM rows are estimates at SS and
-FF. Inside the lane alone, the lane's sign-off report of that build puts the mean arrival at
-its port registers 145.2 ps (SS) and 84.3 ps (FF) after its own ``clk_core`` pin, and 125.2 ps
-and 73.6 ps after ``rx_clk``.
+all eight lanes lie within 39.0 ps (SS) and 28.4 ps (FF) of each other, gated registers
+included. The receive clocks reach their registers 168.2 to 180.7 ps (SS) and 96.8 to
+103.0 ps (FF) after the ``rx_clkN`` pin, with at most 12.5 ps (SS) and 6.2 ps (FF) of skew in a
+lane. These figures come from the flat timing sessions func-SS and func-FF of the
+clean-checkout build of release 1.2 (``runs/release_1_2.rst``), as the own clock report
+(``make clock_report``) reads them. The SRAMs' clock pin loads come from their typical model,
+so the SRAM rows are estimates at SS and FF. Inside the lane alone, the lane's sign-off report
+of that build puts the mean arrival at its port registers 173.9 ps (SS) and 100.8 ps (FF) after
+its own ``clk_core`` pin, and 156.4 ps and 90.7 ps after ``rx_clk``.
+
+Since release 1.2 both levels clock-gate their held register banks (see the specification,
+section "Power"). Every gate opens while ``scan_en`` is high. The gates make the lane's trees
+deeper than in 1.1 (``clk_core`` 114.9 to 132.1 ps at the smallest slew and SS in 1.1, 136.5 to
+166.5 ps now), and the lane's Liberty views carry the gated registers in their clock tree path
+arcs like every other register.
 
 
 Resets
@@ -161,9 +169,9 @@ Port budgets
 
 Budgets count from the mean arrival of the clock at the block's port registers. This is the
 sign-off command's convention, and it matters at the top, whose output flops sit on the
-balanced ``clk_core`` tree about 0.34 ns (SS) and 0.20 ns (FF) after the clock port (338.6 ps
-and 204.6 ps, the mean over its 331 port registers in the top's sign-off report of the
-clean-checkout build of release 1.1, ``runs/release_1_1.rst``). The chip must therefore time the
+balanced ``clk_core`` tree about 0.38 ns (SS) and 0.22 ns (FF) after the clock port (381.7 ps
+and 224.3 ps, the mean over its 331 port registers in the top's sign-off report of the
+clean-checkout build of release 1.2, ``runs/release_1_2.rst``). The chip must therefore time the
 paths to and from these ports against that mean arrival, not against the clock pin, with the
 PHY ports as the exception.
 
@@ -301,7 +309,7 @@ asynchronous clear, have no scan twin and stay out of the chains.
    * - 0
      - the top's ``clk_core`` registers
      - ``clk_core``
-     - 2,989
+     - 2,990
    * - 1
      - the top's ``pclk`` registers
      - ``pclk``
@@ -315,14 +323,15 @@ asynchronous clear, have no scan twin and stay out of the chains.
      - ``rx_clkL``
      - 2,371
 
-Every chain inverts, so a pattern shifted in comes out complemented after as many shifts as the
-chain is long. The longest chains take 4,641 shifts, which is 46.4 us at the shift period of
+Every scan flop has only an inverting output, so a chain of an odd length inverts and a pattern
+shifted in comes out complemented after as many shifts as the chain is long. Chain 0 holds an
+even number of flops and passes the pattern unchanged. The longest chains take 4,641 shifts, which is 46.4 us at the shift period of
 10 ns that the scan shift mode times every clock at. The shift clocks enter at their own ports,
 so in test the chip must drive ``rx_clk0`` to ``rx_clk7`` with the shift clock as well, which
 the PHY normally drives from its CDRs. ``tx_fwdN`` runs during shift, because ``scan_en`` holds
 every lane's clock gate open. The lengths come from the own scan flush check (``make
 scan_flush``, ``scripts/scan_flush.py``), which traced every chain in the routed netlists of the
-clean-checkout build of release 1.1 (``runs/release_1_1.rst``) and shifted 256 bits through each
+clean-checkout build of release 1.2 (``runs/release_1_2.rst``) and shifted 256 bits through each
 without error.
 
 
@@ -331,7 +340,7 @@ Power and supply
 
 The engine has one supply, ``VDD`` with its return ``VSS``, and the figures below count for
 both rails. They come from the sign-off reports of both levels on the clean-checkout build of
-release 1.1 (``runs/release_1_1.rst``), on the sustained workload (test ``workload``), mode
+release 1.2 (``runs/release_1_2.rst``), on the sustained workload (test ``workload``), mode
 func, at the typical corner, with activity from a simulation without cell delays, so glitch
 power is left out. The top's run counts each lane with the power of the lane's own run. The
 SRAMs have a typical model only and their power is what that model states, so the SRAM share
@@ -344,22 +353,26 @@ and every figure that includes it are estimates.
    * - part of one engine
      - power (mW)
      - source
-   * - the top's own cells (clock 2.86, registers 3.83, logic 2.59)
-     - 9.28
+   * - the top's own cells (clock 1.93, registers 1.04, logic 2.65)
+     - 5.62
      - top sign-off, check ``power``
-   * - eight lanes, 18.05 each
-     - 144.41
+   * - eight lanes, 12.64 each
+     - 101.14
      - lane sign-off, check ``power``
    * - 18 SRAMs (estimate)
      - 155.78
      - top sign-off, macro power less the lanes
    * - engine (estimate)
-     - 309.46
+     - 262.53
      - top sign-off, ``power_mw``
 
-At 0.70 V the engine draws 442 mA, and the four engines of the chip 1.24 W and 1.77 A (all
+At 0.70 V the engine draws 375 mA, and the four engines of the chip 1.05 W and 1.50 A (all
 estimates). The lane's figure comes from its run at zero ppm offset and the top's from its
-mixed-offset run.
+mixed-offset run. Release 1.1 drew 18.05 mW a lane and 309.46 mW for the engine. The clock
+gates of release 1.2 took the lane's sequential power from 10.67 to 6.92 mW and its clock
+tree's from 3.69 to 2.43 mW (``runs/power_recovery.rst``). Of the SRAMs' figure, 102 mW is
+the fixed allowance that the limits add per macro and 51.5 mW the clock pin, which their
+model charges in every cycle (1.345 pJ an edge). The SRAMs' clocks are not gated.
 
 The IR budget is 3% of the supply for each rail, split as 0.5% in the lane and 2.5% in the top
 (see the specification, section "Floorplan"). The sign-off runs find these static drops, each
@@ -374,21 +387,21 @@ with ideal supplies at its level's own feed points (the lane's M6 pins, the top'
      - top (limit 2.5%, estimate)
      - sum (limit 3%, estimate)
    * - ``VDD``
-     - 0.297% (2.08 mV)
-     - 1.160% (8.12 mV)
-     - 1.46%
+     - 0.265% (1.85 mV)
+     - 0.936% (6.55 mV)
+     - 1.20%
    * - ``VSS``
-     - 0.284% (1.99 mV)
-     - 1.952% (13.7 mV)
-     - 2.24%
+     - 0.253% (1.77 mV)
+     - 1.595% (11.2 mV)
+     - 1.85%
 
 The figures are those of check ``ir`` in the sign-off reports of both levels on the
-clean-checkout build of release 1.1 (``runs/release_1_1.rst``), and the sums are those of the
+clean-checkout build of release 1.2 (``runs/release_1_2.rst``), and the sums are those of the
 own check's script (``scripts/ir_sum.py``, as ``make ir_sum`` runs it), which adds the two
 levels rail by rail from these reports. The top's drop rests on the SRAMs' estimated power. Its
-worst ``VSS`` point is a clock leaf buffer of lane 0's column at (8.1, 223.02) um, in the west
-channel beside the fail logs, and its worst ``VDD`` point a buffer of the register branch's
-clock tree at (249.75, 250.29) um. Maps of the top's drop on each rail are
+worst ``VSS`` point is a clock leaf buffer of lane 0's column at (7.88, 223.02) um, in the west
+channel beside the fail logs, and its worst ``VDD`` point a leaf buffer of the gate branch's
+clock tree at (243.16, 252.99) um. Maps of the top's drop on each rail are
 ``runs/pgen_top_ir_vdd.png`` and ``runs/pgen_top_ir_vss.png``, drawn by ``scripts/ir_map.py``.
 
 The top's drop assumes the bump plan below, and the package must provide it. The bumps lie on
@@ -415,11 +428,11 @@ the engine's south-west corner, in its own orientation (R0):
 
 Each bump feeds every strap of its rail under its pad at four points (``flow/top/bumps.py``
 writes them from the routed DEF into the ``[power]`` sources of ``signoff/pgen_top.toml``). In
-the clean-checkout build of release 1.1 (``runs/release_1_1.rst``) the sources are those of
+the clean-checkout build of release 1.2 (``runs/release_1_2.rst``) the sources are those of
 its routed DEF, as the own check ``make top_bumps_check`` finds: 560 ``VDD`` points and 500
 ``VSS`` points. The sign-off run holds every bump at the nominal supply, so the package's own
 drop comes on top of the 3% and must be budgeted by the chip. At the typical corner the bumps
-carry 8.8 mA (``VDD``) and 9.8 mA (``VSS``) on average (estimates). Every bump of the plan must
+carry 7.5 mA (``VDD``) and 8.3 mA (``VSS``) on average (estimates). Every bump of the plan must
 be present and connected, and an engine can only be placed where the chip's bump grid falls on
 these positions, at a multiple of 50 um in both directions and without mirroring.
 
@@ -516,7 +529,7 @@ top's sessions read the lane's model of the same corner and the SRAMs' Liberty, 
 typical model only, so the top's slow and fast models are estimates wherever an arc passes an
 SRAM, and their first line says so. The top's abstract has its signal pins on M5 (south and
 north edges) and M4 (west edge), ``VDD`` and ``VSS`` as M9 straps, and blocks M1 to M9 over the
-whole die. The routed DEF of the clean-checkout build of release 1.1 (``runs/release_1_1.rst``)
+whole die. The routed DEF of the clean-checkout build of release 1.2 (``runs/release_1_2.rst``)
 holds 87 M9 straps of each rail, and the abstract carries the DEF's straps. ``make handoff``
 ran on that build after its release runs and own checks and wrote every view listed above
 (about two minutes). The top's abstract is 492.048 by 272.16 um.
@@ -544,7 +557,7 @@ The lane's abstract (``pgen_lane.lef``) is a block of 55.188 by 165.51 um with 3
 at a pitch of 5.4 um for each rail. M1 to M6 are blocked over the whole outline, together with
 the threshold-voltage layers, so the top routes over the lane on M7 only. This section reads
 the abstract and timing models that ``make views`` wrote in the clean-checkout build of
-``runs/closure_third_pass.rst``.
+release 1.2 (``runs/release_1_2.rst``).
 
 The lane's timing models hold one cell, ``pgen_lane``, in the libraries ``pgen_lane_slow`` (SS,
 0.63 V, 100 C), ``pgen_lane_typical`` (TT, 0.70 V, 25 C) and ``pgen_lane_fast`` (FF, 0.77 V,
@@ -578,16 +591,20 @@ The lane's timing models hold one cell, ``pgen_lane``, in the libraries ``pgen_l
 
 ``scan_en`` has no arc, because func mode holds it at 0, so the models time the functional
 mode only. ``prog_data[127:126]`` have no arc either, since the lane does not read them. At the
-smallest slew the lane's ``clk_core`` insertion reads 114.9 to 132.1 ps (SS) and 69.9 to
-84.7 ps (FF), and its internal paths set a minimum period of 892.6 ps (SS) and 456.4 ps (FF).
+smallest slew the lane's ``clk_core`` insertion reads 136.5 to 166.5 ps (SS) and 80.1 to
+101.1 ps (FF), with the registers behind the lane's clock gates among them, and its internal
+paths set a minimum period of 864.3 ps (SS) and 454.5 ps (FF). ``rx_clk`` reads 126.3 to
+145.9 ps (SS) and 78.0 to 88.0 ps (FF).
 
-To see how closely the models stand in for the lane, a few boundary paths were timed both ways
-on the clean-checkout build of ``runs/closure_third_pass.rst``, whose top was 311.04 um high.
-The flat side is a timing session set up as the own check ``make flat_timing`` (func mode at SS
-and FF, with the lane's routed netlist and parasitics in every lane), which reports these paths.
-The model side is a timing session of the routed top with the lane's slow or fast model in each
-lane, in func mode with the project's SDC. Both read the same top netlist and parasitics, and
-the lane's models are those of ``make views`` on the same lane layout.
+To see how closely the models stand in for the lane, boundary paths are timed both ways by
+``make model_compare`` (``scripts/model_compare.tcl`` and ``scripts/model_compare.py``). The
+flat side is a timing session set up as the own check ``make flat_timing`` (func mode, the
+lane's routed netlist and parasitics in every lane). The model side is a timing session of the
+routed top with the lane's slow or fast model in each lane, in func mode with the project's
+SDC. Both read the same top netlist and parasitics, and the lane's models are those of ``make
+views`` on the same lane layout. The worst paths into and out of the lanes are picked by the
+model session, and the flat session times the same registers and pins. The figures are those
+of the clean-checkout build of release 1.2 (``runs/release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -601,28 +618,44 @@ the lane's models are those of ``make views`` on the same lane layout.
      - FF model
    * - ``rx_data0[28]`` to ``u_lane0`` ``u_rx_align.port_q[28]`` (input to first register)
      - setup
-     - 91.9
-     - 92.4
-     - 221.5
-     - 222.0
+     - 77.7
+     - 78.9
+     - 217.4
+     - 218.6
    * - ``u_lane0`` ``u_tx_phy.tx_data[11]`` to ``tx_data0[11]`` (register to output)
      - setup
-     - 74.9
-     - 62.1
-     - 195.9
-     - 188.2
+     - 40.2
+     - 22.3
+     - 180.1
+     - 168.8
    * - ``u_lane0`` ``u_tx_phy.tx_data[14]`` to ``tx_data0[14]`` (register to output)
      - hold
-     - 99.5
-     - 87.0
-     - 23.0
-     - 15.5
+     - 128.9
+     - 105.9
+     - 39.5
+     - 25.7
+   * - ``u_bank3.active`` to ``u_lane3`` ``prog_data`` (worst into a lane)
+     - setup
+     - 84.0
+     - 84.5
+     - 482.1
+     - 482.6
+   * - ``u_lane6`` ``fail_rec_data`` to ``u_fail_log.record`` (worst out of a lane)
+     - setup
+     - 110.3
+     - 108.7
+     - 478.0
+     - 476.9
 
-Data arrivals agree within 1.5 ps. For example, the top's first cell behind ``tx_data[11]``
-switches at 712.4 ps in flat timing and at 713.8 ps on the model (SS). The receive input's
-setup check on the model is 0.5 ps optimistic. The transmit paths come out 7.5 to 12.8 ps
-pessimistic on the model, almost all of it from clock reconvergence pessimism. In flat timing
-``clk_core`` and ``tx_fwd`` share their path down into the lane, and 46.9 ps (SS) and 29.3 ps
-(FF) of pessimism are given back for it. On the model they part at the lane's ``clk_core`` pin,
-and only 34.9 ps and 22.1 ps come back. The lane's constraints already keep 18 ps more than the
-top's budget on ``tx_data`` for such differences.
+Data arrivals agree within 1.3 ps. For example, the top's first cell behind ``tx_data[11]`` (a
+hold buffer ahead of the port buffer) switches at 685.2 ps in flat timing and at 686.5 ps on
+the model (SS). The receive input's setup check on the model is 1.2 ps optimistic, and the
+paths between the lanes' north pins and the top's registers agree within 1.6 ps. The transmit
+paths come out 11.3 to 23.0 ps pessimistic on the model, almost all of it from clock
+reconvergence pessimism. In flat timing ``clk_core`` and ``tx_fwd`` share their path down into
+the lane, and 50.9 ps (setup) and 56.5 ps (hold) are given back for it at SS. On the model they
+part at the lane's ``clk_core`` pin, and only 34.0 ps comes back. The gap grew from 12.8 ps in
+release 1.0 because the lane's core tree is deeper with its clock gates, and at SS it now
+exceeds the 18 ps that the lane's constraints keep on ``tx_data`` for such differences by
+5.0 ps on the hold check (review row S23). The top meets the transmit outputs on the models,
+so flat timing has that much more margin.

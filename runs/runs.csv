@@ -63,3 +63,10 @@ top,area_final_dev,final,28.8,0,14.5,3,0,3884,2026-12-21 16ffb31 upper log mirro
 top,area_pin_edge_blockage,global_route,-21.4,-21,11.6,2,,,2026-12-21 trial on 16ffb31; 1.08 um placement blockage over each lane's north edge; 2 edges over at x 219 (lane 3's configuration pins); repair left -21 ps; not kept
 lane,release_1_1,release,38.5,0,2.4,0,0,4979,2026-12-21 c26e50d clean clone; signoff run --release: SIGNOFF PASS (mutants 29/30 and 20/20; faults 2 of 2; record unchanged); lane rebuilt bit for bit
 top,release_1_1,release,28.9,0,14.6,3,0,3884,2026-12-21 c26e50d clean clone; signoff run --release after the lane's PASS: SIGNOFF PASS (die 133916 um2; goal 135000; faults 2 of 2; record as written from 16ffb31); own checks pass
+lane,power_icgx1,signoff_power,33.5,0,11.5,0,,4799,2026-12-21 f31a8ba first 59 gates on ICGx1; flow slack; power 12.82 mW; trees clk_core 203-212 ps and rx_clk 222 ps
+top,power_icgx1,final,-38.8,-39,10.7,,0,,2026-12-21 604da1b top gates on ICGx1 hung on the register branch; scan_out[3] from lane 0's receive chain late at the north edge
+top,power_setup_round,final,5.5,0,10.7,,0,,2026-12-21 ce15fe2 lane gates on ICGx2; scan_out[5] -41.4 ps rebuffered from its bare wire in the ECO (+59.2 ps); latest top register 591 ps
+top,power_gate_branch,final,22.0,0,13.3,,0,,2026-12-21 04eec95 a gate per lane's read data and a gate branch from the root; latest register 511 ps; sign-off port skew 52 ps at u_fail_log.record
+top,power_no_tree_balance,final,35.6,0,12.7,4,0,,2026-12-21 3583129 record on the free clock and -no_tree_balance; sign-off port skew 102 ps at u_fail_log.wr_data
+lane,power_release_dev,signoff,38.3,0,13.1,0,0,4718,2026-12-21 407b7b7 signoff run --record: SIGNOFF PASS; power 12.642 mW; utilization 55.1%
+top,power_release_dev,signoff,10.6,0,13.8,19,0,3944,2026-12-21 6b17826 signoff run --record: SIGNOFF PASS; engine 262.53 mW; placed +0.3 ps; global route +28.8 ps after repair with 19 edges over
