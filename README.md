@@ -15,64 +15,71 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the
 plan in `doc/design_review.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the build of commit `c26e50d`, made from a clean checkout, on which
-`signoff run --release` passes at both levels. Later commits add only its records and
-documents. The top is placed again on a smaller outline, 492.048 by 272.16 um (133,916 um2,
-against 153,047 um2 in 1.0.1), which meets the goal of at most 135,000 um2: the two fail logs
-stand one on the other at the west end of the program buffer row, and the band north of the
-row is gone. The lane is unchanged. The clean checkout rebuilt its netlist, DEF, parasitics
-and views bit for bit, and a GDS of identical geometry.
+Release 1.2 is the build of commit `dbe4386`, made from a clean checkout, on which
+`signoff run --release` passes at both levels (`runs/release_1_2.rst`). Later commits add
+only its records and documents. It recovers power by clock gating the register banks that
+hold their value on most cycles, and meets both power goals: a lane draws 12.64 mW (goal
+15.0 mW, 18.05 mW in 1.1) and the engine 262.53 mW (goal 285.0 mW, 309.46 mW in 1.1). Every
+other target holds at both levels. The outlines, pins and bench are those of 1.1.
 
-Closed in this release, with `runs/top_area_recovery.rst` and `runs/release_1_1.rst` as the
-records and review rows S16 to S19:
+Closed in this release, with `runs/power_recovery.rst` as the record and review rows S20 to
+S23:
 
-- the new top floorplan, first written into the specification's "Floorplan" section: the
-  stack of strips and rows with their heights, the fail logs' place, the buses that left the
-  old band and the layers they now run on;
-- floorplan, macro and pin scripts that take every size and position from the design, and
-  bumps derived again for the new outline (`make top_bumps`, held to the routed DEF by the own
-  check `top_bumps_check`);
-- every other target held at both levels, each figure against 1.0.1 in the area record;
-- the hand-off views, integration notes and pin order for the new outline.
+- the specification's "Power" section, written from the 1.1 power reports before the RTL: the
+  banks, their enables and open shares, the gate width and its floor of eight flops, the test
+  enable and the place of each gate in its tree;
+- 63 gates on 3,367 of the lane's flops and 42 on 2,288 of the top's, each a `clock_gate`
+  instance with `scan_en` as its test enable, the layout giving every bank gate the `ICGx2`
+  cell and the top a branch of its own for the gates;
+- hold delay ahead of the port buffers: every port net is held against repair, and the top's
+  ECO fails if a cell other than its port buffer drives an output;
+- the lane's timing models compared with flat timing again (`make model_compare`, in
+  `doc/integration.rst`), and flat timing against the top's sign-off on the worst port path
+  (in the record);
+- the hand-off views of both levels on the release build, the integration notes' power, IR,
+  clock and port figures, and the pin order (regenerated, and unchanged).
 
-Open: global routing ends with three gcell edges one M2 track over the router's adjusted
-capacity, at the foot of the tree strip over lane 3's read pins, where zero was the aim.
-Detailed routing closes them with no violation (see Known weaknesses).
+Open: the top's global route ends with 19 gcell edges over the router's adjusted capacity
+(3 in 1.1), in the tree strip over lane 3, where the gate branch added clock wires. Detailed
+routing closes them with no violation (see Known weaknesses). The SRAMs' clocks are not gated.
 
-Release 1.0.1 (commit `5297195`, `runs/release_1_0_1.rst`) added port-only bench tests, the
-first-comma test after a receive reset, the proof of the register file's surviving mutant
-and the reference of flat timing's port budgets. Release 1.0 (commit `9c03871`) closed the
-elastic buffer at its planned 16 words, the seed sweeps of both benches, the top placed again
-around the larger lane, and the hand-off views and integration notes
-(`runs/closure_third_pass.rst`, `doc/integration.rst`).
+Release 1.1 (commit `c26e50d`, `runs/release_1_1.rst`) placed the top on a smaller outline,
+492.048 by 272.16 um (133,916 um2, `runs/top_area_recovery.rst`). Release 1.0.1 (commit
+`5297195`, `runs/release_1_0_1.rst`) added port-only bench tests, the first-comma test after
+a receive reset, the proof of the register file's surviving mutant and the reference of flat
+timing's port budgets. Release 1.0 (commit `9c03871`) closed the elastic buffer at its planned
+16 words, the seed sweeps of both benches, the top placed again around the larger lane, and
+the hand-off views and integration notes (`runs/closure_third_pass.rst`,
+`doc/integration.rst`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| lane cells (planned) | 26,000 | 26,443 synthesized at `EB_DEPTH` = 16 | lane sign-off |
-| top's own cells (planned) | 15,000 | 11,206 synthesized, every planned unit at full size | top sign-off |
+| lane power on its workload, typical corner | at most 15.0 mW | 12.64 mW (18.05 in 1.1) | lane sign-off and release |
+| engine power on its workload, typical corner | at most 285.0 mW | 262.53 mW (309.46 in 1.1), estimate (SRAM models) | top sign-off and release |
+| lane cells (planned) | 26,000 | 23,717 synthesized (26,443 in 1.1; the gates remove the enable logic) | lane sign-off |
+| top's own cells (planned) | 15,000 | 8,762 synthesized | top sign-off |
 | lane die area | at most 9,200 um2 | 9,134 um2 (55.188 x 165.51 um) | lane sign-off |
-| lane setup and hold, routed, every mode and corner | >= 0 | +38.5 ps, +2.4 ps | lane sign-off and release |
+| lane setup and hold, routed, every mode and corner | >= 0 | +38.3 ps, +13.1 ps | lane sign-off and release |
 | top die area | at most 135,000 um2 | 133,916 um2 (492.048 x 272.16 um) | top release |
-| top setup and hold, routed, through the lane's views | >= 0 | +28.9 ps (`tx_data0[22]` output), +41.0 ps into a register (`u_lane7/fail_rec_data[9]` to the fail log); hold +14.6 ps | top release |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | setup +35.7 ps (func SS), hold +13.5 ps (FF), both inside a lane; worst port path `scan_out[2]` +38.5 ps (+67.7 ps against every register's mean), `fail_ready` +87.6 ps | own checks |
+| top setup and hold, routed, through the lane's views | >= 0 | +10.6 ps (`tx_data7[37]` output), +18.1 ps into a register (a gate's enable in the fail log); hold +13.8 ps | top release |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | pass in four sessions; worst port path `fail_ready` +24.8 ps (+1.5 ps against every register's mean) | own checks |
 | elastic buffer margin in words (24-byte SKP block, marker gap, above HIGH) | >= 1 each | 2, 2, 1 by derivation; seen fill 3 to 11 over 6,040 sweep runs | specification, `runs/seed_sweep.rst` |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane and top sign-off |
 | `tx_latency_cycles`, spread over the lanes | <= 9, 0 | 6, 0 (top bench and the routed netlists) | top sign-off, own checks |
-| `clk_core` insertion, skew across lanes | 595 ps, 100 ps | 403.0 ps, 15.8 ps (SS) | own checks |
-| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 140.6 ps, 6.5 ps (SS) | own checks |
-| Gray pointer buses, datapath and spread | 470 ps, 120 ps | 168.5 ps, 10.4 ps (SS) | `runs/gray_skew.rst` |
+| `clk_core` insertion, skew across lanes (gated registers included) | 595 ps, 100 ps | 454.8 ps, 39.0 ps (SS) | own checks |
+| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 180.7 ps, 12.5 ps (SS) | own checks |
+| Gray pointer buses, datapath and spread, both corners | 470 ps, 120 ps | 152.8 ps, 6.1 ps (SS); 69.6 ps, 2.6 ps (FF) | own checks, `runs/gray_skew.rst` |
 | SLVT share, each level | 32% | 0% | own checks |
-| lane outline and utilization of routed cells | 1:3, 58% | 1:2.999, 58.1% | own checks |
+| lane outline and utilization of routed cells | 1:3, 58% (band 55 to 61%) | 1:2.999, 55.1% | own checks |
 | channels between lanes | 10 um | 4.860 um | own checks |
-| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.30%, 0.28%; top 1.16%, 1.95%; sum 1.46%, 2.24% (VDD, VSS) | both releases, own checks |
-| DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | both releases |
-| mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 29 of 30 and 20 of 20 caught, top 29 of 30 and 19 of 20 (its two survivors equivalent, one of them proved) | release 1.1 |
+| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.26%, 0.25%; top 0.94%, 1.59%; sum 1.20%, 1.85% (VDD, VSS) | releases, own checks |
+| DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | releases |
+| mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 28 of 30 and 19 of 20 caught, top 27 of 30 and 19 of 20 (survivors in Known weaknesses) | release 1.2 |
 
-"Sign-off", "release" and "own checks" name the clean-checkout runs of release 1.1
-(`runs/release_1_1.rst`). The lane's figures are those of its layout since release 1.0,
-which the release 1.1 build reproduced.
+"Sign-off", "release" and "own checks" name the clean-checkout runs of release 1.2
+(`runs/release_1_2.rst`), which reproduced the recorded sign-off runs' layouts bit for bit.
 
 ## Building and testing
 
@@ -94,12 +101,15 @@ sign-off command's lock, design, bench, mutant and coverage checks on both level
 lane flow through global placement with its stop checks (an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), equivalence
 of the synthesized lane with its RTL, the early constraint checks of both levels, both
-floorplan checks and the mutant equivalence proofs. It took about 13 minutes from a clean
-clone of release 1.1's record commit. The build writes into `build/`, which may be a link to a cache folder.
+floorplan checks and the mutant equivalence proofs. It took 18.5 minutes from a clean clone
+of release 1.2's commit, while a sign-off run shared the machine (13 minutes alone in 1.1). The build writes into `build/`, which may be a link to a cache folder.
 
 The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
-extracts the wires, brings each clock branch to the lanes' registers with delay cells and
-repairs hold at both corners, routing only the nets that changed.
+extracts the wires, brings each clock branch to the lanes' registers with delay cells,
+buffers a path that misses setup again from its bare wire and repairs hold at both corners,
+routing only the nets that changed. It fails if any output is driven by a cell other than its
+port buffer. `make model_compare` times the lanes' boundary paths flat and on the lane's
+timing models, outside the own checks.
 
 ## Known weaknesses
 
@@ -111,7 +121,17 @@ repairs hold at both corners, routing only the nets that changed.
   because the ports do not show when the lanes' records arrive, and a lane's losses are
   bounded only from above, because the top's losses name no lane. The exact identity
   `FAIL_KEPT` + top `FAIL_LOST` + the lanes' `FAIL_LOST` = failing words is checked.
-- Mutants that survive the sign-off command's draw, within its bars, are equivalent:
+- Mutants on the clock gates of release 1.2 survive the sign-off command's draw, within its
+  bars, because the benches simulate without delays. In the lane, `carry_mid[k]` stuck at 1 in
+  a counter gate's enable (`rtl/cmp.sv:322`) keeps the gate open and changes only power, and a
+  gate's clock inverted (`rtl/clock_gate.sv:9`, the word-error counter's gate) loads the
+  counter's upper parts half a cycle early, which the bench cannot see. At the top a lane copy's
+  gate clock inverted (`u_regs.g_copy[3]`) is of the same kind. `!rst_n` stuck at 1 in the
+  IRQ enable register's gate (`rtl/regs.sv:334`) is a real weakness of the locked top bench:
+  `IRQ_ENABLE` then keeps its value through a core reset, and no test reads it after one. The
+  bench is locked in this release, so the mutant stays a survivor. None is listed in
+  `tb/pending`, because the mutant checks pass with them.
+- Mutants that survived before 1.2 and are equivalent:
   `rtl/rx_repack.sv:146` (bit 1 of `total` stuck at 0 in `total >= 3'd4`, which reads only
   bit 2), `rtl/apb_slave.sv:95` (bit 2 of `down_count` inverted at the register's output,
   from every load the count reads 4, 1, 6, 3, 0, 5, 2, 7 and reaches 7 on the same eighth
@@ -123,12 +143,17 @@ repairs hold at both corners, routing only the nets that changed.
 - The lane bench checks STATUS in mid-run in `fail_lost` only. The read points rely on a
   measured delay of about 11 vectors from the transmit pin to STATUS, kept 16 vectors clear.
 - Flat timing and the top's sign-off time port paths on different extractions and against
-  different reference registers. Release 1.0.1 measured 19.4 ps between them on the worst
-  port path (`runs/release_1_0_1.rst`); for 1.1 no path was compared one to one.
-- The top's global route ends with three gcell edges one M2 track over the router's adjusted
-  capacity, at the foot of the strip over lane 3's read pins (all with free tracks, tightest
-  area 98%); detailed routing closes them with no violation. Seven stacks and keep-outs were
-  tried without reaching zero (`runs/top_area_recovery.rst`).
+  different reference registers. On the worst port path (`fail_ready` into the fail stream's
+  port register) they differ by 9.1 ps in 1.2, all of it on the capture side
+  (`runs/power_recovery.rst`; 19.4 ps in 1.0.1).
+- The lane's timing models are 17.9 ps (setup) and 23.0 ps (hold) more pessimistic than flat
+  timing on the transmit outputs at SS, from clock reconvergence pessimism, which the lane's
+  deeper gated tree raised (review row S23). The top meets these outputs on the models.
+- The top's global route ends with 19 gcell edges over the router's adjusted capacity (M2 3,
+  M4 9, M6 7), in the tree strip over lane 3 (tightest area 101%); detailed routing closes
+  them with no violation. Release 1.1 ended with 3, and seven stacks and keep-outs were tried
+  then without reaching zero (`runs/top_area_recovery.rst`). The clock gates' branch and
+  trees of 1.2 added clock wires to that strip, and no trial on it has been run.
 - The top's IR figures use bumps at a 50 um pitch for each rail, which is this project's
   assumption for the package (see `doc/integration.rst`), not a given.
 
