@@ -864,11 +864,10 @@ These registers stay on the free clock:
 - ``cfg_rdata``, which is cleared after each read and so changes with ``cfg_rd_en``, and
   groups of fewer than eight flops such as the sticky status bits.
 
-At the top the same rule gates 2,424 of the top's own flops behind 37 gates. Registers that
+At the top the same rule gates 2,288 of the top's own flops behind 42 gates. Registers that
 were loaded in every cycle but read only after a request (the lanes' copies of the write
-address and data, the fail log's record and write port) take an enable from that request, so
-they too hold between accesses. The 1.1 figure is again the banks' own flops in the top's
-report.
+address and data, the lanes' status) take an enable from that request, so they too hold
+between accesses. The 1.1 figure is again the banks' own flops in the top's report.
 
 =================================== ===== ===== =================================================== ======
 bank                                flops gates enable                                              1.1 mW
@@ -877,23 +876,23 @@ program staging (eight banks)       1,088 8     the bank's fill write           
 fill write data and address         136   2     a fill beat or its second word                      0.179
 fail log queue                      256   4     read data into the entry                            0.329
 fail log kept and lost counts       64    2     a log write, a lost record, reset                   0.082
-fail log write port                 72    1     a log write, reset                                  0.093
-fail log record                     64    1     a grant to any lane                                 0.082
 fail log drain state                26    3     a swap, a read issue, a grant, reset                0.033
 register file request               43    1     a request taken while idle                          0.054
 lane copies of cfg_addr, cfg_wdata  304   8     the cycle after a request is taken                  0.383
 read data                           32    1     an access or a lane read                            0.041
-lane read data                      256   1     the lane read pipeline stage                        0.330
+lane read data (one gate a lane)    256   8     the lane read pipeline stage                        0.330
 lane status                         32    1     a request taken, reset                              0.039
 bond start and IRQ enable           26    2     a write to their address, reset                     0.033
 bond counter and status             25    2     a start, counting, a release, reset                 0.031
-total                               2,424 37                                                        3.091
+total                               2,288 42                                                        2.916
 =================================== ===== ===== =================================================== ======
 
-The top's port registers stay on the free clock, and so do the fail stream's port register,
-whose enable comes straight from ``fail_ready``, and registers that are read in every cycle
-(the interrupt sources, the per-lane command pulses, the fill unit's hold flags). The SRAMs
-are not gated. Their model charges the clock pin on every cycle (1.345 pJ an edge in the
+The top's port registers stay on the free clock. So do the fail stream's port register, whose
+enable comes straight from ``fail_ready``, and the fail log's record register and write port,
+which face the lanes' and the SRAMs' pins and must arrive within the port skew that sign-off
+allows (5% of the period from the mean of the port registers). Registers that are read in
+every cycle (the interrupt sources, the per-lane command pulses, the fill unit's hold flags)
+stay free as well. The SRAMs are not gated. Their model charges the clock pin on every cycle (1.345 pJ an edge in the
 ``fakeram`` Liberty), and the limits add a fixed figure per macro, so the engine's goal of
 285.0 mW is set without counting on them, and the run record gives their clock share apart.
 
