@@ -901,6 +901,138 @@ under its 40 to 80 flops, and the tree builder then added a buffer level under e
 delayed the free branches to match, which put the lane's receive tree at 222 ps instead of
 180 ps. The forwarded clock's gate stays ``ICGx1`` as in 1.1.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Once a level has signed off, a late fix must not cost new base layers. Both levels therefore
+carry spare cells that are placed, powered and tied off in the base layers from the start, and
+a fix is made by rewiring them on the metal and via layers alone. A spare that is not used
+costs only its area and leakage (and, for a flop, its clock pin).
+
+The spares are sized for the changes that we expect late in a block like this one:
+
+================================ ====================================================================
+change                           spares it takes
+================================ ====================================================================
+register bit or field added      a flop, an ``AO22`` as the write multiplexer, and a term in the read
+                                 multiplexer (``AO22`` or ``AOI22``)
+reset value changed              the flop's reset term inverted or re-gated (an inverter, ``NAND2`` or
+                                 ``NOR2``), since the design's registers reset synchronously in logic
+decode or enable term            ``NAND2``, ``NOR2``, ``AOI21`` or ``OAI21`` in the enable's cone
+multiplexer select               an ``AO22`` with an inverter for the other leg
+saturating counter               a ``NAND2``/``NOR2`` on the count enable with an ``XOR2`` on a bit
+inverted polarity                an inverter, or an ``XOR2`` where the polarity follows a control bit
+fanout or hold of a changed net  ``BUFx2`` or ``BUFx4``
+================================ ====================================================================
+
+The kit's library has no two-input multiplexer cell, so the multiplexer is an ``AO22`` with an
+inverter on the select, the form in which synthesis builds the design's own multiplexers.
+
+Mix and count
+~~~~~~~~~~~~~
+
+Spares come in islands of 17 cells and one tie cell, all in the regular threshold voltage,
+which is the design's main one. No spare is SLVT, so the SLVT share is unchanged.
+
+======================== ===== ==================================================================
+cell                     count note
+======================== ===== ==================================================================
+``SDFHx1_ASAP7_75t_R``   1     the design's register cell (scan, reset in logic)
+``NAND2x1``, ``NOR2x1``  2 + 2 decode and enable terms
+``AOI21x1``, ``OAI21x1`` 1 + 1
+``AOI22x1``, ``OAI22x1`` 1 + 1
+``AO22x1``               2     multiplexers
+``XOR2x2``               1     polarity and counter bits (smaller than the kit's ``XOR2x1``)
+``INVx1``, ``INVx3``     2 + 1
+``BUFx2``, ``BUFx4``     1 + 1 drive and hold
+``TIELOx1``              1     ties every spare input of the island
+======================== ===== ==================================================================
+
+A few islands also hold a ``DFFASRHQNx1``, the design's register with an asynchronous reset
+(the reset synchronizers), tied inactive through a ``TIEHIx1``, and the top's islands at the
+register file, the fill stream and the APB side hold a second ``SDFHx1``.
+
+The lane has 27,783 routed cells (release 1.2), and 1% of that is about 280. It gets 16
+islands, 272 spare cells with 16 ``SDFHx1``, plus two ``DFFASRHQNx1`` (one on each clock), so 274
+spares and 18 flops. The top has 35,625 placed cells, but 26,800 of them are buffers of hold
+repair, port buffering and the clock tree, which a functional change never adds to, and its
+logic is about 8,800 cells. It gets 12 islands with 16 ``SDFHx1`` and two ``DFFASRHQNx1``,
+210 spares in all, which is 2.4% of its logic and 0.6% of all its cells.
+
+Where they stand
+~~~~~~~~~~~~~~~~
+
+A spare is useful only if a path through it still meets setup. A change puts one spare gate
+in a path and detours the path to the island and back. At SS an x1 spare takes about 25 ps
+and its wire about 0.6 ps/um, so a register at a Manhattan distance d from the nearest island
+loses about 25 + 1.2 d ps. In the routed release 1.2 lane, 95% of the register data pins had
+at least 130 ps of setup slack at SS (median 764 ps), and in the top 95% had at least 169 ps
+(median 426 ps). We keep d at 25 um in the lane and about 75 um in the top, which costs at
+most 55 and 115 ps, so a change on all but the few most critical paths fits without resizing.
+
+The lane's islands stand in two columns and eight rows over the core, at a pitch of 26.5 by
+20.4 um, so that no register is more than 23.5 um from an island. The two southern rows lie in
+the receive side of the PHY region, and their flops hang on ``rx_clk``. Every other spare
+flop hangs on ``clk_core``.
+
+The top's islands stand only where its own logic is:
+
+================================== ===== ==========================================================
+place                              count next to
+================================== ===== ==========================================================
+each buffer pair's channel, at the 8     the read multiplexers and the bank logic of that lane
+buffer row's middle height
+buffer row's south edge, in the    2     the register file (whose cells lie in the tree strip below)
+gaps west and east of the trunk
+north strip, middle                1     the fill staging
+west channel                       1     the fail stream and the APB side (its second flop on
+                                         ``pclk``)
+================================== ===== ==========================================================
+
+None stand in the channels between lanes, in the port strip or in the tree strip, which carry
+the lanes' buses and the clock trunk. The flow reports the farthest register from its nearest
+island at each level.
+
+Tie-off, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied low through its island's ``TIELOx1``, and the asynchronous flops'
+set and reset inputs high through a ``TIEHIx1``. No input floats or goes straight to a rail,
+so an ECO only moves an input from the tie net to its new net. Outputs stay open. Every
+spare is placed ``FIXED``, and every spare but the flops is marked dont-touch, so that repair
+and resizing leave it. The flops can't be dont-touch, because the tree builder stops on one,
+so the final stage checks that every spare still has its master and place. All spares and
+their tie cells are named ``spare_<island>_<cell><n>`` and their tie nets
+``spare_<island>_low`` and ``spare_<island>_high``, so a script finds them by name.
+
+The spare flops hang on the clock tree as balanced sinks, at their island's clock. An ECO
+then needs no clock wire, which would be the hardest net to add on metal alone, and leaves the
+tree's balance as signed off. This costs about 1.3 uW of clock-pin power a flop, some 23 uW a
+lane. They stand on no scan chain, because the chains' lengths and order are part of the test
+program. A flop that an ECO puts to use can be spliced into its domain's chain on metal,
+since its scan input and enable are tied like any other input.
+
+Base layers
+~~~~~~~~~~~
+
+The kit's layer map names the layers. A metal-only ECO leaves every layer below M1 as it is:
+
+============================================= =================================================
+layers (GDS number)                           role
+============================================= =================================================
+Well (1), fin (2), Active (11), Gate (7),     devices
+Dummy (8), GCut (10)
+Nselect (12), Pselect (13), SLVT (97), LVT    implants and threshold voltages
+(98), SRAMVT (110), SDT (88)
+LIG (16), LISD (17), V0 (18)                  local interconnect and its contacts
+BOUNDARY (100), SRAMDRC (99)                  cell outlines and markers
+============================================= =================================================
+
+M1 to M9 with V1 to V9 are the metal layers that an ECO may change. The standard cells draw
+their pins and internal wires on M1, and our router uses M2 and above, so a metal-only ECO
+leaves M1 unchanged too. The base-layer check compares every base layer of two GDS files and
+every instance's master and location in their DEF files, and fails on any difference.
+
 Budgets
 -------
 
