@@ -94,7 +94,7 @@ $(LANE)/floorplan.sha: $(LANE_NETLIST) $(LANE_SDC) $(LANE_COMMON) $(LANE_FLOOR_F
 $(LANE)/2_floorplan.odb: $(LANE)/floorplan.sha
 	$(LANE_ENV) $(call layout,flow/lane/floorplan.tcl,$(LANE)/logs/2_floorplan.log)
 
-$(LANE)/global_place.sha: $(LANE)/2_floorplan.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/global_place.tcl flow/lane/scan_stitch.tcl FORCE
+$(LANE)/global_place.sha: $(LANE)/2_floorplan.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/global_place.tcl flow/lane/scan_stitch.tcl flow/lane/spares.tcl flow/spares.tcl FORCE
 	$(stamp)
 $(LANE)/3_1_global_place.odb: $(LANE)/global_place.sha
 	$(LANE_ENV) $(call layout,flow/lane/global_place.tcl,$(LANE)/logs/3_1_global_place.log)
@@ -130,7 +130,7 @@ $(LANE)/5_2_route.odb: $(LANE)/route.sha
 
 # Fill, the final database, DEF, netlist and parasitics
 route: $(LANE)/6_final.odb
-$(LANE)/final.sha: $(LANE)/5_2_route.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/finish.tcl FORCE
+$(LANE)/final.sha: $(LANE)/5_2_route.odb $(LANE_SDC) $(LANE_COMMON) flow/lane/finish.tcl flow/spares.tcl FORCE
 	$(stamp)
 $(LANE)/6_final.odb: $(LANE)/final.sha
 	$(LANE_ENV) FAST_LIB_FILES="$(call corner_libs,FF)" $(call layout,flow/lane/finish.tcl,$(LANE)/logs/6_final.log)

@@ -232,8 +232,10 @@ def main():
         check.hold(False, "PHY region", "no region phy_region")
 
     # Scan chains
-    flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDFH")}
-    others = {name for name, (master, _) in design["components"].items() if master.startswith("DFF")}
+    spares = {name for name, (master, _) in design["components"].items()
+              if name.startswith("spare_") and master.startswith(("SDFH", "DFF"))}
+    flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDFH")} - spares
+    others = {name for name, (master, _) in design["components"].items() if master.startswith("DFF")} - spares
     wanted = setting["scan_chains"].split()
     found, driver_of, net_of, port_net = chains(design, cells, len(wanted) // 2)
     chained = set()
@@ -244,6 +246,9 @@ def main():
         chained |= set(members)
     check.hold(chained == flops, "scan coverage", f"{len(chained)} of {len(flops)} scan flops in chains")
     check.hold(not others & chained, "synchronizers", f"{len(others)} plain flops (synchronizers) kept out of the chains")
+    spare_scan = {name for name in spares if design["components"][name][0].startswith("SDFH")}
+    check.hold(len(spare_scan) >= 16 and not spares & chained, "spare flops",
+               f"{len(spares)} spare flops ({len(spare_scan)} scan flops, at least 16) kept out of the chains")
 
     print(f"{'FAIL' if check.failed else 'PASS'}: {check.failed} checks failed")
     sys.exit(1 if check.failed else 0)

@@ -9,6 +9,10 @@ source $flow_dir/libraries.tcl
 read_db $out/5_2_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Spares as they were placed
+source [file dirname $flow_dir]/spares.tcl
+spare_check $out/spares.txt
+
 # Fill
 # Fillers alone: decap cells placed after routing can break spacing to the wires.
 filler_placement $fill_cells

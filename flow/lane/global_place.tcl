@@ -1,4 +1,4 @@
-# Lane global placement, scan stitching and a second, incremental global placement
+# Lane global placement, scan stitching, spare islands and a second, incremental global placement
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -15,6 +15,7 @@ global_placement -timing_driven -density $place_density
 
 # Chains follow the first placement, and the second pulls each flop toward its neighbours
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/spares.tcl
 global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement

@@ -39,6 +39,11 @@ set scan_chains {clk_core 0 rx_clk 1}
 # Placement
 set place_density 0.62
 
+# Spare islands, at a pitch of 26.5 x 20.4 um
+set spare_columns 2
+set spare_rows 8
+set spare_rx_rows 2
+
 # Clock tree
 # Clock wires are estimated on M5 (19 ohm/um), where the tree is routed, rather than by the
 # platform's 51 ohm/um average.

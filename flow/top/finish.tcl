@@ -12,6 +12,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
+# Spares as they were placed
+source [file dirname $flow_dir]/spares.tcl
+spare_check $out/spares.txt
+
 # Fill
 # Fillers alone: decap cells placed after routing can break spacing to the wires.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

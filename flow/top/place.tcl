@@ -29,6 +29,7 @@ set_assigned_transition 30 $macro_clocks
 global_placement -density 0.6 -pad_left 1 -pad_right 1
 source $flow_dir/scan.tcl
 scan_stitch
+source $flow_dir/spares.tcl
 
 # Every switching port gets its own buffer in the strip beside its pin, and from here on it
 # stays the cell next to its port

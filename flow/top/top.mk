@@ -56,7 +56,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
 	$(TOP_ENV) $(call layout,flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
 top_place: $(TOP)/placed.odb
-$(TOP)/place.sha: $(TOP)/floorplan.odb $(TOP_SDC) flow/top/place.tcl flow/top/port_nets.tcl flow/top/scan.tcl scripts/check_stage.tcl $(TOP)/lane_views.sha FORCE
+$(TOP)/place.sha: $(TOP)/floorplan.odb $(TOP_SDC) flow/top/place.tcl flow/top/port_nets.tcl flow/top/scan.tcl flow/top/spares.tcl flow/spares.tcl scripts/check_stage.tcl $(TOP)/lane_views.sha FORCE
 	$(stamp)
 $(TOP)/placed.odb: $(TOP)/place.sha
 	$(TOP_ENV) $(call layout,flow/top/place.tcl,$(TOP)/logs/3_place.log)
@@ -96,7 +96,7 @@ $(TOP)/route_eco.odb: $(TOP)/route.odb $(TOP_SDC) flow/top/route_eco.tcl flow/to
 
 # Fill, the final database and its timing on extracted wires
 top_final: $(TOP)/final.odb
-$(TOP)/final.odb: $(TOP)/route_eco.odb flow/top/finish.tcl
+$(TOP)/final.odb: $(TOP)/route_eco.odb flow/top/finish.tcl flow/spares.tcl
 	$(TOP_ENV) FAST_LIBS="$(TOP_FAST_LIBS)" FAST_MACRO_LIBS="$(SRAM_LIBS) $(TOP_LANE_FAST_LIB)" \
 		$(call layout,flow/top/finish.tcl,$(TOP)/logs/6_final.log)
 	@grep -E "^worst slack|^tns" $(TOP)/logs/6_final.log
