@@ -1,10 +1,9 @@
-include = "signoff/pgen_lane.limits.toml"
+# The layout judged: the signed-off build, or a trial ECO on it (-D layout=trial)
+include = ["signoff/pgen_lane.limits.toml", "signoff/pgen_lane.$layout.toml"]
 design = "designs/pgen_lane.json"
 
-[files]
-synth = "build/lane/synth/pgen_lane.v"
-def = "build/lane/6_final.def"
-gds = "build/lane/6_final.gds"
+[vars]
+layout = "final"
 
 [[mode]]
 name = "func"

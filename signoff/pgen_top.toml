@@ -1,15 +1,13 @@
-include = "signoff/pgen_top.limits.toml"
+# The layout judged: the signed-off build, or a trial ECO on it (-D layout=trial)
+include = ["signoff/pgen_top.limits.toml", "signoff/pgen_top.$layout.toml"]
 design = "design.json"
 # Eight lane abstracts, eighteen SRAMs and about 15,000 own cells
 patience = 4
 
 [vars]
+layout = "final"
 lane = "build/lane/views"
 
-[files]
-synth = "build/top/synth/pgen_top.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
 
 [[mode]]
 name = "func"
