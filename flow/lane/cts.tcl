@@ -33,6 +33,31 @@ foreach inst [$block getInsts] {
   }
 }
 puts "bank clock gates on $bank_gate_cell: $swapped"
+
+# TX port stage
+# Placement repair leaves the tx_data port buffers at BUFx2, and an SDFHx1 launches slowly into
+# the scan wire that shares its output. Both slow the launch at SS far more than they help hold
+# at FF, and the PHY's window is narrow. The registers take the x3 flop before the trees are
+# built, and the port buffers go back to the port buffer cell, held from repair.
+set tx_registers {}
+foreach pin [get_fanin -to [get_ports {tx_data[*]}] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend tx_registers [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+foreach name $tx_registers {
+  set inst [$block findInst $name]
+  regsub {^SDFHx1_} [[$inst getMaster] getName] SDFHx3_ strong
+  $inst swapMaster [[ord::get_db] findMaster $strong]
+}
+set port_master [[ord::get_db] findMaster $port_buffer]
+foreach port [get_ports {tx_data[*]}] {
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    [$iterm getInst] swapMaster $port_master
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+puts "TX port registers on the x3 flop: [llength $tx_registers]"
 detailed_placement
 
 # Trees
@@ -41,6 +66,55 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
+
+# Forwarded clock gate
+# The tree builder takes the tx_fwd gate for a register and hangs it on the TX port registers'
+# own leaf, so tx_fwd leaves the gate and its port buffer about 55 ps (SS) after those registers
+# launch, and hold repair pads every tx_data bit to match. The gate moves up the tree to the
+# latest net from which tx_fwd still leaves no earlier than the registers' mean clock arrival.
+set tx_clock_pins [lmap name $tx_registers {get_pins $name/CLK}]
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+set fwd_clock_pin [[$block findInst u_tx_phy.u_fwd_gate.u_icg] findITerm CLK]
+set fwd_net [$fwd_clock_pin getNet]
+set candidate [clock_parent $fwd_net]
+while {$candidate ne "NULL"} {
+  $fwd_clock_pin disconnect
+  $fwd_clock_pin connect $candidate
+  estimate_parasitics -placement
+  set lead [expr {[get_property [get_ports tx_fwd] arrival_max_rise] - [mean_arrival $tx_clock_pins]}]
+  puts [format "tx_fwd gate on %s: tx_fwd %.1f ps after the TX port registers" [$candidate getName] $lead]
+  if {$lead < 0} {
+    break
+  }
+  set fwd_net $candidate
+  set candidate [clock_parent $candidate]
+}
+$fwd_clock_pin disconnect
+$fwd_clock_pin connect $fwd_net
+estimate_parasitics -placement
+puts [format "tx_fwd gate on %s, TX port registers at %.1f ps, tx_fwd at %.1f ps" [$fwd_net getName] \
+  [mean_arrival $tx_clock_pins] [get_property [get_ports tx_fwd] arrival_max_rise]]
 
 # Port budgets count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
