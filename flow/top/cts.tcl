@@ -168,8 +168,11 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates with a tree of their own: $gated_nets"
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+# Only the root net of each tree keeps the double-spaced rule. On every level the rule took a
+# second track for each wire of the gate branch and the gated trees along the tree strip, where
+# the horizontal layers are full.
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -max_sink_slew 75 -no_tree_balance
+  -root_buf BUFx12_ASAP7_75t_L -max_skew 30 -max_sink_slew 75 -no_tree_balance -apply_ndr root_only
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
