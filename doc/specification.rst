@@ -967,8 +967,12 @@ in a path and detours the path to the island and back. At SS an x1 spare takes a
 and its wire about 0.6 ps/um, so a register at a Manhattan distance d from the nearest island
 loses about 25 + 1.2 d ps. In the routed release 1.2 lane, 95% of the register data pins had
 at least 130 ps of setup slack at SS (median 764 ps), and in the top 95% had at least 169 ps
-(median 426 ps). We keep d at 25 um in the lane and about 75 um in the top, which costs at
-most 55 and 115 ps, so a change on all but the few most critical paths fits without resizing.
+(median 426 ps). So d may reach about 85 um in the lane and 120 um in the top before such a
+change eats the slack of those paths. We keep it far shorter in the lane, where the islands are
+cheap to spread, and the top's islands can stand only in its own regions. The placement stage
+reports the distance: in the lane 99% of the registers lie within 21.3 um of an island and
+the farthest 23.1 um away (at most 53 ps), in the top 99% within 72.3 um and the farthest
+104.4 um away (at most 150 ps).
 
 The lane's islands stand in two columns and eight rows over the core, at a pitch of 26.5 by
 20.4 um, so that no register is more than 23.5 um from an island. The two southern rows lie in
@@ -1020,18 +1024,26 @@ The kit's layer map names the layers. A metal-only ECO leaves every layer below 
 ============================================= =================================================
 layers (GDS number)                           role
 ============================================= =================================================
-Well (1), fin (2), Active (11), Gate (7),     devices
-Dummy (8), GCut (10)
+well (1), fin (2), Active (11), Gate (7),     devices
+Dummy (8), GCut (10), P_SUB (3, labels)
 Nselect (12), Pselect (13), SLVT (97), LVT    implants and threshold voltages
 (98), SRAMVT (110), SDT (88)
 LIG (16), LISD (17), V0 (18)                  local interconnect and its contacts
-BOUNDARY (100), SRAMDRC (99)                  cell outlines and markers
+BOUNDARY (100), SRAMDRC (99), TEXT (101), the cell outlines and markers
+die outline (235, written by the flow)
 ============================================= =================================================
 
-M1 to M9 with V1 to V9 are the metal layers that an ECO may change. The standard cells draw
-their pins and internal wires on M1, and our router uses M2 and above, so a metal-only ECO
-leaves M1 unchanged too. The base-layer check compares every base layer of two GDS files and
-every instance's master and location in their DEF files, and fails on any difference.
+M2 to M9 with V1 to V9 are the layers that an ECO may change. M1 is a metal layer, but the
+cells draw their pins and internal wires on it and the power rails run on it, and our router
+starts at M2, so the router's M1 is only the landing pads of its V1 vias, which lie inside the
+cells' pins and the rails. A spare is therefore rewired with no change to M1 either, and the
+base-layer check holds M1 with the base layers, so that it also sees a change inside a cell.
+An ECO that needs an M1 jumper would fail it.
+
+The check (``scripts/base_layers.py``) compares every base layer of two GDS files, flattened,
+by XOR of the merged shapes, and every instance's master, place, orientation and placement
+status in their DEF files. It fails on any difference, on a base layer that only one file has,
+and on a layer that the table above doesn't class.
 
 Budgets
 -------
