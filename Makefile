@@ -46,6 +46,7 @@ include flow/sweep.mk
 include flow/release_checks.mk
 include flow/handoff.mk
 include flow/mutant_equivalence.mk
+include flow/gating_equivalence.mk
 
 # Lane partition
 LANE := build/lane
