@@ -222,6 +222,10 @@ def main():
     with open(os.path.join(arguments.out, "chains.json"), "w") as writer:
         json.dump([{key: chain[key] for key in ("index", "length", "invert", "clocks")} for chain in chains], writer, indent=1)
     faults = []
+    # Spare flops stay off the chains until an ECO puts them to use
+    spares = [name for name in loose if name.startswith("spare_")]
+    loose = [name for name in loose if not name.startswith("spare_")]
+    print("%s: %d spare scan flops in no chain" % (arguments.level, len(spares)))
     if loose:
         faults.append("%d scan flops in no chain, first %s" % (len(loose), loose[0]))
     for chain in chains:
