@@ -41,6 +41,7 @@ all: lane
 
 include tools/tools.mk
 include flow/top/top.mk
+include flow/eco.mk
 include flow/checks.mk
 include flow/sweep.mk
 include flow/release_checks.mk
