@@ -4,19 +4,19 @@ pgen_lane,bench_eb_fill_min,5
 pgen_lane,bench_lane_compare_gbps,40.49
 pgen_lane,bench_lane_gbps,42.51
 pgen_lane,bench_tx_latency_cycles,6
-pgen_lane,cell_area_um2,4717.99
+pgen_lane,cell_area_um2,4741.88
 pgen_lane,core_area_um2,8662.12
 pgen_lane,die_area_um2,9134.17
 pgen_lane,excepted_endpoints,612
 pgen_lane,exceptions,7
-pgen_lane,hold_slack_ns,0.013052
+pgen_lane,hold_slack_ns,0.007028
 pgen_lane,max_delays_ns,0.47
 pgen_lane,period_ns,0.941
-pgen_lane,power_mw,12.6416
-pgen_lane,setup_slack_ns,0.038319
+pgen_lane,power_mw,12.6669
+pgen_lane,setup_slack_ns,0.035489
 pgen_lane,synth_cells,23717
 pgen_lane,timed_endpoints,28450
-pgen_lane,wire_length_um,139592
+pgen_lane,wire_length_um,140329
 pgen_top,bench_cycles,11988
 pgen_top,bench_lane_gbps,42.51
 pgen_top,bench_tx_latency_cycles,6
