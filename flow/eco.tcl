@@ -53,12 +53,12 @@ foreach line [split [read $file] \n] {
       lappend edits [list $number cut [lindex $words 1]]
     }
     join {
-      if {[llength $words] == 4 && [lindex $words 2] eq "new"} {
-        lappend edits [list $number new [lindex $words 1] [lindex $words 3]]
+      if {[llength $words] == 4 && [lindex $words 2] in {new on}} {
+        lappend edits [list $number [lindex $words 2] [lindex $words 1] [lindex $words 3]]
       } elseif {[llength $words] == 3} {
         lappend edits [list $number join [lindex $words 1] [lindex $words 2]]
       } else {
-        change_error $number "expected: join INSTANCE/PIN NET or join INSTANCE/PIN new NET"
+        change_error $number "expected: join INSTANCE/PIN NET, join INSTANCE/PIN on INSTANCE/PIN or join INSTANCE/PIN new NET"
       }
     }
     default {
@@ -108,6 +108,37 @@ proc find_iterm {number text} {
   }
   return $iterm
 }
+
+# Nets named by a pin on them
+# The pin is read on the starting database, ahead of every cut, so a join may name the net
+# that a pin cut further down leaves.
+set resolved {}
+foreach edit $edits {
+  lassign $edit number kind pin other
+  if {$kind eq "on"} {
+    set slash [string last / $other]
+    if {$slash < 1} {
+      change_error $number "no pin in $other"
+    }
+    set inst_name [string range $other 0 [expr {$slash - 1}]]
+    set inst [find_inst $inst_name]
+    if {$inst eq "NULL"} {
+      change_error $number "no instance $inst_name"
+    }
+    set iterm [$inst findITerm [string range $other [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      change_error $number "[$inst getName] has no pin [string range $other [expr {$slash + 1}] end]"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      change_error $number "$other is on no net"
+    }
+    puts "line $number: $other is on [$net getName]"
+    set edit [list $number join $pin [$net getName]]
+  }
+  lappend resolved $edit
+}
+set edits $resolved
 
 # A spare is free while every input but its clock is on its island's tie nets and its outputs
 # are open
