@@ -901,6 +901,15 @@ under its 40 to 80 flops, and the tree builder then added a buffer level under e
 delayed the free branches to match, which put the lane's receive tree at 222 ps instead of
 180 ps. The forwarded clock's gate stays ``ICGx1`` as in 1.1.
 
+The forwarded clock's gate is no bank gate, and its place in the tree sets the PHY's capture
+window. Left to the tree builder, it hangs on the TX port registers' own leaf, so ``tx_fwd``
+leaves 54 ps (SS) after their launch through the gate and its port buffer, and hold repair
+then pads every ``tx_data`` bit, which in release 1.2 cut the top's output setup to +10.6 ps.
+Once the trees are built, the layout therefore drives the gate from the latest tree net from
+which ``tx_fwd`` still leaves no earlier than the TX port registers' mean arrival, and the 40
+TX port registers take the ``SDFHx3`` cell with the port buffer cell on each ``tx_data`` pin,
+so that the launch is quick and needs no padding.
+
 Spare cells and metal-only ECOs
 -------------------------------
 

@@ -48,9 +48,9 @@ puts [format "PHY region: %d rx_clk cells and %d TX port cells below y = %.2f um
 
 # tx_fwd clock gate
 # The gate and the port buffer behind it stand in the second row right at the tx_fwd pin,
-# fixed against the placer, so that the forwarded clock leaves the tree beside the TX port
-# registers and runs no wire up the lane. The port buffer is kept from repair, which would
-# otherwise size it and move it away.
+# fixed against the placer, so that the forwarded clock runs no wire up the lane. The clock
+# stage drives the gate from higher up the tree. The port buffer is kept from repair, which
+# would otherwise size it and move it away.
 set dbu [$block getDbUnitsPerMicron]
 set gate [$block findInst u_tx_phy.u_fwd_gate.u_icg]
 set port_cell [[lindex [[[$block findBTerm tx_fwd] getNet] getITerms] 0] getInst]
