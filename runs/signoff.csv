@@ -21,16 +21,16 @@ pgen_top,bench_cycles,11988
 pgen_top,bench_lane_gbps,42.51
 pgen_top,bench_tx_latency_cycles,6
 pgen_top,bench_tx_latency_spread_cycles,0
-pgen_top,cell_area_um2,3944.23
+pgen_top,cell_area_um2,3992.38
 pgen_top,core_area_um2,130633
 pgen_top,die_area_um2,133916
 pgen_top,excepted_endpoints,530
 pgen_top,exceptions,10
-pgen_top,hold_slack_ns,0.013777
+pgen_top,hold_slack_ns,0.01407
 pgen_top,max_delays_ns,0.47
 pgen_top,period_ns,0.941
-pgen_top,power_mw,262.534
-pgen_top,setup_slack_ns,0.010564
-pgen_top,synth_cells,8762
+pgen_top,power_mw,262.864
+pgen_top,setup_slack_ns,0.02283
+pgen_top,synth_cells,8765
 pgen_top,timed_endpoints,21488
-pgen_top,wire_length_um,427901
+pgen_top,wire_length_um,434299
