@@ -5,8 +5,8 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Highlight groups: program banks, fill, registers and APB, fail logs, the rest
-set groups {u_bank* 0 u_fill* 1 u_regs* 2 u_apb* 2 u_fail_log* 3}
+# Highlight groups: spares, program banks, fill, registers and APB, fail logs, the rest
+set groups {spare_* 5 u_bank* 0 u_fill* 1 u_regs* 2 u_apb* 2 u_fail_log* 3}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
   set group 4
