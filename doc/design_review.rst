@@ -6,7 +6,9 @@ through it. Findings R1 to R18 come from that review and S1 to S3 from a second 
 the plan, and the plan was fixed for each of them except where the table gives a reason.
 S4 to S9 were found later by the benches and the sign-off runs, S10 to S15 by the
 work on the first release's open items, and S16 to S19 by working the smaller top outline of
-release 1.1 through placement and routing, each as its row says.
+release 1.1 through placement and routing, each as its row says. S20 to S23 came from the
+power recovery of release 1.2, and S24 to S30 from the spare cells and the review of 1.2 in
+release 1.3.
 The lane bench is ``tb/pgen_lane_tb.sv`` and the top bench ``tb/pgen_top_tb.sv``. Runs are
 named by their plusargs.
 
@@ -383,8 +385,12 @@ named by their plusargs.
        in a gate enable is visible, but only to a test that checks the register after reset
      - minor (verification)
      - no change to the design. The survivors of each run are listed with their cause in the
-       README, and the gated logic of every unit was proved equal to its 1.1 form
-     - sign-off check ``mutants`` of both levels; the proofs in ``runs/power_recovery.rst``
+       README. ``make gating_equivalence`` proves every gated unit equal to its 1.1 form at
+       full width with ``scan_en`` at 0, except that ``lane_regs`` is equal only where the
+       counters read its load data (it now keeps the last write between writes). The level
+       tops are compared as text, since the proof of the whole lane gave no answer
+     - sign-off check ``mutants`` of both levels; ``make gating_equivalence``
+       (``runs/spare_cells.rst``)
    * - S23
      - with the lane's core tree deeper, clock reconvergence pessimism on the lane's models
        grows: on the transmit outputs the model reads 17.9 ps (setup) and 23.0 ps (hold) worse
@@ -393,3 +399,62 @@ named by their plusargs.
      - none needed: the top meets the transmit outputs on the models, so flat timing has that
        much more margin. The integration notes give both figures
      - ``make model_compare`` (``doc/integration.rst``)
+   * - S24
+     - neither level holds a spare cell, so a functional fix after sign-off needs new base
+       layers at both levels
+     - serious (schedule)
+     - islands of 17 spares and a tie cell, 274 spares in the lane and 210 in the top, placed
+       fixed by the flow after the first global placement, tied low, flops on the trees and
+       off the chains (specification, "Spare cells and metal-only ECOs"). A scripted ECO stage
+       rewires them, and a base-layer check compares two builds
+     - floorplan check ``spare flops``, the final stages' spare check, ``make scan_flush``;
+       the trials of ``make eco_trial`` with the base-layer check and sign-off's ``drc``,
+       ``lvs``, ``frozen`` and ``routing`` on each (``runs/spare_cells.rst``)
+   * - S25
+     - a spare put into a path detours it to its island and back, about 25 ps and 1.2 ps/um
+       at SS. With islands more than about 85 um (lane) or 120 um (top) from a register, a
+       fix on a path with the 5th-percentile slack (130 and 169 ps) would miss setup
+     - minor (timing)
+     - islands at a 26.5 by 20.4 um pitch in the lane (farthest register 23.1 um) and in each
+       of the top's own regions (99% of registers within 72.3 um, farthest 104.4 um)
+     - the placement stage's distance report; the changed paths' slack in the trials
+   * - S26
+     - the base-layer check must hold every layer that a metal fix may not touch, but M1 is
+       both the cells' pin layer and a metal layer
+     - minor (verification)
+     - the check holds M1 with the base layers, because the router starts at M2 and its M1 is
+       only via landings inside the cells' pins and the rails. An ECO that needs an M1 jumper
+       fails it, and a layer that the table does not class fails it too
+     - ``scripts/base_layers.py``, seen to fail on a moved and on a resized cell
+       (``tests/faults/base_layers_moved_cell.py``) and pass on an added M3 wire
+   * - S27
+     - at the top's sign-off the transmit outputs' setup fell from +28.9 ps (1.1) to +10.6 ps
+       and their hold rose from +13.5 to +20.0 ps. The tree builder hung the ``tx_fwd`` gate on
+       the TX port registers' own leaf, so ``tx_fwd`` left 54 ps (SS) after their launch through
+       the ``ICGx1`` and its port buffer, and hold repair padded every ``tx_data`` bit with
+       three buffers to match
+     - serious (timing)
+     - after the trees are built, the gate's clock pin moves up the tree to the latest net
+       from which ``tx_fwd`` still leaves no earlier than the registers' mean arrival, and the
+       40 TX port registers take ``SDFHx3`` with the port buffer cell held from repair
+     - sign-off check ``slack`` of the top, path groups ``tx_fwdN`` (+33.3 ps setup at SS on ``tx_data0[28]`` and +28.9 ps hold at FF on ``tx_data3[12]``, a window of 62.2 ps)
+   * - S28
+     - the top's global route ended with 15 gcell edges over the router's adjusted capacity
+       after its repair (19 at the first route; 3 in 1.1), in the tree strip over lane 3
+     - minor (layout)
+     - the tree's non-default rule is kept on each root net only, which leaves 12 edges after the repair and 5 at the first route. The
+       edges lie mostly on one strap column, where the supply vias and about 320 signal nets
+       cross the strip, and only six clock nets. Six trials on the clock side and one on the
+       strap vias did not reach 3. Detailed routing ends with no violation
+     - global route report of the top (``runs/spare_cells.rst``)
+   * - S29
+     - review row S22 claimed proofs of the gated units that no committed target ran
+     - minor (verification)
+     - ``make gating_equivalence``, and S22 says what it proves
+     - ``make gating_equivalence`` with its failing run on an open gate
+   * - S30
+     - the release runs of 1.2 stood in a clone where no locked files lay beside it, so their
+       ``lock`` check read N/A
+     - minor (process)
+     - the release clone stands beside the locked files
+     - sign-off check ``lock`` of the release runs (``runs/release_1_3.rst``)

@@ -17,7 +17,7 @@ no parameter, and its lane number arrives on ``lane_id``, which the top ties to 
 for each instance. Its outline is 55.188 by 165.51 um around a core of 982 sites by 605 rows,
 with the short edge south. It routes on M1 to M6, keeps its signal pins on M5 and presents its
 supply pins on M6 straps. These sizes, and the top's below, are those of the routed layouts of
-the clean-checkout build of release 1.2 (``runs/release_1_2.rst``), in the sign-off reports of
+the clean-checkout build of release 1.3 (``runs/release_1_3.rst``), in the sign-off reports of
 both levels and the top's routed DEF.
 
 The south edge carries the PHY pins, the TX group (``tx_data``, ``tx_fwd``) west of the RX
@@ -79,13 +79,13 @@ clock runs at 10 ns from its own port.
 
 ``clk_core`` enters at the middle of the north edge and runs down a trunk of three buffers,
 placed by the flow, to the root of an H-tree in the strip between the lanes and the program
-buffers. Every lane pin sits behind the same wire and the same buffers, and the pins are reached
-256.5 to 273.4 ps after the ``clk_core`` port at SS. These are late arrivals in a timing session
-of the routed top of the clean-checkout build of release 1.2 (``runs/release_1_2.rst``) with
-its extracted wires and the lane's models. Each column branch beside a lane's tap carries only
+buffers. Every lane pin sits behind the same wire and the same buffers. In a timing session of
+the routed top of release 1.2 with its extracted wires and the lane's models, the pins were
+reached 256.5 to 273.4 ps after the ``clk_core`` port at SS (late arrivals). That session was not
+repeated on release 1.3, whose trunk and H-tree are the same but for the tree's spacing rule. Each column branch beside a lane's tap carries only
 that column's two program buffers, and column 0 also takes both fail logs.
-The top's 2,994 registers hang on two branches from the H-tree's root. The 706 free registers
-share the register branch, so that paths between columns see the skew of a single tree, and
+The top's 3,010 ``clk_core`` registers, 16 of them spare flops, hang on two branches from the
+H-tree's root. The 722 free registers share the register branch, so that paths between columns see the skew of a single tree, and
 the 42 clock gates, with the 2,288 registers behind them, share a gate branch, so that each
 gate's own tree starts as early as the register branch's leaves. Every branch is brought to
 the lanes' own
@@ -110,27 +110,28 @@ on ``clk_core``.
      - FF (ps)
      - count
    * - top registers
-     - 360.9 to 454.8
-     - 208.6 to 269.0
-     - 2,994
+     - 357.2 to 521.3
+     - 207.2 to 301.8
+     - 3,010
    * - SRAM clock pins
-     - 402.4 to 428.9
-     - 247.7 to 260.1
+     - 391.2 to 417.1
+     - 240.2 to 252.6
      - 18
    * - lane registers, all eight lanes
-     - 413.4 to 452.4
-     - 251.3 to 279.7
-     - 37,264
+     - 408.8 to 440.1
+     - 250.7 to 274.1
+     - 37,368
 
 The insertion limit is 0.595 ns and the skew limit across the lanes 100 ps. The registers of
-all eight lanes lie within 39.0 ps (SS) and 28.4 ps (FF) of each other, gated registers
-included. The receive clocks reach their registers 168.2 to 180.7 ps (SS) and 96.8 to
-103.0 ps (FF) after the ``rx_clkN`` pin, with at most 12.5 ps (SS) and 6.2 ps (FF) of skew in a
-lane. These figures come from the flat timing sessions func-SS and func-FF of the
-clean-checkout build of release 1.2 (``runs/release_1_2.rst``), as the own clock report
-(``make clock_report``) reads them. The SRAMs' clock pin loads come from their typical model,
+all eight lanes lie within 31.3 ps (SS) and 23.4 ps (FF) of each other, gated registers and
+spare flops included. The latest top registers are the register file's request data behind its
+gate on the gate branch (521.3 ps at SS, 450.4 ps in 1.2). The receive clocks reach their
+registers 166.9 to 183.6 ps (SS) and 95.1 to 104.1 ps (FF) after the ``rx_clkN`` pin, with at
+most 16.6 ps (SS) and 9.0 ps (FF) of skew in a lane. These figures come from the flat timing
+sessions func-SS and func-FF of the release 1.3 build (``runs/spare_cells.rst``), as the own
+clock report (``make clock_report``) reads them. The SRAMs' clock pin loads come from their typical model,
 so the SRAM rows are estimates at SS and FF. Inside the lane alone, the lane's sign-off report
-of that build puts the mean arrival at its port registers 173.9 ps (SS) and 100.8 ps (FF) after
+of release 1.2 put the mean arrival at its port registers 173.9 ps (SS) and 100.8 ps (FF) after
 its own ``clk_core`` pin, and 156.4 ps and 90.7 ps after ``rx_clk``.
 
 Since release 1.2 both levels clock-gate their held register banks (see the specification,
@@ -169,9 +170,9 @@ Port budgets
 
 Budgets count from the mean arrival of the clock at the block's port registers. This is the
 sign-off command's convention, and it matters at the top, whose output flops sit on the
-balanced ``clk_core`` tree about 0.38 ns (SS) and 0.22 ns (FF) after the clock port (381.7 ps
-and 224.3 ps, the mean over its 331 port registers in the top's sign-off report of the
-clean-checkout build of release 1.2, ``runs/release_1_2.rst``). The chip must therefore time the
+balanced ``clk_core`` tree about 0.38 ns (SS) and 0.22 ns (FF) after the clock port (382.2 ps
+and 224.7 ps, the mean over its 331 port registers in the top's sign-off report of the
+clean-checkout build of release 1.3, ``runs/release_1_3.rst``). The chip must therefore time the
 paths to and from these ports against that mean arrival, not against the clock pin, with the
 PHY ports as the exception.
 
@@ -331,16 +332,77 @@ so in test the chip must drive ``rx_clk0`` to ``rx_clk7`` with the shift clock a
 the PHY normally drives from its CDRs. ``tx_fwdN`` runs during shift, because ``scan_en`` holds
 every lane's clock gate open. The lengths come from the own scan flush check (``make
 scan_flush``, ``scripts/scan_flush.py``), which traced every chain in the routed netlists of the
-clean-checkout build of release 1.2 (``runs/release_1_2.rst``) and shifted 256 bits through each
-without error.
+release 1.3 build and shifted 256 bits through each without error. The spare flops stand on no
+chain (see `Spare cells and metal-only ECOs`_).
+
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Both levels carry spare cells for late functional fixes on the metal and via layers alone.
+They stand in islands of 17 cells with one tie cell, all RVT: an ``SDFHx1``, two ``NAND2x1``,
+two ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AOI22x1``, an ``OAI22x1``, two ``AO22x1``
+(the kit has no multiplexer cell), an ``XOR2x2``, two ``INVx1``, an ``INVx3``, a ``BUFx2`` and
+a ``BUFx4``, with a ``TIELOx1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - level
+     - islands
+     - spares (flops)
+     - where
+   * - lane
+     - 16
+     - 274 (18)
+     - two columns and eight rows over the core, 26.5 by 20.4 um apart. The four southern
+       islands clock their flop on ``rx_clk``, the rest on ``clk_core``. Two islands add a
+       ``DFFASRHQNx1`` (one on each clock)
+   * - top
+     - 12
+     - 210 (18)
+     - one in each buffer pair's channel at the buffer row's mid-height, two at the buffer
+       row's south edge beside the register file (a second ``SDFHx1`` each, and a
+       ``DFFASRHQNx1`` in the western one), one in the north strip over the fill staging and
+       one in the west channel beside the fail stream and the APB side (its second flop and
+       a ``DFFASRHQNx1`` on ``pclk``)
+
+Each lane copy in the top holds its own 274. A script finds the spares by name:
+``spare_<island>_<cell>_<n>`` (for example ``spare_i03_NAND2x1_1`` or
+``spare_channel4_AO22x1_0``), with the tie cells ``spare_<island>_TIELOx1_0`` and
+``spare_<island>_TIEHIx1_0`` and their nets ``spare_<island>_low`` and ``spare_<island>_high``.
+Every spare input is on its island's tie net, the asynchronous flops' set and reset on the high
+one, and every output is open. All spares are placed ``FIXED``, and all but the flops are
+dont-touch. Each flow writes ``spares.txt`` (every spare's master and place) into its build
+folder, and its final stage fails if a spare moved or changed cell.
+
+The spare flops hang on their clock trees as balanced sinks, so using one needs no clock
+wire. They are on no scan chain, so the chain lengths in `Scan`_ are unchanged. A flop that a
+fix puts to use can be spliced into its domain's chain on metal, since its scan input and
+enable are tied like any other input.
+
+A fix is written as a change file that names the spares it needs by cell and then cuts and
+joins pins (``tests/cases/eco_lane_*.eco`` and ``eco_top_*.eco`` are the trials).
+``make eco_lane ECO=FILE`` or ``make eco_top ECO=FILE`` runs the ECO stage on the level's
+routed database in ``build/``. It takes the nearest free spare of each cell, moves the spare's
+inputs from the tie net to the named nets, routes only the nets that it changed, and writes the
+database, DEF, netlist, SPEF and GDS to ``build/eco/<level>/trial``. It adds no cell and runs no
+repair, fails if any instance changed its master or place, and reports setup and hold of the
+changed paths at SS and FF. A hold miss is mended in the change file with a spare buffer.
+``make eco_lane_checks`` and ``eco_top_checks`` then run the base-layer check
+(``scripts/base_layers.py``: every base layer of the two GDS files by XOR, and every
+instance's master, place and orientation in the two DEF files) and sign-off's ``drc``, ``lvs``
+and ``frozen`` checks on the trial layout (``signoff run ... -D layout=trial``). The base
+layers are those below M1, and M1 as well, because the router starts at M2 (see the
+specification, section "Spare cells and metal-only ECOs").
 
 
 Power and supply
 ----------------
 
 The engine has one supply, ``VDD`` with its return ``VSS``, and the figures below count for
-both rails. They come from the sign-off reports of both levels on the clean-checkout build of
-release 1.2 (``runs/release_1_2.rst``), on the sustained workload (test ``workload``), mode
+both rails. They come from the sign-off reports of both levels on the clean-checkout build of release 1.3 (``runs/release_1_3.rst``), on the sustained workload (test ``workload``), mode
 func, at the typical corner, with activity from a simulation without cell delays, so glitch
 power is left out. The top's run counts each lane with the power of the lane's own run. The
 SRAMs have a typical model only and their power is what that model states, so the SRAM share
@@ -353,22 +415,24 @@ and every figure that includes it are estimates.
    * - part of one engine
      - power (mW)
      - source
-   * - the top's own cells (clock 1.93, registers 1.04, logic 2.65)
-     - 5.62
+   * - the top's own cells (clock 1.97, registers 1.06, logic 2.72)
+     - 5.75
      - top sign-off, check ``power``
-   * - eight lanes, 12.64 each
-     - 101.14
+   * - eight lanes, 12.67 each
+     - 101.33
      - lane sign-off, check ``power``
    * - 18 SRAMs (estimate)
      - 155.78
      - top sign-off, macro power less the lanes
    * - engine (estimate)
-     - 262.53
+     - 262.86
      - top sign-off, ``power_mw``
 
 At 0.70 V the engine draws 375 mA, and the four engines of the chip 1.05 W and 1.50 A (all
 estimates). The lane's figure comes from its run at zero ppm offset and the top's from its
-mixed-offset run. Release 1.1 drew 18.05 mW a lane and 309.46 mW for the engine. The clock
+mixed-offset run. Release 1.1 drew 18.05 mW a lane and 309.46 mW for the engine, and release
+1.2 12.64 and 262.53 mW. The spare cells and the faster TX port stage of 1.3 add 0.025 mW a
+lane and 0.33 mW to the engine. The clock
 gates of release 1.2 took the lane's sequential power from 10.67 to 6.92 mW and its clock
 tree's from 3.69 to 2.43 mW (``runs/power_recovery.rst``). Of the SRAMs' figure, 102 mW is
 the fixed allowance that the limits add per macro and 51.5 mW the clock pin, which their
@@ -387,21 +451,22 @@ with ideal supplies at its level's own feed points (the lane's M6 pins, the top'
      - top (limit 2.5%, estimate)
      - sum (limit 3%, estimate)
    * - ``VDD``
-     - 0.265% (1.85 mV)
-     - 0.936% (6.55 mV)
-     - 1.20%
+     - 0.252% (1.76 mV)
+     - 1.366% (9.56 mV)
+     - 1.62%
    * - ``VSS``
-     - 0.253% (1.77 mV)
-     - 1.595% (11.2 mV)
-     - 1.85%
+     - 0.221% (1.54 mV)
+     - 1.699% (11.9 mV)
+     - 1.92%
 
 The figures are those of check ``ir`` in the sign-off reports of both levels on the
-clean-checkout build of release 1.2 (``runs/release_1_2.rst``), and the sums are those of the
+clean-checkout build of release 1.3 (``runs/release_1_3.rst``), and the sums are those of the
 own check's script (``scripts/ir_sum.py``, as ``make ir_sum`` runs it), which adds the two
 levels rail by rail from these reports. The top's drop rests on the SRAMs' estimated power. Its
-worst ``VSS`` point is a clock leaf buffer of lane 0's column at (7.88, 223.02) um, in the west
-channel beside the fail logs, and its worst ``VDD`` point a leaf buffer of the gate branch's
-clock tree at (243.16, 252.99) um. Maps of the top's drop on each rail are
+worst ``VSS`` point is a clock leaf buffer of lane 0's column at (8.10, 224.10) um, in the west
+channel beside the fail logs, and its worst ``VDD`` point a buffer of the register branch's
+clock tree at (215.14, 254.07) um. The top's ``VDD`` drop rose from 0.94% in 1.2, where its
+worst point was a leaf buffer of the gate branch, and the cause was not traced. Maps of the top's drop on each rail are
 ``runs/pgen_top_ir_vdd.png`` and ``runs/pgen_top_ir_vss.png``, drawn by ``scripts/ir_map.py``.
 
 The top's drop assumes the bump plan below, and the package must provide it. The bumps lie on
@@ -428,8 +493,8 @@ the engine's south-west corner, in its own orientation (R0):
 
 Each bump feeds every strap of its rail under its pad at four points (``flow/top/bumps.py``
 writes them from the routed DEF into the ``[power]`` sources of ``signoff/pgen_top.toml``). In
-the clean-checkout build of release 1.2 (``runs/release_1_2.rst``) the sources are those of
-its routed DEF, as the own check ``make top_bumps_check`` finds: 560 ``VDD`` points and 500
+the release 1.3 build the sources are those of its routed DEF, as the own check ``make
+top_bumps_check`` finds: 560 ``VDD`` points and 500
 ``VSS`` points. The sign-off run holds every bump at the nominal supply, so the package's own
 drop comes on top of the 3% and must be budgeted by the chip. At the typical corner the bumps
 carry 7.5 mA (``VDD``) and 8.3 mA (``VSS``) on average (estimates). Every bump of the plan must
@@ -529,10 +594,10 @@ top's sessions read the lane's model of the same corner and the SRAMs' Liberty, 
 typical model only, so the top's slow and fast models are estimates wherever an arc passes an
 SRAM, and their first line says so. The top's abstract has its signal pins on M5 (south and
 north edges) and M4 (west edge), ``VDD`` and ``VSS`` as M9 straps, and blocks M1 to M9 over the
-whole die. The routed DEF of the clean-checkout build of release 1.2 (``runs/release_1_2.rst``)
-holds 87 M9 straps of each rail, and the abstract carries the DEF's straps. ``make handoff``
-ran on that build after its release runs and own checks and wrote every view listed above
-(about two minutes). The top's abstract is 492.048 by 272.16 um.
+whole die. The routed DEF of the release 1.3 build holds 87 M9 straps of each rail, and the
+abstract carries the DEF's straps. ``make handoff`` ran on the main checkout's build of the
+release 1.3 layouts, after their recorded sign-off runs, and wrote every view listed above
+(about three minutes). The top's abstract is 492.048 by 272.16 um.
 
 The kit's extraction rules hold a single model, and the flows extract one set of parasitics.
 The hand-off extracts it again in each corner's session, so the three SPEF files of a level
@@ -555,9 +620,10 @@ The lane's abstract (``pgen_lane.lef``) is a block of 55.188 by 165.51 um with 3
 224 inputs and 155 outputs, all on M5: 83 on the south edge (see `PHY-edge pin order`_) and
 296 on the north edge. ``VDD`` has 30 and ``VSS`` 31 M6 straps, 0.288 um wide, across the lane
 at a pitch of 5.4 um for each rail. M1 to M6 are blocked over the whole outline, together with
-the threshold-voltage layers, so the top routes over the lane on M7 only. This section reads
-the abstract and timing models that ``make views`` wrote in the clean-checkout build of
-release 1.2 (``runs/release_1_2.rst``).
+the threshold-voltage layers, so the top routes over the lane on M7 only. The abstract is that
+of the release 1.3 build, the same as 1.2's. The insertion and period figures below were read
+on the timing models of release 1.2 and not read again in 1.3, whose lane tree differs only in
+the ``tx_fwd`` gate's place.
 
 The lane's timing models hold one cell, ``pgen_lane``, in the libraries ``pgen_lane_slow`` (SS,
 0.63 V, 100 C), ``pgen_lane_typical`` (TT, 0.70 V, 25 C) and ``pgen_lane_fast`` (FF, 0.77 V,
@@ -603,8 +669,8 @@ lane's routed netlist and parasitics in every lane). The model side is a timing 
 routed top with the lane's slow or fast model in each lane, in func mode with the project's
 SDC. Both read the same top netlist and parasitics, and the lane's models are those of ``make
 views`` on the same lane layout. The worst paths into and out of the lanes are picked by the
-model session, and the flat session times the same registers and pins. The figures are those
-of the clean-checkout build of release 1.2 (``runs/release_1_2.rst``).
+model session, and the flat session times the same registers and pins. The figures come from
+``make model_compare`` on the release 1.3 build (``runs/spare_cells.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -618,44 +684,44 @@ of the clean-checkout build of release 1.2 (``runs/release_1_2.rst``).
      - FF model
    * - ``rx_data0[28]`` to ``u_lane0`` ``u_rx_align.port_q[28]`` (input to first register)
      - setup
-     - 77.7
-     - 78.9
-     - 217.4
-     - 218.6
+     - 75.2
+     - 76.2
+     - 215.7
+     - 216.8
    * - ``u_lane0`` ``u_tx_phy.tx_data[11]`` to ``tx_data0[11]`` (register to output)
      - setup
-     - 40.2
-     - 22.3
-     - 180.1
-     - 168.8
+     - 66.2
+     - 48.5
+     - 184.9
+     - 174.0
    * - ``u_lane0`` ``u_tx_phy.tx_data[14]`` to ``tx_data0[14]`` (register to output)
      - hold
-     - 128.9
-     - 105.9
-     - 39.5
-     - 25.7
-   * - ``u_bank3.active`` to ``u_lane3`` ``prog_data`` (worst into a lane)
+     - 128.7
+     - 110.8
+     - 43.1
+     - 32.2
+   * - ``u_fail_log.rec_ready[0]`` to ``u_lane0`` ``fail_rec_ready`` (worst into a lane)
      - setup
-     - 84.0
-     - 84.5
-     - 482.1
-     - 482.6
-   * - ``u_lane6`` ``fail_rec_data`` to ``u_fail_log.record`` (worst out of a lane)
+     - 59.5
+     - 60.4
+     - 483.6
+     - 484.4
+   * - ``u_lane7`` ``fail_rec_data`` to ``u_fail_log.record`` (worst out of a lane)
      - setup
-     - 110.3
-     - 108.7
-     - 478.0
-     - 476.9
+     - 51.7
+     - 50.1
+     - 432.7
+     - 431.5
 
-Data arrivals agree within 1.3 ps. For example, the top's first cell behind ``tx_data[11]`` (a
-hold buffer ahead of the port buffer) switches at 685.2 ps in flat timing and at 686.5 ps on
-the model (SS). The receive input's setup check on the model is 1.2 ps optimistic, and the
+Data arrivals agree within 1.4 ps. For example, the top's first cell behind ``tx_data[11]`` (a
+hold buffer ahead of the port buffer) switches at 629.2 ps in flat timing and at 630.6 ps on
+the model (SS). The receive input's setup check on the model is 1.0 ps optimistic, and the
 paths between the lanes' north pins and the top's registers agree within 1.6 ps. The transmit
-paths come out 11.3 to 23.0 ps pessimistic on the model, almost all of it from clock
+paths come out 10.9 to 17.9 ps pessimistic on the model, almost all of it from clock
 reconvergence pessimism. In flat timing ``clk_core`` and ``tx_fwd`` share their path down into
-the lane, and 50.9 ps (setup) and 56.5 ps (hold) are given back for it at SS. On the model they
-part at the lane's ``clk_core`` pin, and only 34.0 ps comes back. The gap grew from 12.8 ps in
-release 1.0 because the lane's core tree is deeper with its clock gates, and at SS it now
-exceeds the 18 ps that the lane's constraints keep on ``tx_data`` for such differences by
-5.0 ps on the hold check (review row S23). The top meets the transmit outputs on the models,
-so flat timing has that much more margin.
+the lane, and 50.1 ps is given back for it at SS. On the model they part at the lane's
+``clk_core`` pin, and only 32.9 ps comes back. In release 1.2 the gap on the hold check was
+23.0 ps, 5.0 ps more than the 18 ps that the lane's constraints keep on ``tx_data`` for such
+differences (review row S23). With the ``tx_fwd`` gate higher in the tree it is 17.9 ps, inside
+them. The top meets the transmit outputs on the models, so flat timing has that much more
+margin.

@@ -1015,7 +1015,7 @@ so an ECO only moves an input from the tie net to its new net. Outputs stay open
 spare is placed ``FIXED``, and every spare but the flops is marked dont-touch, so that repair
 and resizing leave it. The flops can't be dont-touch, because the tree builder stops on one,
 so the final stage checks that every spare still has its master and place. All spares and
-their tie cells are named ``spare_<island>_<cell><n>`` and their tie nets
+their tie cells are named ``spare_<island>_<cell>_<n>`` and their tie nets
 ``spare_<island>_low`` and ``spare_<island>_high``, so a script finds them by name.
 
 The spare flops hang on the clock tree as balanced sinks, at their island's clock. An ECO

@@ -70,3 +70,22 @@ top,power_gate_branch,final,22.0,0,13.3,,0,,2026-12-21 04eec95 a gate per lane's
 top,power_no_tree_balance,final,35.6,0,12.7,4,0,,2026-12-21 3583129 record on the free clock and -no_tree_balance; sign-off port skew 102 ps at u_fail_log.wr_data
 lane,power_release_dev,signoff,38.3,0,13.1,0,0,4718,2026-12-21 407b7b7 signoff run --record: SIGNOFF PASS; power 12.642 mW; utilization 55.1%
 top,power_release_dev,signoff,10.6,0,13.8,19,0,3944,2026-12-21 6b17826 signoff run --record: SIGNOFF PASS; engine 262.53 mW; placed +0.3 ps; global route +28.8 ps after repair with 19 edges over
+lane,spares_first,signoff,34.6,0,7.0,0,0,4748,2026-12-21 5cf5b67 16 spare islands (292 cells with ties) after the first global placement: SIGNOFF PASS; power 12.576 mW
+top,spares_first,signoff,5.2,0,6.8,,0,3848,2026-12-21 5cf5b67 12 spare islands (224 cells with ties): every check passes but record (cell area); engine 262.14 mW
+lane,tx_window_baseline,route,44.4,0,25.8,0,0,,2026-12-21 88611c6 4 threads; tx_data setup SS and hold FF; top tx_data +10.6 ps setup and +20.0 ps hold
+lane,tx_window_gate_up,route,69.9,0,23.2,0,0,,2026-12-21 trial: tx_fwd gate moved up the tree to the latest net with tx_fwd no earlier than the registers; top tx_data +20.8 / +28.9 ps
+lane,tx_window_gate_higher,cts,61.5,0,15.5,,,,2026-12-21 trial: gate one level higher; its 100 um wire delayed the branch; stopped at the tree stage
+lane,tx_window_gate_buffered,cts,74.2,0,15.0,,,,2026-12-21 trial: gate behind a buffer of its own; 114 ps slew at the gate; stopped at the tree stage
+lane,tx_window_final,route,78.7,0,26.4,0,0,,2026-12-21 74789d4 gate up the tree and the TX port registers on SDFHx3 with the port buffer cell; top tx_data +35.5 / +29.5 ps
+top,overflow_release_4t,global_route,,,,15,,,2026-12-21 88611c6 4 threads; first route 19 (M2 3 M4 9 M6 7)
+top,overflow_default_rule,global_route,,,,15,,,2026-12-21 trial: default rule on the gate branch and gated trees; first route 19
+top,overflow_branch_m6m7,global_route,,,,27,,,2026-12-21 trial: gate branch on M6 and M7; first route 19
+top,overflow_trees_m6m7,global_route,,,,28,,,2026-12-21 trial: gate branch and gated trees on M6 and M7; first route 31
+top,overflow_no_ndr,final,-213.5,,,11,0,,2026-12-21 trial: no non-default rule on any tree; first route 17; scan_out[3] missed setup after the ECO
+top,overflow_root_ndr,global_route,,,,12,,,2026-12-21 3d02e6b rule on each tree's root net only; first route 15; sign-off setup +14.1 hold +9.2 ps
+top,overflow_upper_trunk_tap,global_route,,,,13,,,2026-12-21 trial: root rule only and the gate branch tapped from the upper trunk; first route 18
+top,overflow_strap_vias,final,5.8,0,8.7,16,0,,2026-12-21 trial on faf3587: the M2-M5 strap vias of every other strap pair taken out over the tree strip; first route 13
+lane,spares_release_dev,signoff,35.5,0,7.0,0,0,4742,2026-12-21 3196063 signoff run --record: SIGNOFF PASS; power 12.667 mW; utilization 55.4%; tx_data +77.6 / +26.2 ps
+top,spares_release_dev,signoff,22.8,0,14.1,12,0,3992,2026-12-21 9c22fab signoff run --record: SIGNOFF PASS; engine 262.86 mW; tx_data +33.3 ps setup SS, +28.9 ps hold FF; global route 5 edges over at the first route, 12 after repair
+lane,eco_trial_skp_reset,eco,27.7,0,6.6,,0,,2026-12-21 53add69 trial ECO on the release build: 3 spares of i12, 11 nets rerouted, 0 router violations; base layers, frozen, lvs, drc and routing pass
+top,eco_trial_irq_mask,eco,26.0,0,13.4,,0,,2026-12-21 53add69 trial ECO on the release build: 5 spares, 12 nets rerouted, 0 router violations; base layers, frozen and lvs pass

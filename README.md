@@ -15,71 +15,79 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the
 plan in `doc/design_review.rst`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the build of commit `dbe4386`, made from a clean checkout, on which
-`signoff run --release` passes at both levels (`runs/release_1_2.rst`). Later commits add
-only its records and documents. It recovers power by clock gating the register banks that
-hold their value on most cycles, and meets both power goals: a lane draws 12.64 mW (goal
-15.0 mW, 18.05 mW in 1.1) and the engine 262.53 mW (goal 285.0 mW, 309.46 mW in 1.1). Every
-other target holds at both levels. The outlines, pins and bench are those of 1.1.
+Release 1.3 is the build of commit `9c22fab`, made from a clean checkout beside the locked
+files, on which `signoff run --release` passes at both levels with the lock compared
+(`runs/release_1_3.rst`). Later commits add only its records and documents. It puts spare
+cells into both levels for metal-only ECOs, adds the ECO stage and its base-layer check and
+tries them on this build, and closes the review of 1.2. The function, the bench, the outlines
+and the pins are those of 1.2.
 
-Closed in this release, with `runs/power_recovery.rst` as the record and review rows S20 to
-S23:
+Closed in this release, with `runs/spare_cells.rst` as the record and review rows S24 to S30:
 
-- the specification's "Power" section, written from the 1.1 power reports before the RTL: the
-  banks, their enables and open shares, the gate width and its floor of eight flops, the test
-  enable and the place of each gate in its tree;
-- 63 gates on 3,367 of the lane's flops and 42 on 2,288 of the top's, each a `clock_gate`
-  instance with `scan_en` as its test enable, the layout giving every bank gate the `ICGx2`
-  cell and the top a branch of its own for the gates;
-- hold delay ahead of the port buffers: every port net is held against repair, and the top's
-  ECO fails if a cell other than its port buffer drives an output;
-- the lane's timing models compared with flat timing again (`make model_compare`, in
-  `doc/integration.rst`), and flat timing against the top's sign-off on the worst port path
-  (in the record);
-- the hand-off views of both levels on the release build, the integration notes' power, IR,
-  clock and port figures, and the pin order (regenerated, and unchanged).
+- the specification's section "Spare cells and metal-only ECOs", written before the flow: the
+  changes that the spares serve, the island of 17 spares and a tie cell, 274 spares in the lane
+  and 210 in the top with 18 flops each, the islands' pitch from the paths' slack, tie-offs,
+  clock and scan, and the kit's base layers;
+- the spares placed by a stage of the flow that finds its sites by query, fixed, dont-touch
+  where the tree allows, and checked at the end of each flow; the synthesized lane's
+  equivalence, scan flush, four-state check and LVS pass with them;
+- the ECO stage (`make eco_lane`, `make eco_top`) and the base-layer check
+  (`scripts/base_layers.py`, seen to fail on a moved and a resized cell), tried on this build
+  with one change file at each level in `tests/cases` (the lane's SKP_INTERVAL resets to
+  32 with three spare gates, the top gains an IRQ_MASK bit with a spare flop and four gates;
+  both pass the base-layer check, the router's check and sign-off's `drc`, `lvs`, `frozen` and
+  `routing`, and the changed paths meet setup and hold at SS and FF);
+- the transmit window: the `tx_fwd` gate now leaves the TX port registers' leaf for a higher
+  tree net, and the TX port stage takes faster cells, so the top's transmit outputs meet setup
+  by +33.3 ps and hold by +28.9 ps (1.1: +28.9 and +13.5 ps; 1.2: +10.6 and +20.0 ps);
+- `make gating_equivalence`, which proves every clock-gated unit equal to its 1.1 form (review
+  row S22 now says exactly what it proves);
+- the release clone beside the locked files, so that the release runs compare the lock.
 
-Open: the top's global route ends with 19 gcell edges over the router's adjusted capacity
-(3 in 1.1), in the tree strip over lane 3, where the gate branch added clock wires. Detailed
-routing closes them with no violation (see Known weaknesses). The SRAMs' clocks are not gated.
+Open: the top's global route leaves 12 gcell edges over the router's adjusted capacity after
+its repair (5 at the first route), against 1.1's 3, after seven trials (see Known weaknesses).
+Detailed routing closes them with no violation.
 
-Release 1.1 (commit `c26e50d`, `runs/release_1_1.rst`) placed the top on a smaller outline,
-492.048 by 272.16 um (133,916 um2, `runs/top_area_recovery.rst`). Release 1.0.1 (commit
-`5297195`, `runs/release_1_0_1.rst`) added port-only bench tests, the first-comma test after
-a receive reset, the proof of the register file's surviving mutant and the reference of flat
-timing's port budgets. Release 1.0 (commit `9c03871`) closed the elastic buffer at its planned
-16 words, the seed sweeps of both benches, the top placed again around the larger lane, and
-the hand-off views and integration notes (`runs/closure_third_pass.rst`,
-`doc/integration.rst`).
+Release 1.2 (commit `dbe4386`, `runs/release_1_2.rst`) recovered power by clock gating the
+held register banks (a lane 12.64 mW, the engine 262.53 mW). Release 1.1 (commit `c26e50d`,
+`runs/release_1_1.rst`) placed the top on a smaller outline, 492.048 by 272.16 um (133,916
+um2, `runs/top_area_recovery.rst`). Release 1.0.1 (commit `5297195`, `runs/release_1_0_1.rst`)
+added port-only bench tests, the first-comma test after a receive reset, the proof of the
+register file's surviving mutant and the reference of flat timing's port budgets. Release 1.0
+(commit `9c03871`) closed the elastic buffer at its planned 16 words, the seed sweeps of both
+benches, the top placed again around the larger lane, and the hand-off views and integration
+notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| lane power on its workload, typical corner | at most 15.0 mW | 12.64 mW (18.05 in 1.1) | lane sign-off and release |
-| engine power on its workload, typical corner | at most 285.0 mW | 262.53 mW (309.46 in 1.1), estimate (SRAM models) | top sign-off and release |
-| lane cells (planned) | 26,000 | 23,717 synthesized (26,443 in 1.1; the gates remove the enable logic) | lane sign-off |
+| lane power on its workload, typical corner | at most 15.0 mW | 12.67 mW (12.64 in 1.2) | lane sign-off and release |
+| engine power on its workload, typical corner | at most 285.0 mW | 262.86 mW (262.53 in 1.2), estimate (SRAM models) | top sign-off and release |
+| spare cells, each level | 1 to 2% of the cells, at least 16 flops | lane 274 (1.0% of 27,783), 18 flops; top 210 (2.4% of its logic), 18 flops | placement stage, `spares.txt` |
+| lane cells (planned) | 26,000 | 23,717 synthesized | lane sign-off |
 | top's own cells (planned) | 15,000 | 8,762 synthesized | top sign-off |
 | lane die area | at most 9,200 um2 | 9,134 um2 (55.188 x 165.51 um) | lane sign-off |
-| lane setup and hold, routed, every mode and corner | >= 0 | +38.3 ps, +13.1 ps | lane sign-off and release |
+| lane setup and hold, routed, every mode and corner | >= 0 | +35.5 ps, +7.0 ps | lane sign-off and release |
 | top die area | at most 135,000 um2 | 133,916 um2 (492.048 x 272.16 um) | top release |
-| top setup and hold, routed, through the lane's views | >= 0 | +10.6 ps (`tx_data7[37]` output), +18.1 ps into a register (a gate's enable in the fail log); hold +13.8 ps | top release |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | pass in four sessions; worst port path `fail_ready` +24.8 ps (+1.5 ps against every register's mean) | own checks |
+| top setup and hold, routed, through the lane's views | >= 0 | +22.8 ps (`scan_out[3]` output), +55.1 ps into a register (`fail_ready` to the fail stream queue); hold +14.1 ps | top release |
+| transmit outputs at the top (setup SS, hold FF) | 1.1's +28.9 ps and +13.5 ps | +33.3 ps, +28.9 ps | top release |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | pass in four sessions: setup +27.5 ps (SS), hold +13.1 ps (FF) | own checks |
 | elastic buffer margin in words (24-byte SKP block, marker gap, above HIGH) | >= 1 each | 2, 2, 1 by derivation; seen fill 3 to 11 over 6,040 sweep runs | specification, `runs/seed_sweep.rst` |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane and top sign-off |
 | `tx_latency_cycles`, spread over the lanes | <= 9, 0 | 6, 0 (top bench and the routed netlists) | top sign-off, own checks |
-| `clk_core` insertion, skew across lanes (gated registers included) | 595 ps, 100 ps | 454.8 ps, 39.0 ps (SS) | own checks |
-| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 180.7 ps, 12.5 ps (SS) | own checks |
-| Gray pointer buses, datapath and spread, both corners | 470 ps, 120 ps | 152.8 ps, 6.1 ps (SS); 69.6 ps, 2.6 ps (FF) | own checks, `runs/gray_skew.rst` |
+| `clk_core` insertion, skew across lanes (gated registers included) | 595 ps, 100 ps | 521.3 ps, 31.3 ps (SS) | own checks |
+| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 183.5 ps, 16.6 ps (SS) | own checks |
+| Gray pointer buses, datapath and spread, both corners | 470 ps, 120 ps | 154.9 ps, 3.0 ps (SS); 71.2 ps, 1.7 ps (FF) | own checks, `runs/gray_skew.rst` |
 | SLVT share, each level | 32% | 0% | own checks |
-| lane outline and utilization of routed cells | 1:3, 58% (band 55 to 61%) | 1:2.999, 55.1% | own checks |
+| lane outline and utilization of routed cells | 1:3, 58% (band 55 to 61%) | 1:2.999, 55.4% | own checks |
 | channels between lanes | 10 um | 4.860 um | own checks |
-| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.26%, 0.25%; top 0.94%, 1.59%; sum 1.20%, 1.85% (VDD, VSS) | releases, own checks |
+| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.25%, 0.22%; top 1.37%, 1.70%; sum 1.62%, 1.92% (VDD, VSS) | releases, own checks |
 | DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | releases |
-| mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 28 of 30 and 19 of 20 caught, top 27 of 30 and 19 of 20 (survivors in Known weaknesses) | release 1.2 |
+| mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 28 of 30 and 19 of 20 caught, top 27 of 30 and 19 of 20 (survivors in Known weaknesses) | release 1.3 |
 
-"Sign-off", "release" and "own checks" name the clean-checkout runs of release 1.2
-(`runs/release_1_2.rst`), which reproduced the recorded sign-off runs' layouts bit for bit.
+"Sign-off", "release" and "own checks" name the clean-checkout runs of release 1.3
+(`runs/release_1_3.rst`), which reproduced the recorded sign-off runs' layouts.
 
 ## Building and testing
 
@@ -95,14 +103,18 @@ the hand-off views and integration notes (`runs/closure_third_pass.rst`,
     make sweep     # every bench test over 240 (lane) or 40 (top) seeds, outside CI
     make cases     # the bench cases in tests/cases from the models
     make mutant_equivalence        # proof that the top's surviving register-file mutant is equivalent
+    make gating_equivalence        # proof that every clock-gated unit equals its release 1.1 form
+    make eco_lane ECO=FILE         # a metal-only ECO of spare cells on the routed lane (eco_top: the top)
+    make eco_trial                 # the trial change of each level, its base-layer check and sign-off's drc, lvs and frozen
 
 `make ci` checks that the committed bench cases match what the models write, runs the
 sign-off command's lock, design, bench, mutant and coverage checks on both levels, the
 lane flow through global placement with its stop checks (an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), equivalence
 of the synthesized lane with its RTL, the early constraint checks of both levels, both
-floorplan checks and the mutant equivalence proofs. It took 18.5 minutes from a clean clone
-of release 1.2's commit, while a sign-off run shared the machine (13 minutes alone in 1.1). The build writes into `build/`, which may be a link to a cache folder.
+floorplan checks and the mutant equivalence proofs. It took 26 minutes from a clean clone
+of release 1.3's commit, while the release runs and an ECO trial shared the machine (18.5
+minutes in 1.2 beside a sign-off run, 13 minutes alone in 1.1). The build writes into `build/`, which may be a link to a cache folder.
 
 The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
 extracts the wires, brings each clock branch to the lanes' registers with delay cells,
@@ -146,14 +158,33 @@ timing models, outside the own checks.
   different reference registers. On the worst port path (`fail_ready` into the fail stream's
   port register) they differ by 9.1 ps in 1.2, all of it on the capture side
   (`runs/power_recovery.rst`; 19.4 ps in 1.0.1).
-- The lane's timing models are 17.9 ps (setup) and 23.0 ps (hold) more pessimistic than flat
-  timing on the transmit outputs at SS, from clock reconvergence pessimism, which the lane's
-  deeper gated tree raised (review row S23). The top meets these outputs on the models.
-- The top's global route ends with 19 gcell edges over the router's adjusted capacity (M2 3,
-  M4 9, M6 7), in the tree strip over lane 3 (tightest area 101%); detailed routing closes
-  them with no violation. Release 1.1 ended with 3, and seven stacks and keep-outs were tried
-  then without reaching zero (`runs/top_area_recovery.rst`). The clock gates' branch and
-  trees of 1.2 added clock wires to that strip, and no trial on it has been run.
+- The lane's timing models are 17.7 ps (setup) and 17.9 ps (hold) more pessimistic than flat
+  timing on the transmit outputs at SS, from clock reconvergence pessimism (23.0 ps on hold in
+  1.2, review row S23). The top meets these outputs on the models.
+- The top's global route leaves 12 gcell edges over the router's adjusted capacity after its
+  repair (5 at the first route), against 3 in 1.1 and 15 in 1.2, in the tree strip over lane 3;
+  detailed routing closes them with no violation. The edges sit on the columns of the M5 supply
+  straps, whose via stacks take horizontal tracks where about 320 signal nets and six clock nets
+  cross the strip. Six trials on the clock side and one on the strap vias did not reach 3
+  (`runs/spare_cells.rst`). Only the tree's root nets keep the double-spaced rule now, so the
+  lower tree levels have no extra spacing against crosstalk, which no check judges.
+- The top's latest `clk_core` pin is the register file's request data behind its gate on the
+  gate branch, at 521.3 ps (SS), where it read 450.4 ps in 1.2 (whose latest pin read 454.8 ps),
+  against the limit of 595 ps. Whether the
+  root-only tree rule or the new placement added the 71 ps was not traced.
+- The lane's worst hold at sign-off is +7.0 ps (FF), on the receive chain's scan input from its
+  port, against +13.1 ps in 1.2. Flat timing at the top, where that port is driven by the
+  previous chain, passes.
+- The top's worst output setup is now a receive scan output (`scan_out[3]`, +22.8 ps at SS),
+  whose figure moves by tens of ps with small changes upstream.
+- The ECO trials were not simulated, and only the stage's timing of the changed paths and
+  sign-off's `drc`, `lvs`, `frozen` and `routing` ran on them. Sign-off's `drc` judges a sample
+  of windows, and whether the sample held the changed wires is not known. The top's trial bit
+  cannot be read back, and a spare flop put to use is not scanned until it is spliced into a
+  chain.
+- `make gating_equivalence` proves the gated units from a start of zeros with `scan_en` at 0,
+  on the RTL. `lane_regs` is equal to its 1.1 form only where the counters read its load data,
+  and the level tops are compared as text, not proved.
 - The top's IR figures use bumps at a 50 um pitch for each rail, which is this project's
   assumption for the package (see `doc/integration.rst`), not a given.
 
@@ -163,7 +194,8 @@ The project needs the installed sign-off command `signoff`, which is the project
 sign-off: only its SIGNOFF PASS counts. Synthesis, place and route, simulation and
 equivalence run through the team's tools, whose versions and command lines are in `tools/`
 (see `tools/README.rst`). OpenROAD and KLayout draw the pictures and merge the GDS,
-Verilator runs the scan flush, and Yosys with SymbiYosys proves the mutant equivalence.
+Verilator runs the scan flush, Yosys with SymbiYosys proves the mutant equivalence and the
+gated units against release 1.1, and KLayout compares the base layers of two builds.
 The PDK is ASAP7 from the installed flow scripts.
 
 ## Repository
