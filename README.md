@@ -19,7 +19,7 @@ plan in `doc/design_review.rst`.
 
 Release 1.3 is the build of commit `9c22fab`, made from a clean checkout beside the locked
 files, on which `signoff run --release` passes at both levels with the lock compared
-(`runs/release_1_3.rst`). Later commits add only its records and documents. It puts spare
+(`runs/release_1_3.rst`). Later commits add only its records, documents and pictures. It puts spare
 cells into both levels for metal-only ECOs, adds the ECO stage and its base-layer check and
 tries them on this build, and closes the review of 1.2. The function, the bench, the outlines
 and the pins are those of 1.2.
