@@ -1,8 +1,13 @@
 // Shared sizes, word formats and codes of the pattern engine
 package pgen_pkg;
 
-  // Elastic buffer depth in lane words (even, 12 to 24)
+  // Elastic buffer depth in lane words (even, 12 to 24). The benches set other depths by
+  // the define PGEN_EB_DEPTH.
+`ifdef PGEN_EB_DEPTH
+  localparam int EB_DEPTH = `PGEN_EB_DEPTH;
+`else
   localparam int EB_DEPTH = 16;
+`endif
 
   // Expect queue depth in words; the first expected word leads the release by half of it
   localparam int EXPECT_DEPTH = 16;
