@@ -29,3 +29,6 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 # $(4) sources, $(5) modules kept as boxes, $(6) log
 synthesize_boxed = SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	gatesyn tools/synth.tcl $(1) $(2) $(3) $(foreach box,$(5),-blackbox $(box)) $(4) > $(6) 2>&1
+
+# Simulation with a define: $(1) file list, $(2) bench top, $(3) seed, $(4) NAME=VALUE
+simulate_defined = poppy sim -f $(1) --top $(2) --seed $(3) -D $(4)
