@@ -514,15 +514,19 @@ Bring-up
 Fill
    Write ``FILL_LANE`` and stream the program as 256-bit beats, with ``fill_last`` on the last
    beat. The lane's bit in ``PROG_STATUS`` [7:0] then shows the idle buffer loaded. Once the
-   first beat of a burst is taken, ``FILL_LANE`` can already name the next lane. After reset
-   every lane plays from an empty buffer 0, so the first fill goes to buffer 1, and the start
-   swaps it in.
+   first beat of a burst is taken, ``FILL_LANE`` can already name the next lane. A core reset
+   keeps the program buffers' contents, returns every lane to buffer 0 and clears the loaded
+   bits, so a start after it plays what buffer 0 held (random after power-up). The first fill
+   after reset therefore goes to buffer 1, and the start swaps it in.
 
 Compare start
    ``BOND_START`` is found once for a setup. Play a short program, read ``BOND_STATUS`` after
-   each start, and step ``BOND_START`` until every lane shows its marker at the deskew head.
-   The release must come after the latest lane's marker and within 7 words of the earliest
-   one. Then place the first expected word seven cycles ahead of the release, which in
+   each start, and step ``BOND_START`` over the whole range in which every lane shows its
+   marker at the deskew head. The release must come after the latest lane's marker and within
+   7 words of the earliest one. Take the middle of that range, because a lane's marker can
+   arrive up to 4 words earlier or later from one start to the next as its elastic buffer
+   moves within its band, so the first value at which every lane is ready has no margin. Then
+   place the first expected word seven cycles ahead of the release, which in
    8b/10b mode means ``BOND_START`` = n + 17 plus the SKP slots before vector n, where n is the
    program vector that carries it (see ``interface.rst``).
 

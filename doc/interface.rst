@@ -453,7 +453,7 @@ Writes to read-only registers are ignored without an error.
      - ``BOND_START``
      - rw
      - 0
-     - [15:0] compare-start cycle, in core cycles after ``seq_start``
+     - [15:0] compare-start cycle, in core cycles after ``seq_start``, at least 1
    * - 0x010
      - ``BOND_STATUS``
      - ro
@@ -621,7 +621,8 @@ mapped access completes with three wait states, for a top register and for a lan
 alike. The core side needs at most six core cycles, which fits in the first ``pclk`` cycle,
 and the acknowledge then passes a two-flop synchronizer. The slave takes the next transfer
 once the acknowledge has fallen again, three ``pclk`` edges after the transfer completes,
-and a transfer that starts earlier waits in its access phase until then.
+and a transfer that starts earlier waits in its access phase until then, even one that then
+completes with ``pslverr``.
 
 An access completes at once, with no wait state, ``pslverr`` = 1, ``prdata`` = 0 and no
 effect, when:
@@ -636,7 +637,8 @@ A transfer that has already raised its request completes with ``pslverr`` = 1 an
 when the core leaves reset with the request still high, because the core refuses such a
 request, or when the APB side has seen the core in reset for eight ``pclk`` cycles in a row
 while waiting. A request that the core took just before a short reset can still have been
-carried out, so it waits for its acknowledge.
+carried out, so it waits for its acknowledge. A write around a short reset leaves either the
+written value or the register's reset value, and which of the two is not defined.
 
 
 Cycle relations
@@ -672,8 +674,11 @@ The relations below hold on every lane at once. R is the edge at which the lanes
    * - ``bond_release`` at R, lane not ready
      - late or deskew-overflow pulse after R, sticky bit after R + 1, ``stat_fault`` after
        R + 2
-   * - ``prog_rd_en``, ``prog_buf``, ``prog_addr`` change after E0 - 1
+   * - ``prog_rd_en`` and ``prog_addr`` change after E0 - 1, and so does ``prog_buf`` at a
+       program end
      - buffer read at E0, ``prog_data`` valid after E0, lane input register at E1
+   * - ``seq_start`` at S with a swap
+     - ``prog_buf`` changes after S + 2 in both modes, before the first program read
    * - vector read at E0
      - TX port register at E6, so ``tx_data`` changes after E6 (6 cycles, limit 9)
    * - vector read at E0 with ``expect_valid``
@@ -789,9 +794,12 @@ does inside.
    * - core (``rst_core_n``)
      - APB transfers complete at once with ``pslverr`` once the APB side sees the reset (two
        ``pclk`` edges after it is asserted). ``fill_ready``, ``fail_valid`` and ``tx_data``
-       are 0, and ``tx_fwd`` stops until ``CTRL.tx_enable`` is written again. After the
-       release ``fill_ready`` first rises after edge 4, and a ``global_start`` sampled at edge 4
-       starts every lane
+       are 0 from the second ``clk_core`` edge after ``rst_core_n`` falls, so ``fill_ready``
+       and ``fail_valid`` can still be high at the first two edges. A fill burst cut by the
+       reset must be sent again from its first beat. ``tx_fwd`` stops until
+       ``CTRL.tx_enable`` is written again, and the program buffers keep their contents.
+       After the release ``fill_ready`` first rises after edge 4, and a ``global_start``
+       sampled at edge 4 starts every lane
    * - APB (``presetn``)
      - ``pready``, ``pslverr`` and ``irq`` are 0 and ``psel`` is ignored. The core side finishes
        an access that it had taken and drops its acknowledge. Core registers keep their

@@ -163,7 +163,7 @@ yields exactly one vector, so the transmit pipeline needs no queue.
 ============ ====================================================================================================
 bits         field
 ============ ====================================================================================================
-[39:0]       ``drive``, the drive word (8b/10b: bytes in [31:0], K flags in [35:32])
+[39:0]       ``drive``, the drive word (8b/10b: bytes in [31:0], K flags in [35:32], [39:36] ignored)
 [79:40]      ``expect``, the expected word, same layout
 [82:80]      ``mask_sel``, one of the eight mask registers (a set mask bit excludes that bit from the compare)
 [83]         ``expect_valid``, the vector carries an expected word
@@ -214,16 +214,19 @@ word 4 can arm level 1 over words 6 to 7 with count 4. Words 6 and 7 then run fi
 each of the three passes of words 3 to 8, because word 4 reloads level 1 on every pass.
 
 A program boundary (a start or a program end) clears every loop level and ``last``, so the
-first words of every program must arm them again. When a program ends with ``loop_program``
-set, the next vector slot reads address 0, with no gap, and ``prog_buf`` toggles first if
-``seq_swap`` is high and no toggle happened in the last four cycles. The hold covers the time
-that ``seq_swap`` needs to fall after a swap. Without ``loop_program`` the next vector slot
-goes out idle and the sequencer stops until the next ``seq_start``. ``stat_running`` is high
-from the start, marker wait included, until that idle slot.
+first words of every program must arm them again. The loop and ``last`` fields of the two
+words read last before a boundary are ignored. When a program ends with ``loop_program`` set,
+the next vector slot reads address 0, with no gap, and ``prog_buf`` toggles first if the lane
+sampled ``seq_swap`` high two edges before that read and no toggle happened in the last four
+cycles. The hold covers the time that ``seq_swap`` needs to fall after a swap. Without
+``loop_program`` the next vector slot goes out idle and the sequencer stops until the next
+``seq_start``. ``stat_running`` is high from the start, marker wait included, until that idle
+slot.
 
 A ``seq_start`` is taken at any time. It begins at address 0 of the current buffer, after
 the same swap check, clears the loops, reloads both PRBS seeds and empties the expect queue
-and the deskew FIFO. Vectors that were already read still go out. ``prog_buf`` never changes
+and the deskew FIFO. For a start the check uses ``seq_swap`` as the lane samples it one edge
+after ``seq_start``. Vectors that were already read still go out. ``prog_buf`` never changes
 inside a program.
 
 Starting a program
@@ -232,13 +235,14 @@ Starting a program
 The sequencer registers ``seq_start`` at its input, and the scheduler decides the marker
 slot in the next cycle. In 8b/10b mode the marker takes the slot directly before the first
 vector, and the first program word is read four cycles after the lane samples
-``seq_start``.
+``seq_start``. Every start sends its own marker.
 
 In 128b/130b mode the marker block must begin on a block boundary, so the start waits for
 the next boundary and then for the marker block to go out. The first program word is read
-six to nine cycles after the lane samples ``seq_start``, depending on the block phase. The
-block phase counts from reset in both modes, whatever the configuration, so all lanes that
-left reset together have the same phase and start on the same cycle.
+six to nine cycles after the lane samples ``seq_start``, depending on the block phase. A
+start that comes while an earlier start still waits for its marker block shares that marker
+block. The block phase counts from reset in both modes, whatever the configuration, so all
+lanes that left reset together have the same phase and start on the same cycle.
 
 Transmit schedule
 ~~~~~~~~~~~~~~~~~
@@ -293,8 +297,9 @@ Both PRBS31 generators use the polynomial 1 + x^28 + x^31 of the link test in *A
 Architecture Prototype of Space Solid State Recorder*, section 4.2.2, so each new bit is the
 XOR of the bits 28 and 31 places before it. A generator holds the 31 most recent bits, bit 0
 the oldest, and a vector takes the next 40 bits, bit 0 first. The output is not inverted.
-Each generator is loaded from its seed register at every start and advances 40 bits only on
-vectors that use it. An all-zero seed gives all zeros.
+Each generator is loaded from its seed register at every start and advances 40 bits on every
+vector whose ``drive_prbs`` (``expect_prbs``) bit is set, whether or not it carries an
+expected word. An all-zero seed gives all zeros.
 
 In 8b/10b mode a PRBS word keeps bits [31:0] and has [39:32] zero, so it carries no K flags.
 The generator still advances 40 bits a vector, so the line carries 32 of every 40 sequence
@@ -350,20 +355,23 @@ Receive path and SKP normalization
 
 In 8b/10b mode the aligner searches K28.5 at all 40 bit positions of the two newest words
 and locks to a symbol phase after three commas there with none at another phase in between.
-It drops lock after four words with code errors within sixteen. Word framing is left to the
-SKP repacker, and after lock nothing is written until the first SKP set fixes it. In
-128b/130b mode the block parser asks the aligner for a one-bit slip after every bad sync
-header while it searches. It locks after 16 good headers in a row and unlocks on 4 bad ones
-within 64. Because the search goes bit by bit, lock takes 1,000 to 1,650 ``rx_clk`` cycles.
-A received word reaches the elastic buffer 7 cycles after the pin in 8b/10b mode and 9 in
-128b/130b mode.
+It drops lock after four words with code errors within any sixteen consecutive words. Word
+framing is left to the SKP repacker, and after lock nothing is written until the first SKP
+set fixes it. In 128b/130b mode the block parser asks the aligner for a one-bit slip after
+every bad sync header while it searches. It locks after 16 good headers in a row and unlocks
+on 4 bad ones within any 64 consecutive headers. Because the search goes bit by bit, lock
+takes 1,000 to 1,650 ``rx_clk`` cycles. A received word reaches the elastic buffer 7 cycles
+after the pin in 8b/10b mode and 9 in 128b/130b mode.
 
 The far end adds or drops SKP in its own link's unit, one symbol in 8b/10b and four bytes in
 128b/130b. A whole-word elastic buffer cannot follow that directly, so ``rx_dec`` removes
 every received SKP ordered set, whatever its length, and repacks the symbols after it onto
 word boundaries, dropping any partial word in front of the set. In 128b/130b mode the SKP
 block's length is found from where its 0xE1 byte falls, and one with no 0xE1 in an allowed
-place is taken as 130 bits.
+place is taken as 130 bits and is not a code error. The places where a longer SKP block
+would carry its 0xE1 lie in the next block, so a SKP block that has lost its own 0xE1 takes an
+0xE1 that the next block carries there as its end. The block is then read at that length, the
+lane loses block lock, and the rest of that run miscompares.
 
 In the set's place ``rx_dec`` writes at most one SKP lane word, and only into a free write
 slot. The write port takes one lane word a cycle, and after a shortened set the repacked
@@ -541,7 +549,8 @@ queue to the fail stream. The logs swap when every record of the draining log ha
 and the collecting log holds at least one. A record taken while the collecting log is full
 is lost and counted, so records kept, records lost at the top and records lost in the lanes
 add up to the failing words. With ``CTRL.fail_enable`` low no records are taken, and the lanes
-count what they drop.
+count what they drop. Each lane's fail FIFO keeps its first four records, and the fail log
+takes them once ``fail_enable`` is set again.
 
 Sizes and margins
 -----------------
