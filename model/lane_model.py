@@ -215,7 +215,7 @@ def tx_slots_8b(vector_count, skp_interval, tail):
     sent = 0
     position = 1
     while sent < vector_count:
-        if position % (skp_interval + 1) == 0:
+        if position % (skp_interval + 1) == skp_interval:
             slots.append(SLOT_SKP)
         else:
             slots.append(SLOT_VECTOR)
@@ -266,7 +266,7 @@ def tx_blocks_130(vectors, skp_interval, tail_blocks):
         payload.extend((vector.drive >> index) & 1 for index in range(40))
     blocks = [(BLOCK_MARKER, _bytes_to_bits(MARKER_OS_BYTES))]
     position = 0
-    data_blocks = 0
+    data_blocks = 1
     idle = 0
     while idle < tail_blocks:
         chunk = payload[position:position + 128]

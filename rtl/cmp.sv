@@ -22,6 +22,7 @@ module cmp
   input  logic                 expect_valid,
   input  logic [WORD_BITS-1:0] expect_data,
   input  logic [WORD_BITS-1:0] expect_mask,
+  input  logic                 expect_restart,
 
   input  logic                 word_valid,
   input  logic [WORD_BITS-1:0] word_data,
@@ -90,17 +91,20 @@ module cmp
     assign queue_mask[i] = mask;
   end
 
+  // A start empties the queue and stops it taking words. It takes them again from the
+  // restart mark in the expected stream, which follows the last expected word of the
+  // vectors read before the start.
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       queue_wr <= '0;
       queue_rd <= '0;
       queue_count <= '0;
       collecting <= 1'b0;
-    end else if (seq_start) begin
+    end else if (seq_start || expect_restart) begin
       queue_wr <= '0;
       queue_rd <= '0;
       queue_count <= '0;
-      collecting <= 1'b1;
+      collecting <= expect_restart;
     end else begin
       if (queue_push) begin
         queue_wr <= queue_wr + 1'b1;

@@ -5,7 +5,8 @@
 // finds the marker there pops it and the lane starts comparing. From then on a word
 // leaves only when a word arrives, so the FIFO keeps the depth it had at the release and
 // the lanes stay aligned through the elastic buffer's pauses. A lane that missed its
-// release stays idle until the next start.
+// release stays idle until the next start. bond_ready shows the marker at the head until
+// the release and the release's judgement after it.
 module deskew
   import pgen_pkg::*;
 (
@@ -136,7 +137,7 @@ module deskew
       overflowed <= overflowed_next;
       comparing <= comparing_next;
       parked <= parked_next;
-      bond_ready <= ~comparing_next & ~parked_next & (count_next != 4'd0) & ~overflowed_next;
+      bond_ready <= comparing_next | (~parked_next & (count_next != 4'd0) & ~overflowed_next);
     end
   end
 

@@ -263,8 +263,15 @@ module eb
   // A marker block leaves a gap of three or four words in front of its marker word and
   // brings no SKP word, so the cycle after a marker is an add point as well. That add needs
   // no word at the head, which may still be crossing, because it only outputs a SKP word.
+  // A SKP word directly ahead of the marker is no add point once the marker has crossed. The
+  // fill then shows the gaps of both blocks, and an add there would refill the buffer in
+  // front of the marker, where the deskew FIFO drops the added words, so the refill waits
+  // for the marker. Until the marker has crossed, that SKP word adds as usual, or the buffer
+  // would run empty.
   logic pause;
   logic read_due;
+  logic marker_next;
+  logic add_point;
   logic take_add;
   logic take_drop;
   logic take_head;
@@ -273,8 +280,9 @@ module eb
   assign pause = mode_130b && pause_count == 7'(PAUSE_PERIOD - 1);
   assign read_due = started & ~pause;
   assign empty_read = read_due & ~has_one & ~take_add;
-  assign take_add = read_due & ((has_one & (head.skp | head.skp_point)) | after_marker)
-                    & (adding ? below_target : below_low);
+  assign marker_next = has_two & after_head.marker;
+  assign add_point = (has_one & (head.skp | head.skp_point) & ~marker_next) | after_marker;
+  assign take_add = read_due & add_point & (adding ? below_target : below_low);
   assign take_drop = read_due & has_one & ~take_add & head.skp & above_high & has_two;
   assign take_head = read_due & has_one & ~take_add & ~take_drop;
 

@@ -53,8 +53,8 @@ module pgen_lane
 
   // Control inputs for the receive half, registered at the north pins
   // Every lane takes the same extra cycle, so start and counter commands stay aligned across
-  // lanes. The release is not registered here: the deskew FIFO must act on it in the cycle
-  // the top samples bond_ready, or a marker 7 words early overflows during that extra cycle.
+  // lanes. The release is not registered here, so that the deskew FIFO acts on it in the
+  // cycle it arrives, or w cycles later in 128b/130b mode (see the release timing below).
   logic seq_start_q;
   logic cnt_snap_q;
   logic cnt_clear_q;
@@ -162,6 +162,7 @@ module pgen_lane
   logic                 expect_valid;
   logic [WORD_BITS-1:0] expect_data;
   logic [WORD_BITS-1:0] expect_mask;
+  logic                 expect_restart;
 
   seq u_seq (
     .clk          (clk_core),
@@ -192,7 +193,8 @@ module pgen_lane
     .enc_rewind   (enc_rewind),
     .exp_valid    (expect_valid),
     .exp_data     (expect_data),
-    .exp_mask     (expect_mask)
+    .exp_mask     (expect_mask),
+    .exp_restart  (expect_restart)
   );
 
   tx_enc u_tx_enc (
@@ -299,6 +301,51 @@ module pgen_lane
     end
   end
 
+  // Release timing
+  // A 128b/130b marker block waits for the block phase and leaves w = 0 to 3 cycles after the
+  // earliest cycle a start allows, so we hold the release back by w and it keeps one distance
+  // to the marker. The marker's discard reaches the encoder 8 + w cycles after seq_start_q.
+  // One from 5 to 7 cycles is a marker that this start shares (w = 0), and an earlier one
+  // belongs to the previous start. A release that comes before the discard acts at once.
+  logic [3:0] marker_age;
+  logic       marker_known;
+  logic [1:0] marker_delay;
+  logic [1:0] release_delay;
+  logic [2:0] release_load;
+  logic [2:0] release_wait;
+  logic       lane_release;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || seq_start_q) begin
+      marker_age <= '0;
+      marker_known <= 1'b0;
+      marker_delay <= '0;
+    end else begin
+      if (marker_age != '1) begin
+        marker_age <= marker_age + 4'd1;
+      end
+      if (cfg_mode && enc_discard && marker_age >= 4'd5) begin
+        marker_known <= 1'b1;
+        marker_delay <= (marker_age >= 4'd8) ? 2'(marker_age - 4'd8) : 2'd0;
+      end
+    end
+  end
+
+  assign release_delay = marker_known ? marker_delay : 2'd0;
+
+  assign release_load = {3{bond_release}} & {release_delay == 2'd3, release_delay == 2'd2,
+                                               release_delay == 2'd1};
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n || seq_start_q || eb_restart) begin
+      release_wait <= '0;
+    end else begin
+      release_wait <= {1'b0, release_wait[2:1]} | release_load;
+    end
+  end
+
+  assign lane_release = (bond_release && release_delay == 2'd0) || release_wait[0];
+
   // Elastic buffer, deskew and compare
   logic                 eb_valid;
   logic [WORD_BITS-1:0] eb_data;
@@ -343,7 +390,7 @@ module pgen_lane
     .word_data     (eb_data),
     .word_skp      (eb_skp),
     .word_marker   (eb_marker),
-    .bond_release  (bond_release),
+    .bond_release  (lane_release),
     .bond_ready    (bond_ready),
     .data_valid    (compare_valid),
     .data          (compare_data),
@@ -365,6 +412,7 @@ module pgen_lane
     .expect_valid     (expect_valid),
     .expect_data      (expect_data),
     .expect_mask      (expect_mask),
+    .expect_restart   (expect_restart),
     .word_valid       (compare_valid),
     .word_data        (compare_data),
     .cnt_snap         (cnt_snap_q),

@@ -37,7 +37,8 @@ module seq
   output logic [5:0]                          enc_rewind,
   output logic                                exp_valid,
   output logic [WORD_BITS-1:0]                exp_data,
-  output logic [WORD_BITS-1:0]                exp_mask
+  output logic [WORD_BITS-1:0]                exp_mask,
+  output logic                                exp_restart
 );
 
   localparam logic [WORD_BITS-1:0] SKP_WORD = {4'h0, 4'hF, K28_0, K28_0, K28_0, K28_5};
@@ -481,14 +482,17 @@ module seq
   logic [WORD_BITS-1:0]    decode_expect_q;
   logic [2:0]              decode_mask_sel_q;
   logic                    decode_expect_valid_q;
+  logic                    decode_restart_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode_slot_q <= SLOT_NONE;
       decode_expect_valid_q <= 1'b0;
+      decode_restart_q <= 1'b0;
     end else begin
       decode_slot_q <= input_slot_q;
       decode_expect_valid_q <= decode_vector && input_word_q[INS_EXPECT_VALID];
+      decode_restart_q <= input_reseed_q;
     end
   end
 
@@ -542,15 +546,21 @@ module seq
   end
 
   // Expected words follow the vector through the encoder stages (E3 to E5)
+  // The start's slot carries exp_restart down the same stages, so the comparator sees the
+  // expected words of vectors read before a start ahead of it and those of the new program
+  // after it, whatever the latency.
   logic [2:0]                expect_valid_q;
+  logic [2:0]                expect_restart_q;
   logic [2:0][WORD_BITS-1:0] expect_data_q;
   logic [2:0][2:0]           expect_mask_sel_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expect_valid_q <= '0;
+      expect_restart_q <= '0;
     end else begin
       expect_valid_q <= {expect_valid_q[1:0], decode_expect_valid_q};
+      expect_restart_q <= {expect_restart_q[1:0], decode_restart_q};
     end
   end
 
@@ -563,10 +573,12 @@ module seq
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       exp_valid <= 1'b0;
+      exp_restart <= 1'b0;
       exp_data <= '0;
       exp_mask <= '0;
     end else begin
       exp_valid <= expect_valid_q[2];
+      exp_restart <= expect_restart_q[2];
       exp_data <= expect_data_q[2];
       exp_mask <= masks[expect_mask_sel_q[2]];
     end

@@ -20,9 +20,22 @@ module tx_phy (
     end
   end
 
+  // The PHY captures at each tx_fwd edge the word launched one edge earlier, so the gate
+  // follows tx_enable one cycle after the port register does. It then passes exactly the
+  // edges that capture words loaded while tx_enable was set.
+  logic fwd_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fwd_enable <= 1'b0;
+    end else begin
+      fwd_enable <= tx_enable;
+    end
+  end
+
   clock_gate u_fwd_gate (
     .clk     (clk),
-    .en      (tx_enable),
+    .en      (fwd_enable),
     .test_en (scan_en),
     .gclk    (tx_fwd)
   );

@@ -1,10 +1,12 @@
 // Transmit slot scheduler
 // We decide here, one cycle ahead of the fetch unit, what each transmit cycle carries, so
 // that every program word reaches the pin a fixed number of cycles after its read. In
-// 8b/10b mode a marker follows start and one SKP word goes out every skp_interval + 1 slots.
-// In 128b/130b mode we replay the gearbox's bit accounting (window offset in the 130-bit
-// block, block types, pending payload bits), and a cycle takes a new payload word only when
-// its window needs more payload than is pending.
+// 8b/10b mode one SKP word goes out after every skp_interval other slots. In 128b/130b mode
+// we replay the gearbox's bit accounting (window offset in the 130-bit block, block types,
+// pending payload bits), and a cycle takes a new payload word only when its window needs
+// more payload than is pending. A start sends a SKP ahead of its marker in both modes, and
+// the SKP count runs on through starts with the marker counted, so that no stretch between
+// two SKPs is longer than skp_interval whenever the starts come.
 module tx_sched
   import pgen_pkg::*;
 (
@@ -31,15 +33,18 @@ module tx_sched
   localparam logic [1:0] BLOCK_MARKER = 2'd2;
 
   // 8b/10b slots
+  // A start takes a SKP slot and the marker the slot after it. A second start in the marker
+  // slot shares that marker.
   logic [11:0] word_count_q;
   logic [11:0] word_count_next;
+  logic        code_marker_q;
   slot_t       code_kind;
 
   always_comb begin
-    if (start) begin
+    if (code_marker_q) begin
       code_kind = SLOT_MARKER;
-      word_count_next = '0;
-    end else if (word_count_q >= skp_interval) begin
+      word_count_next = word_count_q + 12'd1;
+    end else if (start || word_count_q >= skp_interval) begin
       code_kind = SLOT_SKP;
       word_count_next = '0;
     end else begin
@@ -57,6 +62,7 @@ module tx_sched
   logic [11:0] data_blocks_q;
   logic        skp_due_q;
   logic [5:0]  pend_q;
+  logic        skp_wait_q;
   logic        marker_wait_q;
   logic        at_end_q;
   logic        at_start_q;
@@ -67,7 +73,7 @@ module tx_sched
   logic [7:0]  offset_next;
   logic [11:0] data_blocks_next;
   logic [5:0]  head_bits_next;
-  logic        marker_request;
+  logic        skp_request;
   logic [1:0]  new_type;
   logic [5:0]  take;
   logic        feed;
@@ -75,12 +81,14 @@ module tx_sched
   logic        discard;
   slot_t       block_kind;
 
-  assign marker_request = marker_wait_q || start;
+  // A start asks for a SKP block at the next boundary and the marker block at the one after.
+  // A start that finds either still waiting shares them.
+  assign skp_request = skp_wait_q || start;
 
   always_comb begin
-    if (marker_request) begin
+    if (marker_wait_q) begin
       new_type = BLOCK_MARKER;
-    end else if (skp_due_q) begin
+    end else if (skp_request || skp_due_q) begin
       new_type = BLOCK_SKP;
     end else begin
       new_type = BLOCK_DATA;
@@ -138,7 +146,7 @@ module tx_sched
     head_bits_next = 6'(8'd130 - offset_next);
     if (!at_end_q) begin
       data_blocks_next = data_blocks_q;
-    end else if (new_type != BLOCK_DATA) begin
+    end else if (new_type == BLOCK_SKP) begin
       data_blocks_next = '0;
     end else if (data_blocks_q != '1) begin
       data_blocks_next = data_blocks_q + 12'd1;
@@ -150,11 +158,13 @@ module tx_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_count_q <= '0;
+      code_marker_q <= 1'b0;
       offset_q <= '0;
       type_q <= BLOCK_DATA;
       data_blocks_q <= 12'd1;
       skp_due_q <= 1'b0;
       pend_q <= '0;
+      skp_wait_q <= 1'b0;
       marker_wait_q <= 1'b0;
       at_end_q <= 1'b0;
       at_start_q <= 1'b1;
@@ -163,11 +173,17 @@ module tx_sched
       tail_bits_q <= '0;
     end else begin
       word_count_q <= word_count_next;
+      code_marker_q <= start && !code_marker_q;
       pend_q <= discard ? 6'd0 : rest;
       offset_q <= offset_next;
       data_blocks_q <= data_blocks_next;
       skp_due_q <= data_blocks_next >= skp_interval;
-      marker_wait_q <= marker_request && !at_end_q;
+      if (at_end_q) begin
+        skp_wait_q <= 1'b0;
+        marker_wait_q <= !marker_wait_q && skp_request;
+      end else begin
+        skp_wait_q <= !marker_wait_q && skp_request;
+      end
       at_end_q <= offset_next >= 8'd90;
       at_start_q <= offset_next < 8'd2;
       start_take_q <= 6'd38 + 6'(offset_next);
@@ -197,7 +213,7 @@ module tx_sched
       slot_start <= start;
       slot_feed <= mode ? feed : (code_kind == SLOT_VECTOR);
       slot_kind <= mode ? block_kind : code_kind;
-      slot_marker <= mode ? discard : start;
+      slot_marker <= mode ? discard : code_marker_q;
       block_feed <= feed;
       block_offset <= offset_q;
       block_type <= type_q;

@@ -13,7 +13,7 @@ module pgen_lane_tb;
   // seven cycles ahead of the edge that samples the release. The elastic buffer's fill moves
   // its arrival by a few cycles from one start to the next, so starts aim at the middle.
   localparam int READY_LEAD_MIN = 1;
-  localparam int READY_LEAD_MAX = 7;
+  localparam int READY_LEAD_MAX = 4;
   localparam int READY_LEAD_AIM = 4;
 
   // run settings
@@ -275,12 +275,17 @@ module pgen_lane_tb;
                      core_rise_ns, clk_core));
   end
 
-  always @(tx_data)
+  logic [39:0] data_before = '0;
+  logic data_from_zero = 1'b0;
+  always @(tx_data) begin
     data_change_ns = $realtime;
+    data_from_zero = data_before === '0;
+    data_before = tx_data;
+  end
 
   always @(negedge clk_core) begin
     if (outputs_judged && data_change_ns > data_checked_ns && data_change_ns != fwd_rise_ns
-        && !(tx_data === '0 && !tx_enable_written))
+        && !(data_from_zero && tx_enable_written))
       fail($sformatf("tx_data changed to %010h at %0.3f ns with no tx_fwd rise (last %0.3f ns)", tx_data,
                      data_change_ns, fwd_rise_ns));
     data_checked_ns = $realtime;
@@ -555,7 +560,7 @@ module pgen_lane_tb;
     edges = tx_fwd_edges;
     tick(100);
     edges = tx_fwd_edges - edges;
-    if (edges < 99 || edges > 101)
+    if (edges < 98 || edges > 101)
       fail($sformatf("tx_fwd gave %0d edges in 100 core cycles", edges));
 
     wait_lock(20000);

@@ -6,7 +6,6 @@ module pgen_top_tb;
 
   localparam realtime PCLK_PERIOD = 10.0;
   localparam int APB_TIMEOUT = 200;
-  localparam realtime WATCHDOG_NS = 60000.0;
   localparam int SETTLE_LIMIT = 3000;
   localparam logic [31:0] LONG_BOND_START = 32'h8155;
   localparam int HELD_ROUNDS = 5;
@@ -18,12 +17,14 @@ module pgen_top_tb;
   realtime rx_period [LANES];
   realtime rx_phase [LANES];
   realtime pclk_phase = 3.3;
+  realtime watchdog_ns = 60000.0;
   bit settings_ready = 0;
 
   // Clocks
   logic clk_core;
   logic pclk;
   logic [LANES-1:0] rx_clk;
+  logic [LANES-1:0] rx_clock_held = '0;
   int cycle = 0;
   realtime edge_time = 0.0;
   event core_sample;
@@ -59,6 +60,7 @@ module pgen_top_tb;
   // Far ends
   int far_delay [LANES] = '{default: 0};
   int far_slip [LANES] = '{default: 0};
+  logic [LANES-1:0] far_mode = '0;
   logic [LANES-1:0] far_settled;
   int far_starved [LANES];
   int far_added [LANES];
@@ -133,6 +135,7 @@ module pgen_top_tb;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_far
     pgen_top_far_end u_far (
+      .mode        (far_mode[lane]),
       .tx_clk      (tx_fwd[lane]),
       .tx_data     (tx_data[lane]),
       .rx_clk      (rx_clk[lane]),
@@ -200,16 +203,18 @@ module pgen_top_tb;
       rx_clk[lane] = 1'b0;
       wait (settings_ready);
       #(rx_phase[lane]);
+      // A held clock stops at its present level, as a PHY's does when its CDR drops out
       forever begin
         #(rx_period[lane] / 2.0);
-        rx_clk[lane] = ~rx_clk[lane];
+        if (!rx_clock_held[lane]) rx_clk[lane] = ~rx_clk[lane];
       end
     end
   end
 
   // Watchdog
   initial begin
-    #(WATCHDOG_NS);
+    wait (settings_ready);
+    #(watchdog_ns);
     fail_check("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $error("watchdog expired");
@@ -573,14 +578,14 @@ module pgen_top_tb;
     bond_trial(4, status);
     if (status[7:0] != 0) fail_check($sformatf("calibration: BOND_STATUS %03h with BOND_START 4", status));
     // Start edge G: seq_start at G + 4, marker in the TX port register at
-    // G + 13, first program read at G + 8
+    // G + 14, first program read at G + 9
     marker_offset = u_tx.marker_cycle[0] - start_cycle;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (u_tx.marker_cycle[lane] != start_cycle + 13) begin
-        fail_check($sformatf("lane %0d sent its marker %0d cycles after the start edge, expected 13", lane, u_tx.marker_cycle[lane] - start_cycle));
+      if (u_tx.marker_cycle[lane] != start_cycle + 14) begin
+        fail_check($sformatf("lane %0d sent its marker %0d cycles after the start edge, expected 14", lane, u_tx.marker_cycle[lane] - start_cycle));
       end
-      if (u_tx.played_read[lane].size() == 0 || u_tx.played_read[lane][$] != start_cycle + 8) begin
-        fail_check($sformatf("lane %0d: first program read not 8 cycles after the start edge", lane));
+      if (u_tx.played_read[lane].size() == 0 || u_tx.played_read[lane][$] != start_cycle + 9) begin
+        fail_check($sformatf("lane %0d: first program read not 9 cycles after the start edge", lane));
       end
     end
     skp_phase = u_tx.skp_phase[0];
@@ -792,6 +797,7 @@ module pgen_top_tb;
       bit slow;
       slow = ppm == "-5300" || (ppm == "mixed" && lane % 2 == 1);
       rx_period[lane] = slow ? core_period * 1.0053 : core_period * (0.9408 / 0.941);
+      if (ppm == "0") rx_period[lane] = core_period;
       rx_phase[lane] = ppm == "mixed" ? 0.113 * lane : 0.2;
       far_delay[lane] = 0;
       far_slip[lane] = test == "skew" ? 13 : (7 * lane + 3) % 40;
@@ -817,6 +823,8 @@ module pgen_top_tb;
       $display("BENCH FAIL: tests/cases/top_info.hex not found or not a case file");
       $finish;
     end
+    if (test == "bond_prbs" || test == "restart_prbs" || test == "rx_idle") watchdog_ns = 200000.0;
+    if (test == "rx_idle") rx_idle_settings();
     $display("run test=%s ppm=%s period %.4f ns", test, ppm, core_period);
     settings_ready = 1'b1;
   end
@@ -835,6 +843,9 @@ module pgen_top_tb;
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       "reset_rx": run_reset_rx();
+      "bond_prbs": run_bond_prbs();
+      "restart_prbs": run_restart_prbs();
+      "rx_idle": run_rx_idle();
       default: fail_check($sformatf("unknown test %s", test));
     endcase
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1681,5 +1692,7 @@ module pgen_top_tb;
   // Port-only forms of the skew and fail tests, at phases drawn from the seed
 `include "tb/pgen_top_skew_ports.svh"
 `include "tb/pgen_top_fail_ports.svh"
+`include "tb/pgen_top_prbs_ports.svh"
+`include "tb/pgen_top_rx_idle.svh"
 
 endmodule

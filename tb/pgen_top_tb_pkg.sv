@@ -27,6 +27,8 @@ package pgen_top_tb_pkg;
   localparam int LREG_CTRL = 'h00;
   localparam int LREG_SKP_INTERVAL = 'h01;
   localparam int LREG_EB_LEVELS = 'h02;
+  localparam int LREG_DRIVE_SEED = 'h03;
+  localparam int LREG_EXPECT_SEED = 'h04;
   localparam int LREG_MASK_BASE = 'h08;
   localparam int LREG_STATUS = 'h18;
   localparam int LREG_EB_FILL = 'h19;
@@ -45,7 +47,8 @@ package pgen_top_tb_pkg;
   localparam logic [31:0] LCTRL_TX = 32'h08;
   localparam logic [31:0] LCTRL_RX = 32'h10;
 
-  // Lane STATUS sticky bits
+  // Lane STATUS: locked, then the sticky bits
+  localparam int ST_LOCKED = 0;
   localparam int ST_LATE = 8;
   localparam int ST_DESKEW_OVERFLOW = 9;
   localparam int ST_EB_OVERFLOW = 10;
