@@ -21,3 +21,38 @@ sweep:
 		$(if $(SWEEP_TESTS),--tests '$(SWEEP_TESTS)') > $(SWEEP_OUT)/sweep.log 2>&1; \
 		status=$$?; cat $(SWEEP_OUT)/summary.rst 2>/dev/null || tail -n 20 $(SWEEP_OUT)/sweep.log; \
 		exit $$status
+
+# Lane bench runs at other elastic buffer depths, outside CI. Each entry is the depth, then
+# the run's plusargs joined by commas.
+EB_DEPTH_OUT ?= build/eb_depths
+EB_DEPTH_RUNS := \
+	24:+test=queue130,+case=long130,+ppm=300,+seed=4 \
+	24:+test=queue130,+case=long130,+ppm=0,+seed=1 \
+	24:+test=queue130,+case=long130,+ppm=-2362,+seed=1 \
+	24:+test=queue130,+case=long130,+ppm=-4375,+seed=1 \
+	24:+test=queue130,+case=long130,+ppm=-5300,+seed=2 \
+	16:+test=queue130,+case=long130,+ppm=300,+seed=1 \
+	16:+test=queue130,+case=long130,+ppm=-2362,+seed=2 \
+	16:+test=queue130,+case=long130,+ppm=-5300,+seed=1 \
+	12:+test=queue130,+case=long130,+ppm=300,+seed=1 \
+	12:+test=queue130,+case=long130,+ppm=-5300,+seed=2
+
+.PHONY: eb_depths
+
+eb_depths:
+	@mkdir -p $(EB_DEPTH_OUT)
+	@rm -f $(EB_DEPTH_OUT)/*.log
+	@python3 -c 'import json; d = json.load(open("$(LANE_DESIGN)")); \
+		print("\n".join(d["files"] + d["bench"]["files"] + ["scripts/icg_sim_model.v"]))' > $(EB_DEPTH_OUT)/lane.f
+	@status=0; \
+	for run in $(EB_DEPTH_RUNS); do \
+		depth=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); \
+		log=$(EB_DEPTH_OUT)/depth$${depth}_$$(echo $${run#*:} | tr -d '+' | tr ',=' '_-').log; \
+		$(call simulate_defined,$(EB_DEPTH_OUT)/lane.f,pgen_lane_tb,1,PGEN_EB_DEPTH=$$depth) $$plusargs > $$log 2>&1; \
+		if [ $$? -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS$$'; then \
+			echo "pass EB_DEPTH=$$depth $$plusargs"; \
+		else \
+			echo "FAIL EB_DEPTH=$$depth $$plusargs: $$(grep -m 1 'BENCH FAIL' $$log), see $$log"; status=1; \
+		fi; \
+	done; \
+	exit $$status

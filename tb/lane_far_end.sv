@@ -15,6 +15,11 @@ module lane_far_end
   input  logic        shift_strobe,
   input  int          shift_bits,
   input  logic        inject_enable,
+  // 128b/130b loopback: with every_word set, bit k % 40 of data word k after a marker is
+  // inverted in the descrambled payload, which the far end then scrambles again
+  input  logic        every_word,
+  // 128b/130b loopback: SKP blocks pass unchanged while keep_skp is set
+  input  logic        keep_skp,
   input  logic        prbs_go,
   input  int          prbs_words,
   input  logic [30:0] prbs_seed,
@@ -103,6 +108,10 @@ module lane_far_end
   int data_index;
 
   // 128b/130b retimer state
+  // The histories of data payload bits as received and as returned stay equal until a bit is
+  // inverted in the descrambled payload
+  logic [57:0] received_history = '0;
+  logic [57:0] returned_history = '0;
   bit input_bits [0:INPUT_BITS-1];
   longint unsigned input_head = 0;
   longint unsigned input_tail = 0;
@@ -368,6 +377,16 @@ module lane_far_end
     return injection_next < injection_count && longint'(injections[injection_next][63:40]) == index;
   endfunction
 
+  function automatic bit rescramble(bit value, bit invert);
+    bit plain;
+    bit out;
+    plain = value ^ received_history[38] ^ received_history[57];
+    received_history = {received_history[56:0], value};
+    out = plain ^ invert ^ returned_history[38] ^ returned_history[57];
+    returned_history = {returned_history[56:0], out};
+    return out;
+  endfunction
+
   // length of the ordered set starting at input_head, 0 when not yet complete, -1 when bad
   function automatic int ordered_set_bits(output int skip_groups);
     longint unsigned available;
@@ -423,6 +442,8 @@ module lane_far_end
           value = input_bit(input_head + 2 + i);
           if (after_marker && inject_enable && payload_injected(payload_index))
             value = !value;
+          value = rescramble(value, after_marker && every_word
+                                    && payload_index % 40 == (payload_index / 40) % 40);
           push_bit(value);
           payload_index++;
         end
@@ -444,9 +465,9 @@ module lane_far_end
         continue;
       end
       change = 0;
-      if (fill() > target_bits + HYSTERESIS)
+      if (!keep_skp && fill() > target_bits + HYSTERESIS)
         change = -((fill() - target_bits) / 32 > 2 ? 2 : (fill() - target_bits) / 32);
-      else if (fill() < target_bits - HYSTERESIS)
+      else if (!keep_skp && fill() < target_bits - HYSTERESIS)
         change = (target_bits - fill()) / 32 > 2 ? 2 : (target_bits - fill()) / 32;
       if (groups + change < 1)
         change = 1 - groups;

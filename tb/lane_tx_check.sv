@@ -1,4 +1,5 @@
-// Transmitted words, program reads and read-to-pin latency against the model's streams
+// Transmitted words, program reads and read-to-pin latency against the model's streams, and
+// the line as the PHY captures it
 module lane_tx_check
   import lane_tb_pkg::*;
 (
@@ -6,6 +7,11 @@ module lane_tx_check
   input  logic        judge,
   input  int unsigned cycle,
   input  logic [39:0] tx_data,
+  input  logic        tx_fwd,
+  input  logic        core_rst_n,
+  input  int          skp_interval,
+  // a change of line_strobe marks a write of SKP_INTERVAL
+  input  logic        line_strobe,
   input  logic        prog_rd_en,
   input  logic        prog_buf,
   input  logic [7:0]  prog_addr,
@@ -29,6 +35,7 @@ module lane_tx_check
 
   state_t state = IDLE;
   int errors = 0;
+  int stream_errors = 0;
   int read_count;
   int read_index;
   int vectors_seen;
@@ -58,7 +65,8 @@ module lane_tx_check
 
   function automatic void report(string text);
     errors++;
-    if (errors <= MAX_MESSAGES)
+    stream_errors++;
+    if (stream_errors <= MAX_MESSAGES)
       $display("BENCH FAIL tx: %s", text);
   endfunction
 
@@ -303,6 +311,280 @@ module lane_tx_check
       end
       default: ;
     endcase
+  end
+
+  // Line words as the PHY takes them
+  // The PHY captures at a tx_fwd edge the word launched at the clk_core edge before, which
+  // the clk_core process below still sees. Whether tx_fwd rose in a time step is known for sure
+  // only after it, so each word is judged at the falling edge.
+  localparam int LINE_BITS = 8192;
+  localparam int LINE_HOLD_CYCLES = 16;
+  localparam int LINE_MESSAGES = 12;
+  localparam int FRAME_LOSS_HEADERS = 4;
+  // Words launched in the first cycles after a core reset come from the transmit pipeline's
+  // reset state. Software cannot enable the transmitter that early through the top's APB
+  // slave, so the line check starts after them.
+  localparam int RESET_FLUSH_CYCLES = 12;
+
+  int unsigned fwd_edges = 0;
+  int reset_age = 0;
+  int unsigned fwd_judged = 0;
+  logic [39:0] launched;
+  logic line_strobe_seen = 1'b0;
+  logic line_mode = 1'b0;
+  int line_hold = LINE_HOLD_CYCLES;
+  logic captured_before = 1'b0;
+  int line_errors = 0;
+  int openings = 0;
+  logic [39:0] opening_word = '0;
+  int skp_gap = 0;
+  logic gap_known = 1'b0;
+  int longest_gap = 0;
+  int skps_seen = 0;
+
+  // 8b/10b: running disparities that the words so far allow, bit 0 minus and bit 1 plus
+  logic [1:0] disparities = 2'b11;
+  bit code_valid [0:1][0:1023];
+  bit code_next [0:1][0:1023];
+
+  // 128b/130b: 40 bits a core cycle at their line position, captured or not
+  bit line_bit [0:LINE_BITS-1];
+  bit line_taken [0:LINE_BITS-1];
+  longint unsigned line_end = 0;
+  logic framed = 1'b0;
+  longint unsigned next_block = 0;
+  int bad_headers = 0;
+  int last_kind = -1;
+  int markers_seen = 0;
+  logic marker_after_skp = 1'b0;
+
+  initial begin
+    logic rd;
+    logic [9:0] code;
+    logic [7:0] controls [12];
+    controls = '{8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC, 8'hDC, 8'hFC, 8'hF7, 8'hFB, 8'hFD, 8'hFE};
+    for (int start = 0; start < 2; start++) begin
+      for (int value = 0; value < 256; value++) begin
+        rd = start[0];
+        code = encode_symbol(8'(value), 1'b0, rd);
+        code_valid[start][code] = 1'b1;
+        code_next[start][code] = rd;
+      end
+      for (int i = 0; i < 12; i++) begin
+        rd = start[0];
+        code = encode_symbol(controls[i], 1'b1, rd);
+        code_valid[start][code] = 1'b1;
+        code_next[start][code] = rd;
+      end
+    end
+  end
+
+  function automatic void line_report(string text);
+    errors++;
+    line_errors++;
+    if (line_errors <= LINE_MESSAGES)
+      $display("BENCH FAIL line: cycle %0d: %s", cycle, text);
+  endfunction
+
+  // The count of words or blocks since the last SKP closes at a SKP or where the captured
+  // line breaks off
+  function automatic void close_gap(string where);
+    if (!gap_known)
+      return;
+    if (skp_gap > longest_gap)
+      longest_gap = skp_gap;
+    if (skp_gap > skp_interval)
+      line_report($sformatf("%0d %s %s, SKP_INTERVAL %0d", skp_gap,
+                            line_mode ? "data and marker blocks" : "non-SKP words", where, skp_interval));
+  endfunction
+
+  function automatic void lose_track();
+    close_gap("after a SKP until tx_fwd stopped");
+    gap_known = 1'b0;
+    disparities = 2'b11;
+  endfunction
+
+  function automatic void see_skp();
+    close_gap("between two SKPs");
+    skps_seen++;
+    skp_gap = 0;
+    gap_known = line_hold == 0;
+  endfunction
+
+  function automatic void see_non_skp();
+    if (gap_known)
+      skp_gap++;
+  endfunction
+
+  function automatic void line_word_8b(logic [39:0] word);
+    logic [1:0] allowed;
+    logic [9:0] symbol;
+    logic bad;
+    bad = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      symbol = word[10 * s +: 10];
+      allowed = 2'b00;
+      for (int rd = 0; rd < 2; rd++)
+        if (disparities[rd] && code_valid[rd][symbol])
+          allowed[code_next[rd][symbol]] = 1'b1;
+      if (allowed == 2'b00) begin
+        bad = 1'b1;
+        allowed = 2'b11;
+      end
+      disparities = allowed;
+    end
+    if (bad)
+      line_report($sformatf("captured word %010h is no valid 8b/10b code at its running disparity", word));
+    if (is_comma(word[9:0])) begin
+      if (!is_skip(word[19:10]) || !is_skip(word[29:20]) || !is_skip(word[39:30]))
+        line_report($sformatf("captured word %010h opens with COM but is no SKP word", word));
+      see_skp();
+    end else begin
+      see_non_skp();
+    end
+  endfunction
+
+  function automatic logic [7:0] line_byte(longint unsigned position);
+    logic [7:0] value;
+    for (int i = 0; i < 8; i++)
+      value[i] = line_bit[(position + i) % LINE_BITS];
+    return value;
+  endfunction
+
+  function automatic logic block_captured(longint unsigned start);
+    for (longint unsigned i = start; i < start + 130; i++)
+      if (!line_taken[i % LINE_BITS])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // BLOCK_DATA, BLOCK_SKP or BLOCK_MARKER; -1 for a bad sync header, -2 for another ordered set
+  function automatic int block_kind(longint unsigned start);
+    logic [7:0] value;
+    logic skp;
+    logic marker;
+    if (line_bit[start % LINE_BITS] == 1'b0 && line_bit[(start + 1) % LINE_BITS] == 1'b1)
+      return BLOCK_DATA;
+    if (line_bit[start % LINE_BITS] != 1'b1 || line_bit[(start + 1) % LINE_BITS] != 1'b0)
+      return -1;
+    skp = 1'b1;
+    marker = 1'b1;
+    for (int b = 0; b < 16; b++) begin
+      value = line_byte(start + 2 + 8 * b);
+      if (value != (b < 12 ? 8'hAA : b == 12 ? 8'hE1 : 8'h00))
+        skp = 1'b0;
+      if (value != 8'h1E)
+        marker = 1'b0;
+    end
+    return skp ? BLOCK_SKP : marker ? BLOCK_MARKER : -2;
+  endfunction
+
+  // The block grid is taken from the first whole SKP block and then held at its line
+  // position, across stops of tx_fwd too, since the gearbox runs on while the PHY takes nothing
+  function automatic void line_blocks_130();
+    int kind;
+    if (!framed) begin
+      if (line_end < 170)
+        return;
+      for (longint unsigned start = line_end - 169; start <= line_end - 130; start++)
+        if (block_captured(start) && block_kind(start) == BLOCK_SKP) begin
+          framed = 1'b1;
+          next_block = start;
+          bad_headers = 0;
+          break;
+        end
+      if (!framed)
+        return;
+    end
+    while (next_block + 130 <= line_end) begin
+      if (!block_captured(next_block)) begin
+        close_gap("after a SKP until a block that the PHY did not take whole");
+        gap_known = 1'b0;
+        last_kind = -1;
+      end else begin
+        kind = block_kind(next_block);
+        if (kind < 0 && line_hold == 0) begin
+          line_report($sformatf("block at line bit %0d %s", next_block,
+                                kind == -1 ? "has an invalid sync header" : "is an ordered set neither SKP nor marker"));
+          bad_headers++;
+          if (bad_headers >= FRAME_LOSS_HEADERS) begin
+            framed = 1'b0;
+            gap_known = 1'b0;
+            return;
+          end
+        end else if (kind == BLOCK_SKP) begin
+          see_skp();
+        end else begin
+          see_non_skp();
+        end
+        if (kind == BLOCK_MARKER) begin
+          markers_seen++;
+          marker_after_skp = last_kind == BLOCK_SKP;
+        end
+        last_kind = kind;
+      end
+      next_block += 130;
+    end
+  endfunction
+
+  always @(posedge tx_fwd)
+    fwd_edges++;
+
+  always @(posedge clk_core)
+    launched = tx_data;
+
+  always @(negedge clk_core) begin
+    logic captured;
+    captured = fwd_edges != fwd_judged;
+    fwd_judged = fwd_edges;
+    reset_age = core_rst_n ? reset_age + 1 : 0;
+    if (reset_age <= RESET_FLUSH_CYCLES)
+      captured = 1'b0;
+    if (!judge || !core_rst_n || line_strobe != line_strobe_seen || mode != line_mode) begin
+      line_strobe_seen = line_strobe;
+      line_mode = mode;
+      line_hold = LINE_HOLD_CYCLES;
+      framed = 1'b0;
+      gap_known = 1'b0;
+      disparities = 2'b11;
+    end else if (line_hold > 0) begin
+      line_hold--;
+    end
+
+    if (judge && core_rst_n) begin
+      if (captured) begin
+        if (!captured_before) begin
+          openings++;
+          opening_word = launched;
+          lose_track();
+        end
+        if (launched === '0)
+          line_report($sformatf("the PHY took a zero word at tx_fwd edge %0d of this opening",
+                                captured_before ? 2 : 1));
+        else if ($isunknown(launched))
+          line_report($sformatf("the PHY took %010h", launched));
+      end else if (captured_before) begin
+        lose_track();
+      end
+
+      for (int i = 0; i < 40; i++) begin
+        line_bit[(line_end + i) % LINE_BITS] = launched[i];
+        line_taken[(line_end + i) % LINE_BITS] = captured;
+      end
+      line_end += 40;
+
+      if (line_mode == 1'b0) begin
+        if (captured && launched !== '0) begin
+          if (line_hold > 0)
+            disparities = 2'b11;
+          else
+            line_word_8b(launched);
+        end
+      end else begin
+        line_blocks_130();
+      end
+    end
+    captured_before = captured && judge && core_rst_n;
   end
 
 endmodule

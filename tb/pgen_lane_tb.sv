@@ -13,8 +13,14 @@ module pgen_lane_tb;
   // seven cycles ahead of the edge that samples the release. The elastic buffer's fill moves
   // its arrival by a few cycles from one start to the next, so starts aim at the middle.
   localparam int READY_LEAD_MIN = 1;
-  localparam int READY_LEAD_MAX = 4;
+  localparam int READY_LEAD_MAX = 7;
   localparam int READY_LEAD_AIM = 4;
+
+  // starts timed from a SKP block at the pin, or at once with -1
+  int start_after_skp = -1;
+
+  // EB_LEVELS written as the reset values of the depth in force
+  logic levels_from_depth = 1'b0;
 
   // run settings
   string test_name = "vectors8";
@@ -107,6 +113,8 @@ module pgen_lane_tb;
   logic far_shift_strobe = 1'b0;
   int   far_shift_bits = 0;
   logic far_inject = 1'b0;
+  logic far_every_word = 1'b0;
+  logic far_keep_skp = 1'b0;
   logic far_go = 1'b0;
   int   far_prbs_words = 0;
   logic [30:0] far_prbs_seed = 31'h7FFFFFFF;
@@ -138,6 +146,8 @@ module pgen_lane_tb;
     .shift_strobe  (far_shift_strobe),
     .shift_bits    (far_shift_bits),
     .inject_enable (far_inject),
+    .every_word    (far_every_word),
+    .keep_skp      (far_keep_skp),
     .prbs_go       (far_go),
     .prbs_words    (far_prbs_words),
     .prbs_seed     (far_prbs_seed),
@@ -181,11 +191,19 @@ module pgen_lane_tb;
   // No output is judged before the reset has acted: a gate-level start may hold anything
   logic outputs_judged = 1'b0;
 
+  // SKP_INTERVAL and mode as last written, for the line check
+  int line_skp_interval = SKP_INTERVAL_RESET;
+  logic line_strobe = 1'b0;
+
   lane_tx_check u_tx_check (
     .clk_core   (clk_core),
     .judge      (outputs_judged),
     .cycle      (cycle),
     .tx_data    (tx_data),
+    .tx_fwd     (tx_fwd),
+    .core_rst_n (core_rst_n),
+    .skp_interval (line_skp_interval),
+    .line_strobe (line_strobe),
     .prog_rd_en (prog_rd_en),
     .prog_buf   (prog_buf),
     .prog_addr  (prog_addr),
@@ -243,29 +261,44 @@ module pgen_lane_tb;
     end
   end
 
+  // The receive clock runs while rx_clock_run is set and stops low. It keeps its edges on the
+  // grid that it would have had running from time 0, so a late start moves nothing else.
+  logic rx_clock_run = 1'b0;
+  int unsigned rx_edges = 0;
+
   initial begin
     real next_edge;
     wait (rx_period_ns > 0.0);
     next_edge = rx_period_ns * real'(random_state % 1000) / 1000.0;
     forever begin
+      if (!rx_clock_run && !rx_clk) begin
+        wait (rx_clock_run);
+        while (next_edge < $realtime)
+          next_edge += rx_period_ns;
+      end
       #(next_edge - $realtime);
       rx_clk = ~rx_clk;
       next_edge += rx_period_ns / 2.0;
     end
   end
 
+  always @(posedge rx_clk)
+    rx_edges++;
+
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
   // Forwarded clock against the core clock
   // tx_fwd must rise in the time step of a clk_core rise, and tx_data may only change in
-  // such a step. The one exception is the drop to zero in the edge after tx_enable clears,
-  // which the gate no longer forwards.
+  // such a step. Where the gate forwards no edge, the port register may still change: to zero
+  // after tx_enable clears, and to the first line word one edge before the gate opens.
   real fwd_rise_ns = -1.0;
   real data_change_ns = -1.0;
   real data_checked_ns = -1.0;
   logic tx_enable_written = 1'b0;
   int tx_fwd_edges = 0;
+  logic opening_due = 1'b0;
+  logic [39:0] opening_word;
 
   always @(posedge tx_fwd) begin
     tx_fwd_edges++;
@@ -275,19 +308,22 @@ module pgen_lane_tb;
                      core_rise_ns, clk_core));
   end
 
-  logic [39:0] data_before = '0;
-  logic data_from_zero = 1'b0;
-  always @(tx_data) begin
+  always @(tx_data)
     data_change_ns = $realtime;
-    data_from_zero = data_before === '0;
-    data_before = tx_data;
-  end
 
   always @(negedge clk_core) begin
-    if (outputs_judged && data_change_ns > data_checked_ns && data_change_ns != fwd_rise_ns
-        && !(data_from_zero && tx_enable_written))
-      fail($sformatf("tx_data changed to %010h at %0.3f ns with no tx_fwd rise (last %0.3f ns)", tx_data,
-                     data_change_ns, fwd_rise_ns));
+    if (opening_due && fwd_rise_ns != core_rise_ns)
+      fail($sformatf("tx_data changed to %010h with no tx_fwd rise at that edge or the next", opening_word));
+    opening_due = 1'b0;
+    if (outputs_judged && data_change_ns > data_checked_ns && data_change_ns != fwd_rise_ns) begin
+      if (data_change_ns != core_rise_ns)
+        fail($sformatf("tx_data changed to %010h at %0.3f ns, off the clk_core edge at %0.3f ns", tx_data,
+                       data_change_ns, core_rise_ns));
+      else if (!(tx_data === '0 && !tx_enable_written)) begin
+        opening_due = 1'b1;
+        opening_word = tx_data;
+      end
+    end
     data_checked_ns = $realtime;
   end
 
@@ -309,9 +345,16 @@ module pgen_lane_tb;
     last_core_rst_n = core_rst_n;
   end
 
+  // Program reads since the last start, by the cycle of their edge E0. A vector's expected
+  // word reaches the queue at E0 + 7, where play() counts it with the vector at the pin.
+  int read_cycles [$];
+  logic own_reads = 1'b0;
+
   always @(posedge clk_core) begin
-    if (prog_rd_en)
+    if (prog_rd_en) begin
+      read_cycles.push_back(int'(cycle));
       prog_data <= bank[{prog_buf, prog_addr}];
+    end
     if (prog_rd_en && prog_buf == 1'b0 && prog_addr == 8'd0)
       loop_passes_seen <= loop_passes_seen + 1;
   end
@@ -380,6 +423,10 @@ module pgen_lane_tb;
     @(negedge clk_core);
     if (address == REG_CTRL)
       tx_enable_written = data[3];
+    if (address == REG_SKP_INTERVAL) begin
+      line_skp_interval = int'(data[11:0]);
+      line_strobe = !line_strobe;
+    end
     cfg_wr_en = 1'b1;
     cfg_addr = address;
     cfg_wdata = data;
@@ -403,6 +450,7 @@ module pgen_lane_tb;
 
   task automatic pulse_start();
     @(negedge clk_core);
+    read_cycles.delete();
     seq_start = 1'b1;
     @(negedge clk_core);
     seq_start = 1'b0;
@@ -539,8 +587,12 @@ module pgen_lane_tb;
     far_prbs_seed = params[P_PRBS_SEED][30:0];
     far_random_seed = seed * 32'h9E37_79B9 + 1;
     far_target_bits = 240;
+    if (levels_from_depth)
+      set_depth_levels();
     tick(8);
     core_rst_n = 1'b1;
+    check_unlocked_from_power_up();
+    rx_clock_run = 1'b1;
     #(rx_period_ns * 3.3);
     rx_rst_n = 1'b1;
     tick(2);
@@ -560,18 +612,26 @@ module pgen_lane_tb;
     edges = tx_fwd_edges;
     tick(100);
     edges = tx_fwd_edges - edges;
-    if (edges < 98 || edges > 101)
+    if (edges < 99 || edges > 101)
       fail($sformatf("tx_fwd gave %0d edges in 100 core cycles", edges));
 
     wait_lock(20000);
+    if (mode == 1) begin
+      disable_receiver(ctrl_value, "before the lock time");
+      measure_lock($sformatf("from the first lock at %0d ppm", ppm), ctrl_value);
+    end
     tick(300);
     clear_sticky();
   endtask
 
-  // tx_enable clear stops the forwarded clock and holds tx_data at zero
+  // tx_enable clear stops the forwarded clock and holds tx_data at zero. The line check judges
+  // every word that the PHY takes after tx_enable is set again, the first after reset included.
   task automatic check_tx_gate();
     int edges;
     logic nonzero;
+    int unsigned draw;
+    int gaps [4];
+    check_idle_opening("the first tx_enable write after reset");
     cfg_write(REG_CTRL, ctrl_value & ~CTRL_TX_ENABLE);
     tick(2);
     edges = tx_fwd_edges;
@@ -584,6 +644,60 @@ module pgen_lane_tb;
       fail($sformatf("tx_fwd gave %0d edges in 24 cycles with tx_enable clear, tx_data nonzero %0d",
                      tx_fwd_edges - edges, nonzero));
     cfg_write(REG_CTRL, ctrl_value);
+    tick(20);
+    check_idle_opening("tx_enable set 26 cycles after it cleared");
+
+    draw = seed * 32'h5BD1_E995 + 32'h6A09_E667;
+    gaps[0] = 4;
+    gaps[1] = 100;
+    gaps[2] = 5 + int'(next_random(draw) % 95);
+    gaps[3] = 5 + int'(next_random(draw) % 95);
+    foreach (gaps[i]) begin
+      toggle_tx_enable(gaps[i]);
+      tick(20);
+      check_idle_opening($sformatf("tx_enable set %0d cycles after it cleared", gaps[i]));
+    end
+  endtask
+
+  // tx_enable written 0 and, gap cycles later, 1 again
+  task automatic toggle_tx_enable(int gap);
+    cfg_write(REG_CTRL, ctrl_value & ~CTRL_TX_ENABLE);
+    tick(gap - 2);
+    cfg_write(REG_CTRL, ctrl_value);
+  endtask
+
+  // Before any start every 8b/10b slot is a SKP word, so the first word of an opening must be one
+  task automatic check_idle_opening(string what);
+    logic [39:0] word;
+    word = u_tx_check.opening_word;
+    if (mode == 0 && !(is_comma(word[9:0]) && is_skip(word[19:10]) && is_skip(word[29:20])
+                       && is_skip(word[39:30])))
+      fail($sformatf("the PHY took %010h first after %s, while every slot is a SKP word", word, what));
+  endtask
+
+  // A receive side whose clock has never run and whose reset is held from power-up is not locked
+  task automatic check_unlocked_from_power_up();
+    logic [31:0] status;
+    logic shown;
+    tick(6);
+    shown = 1'b0;
+    repeat (24) begin
+      @(negedge clk_core);
+      shown |= stat_locked !== 1'b0;
+    end
+    cfg_read(REG_STATUS, status);
+    if (shown || status[ST_LOCKED] !== 1'b0)
+      fail($sformatf("locked with rx_clk stopped and rx_rst_n low since power-up: stat_locked %b, STATUS %08h",
+                     stat_locked, status));
+  endtask
+
+  // Reset levels follow the depth: LOW = TARGET = EB_DEPTH - 6, HIGH = EB_DEPTH - 5
+  task automatic set_depth_levels();
+    logic [31:0] levels;
+    levels = {11'd0, 5'(pgen_pkg::EB_DEPTH - 5), 3'd0, 5'(pgen_pkg::EB_DEPTH - 6), 3'd0, 5'(pgen_pkg::EB_DEPTH - 6)};
+    for (int i = 0; i < 64 && register_writes[i][39:32] != 8'hFF; i++)
+      if (register_writes[i][37:32] == REG_EB_LEVELS)
+        register_writes[i][31:0] = levels;
   endtask
 
   // Calibration: a short program with no expected words measures the round trip from the
@@ -690,17 +804,20 @@ module pgen_lane_tb;
       arm_check(stream);
       if (!swap || attempt > 0)
         loaded[!active_buffer] = 1'b0;
+      if (start_after_skp >= 0)
+        wait_skp(start_after_skp);
       pulse_start();
       start_cycle = int'(cycle);
       forever begin
         @(negedge clk_core);
-        if (u_tx_check.state == 0 || u_tx_check.state == 3) begin
+        if (own_reads ? !stat_running && int'(cycle) > start_cycle + 20
+                      : u_tx_check.state == 0 || u_tx_check.state == 3) begin
           fail("the program never reached its first expected word");
           return;
         end
-        if (u_tx_check.vectors_seen <= expect_offset)
+        if ((own_reads ? read_cycles.size() : u_tx_check.vectors_seen) <= expect_offset)
           continue;
-        vector_cycle = u_tx_check.vector_edge[expect_offset];
+        vector_cycle = own_reads ? read_cycles[expect_offset] + 7 : u_tx_check.vector_edge[expect_offset];
         ready_cycle = ready_rise_cycle >= start_cycle ? ready_rise_cycle : -1;
         if (ready_cycle >= 0 || int'(cycle) >= vector_cycle + 30)
           break;
@@ -716,7 +833,7 @@ module pgen_lane_tb;
       end else begin
         $display("start %0d: marker at the deskew head %0d cycles before the release edge, far end moves %0d cycles",
                  attempt, lead, lead - READY_LEAD_AIM);
-        if (open_stream) begin
+        if (open_stream || own_reads) begin
           arm_check(-2);
           wait (!stat_running);
           tick(100);
@@ -948,6 +1065,10 @@ module pgen_lane_tb;
     if (mode == 0)
       check_unlock_and_lock(ppm < 0);
     report_tx();
+    if (test_name == "vectors8") begin
+      check_start_cadence();
+      check_tx_gate_in_play();
+    end
   endtask
 
   // a program that swaps buffers at its end and then loops on the other buffer
@@ -970,6 +1091,7 @@ module pgen_lane_tb;
     check_results(1, 1'b1);
     check_far_end_followed();
     report_tx();
+    check_lock_rates();
   endtask
 
   // Each of the five 128b/130b block phases between lock and marker. The far end numbers the
@@ -1030,6 +1152,8 @@ module pgen_lane_tb;
     if (covered != 5'b11111)
       fail($sformatf("lock-to-marker phases covered %05b, not all five", covered));
     report_tx();
+    check_start_cadence();
+    check_tx_gate_in_play();
   endtask
 
   // Code errors in the 8b/10b receive words, one symbol in each word of the mask
@@ -1271,6 +1395,7 @@ module pgen_lane_tb;
       clear_sticky();
     end
     check_first_comma();
+    check_stopped_clock_reset();
     report_tx();
   endtask
 
@@ -1566,6 +1691,375 @@ module pgen_lane_tb;
     $display("far end: %0d PRBS words sent", u_far_end.words_sent);
   endtask
 
+  // 128b/130b lock time, from the rx_enable write to STATUS locked, in rx_clk cycles. The bound
+  // is the specification's. Sixteen good headers in a row span 52 words, so a lock shown sooner
+  // is false.
+  localparam int LOCK_BOUND_RX_CYCLES = 1650;
+  localparam int LOCK_MIN_RX_CYCLES = 52;
+  localparam int LOCK_WAIT_RX_CYCLES = 3 * LOCK_BOUND_RX_CYCLES;
+  localparam int LOCK_HOLD_CYCLES = 200;
+  localparam int LOCK_SETTLE_CYCLES = 100;
+  int lock_longest = 0;
+
+  task automatic disable_receiver(logic [31:0] value, string what);
+    logic [31:0] status;
+    int waited;
+    cfg_write(REG_CTRL, value & ~CTRL_RX_ENABLE);
+    waited = 0;
+    do begin
+      cfg_read(REG_STATUS, status);
+      waited += 2;
+    end while (status[ST_LOCKED] && waited < 200);
+    if (status[ST_LOCKED])
+      fail($sformatf("STATUS %08h shows locked 200 cycles after rx_enable cleared (%s)", status, what));
+    tick(20);
+  endtask
+
+  // value sets rx_enable; the receiver must be off before
+  task automatic measure_lock(string what, logic [31:0] value);
+    logic [31:0] status;
+    int unsigned start_edges;
+    int cycles;
+    logic dropped;
+    cfg_write(REG_CTRL, value);
+    start_edges = rx_edges;
+    do
+      cfg_read(REG_STATUS, status);
+    while (!status[ST_LOCKED] && int'(rx_edges - start_edges) < LOCK_WAIT_RX_CYCLES);
+    cycles = int'(rx_edges - start_edges);
+    if (!status[ST_LOCKED]) begin
+      fail($sformatf("no lock %0d rx_clk cycles after the rx_enable write (%s), bound %0d", cycles, what,
+                     LOCK_BOUND_RX_CYCLES));
+      wait_lock(40000);
+      return;
+    end
+    $display("lock %s: %0d rx_clk cycles after the rx_enable write", what, cycles);
+    if (cycles > lock_longest)
+      lock_longest = cycles;
+    if (cycles > LOCK_BOUND_RX_CYCLES)
+      fail($sformatf("lock %0d rx_clk cycles after the rx_enable write (%s), bound %0d", cycles, what,
+                     LOCK_BOUND_RX_CYCLES));
+    if (cycles < LOCK_MIN_RX_CYCLES)
+      fail($sformatf("STATUS showed locked %0d rx_clk cycles after the rx_enable write (%s), sixteen headers take %0d",
+                     cycles, what, LOCK_MIN_RX_CYCLES));
+
+    // A true lock holds with no bad header. Words cut before the lock may still carry code
+    // errors through the elastic buffer, so the code error bit is cleared once they have passed.
+    // The other sticky bits are left alone: a lane still comparing after its program sets
+    // expect underrun on every idle word.
+    tick(LOCK_SETTLE_CYCLES);
+    cfg_write(REG_STATUS, 32'h1 << ST_CODE_ERROR);
+    dropped = 1'b0;
+    repeat (LOCK_HOLD_CYCLES) begin
+      @(negedge clk_core);
+      dropped |= !stat_locked;
+    end
+    cfg_read(REG_STATUS, status);
+    if (dropped || !status[ST_LOCKED] || status[ST_CODE_ERROR])
+      fail($sformatf("lock %s did not hold: dropped %0d, STATUS %08h %0d cycles on", what, dropped, status,
+                     LOCK_HOLD_CYCLES));
+  endtask
+
+  task automatic set_far_rate(int rate);
+    rx_period_ns = period_ns / (1.0 + real'(rate) * 1.0e-6);
+  endtask
+
+  // The far end follows rx_clk at each rate by adding or dropping groups of four 0xAA, and at
+  // 0 ppm, once settled, passes the SKP blocks on unchanged. Last comes a change from 8b/10b.
+  task automatic check_lock_rates();
+    int rates [5];
+    logic [31:0] value_8b;
+    rates = '{-4312, -2362, -4375, 300, -5300};
+    foreach (rates[i]) begin
+      set_far_rate(rates[i]);
+      tick(400);
+      disable_receiver(ctrl_value, "before the lock time");
+      measure_lock($sformatf("with the far end at %0d ppm", rates[i]), ctrl_value);
+    end
+
+    set_far_rate(0);
+    settle_far_end();
+    far_keep_skp = 1'b1;
+    disable_receiver(ctrl_value, "before the lock time");
+    measure_lock("with the far end at 0 ppm and SKP blocks unchanged", ctrl_value);
+    far_keep_skp = 1'b0;
+
+    value_8b = ctrl_value & ~CTRL_MODE_130B;
+    disable_receiver(ctrl_value, "before the change to 8b/10b");
+    far_mode = 1'b0;
+    cfg_write(REG_CTRL, value_8b & ~CTRL_RX_ENABLE);
+    cfg_write(REG_SKP_INTERVAL, SKP_INTERVAL_RESET);
+    cfg_write(REG_CTRL, value_8b);
+    wait_lock(20000);
+    tick(300);
+    disable_receiver(value_8b, "before the change to 128b/130b");
+    cfg_write(REG_SKP_INTERVAL, 32);
+    far_mode = 1'b1;
+    measure_lock("after a change from 8b/10b", ctrl_value);
+    $display("FIGURE lock_rx_cycles_max %0d", lock_longest);
+  endtask
+
+  // A locked lane whose rx_clk stops and whose rx_rst_n then falls reads unlocked within a
+  // few core cycles, and stays so while the reset is held
+  localparam int STOPPED_UNLOCK_CYCLES = 6;
+
+  task automatic check_stopped_clock_reset();
+    int delays [3];
+    logic [31:0] status;
+    int waited;
+    logic shown;
+    delays = '{1, 9, 40};
+    foreach (delays[i]) begin
+      if (!stat_locked)
+        wait_lock(20000);
+      rx_clock_run = 1'b0;
+      @(negedge rx_clk);
+      tick(delays[i]);
+      rx_rst_n = 1'b0;
+      waited = 0;
+      while (stat_locked !== 1'b0 && waited < STOPPED_UNLOCK_CYCLES) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      cfg_read(REG_STATUS, status);
+      if (stat_locked !== 1'b0 || status[ST_LOCKED] !== 1'b0)
+        fail($sformatf("stat_locked %b, STATUS %08h %0d core cycles after rx_rst_n fell, rx_clk stopped %0d cycles before",
+                       stat_locked, status, waited + 2, delays[i]));
+      shown = 1'b0;
+      repeat (100) begin
+        @(negedge clk_core);
+        shown |= stat_locked !== 1'b0;
+      end
+      cfg_read(REG_STATUS, status);
+      if (shown || status[ST_LOCKED] !== 1'b0)
+        fail($sformatf("locked again while rx_rst_n is held and rx_clk stopped (STATUS %08h)", status));
+      rx_clock_run = 1'b1;
+      #(rx_period_ns * 3.3);
+      rx_rst_n = 1'b1;
+      wait_lock(20000);
+      tick(300);
+      clear_sticky();
+    end
+    $display("rx_clk stopped, then rx_rst_n low: unlocked within %0d cycles", STOPPED_UNLOCK_CYCLES);
+  endtask
+
+  // SKP cadence on the line for starts from idle at many slot and block phases, a start during
+  // play, starts 45 cycles apart and starts faster than one a SKP interval. The line check
+  // judges each gap between two SKPs; the compare side is not released.
+  task automatic check_start_cadence();
+    int skps;
+    int spacing [14];
+    spacing = '{150, 45, 45, 150, 20, 20, 20, 20, 20, 7, 3, 1, 33, 47};
+    arm_check(-2);
+    for (int k = 0; k < 13; k++) begin
+      load_image(0, active_buffer);
+      loaded[!active_buffer] = 1'b0;
+      skps = u_tx_check.skps_seen;
+      wait (u_tx_check.skps_seen != skps);
+      tick(1 + 8 * k);
+      pulse_start();
+      tick(20);
+      wait (!stat_running);
+      tick(20);
+    end
+
+    load_image(1, active_buffer);
+    loaded[!active_buffer] = 1'b0;
+    pulse_start();
+    foreach (spacing[i]) begin
+      tick(spacing[i] - 2);
+      pulse_start();
+    end
+    tick(300);
+    $display("start cadence: longest run without a SKP %0d %s, SKP_INTERVAL %0d",
+             u_tx_check.longest_gap, mode == 0 ? "words" : "blocks", line_skp_interval);
+  endtask
+
+  // tx_enable off and on again while a program plays
+  task automatic check_tx_gate_in_play();
+    int openings;
+    int gaps [3];
+    gaps = '{4, 23, 100};
+    arm_check(-2);
+    load_image(1, active_buffer);
+    loaded[!active_buffer] = 1'b0;
+    pulse_start();
+    tick(100);
+    openings = u_tx_check.openings;
+    foreach (gaps[i]) begin
+      toggle_tx_enable(gaps[i]);
+      tick(80);
+    end
+    if (u_tx_check.openings - openings != 3)
+      fail($sformatf("the line check saw %0d openings of tx_fwd, three expected", u_tx_check.openings - openings));
+    $display("tx_enable off for 4, 23 and 100 cycles while a program played");
+  endtask
+
+  // Expect queue over a long 128b/130b compare. A PRBS prologue of expect_offset vectors
+  // without expected words is followed by one PRBS word that carries its expected word,
+  // repeated. Drive and expect seeds are equal, so received word k meets expected word k. The
+  // far end inverts bit k % 40 of received word k, so every compare gives a fail record whose
+  // index and error bits name the word, and whose cycle gives the queue level at that compare.
+  localparam int QUEUE_REPEATS = 3000;
+  // Half full at the first compare, the queue covers the ten-word swing of a SKP interval
+  // with this many words to spare each way
+  localparam int QUEUE_SPARE = 3;
+
+  task automatic build_queue_program(int buffer);
+    logic [127:0] word;
+    for (int a = 0; a < 256; a++)
+      bank[buffer * 256 + a] = '0;
+    for (int a = 0; a <= expect_offset; a++) begin
+      word = '0;
+      word[pgen_pkg::INS_DRIVE_PRBS] = 1'b1;
+      if (a == expect_offset) begin
+        word[pgen_pkg::INS_EXPECT_VALID] = 1'b1;
+        word[pgen_pkg::INS_EXPECT_PRBS] = 1'b1;
+      end
+      if (a == 0) begin
+        word[pgen_pkg::INS_LOOP_ARM] = 1'b1;
+        word[pgen_pkg::INS_LOOP_START_LSB +: 8] = 8'(expect_offset);
+        word[pgen_pkg::INS_LOOP_END_LSB +: 8] = 8'(expect_offset);
+        word[pgen_pkg::INS_LOOP_COUNT_LSB +: 12] = 12'(QUEUE_REPEATS - 1);
+        word[pgen_pkg::INS_LAST] = 1'b1;
+        word[pgen_pkg::INS_LAST_ADDR_LSB +: 8] = 8'(expect_offset);
+      end
+      bank[buffer * 256 + a] = word;
+    end
+    loaded[buffer] = 1'b1;
+  endtask
+
+  // A word compared at edge c gives a record valid after c + 1, which the bench takes at c + 2,
+  // and an expected word enters the queue 7 edges after its read. The level is what the queue
+  // holds at c: the expected words entered before c less the words compared before. The last
+  // EXPECT_DEPTH words are left out, since the queue drains once no expected word follows.
+  task automatic check_queue_records();
+    int entered;
+    int level;
+    int level_min;
+    int level_max;
+    int min_index;
+    logic [63:0] record;
+    entered = 0;
+    level_min = 1000;
+    level_max = -1;
+    min_index = -1;
+    if (records.size() - record_mark != QUEUE_REPEATS)
+      fail($sformatf("%0d fail records for %0d words with one inverted bit each", records.size() - record_mark,
+                     QUEUE_REPEATS));
+    for (int i = 0; i < QUEUE_REPEATS && record_mark + i < records.size(); i++) begin
+      record = records[record_mark + i];
+      if (record[60:40] !== 21'(i) || record[39:0] !== 40'h1 << (i % 40)) begin
+        fail($sformatf("fail record %0d is %016h: word %0d with error bits %010h, word %0d with bit %0d expected",
+                       i, record, record[60:40], record[39:0], i, i % 40));
+        break;
+      end
+      while (entered < QUEUE_REPEATS && expect_offset + entered < read_cycles.size()
+             && read_cycles[expect_offset + entered] + 7 < record_cycles[record_mark + i] - 2)
+        entered++;
+      if (i >= QUEUE_REPEATS - pgen_pkg::EXPECT_DEPTH)
+        continue;
+      level = entered - i;
+      if (level < level_min) begin
+        level_min = level;
+        min_index = i;
+      end
+      if (level > level_max)
+        level_max = level;
+    end
+    $display("expect queue %0d..%0d words at the compares, lowest at word %0d (EB_DEPTH %0d)", level_min, level_max,
+             min_index, pgen_pkg::EB_DEPTH);
+    $display("FIGURE expect_queue_min %0d", level_min);
+    if (level_min < QUEUE_SPARE || level_max > pgen_pkg::EXPECT_DEPTH - QUEUE_SPARE)
+      fail($sformatf("expect queue %0d..%0d words at the compares, %0d..%0d allowed (lowest at word %0d, EB_DEPTH %0d)",
+                     level_min, level_max, QUEUE_SPARE, pgen_pkg::EXPECT_DEPTH - QUEUE_SPARE, min_index,
+                     pgen_pkg::EB_DEPTH));
+  endtask
+
+  task automatic wait_skp(int delay);
+    int skps;
+    skps = u_tx_check.skps_seen;
+    wait (u_tx_check.skps_seen != skps);
+    tick(delay);
+  endtask
+
+  // The delay after a SKP block at the pin that makes the next start send its marker block
+  // directly behind a SKP block, which is where the elastic buffer's refill is hardest. Short
+  // starts of the calibration program try one delay after another.
+  task automatic find_marker_behind_skp();
+    int markers;
+    load_image(0, 0);
+    loaded[1] = 1'b0;
+    arm_check(-2);
+    for (int delay = 86; delay < 110; delay++) begin
+      markers = u_tx_check.markers_seen;
+      wait_skp(delay);
+      pulse_start();
+      wait (u_tx_check.markers_seen != markers);
+      wait (!stat_running);
+      tick(20);
+      if (u_tx_check.marker_after_skp) begin
+        start_after_skp = delay + 1;
+        break;
+      end
+    end
+    if (start_after_skp < 0)
+      fail("no start put its marker block directly behind a SKP block");
+    clear_sticky();
+  endtask
+
+  task automatic run_queue();
+    logic [47:0] bits;
+    logic [47:0] bit_errors;
+    logic [47:0] word_errors;
+    logic overflow;
+    logic [31:0] lost;
+    logic [31:0] status;
+    logic [31:0] faults;
+    int reads;
+    levels_from_depth = 1'b1;
+    setup();
+    calibrate();
+    find_marker_behind_skp();
+    cfg_write(REG_MASK0_LO, 32'd0);
+    cfg_write(REG_MASK0_HI, 32'd0);
+    build_queue_program(1);
+    own_reads = 1'b1;
+    far_every_word = 1'b1;
+    eb_poll = 1'b1;
+    pulse_clear();
+    play(-2, 1'b1, 1'b0);
+    $display("queue: marker block %s a SKP block, start %0d cycles after a SKP block at the pin",
+             u_tx_check.marker_after_skp ? "directly behind" : "not behind", start_after_skp);
+    reads = expect_offset + 1 + QUEUE_REPEATS;
+    faults = 32'h1 << ST_EXPECT_UNDERRUN | 32'h1 << ST_EXPECT_OVERRUN | 32'h1 << ST_EB_OVERFLOW
+             | 32'h1 << ST_EB_UNDERFLOW | 32'h1 << ST_CODE_ERROR | 32'h1 << ST_DESKEW_OVERFLOW;
+    // Underrun is normal once the received words pass the last expected word, so STATUS is
+    // judged only while expected words are still being read
+    while (read_cycles.size() < reads - 8 && stat_running) begin
+      tick(40);
+      cfg_read(REG_STATUS, status);
+      if ((status & faults) != 0) begin
+        read_counters(bits, bit_errors, word_errors, overflow, lost);
+        fail($sformatf("STATUS %08h after about %0d of %0d compared words, %0d of %0d vectors read (EB_DEPTH %0d)", status,
+                       bits / 40, QUEUE_REPEATS, read_cycles.size(), reads, pgen_pkg::EB_DEPTH));
+        break;
+      end
+    end
+    wait (!stat_running);
+    tick(200);
+    far_every_word = 1'b0;
+    check_eb_band();
+    read_counters(bits, bit_errors, word_errors, overflow, lost);
+    $display("queue: %0d bits compared, %0d word errors, %0d bit errors, %0d expected words, EB_DEPTH %0d", bits,
+             word_errors, bit_errors, QUEUE_REPEATS, pgen_pkg::EB_DEPTH);
+    if (bits != 48'(40 * QUEUE_REPEATS) || bit_errors != 48'(QUEUE_REPEATS) || word_errors != 48'(QUEUE_REPEATS)
+        || lost != 0)
+      fail($sformatf("%0d bits compared, %0d word errors, %0d bit errors, FAIL_LOST %0d: %0d words with one bit error each expected",
+                     bits, word_errors, bit_errors, lost, QUEUE_REPEATS));
+    check_queue_records();
+  endtask
+
   // watchdog
   initial begin
     wait (rx_period_ns > 0.0);
@@ -1590,8 +2084,9 @@ module pgen_lane_tb;
     fail_stutter = test_name == "vectors8" || test_name == "reset_core" || test_name == "workload";
     case (test_name)
       "workload": watchdog_cycles = 60000;
-      "long130", "reset_rx": watchdog_cycles = 30000;
-      "phases", "prbs130", "skp24": watchdog_cycles = 40000;
+      "long130": watchdog_cycles = 80000;
+      "reset_rx": watchdog_cycles = 30000;
+      "phases", "prbs130", "skp24", "queue130": watchdog_cycles = 40000;
       default: watchdog_cycles = 20000;
     endcase
     rx_period_ns = period_ns / (1.0 + real'(ppm) * 1.0e-6);
@@ -1609,6 +2104,7 @@ module pgen_lane_tb;
         far_skp_groups = 5;
         run_prbs();
       end
+      "queue130": run_queue();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
