@@ -193,6 +193,7 @@ module eb
   logic [5:0]       level;
   logic             started;
   logic             adding;
+  logic [5:0]       adds_left;
   logic             after_marker;
   logic [6:0]       pause_count;
 
@@ -263,6 +264,10 @@ module eb
   // A marker block leaves a gap of three or four words in front of its marker word and
   // brings no SKP word, so the cycle after a marker is an add point as well. That add needs
   // no word at the head, which may still be crossing, because it only outputs a SKP word.
+  // An add run outputs the deficit seen at its first add and then stops, even if the fill
+  // is still short. The gaps of the sets written behind the head reach the fill during the
+  // run, and refilling them there would put SKP words in front of a following marker.
+  // Those gaps are made up at their own add points.
   // A SKP word directly ahead of the marker is no add point once the marker has crossed. The
   // fill then shows the gaps of both blocks, and an add there would refill the buffer in
   // front of the marker, where the deskew FIFO drops the added words, so the refill waits
@@ -282,7 +287,7 @@ module eb
   assign empty_read = read_due & ~has_one & ~take_add;
   assign marker_next = has_two & after_head.marker;
   assign add_point = (has_one & (head.skp | head.skp_point) & ~marker_next) | after_marker;
-  assign take_add = read_due & add_point & (adding ? below_target : below_low);
+  assign take_add = read_due & add_point & (adding ? adds_left != '0 : below_low);
   assign take_drop = read_due & has_one & ~take_add & head.skp & above_high & has_two;
   assign take_head = read_due & has_one & ~take_add & ~take_drop;
 
@@ -319,6 +324,7 @@ module eb
       level <= '0;
       started <= 1'b0;
       adding <= 1'b0;
+      adds_left <= '0;
       after_marker <= 1'b0;
       pause_count <= '0;
       out_valid <= 1'b0;
@@ -354,6 +360,14 @@ module eb
       end
 
       adding <= take_add | (adding & pause);
+
+      if (take_add) begin
+        if (adding) begin
+          adds_left <= adds_left - 6'd1;
+        end else begin
+          adds_left <= (level + 6'd1 < seen_target) ? seen_target - level - 6'd1 : '0;
+        end
+      end
 
       if (take_drop | take_head) begin
         after_marker <= source_marker;
