@@ -358,6 +358,11 @@ module lane_tx_check
   int markers_seen = 0;
   logic marker_after_skp = 1'b0;
 
+  // last marker block: the cycle whose edge loaded its first bit into the port register, and
+  // that bit's place in the word
+  int marker_word_cycle = -1;
+  int marker_word_bit = 0;
+
   initial begin
     logic rd;
     logic [9:0] code;
@@ -520,6 +525,8 @@ module lane_tx_check
         if (kind == BLOCK_MARKER) begin
           markers_seen++;
           marker_after_skp = last_kind == BLOCK_SKP;
+          marker_word_bit = int'(next_block % 40);
+          marker_word_cycle = int'(cycle) - 2 - int'((line_end - 40 - (next_block - next_block % 40)) / 40);
         end
         last_kind = kind;
       end

@@ -10,11 +10,13 @@ module pgen_lane_tb;
   localparam int EXPECT_LEAD = pgen_pkg::EXPECT_DEPTH / 2 - 1;
 
   // The deskew FIFO holds the marker and seven words, so the marker may reach its head one to
-  // seven cycles ahead of the edge that samples the release. The elastic buffer's fill moves
-  // its arrival by a few cycles from one start to the next, so starts aim at the middle.
+  // seven cycles ahead of the edge at which the lane acts on the release. The bench drives the
+  // release w = 0 to 3 cycles before that edge and must have seen the marker arrive by then,
+  // which leaves w + 1 to 7. The elastic buffer's fill moves the arrival by a few cycles from
+  // one start to the next, so starts aim at the middle of 4 to 7, the range of every w.
   localparam int READY_LEAD_MIN = 1;
   localparam int READY_LEAD_MAX = 7;
-  localparam int READY_LEAD_AIM = 4;
+  localparam int READY_LEAD_AIM = 5;
 
   // starts timed from a SKP block at the pin, or at once with -1
   int start_after_skp = -1;
@@ -786,18 +788,24 @@ module pgen_lane_tb;
   // set where the checked stream goes on past the program that play() starts
   logic open_stream = 1'b0;
 
-  // The main start: the first expected word enters half an expect queue before the release,
-  // and the marker reaches the deskew head READY_LEAD_MIN to READY_LEAD_MAX cycles before the
-  // release edge. A start that misses this is left to run out unreleased, the far end's
-  // latency is corrected by the distance from the aim, and it starts again.
+  // The main start: the first expected word enters half an expect queue before the edge at
+  // which the lane acts on the release, and the marker reaches the deskew head READY_LEAD_MIN to
+  // READY_LEAD_MAX cycles before that edge. A 128b/130b lane acts w cycles after it samples the
+  // release, so the release is driven w cycles ahead of that edge, as the top's one BOND_START
+  // does. A start that misses this is left to run out unreleased, the far end's latency is
+  // corrected by the distance from the aim, and it starts again.
   task automatic play(int stream, logic swap, logic inject);
     int start_cycle;
     int vector_cycle;
     int ready_cycle;
+    int act_cycle;
+    int delay;
+    int markers;
     int lead;
     logic placed;
     far_inject = inject;
     placed = 1'b0;
+    delay = 0;
     for (int attempt = 0; attempt < 4 && !placed; attempt++) begin
       play_starts = attempt + 1;
       record_mark = records.size();
@@ -806,8 +814,12 @@ module pgen_lane_tb;
         loaded[!active_buffer] = 1'b0;
       if (start_after_skp >= 0)
         wait_skp(start_after_skp);
+      markers = u_tx_check.markers_seen;
       pulse_start();
       start_cycle = int'(cycle);
+      find_release_delay(start_cycle - 1, markers, delay);
+      if (delay < 0)
+        return;
       forever begin
         @(negedge clk_core);
         if (own_reads ? !stat_running && int'(cycle) > start_cycle + 20
@@ -825,13 +837,14 @@ module pgen_lane_tb;
       // a marker not there 30 cycles after the first expected word counts as arriving then
       if (ready_cycle < 0)
         ready_cycle = vector_cycle + 30;
-      lead = vector_cycle + EXPECT_LEAD - 1 - ready_cycle;
-      if (lead >= READY_LEAD_MIN && lead <= READY_LEAD_MAX && int'(cycle) <= vector_cycle + EXPECT_LEAD - 1) begin
+      act_cycle = vector_cycle + EXPECT_LEAD - 1;
+      lead = act_cycle - ready_cycle;
+      if (lead >= READY_LEAD_MIN && lead <= READY_LEAD_MAX && int'(cycle) <= act_cycle - delay) begin
         placed = 1'b1;
-        while (int'(cycle) < vector_cycle + EXPECT_LEAD - 1)
+        while (int'(cycle) < act_cycle - delay)
           @(negedge clk_core);
       end else begin
-        $display("start %0d: marker at the deskew head %0d cycles before the release edge, far end moves %0d cycles",
+        $display("start %0d: marker at the deskew head %0d cycles before the release acts, far end moves %0d cycles",
                  attempt, lead, lead - READY_LEAD_AIM);
         if (open_stream || own_reads) begin
           arm_check(-2);
@@ -851,21 +864,50 @@ module pgen_lane_tb;
       fail("no start put the marker at the deskew head in time for the release");
       return;
     end
-    // bond_ready is judged at the edge that samples the release, as the top does
-    ready_at_release = bond_ready;
+
+    // bond_ready is judged at the edge where the lane acts on the release
     bond_release = 1'b1;
-    @(negedge clk_core);
-    bond_release = 1'b0;
+    while (int'(cycle) <= act_cycle) begin
+      if (int'(cycle) == act_cycle)
+        ready_at_release = bond_ready;
+      @(negedge clk_core);
+      bond_release = 1'b0;
+    end
     release_cycle = int'(cycle);
-    $display("release: marker at the deskew head %0d cycles and first expected word %0d cycles before the release",
-             release_cycle - ready_rise_cycle, release_cycle - vector_cycle);
+    $display("release: driven %0d cycles early, marker at the deskew head %0d cycles and first expected word %0d cycles before it acts",
+             delay, release_cycle - ready_rise_cycle, release_cycle - vector_cycle);
     if (!ready_at_release)
-      fail("bond_ready low when bond_release arrived");
+      fail("bond_ready low when the lane acted on bond_release");
     tick(3);
     if (!stat_comparing)
       fail("stat_comparing low after a release with the marker at the deskew head");
     if (!stat_running)
       fail("stat_running low while the program plays");
+  endtask
+
+  // The release delay w of a start sampled at edge start_edge, or -1 if it cannot be found. In
+  // 128b/130b the port register loads the marker slot's word at start_edge + 12 + w. That word
+  // holds the marker block's first bit, unless the block starts on a word boundary, where it
+  // is the word before.
+  task automatic find_release_delay(int start_edge, int markers, output int delay);
+    int slot_cycle;
+    delay = 0;
+    if (mode == 0)
+      return;
+    while (u_tx_check.markers_seen == markers && int'(cycle) < start_edge + 40)
+      @(negedge clk_core);
+    if (u_tx_check.markers_seen == markers) begin
+      fail("no marker block on the line within 40 cycles of the start");
+      delay = -1;
+      return;
+    end
+    slot_cycle = u_tx_check.marker_word_cycle - (u_tx_check.marker_word_bit == 0 ? 1 : 0);
+    delay = slot_cycle - start_edge - 12;
+    if (delay < 0 || delay > 3) begin
+      fail($sformatf("marker slot loaded %0d cycles after the start (block at bit %0d), so w is %0d, not 0 to 3",
+                     slot_cycle - start_edge, u_tx_check.marker_word_bit, delay));
+      delay = -1;
+    end
   endtask
 
   task automatic wait_done(int drain);
