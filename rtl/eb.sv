@@ -36,12 +36,15 @@ module eb
   localparam int PTR_BITS = $clog2(COUNT);
   localparam int CODE_OFFSET = ((1 << PTR_BITS) - COUNT) / 2;
   localparam int PAUSE_PERIOD = 65;
+  localparam int GAP_BITS = 3;
 
   typedef logic [PTR_BITS-1:0] pointer_t;
 
-  // Stored entry: lap bit and the lane word without its valid bit
+  // Stored entry: lap bit, empty write slots in front of the word and the lane word
+  // without its valid bit
   typedef struct packed {
     logic                 lap;
+    logic [GAP_BITS-1:0]  gap;
     logic [WORD_BITS-1:0] data;
     logic                 skp;
     logic                 skp_point;
@@ -127,6 +130,7 @@ module eb
   entry_t              array [DEPTH];
   logic [DEPTH-1:0]    wr_select;
   logic                wr_lap;
+  logic [GAP_BITS-1:0] wr_gap;
   pointer_t            wr_count;
   pointer_t            wr_count_next;
   pointer_t            wr_gray;
@@ -137,13 +141,17 @@ module eb
     if (!rx_side_rst_n) begin
       wr_select <= DEPTH'(1);
       wr_lap <= 1'b0;
+      wr_gap <= '0;
       wr_count <= '0;
       wr_gray <= gray_encode('0);
     end else if (rx_word.valid) begin
       wr_select <= {wr_select[DEPTH-2:0], wr_select[DEPTH-1]};
       wr_lap <= wr_lap ^ wr_select[DEPTH-1];
+      wr_gap <= '0;
       wr_count <= wr_count_next;
       wr_gray <= gray_encode(wr_count_next);
+    end else if (wr_gap != '1) begin
+      wr_gap <= wr_gap + 1'b1;
     end
   end
 
@@ -161,7 +169,7 @@ module eb
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {wr_lap, rx_word.data, rx_word.skp, rx_word.skp_point, rx_word.marker,
+      entry <= {wr_lap, wr_gap, rx_word.data, rx_word.skp, rx_word.skp_point, rx_word.marker,
                 rx_word.code_err};
     end
 
@@ -209,9 +217,11 @@ module eb
   entry_t head;
   logic   after_lap;
 
-  // The word after the head is only output on a drop, where its skp_point tag is moot
+  // The word after the head is only output on a drop, where its skp_point tag is moot. Its
+  // gap is the one left behind the head word.
   typedef struct packed {
     logic                 lap;
+    logic [GAP_BITS-1:0]  gap;
     logic [WORD_BITS-1:0] data;
     logic                 skp;
     logic                 marker;
@@ -265,9 +275,11 @@ module eb
   // brings no SKP word, so the cycle after a marker is an add point as well. That add needs
   // no word at the head, which may still be crossing, because it only outputs a SKP word.
   // An add run outputs the deficit seen at its first add and then stops, even if the fill
-  // is still short. The gaps of the sets written behind the head reach the fill during the
-  // run, and refilling them there would put SKP words in front of a following marker.
-  // Those gaps are made up at their own add points.
+  // is still short. At a SKP word whose next word is there, the run is also held to the
+  // write slots left empty between the two plus one for the drift. The fill seen at the head
+  // can already hold the gaps of the sets written behind it, and refilling them there would
+  // put SKP words in front of a following marker. Those gaps are made up at their own add
+  // points.
   // A SKP word directly ahead of the marker is no add point once the marker has crossed. The
   // fill then shows the gaps of both blocks, and an add there would refill the buffer in
   // front of the marker, where the deskew FIFO drops the added words, so the refill waits
@@ -281,6 +293,8 @@ module eb
   logic take_drop;
   logic take_head;
   logic empty_read;
+  logic [5:0] deficit;
+  logic [5:0] own_gap;
 
   assign pause = mode_130b && pause_count == 7'(PAUSE_PERIOD - 1);
   assign read_due = started & ~pause;
@@ -290,6 +304,10 @@ module eb
   assign take_add = read_due & add_point & (adding ? adds_left != '0 : below_low);
   assign take_drop = read_due & has_one & ~take_add & head.skp & above_high & has_two;
   assign take_head = read_due & has_one & ~take_add & ~take_drop;
+
+  // Length of an add run after its first add
+  assign deficit = (level + 6'd1 < seen_target) ? seen_target - level - 6'd1 : '0;
+  assign own_gap = (after_marker | ~has_two) ? '1 : 6'(after_head.gap);
 
   // Output word, a bare SKP word when adding
   logic [WORD_BITS-1:0] source_data;
@@ -308,7 +326,8 @@ module eb
 
   always_ff @(posedge clk_core) begin
     head <= array_ahead[advance];
-    after_head <= {array_ahead[advance + 2'd1].lap, array_ahead[advance + 2'd1].data,
+    after_head <= {array_ahead[advance + 2'd1].lap, array_ahead[advance + 2'd1].gap,
+                   array_ahead[advance + 2'd1].data,
                    array_ahead[advance + 2'd1].skp, array_ahead[advance + 2'd1].marker,
                    array_ahead[advance + 2'd1].code_err};
   end
@@ -365,7 +384,7 @@ module eb
         if (adding) begin
           adds_left <= adds_left - 6'd1;
         end else begin
-          adds_left <= (level + 6'd1 < seen_target) ? seen_target - level - 6'd1 : '0;
+          adds_left <= (own_gap < deficit) ? own_gap : deficit;
         end
       end
 
