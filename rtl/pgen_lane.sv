@@ -273,6 +273,7 @@ module pgen_lane
   rx_dec u_rx_dec (
     .clk          (rx_clk),
     .rst_n        (rx_side_rst_n),
+    .scan_en      (scan_en),
     .mode         (rx_mode),
     .enable       (rx_enable),
     .align_word   (align_word),
@@ -284,17 +285,27 @@ module pgen_lane
     .slip         (rx_slip)
   );
 
+  // Lock status into the core clock
+  // The receive reset clears the status path without rx_clk, because the decoder's lock
+  // flop is reset on rx_clk only and may hold 1 while the PHY stops that clock in reset.
+  logic locked_rst_n;
   logic locked_sync;
+
+  sync_reset u_locked_reset (
+    .clk    (clk_core),
+    .arst_n (rx_rst_n),
+    .rst_n  (locked_rst_n)
+  );
 
   sync_bit u_locked_sync (
     .clk   (clk_core),
-    .rst_n (1'b1),
+    .rst_n (locked_rst_n),
     .d     (rx_locked),
     .q     (locked_sync)
   );
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || !locked_rst_n) begin
       stat_locked <= 1'b0;
     end else begin
       stat_locked <= locked_sync;

@@ -7,6 +7,7 @@
 module rx_dec (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   mode,
   input  logic                   enable,
   input  logic [39:0]            align_word,
@@ -117,6 +118,7 @@ module rx_dec (
   rx_block u_block (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .active          (run_128b130b),
     .word            (align_word),
     .word_valid      (align_valid),

@@ -9,6 +9,11 @@ module pgen_lane_tb;
   // one leaves the queue half full at the first compare.
   localparam int EXPECT_LEAD = pgen_pkg::EXPECT_DEPTH / 2 - 1;
 
+  // In 128b/130b mode the elastic buffer refills the write gaps of the start's SKP and marker
+  // blocks behind the marker, so the first data word follows the release by about four more
+  // words and the first expected word is placed four cycles later.
+  localparam int EXPECT_LATER_130 = 4;
+
   // The deskew FIFO holds the marker and seven words, so the marker may reach its head one to
   // seven cycles ahead of the edge at which the lane acts on the release. The bench drives the
   // release w = 0 to 3 cycles before that edge and must have seen the marker arrive by then,
@@ -737,7 +742,7 @@ module pgen_lane_tb;
       wait (u_tx_check.state == 3 || u_tx_check.state == 0);
       calibration_round_trip = ready_cycle - u_tx_check.vector_edge[0];
       spacing = u_tx_check.vector_edge[expect_offset] - u_tx_check.vector_edge[0];
-      shift = spacing + EXPECT_LEAD - 1 - READY_LEAD_AIM - calibration_round_trip;
+      shift = spacing + EXPECT_LEAD - 1 - (mode ? EXPECT_LATER_130 : 0) - READY_LEAD_AIM - calibration_round_trip;
       $display("calibration: marker at the deskew head %0d cycles after vector 0, expect offset %0d cycles, far end adds %0d",
                calibration_round_trip, spacing, shift);
       tick(20);
@@ -802,6 +807,7 @@ module pgen_lane_tb;
     int delay;
     int markers;
     int lead;
+    int fresh_reads [$];
     logic placed;
     far_inject = inject;
     placed = 1'b0;
@@ -827,9 +833,13 @@ module pgen_lane_tb;
           fail("the program never reached its first expected word");
           return;
         end
-        if ((own_reads ? read_cycles.size() : u_tx_check.vectors_seen) <= expect_offset)
+        // In 128b/130b mode the release can be due before the vector reaches the pin, so its
+        // pin cycle comes from its read (reads of the old program end by S + 2)
+        fresh_reads = read_cycles.find(read_cycle) with (read_cycle >= start_cycle + 3);
+        if ((own_reads ? read_cycles.size() : mode ? fresh_reads.size() : u_tx_check.vectors_seen) <= expect_offset)
           continue;
-        vector_cycle = own_reads ? read_cycles[expect_offset] + 7 : u_tx_check.vector_edge[expect_offset];
+        vector_cycle = own_reads ? read_cycles[expect_offset] + 7
+                     : mode ? fresh_reads[expect_offset] + 7 : u_tx_check.vector_edge[expect_offset];
         ready_cycle = ready_rise_cycle >= start_cycle ? ready_rise_cycle : -1;
         if (ready_cycle >= 0 || int'(cycle) >= vector_cycle + 30)
           break;
@@ -837,7 +847,7 @@ module pgen_lane_tb;
       // a marker not there 30 cycles after the first expected word counts as arriving then
       if (ready_cycle < 0)
         ready_cycle = vector_cycle + 30;
-      act_cycle = vector_cycle + EXPECT_LEAD - 1;
+      act_cycle = vector_cycle + EXPECT_LEAD - 1 - (mode ? EXPECT_LATER_130 : 0);
       lead = act_cycle - ready_cycle;
       if (lead >= READY_LEAD_MIN && lead <= READY_LEAD_MAX && int'(cycle) <= act_cycle - delay) begin
         placed = 1'b1;
