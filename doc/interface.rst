@@ -331,7 +331,8 @@ PHY ports (``rx_*``, ``tx_*``) to the south edge.
      - out
      - 1
      - ``clk_core``
-     - marker at the deskew FIFO head and no overflow, while not comparing
+     - marker at the deskew FIFO head and no overflow, until the release. From the release
+       to the next start, 1 if the release was good
      - 0.490 out
    * - ``fail_rec_valid``
      - out
@@ -453,13 +454,14 @@ Writes to read-only registers are ignored without an error.
      - ``BOND_START``
      - rw
      - 0
-     - [15:0] compare-start cycle, in core cycles after ``seq_start``, at least 1
+     - [15:0] compare-start cycle, in core cycles after ``seq_start``, at least 1. The lanes
+       act on the release up to 3 cycles later in 128b/130b mode (see the cycle relations)
    * - 0x010
      - ``BOND_STATUS``
      - ro
      - 0
-     - [7:0] ``bond_ready`` of each lane sampled at the release, [8] release done. Both are
-       cleared by every start
+     - [7:0] each lane's judgement of the release (1 when it was ready), [8] release done,
+       loaded four cycles after the release. Both are cleared by every start
    * - 0x014
      - ``CNT_CTRL``
      - wo
@@ -660,20 +662,29 @@ The relations below hold on every lane at once. R is the edge at which the lanes
    * - write of ``CTRL.start`` taking effect at edge W
      - as a ``global_start`` sampled at W, so S = W + 4
    * - ``seq_start`` at S, 8b/10b
-     - marker in the TX port register at S + 9, first program read E0 = S + 4
+     - SKP word in the TX port register at S + 9, marker at S + 10, first program read
+       E0 = S + 5. The marker's wait w is 0
    * - ``seq_start`` at S, 128b/130b
-     - first program read E0 between S + 6 and S + 9, set by the block phase, which is the
-       same on every lane
+     - marker slot's word in the TX port register at S + 12 + w, where w is 0 to 3, set by the
+       block phase, which is the same on every lane. The marker block begins in that word, or
+       in the next one when the block boundary falls on a word boundary. First program read
+       E0 = S + 9 + w or S + 10 + w. A start that shares an earlier start's SKP and marker
+       blocks has w = 0
    * - ``seq_start`` at S
-     - ``bond_release`` at R = S + ``BOND_START``. The top samples ``bond_ready`` for
-       ``BOND_STATUS`` at R
-   * - ``bond_release`` at R, lane ready
-     - marker popped at R, the edge that samples the release and the edge at which the top
-       samples ``bond_ready``. The first word behind it is compared at R + 1 as index 0, or
-       later if no word arrives then. ``stat_comparing`` high after R
-   * - ``bond_release`` at R, lane not ready
-     - late or deskew-overflow pulse after R, sticky bit after R + 1, ``stat_fault`` after
-       R + 2
+     - ``bond_release`` sampled by the lanes at R = S + ``BOND_START``, which act on it at
+       R + w. The top loads ``BOND_STATUS`` at R + 4
+   * - ``bond_release`` acting at R + w, lane ready
+     - marker popped at R + w. The first word behind it is compared at R + w + 1 as index 0,
+       or later if no word arrives then. ``stat_comparing`` high after R + w
+   * - ``bond_release`` acting at R + w, lane not ready
+     - late or deskew-overflow pulse after R + w, sticky bit after R + w + 1, ``stat_fault``
+       after R + w + 2
+   * - write of ``CTRL.tx_enable`` = 1 taking effect at edge W
+     - ``tx_data`` carries line words from W + 1, first ``tx_fwd`` rise at W + 2, which
+       captures the word loaded at W + 1
+   * - write of ``CTRL.tx_enable`` = 0 taking effect at edge W
+     - last ``tx_fwd`` rise at W + 1, which captures the word loaded at W. ``tx_data`` is 0
+       after W + 1
    * - ``prog_rd_en`` and ``prog_addr`` change after E0 - 1, and so does ``prog_buf`` at a
        program end
      - buffer read at E0, ``prog_data`` valid after E0, lane input register at E1
@@ -706,12 +717,15 @@ The relations below hold on every lane at once. R is the edge at which the lanes
      - core-side interrupt at X + 1, ``irq`` after two more ``pclk`` edges
 
 Program authors place expected words so that the 16-word expect queue is about half full
-when compares begin. The first expected word must be written into the queue at R - 6, so
-that seven words are queued at the first compare at R + 1 and an eighth arrives in that
-cycle. A vector read at E0 reaches the queue at E0 + 7, so that vector is read at
-E0 = R - 13. In 8b/10b mode vector n of the program (counted from 0) is read at S + 4 + n plus
-one cycle for every SKP slot before it, which gives ``BOND_START`` = n + 17 plus those SKP
-slots.
+when compares begin. In 8b/10b mode the first expected word must be written into the queue at
+R - 6, so that seven words are queued at the first compare at R + 1 and an eighth arrives in
+that cycle. In 128b/130b mode the elastic buffer refills the write gaps of the start's SKP
+and marker blocks behind the marker, so the first data word is compared about four cycles
+later, and the first expected word is written four cycles later too, at R + w - 2. A vector
+read at E0 reaches the queue at E0 + 7, so that vector is read at E0 = R - 13 in 8b/10b mode
+and at E0 = R + w - 9 in 128b/130b mode. In 8b/10b mode vector n of the program (counted
+from 0) is read at S + 5 + n plus one cycle for every SKP slot before it, which gives
+``BOND_START`` = n + 18 plus those SKP slots.
 
 
 Where requests meet
@@ -745,8 +759,9 @@ Where requests meet
      - the word address wraps to 0
    * - start while a program plays
      - restart at address 0, with loops cleared, seeds reloaded and a swap if ``seq_swap`` is
-       high. Vectors already read still go out. The expect queue and the deskew FIFO are
-       emptied, and the lane needs a new marker and release
+       high. Vectors already read still go out, and their expected words are dropped. The
+       expect queue and the deskew FIFO are emptied, and the lane needs a new marker and
+       release
    * - ``global_start`` and ``CTRL.start`` in one cycle
      - one start
    * - ``global_start`` held high
@@ -774,10 +789,10 @@ Where requests meet
        counters in the clear cycle is in neither. The overflow bit is cleared only by a clear
    * - counter about to pass 2^48 - 1
      - all three counters keep their values from then on and the overflow bit sets
-   * - marker entering the deskew FIFO, or the FIFO overflowing, at edge R itself
-     - the release acts on the FIFO as it stood before R, which is also what ``BOND_STATUS``
-       shows, so the two always agree. A marker that arrives at R finds the release first:
-       the lane is late and does not compare. A lane that was ready before R is released
+   * - marker entering the deskew FIFO, or the FIFO overflowing, at edge R + w itself
+     - the release acts on the FIFO as it stood before R + w, which is also what ``BOND_STATUS``
+       shows, so the two always agree. A marker that arrives at R + w finds the release first:
+       the lane is late and does not compare. A lane that was ready before R + w is released
        and compares, and the overflow does not happen
    * - lane register read on the lane bus in the cycle after a write to it
      - returns the old value
@@ -807,6 +822,8 @@ does inside.
        rises, and a transfer that starts earlier waits until then
    * - receive side of lane L (``rx_rst_nL``)
      - lane L's elastic buffer is reset on both sides, ``EB restart`` sets, ``stat_locked``
-       falls and the lane stops comparing. Its expected words keep arriving, so ``expect
+       is 0 from the first ``clk_core`` edge after ``rx_rst_nL`` falls, whether ``rx_clk`` runs or
+       not, and the lane stops
+       comparing. Its expected words keep arriving, so ``expect
        overrun`` sets once the queue is full. Lane registers stay accessible. The lane compares
        again only after a new start, marker and release

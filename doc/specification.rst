@@ -232,17 +232,22 @@ inside a program.
 Starting a program
 ~~~~~~~~~~~~~~~~~~
 
-The sequencer registers ``seq_start`` at its input, and the scheduler decides the marker
-slot in the next cycle. In 8b/10b mode the marker takes the slot directly before the first
-vector, and the first program word is read four cycles after the lane samples
-``seq_start``. Every start sends its own marker.
+The sequencer registers ``seq_start`` at its input, and the scheduler decides the slots
+from the next cycle. Every start sends a SKP directly ahead of its marker, so that a start
+never stretches the SKP cadence (see the transmit schedule below). In 8b/10b mode the start
+takes a SKP slot, the marker the slot after it, directly before the first vector, and the
+first program word is read five cycles after the lane samples ``seq_start``. Every start
+sends its own SKP word and marker, except a start in the marker's own slot, which shares it.
 
-In 128b/130b mode the marker block must begin on a block boundary, so the start waits for
-the next boundary and then for the marker block to go out. The first program word is read
-six to nine cycles after the lane samples ``seq_start``, depending on the block phase. A
-start that comes while an earlier start still waits for its marker block shares that marker
-block. The block phase counts from reset in both modes, whatever the configuration, so all
-lanes that left reset together have the same phase and start on the same cycle.
+In 128b/130b mode ordered-set blocks must begin on a block boundary, so the start waits for
+the next boundary, sends a SKP block there and the marker block at the boundary after it.
+The first program word is read 9 to 12 cycles after the lane samples ``seq_start``,
+depending on the block phase. A start that comes while an earlier start still waits for its
+SKP or marker block shares them. The block phase counts from reset in both modes, whatever
+the configuration, so all lanes that left reset together have the same phase and start on
+the same cycle. The marker's wait w, 0 to 3 cycles beyond the shortest, is set by the same
+phase, and each lane applies the bond release w cycles after it samples it (see deskew and
+bonding below).
 
 Transmit schedule
 ~~~~~~~~~~~~~~~~~
@@ -253,8 +258,9 @@ pipeline, and the encoder carries it out without deciding anything itself. Becau
 schedule is fixed at the read, every vector reaches the PHY pin the same number of cycles
 after its read, on every lane and in both modes.
 
-In 8b/10b mode the first slot after a start is the marker, and one slot in
-``SKP_INTERVAL`` + 1 is a SKP word (46 by default, one SKP word in 47). Before a start and
+In 8b/10b mode a SKP word follows every ``SKP_INTERVAL`` other slots (46 by default, one SKP
+word in 47). The count runs on through starts and counts the marker slot, and the SKP word
+that a start sends restarts it. Before a start and
 after a program that does not loop, every slot is a SKP word, which gives the far end's
 aligner commas to lock on.
 
@@ -263,12 +269,14 @@ payload of data blocks, cut every 128 bits, so a vector can straddle two blocks 
 ordered-set block between them. The scheduler replays the gearbox's bit accounting, and a
 slot takes a new vector only when its 40-bit window needs more payload than is pending.
 Without ordered sets the vector stream stalls one cycle in 65 (64 vectors in 65 cycles).
-A SKP block follows every ``SKP_INTERVAL`` data blocks, and the stream stalls for it too.
+A SKP block follows every ``SKP_INTERVAL`` other blocks, data and marker blocks alike, and
+the stream stalls for it too. As in 8b/10b mode the count runs on through starts, and the SKP
+block that a start sends restarts it.
 ``SKP_INTERVAL`` must be set to 32 in this mode, because the reset value of 46 is too long
 for the far end to follow -5,300 ppm (see the sizes below). While idle the encoder sends data
 blocks of zero payload, scrambled, and SKP blocks at the interval.
 
-The marker block is sent first after a start, on a vector boundary and a block boundary.
+The marker block follows the start's SKP block, on a vector boundary and a block boundary.
 Payload that is pending when a marker block begins (the part of a vector that did not fit
 in the last data block, or idle payload) is dropped. The scrambler then takes exactly those
 bits back out of its history, one cycle later during the marker block, so that its state
@@ -449,22 +457,30 @@ Deskew and bonding
 The compare-start cycle is the top's ``BOND_START`` register, counted in core cycles from
 ``seq_start``. The top's bonding control counts to it and sends ``bond_release`` so that it
 reaches all eight lanes in that very cycle through equal pipeline depth, with no round trip
-through the lanes. A new start restarts the count. A release in the start cycle itself
+through the lanes. A new start restarts the count. Each lane acts on the release w cycles
+after it samples it, where w is its marker's wait for the block phase (0 in 8b/10b mode, 0 to
+3 in 128b/130b mode, equal on every lane). The release then keeps one distance from the
+marker's departure at every start, so one ``BOND_START`` serves every start of a setup. A
+lane takes w from the cycles between its ``seq_start`` and its marker slot. A start that
+shares an earlier start's marker counts w as 0, and a release that comes before the marker
+has left acts at once and finds the lane late. A release in the start cycle itself
 (``BOND_START`` = 0) never starts a compare, because the start empties the deskew FIFO.
 
 Before a release, each lane's deskew FIFO drops words until a marker arrives, holds the
 marker at its head and queues later words (SKP words included) behind it. A later marker
 replaces the held one. ``bond_ready`` is high while the marker is at the head and the FIFO
-has not overflowed. A marker that arrives up to 7 words before the release fits. An eighth
+has not overflowed. From the release to the next start it holds the lane's judgement of the
+release instead, 1 for a good release, and the top loads ``BOND_STATUS`` from it four cycles
+after the release, once every lane has acted. A marker that arrives up to 7 words before the release fits. An eighth
 word behind the marker is an overflow, which empties the FIFO and is reported at once. The
 lane then waits for the next marker, which clears the overflow.
 
 At the release a ready lane pops the marker. From then on a word leaves the FIFO only when
 a word arrives from the elastic buffer, and an empty FIFO passes the arriving word straight
 on. The FIFO therefore keeps the depth it had at the release, and every lane delays its
-stream by the words it held, which is what lines the eight lanes up. The release acts in
-the cycle it reaches the lane pin, the same cycle in which the top samples ``bond_ready``,
-and the first compare comes one cycle later. A lane whose marker is late or whose FIFO overflowed
+stream by the words it held, which is what lines the eight lanes up. With w = 0 the release
+acts in the cycle it reaches the lane pin, unregistered, because a marker 7 words early would
+overflow during one more cycle. The first compare comes one cycle after the release acts. A lane whose marker is late or whose FIFO overflowed
 records that in its status, is not compared and stays parked until the next start. The top
 only gathers ``bond_ready`` as status. The PRBS31 check starts the same way, so a far end
 that sends its own PRBS31 also sends a marker ahead of it.
@@ -475,8 +491,10 @@ Compare
 Compare follows the tester's vector model, which needs a far end that loops the tester's
 own words back. A vector carries what is driven and what is expected in the same tester
 cycle, and the program author places expected words at the calibrated round-trip latency.
-Expected words, with their masks resolved, enter a 16-word expect queue from ``seq_start``
-on. Transmit SKP slots carry no expected word and received SKP words and markers are not
+A start empties the 16-word expect queue, which then takes the expected words, with their
+masks resolved, of the vectors that the new program reads. The sequencer marks the start in
+the expected stream, and the expected words of vectors read before it, which still reach the
+comparator up to nine cycles after the start, are dropped ahead of the mark. Transmit SKP slots carry no expected word and received SKP words and markers are not
 compared, so the expected stream has no SKP in it. After the release each valid received
 data word is compared with the queue head, which it pops. An expected word that finds the
 queue full sets ``expect overrun`` and is dropped. A received word that finds the queue
