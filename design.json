@@ -164,22 +164,14 @@
       "+test=skew +skew=7 +ppm=300",
       "+test=skew +skew=8 +ppm=300",
       "+test=skew_ports +ppm=mixed +seed=1",
-      "+test=skew_ports +ppm=-5300 +seed=2",
       "+test=swap +ppm=-5300",
       "+test=fail +ppm=mixed",
       "+test=fail_ports +ppm=mixed +seed=3",
-      "+test=fail_ports +ppm=-5300 +seed=4",
       "+test=reset_core +ppm=-5300",
       "+test=reset_apb +ppm=300",
       "+test=reset_rx +ppm=mixed",
       "+test=bond_prbs +mode=130 +ppm=0 +seed=1",
-      "+test=bond_prbs +mode=130 +ppm=mixed +seed=1",
-      "+test=bond_prbs +mode=8 +ppm=0 +seed=1",
-      "+test=restart_prbs +mode=130 +ppm=0 +seed=1",
-      "+test=restart_prbs +mode=8 +ppm=0 +seed=1",
-      "+test=rx_idle +ppm=mixed +seed=1",
-      "+test=rx_idle +mode=130 +ppm=300 +seed=2",
-      "+test=rx_idle +ppm=-5300 +seed=3"
+      "+test=restart_prbs +mode=130 +ppm=0 +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

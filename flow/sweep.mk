@@ -21,3 +21,28 @@ sweep:
 		$(if $(SWEEP_TESTS),--tests '$(SWEEP_TESTS)') > $(SWEEP_OUT)/sweep.log 2>&1; \
 		status=$$?; cat $(SWEEP_OUT)/summary.rst 2>/dev/null || tail -n 20 $(SWEEP_OUT)/sweep.log; \
 		exit $$status
+
+# Top bench runs kept out of the sign-off set, one simulation each
+BENCH_EXTRA_OUT ?= build/bench_extra
+BENCH_EXTRA_RUNS = \
+	'+test=skew_ports +ppm=-5300 +seed=2' \
+	'+test=fail_ports +ppm=-5300 +seed=4' \
+	'+test=bond_prbs +mode=130 +ppm=mixed +seed=1' \
+	'+test=bond_prbs +mode=8 +ppm=0 +seed=1' \
+	'+test=restart_prbs +mode=8 +ppm=0 +seed=1' \
+	'+test=rx_idle +ppm=mixed +seed=1' \
+	'+test=rx_idle +mode=130 +ppm=300 +seed=2' \
+	'+test=rx_idle +ppm=-5300 +seed=3'
+
+.PHONY: bench_extra
+
+bench_extra:
+	@mkdir -p $(BENCH_EXTRA_OUT)
+	python3 -c "import sys; sys.path.insert(0, 'scripts'); import sweep; \
+		print('\n'.join(sweep.file_list(sweep.read_design('design.json'))))" > $(BENCH_EXTRA_OUT)/top.f
+	@status=0; index=0; for run in $(BENCH_EXTRA_RUNS); do \
+		index=$$((index + 1)); log=$(BENCH_EXTRA_OUT)/run$$index.log; \
+		$(call simulate,$(BENCH_EXTRA_OUT)/top.f,pgen_top_tb,1) $$run > $$log 2>&1; \
+		if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "pass $$run"; else echo "FAIL $$run ($$log)"; status=1; fi; \
+	done; exit $$status

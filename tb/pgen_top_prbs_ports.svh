@@ -328,6 +328,7 @@
     int last_all;
     int trials;
     int lane;
+    int nearest;
 
     marker_lead = 1 << 30;
     build_calibration_program(CAL_VECTORS);
@@ -336,8 +337,11 @@
     if ((status[7:0] & lanes) != 0) fail_check($sformatf("BOND_STATUS %03h with BOND_START 4, before any marker can arrive", status));
     trials = 1;
 
+    // No marker reaches a deskew head before it has crossed the nearest far end's delay
     first_any = -1;
-    probe = marker_lead + 8;
+    nearest = 1 << 30;
+    for (int lane = 0; lane < LANES; lane++) if (lanes[lane] && far_delay[lane] < nearest) nearest = far_delay[lane];
+    probe = marker_lead + nearest + 8;
     while (first_any < 0 && probe < marker_lead + 600) begin
       bond_step(probe, lanes, trials++, status);
       if ((status[7:0] & lanes) != 0) first_any = probe;

@@ -1,7 +1,5 @@
   // Lanes whose PHY never locks, and a lane whose recovered clock stops
 
-  logic [LANES-1:0] idle_lanes = '0;
-
   // Three lanes drawn from the seed keep rx_clk still from power-up
   function automatic void rx_idle_settings();
     idle_lanes = '0;
@@ -29,11 +27,50 @@
     end
   endtask
 
+  // A locked lane loses its clock, and its receive reset falls 1 to 40 cycles later
+  task automatic stop_lane_clock(input int lane, input logic [LANES-1:0] running);
+    int delay;
+    delay = 1 + draw(300, 40);
+    @(negedge rx_clk[lane]);
+    #(rx_period[lane] / 4.0);
+    rx_clock_held[lane] = 1'b1;
+    repeat (delay) @(negedge clk_core);
+    rx_rst_n[lane] = 1'b0;
+    repeat (8) @(negedge clk_core);
+    $display("rx_idle: lane %0d clock stopped, rx_rst_n low %0d cycles later", lane, delay);
+    check_unlocked(idle_lanes | (LANES'(1) << lane), running, "clock stopped, then receive reset");
+    repeat (200) @(negedge clk_core);
+    check_unlocked(idle_lanes | (LANES'(1) << lane), running, "200 cycles later");
+  endtask
+
+  // The lanes held idle since power-up read unlocked while the others lock, and then get
+  // their clocks and their transmitters. Their transmitters stay off until then, so that
+  // the far ends do not pile up the line while their clocks are stopped.
+  task automatic wake_idle_lanes(input logic [31:0] lane_ctrl);
+    logic [31:0] data;
+    logic [LANES-1:0] woken;
+    int began;
+    woken = idle_lanes;
+    began = cycle;
+    do apb_read(REG_LANE_STATUS, data);
+    while ((data[7:0] & ~woken) !== ~woken && cycle < began + LOCK_LIMIT);
+    check_unlocked(woken, ~woken, "idle lanes after power-up");
+
+    idle_lanes = '0;
+    rx_clock_held = '0;
+    rx_rst_n = '1;
+    for (int lane = 0; lane < LANES; lane++) if (woken[lane]) lane_write(lane, LREG_CTRL, lane_ctrl);
+    repeat (40) @(negedge clk_core);
+    for (int lane = 0; lane < LANES; lane++) if (woken[lane]) u_tx.enable(lane);
+    began = cycle;
+    do apb_read(REG_LANE_STATUS, data);
+    while (data[7:0] !== 8'hFF && cycle < began + LOCK_LIMIT);
+    if (data[7:0] !== 8'hFF) fail_check($sformatf("lanes %02h not locked after their clocks started", ~data[7:0]));
+  endtask
+
   task automatic run_rx_idle();
     logic [LANES-1:0] lanes;
     logic [31:0] data;
-    int lane;
-    int delay;
     string mode_name;
     if (!$value$plusargs("mode=%s", mode_name)) mode_name = "8";
     prbs_mode = mode_name == "130";
@@ -60,18 +97,6 @@
     check_prbs_sticky(lanes, "rx_idle compare");
     check_unlocked(idle_lanes, lanes, "after the compare");
 
-    // A locked lane loses its clock, and its receive reset falls 1 to 40 cycles later
-    lane = (seed + 1) % LANES;
-    delay = 1 + draw(300, 40);
-    @(negedge rx_clk[lane]);
-    #(rx_period[lane] / 4.0);
-    rx_clock_held[lane] = 1'b1;
-    repeat (delay) @(negedge clk_core);
-    rx_rst_n[lane] = 1'b0;
-    repeat (8) @(negedge clk_core);
-    lanes[lane] = 1'b0;
-    $display("rx_idle: lane %0d clock stopped, rx_rst_n low %0d cycles later", lane, delay);
-    check_unlocked(idle_lanes | (LANES'(1) << lane), lanes, "clock stopped, then receive reset");
-    repeat (200) @(negedge clk_core);
-    check_unlocked(idle_lanes | (LANES'(1) << lane), lanes, "200 cycles later");
+    lanes[(seed + 1) % LANES] = 1'b0;
+    stop_lane_clock((seed + 1) % LANES, lanes);
   endtask

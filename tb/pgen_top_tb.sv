@@ -25,6 +25,7 @@ module pgen_top_tb;
   logic pclk;
   logic [LANES-1:0] rx_clk;
   logic [LANES-1:0] rx_clock_held = '0;
+  logic [LANES-1:0] idle_lanes = '0;
   int cycle = 0;
   realtime edge_time = 0.0;
   event core_sample;
@@ -499,7 +500,7 @@ module pgen_top_tb;
     @(negedge clk_core);
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
-    rx_rst_n = '1;
+    rx_rst_n = ~idle_lanes;
     @(negedge pclk);
     presetn = 1'b1;
     repeat (4) @(negedge pclk);
@@ -510,7 +511,7 @@ module pgen_top_tb;
     fill_lane = 0;
     u_fail.set_flow(1'b1);
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_write(lane, LREG_CTRL, lane_ctrl);
+      lane_write(lane, LREG_CTRL, idle_lanes[lane] ? LCTRL_RX : lane_ctrl);
       u_tx.set_loop(lane, lane_ctrl[2]);
       if (mask_lanes() & (1 << lane)) begin
         mask = mask_value(0);
@@ -520,7 +521,7 @@ module pgen_top_tb;
       end
     end
     repeat (40) @(negedge clk_core);
-    for (int lane = 0; lane < LANES; lane++) u_tx.enable(lane);
+    for (int lane = 0; lane < LANES; lane++) if (!idle_lanes[lane]) u_tx.enable(lane);
   endtask
 
   task automatic check_prog_status(input string what);
@@ -824,7 +825,7 @@ module pgen_top_tb;
       $finish;
     end
     if (test == "bond_prbs" || test == "restart_prbs" || test == "rx_idle") watchdog_ns = 200000.0;
-    if (test == "rx_idle") rx_idle_settings();
+    if (test == "rx_idle" || test == "reset_rx") rx_idle_settings();
     $display("run test=%s ppm=%s period %.4f ns", test, ppm, core_period);
     settings_ready = 1'b1;
   end
@@ -1621,6 +1622,7 @@ module pgen_top_tb;
     lane = 3;
 
     bring_up(LCTRL_TX | LCTRL_RX, 1'b1);
+    wake_idle_lanes(LCTRL_TX | LCTRL_RX);
     calibrate();
     for (int other = 0; other < LANES; other++) lead[other] = 3;
     aim(lead);
@@ -1676,17 +1678,73 @@ module pgen_top_tb;
       end
     end
 
-    // The lane waits for a new release and then compares again
+    // The lane waits for a new release and compares again, and a second start comes while
+    // that run reads vectors with expected words
     apb_write(REG_CNT_CTRL, 32'hFF00);
     fill_all(KIND_W0);
     rearm('1);
     clear_lane_status();
     pulse_start();
-    while (cycle < start_cycle + release_start + 30) @(negedge clk_core);
-    apb_expect(REG_BOND_STATUS, 32'h1FF, 32'h1FF, "release after the rx reset");
+    restart_case(program_id(KIND_W0, 0), "after the rx reset");
     wait_idle(2000);
     repeat (200) @(negedge clk_core);
-    check_scenario_counters(1, '1, "after the rx reset");
+    check_scenario_counters(1, '1, "run after the restart");
+    for (int other = 0; other < LANES; other++) check_sticky(other, 32'h1 << ST_EXPECT_UNDERRUN, "run after the restart");
+
+    stop_lane_clock((seed + 1) % LANES, ~(LANES'(1) << ((seed + 1) % LANES)));
+  endtask
+
+  // A start RESTART_LEAD cycles into the compare of the run begun at start_cycle. The
+  // counters of that run are taken and cleared between the second start and its release,
+  // and that run must have compared without an error.
+  task automatic restart_case(input int id, input string what);
+    int first_start;
+    int vector;
+    int cleared;
+    longint bits;
+    longint bit_errors;
+    longint word_errors;
+    bit overflow;
+
+    // BOND_STATUS is read early enough to see this run's release before the second start
+    first_start = start_cycle;
+    while (cycle < first_start + release_start + 12) @(negedge clk_core);
+    fork
+      apb_expect(REG_BOND_STATUS, 32'h1FF, 32'h1FF, {"release ", what});
+      begin
+        while (cycle < first_start + release_start + RESTART_LEAD - 2) @(negedge clk_core);
+        pulse_start();
+      end
+    join
+
+    // Vector at the pins at the second start, counted from 1; the ten behind it were read
+    // before the start took effect and must all carry expected words
+    vector = 1;
+    while (vector_offset(vector + 1) <= start_cycle - first_start) vector++;
+    $display("restart: second start %0d cycles after the first, vector %0d of %0d at the pins", start_cycle - first_start,
+             vector, program_vectors(id));
+    for (int index = vector; index < vector + 10; index++) begin
+      if (index >= program_vectors(id) || !program_word(id, vector_address(id, index))[83]) begin
+        fail_check("bench: the second start did not come while vectors with expected words were read");
+        break;
+      end
+    end
+
+    repeat (8) @(negedge clk_core);
+    apb_write(REG_CNT_CTRL, 32'hFFFF);
+    cleared = cycle;
+    if (cleared > start_cycle + release_start - 2) begin
+      fail_check($sformatf("bench: the counters' clear ended at cycle %0d, after the release at %0d", cleared, start_cycle + release_start));
+    end
+    while (cycle < start_cycle + release_start + 30) @(negedge clk_core);
+    apb_expect(REG_BOND_STATUS, 32'h1FF, 32'h1FF, "release after the restart");
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_counters(lane, bits, bit_errors, word_errors, overflow);
+      if (bits == 0 || bit_errors != 0 || word_errors != 0 || overflow) begin
+        fail_check($sformatf("run cut by the restart, lane %0d: bits %0d, bit errors %0d, word errors %0d, overflow %0d",
+                             lane, bits, bit_errors, word_errors, overflow));
+      end
+    end
   endtask
 
   // Port-only forms of the skew and fail tests, at phases drawn from the seed

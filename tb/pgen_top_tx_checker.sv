@@ -29,6 +29,7 @@ module pgen_top_tx_checker (
   int slot [LANES] = '{default: 0};
   int skp_phase [LANES] = '{default: -1};
   bit start_pending [LANES] = '{default: 0};
+  bit start_skp_seen [LANES] = '{default: 0};
   int start_cycle [LANES] = '{default: 0};
   int marker_cycle [LANES] = '{default: 0};
   bit loop_mode [LANES] = '{default: 0};
@@ -91,6 +92,7 @@ module pgen_top_tx_checker (
     for (int lane = 0; lane < LANES; lane++) begin
       if (state[lane] != OFF) begin
         start_pending[lane] = 1'b1;
+        start_skp_seen[lane] = 1'b0;
         start_cycle[lane] = start;
         if (state[lane] == IDLE) state[lane] = WAIT_MARKER;
       end
@@ -334,6 +336,11 @@ module pgen_top_tx_checker (
       PLAY: begin
         if (kind == WORD_MARKER && start_pending[lane]) begin
           take_marker(lane);
+          return;
+        end
+        // A start in play sends one SKP slot ahead of its marker, off the old schedule
+        if (kind == WORD_SKP && start_pending[lane] && !start_skp_seen[lane]) begin
+          start_skp_seen[lane] = 1'b1;
           return;
         end
         slot[lane]++;
