@@ -526,7 +526,7 @@ Compare start
    7 words of the earliest one. Take the middle of that range, because a lane's marker can
    arrive up to 4 words earlier or later from one start to the next as its elastic buffer
    moves within its band, so the first value at which every lane is ready has no margin. Then
-   place the first expected word seven cycles ahead of the release (three in 128b/130b mode),
+   place the first expected word seven cycles ahead of the release (five in 128b/130b mode),
    which in 8b/10b mode means ``BOND_START`` = n + 18 plus the SKP slots before vector n, where
    n is the program vector that carries it (see ``interface.rst``).
 

@@ -720,10 +720,10 @@ Program authors place expected words so that the 16-word expect queue is about h
 when compares begin. In 8b/10b mode the first expected word must be written into the queue at
 R - 6, so that seven words are queued at the first compare at R + 1 and an eighth arrives in
 that cycle. In 128b/130b mode the elastic buffer refills the write gaps of the start's SKP
-and marker blocks behind the marker, so the first data word is compared about four cycles
-later, and the first expected word is written four cycles later too, at R + w - 2. A vector
-read at E0 reaches the queue at E0 + 7, so that vector is read at E0 = R - 13 in 8b/10b mode
-and at E0 = R + w - 9 in 128b/130b mode. In 8b/10b mode vector n of the program (counted
+and marker blocks behind the marker, so the first data word is compared a few cycles later,
+and the first expected word is written two cycles later, at R + w - 4. A vector read at E0
+reaches the queue at E0 + 7, so that vector is read at E0 = R - 13 in 8b/10b mode and at
+E0 = R + w - 11 in 128b/130b mode. In 8b/10b mode vector n of the program (counted
 from 0) is read at S + 5 + n plus one cycle for every SKP slot before it, which gives
 ``BOND_START`` = n + 18 plus those SKP slots.
 

@@ -10,9 +10,9 @@ module pgen_lane_tb;
   localparam int EXPECT_LEAD = pgen_pkg::EXPECT_DEPTH / 2 - 1;
 
   // In 128b/130b mode the elastic buffer refills the write gaps of the start's SKP and marker
-  // blocks behind the marker, so the first data word follows the release by about four more
-  // words and the first expected word is placed four cycles later.
-  localparam int EXPECT_LATER_130 = 4;
+  // blocks behind the marker, so the first data word follows the release by a few more
+  // words and the first expected word is placed two cycles later.
+  localparam int EXPECT_LATER_130 = 2;
 
   // The deskew FIFO holds the marker and seven words, so the marker may reach its head one to
   // seven cycles ahead of the edge at which the lane acts on the release. The bench drives the

@@ -394,13 +394,13 @@
              marker_lead, vector_lag[0]);
   endtask
 
-  // The first expected word enters the queue at R - 6 in 8b/10b mode and four cycles later in
-  // 128b/130b mode, so its vector is in the TX port register at R - 7 or R - 3. R is
+  // The first expected word enters the queue at R - 6 in 8b/10b mode and two cycles later in
+  // 128b/130b mode, so its vector is in the TX port register at R - 7 or R - 5. R is
   // S + BOND_START for the start whose marker left earliest, and the vectors keep their
   // distance from the marker at every start.
   task automatic place_expected(input int bond_start);
     int goal;
-    goal = bond_start - (prbs_mode ? 3 : 7) - marker_lead;
+    goal = bond_start - (prbs_mode ? 5 : 7) - marker_lead;
     expect_vector = -1;
     for (int n = 0; n < CAL_VECTORS; n++) if (vector_lag[n] <= goal) expect_vector = n;
     $display("placement: first expected word on vector %0d, at the pins %0d cycles after the marker for a release %0d cycles after it",
