@@ -1024,16 +1024,17 @@ module pgen_lane_tb;
         fail($sformatf("fail record %0d before the reset is %016h, not the model's", i - record_mark, records[i]));
   endtask
 
-  // Adds start only at a SKP word and refill to TARGET. Until the next one the fill can
+  // Adds start only at a SKP word and refill towards TARGET, at most that set's own write gap
+  // and one word, so a run can end a word short of TARGET. Until the next one the fill can
   // lose a 24-byte SKP block (four words of write gap), half a word of -5,300 ppm, a word
-  // of read phase and the word still crossing into EB_FILL, so the floor is TARGET - 7.
+  // of read phase and the word still crossing into EB_FILL, so the floor is TARGET - 8.
   // Drops act above HIGH at a SKP word, which leaves two words over HIGH at most.
   task automatic check_eb_band();
     int floor_level;
     int ceiling_level;
     eb_poll = 1'b0;
     tick(4);
-    floor_level = eb_target - 7 > 1 ? eb_target - 7 : 1;
+    floor_level = eb_target - 8 > 1 ? eb_target - 8 : 1;
     ceiling_level = eb_high + 2;
     $display("elastic buffer fill %0d..%0d over %0d samples, band %0d..%0d", eb_min, eb_max, eb_samples,
              floor_level, ceiling_level);
