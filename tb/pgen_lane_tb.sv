@@ -1620,9 +1620,10 @@ module pgen_lane_tb;
   endtask
 
   // Shift the far end's stream by a few bits while only true sync headers read as valid. The
-  // lane drops its lock on four bad headers and slips one bit per bad header, each slip waiting
-  // out the ten-cycle hold-off and the next header. It is locked again 78 + 13 cycles a bit
-  // after the shift leaves the far end, within six cycles.
+  // lane drops its lock on four bad headers and searches every even bit position at once, so
+  // after an even shift it is locked again 78 cycles after the shift leaves the far end. An odd
+  // shift also waits out the 64-word search, the slip and the 11-cycle hold-off, 75 cycles
+  // more. Both within six cycles.
   task automatic check_slip_search(int bits);
     real start_ns;
     int cycles;
@@ -1639,7 +1640,7 @@ module pgen_lane_tb;
       dropped |= !stat_locked;
       cycles++;
     end
-    expected = 78 + 13 * bits;
+    expected = bits % 2 == 0 ? 78 : 78 + 75;
     $display("slip search: %0d bits off, locked again after %0d cycles", bits, cycles);
     if (!dropped || cycles < expected - 6 || cycles > expected + 6)
       fail($sformatf("after a %0d-bit shift the lock came back after %0d cycles (dropped %0d), %0d +- 6 expected",
@@ -1710,6 +1711,7 @@ module pgen_lane_tb;
       check_header_unlock();
       check_slip_search(2);
       check_slip_search(6);
+      check_slip_search(3);
       check_marker_train();
     end
     eb_poll = 1'b1;
@@ -1745,9 +1747,10 @@ module pgen_lane_tb;
   endtask
 
   // 128b/130b lock time, from the rx_enable write to STATUS locked, in rx_clk cycles. The bound
-  // is the specification's. Sixteen good headers in a row span 52 words, so a lock shown sooner
-  // is false.
-  localparam int LOCK_BOUND_RX_CYCLES = 1650;
+  // is the specification's, to stat_locked, and the STATUS read that sees it takes up to three
+  // more cycles. Sixteen good headers in a row span 52 words, so a lock shown sooner is false.
+  localparam int LOCK_BOUND_RX_CYCLES = 150;
+  localparam int LOCK_READ_RX_CYCLES = 3;
   localparam int LOCK_MIN_RX_CYCLES = 52;
   localparam int LOCK_WAIT_RX_CYCLES = 3 * LOCK_BOUND_RX_CYCLES;
   localparam int LOCK_HOLD_CYCLES = 200;
@@ -1789,7 +1792,7 @@ module pgen_lane_tb;
     $display("lock %s: %0d rx_clk cycles after the rx_enable write", what, cycles);
     if (cycles > lock_longest)
       lock_longest = cycles;
-    if (cycles > LOCK_BOUND_RX_CYCLES)
+    if (cycles > LOCK_BOUND_RX_CYCLES + LOCK_READ_RX_CYCLES)
       fail($sformatf("lock %0d rx_clk cycles after the rx_enable write (%s), bound %0d", cycles, what,
                      LOCK_BOUND_RX_CYCLES));
     if (cycles < LOCK_MIN_RX_CYCLES)
