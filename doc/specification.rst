@@ -365,10 +365,16 @@ In 8b/10b mode the aligner searches K28.5 at all 40 bit positions of the two new
 and locks to a symbol phase after three commas there with none at another phase in between.
 It drops lock after four words with code errors within any sixteen consecutive words. Word
 framing is left to the SKP repacker, and after lock nothing is written until the first SKP
-set fixes it. In 128b/130b mode the block parser asks the aligner for a one-bit slip after
-every bad sync header while it searches. It locks after 16 good headers in a row and unlocks
-on 4 bad ones within any 64 consecutive headers. Because the search goes bit by bit, lock
-takes 1,000 to 1,650 ``rx_clk`` cycles. A received word reaches the elastic buffer 7 cycles
+set fixes it. In 128b/130b mode the block parser searches all 65 even bit positions of a
+130-bit frame at once. Each position counts the headers in a row that read as a data header or
+as the header of a SKP or marker block, and a SKP block carries its count on to the header
+that its 0xE1 byte points to, so a far end that adds or drops SKP bytes does not restart the
+search. The parser locks at the first count to reach 16. If none does within 64 words, the
+bit parity is wrong, and the parser asks the aligner for a one-bit slip and searches again
+after an 11-cycle hold-off. It unlocks on 4 bad headers within any 64 consecutive headers.
+Lock comes at most 150 ``rx_clk`` cycles after the ``CTRL`` write that sets ``rx_enable``, or
+75 when the parity is right (see the sizes below), with at most one SKP block in any 16
+consecutive blocks. A received word reaches the elastic buffer 7 cycles
 after the pin in 8b/10b mode and 9 in 128b/130b mode.
 
 The far end adds or drops SKP in its own link's unit, one symbol in 8b/10b and four bytes in
@@ -422,7 +428,10 @@ every core cycle:
   cycles of the receive side.
 * Add: the head is a SKP word or carries ``skp_point``, or the last word output was a marker,
   and the fill is below LOW. A SKP word is output and the head stays. This repeats every
-  cycle until the fill reaches TARGET.
+  cycle until the fill reaches TARGET, but at a SKP word for at most that set's own write
+  gap plus one word. Each entry carries the write slots left empty in front of it, so the
+  word behind a SKP word tells the gap of the SKP set alone. A SKP word whose next word is a
+  marker that has crossed is no add point.
 * Drop: the head is a SKP word, the fill is above HIGH and a second word is there. The SKP
   word is discarded and the word behind it is output in the same cycle.
 * Otherwise the head is output. A read with nothing to output is an EB underflow, and the
@@ -437,6 +446,11 @@ blocks.
 A marker block costs the buffer about as much, but brings no SKP word. Its 130 bits and the
 payload dropped in front of it leave a write gap of three or four words, and the marker word
 is written at the end of that gap. We therefore make the cycle after a marker an add point.
+Because every start sends a SKP block directly ahead of its marker block, and a regular SKP
+block can come a block or two before that, the gaps of later sets are often already in the
+fill when a SKP word reaches the head. The cap on a SKP word's add run and the rule that the
+SKP word directly ahead of a marker adds nothing keep those gaps out of the adds in front of
+the marker, so they are refilled after it.
 The marker leaves the buffer in the same cycle as without the add, so its arrival at the
 deskew FIFO does not depend on the fill, and the added SKP words queue behind it there like
 any other word. Adding in front of the marker instead would delay it by the number of words
@@ -508,8 +522,12 @@ expected words for three to four cycles at the transmitter, and about a round tr
 the elastic buffer's refill after the same block stops the compares for up to eight cycles,
 so the queue level swings by about ten words within every SKP interval. The program author
 therefore places the first expected word so that it enters the queue ``EXPECT_DEPTH``/2 - 1
-= 7 cycles before the release reaches the lane. The queue then holds 7 words, with an
-eighth arriving, at the first compare one cycle after the release. The exact cycle relation is in
+= 7 cycles before the lane acts on the release. The queue then holds 7 words, with an
+eighth arriving, at the first compare one cycle after the release. In 128b/130b mode the
+SKP words that refill the start's SKP and marker gaps come first behind the marker, so the
+first expected word enters two cycles later, 5 cycles before the release acts. The queue
+then stays between 3 and 13 words at every accepted elastic-buffer depth (measured by the
+lane bench's ``queue130`` runs at depths 12, 16 and 24). The exact cycle relation is in
 ``interface.rst``.
 
 A far end that sends its own PRBS31 on its own clock is checked by the self-seeding PRBS31
@@ -587,6 +605,12 @@ Sizes and margins
      - 32
      - one 32-bit step a SKP block covers 5,300 ppm only if the interval is at most 45 data
        blocks, and 32 gives 7,460 ppm
+   * - 128b/130b lock
+     - 150 ``rx_clk`` cycles
+     - 4 through the register port and the receive synchronizer, 11 while the look-ahead
+       window fills, 64 and 11 more for a wrong bit parity (search, slip, hold-off), 55 to the
+       16th header, which lies at most 128 + 15 x 130 + 64 = 2,142 bits (54 words) in with one
+       24-byte SKP block among the 16, and 5 into ``stat_locked``
    * - ``EB_DEPTH``
      - 16
      - the planned depth. With the reset levels of 10, 10 and 11 the fill keeps 2 words from
