@@ -126,7 +126,9 @@ if {[llength $added]} {
 # A long route can come out slower than its global route promised. A lane's receive scan
 # output crossed the top to the north edge through ten repair buffers 17 to 34 um apart
 # (-41 ps), and repair could not better it by sizing or adding. Its repair buffers go, and
-# the path is buffered again from the bare wire. Only missing endpoints are touched.
+# the timing repair buffers the path again from the bare wire. The design repair is left out
+# here, because it buffers such a wire for slew alone, with small cells close together
+# (-298 ps on lane 0's receive scan output). Only missing endpoints are touched.
 set worst [worst_slack -max]
 puts [format "worst setup slack before the setup round: %.1f ps" $worst]
 if {$worst < 0} {
@@ -145,11 +147,10 @@ if {$worst < 0} {
   puts "repair buffers taken off the missing paths: [llength $stale]"
   if {[llength $stale]} {
     remove_buffers {*}$stale
-    repair_design
   }
   # A handful of endpoints: area counts for little here
   set_opt_config -area_per_period 20
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
+  repair_timing -setup -setup_margin 5 -skip_pin_swap -sequence "buffer,size"
   release_port_nets
   eco_end setup
 }
