@@ -20,6 +20,7 @@ PAUSE_PERIOD = 65
 PRBS_ORDER = 31
 PRBS_TAP = 28
 EB_DEPTH = 16
+GAP_MAX = 7
 
 
 @dataclass(frozen=True)
@@ -70,11 +71,15 @@ class ElasticBufferReader:
     Words written by the receive side are appended with write(). step(fill) applies, in this
     order: the 128b/130b pause (one cycle in 65 outputs nothing), priming (nothing is read
     until the fill reaches TARGET, after reset and after an underflow), add (the head is a SKP
-    word or carries skp_point, or the last word output was a marker, and the fill is below
-    LOW, or below TARGET once adding has begun: a bare SKP word is output and the head stays,
-    and after a marker no head is needed), underflow (a read is due, nothing was added and the
+    word or carries skp_point and the word behind it is no marker, or the last word output was
+    a marker, and the fill is below LOW: a bare SKP word is output and the head stays, and
+    after a marker no head is needed), underflow (a read is due, nothing was added and the
     fill is zero), drop (the head is a SKP word, the fill is above HIGH and at least two: the
     SKP word is discarded and the next word is output), and otherwise the head is output.
+
+    An add run goes on for the TARGET deficit seen at its first add. At a SKP word with a
+    word behind it, the run is held to that word's write gap plus one, so the gaps of later
+    sets are made up at their own add points and not in front of a following marker.
 
     The RTL sees its fill a few cycles late and compares the three levels with the seen
     fill plus one; fill_lag=1 with the RTL's own EB_FILL as the fill reproduces that.
@@ -86,17 +91,23 @@ class ElasticBufferReader:
         self.mode_130b = mode_130b
         self.fill_lag = fill_lag
         self.words = deque()
+        self.gaps = deque()
         self.started = False
         self.adding = False
+        self.adds_left = 0
         self.after_marker = False
         self.pause_count = 0
         self.underflows = 0
         self.adds = 0
         self.drops = 0
 
-    def write(self, word):
-        """Append a word from the receive side (only valid words are written)."""
+    def write(self, word, gap=0):
+        """Append a word from the receive side (only valid words are written).
+
+        gap is the number of receive cycles without a word since the previous one.
+        """
         self.words.append(word)
+        self.gaps.append(min(gap, GAP_MAX))
 
     def step(self, fill=None):
         """Advance one core cycle and return the output LaneWord or None.
@@ -119,9 +130,16 @@ class ElasticBufferReader:
         if pause:
             return None
 
-        limit = self.target if self.adding else self.low
-        add_point = self.after_marker or (fill > 0 and (self.words[0].skp or self.words[0].skp_point))
-        if add_point and level < limit:
+        marker_next = fill >= 2 and self.words[1].marker
+        skp_head = fill > 0 and (self.words[0].skp or self.words[0].skp_point)
+        add_point = self.after_marker or (skp_head and not marker_next)
+        if add_point and (self.adds_left > 0 if self.adding else level < self.low):
+            if self.adding:
+                self.adds_left -= 1
+            else:
+                self.adds_left = max(self.target - level - 1, 0)
+                if not self.after_marker and fill >= 2:
+                    self.adds_left = min(self.adds_left, self.gaps[1])
             self.adding = True
             self.adds += 1
             return SKP_WORD
@@ -136,10 +154,10 @@ class ElasticBufferReader:
 
         if head.skp and level > self.high and fill >= 2:
             self.words.popleft()
+            self.gaps.popleft()
             self.drops += 1
-            word = self.words.popleft()
-        else:
-            word = self.words.popleft()
+        word = self.words.popleft()
+        self.gaps.popleft()
         self.after_marker = word.marker
         return LaneWord(word.data, word.skp, False, word.marker, word.code_err)
 
@@ -152,6 +170,9 @@ class Deskew:
     FIFO until the next marker. release() returns "start", "late" or "overflow". After a
     failed release the lane ignores words until the next start. PRBS mode bonds the same
     way, so the checker seeds on the first data word after the marker.
+
+    The lane applies a release w cycles after it samples bond_release (w = 0 to 3 in
+    128b/130b mode, set by the marker's wait for the block phase, and 0 in 8b/10b mode).
     """
 
     def __init__(self):
@@ -168,9 +189,9 @@ class Deskew:
 
     @property
     def bond_ready(self):
-        """True when a release would start the comparison."""
+        """Marker at the head and no overflow until the release, its judgement after it."""
         if self.comparing or self.parked:
-            return False
+            return self.comparing
         return bool(self.fifo) and not self.overflowed
 
     def push(self, word):
@@ -261,11 +282,18 @@ class Comparator:
         self.history = None
 
     def seq_start(self):
-        """Empty the expect queue and accept expected words from now on.
+        """Empty the expect queue and take no expected words until the restart mark.
 
-        The queue keeps taking expected words until the next start, also while nothing is
-        compared (before the release, after a failed one or after a restart), so it can
-        overrun.
+        Expected words of vectors read before the start still arrive after it, and are dropped.
+        """
+        self.expect.clear()
+        self.collecting = False
+
+    def expect_restart(self):
+        """Restart mark from the sequencer: empty the queue and take expected words again.
+
+        The queue keeps taking them until the next start, also while nothing is compared
+        (before the release, after a failed one or after a restart), so it can overrun.
         """
         self.expect.clear()
         self.collecting = True

@@ -255,9 +255,11 @@ class RxModel:
     LOCK_GOOD = 16
     UNLOCK_BAD = 4
     UNLOCK_HEADERS = 64
-    # cycles from the parse of a header to the first shifter window that is slipped
-    SLIP_DELAY = 5
-    # header checks resume this many cycles after a slip, and HOLDOFF - 5 after reset
+    SEARCH_WORDS = 64
+    FRAME_PAIRS = 65
+    # cycles from the search of a word to the first shifter window that is slipped
+    SLIP_DELAY = 4
+    # the search resumes HOLDOFF + 1 cycles after it asks for a slip, and HOLDOFF - 4 after reset
     HOLDOFF = 11
 
     def __init__(self, mode):
@@ -290,8 +292,13 @@ class RxModel:
         self._current_data = False
         self._current_err = False
         self._block_lock = False
-        self._good = 0
-        self._holdoff_until = self.HOLDOFF - 5
+        self._holdoff_until = self.HOLDOFF - 4
+        # 128b/130b search: header counts by frame slot, SKP carries, lock as the search sees it
+        self._scores = [0] * self.FRAME_PAIRS
+        self._carries = [None, None]
+        self._search_count = 0
+        self._take = None
+        self._lock_seen = [False, False]
         self._bad_history = 0
         self._bad_count = 0
         # 128b/130b payload
@@ -454,15 +461,74 @@ class RxModel:
             else:
                 self._offset += 1
         aligned = (window >> self._offset) & MASK40
+        clear = self._lock_seen[0] or self.cycle < self._holdoff_until
+        held = self._lock_seen[1]
+        self._lock_seen = [self._block_lock, self._lock_seen[0]]
+        if clear:
+            self._clear_search()
+        elif held or gap:
+            self._take = None
         if gap:
             return self._payload(None)
 
         stream = 0
         for i, word in enumerate(self._window):
             stream |= word << (40 * i)
+        if not clear and not held:
+            self._search(stream)
         parse_word = self._window[0]
         self._window = self._window[1:] + [aligned]
-        return self._payload(self._parse(parse_word, stream))
+        return self._payload(self._parse(parse_word, stream, self._take))
+
+    def _clear_search(self):
+        self._scores = [0] * self.FRAME_PAIRS
+        self._carries = [None, None]
+        self._search_count = 0
+        self._take = None
+
+    def _search(self, stream):
+        """Count headers in a row at every even position of the oldest word, and pick a lock.
+
+        Slot s of the scores is pair s of the oldest word, so the slots turn by twenty a word.
+        A carry is [words to its header, header pair, count] of a SKP block.
+        """
+        top = self.LOCK_GOOD - 1
+        hits = [carry if carry is not None and carry[0] == 1 else None for carry in self._carries]
+        carry_up = [min(hit[2] + 1, top) if hit else 0 for hit in hits]
+        candidates = []
+        kept = []
+        skp_ends = []
+        for b in range(20):
+            ok, data, skp, marker, words, nxt = self._block_code(stream, b)
+            valid = data or skp or marker
+            skp_end = skp and any((stream >> (2 * b + 34 + 32 * n)) & 0xFF == OS_SKP_END
+                                  for n in range(5))
+            own_up = min(self._scores[b] + 1, top)
+            carried = [carry_up[k] for k in range(2) if hits[k] and hits[k][1] == b]
+            reached = [hit for hit in hits if hit and hit[1] == b]
+            if valid and (self._scores[b] == top or any(hit[2] == top for hit in reached)):
+                candidates.append(b)
+            score = max([own_up] + carried) if valid else 0
+            kept.append(0 if skp_end else score)
+            if skp_end:
+                # a carry that reaches a SKP header goes on in place of the header's own count
+                up = carried[0] if carried else own_up
+                skp_ends.append([words, nxt, up])
+
+        if skp_ends:
+            self._carries = [list(skp_ends[0]), list(skp_ends[-1])]
+        else:
+            self._carries = [[carry[0] - 1, carry[1], carry[2]] if carry and carry[0] > 1 else None
+                             for carry in self._carries]
+        self._scores = self._scores[20:] + kept
+
+        taken = self._take is not None
+        done = not taken and self._search_count == self.SEARCH_WORDS - 1
+        self._search_count += 1
+        self._take = candidates[0] if not taken and not done and candidates else None
+        if done:
+            self._slip_at.add(self.cycle + self.SLIP_DELAY)
+            self._holdoff_until = self.cycle + self.HOLDOFF + 1
 
     @staticmethod
     def _block_code(stream, position):
@@ -480,7 +546,10 @@ class RxModel:
                     break
         return ok, data, skp, marker, (x + length) // 40, ((x + length) % 40) // 2
 
-    def _parse(self, word, stream):
+    def _parse(self, word, stream, take):
+        if take is not None:
+            self._count = 0
+            self._position = take
         info = {"word": word, "valid": self._block_lock, "header": False, "position": self._position,
                 "keep_low": self._current_data, "err_low": self._current_err,
                 "keep_high": False, "err_high": False, "skp": False, "marker": False}
@@ -496,18 +565,8 @@ class RxModel:
         self._current_data = data or not ok
         self._current_err = not ok
 
-        now = self.cycle
         if not self._block_lock:
-            if now >= self._holdoff_until:
-                if ok:
-                    self._good += 1
-                    if self._good == self.LOCK_GOOD:
-                        self._block_lock = True
-                        self._good = 0
-                else:
-                    self._good = 0
-                    self._slip_at.add(now + self.SLIP_DELAY)
-                    self._holdoff_until = now + self.HOLDOFF
+            self._block_lock = take is not None
         else:
             bad = int(not ok)
             if bad:
@@ -516,7 +575,6 @@ class RxModel:
             count = self._bad_count + bad - oldest
             if count >= self.UNLOCK_BAD:
                 self._block_lock = False
-                self._good = 0
                 self._bad_history = 0
                 self._bad_count = 0
             else:

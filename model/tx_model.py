@@ -18,16 +18,21 @@ step(seq_start=False, seq_swap=False) is one rising edge of clk_core, with
 the two inputs as they were in the cycle before it. Edges count from 0, the
 first edge after core_rst_n is released. It returns an Outputs record of the
 lane outputs as registered at that edge; exp_data and exp_mask mean something
-only with exp_valid. run(cycles, starts=(), swaps=()) steps a number of
-edges, with seq_start high before the listed edges and seq_swap given as a set
-of edges or as a function of (edge, model), and returns the list of Outputs,
+only with exp_valid. exp_restart marks the start's slot in the expected stream,
+behind the expected words of the vectors read before the start. run(cycles,
+starts=(), swaps=()) steps a number of edges, with seq_start high before the
+listed edges and seq_swap given as a set of edges or as a function of (edge,
+model), and returns the list of Outputs,
 entry n for edge n. The list reads holds (E0 edge, buffer, address) of every
 program read.
 
 Timing: a word read by the program buffer at edge E0 (prog_rd_en high after
 edge E0 - 1) is in tx_data after edge E0 + READ_TO_TX, and its expected word
 is on exp_* after the same edge. seq_start before edge S makes the slot issued
-at edge S + START_TO_SLOT the first of the new play.
+at edge S + START_TO_SLOT the first of the new play. That slot is a SKP word
+(8b/10b) or asks for a SKP block at the next block boundary (128b/130b), and
+the marker follows in the next slot or block. The SKP count runs on through
+starts and counts the marker.
 
 Loop and end fields take effect at the read of their word, which matches the
 RTL for programs whose loops nest properly and whose arming words are read at
@@ -94,6 +99,7 @@ class Outputs:
     exp_valid: bool = False
     exp_data: int = 0
     exp_mask: int = 0
+    exp_restart: bool = False
     prog_rd_en: bool = False
     prog_buf: int = 0
     prog_addr: int = 0
@@ -192,6 +198,8 @@ class TxModel:
         # scheduler: slot decided for the next edge
         self._next_slot = None
         self._word_count = 0
+        self._code_marker = False
+        self._skp_wait = False
         self._marker_wait = False
         self._data_blocks = 1
         self._block_types = {0: DATA}
@@ -247,6 +255,7 @@ class TxModel:
             exp_valid=ready.exp_valid,
             exp_data=ready.exp_data,
             exp_mask=ready.exp_mask,
+            exp_restart=ready.exp_restart,
             prog_rd_en=self._rd_en,
             prog_buf=self._buf,
             prog_addr=self._addr,
@@ -257,32 +266,38 @@ class TxModel:
 
     def _schedule(self, start):
         if self.mode == 0:
-            if start:
-                kind, self._word_count = "marker", 0
-            elif self._word_count >= self.skp_interval:
+            # A start in the marker slot shares that marker
+            marker = self._code_marker
+            if marker:
+                kind, self._word_count = "marker", self._word_count + 1
+            elif start or self._word_count >= self.skp_interval:
                 kind, self._word_count = "skp", 0
             else:
                 kind, self._word_count = "feed", self._word_count + 1
-            return {"start": start, "feed": kind == "feed", "kind": kind, "marker": start}
+            self._code_marker = start and not marker
+            return {"start": start, "feed": kind == "feed", "kind": kind, "marker": marker}
 
         # The window of the next slot, and the type of a block it reaches into
         begin = self._window * WORD_BITS
         block = begin // 130
         offset = begin % 130
         marker = False
+        # A start asks for a SKP block and then the marker block, and shares any still waiting
+        skp_request = self._skp_wait or start
         if offset >= 90:
-            if self._marker_wait or start:
+            if self._marker_wait:
                 new_type = MARKER
                 marker = True
-            elif self._data_blocks >= self.skp_interval:
+            elif skp_request or self._data_blocks >= self.skp_interval:
                 new_type = SKP
             else:
                 new_type = DATA
             self._block_types[block + 1] = new_type
-            self._data_blocks = self._data_blocks + 1 if new_type == DATA else 0
-            self._marker_wait = False
+            self._data_blocks = 0 if new_type == SKP else self._data_blocks + 1
+            self._marker_wait = not self._marker_wait and skp_request
+            self._skp_wait = False
         else:
-            self._marker_wait = self._marker_wait or start
+            self._skp_wait = not self._marker_wait and skp_request
         need = sum(1 for p in range(begin, begin + WORD_BITS)
                    if p % 130 >= 2 and self._block_types[p // 130] == DATA)
         feed = len(self._payload) < need
@@ -367,7 +382,7 @@ class TxModel:
                 self._last = _field(word, 118, 8)
             vector = self._expand(word)
 
-        out = Outputs()
+        out = Outputs(exp_restart=start)
         if vector is not None:
             drive, out.exp_valid, out.exp_data, out.exp_mask = vector
         else:
