@@ -7,8 +7,9 @@ the plan, and the plan was fixed for each of them except where the table gives a
 S4 to S9 were found later by the benches and the sign-off runs, S10 to S15 by the
 work on the first release's open items, and S16 to S19 by working the smaller top outline of
 release 1.1 through placement and routing, each as its row says. S20 to S23 came from the
-power recovery of release 1.2, and S24 to S30 from the spare cells and the review of 1.2 in
-release 1.3.
+power recovery of release 1.2, S24 to S30 from the spare cells and the review of 1.2 in
+release 1.3, and S31 to S37 from defects of release 1.3 found by working starts, far-end rates,
+resets and transmit enables through the benches, repaired together in release 1.4.
 The lane bench is ``tb/pgen_lane_tb.sv`` and the top bench ``tb/pgen_top_tb.sv``. Runs are
 named by their plusargs.
 
@@ -458,3 +459,71 @@ named by their plusargs.
      - minor (process)
      - the release clone stands beside the locked files
      - sign-off check ``lock`` of the release runs (``runs/release_1_3.rst``)
+   * - S31
+     - a start restarted the SKP count and the marker slot was not counted, so the line went
+       longer than ``SKP_INTERVAL`` without a SKP: 139 slots in 8b/10b mode with three starts
+       45 cycles apart, up to 64 blocks in 128b/130b mode
+     - serious
+     - the count runs on through starts and counts markers, and every start sends a SKP
+       directly ahead of its marker in both modes
+     - the lane bench's line check on every run, with extra starts (from idle, in play, 45,
+       20, 7, 3 and 1 cycles apart, at every block phase) in ``test=vectors8`` and
+       ``test=phases``, and the top's transmit checker
+   * - S32
+     - in 128b/130b mode the marker left 6 to 9 cycles after the start with the block phase,
+       while the release kept its distance from the start, so no ``BOND_START`` served every
+       start of a setup (a lane late in 1 to 6 of 12 starts)
+     - serious
+     - each lane acts on the release w = 0 to 3 cycles after sampling it, w being its marker's
+       wait for the block phase, and holds its judgement for ``BOND_STATUS``, which loads four
+       cycles after the release. An add run at a SKP word refills only that set's own write
+       gap and one word, so the gaps of the start's SKP and marker blocks are refilled behind
+       the marker and no longer move it
+     - ``test=bond_prbs,mode=130,ppm=0,seed=1`` of the top (``BOND_START`` found once from the
+       whole ready range, then 12 starts at random cycles), and the mixed-rate run of
+       ``make bench_extra``
+   * - S33
+     - the 128b/130b search slipped one bit per bad header with an 11-cycle hold-off and could
+       miss the boundary moved by the far end's SKP steps pass after pass: lock took up to
+       20,061 ``rx_clk`` cycles at -4,375 ppm, against 1,650 in the specification
+     - minor
+     - all 65 even positions of the frame are searched at once, SKP blocks carry their count
+       to the next header, and a wrong bit parity costs one slip after 64 words. Lock within
+       150 ``rx_clk`` cycles, in the specification with its derivation
+     - the lock time measured in every 128b/130b lane run, and at -4,312, -2,362, -4,375,
+       +300, -5,300 and 0 ppm and after a change from 8b/10b in the ``test=long130`` runs;
+       relock after 2-, 6- and 3-bit shifts in ``test=prbs130``
+   * - S34
+     - a start while expected words were read let the old program's last expected words into
+       the new run's queue, so every compare of the new run was offset
+     - serious
+     - the sequencer marks the start in the expected stream, and the comparator drops the
+       expected words ahead of the mark
+     - ``test=restart_prbs,mode=130,ppm=0,seed=1`` of the top and the 8b/10b restart in the
+       top's ``test=reset_rx,ppm=mixed``
+   * - S35
+     - at a depth of 24 in 128b/130b mode a SKP add in front of the marker, when a SKP block
+       came directly ahead of it, moved the compared stream, and the expect queue ran empty
+       in mid-run in 5 of 16 runs
+     - serious
+     - a SKP word whose next word is a crossed marker is no add point, add runs at SKP words
+       are capped as in S32, and in 128b/130b mode the first expected word is placed two
+       cycles later. The queue stays within 3 to 13 words at depths 12, 16 and 24
+     - ``make eb_depths`` (``test=queue130`` at depths 12, 16 and 24, queue level checked
+       within 3 to 13 at every compare)
+   * - S36
+     - the lock status crossed into ``clk_core`` through a synchronizer without reset, so a
+       lane whose ``rx_clk`` was stopped in receive reset could read locked
+     - minor
+     - the receive reset clears the status synchronizer and ``stat_locked`` through a reset
+       synchronizer on ``clk_core``
+     - every lane run at power-up, the clock-stop phases of the lane's and the top's
+       ``test=reset_rx``, and the ``rx_idle`` runs of ``make bench_extra``
+   * - S37
+     - the ``tx_fwd`` gate opened one edge before the TX port register left 0, so the PHY
+       took a zero word first at every opening
+     - minor
+     - the gate's enable follows ``tx_enable`` one cycle late, so the first and last edges
+       capture line words
+     - every lane run (first enable after reset, reopenings 4 to 100 cycles apart, and in
+       play in ``test=vectors8`` and ``test=phases``)
