@@ -44,7 +44,12 @@ module lane_far_end
   // sends data blocks whose line payload is a one and 127 zeros for 64 blocks, with no SKP
   // block, so that only the true header position reads as a valid sync header
   input  logic        search_strobe,
-  input  int          search_bits
+  input  int          search_bits,
+  // 128b/130b: a change of probe_strobe sends the probe_length blocks of probe_list next, each
+  // a PROBE_* code, with no SKP block of their own
+  input  logic        probe_strobe,
+  input  logic [31:0][3:0] probe_list,
+  input  int          probe_length
 );
 
   localparam int FIFO_BITS = 16384;
@@ -138,6 +143,15 @@ module lane_far_end
   longint unsigned search_start = 0;
   logic search_pending = 1'b0;
   real search_out_ns = 0.0;
+
+  // probe blocks
+  logic probe_seen = 1'b0;
+  int probe_next = 32;
+  logic [31:0][3:0] probe_blocks;
+  int probe_count;
+  longint unsigned probe_end = 0;
+  logic probe_end_pending = 1'b0;
+  real probe_done_ns = 0.0;
 
   // PRBS source state
   logic [30:0] prbs_state;
@@ -600,6 +614,29 @@ module lane_far_end
       push_bit(i == 0);
   endfunction
 
+  // Every even bit pair of the block reads 01, the header's too unless it is held at 00
+  function automatic void alternating_block(bit header_ok);
+    note_block(BLOCK_DATA);
+    push_bit(1'b0);
+    push_bit(header_ok);
+    for (int i = 0; i < 128; i++)
+      push_bit(i % 2 == 1);
+  endfunction
+
+  function automatic void probe_block(int code);
+    case (code)
+      PROBE_ZERO: begin
+        note_block(BLOCK_DATA);
+        for (int i = 0; i < 130; i++)
+          push_bit(1'b0);
+      end
+      PROBE_SEARCH: search_block();
+      PROBE_ALTERNATING: alternating_block(1'b1);
+      PROBE_ALTERNATING_BAD: alternating_block(1'b0);
+      default: skp_block(code - PROBE_SKP);
+    endcase
+  endfunction
+
   // PRBS source: 128b/130b blocks
   function automatic void source_block_130();
     logic [39:0] errors;
@@ -615,6 +652,21 @@ module lane_far_end
     if (search_blocks > 0) begin
       search_block();
       search_blocks--;
+      return;
+    end
+    if (probe_strobe != probe_seen && !source_started) begin
+      probe_seen = probe_strobe;
+      probe_blocks = probe_list;
+      probe_count = probe_length;
+      probe_next = 0;
+    end
+    if (probe_next < probe_count) begin
+      probe_block(int'(probe_blocks[probe_next]));
+      probe_next++;
+      if (probe_next == probe_count) begin
+        probe_end = written;
+        probe_end_pending = 1'b1;
+      end
       return;
     end
     if (header_strobe != header_seen) begin
@@ -733,6 +785,10 @@ module lane_far_end
         if (search_pending && search_start < taken + 40) begin
           search_pending = 1'b0;
           search_out_ns = $realtime;
+        end
+        if (probe_end_pending && probe_end <= taken + 40) begin
+          probe_end_pending = 1'b0;
+          probe_done_ns = $realtime;
         end
         taken += 40;
         taken_shown <= taken;

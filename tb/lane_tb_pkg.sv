@@ -68,6 +68,14 @@ package lane_tb_pkg;
   localparam int BLOCK_DATA = 0;
   localparam int BLOCK_SKP = 1;
   localparam int BLOCK_MARKER = 2;
+
+  // far-end probe blocks: all zero, a search block, every bit pair 01 with the header good or 00,
+  // and PROBE_SKP + n for a SKP block of n groups of four 0xAA
+  localparam int PROBE_ZERO = 0;
+  localparam int PROBE_SEARCH = 1;
+  localparam int PROBE_ALTERNATING = 2;
+  localparam int PROBE_ALTERNATING_BAD = 3;
+  localparam int PROBE_SKP = 8;
   localparam int END_OF_LIST = 15;
 
   // 8b/10b symbols, code bit a in bit 0

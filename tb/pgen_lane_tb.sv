@@ -137,6 +137,9 @@ module pgen_lane_tb;
   logic [95:0] far_header_mask = '0;
   logic far_search_strobe = 1'b0;
   int   far_search_bits = 0;
+  logic far_probe_strobe = 1'b0;
+  logic [31:0][3:0] far_probe_list = '0;
+  int   far_probe_length = 0;
   logic check_strobe = 1'b0;
   int   check_stream = -1;
   int unsigned cycle = 0;
@@ -169,7 +172,10 @@ module pgen_lane_tb;
     .header_strobe (far_header_strobe),
     .header_mask   (far_header_mask),
     .search_strobe (far_search_strobe),
-    .search_bits   (far_search_bits)
+    .search_bits   (far_search_bits),
+    .probe_strobe  (far_probe_strobe),
+    .probe_list    (far_probe_list),
+    .probe_length  (far_probe_length)
   );
 
   // Receive words from the bench in place of the far end: D21.5 in every symbol, and a K28.5 of
@@ -1648,6 +1654,67 @@ module pgen_lane_tb;
     tick(300);
   endtask
 
+  // Probes with no 16 valid headers in a row at any even bit position. In the first, every
+  // fourth block is all zero and the others read 01 at every bit pair. In the others, four zero
+  // blocks drop the lock, and two search blocks and a SKP block give the true position three
+  // headers. Then 13 blocks read 01 at every bit pair but the true header, so a count carried from
+  // the SKP block to any other position than its true next header would reach 16 there. Chains
+  // that start in the SKP block's 0xAA bytes reach 14, and two search blocks end them.
+  task automatic check_lock_probes();
+    int blocks [$];
+    blocks = {};
+    repeat (4)
+      blocks.push_back(PROBE_ZERO);
+    repeat (6)
+      blocks = {blocks, PROBE_ALTERNATING, PROBE_ALTERNATING, PROBE_ALTERNATING, PROBE_ZERO};
+    check_no_lock(blocks, "of a zero block in four");
+    for (int groups = 3; groups <= 4; groups++) begin
+      blocks = {PROBE_ZERO, PROBE_ZERO, PROBE_ZERO, PROBE_ZERO, PROBE_SEARCH, PROBE_SEARCH, PROBE_SKP + groups};
+      repeat (13)
+        blocks.push_back(PROBE_ALTERNATING_BAD);
+      blocks = {blocks, PROBE_SEARCH, PROBE_SEARCH};
+      check_no_lock(blocks, $sformatf("of a %0d-byte SKP block before a bad true header", 4 * groups + 4));
+    end
+  endtask
+
+  // A probe that no bit position can lock on. The lane must drop its lock during the probe and
+  // stay unlocked until the probe's last block has passed the search, 20 cycles after it leaves
+  // the far end. The lock comes back on the far end's idle blocks behind it.
+  task automatic check_no_lock(int blocks [$], string what);
+    real start_ns;
+    logic dropped;
+    logic relocked;
+    int cycles;
+    far_probe_list = '0;
+    foreach (blocks[i])
+      far_probe_list[i] = 4'(blocks[i]);
+    far_probe_length = blocks.size();
+    far_probe_strobe = !far_probe_strobe;
+    start_ns = u_far_end.probe_done_ns;
+    dropped = 1'b0;
+    relocked = 1'b0;
+    cycles = 0;
+    while (u_far_end.probe_done_ns == start_ns && cycles < 1000) begin
+      @(negedge clk_core);
+      relocked |= dropped && stat_locked;
+      dropped |= !stat_locked;
+      cycles++;
+    end
+    if (u_far_end.probe_done_ns == start_ns)
+      fail($sformatf("probe %s not sent within 1000 cycles", what));
+    repeat (20) begin
+      @(negedge clk_core);
+      relocked |= dropped && stat_locked;
+      dropped |= !stat_locked;
+    end
+    $display("probe %s: lock dropped %0d, locked again within the probe %0d", what, dropped, relocked);
+    if (!dropped || relocked)
+      fail($sformatf("probe %s: lock dropped %0d, locked again within the probe %0d (drop and no lock expected)",
+                     what, dropped, relocked));
+    wait_lock(20000);
+    tick(100);
+  endtask
+
   // Ordered sets at every 128b/130b header position, ahead of the PRBS start. Each marker of the
   // train has at most seven words behind it before the next (data words and one SKP word), so
   // with no SKP add or drop in the elastic buffer bond_ready rises at the first marker and falls
@@ -1712,6 +1779,7 @@ module pgen_lane_tb;
       check_slip_search(2);
       check_slip_search(6);
       check_slip_search(3);
+      check_lock_probes();
       check_marker_train();
     end
     eb_poll = 1'b1;
