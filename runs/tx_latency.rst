@@ -10,12 +10,12 @@ every word of a lane must take the same. The limit is 9 cycles, equal in all lan
 ======= ====== ===== ===========
 lane    cycles read  at the pins
 ======= ====== ===== ===========
-u_lane0 6      G + 8 G + 14
-u_lane1 6      G + 8 G + 14
-u_lane2 6      G + 8 G + 14
-u_lane3 6      G + 8 G + 14
-u_lane4 6      G + 8 G + 14
-u_lane5 6      G + 8 G + 14
-u_lane6 6      G + 8 G + 14
-u_lane7 6      G + 8 G + 14
+u_lane0 6      G + 9 G + 15
+u_lane1 6      G + 9 G + 15
+u_lane2 6      G + 9 G + 15
+u_lane3 6      G + 9 G + 15
+u_lane4 6      G + 9 G + 15
+u_lane5 6      G + 9 G + 15
+u_lane6 6      G + 9 G + 15
+u_lane7 6      G + 9 G + 15
 ======= ====== ===== ===========
