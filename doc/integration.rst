@@ -110,26 +110,25 @@ on ``clk_core``.
      - FF (ps)
      - count
    * - top registers
-     - 357.2 to 521.3
-     - 207.2 to 301.8
-     - 3,010
+     - 376.9 to 478.6
+     - 215.0 to 269.8
+     - 3,014
    * - SRAM clock pins
-     - 391.2 to 417.1
-     - 240.2 to 252.6
+     - 415.6 to 440.1
+     - 251.5 to 267.7
      - 18
    * - lane registers, all eight lanes
-     - 408.8 to 440.1
-     - 250.7 to 274.1
-     - 37,368
+     - 434.6 to 464.9
+     - 263.3 to 287.4
+     - 37,600
 
 The insertion limit is 0.595 ns and the skew limit across the lanes 100 ps. The registers of
-all eight lanes lie within 31.3 ps (SS) and 23.4 ps (FF) of each other, gated registers and
-spare flops included. The latest top registers are the register file's request data behind its
-gate on the gate branch (521.3 ps at SS, 450.4 ps in 1.2). The receive clocks reach their
-registers 166.9 to 183.6 ps (SS) and 95.1 to 104.1 ps (FF) after the ``rx_clkN`` pin, with at
-most 16.6 ps (SS) and 9.0 ps (FF) of skew in a lane. These figures come from the flat timing
-sessions func-SS and func-FF of the release 1.3 build (``runs/spare_cells.rst``), as the own
-clock report (``make clock_report``) reads them. The SRAMs' clock pin loads come from their typical model,
+all eight lanes lie within 30.3 ps (SS) and 24.1 ps (FF) of each other, gated registers and
+spare flops included. The latest top registers are the register file's lane data (478.6 ps at
+SS). The receive clocks reach their registers at most 187.5 ps (SS) and 107.0 ps (FF) after the
+``rx_clkN`` pin, with at most 10.7 ps (SS) and 6.7 ps (FF) of skew in a lane. These figures come
+from the flat timing sessions func-SS and func-FF of the release 1.4 build
+(``runs/release_1_4.rst``), as the own clock report (``make clock_report``) reads them. The SRAMs' clock pin loads come from their typical model,
 so the SRAM rows are estimates at SS and FF. Inside the lane alone, the lane's sign-off report
 of release 1.2 put the mean arrival at its port registers 173.9 ps (SS) and 100.8 ps (FF) after
 its own ``clk_core`` pin, and 156.4 ps and 90.7 ps after ``rx_clk``.
@@ -402,7 +401,7 @@ Power and supply
 ----------------
 
 The engine has one supply, ``VDD`` with its return ``VSS``, and the figures below count for
-both rails. They come from the sign-off reports of both levels on the clean-checkout build of release 1.3 (``runs/release_1_3.rst``), on the sustained workload (test ``workload``), mode
+both rails. They come from the recorded sign-off reports of both levels on the release 1.4 build (``runs/release_1_4.rst``), on the sustained workload (test ``workload``), mode
 func, at the typical corner, with activity from a simulation without cell delays, so glitch
 power is left out. The top's run counts each lane with the power of the lane's own run. The
 SRAMs have a typical model only and their power is what that model states, so the SRAM share
@@ -415,24 +414,24 @@ and every figure that includes it are estimates.
    * - part of one engine
      - power (mW)
      - source
-   * - the top's own cells (clock 1.97, registers 1.06, logic 2.72)
-     - 5.75
+   * - the top's own cells (clock 1.96, registers 1.07, logic 2.62)
+     - 5.64
      - top sign-off, check ``power``
-   * - eight lanes, 12.67 each
-     - 101.33
+   * - eight lanes, 12.84 each
+     - 102.68
      - lane sign-off, check ``power``
    * - 18 SRAMs (estimate)
      - 155.78
      - top sign-off, macro power less the lanes
    * - engine (estimate)
-     - 262.86
+     - 264.10
      - top sign-off, ``power_mw``
 
-At 0.70 V the engine draws 375 mA, and the four engines of the chip 1.05 W and 1.50 A (all
+At 0.70 V the engine draws 377 mA, and the four engines of the chip 1.06 W and 1.51 A (all
 estimates). The lane's figure comes from its run at zero ppm offset and the top's from its
 mixed-offset run. Release 1.1 drew 18.05 mW a lane and 309.46 mW for the engine, and release
 1.2 12.64 and 262.53 mW. The spare cells and the faster TX port stage of 1.3 add 0.025 mW a
-lane and 0.33 mW to the engine. The clock
+lane and 0.33 mW to the engine, and the block-lock search of 1.4 0.17 mW a lane. The clock
 gates of release 1.2 took the lane's sequential power from 10.67 to 6.92 mW and its clock
 tree's from 3.69 to 2.43 mW (``runs/power_recovery.rst``). Of the SRAMs' figure, 102 mW is
 the fixed allowance that the limits add per macro and 51.5 mW the clock pin, which their
@@ -451,22 +450,20 @@ with ideal supplies at its level's own feed points (the lane's M6 pins, the top'
      - top (limit 2.5%, estimate)
      - sum (limit 3%, estimate)
    * - ``VDD``
-     - 0.252% (1.76 mV)
-     - 1.366% (9.56 mV)
-     - 1.62%
+     - 0.27%
+     - 1.00% (6.97 mV)
+     - 1.26%
    * - ``VSS``
-     - 0.221% (1.54 mV)
-     - 1.699% (11.9 mV)
-     - 1.92%
+     - 0.25%
+     - 1.62% (11.33 mV)
+     - 1.87%
 
-The figures are those of check ``ir`` in the sign-off reports of both levels on the
-clean-checkout build of release 1.3 (``runs/release_1_3.rst``), and the sums are those of the
+The figures are those of check ``ir`` in the recorded sign-off reports of both levels on the
+release 1.4 build (``runs/release_1_4.rst``), and the sums are those of the
 own check's script (``scripts/ir_sum.py``, as ``make ir_sum`` runs it), which adds the two
-levels rail by rail from these reports. The top's drop rests on the SRAMs' estimated power. Its
-worst ``VSS`` point is a clock leaf buffer of lane 0's column at (8.10, 224.10) um, in the west
-channel beside the fail logs, and its worst ``VDD`` point a buffer of the register branch's
-clock tree at (215.14, 254.07) um. The top's ``VDD`` drop rose from 0.94% in 1.2, where its
-worst point was a leaf buffer of the gate branch, and the cause was not traced. Maps of the top's drop on each rail are
+levels rail by rail from these reports. The top's drop rests on the SRAMs' estimated power.
+In release 1.3 the top read 1.37% (``VDD``) and 1.70% (``VSS``); where the worst points of 1.4
+lie was not read. Maps of the top's drop on each rail are
 ``runs/pgen_top_ir_vdd.png`` and ``runs/pgen_top_ir_vss.png``, drawn by ``scripts/ir_map.py``.
 
 The top's drop assumes the bump plan below, and the package must provide it. The bumps lie on

@@ -1012,9 +1012,11 @@ A few islands also hold a ``DFFASRHQNx1``, the design's register with an asynchr
 (the reset synchronizers), tied inactive through a ``TIEHIx1``, and the top's islands at the
 register file, the fill stream and the APB side hold a second ``SDFHx1``.
 
-The lane has 27,783 routed cells (release 1.2), and 1% of that is about 280. It gets 16
-islands, 272 spare cells with 16 ``SDFHx1``, plus two ``DFFASRHQNx1`` (one on each clock), so 274
-spares and 18 flops. The top has 35,625 placed cells, but 26,800 of them are buffers of hold
+The lane had 27,783 routed cells when the spares were planned (release 1.2), and 1% of that
+is about 280. It gets 16 islands, 272 spare cells with 16 ``SDFHx1``, plus two ``DFFASRHQNx1``
+(one on each clock), so 274 spares and 18 flops. Since the block-lock search of release 1.4 the
+lane has 26,026 synthesized and 30,495 routed cells, so the spares are 1.05% of its logic and
+0.9% of all its cells. The top has 35,625 placed cells, but 26,800 of them are buffers of hold
 repair, port buffering and the clock tree, which a functional change never adds to, and its
 logic is about 8,800 cells. It gets 12 islands with 16 ``SDFHx1`` and two ``DFFASRHQNx1``,
 210 spares in all, which is 2.4% of its logic and 0.6% of all its cells.

@@ -15,40 +15,40 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the
 plan in `doc/design_review.rst`.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the build of commit `9c22fab`, made from a clean checkout beside the locked
-files, on which `signoff run --release` passes at both levels with the lock compared
-(`runs/release_1_3.rst`). Later commits add only its records, documents and pictures. It puts spare
-cells into both levels for metal-only ECOs, adds the ECO stage and its base-layer check and
-tries them on this build, and closes the review of 1.2. The function, the bench, the outlines
-and the pins are those of 1.2.
+Release 1.4 repairs seven defects of release 1.3 and lays out both levels again with the
+repaired RTL. Each repair has a test in the project's benches that fails on 1.3 and passes
+now. `runs/release_1_4.rst` is the record, review rows S31 to S37 hold the failing cases, and
+the specification and interface give the new behaviour where it changed:
 
-Closed in this release, with `runs/spare_cells.rst` as the record and review rows S24 to S30:
+- the SKP cadence runs on through starts and counts the marker, and every start sends a SKP
+  directly ahead of its marker, so the line never goes longer than `SKP_INTERVAL` without a
+  SKP (the first program read moves to S + 5 in 8b/10b mode and S + 9 to S + 12 in 128b/130b
+  mode);
+- each lane applies the bond release w = 0 to 3 cycles after sampling it, w being its
+  128b/130b marker's wait for the block phase, and holds its judgement for `BOND_STATUS`, so
+  one `BOND_START` serves every start of a setup; the elastic buffer's add run at a SKP word
+  refills only that set's own write gap and one word, so the start's SKP and marker gaps are
+  refilled behind the marker;
+- 128b/130b block lock searches all 65 even positions at once and comes within 150 `rx_clk`
+  cycles at every far-end rate (1.3: up to 20,061);
+- a start while expected words are being read drops the old program's expected words;
+- in 128b/130b mode the first expected word is placed two cycles later, and the expect queue
+  stays within 3 to 13 words at elastic-buffer depths 12, 16 and 24;
+- the lock status reads 0 while the receive reset is held, whether `rx_clk` runs or not;
+- the `tx_fwd` gate opens one edge later, so the PHY's first word after `tx_enable` is a line
+  word.
 
-- the specification's section "Spare cells and metal-only ECOs", written before the flow: the
-  changes that the spares serve, the island of 17 spares and a tie cell, 274 spares in the lane
-  and 210 in the top with 18 flops each, the islands' pitch from the paths' slack, tie-offs,
-  clock and scan, and the kit's base layers;
-- the spares placed by a stage of the flow that finds its sites by query, fixed, dont-touch
-  where the tree allows, and checked at the end of each flow; the synthesized lane's
-  equivalence, scan flush, four-state check and LVS pass with them;
-- the ECO stage (`make eco_lane`, `make eco_top`) and the base-layer check
-  (`scripts/base_layers.py`, seen to fail on a moved and a resized cell), tried on this build
-  with one change file at each level in `tests/cases` (the lane's SKP_INTERVAL resets to
-  32 with three spare gates, the top gains an IRQ_MASK bit with a spare flop and four gates;
-  both pass the base-layer check, the router's check and sign-off's `drc`, `lvs`, `frozen` and
-  `routing`, and the changed paths meet setup and hold at SS and FF);
-- the transmit window: the `tx_fwd` gate now leaves the TX port registers' leaf for a higher
-  tree net, and the TX port stage takes faster cells, so the top's transmit outputs meet setup
-  by +33.3 ps and hold by +28.9 ps (1.1: +28.9 and +13.5 ps; 1.2: +10.6 and +20.0 ps);
-- `make gating_equivalence`, which proves every clock-gated unit equal to its 1.1 form (review
-  row S22 now says exactly what it proves);
-- the release clone beside the locked files, so that the release runs compare the lock.
+Both levels pass `signoff run --record` (SIGNOFF PASS) on this release's build, and the own
+checks pass. `signoff run --release` from a clean clone was not run for this release.
 
-Open: the top's global route leaves 12 gcell edges over the router's adjusted capacity after
-its repair (5 at the first route), against 1.1's 3, after seven trials (see Known weaknesses).
-Detailed routing closes them with no violation.
+Release 1.3 (commit `9c22fab`, `runs/release_1_3.rst`, `runs/spare_cells.rst`) put spare cells
+into both levels for metal-only ECOs and added the ECO stage and its base-layer check. Its
+trial change files (`tests/cases/eco_*.eco`, `make eco_trial`) and `make gating_equivalence`,
+which proves the clock-gated units against their release 1.1 form, run at commit `9c22fab`:
+they name cells of the 1.3 netlists, and the repaired units no longer equal their 1.1 form.
+Both stay in the tree, outside the build and CI.
 
 Release 1.2 (commit `dbe4386`, `runs/release_1_2.rst`) recovered power by clock gating the
 held register banks (a lane 12.64 mW, the engine 262.53 mW). Release 1.1 (commit `c26e50d`,
@@ -62,32 +62,36 @@ notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| lane power on its workload, typical corner | at most 15.0 mW | 12.67 mW (12.64 in 1.2) | lane sign-off and release |
-| engine power on its workload, typical corner | at most 285.0 mW | 262.86 mW (262.53 in 1.2), estimate (SRAM models) | top sign-off and release |
-| spare cells, each level | 1 to 2% of the cells, at least 16 flops | lane 274 (1.0% of 27,783), 18 flops; top 210 (2.4% of its logic), 18 flops | placement stage, `spares.txt` |
-| lane cells (planned) | 26,000 | 23,717 synthesized | lane sign-off |
-| top's own cells (planned) | 15,000 | 8,762 synthesized | top sign-off |
+| lane power on its workload, typical corner | at most 15.0 mW | 12.84 mW (12.67 in 1.3) | lane sign-off |
+| engine power on its workload, typical corner | at most 285.0 mW | 264.10 mW (262.86 in 1.3), estimate (SRAM models) | top sign-off |
+| 128b/130b block lock | 150 `rx_clk` cycles (1,650 in 1.3's specification) | at most 148 measured | lane bench |
+| SKP spacing on the line, markers included | `SKP_INTERVAL` | 46 slots (8b/10b), 32 blocks (128b/130b) | lane bench |
+| expect queue over a run, elastic-buffer depths 12, 16, 24 | 3 to 13 words | 3 to 13 | `make eb_depths` |
+| `BOND_START` range with every lane ready, 0 ppm, 128b/130b | at least 4 values | 6 or 7 (3 in 1.3) | top bench `bond_prbs` |
+| spare cells, each level | 1 to 2% of the cells, at least 16 flops | lane 274 (1.05% of its 26,026 logic cells, 0.9% of its 30,495 routed cells), 18 flops; top 210 (2.4% of its logic), 18 flops | placement stage, `spares.txt` |
+| lane cells (planned) | 26,000 | 26,026 synthesized (23,717 in 1.3) | lane sign-off |
+| top's own cells (planned) | 15,000 | 8,756 synthesized | top sign-off |
 | lane die area | at most 9,200 um2 | 9,134 um2 (55.188 x 165.51 um) | lane sign-off |
-| lane setup and hold, routed, every mode and corner | >= 0 | +35.5 ps, +7.0 ps | lane sign-off and release |
-| top die area | at most 135,000 um2 | 133,916 um2 (492.048 x 272.16 um) | top release |
-| top setup and hold, routed, through the lane's views | >= 0 | +22.8 ps (`scan_out[3]` output), +55.1 ps into a register (`fail_ready` to the fail stream queue); hold +14.1 ps | top release |
-| transmit outputs at the top (setup SS, hold FF) | 1.1's +28.9 ps and +13.5 ps | +33.3 ps, +28.9 ps | top release |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | pass in four sessions: setup +27.5 ps (SS), hold +13.1 ps (FF) | own checks |
-| elastic buffer margin in words (24-byte SKP block, marker gap, above HIGH) | >= 1 each | 2, 2, 1 by derivation; seen fill 3 to 11 over 6,040 sweep runs | specification, `runs/seed_sweep.rst` |
+| lane setup and hold, routed, every mode and corner | >= 0 | +40.3 ps, +10.2 ps | lane sign-off |
+| top die area | at most 135,000 um2 | 133,916 um2 (492.048 x 272.16 um) | top sign-off |
+| top setup and hold, routed, through the lane's views | >= 0 | +13.6 ps (`scan_out[9]` output), +65.0 ps into a register (`fail_ready` to the fail log); hold +7.6 ps | top sign-off |
+| transmit outputs at the top (setup SS, hold FF) | 1.1's +28.9 ps and +13.5 ps | +34.8 ps, +29.6 ps | top sign-off |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | pass in four sessions: setup +12.4 ps (SS), hold +9.3 ps (FF) | own checks |
+| elastic buffer fill at the reset levels | 2 words from the bottom, 1 from the top | 2 to 11 words over the lane bench's runs | lane sign-off, bench figures |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane and top sign-off |
 | `tx_latency_cycles`, spread over the lanes | <= 9, 0 | 6, 0 (top bench and the routed netlists) | top sign-off, own checks |
-| `clk_core` insertion, skew across lanes (gated registers included) | 595 ps, 100 ps | 521.3 ps, 31.3 ps (SS) | own checks |
-| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 183.5 ps, 16.6 ps (SS) | own checks |
-| Gray pointer buses, datapath and spread, both corners | 470 ps, 120 ps | 154.9 ps, 3.0 ps (SS); 71.2 ps, 1.7 ps (FF) | own checks, `runs/gray_skew.rst` |
+| `clk_core` insertion, skew across lanes (gated registers included) | 595 ps, 100 ps | 478.6 ps, 30.3 ps (SS) | own checks |
+| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 187.5 ps, 10.7 ps (SS) | own checks |
+| Gray pointer buses, datapath and spread, both corners | 470 ps, 120 ps | 165.7 ps, 13.7 ps (SS); 75.0 ps, 6.1 ps (FF) | own checks, `runs/gray_skew.rst` |
 | SLVT share, each level | 32% | 0% | own checks |
-| lane outline and utilization of routed cells | 1:3, 58% (band 55 to 61%) | 1:2.999, 55.4% | own checks |
+| lane outline and utilization of routed cells | 1:3, 58% (band 55 to 61%) | 1:2.999, 59.7% | own checks |
 | channels between lanes | 10 um | 4.860 um | own checks |
-| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.25%, 0.22%; top 1.37%, 1.70%; sum 1.62%, 1.92% (VDD, VSS) | releases, own checks |
-| DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | releases |
-| mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 28 of 30 and 19 of 20 caught, top 27 of 30 and 19 of 20 (survivors in Known weaknesses) | release 1.3 |
+| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.27%, 0.25%; top 1.00%, 1.62%; sum 1.26%, 1.87% (VDD, VSS) | sign-off, own checks |
+| DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | sign-off |
+| mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 28 of 30 and 19 of 20 caught, top 27 of 30 and 19 of 20 (survivors in Known weaknesses) | sign-off |
 
-"Sign-off", "release" and "own checks" name the clean-checkout runs of release 1.3
-(`runs/release_1_3.rst`), which reproduced the recorded sign-off runs' layouts.
+"Sign-off" and "own checks" name the recorded runs of release 1.4 on one build
+(`runs/release_1_4.rst`).
 
 ## Building and testing
 
@@ -101,20 +105,22 @@ notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
     make pin_order # doc/pin_order.rst from the routed DEFs
     make top_bumps # the top's bump feed points for the IR run, from its routed DEF, into signoff/pgen_top.toml
     make sweep     # every bench test over 240 (lane) or 40 (top) seeds, outside CI
+    make eb_depths # the lane's expect-queue runs at elastic-buffer depths 12, 16 and 24, outside CI
+    make bench_extra               # the top bench runs kept out of the sign-off set, outside CI
     make cases     # the bench cases in tests/cases from the models
     make mutant_equivalence        # proof that the top's surviving register-file mutant is equivalent
-    make gating_equivalence        # proof that every clock-gated unit equals its release 1.1 form
+    make gating_equivalence        # at commit 9c22fab: every clock-gated unit equals its release 1.1 form
     make eco_lane ECO=FILE         # a metal-only ECO of spare cells on the routed lane (eco_top: the top)
-    make eco_trial                 # the trial change of each level, its base-layer check and sign-off's drc, lvs and frozen
+    make eco_trial                 # at commit 9c22fab: the trial change of each level, its base-layer check and sign-off's drc, lvs and frozen
 
 `make ci` checks that the committed bench cases match what the models write, runs the
 sign-off command's lock, design, bench, mutant and coverage checks on both levels, the
 lane flow through global placement with its stop checks (an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), equivalence
 of the synthesized lane with its RTL, the early constraint checks of both levels, both
-floorplan checks and the mutant equivalence proofs. It took 26 minutes from a clean clone
-of release 1.3's commit, while the release runs and an ECO trial shared the machine (18.5
-minutes in 1.2 beside a sign-off run, 13 minutes alone in 1.1). The build writes into `build/`, which may be a link to a cache folder.
+floorplan checks and the mutant equivalence proofs. It took 12.7 minutes from a clean clone
+of release 1.4's branch while the top's sign-off shared the machine (26 minutes in 1.3 beside
+the release runs). The build writes into `build/`, which may be a link to a cache folder.
 
 The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
 extracts the wires, brings each clock branch to the lanes' registers with delay cells,
@@ -141,7 +147,8 @@ timing models, outside the own checks.
   gate clock inverted (`u_regs.g_copy[3]`) is of the same kind. `!rst_n` stuck at 1 in the
   IRQ enable register's gate (`rtl/regs.sv:334`) is a real weakness of the locked top bench:
   `IRQ_ENABLE` then keeps its value through a core reset, and no test reads it after one. The
-  bench is locked in this release, so the mutant stays a survivor. None is listed in
+  benches are no longer locked, but release 1.4 took on only its seven repairs, so the mutant
+  stays a survivor. None is listed in
   `tb/pending`, because the mutant checks pass with them.
 - Mutants that survived before 1.2 and are equivalent:
   `rtl/rx_repack.sv:146` (bit 1 of `total` stuck at 0 in `total >= 3'd4`, which reads only
@@ -161,29 +168,37 @@ timing models, outside the own checks.
 - The lane's timing models are 17.7 ps (setup) and 17.9 ps (hold) more pessimistic than flat
   timing on the transmit outputs at SS, from clock reconvergence pessimism (23.0 ps on hold in
   1.2, review row S23). The top meets these outputs on the models.
-- The top's global route leaves 12 gcell edges over the router's adjusted capacity after its
-  repair (5 at the first route), against 3 in 1.1 and 15 in 1.2, in the tree strip over lane 3;
-  detailed routing closes them with no violation. The edges sit on the columns of the M5 supply
-  straps, whose via stacks take horizontal tracks where about 320 signal nets and six clock nets
-  cross the strip. Six trials on the clock side and one on the strap vias did not reach 3
-  (`runs/spare_cells.rst`). Only the tree's root nets keep the double-spaced rule now, so the
+- The top's global route leaves 4 gcell edges over the router's adjusted capacity after its
+  repair (10 at the first route), against 3 in 1.1 and 12 in 1.3; detailed routing closes them
+  with no violation. In 1.3 the edges sat on the columns of the M5 supply straps over lane 3,
+  where about 320 signal nets and six clock nets cross the tree strip, and seven trials did not
+  reach 3 (`runs/spare_cells.rst`). Where the 1.4 edges sit was not read. Only the tree's root nets keep the double-spaced rule now, so the
   lower tree levels have no extra spacing against crosstalk, which no check judges.
-- The top's latest `clk_core` pin is the register file's request data behind its gate on the
-  gate branch, at 521.3 ps (SS), where it read 450.4 ps in 1.2 (whose latest pin read 454.8 ps),
-  against the limit of 595 ps. Whether the
-  root-only tree rule or the new placement added the 71 ps was not traced.
-- The lane's worst hold at sign-off is +7.0 ps (FF), on the receive chain's scan input from its
-  port, against +13.1 ps in 1.2. Flat timing at the top, where that port is driven by the
-  previous chain, passes.
-- The top's worst output setup is now a receive scan output (`scan_out[3]`, +22.8 ps at SS),
-  whose figure moves by tens of ps with small changes upstream.
-- The ECO trials were not simulated, and only the stage's timing of the changed paths and
+- The lane's worst hold at sign-off is +10.2 ps (FF), on the receive chain's scan input from its
+  port. Flat timing at the top, where that port is driven by the previous chain, passes.
+- The top's worst output setup is a receive scan output (`scan_out[9]`, +13.6 ps at SS) in
+  function mode. These outputs cross the top to the north edge, and their figure moves by tens
+  of ps with small changes upstream: the route ECO's setup round reached +9.8 ps only after six
+  other forms of it left -46.7 to -312.3 ps (`runs/release_1_4.rst`). The top's worst hold is
+  +7.6 ps (FF, `fill_data[199]`).
+- The lane's spares are 1.05% of its synthesized cells but 0.9% of its routed cells since the
+  block-lock search added about 2,300 cells; the spare islands were not added to.
+- Both benches take longer under the sign-off command's simulator than its aim of 40 s (49 s
+  and 43 s), which it notes only; gate-level and mutant runs take longer for it.
+- The lane's lock probes catch the three mutants of the new search at this bench's alignment.
+  One of them (`rtl/rx_block.sv:279`) would escape the 20-byte probe if the far end's block phase
+  put the SKP header at bit 32 or 38 of the receive word.
+- The reference model's copy of the new lock search (`model/rx_model.py`) was not compared
+  cycle by cycle with the RTL, since no bench drives it.
+- In the top bench the fixed-phase `skew` runs need equal far-end rates: `skew 7` fails at mixed
+  rates, as it did in 1.3.
+- The ECO trials of 1.3 were not simulated, and only the stage's timing of the changed paths and
   sign-off's `drc`, `lvs`, `frozen` and `routing` ran on them. Sign-off's `drc` judges a sample
   of windows, and whether the sample held the changed wires is not known. The top's trial bit
   cannot be read back, and a spare flop put to use is not scanned until it is spliced into a
   chain.
-- `make gating_equivalence` proves the gated units from a start of zeros with `scan_en` at 0,
-  on the RTL. `lane_regs` is equal to its 1.1 form only where the counters read its load data,
+- `make gating_equivalence` (at commit `9c22fab`) proves the gated units from a start of zeros
+  with `scan_en` at 0, on the RTL. The units repaired in 1.4 were not proved against anything. `lane_regs` is equal to its 1.1 form only where the counters read its load data,
   and the level tops are compared as text, not proved.
 - The top's IR figures use bumps at a 50 um pitch for each rail, which is this project's
   assumption for the package (see `doc/integration.rst`), not a given.
