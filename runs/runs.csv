@@ -90,5 +90,5 @@ top,spares_release_dev,signoff,22.8,0,14.1,12,0,3992,2026-12-21 9c22fab signoff 
 lane,eco_trial_skp_reset,eco,27.7,0,6.6,,0,,2026-12-21 53add69 trial ECO on the release build: 3 spares of i12, 11 nets rerouted, 0 router violations; base layers, frozen, lvs, drc and routing pass
 top,eco_trial_irq_mask,eco,26.0,0,13.4,,0,,2026-12-21 53add69 trial ECO on the release build: 5 spares, 12 nets rerouted, 0 router violations; base layers, frozen and lvs pass
 lane,repair_1_4,signoff,40.3,0,10.2,0,0,5116,2026-12-22 12bda04 signoff run --record: SIGNOFF PASS; power 12.835 mW; utilization 59.7%; lock search bound 150 rx_clk cycles (148 measured)
-top,route_eco_setup_round,eco,-297.9,,9.0,4,0,3935,2026-12-22 f0cb3af's parent: design repair after taking the scan outputs' repair buffers off left scan_out[3] at -297.9 ps; six variants tried on the routed database
+top,route_eco_setup_round,eco,-297.9,,9.0,4,0,3935,2026-12-22 efb7e55 design repair after taking the scan outputs' repair buffers off left scan_out[3] at -297.9 ps; six variants tried on the routed database
 top,repair_1_4,signoff,13.6,0,7.6,4,0,3935,2026-12-22 12bda04 signoff run --record: SIGNOFF PASS; engine 264.10 mW; tx_data +34.8 ps setup SS, +29.6 ps hold FF; global route 10 edges over at the first route, 4 after repair
