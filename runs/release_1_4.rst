@@ -139,8 +139,18 @@ From the reports::
 
 Own checks on the same build: ``ir_sum`` 1.26% (VDD) and 1.87% (VSS) of the 3% budget.
 
+Release runs
+------------
+
+A clean clone of commit ``bdc3b84`` (the record above, committed) in ``/work/rel14`` beside the
+locked files was built with an empty build folder and an empty ``HOME`` (``make all``, then
+``make top_gds``, eight threads). Its lane and top DEFs equal the recorded build's byte for
+byte. ``signoff run --release`` then passed on the lane (SIGNOFF PASS, 29 checks, lock and
+record 21 of 21 figures as recorded, faults 2 of 2) and on the top (SIGNOFF PASS, 31 checks,
+record 19 of 19).
+
 CI (``.ci/run`` from a clean clone with an empty ``HOME``) passed in 12.7 minutes while the top's
-sign-off shared the machine. The own checks: flat timing passed in four sessions (setup +12.4 ps
+sign-off shared the machine, and in 11.7 minutes on ``bdc3b84`` beside the release build. The own checks: flat timing passed in four sessions (setup +12.4 ps
 SS, hold +9.3 ps FF), ``clk_core`` 478.6 ps insertion and 30.3 ps skew (SS), ``rx_clk`` 187.5 ps
 and 10.7 ps, Gray buses 165.7 ps and 13.7 ps (SS), 75.0 ps and 6.1 ps (FF), transmit latency 6
 cycles on every lane, scan flush and four-state checks pass, SLVT 0%.
@@ -148,7 +158,6 @@ cycles on every lane, scan flush and four-state checks pass, SLVT 0%.
 Not run, or no longer holding
 -----------------------------
 
-* ``signoff run --release`` from a clean clone was not run for this release.
 * ``make gating_equivalence`` holds at release 1.3's commit ``9c22fab`` only: ``pgen_pkg.sv``
   (the depth define), ``cmp``, ``eb``, ``seq``, ``tx_sched``, ``tx_phy``, ``rx_block`` and
   ``pgen_lane`` now differ from their 1.1 forms, and the target stops on the first of them.

@@ -40,8 +40,10 @@ the specification and interface give the new behaviour where it changed:
 - the `tx_fwd` gate opens one edge later, so the PHY's first word after `tx_enable` is a line
   word.
 
-Both levels pass `signoff run --record` (SIGNOFF PASS) on this release's build, and the own
-checks pass. `signoff run --release` from a clean clone was not run for this release.
+Release 1.4 is the build of commit `bdc3b84`, made from a clean checkout beside the locked
+files, on which `signoff run --release` passes at both levels with the lock compared (lane 29
+checks, top 31). The clean build reproduced the recorded runs' DEFs bit for bit, and the own
+checks pass on it. Later commits add only its records.
 
 Release 1.3 (commit `9c22fab`, `runs/release_1_3.rst`, `runs/spare_cells.rst`) put spare cells
 into both levels for metal-only ECOs and added the ECO stage and its base-layer check. Its
@@ -90,8 +92,8 @@ notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
 | DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | sign-off |
 | mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 28 of 30 and 19 of 20 caught, top 27 of 30 and 19 of 20 (survivors in Known weaknesses) | sign-off |
 
-"Sign-off" and "own checks" name the recorded runs of release 1.4 on one build
-(`runs/release_1_4.rst`).
+"Sign-off" and "own checks" name the recorded runs of release 1.4 (`runs/release_1_4.rst`),
+which the clean-checkout release runs reproduced figure for figure.
 
 ## Building and testing
 
