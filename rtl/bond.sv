@@ -1,8 +1,8 @@
 // Compare-start control. The counter starts with the central start pulse and fires the release
 // BOND_START cycles later, so that bond_release reaches every lane exactly BOND_START cycles
-// after seq_start did; both leave through one register per lane. A 128b/130b lane acts on the
-// release up to three cycles later and then holds its judgement on bond_ready, so we sample
-// BOND_STATUS four cycles after the release.
+// after seq_start did; both leave through one register per lane. A lane acts on the release
+// up to six cycles later and then holds its judgement on bond_ready, so we sample BOND_STATUS
+// seven cycles after the release.
 module bond import pgen_pkg::*; (
   input  logic             clk,
   input  logic             rst_n,
@@ -19,7 +19,7 @@ module bond import pgen_pkg::*; (
   logic             hit;
   logic             release_pulse;
   logic [LANES-1:0] lane_release;
-  logic [3:0]       release_age;
+  logic [6:0]       release_age;
   logic [LANES-1:0] ready_sample;
   logic             released;
   logic             count_clk;
@@ -68,13 +68,13 @@ module bond import pgen_pkg::*; (
     if (!rst_n || start_pulse) begin
       release_age <= '0;
     end else begin
-      release_age <= {release_age[2:0], lane_release[0]};
+      release_age <= {release_age[5:0], lane_release[0]};
     end
   end
 
   clock_gate u_status_gate (
     .clk     (clk),
-    .en      (!rst_n || start_pulse || release_age[3]),
+    .en      (!rst_n || start_pulse || release_age[6]),
     .test_en (scan_en),
     .gclk    (status_clk)
   );

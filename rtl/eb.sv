@@ -202,7 +202,6 @@ module eb
   logic             started;
   logic             adding;
   logic [5:0]       adds_left;
-  logic             after_marker;
   logic [6:0]       pause_count;
 
   assign rd_count_far[0] = count_step(rd_count[2], 2'd1);
@@ -271,24 +270,20 @@ module eb
   assign above_high = level > seen_high;
 
   // Same-cycle read decision
-  // A marker block leaves a gap of three or four words in front of its marker word and
-  // brings no SKP word, so the cycle after a marker is an add point as well. That add needs
-  // no word at the head, which may still be crossing, because it only outputs a SKP word.
   // An add run outputs the deficit seen at its first add and then stops, even if the fill
   // is still short. At a SKP word whose next word is there, the run is also held to the
   // write slots left empty between the two plus one for the drift. The fill seen at the head
-  // can already hold the gaps of the sets written behind it, and refilling them there would
-  // put SKP words in front of a following marker. Those gaps are made up at their own add
-  // points.
-  // A SKP word directly ahead of the marker is no add point once the marker has crossed. The
-  // fill then shows the gaps of both blocks, and an add there would refill the buffer in
-  // front of the marker, where the deskew FIFO drops the added words, so the refill waits
-  // for the marker. Until the marker has crossed, that SKP word adds as usual, or the buffer
-  // would run empty.
+  // can already hold the gaps of the sets written behind it, and those gaps are made up at
+  // their own add points.
+  // A marker waits at the head, with a SKP word output in its place every cycle, until the
+  // fill reaches TARGET. The marker then always leaves with TARGET words behind it, so its
+  // time through the buffer no longer depends on the fill that the SKP and marker gaps in
+  // front of it left, and no SKP word follows it to refill them. The deskew FIFO drops the
+  // words added in front of the marker.
   logic pause;
   logic read_due;
-  logic marker_next;
-  logic add_point;
+  logic marker_wait;
+  logic skp_add;
   logic take_add;
   logic take_drop;
   logic take_head;
@@ -299,15 +294,15 @@ module eb
   assign pause = mode_130b && pause_count == 7'(PAUSE_PERIOD - 1);
   assign read_due = started & ~pause;
   assign empty_read = read_due & ~has_one & ~take_add;
-  assign marker_next = has_two & after_head.marker;
-  assign add_point = (has_one & (head.skp | head.skp_point) & ~marker_next) | after_marker;
-  assign take_add = read_due & add_point & (adding ? adds_left != '0 : below_low);
+  assign marker_wait = has_one & head.marker & below_target;
+  assign skp_add = has_one & (head.skp | head.skp_point) & (adding ? adds_left != '0 : below_low);
+  assign take_add = read_due & (marker_wait | skp_add);
   assign take_drop = read_due & has_one & ~take_add & head.skp & above_high & has_two;
   assign take_head = read_due & has_one & ~take_add & ~take_drop;
 
   // Length of an add run after its first add
   assign deficit = (level + 6'd1 < seen_target) ? seen_target - level - 6'd1 : '0;
-  assign own_gap = (after_marker | ~has_two) ? '1 : 6'(after_head.gap);
+  assign own_gap = ~has_two ? '1 : 6'(after_head.gap);
 
   // Output word, a bare SKP word when adding
   logic [WORD_BITS-1:0] source_data;
@@ -344,7 +339,6 @@ module eb
       started <= 1'b0;
       adding <= 1'b0;
       adds_left <= '0;
-      after_marker <= 1'b0;
       pause_count <= '0;
       out_valid <= 1'b0;
       out_data <= '0;
@@ -378,18 +372,14 @@ module eb
         started <= 1'b0;
       end
 
-      adding <= take_add | (adding & pause);
+      adding <= (take_add & ~marker_wait) | (adding & pause);
 
-      if (take_add) begin
+      if (take_add & ~marker_wait) begin
         if (adding) begin
           adds_left <= adds_left - 6'd1;
         end else begin
           adds_left <= (own_gap < deficit) ? own_gap : deficit;
         end
-      end
-
-      if (take_drop | take_head) begin
-        after_marker <= source_marker;
       end
 
       if (!mode_130b || pause) begin

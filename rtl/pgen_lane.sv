@@ -157,6 +157,7 @@ module pgen_lane
   logic [5:0]           enc_pend;
   logic [5:0]           enc_take;
   logic                 enc_discard;
+  logic                 enc_marker;
   logic [5:0]           enc_rewind;
   logic [WORD_BITS-1:0] line_word;
   logic                 expect_valid;
@@ -190,6 +191,7 @@ module pgen_lane
     .enc_pend     (enc_pend),
     .enc_take     (enc_take),
     .enc_discard  (enc_discard),
+    .enc_marker   (enc_marker),
     .enc_rewind   (enc_rewind),
     .exp_valid    (expect_valid),
     .exp_data     (expect_data),
@@ -313,17 +315,23 @@ module pgen_lane
   end
 
   // Release timing
-  // A 128b/130b marker block waits for the block phase and leaves w = 0 to 3 cycles after the
-  // earliest cycle a start allows, so we hold the release back by w and it keeps one distance
-  // to the marker. The marker's discard reaches the encoder 8 + w cycles after seq_start_q.
-  // One from 5 to 7 cycles is a marker that this start shares (w = 0), and an earlier one
-  // belongs to the previous start. A release that comes before the discard acts at once.
+  // A start's marker leaves the encoder at a distance from seq_start_q that varies: in
+  // 128b/130b mode it waits for the block phase, and a start that shares an earlier start's
+  // SKP and marker blocks finds its marker nearer, up to three cycles before the earliest
+  // own marker; in 8b/10b mode a start in the marker slot shares that marker, one cycle
+  // before its own would leave. We take the marker's age at the encoder, less the least
+  // age a marker of this start can have, as the release delay d (0 to 6 in 128b/130b, 0 or
+  // 1 in 8b/10b) and act on the release d cycles after it arrives, so that the release keeps
+  // one distance to the marker at every start. A marker younger than the least age belongs
+  // to an earlier start. A release that comes before the marker has left acts at once.
+  localparam logic [3:0] AGE_FLOOR = 4'd5;
+
   logic [3:0] marker_age;
   logic       marker_known;
-  logic [1:0] marker_delay;
-  logic [1:0] release_delay;
-  logic [2:0] release_load;
-  logic [2:0] release_wait;
+  logic [2:0] marker_delay;
+  logic [2:0] release_delay;
+  logic [5:0] release_load;
+  logic [5:0] release_wait;
   logic       lane_release;
 
   always_ff @(posedge clk_core) begin
@@ -335,27 +343,30 @@ module pgen_lane
       if (marker_age != '1) begin
         marker_age <= marker_age + 4'd1;
       end
-      if (cfg_mode && enc_discard && marker_age >= 4'd5) begin
+      if (enc_marker && marker_age >= AGE_FLOOR) begin
         marker_known <= 1'b1;
-        marker_delay <= (marker_age >= 4'd8) ? 2'(marker_age - 4'd8) : 2'd0;
+        marker_delay <= 3'(marker_age - AGE_FLOOR);
       end
     end
   end
 
-  assign release_delay = marker_known ? marker_delay : 2'd0;
+  assign release_delay = marker_known ? marker_delay : 3'd0;
 
-  assign release_load = {3{bond_release}} & {release_delay == 2'd3, release_delay == 2'd2,
-                                               release_delay == 2'd1};
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      release_load[i] = bond_release && release_delay == 3'(i + 1);
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n || seq_start_q || eb_restart) begin
       release_wait <= '0;
     end else begin
-      release_wait <= {1'b0, release_wait[2:1]} | release_load;
+      release_wait <= {1'b0, release_wait[5:1]} | release_load;
     end
   end
 
-  assign lane_release = (bond_release && release_delay == 2'd0) || release_wait[0];
+  assign lane_release = (bond_release && release_delay == 3'd0) || release_wait[0];
 
   // Elastic buffer, deskew and compare
   logic                 eb_valid;

@@ -34,6 +34,7 @@ module seq
   output logic [5:0]                          enc_pend,
   output logic [5:0]                          enc_take,
   output logic                                enc_discard,
+  output logic                                enc_marker,
   output logic [5:0]                          enc_rewind,
   output logic                                exp_valid,
   output logic [WORD_BITS-1:0]                exp_data,
@@ -522,10 +523,12 @@ module seq
       enc_live <= 1'b0;
       enc_feed <= 1'b0;
       enc_discard <= 1'b0;
+      enc_marker <= 1'b0;
     end else begin
       enc_live <= decode_slot_q.live;
       enc_feed <= decode_slot_q.feed;
       enc_discard <= decode_slot_q.discard;
+      enc_marker <= cfg_mode ? decode_slot_q.discard : (decode_slot_q.kind == SLOT_MARKER);
     end
   end
 
