@@ -69,7 +69,7 @@
       "+test=workload +ppm=0",
       "+test=vectors8 +ppm=-5300 +seed=2",
       "+test=long130 +ppm=300",
-      "+test=long130 +ppm=-5300",
+      "+test=long130 +ppm=-5300 +skp_vary",
       "+test=phases +ppm=300 +seed=3",
       "+test=prbs8 +ppm=300 +seed=4",
       "+test=prbs130 +ppm=-5300 +seed=22",

@@ -22,40 +22,39 @@ sweep:
 		status=$$?; cat $(SWEEP_OUT)/summary.rst 2>/dev/null || tail -n 20 $(SWEEP_OUT)/sweep.log; \
 		exit $$status
 
-# Lane bench runs at other elastic buffer depths, outside CI. Each entry is the depth, then
-# the run's plusargs joined by commas.
+# Expect queue runs of the lane bench at the accepted elastic buffer depths, outside CI. A run
+# is named DEPTH_PPM_SEED_FAREND, where the far end follows its clock by SKP adds and drops
+# (steady) or also draws each SKP block's length from 8 to 24 bytes (vary). Depth 12, where the
+# buffer has the least room, gets more seeds. As in the sweep, the simulator is held to as many
+# processors as there are jobs.
 EB_DEPTH_OUT ?= build/eb_depths
-EB_DEPTH_RUNS := \
-	24:+test=queue130,+case=long130,+ppm=300,+seed=4 \
-	24:+test=queue130,+case=long130,+ppm=0,+seed=1 \
-	24:+test=queue130,+case=long130,+ppm=-2362,+seed=1 \
-	24:+test=queue130,+case=long130,+ppm=-4375,+seed=1 \
-	24:+test=queue130,+case=long130,+ppm=-5300,+seed=2 \
-	16:+test=queue130,+case=long130,+ppm=300,+seed=1 \
-	16:+test=queue130,+case=long130,+ppm=-2362,+seed=2 \
-	16:+test=queue130,+case=long130,+ppm=-5300,+seed=1 \
-	12:+test=queue130,+case=long130,+ppm=300,+seed=1 \
-	12:+test=queue130,+case=long130,+ppm=-5300,+seed=2
+EB_DEPTH_JOBS ?= 4
+EB_DEPTH_CPUS ?= 0-$(shell echo $$(($(EB_DEPTH_JOBS) - 1)))
+EB_DEPTH_RATES := 300 -300 -800 -1300 -1800 -2300 -2800 -3300 -3800 -4300 -4800 -5300
+eb_depth_runs = $(foreach rate,$(EB_DEPTH_RATES),$(foreach seed,$(2),$(foreach far,steady vary,$(1)_$(rate)_$(seed)_$(far))))
+EB_DEPTH_RUNS := $(call eb_depth_runs,12,1 2 3 4) $(call eb_depth_runs,16,1 2) $(call eb_depth_runs,24,1 2)
 
 .PHONY: eb_depths
 
 eb_depths:
-	@mkdir -p $(EB_DEPTH_OUT)
-	@rm -f $(EB_DEPTH_OUT)/*.log
+	@rm -rf $(EB_DEPTH_OUT) && mkdir -p $(EB_DEPTH_OUT)
 	@python3 -c 'import json; d = json.load(open("$(LANE_DESIGN)")); \
 		print("\n".join(d["files"] + d["bench"]["files"] + ["scripts/icg_sim_model.v"]))' > $(EB_DEPTH_OUT)/lane.f
-	@status=0; \
-	for run in $(EB_DEPTH_RUNS); do \
-		depth=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ',' ' '); \
-		log=$(EB_DEPTH_OUT)/depth$${depth}_$$(echo $${run#*:} | tr -d '+' | tr ',=' '_-').log; \
-		$(call simulate_defined,$(EB_DEPTH_OUT)/lane.f,pgen_lane_tb,1,PGEN_EB_DEPTH=$$depth) $$plusargs > $$log 2>&1; \
-		if [ $$? -eq 0 ] && tail -n 1 $$log | grep -q '^BENCH PASS$$'; then \
-			echo "pass EB_DEPTH=$$depth $$plusargs"; \
-		else \
-			echo "FAIL EB_DEPTH=$$depth $$plusargs: $$(grep -m 1 'BENCH FAIL' $$log), see $$log"; status=1; \
-		fi; \
-	done; \
-	exit $$status
+	@for run in $(EB_DEPTH_RUNS); do echo $$run; done | taskset -c $(EB_DEPTH_CPUS) xargs -P $(EB_DEPTH_JOBS) -I RUN \
+		sh -c 'set -- $$(echo RUN | tr _ " "); log=$(EB_DEPTH_OUT)/RUN.log; \
+		$(call simulate_defined,$(EB_DEPTH_OUT)/lane.f,pgen_lane_tb,1,PGEN_EB_DEPTH=$$1) +test=queue130 +case=long130 \
+			+ppm=$$2 +seed=$$3 $$([ $$4 = vary ] && echo +skp_vary) > $$log 2>&1; \
+		if [ $$? -eq 0 ] && tail -n 1 $$log | grep -q "^BENCH PASS$$"; then echo "pass RUN"; \
+		else echo "FAIL RUN: $$(grep -m 1 "BENCH FAIL" $$log)"; fi' | sort -k 2 > $(EB_DEPTH_OUT)/results.txt
+	@cat $(EB_DEPTH_OUT)/results.txt
+	@for depth in 12 16 24; do \
+		cat $(EB_DEPTH_OUT)/$${depth}_*.log | awk -v depth=$$depth \
+			'/^FIGURE eb_fill_min/ { if (fill == "" || $$3 < fill) fill = $$3 } \
+			/^FIGURE expect_queue_min/ { if (low == "" || $$3 < low) low = $$3 } \
+			/^FIGURE expect_queue_max/ { if (high == "" || $$3 > high) high = $$3 } \
+			END { printf "EB_DEPTH %s: expect queue %s..%s words, lowest elastic buffer fill %s\n", depth, low, high, fill }'; \
+	done
+	@! grep -q '^FAIL' $(EB_DEPTH_OUT)/results.txt
 
 # Top bench runs kept out of the sign-off set, one simulation each
 BENCH_EXTRA_OUT ?= build/bench_extra

@@ -70,16 +70,18 @@ class ElasticBufferReader:
 
     Words written by the receive side are appended with write(). step(fill) applies, in this
     order: the 128b/130b pause (one cycle in 65 outputs nothing), priming (nothing is read
-    until the fill reaches TARGET, after reset and after an underflow), add (the head is a SKP
-    word or carries skp_point and the word behind it is no marker, or the last word output was
-    a marker, and the fill is below LOW: a bare SKP word is output and the head stays, and
-    after a marker no head is needed), underflow (a read is due, nothing was added and the
-    fill is zero), drop (the head is a SKP word, the fill is above HIGH and at least two: the
-    SKP word is discarded and the next word is output), and otherwise the head is output.
+    until the fill reaches TARGET, after reset and after an underflow), marker wait (a marker
+    at the head waits there while the fill is below TARGET, and a bare SKP word is output in
+    its place), add (the head is a SKP word or carries skp_point and the fill is below LOW: a
+    bare SKP word is output and the head stays), underflow (a read is due, nothing was added
+    and the fill is zero), drop (the head is a SKP word, the fill is above HIGH and at least
+    two: the SKP word is discarded and the next word is output), and otherwise the head is
+    output.
 
-    An add run goes on for the TARGET deficit seen at its first add. At a SKP word with a
-    word behind it, the run is held to that word's write gap plus one, so the gaps of later
-    sets are made up at their own add points and not in front of a following marker.
+    A marker thus always leaves with TARGET words behind it. An add run goes on for the TARGET
+    deficit seen at its first add. At a SKP word with a word behind it, the run is held to
+    that word's write gap plus one, so the gaps of later sets are made up at their own add
+    points.
 
     The RTL sees its fill a few cycles late and compares the three levels with the seen
     fill plus one; fill_lag=1 with the RTL's own EB_FILL as the fill reproduces that.
@@ -95,10 +97,10 @@ class ElasticBufferReader:
         self.started = False
         self.adding = False
         self.adds_left = 0
-        self.after_marker = False
         self.pause_count = 0
         self.underflows = 0
         self.adds = 0
+        self.marker_waits = 0
         self.drops = 0
 
     def write(self, word, gap=0):
@@ -130,15 +132,18 @@ class ElasticBufferReader:
         if pause:
             return None
 
-        marker_next = fill >= 2 and self.words[1].marker
+        if fill > 0 and self.words[0].marker and level < self.target:
+            self.adding = False
+            self.marker_waits += 1
+            return SKP_WORD
+
         skp_head = fill > 0 and (self.words[0].skp or self.words[0].skp_point)
-        add_point = self.after_marker or (skp_head and not marker_next)
-        if add_point and (self.adds_left > 0 if self.adding else level < self.low):
+        if skp_head and (self.adds_left > 0 if self.adding else level < self.low):
             if self.adding:
                 self.adds_left -= 1
             else:
                 self.adds_left = max(self.target - level - 1, 0)
-                if not self.after_marker and fill >= 2:
+                if fill >= 2:
                     self.adds_left = min(self.adds_left, self.gaps[1])
             self.adding = True
             self.adds += 1
@@ -158,7 +163,6 @@ class ElasticBufferReader:
             self.drops += 1
         word = self.words.popleft()
         self.gaps.popleft()
-        self.after_marker = word.marker
         return LaneWord(word.data, word.skp, False, word.marker, word.code_err)
 
 
@@ -169,10 +173,12 @@ class Deskew:
     and up to seven words queue behind it; an eighth word is an overflow, which empties the
     FIFO until the next marker. release() returns "start", "late" or "overflow". After a
     failed release the lane ignores words until the next start. PRBS mode bonds the same
-    way, so the checker seeds on the first data word after the marker.
+    way, so the checker seeds on the first data word after the marker. The elastic buffer
+    adds no SKP word behind a marker, so the first data word is compared one cycle after
+    the release if a word arrives then.
 
-    The lane applies a release w cycles after it samples bond_release (w = 0 to 3 in
-    128b/130b mode, set by the marker's wait for the block phase, and 0 in 8b/10b mode).
+    release() is called at the edge where the lane acts on bond_release, which
+    ReleaseTiming gives.
     """
 
     def __init__(self):
@@ -232,6 +238,60 @@ class Deskew:
         if self.comparing and self.fifo:
             return self.fifo.popleft()
         return None
+
+
+# The port register loads a start's marker word (8b/10b) or marker slot's word no earlier than
+# S + 9, where S is the edge that samples seq_start
+MARKER_EDGE_MIN = 9
+RELEASE_DELAY_MAX = 6
+
+# The first expected word enters the expect queue so that the first compare finds this many
+# words queued, 8b/10b first; its vector's expected word reaches the queue READ_TO_QUEUE edges
+# after the read
+EXPECT_QUEUED = (7, 13)
+READ_TO_QUEUE = 7
+
+
+class ReleaseTiming:
+    """Edge at which a lane acts on bond_release, from the starts and markers it has seen.
+
+    start(S) is a seq_start sampled at edge S. marker(P) is a marker word (8b/10b) or marker
+    slot's word in the TX port register at edge P. A marker at S + 9 + d with d >= 0 belongs
+    to the last start and sets the release delay d (0 or 1 in 8b/10b, 0 to 6 in 128b/130b);
+    an earlier one belongs to an earlier start. release(R) returns R + d, or R when the
+    start's marker had not left the encoder by R (it does so two edges before the port
+    register takes it).
+    """
+
+    def __init__(self):
+        self.start_edge = None
+        self.delay = None
+        self.marker_edge = None
+
+    def start(self, edge):
+        self.start_edge = edge
+        self.delay = None
+        self.marker_edge = None
+
+    def marker(self, edge):
+        if self.start_edge is None or edge < self.start_edge + MARKER_EDGE_MIN:
+            return
+        delay = edge - self.start_edge - MARKER_EDGE_MIN
+        if delay > RELEASE_DELAY_MAX:
+            raise ValueError(f"marker {delay} cycles later than a start allows")
+        self.delay = delay
+        self.marker_edge = edge
+
+    def release(self, edge):
+        if self.delay is None or edge < self.marker_edge - 1:
+            return edge
+        return edge + self.delay
+
+
+def first_expected_read(act_edge, mode_130b):
+    """Edge E0 of the read of the vector with a start's first expected word, for a lane that
+    acts on the release at act_edge: R + d - 13 in 8b/10b, R + d - 19 in 128b/130b."""
+    return act_edge + 1 - EXPECT_QUEUED[int(mode_130b)] - READ_TO_QUEUE
 
 
 def fail_record(lane_id, index, diff):

@@ -13,6 +13,8 @@ _COM_CODES = (encode_symbol(K28_5, 1, 0)[0], encode_symbol(K28_5, 1, 1)[0])
 
 SKP_MIN = 1
 SKP_MAX = 5
+# A far end that varies its SKP block lengths stays within this many groups of its clock's need
+VARY_GROUPS = 2
 
 
 def _words_to_bits(words):
@@ -104,13 +106,16 @@ def loopback_8b10b(words, ppm, bit_offset=0, lead_in=0, stats=None):
     return _bits_to_words(stream, 10 * len(received), bit_offset, lead_in)
 
 
-def loopback_128b130b(words, ppm, bit_offset=0, lead_in=0, stats=None):
+def loopback_128b130b(words, ppm, bit_offset=0, lead_in=0, stats=None, vary=None):
     """Return the received 128b/130b word stream for a transmitted one.
 
     words: transmitted 40-bit PHY words; the first block starts at bit 0 of word 0.
     ppm and bit_offset as for loopback_8b10b. A SKP block gains or loses one group
-    of four 0xAA bytes at a time and keeps 1 to 5 groups. A trailing partial block
-    is passed on unchanged. stats as for loopback_8b10b, counting SKP blocks.
+    of four 0xAA bytes at a time and keeps 1 to 5 groups. With vary, a random.Random,
+    each SKP block instead gets a length of 1 to 5 groups drawn from those that keep the
+    far end within VARY_GROUPS groups of what its clock needs. A trailing partial block
+    is passed on unchanged. stats as for loopback_8b10b, counting SKP blocks, and groups
+    for vary.
     """
     counts = {"sets": 0, "added": 0, "dropped": 0}
     stream, length = _words_to_bits(words)
@@ -138,7 +143,20 @@ def loopback_128b130b(words, ppm, bit_offset=0, lead_in=0, stats=None):
             since = 0
             counts["sets"] += 1
             skp_group = (OS_SKP * 0x01010101) << 2
-            if change < 0 and groups > SKP_MIN:
+            if vary is not None:
+                changes = [c for c in range(SKP_MIN - groups, SKP_MAX - groups + 1)
+                           if abs(drift.debt - c) <= VARY_GROUPS]
+                change = vary.choice(changes) if changes else min(
+                    range(SKP_MIN - groups, SKP_MAX - groups + 1), key=lambda c: abs(drift.debt - c))
+                for _ in range(-change):
+                    block = (block & 3) | ((block >> 34) << 2)
+                for _ in range(change):
+                    block = (block & 3) | skp_group | ((block >> 2) << 34)
+                block_bits += 32 * change
+                drift.done(change)
+                counts["added"] += max(change, 0)
+                counts["dropped"] += max(-change, 0)
+            elif change < 0 and groups > SKP_MIN:
                 block = (block & 3) | ((block >> 34) << 2)
                 block_bits -= 32
                 drift.done(-1)

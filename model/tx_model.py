@@ -100,6 +100,7 @@ class Outputs:
     exp_data: int = 0
     exp_mask: int = 0
     exp_restart: bool = False
+    marker: bool = False
     prog_rd_en: bool = False
     prog_buf: int = 0
     prog_addr: int = 0
@@ -256,6 +257,7 @@ class TxModel:
             exp_data=ready.exp_data,
             exp_mask=ready.exp_mask,
             exp_restart=ready.exp_restart,
+            marker=ready.marker,
             prog_rd_en=self._rd_en,
             prog_buf=self._buf,
             prog_addr=self._addr,
@@ -382,7 +384,7 @@ class TxModel:
                 self._last = _field(word, 118, 8)
             vector = self._expand(word)
 
-        out = Outputs(exp_restart=start)
+        out = Outputs(exp_restart=start, marker=slot["marker"])
         if vector is not None:
             drive, out.exp_valid, out.exp_data, out.exp_mask = vector
         else:

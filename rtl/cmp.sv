@@ -1,6 +1,6 @@
 // Comparator with expect queue, PRBS31 checker, error counters and fail FIFO
 //
-// In vector mode every received data word is compared with the head of a 16-word queue
+// In vector mode every received data word is compared with the head of a 24-word queue
 // of expected words and masks, filled by the sequencer. In PRBS mode the first 31
 // received bits seed a PRBS31 generator, which then predicts every later bit. The masked
 // differences are counted over a pipeline (popcount in three stages, then the 48-bit
@@ -68,7 +68,7 @@ module cmp
                           & (queue_count == (QUEUE_BITS+1)'(QUEUE_SLOTS)) & ~queue_pop;
   assign queue_push = expect_valid & collecting & ~cmp_prbs & ~queue_full_hit;
 
-  // An entry is written once in sixteen pushes, so each has a clock gate that opens for its
+  // An entry is written once in 24 pushes, so each has a clock gate that opens for its
   // write; scan shift opens every gate.
   for (genvar i = 0; i < QUEUE_SLOTS; i++) begin : g_queue
     logic                 entry_clk;
@@ -107,10 +107,10 @@ module cmp
       collecting <= expect_restart;
     end else begin
       if (queue_push) begin
-        queue_wr <= queue_wr + 1'b1;
+        queue_wr <= (queue_wr == QUEUE_BITS'(QUEUE_SLOTS - 1)) ? '0 : queue_wr + 1'b1;
       end
       if (queue_pop) begin
-        queue_rd <= queue_rd + 1'b1;
+        queue_rd <= (queue_rd == QUEUE_BITS'(QUEUE_SLOTS - 1)) ? '0 : queue_rd + 1'b1;
       end
       queue_count <= queue_count + (QUEUE_BITS+1)'(queue_push) - (QUEUE_BITS+1)'(queue_pop);
     end

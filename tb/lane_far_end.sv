@@ -20,6 +20,9 @@ module lane_far_end
   input  logic        every_word,
   // 128b/130b loopback: SKP blocks pass unchanged while keep_skp is set
   input  logic        keep_skp,
+  // 128b/130b loopback: each SKP block gets a length of one to five groups at random while
+  // vary_skp is set, among those that keep the latency within VARY_BITS of its target
+  input  logic        vary_skp,
   input  logic        prbs_go,
   input  int          prbs_words,
   input  logic [30:0] prbs_seed,
@@ -55,6 +58,7 @@ module lane_far_end
   localparam int FIFO_BITS = 16384;
   localparam int INPUT_BITS = 4096;
   localparam int HYSTERESIS = 30;
+  localparam int VARY_BITS = 64;
   localparam int MAX_INJECTIONS = 64;
   localparam int LOCK_BLOCKS = 16;
   localparam int TRAIN_BLOCKS = 1024;
@@ -72,6 +76,8 @@ module lane_far_end
   int underflows = 0;
   int skp_added = 0;
   int skp_dropped = 0;
+  // 128b/130b loopback: SKP block lengths sent, in groups
+  logic [5:1] groups_sent = '0;
 
   // Steering at the last SKP set or block: the bench takes one that needed no change as the
   // sign that the latency has reached its target
@@ -422,6 +428,31 @@ module lane_far_end
     return 2 + 8 * (bytes + 4);
   endfunction
 
+  // Distance of the fill from the target once a SKP block has changed by this many groups
+  function automatic int offset_after(int change);
+    int distance;
+    distance = fill() + 32 * change - target_bits;
+    return distance < 0 ? -distance : distance;
+  endfunction
+
+  // Change in groups of a SKP block under vary_skp. A group moves the fill by 32 bits, so
+  // near the target every length from one to five groups can be drawn. A fill outside the
+  // window takes the length that brings it nearest.
+  function automatic int varied_change(int groups);
+    int changes [$];
+    int nearest;
+    nearest = 1 - groups;
+    for (int change = 1 - groups; change <= 5 - groups; change++) begin
+      if (offset_after(change) <= VARY_BITS)
+        changes.push_back(change);
+      if (offset_after(change) < offset_after(nearest))
+        nearest = change;
+    end
+    if (changes.size() == 0)
+      return nearest;
+    return changes[next_random(random_state) % changes.size()];
+  endfunction
+
   // 128b/130b: SKP blocks keep four to twenty 0xAA bytes
   function automatic void retime_130();
     int length;
@@ -479,7 +510,9 @@ module lane_far_end
         continue;
       end
       change = 0;
-      if (!keep_skp && fill() > target_bits + HYSTERESIS)
+      if (!keep_skp && vary_skp)
+        change = varied_change(groups);
+      else if (!keep_skp && fill() > target_bits + HYSTERESIS)
         change = -((fill() - target_bits) / 32 > 2 ? 2 : (fill() - target_bits) / 32);
       else if (!keep_skp && fill() < target_bits - HYSTERESIS)
         change = (target_bits - fill()) / 32 > 2 ? 2 : (target_bits - fill()) / 32;
@@ -494,6 +527,7 @@ module lane_far_end
       last_change = change;
       skp_decisions++;
       note_block(BLOCK_SKP);
+      groups_sent[groups + change] = 1'b1;
       push_bit(1'b1);
       push_bit(1'b0);
       for (int i = 0; i < 4 * (groups + change); i++)

@@ -59,6 +59,8 @@ module lane_tx_check
   bit history [0:HISTORY_BITS-1];
   longint unsigned line_bits = 0;
   longint unsigned check_position;
+  longint unsigned candidate;
+  logic candidate_found = 1'b0;
   logic [57:0] descrambler;
   int block_offset;
   int payload_count;
@@ -235,6 +237,7 @@ module lane_tx_check
       end else begin
         load(arm_stream);
         state = SEARCH;
+        candidate_found = 1'b0;
         entry = 0;
         read_index = 0;
         vectors_seen = 0;
@@ -277,17 +280,26 @@ module lane_tx_check
             check_word_8b(edge_count);
           end
         end else if (line_bits >= 40 * 8) begin
+          // The stream begins at a marker block followed by a data block. Of two starts a few
+          // cycles apart, the first can send its marker before the second asks for its own,
+          // and then a SKP block follows that marker.
           for (longint unsigned start = line_bits - 40 - 129; start < line_bits - 129; start++) begin
             if (marker_block_at(start)) begin
-              if (!seed_descrambler(start))
+              candidate = start;
+              candidate_found = 1'b1;
+            end
+          end
+          if (candidate_found && line_bits >= candidate + 132) begin
+            candidate_found = 1'b0;
+            if (history[(candidate + 130) % HISTORY_BITS] == 1'b0 && history[(candidate + 131) % HISTORY_BITS] == 1'b1) begin
+              if (!seed_descrambler(candidate))
                 report($sformatf("cycle %0d: no data block ahead of the marker", edge_count));
-              check_position = start;
+              check_position = candidate;
               block_offset = 0;
               payload_count = 0;
               state = CHECK;
               first_check_ns = $realtime;
               check_bits_130(edge_count);
-              break;
             end
           end
         end
@@ -358,8 +370,8 @@ module lane_tx_check
   int markers_seen = 0;
   logic marker_after_skp = 1'b0;
 
-  // last marker block: the cycle whose edge loaded its first bit into the port register, and
-  // that bit's place in the word
+  // last marker word (8b/10b) or block: the cycle whose edge loaded its first bit into the
+  // port register, and that bit's place in the word
   int marker_word_cycle = -1;
   int marker_word_bit = 0;
 
@@ -581,6 +593,11 @@ module lane_tx_check
       line_end += 40;
 
       if (line_mode == 1'b0) begin
+        if (is_marker(launched[9:0])) begin
+          markers_seen++;
+          marker_word_bit = 0;
+          marker_word_cycle = int'(cycle) - 2;
+        end
         if (captured && launched !== '0) begin
           if (line_hold > 0)
             disparities = 2'b11;

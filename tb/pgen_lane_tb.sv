@@ -5,26 +5,30 @@ module pgen_lane_tb;
 
   import lane_tb_pkg::*;
 
-  // The first compare comes one cycle after the release, so a lead of half the queue less
-  // one leaves the queue half full at the first compare.
-  localparam int EXPECT_LEAD = pgen_pkg::EXPECT_DEPTH / 2 - 1;
+  // The program's first expected word enters the expect queue EXPECT_QUEUED - 1 cycles before
+  // the edge at which the lane acts on the release, so that the first compare, one cycle
+  // after that edge, finds 7 (8b/10b) or 13 (128b/130b) words queued. A vector read at edge
+  // E0 puts its expected word into the queue at E0 + 7.
+  localparam int READ_TO_QUEUE = 7;
+  localparam int EXPECT_QUEUED [2] = '{7, 13};
 
-  // In 128b/130b mode the elastic buffer refills the write gaps of the start's SKP and marker
-  // blocks behind the marker, so the first data word follows the release by a few more
-  // words and the first expected word is placed two cycles later.
-  localparam int EXPECT_LATER_130 = 2;
-
-  // The deskew FIFO holds the marker and seven words, so the marker may reach its head one to
-  // seven cycles ahead of the edge at which the lane acts on the release. The bench drives the
-  // release w = 0 to 3 cycles before that edge and must have seen the marker arrive by then,
-  // which leaves w + 1 to 7. The elastic buffer's fill moves the arrival by a few cycles from
-  // one start to the next, so starts aim at the middle of 4 to 7, the range of every w.
+  // The deskew FIFO holds the marker and seven words, so the marker must reach its head one
+  // to seven cycles before the lane acts on the release. The lane acts d = 0 to 6 cycles after
+  // it samples bond_release, so with a large d the release is due before the marker arrives.
+  // Each start therefore predicts the arrival from its marker word's cycle and the round trip
+  // that calibration measured, which the elastic buffer keeps from start to start, and aims
+  // at the middle of 1 to 7.
   localparam int READY_LEAD_MIN = 1;
   localparam int READY_LEAD_MAX = 7;
-  localparam int READY_LEAD_AIM = 5;
+  localparam int READY_LEAD_AIM = 4;
+  // the prediction's error seen over seeds and rates, plus one
+  localparam int READY_ERROR = 4;
 
   // starts timed from a SKP block at the pin, or at once with -1
   int start_after_skp = -1;
+
+  // starts at this edge modulo 13, or at once with -1
+  int start_phase = -1;
 
   // EB_LEVELS written as the reset values of the depth in force
   logic levels_from_depth = 1'b0;
@@ -122,6 +126,7 @@ module pgen_lane_tb;
   logic far_inject = 1'b0;
   logic far_every_word = 1'b0;
   logic far_keep_skp = 1'b0;
+  logic far_vary_skp = 1'b0;
   logic far_go = 1'b0;
   int   far_prbs_words = 0;
   logic [30:0] far_prbs_seed = 31'h7FFFFFFF;
@@ -158,6 +163,7 @@ module pgen_lane_tb;
     .inject_enable (far_inject),
     .every_word    (far_every_word),
     .keep_skp      (far_keep_skp),
+    .vary_skp      (far_vary_skp),
     .prbs_go       (far_go),
     .prbs_words    (far_prbs_words),
     .prbs_seed     (far_prbs_seed),
@@ -251,11 +257,12 @@ module pgen_lane_tb;
   int eb_min = 1000;
   int eb_max = -1;
   int eb_samples = 0;
-  int release_cycle = -1;
-  int calibration_round_trip;
+  int marker_round_trip;
   logic ready_at_release;
   int loop_passes_seen = 0;
   int play_starts = 0;
+  logic [6:0] own_delays = '0;
+  logic [6:0] shared_delays = '0;
   int watchdog_cycles = 20000;
   int lock_block;
 
@@ -461,10 +468,17 @@ module pgen_lane_tb;
     cfg_busy = 1'b0;
   endtask
 
-  task automatic pulse_start();
+  // seq_start for one edge, or with second_gap for two edges that many cycles apart
+  task automatic pulse_start(int second_gap = 0);
     @(negedge clk_core);
     read_cycles.delete();
     seq_start = 1'b1;
+    for (int i = 1; i <= second_gap; i++) begin
+      @(negedge clk_core);
+      seq_start = i == second_gap;
+      if (seq_start)
+        read_cycles.delete();
+    end
     @(negedge clk_core);
     seq_start = 1'b0;
   endtask
@@ -714,19 +728,32 @@ module pgen_lane_tb;
   endtask
 
   // Calibration: a short program with no expected words measures the round trip from the
-  // transmit pin to the deskew head. The far end then takes up the difference to the
-  // program's expect offset, and the start is repeated until the round trip fits.
+  // marker word at the transmit port to the deskew head, and how far ahead of the edge at
+  // which a release placed by the program's expect offset would act the marker arrives. The
+  // far end then takes up the difference to the aim, and the start is repeated until it fits.
   task automatic calibrate();
+    int start_cycle;
+    int markers;
+    int delay;
+    int slot_cycle;
+    int act_cycle;
     int ready_cycle;
     int ready_cycles;
-    int spacing;
     int shift;
+    int previous_bits;
     int waited;
+    int fresh_reads [$];
+    logic shared;
     load_image(0, 0);
     loaded[1] = 1'b0;
     for (int round = 0; round < 4; round++) begin
       arm_check(0);
+      markers = u_tx_check.markers_seen;
       pulse_start();
+      start_cycle = int'(cycle);
+      find_release_delay(start_cycle - 1, markers, 1'b0, delay, slot_cycle, shared);
+      if (delay < 0)
+        return;
       waited = 0;
       while (!bond_ready && waited < 2000) begin
         @(negedge clk_core);
@@ -746,24 +773,38 @@ module pgen_lane_tb;
         fail($sformatf("bond_ready held %0d cycles before the deskew FIFO overflowed, eight words fit behind the marker",
                        ready_cycles));
       wait (u_tx_check.state == 3 || u_tx_check.state == 0);
-      calibration_round_trip = ready_cycle - u_tx_check.vector_edge[0];
-      spacing = u_tx_check.vector_edge[expect_offset] - u_tx_check.vector_edge[0];
-      shift = spacing + EXPECT_LEAD - 1 - (mode ? EXPECT_LATER_130 : 0) - READY_LEAD_AIM - calibration_round_trip;
-      $display("calibration: marker at the deskew head %0d cycles after vector 0, expect offset %0d cycles, far end adds %0d",
-               calibration_round_trip, spacing, shift);
+      fresh_reads = read_cycles.find(read_cycle) with (read_cycle >= start_cycle + 3);
+      if (fresh_reads.size() <= expect_offset) begin
+        fail($sformatf("calibration program read %0d vectors, fewer than the expect offset %0d", fresh_reads.size(),
+                       expect_offset));
+        return;
+      end
+      act_cycle = release_act_cycle(fresh_reads[expect_offset]);
+      marker_round_trip = ready_cycle - slot_cycle;
+      shift = act_cycle - ready_cycle - READY_LEAD_AIM;
+      $display("calibration: marker at the deskew head %0d cycles after its word left, %0d cycles before the release would act, far end adds %0d",
+               marker_round_trip, act_cycle - ready_cycle, shift);
       tick(20);
       check_sticky_set(ST_DESKEW_OVERFLOW, "deskew overflow after a start with no release");
       if (far_target_bits + 40 * shift < 120)
-        fail($sformatf("round trip of %0d cycles is longer than the program's expect offset", calibration_round_trip));
+        fail($sformatf("round trip of %0d cycles is longer than the program's expect offset", marker_round_trip));
       if (shift >= -1 && shift <= 1)
         break;
+      previous_bits = far_target_bits;
       far_target_bits = far_target_bits + 40 * shift;
       if (far_target_bits < 120)
         far_target_bits = 120;
+      marker_round_trip += (far_target_bits - previous_bits) / 40;
       settle_far_end();
     end
     clear_sticky();
   endtask
+
+  // Edge at which the lane must act on the release for the first expected word read at edge
+  // read_cycle, by the program author's rule
+  function automatic int release_act_cycle(int read_cycle);
+    return read_cycle + READ_TO_QUEUE + EXPECT_QUEUED[mode] - 1;
+  endfunction
 
   // The far end has reached its new latency once it passes a SKP set or block unchanged. Its
   // fill alone does not show that: in 128b/130b it moves by a whole block between writes, and
@@ -799,22 +840,26 @@ module pgen_lane_tb;
   // set where the checked stream goes on past the program that play() starts
   logic open_stream = 1'b0;
 
-  // The main start: the first expected word enters half an expect queue before the edge at
-  // which the lane acts on the release, and the marker reaches the deskew head READY_LEAD_MIN to
-  // READY_LEAD_MAX cycles before that edge. A 128b/130b lane acts w cycles after it samples the
-  // release, so the release is driven w cycles ahead of that edge, as the top's one BOND_START
-  // does. A start that misses this is left to run out unreleased, the far end's latency is
-  // corrected by the distance from the aim, and it starts again.
-  task automatic play(int stream, logic swap, logic inject);
+  // The main start. The edge at which the lane must act on the release follows from the read
+  // of the first expected word, and the lane acts d cycles after it samples the release, so
+  // the release is driven d cycles ahead of that edge, as the top's one BOND_START does. A
+  // start whose marker is predicted outside READY_LEAD_MIN to READY_LEAD_MAX cycles ahead of
+  // that edge is left to run out unreleased, the far end's latency is corrected by the
+  // distance from the aim, and it starts again. With second_gap set, a second start follows
+  // the first by that many cycles, and the release is placed for the second start.
+  task automatic play(int stream, logic swap, logic inject, int second_gap = 0);
     int start_cycle;
-    int vector_cycle;
-    int ready_cycle;
+    int slot_cycle;
     int act_cycle;
     int delay;
     int markers;
     int lead;
+    int earliest_ready;
+    int previous_bits;
+    int acted_cycle;
     int fresh_reads [$];
     logic placed;
+    logic shared;
     far_inject = inject;
     placed = 1'b0;
     delay = 0;
@@ -826,41 +871,44 @@ module pgen_lane_tb;
         loaded[!active_buffer] = 1'b0;
       if (start_after_skp >= 0)
         wait_skp(start_after_skp);
+      if (start_phase >= 0)
+        wait_phase(start_phase);
       markers = u_tx_check.markers_seen;
-      pulse_start();
+      pulse_start(second_gap);
       start_cycle = int'(cycle);
-      find_release_delay(start_cycle - 1, markers, delay);
+      find_release_delay(start_cycle - 1, markers, second_gap > 0, delay, slot_cycle, shared);
       if (delay < 0)
         return;
+
+      // reads of the old program end by S + 2
       forever begin
         @(negedge clk_core);
-        if (own_reads ? !stat_running && int'(cycle) > start_cycle + 20
-                      : u_tx_check.state == 0 || u_tx_check.state == 3) begin
+        fresh_reads = read_cycles.find(read_cycle) with (read_cycle >= start_cycle + 3);
+        if (fresh_reads.size() > expect_offset)
+          break;
+        if (!stat_running && int'(cycle) > start_cycle + 20) begin
           fail("the program never reached its first expected word");
           return;
         end
-        // In 128b/130b mode the release can be due before the vector reaches the pin, so its
-        // pin cycle comes from its read (reads of the old program end by S + 2)
-        fresh_reads = read_cycles.find(read_cycle) with (read_cycle >= start_cycle + 3);
-        if ((own_reads ? read_cycles.size() : mode ? fresh_reads.size() : u_tx_check.vectors_seen) <= expect_offset)
-          continue;
-        vector_cycle = own_reads ? read_cycles[expect_offset] + 7
-                     : mode ? fresh_reads[expect_offset] + 7 : u_tx_check.vector_edge[expect_offset];
-        ready_cycle = ready_rise_cycle >= start_cycle ? ready_rise_cycle : -1;
-        if (ready_cycle >= 0 || int'(cycle) >= vector_cycle + 30)
-          break;
       end
-      // a marker not there 30 cycles after the first expected word counts as arriving then
-      if (ready_cycle < 0)
-        ready_cycle = vector_cycle + 30;
-      act_cycle = vector_cycle + EXPECT_LEAD - 1 - (mode ? EXPECT_LATER_130 : 0);
-      lead = act_cycle - ready_cycle;
+      act_cycle = release_act_cycle(fresh_reads[expect_offset]);
+      lead = act_cycle - slot_cycle - marker_round_trip;
+
+      // A marker that arrives before the release is due shows whether it came too early. A
+      // rise of bond_ready more than READY_ERROR cycles ahead of the prediction is the marker
+      // of the first of two starts that did not share it.
+      earliest_ready = slot_cycle + marker_round_trip - READY_ERROR;
       if (lead >= READY_LEAD_MIN && lead <= READY_LEAD_MAX && int'(cycle) <= act_cycle - delay) begin
-        placed = 1'b1;
-        while (int'(cycle) < act_cycle - delay)
+        while (int'(cycle) < act_cycle - delay && !(ready_rise_cycle >= earliest_ready
+                                                     && act_cycle - ready_rise_cycle > READY_LEAD_MAX))
           @(negedge clk_core);
-      end else begin
-        $display("start %0d: marker at the deskew head %0d cycles before the release acts, far end moves %0d cycles",
+        if (ready_rise_cycle >= earliest_ready && act_cycle - ready_rise_cycle > READY_LEAD_MAX)
+          lead = act_cycle - ready_rise_cycle;
+        else
+          placed = 1'b1;
+      end
+      if (!placed) begin
+        $display("start %0d: marker due at the deskew head %0d cycles before the release acts, far end moves %0d cycles",
                  attempt, lead, lead - READY_LEAD_AIM);
         if (open_stream || own_reads) begin
           arm_check(-2);
@@ -869,9 +917,11 @@ module pgen_lane_tb;
         end else begin
           wait_done(100);
         end
+        previous_bits = far_target_bits;
         far_target_bits = far_target_bits + 40 * (lead - READY_LEAD_AIM);
         if (far_target_bits < 120)
           far_target_bits = 120;
+        marker_round_trip += (far_target_bits - previous_bits) / 40;
         settle_far_end();
         clear_sticky();
       end
@@ -881,49 +931,122 @@ module pgen_lane_tb;
       return;
     end
 
-    // bond_ready is judged at the edge where the lane acts on the release
+    // The lane acts at the edge after the last cycle in which stat_comparing reads low. It
+    // must act exactly d edges after the one that samples bond_release.
     bond_release = 1'b1;
-    while (int'(cycle) <= act_cycle) begin
+    ready_at_release = 1'b0;
+    acted_cycle = -1;
+    while (int'(cycle) <= act_cycle || (acted_cycle < 0 && int'(cycle) <= act_cycle + 4)) begin
       if (int'(cycle) == act_cycle)
         ready_at_release = bond_ready;
       @(negedge clk_core);
       bond_release = 1'b0;
+      if (stat_comparing && acted_cycle < 0)
+        acted_cycle = int'(cycle) - 1;
     end
-    release_cycle = int'(cycle);
-    $display("release: driven %0d cycles early, marker at the deskew head %0d cycles and first expected word %0d cycles before it acts",
-             delay, release_cycle - ready_rise_cycle, release_cycle - vector_cycle);
-    if (!ready_at_release)
-      fail("bond_ready low when the lane acted on bond_release");
-    tick(3);
+    if (ready_rise_cycle >= earliest_ready)
+      marker_round_trip = ready_rise_cycle - slot_cycle;
+    if (shared)
+      shared_delays[delay] = 1'b1;
+    else
+      own_delays[delay] = 1'b1;
+    if (second_gap > 0 && u_tx_check.markers_seen != markers + (shared ? 1 : 2))
+      fail($sformatf("two starts %0d cycles apart sent %0d markers, %0d expected", second_gap,
+                     u_tx_check.markers_seen - markers, shared ? 1 : 2));
+    $display("release at cycle %0d: driven %0d cycles early (%s start), marker at the deskew head %0d cycles before it acts, %0d predicted",
+             act_cycle - delay, delay, shared ? "shared" : "own", act_cycle - ready_rise_cycle, lead);
+    if (acted_cycle != act_cycle && (acted_cycle >= 0 || ready_at_release))
+      fail($sformatf("%s start with d = %0d: the lane acted on the release sampled at edge R = %0d %s, not at R + %0d",
+                     shared ? "shared" : "own", delay, act_cycle - delay,
+                     acted_cycle < 0 ? "not by R + d + 4" : $sformatf("at R + %0d", acted_cycle - act_cycle + delay),
+                     delay));
+    else if (!ready_at_release)
+      fail($sformatf("bond_ready low at the edge where the lane must act on bond_release, marker at the deskew head %0d cycles before it",
+                     act_cycle - ready_rise_cycle));
+    while (int'(cycle) <= act_cycle + 3)
+      @(negedge clk_core);
     if (!stat_comparing)
       fail("stat_comparing low after a release with the marker at the deskew head");
     if (!stat_running)
       fail("stat_running low while the program plays");
   endtask
 
-  // The release delay w of a start sampled at edge start_edge, or -1 if it cannot be found. In
-  // 128b/130b the port register loads the marker slot's word at start_edge + 12 + w. That word
-  // holds the marker block's first bit, unless the block starts on a word boundary, where it
-  // is the word before.
-  task automatic find_release_delay(int start_edge, int markers, output int delay);
-    int slot_cycle;
-    delay = 0;
-    if (mode == 0)
-      return;
-    while (u_tx_check.markers_seen == markers && int'(cycle) < start_edge + 40)
+  // The release delay d of a start sampled at edge start_edge, and the cycle whose edge loads
+  // its marker word (8b/10b) or marker slot's word into the port register, at start_edge + 9 + d.
+  // d is -1 if it cannot be found. A 128b/130b marker slot's word holds the marker block's first
+  // bit, unless the block starts on a word boundary, where it is the word before. With pair set,
+  // start_edge is the second of two starts: a marker before start_edge + 9 belongs to the first
+  // alone, and the second sends its own behind it. shared tells whether the second start's
+  // marker is the first start's.
+  task automatic find_release_delay(int start_edge, int markers, logic pair, output int delay,
+                                    output int slot_cycle, output logic shared);
+    int lowest;
+    int highest;
+    delay = -1;
+    slot_cycle = -1;
+    shared = pair;
+    forever begin
+      while (u_tx_check.markers_seen == markers && int'(cycle) < start_edge + 40)
+        @(negedge clk_core);
+      if (u_tx_check.markers_seen == markers) begin
+        fail("no marker on the line within 40 cycles of the start");
+        return;
+      end
+      markers = u_tx_check.markers_seen;
+      slot_cycle = u_tx_check.marker_word_cycle - (mode == 1 && u_tx_check.marker_word_bit == 0 ? 1 : 0);
+      if (!pair || !shared || slot_cycle >= start_edge + 9)
+        break;
+      shared = 1'b0;
+    end
+    delay = slot_cycle - start_edge - 9;
+
+    // An own 128b/130b marker waits w = 0 to 3 cycles for the block phase. A shared one leaves
+    // no earlier than S + 9, and no later than S + 14, for a second start one cycle after a
+    // first whose marker waited three cycles. In 8b/10b the own marker follows the start's
+    // SKP word.
+    if (mode == 1) begin
+      lowest = shared ? 0 : 3;
+      highest = shared ? 5 : 6;
+    end else begin
+      lowest = shared ? 0 : 1;
+      highest = lowest;
+    end
+    if (delay < lowest || delay > highest) begin
+      fail($sformatf("%s loaded %0d cycles after the %s start, so d is %0d, not %0d to %0d",
+                     mode ? "marker slot's word" : "marker word", slot_cycle - start_edge, shared ? "shared" : "own",
+                     delay, lowest, highest));
+      delay = -1;
+    end
+  endtask
+
+  // Release delay of an own 128b/130b start by its edge modulo 13. The transmit block grid runs
+  // from reset and repeats every 13 cycles, so the edge alone sets the marker's wait.
+  int phase_delays [13];
+
+  task automatic wait_phase(int phase);
+    while ((int'(cycle) + 1) % 13 != phase)
       @(negedge clk_core);
-    if (u_tx_check.markers_seen == markers) begin
-      fail("no marker block on the line within 40 cycles of the start");
-      delay = -1;
-      return;
+  endtask
+
+  task automatic map_start_phases();
+    int markers;
+    int delay;
+    int slot_cycle;
+    logic shared;
+    load_image(0, active_buffer);
+    loaded[!active_buffer] = 1'b0;
+    arm_check(-2);
+    for (int phase = 0; phase < 13; phase++) begin
+      wait_phase(phase);
+      markers = u_tx_check.markers_seen;
+      pulse_start();
+      find_release_delay(int'(cycle) - 1, markers, 1'b0, delay, slot_cycle, shared);
+      phase_delays[phase] = delay;
+      wait (!stat_running);
+      tick(20);
     end
-    slot_cycle = u_tx_check.marker_word_cycle - (u_tx_check.marker_word_bit == 0 ? 1 : 0);
-    delay = slot_cycle - start_edge - 12;
-    if (delay < 0 || delay > 3) begin
-      fail($sformatf("marker slot loaded %0d cycles after the start (block at bit %0d), so w is %0d, not 0 to 3",
-                     slot_cycle - start_edge, u_tx_check.marker_word_bit, delay));
-      delay = -1;
-    end
+    $display("release delay by start phase: %p", phase_delays);
+    clear_sticky();
   endtask
 
   task automatic wait_done(int drain);
@@ -1057,8 +1180,11 @@ module pgen_lane_tb;
       fail("far end dropped no SKP although its clock is slow");
     if (u_far_end.underflows != 0)
       fail($sformatf("far end ran dry %0d times", u_far_end.underflows));
-    $display("far end: %0d SKP added, %0d dropped (%s)", u_far_end.skp_added, u_far_end.skp_dropped,
-             mode == 0 ? "K28.0 symbols" : "groups of four 0xAA");
+    if (far_vary_skp && $countones(u_far_end.groups_sent) < 4)
+      fail($sformatf("far end sent SKP blocks of %05b groups, four lengths at least expected", u_far_end.groups_sent));
+    $display("far end: %0d SKP added, %0d dropped (%s)%s", u_far_end.skp_added, u_far_end.skp_dropped,
+             mode == 0 ? "K28.0 symbols" : "groups of four 0xAA",
+             far_vary_skp ? $sformatf(", SKP blocks of %05b groups", u_far_end.groups_sent) : "");
   endtask
 
   task automatic report_tx();
@@ -1120,6 +1246,14 @@ module pgen_lane_tb;
     wait_done(200);
     check_eb_band();
     check_results(1, 1'b1);
+    if (test_name == "vectors8") begin
+      // a second start one cycle after the first shares its marker
+      clear_sticky();
+      pulse_clear();
+      play(1, 1'b0, 1'b1, 1);
+      wait_done(200);
+      check_results(1, 1'b1);
+    end
     check_far_end_followed();
     if (mode == 0)
       check_unlock_and_lock(ppm < 0);
@@ -1165,6 +1299,8 @@ module pgen_lane_tb;
     logic [4:0] covered;
     int segment;
     int seen_markers;
+    int gaps [9];
+    int first_delays [9];
     setup();
     calibrate();
     load_image(1, 1);
@@ -1210,6 +1346,33 @@ module pgen_lane_tb;
     end
     if (covered != 5'b11111)
       fail($sformatf("lock-to-marker phases covered %05b, not all five", covered));
+
+    // Own starts with d = 3 and 6. Second starts 1 to 6 cycles after a first start with d = 6
+    // share its marker with d = 5 down to 0. Six cycles after one with d = 3, the first marker
+    // has left and the second start sends its own.
+    map_start_phases();
+    load_image(1, active_buffer);
+    gaps = '{0, 0, 1, 2, 3, 4, 5, 6, 6};
+    first_delays = '{3, 6, 6, 6, 6, 6, 6, 6, 3};
+    foreach (gaps[i]) begin
+      start_phase = -1;
+      foreach (phase_delays[phase])
+        if (phase_delays[phase] == first_delays[i] && start_phase < 0)
+          start_phase = phase;
+      if (start_phase < 0) begin
+        fail($sformatf("no start phase gives d = %0d", first_delays[i]));
+        break;
+      end
+      pulse_clear();
+      play(1, 1'b0, 1'b1, gaps[i]);
+      wait_done(200);
+      check_results(1, 1'b1);
+    end
+    start_phase = -1;
+    $display("release delays seen: own %07b, shared %07b", own_delays, shared_delays);
+    if (own_delays != 7'b1111000 || shared_delays != 7'b0111111)
+      fail($sformatf("release delays %07b of own and %07b of shared starts, 3 to 6 and 0 to 5 expected", own_delays,
+                     shared_delays));
     report_tx();
     check_start_cadence();
     check_tx_gate_in_play();
@@ -1718,7 +1881,9 @@ module pgen_lane_tb;
   // Ordered sets at every 128b/130b header position, ahead of the PRBS start. Each marker of the
   // train has at most seven words behind it before the next (data words and one SKP word), so
   // with no SKP add or drop in the elastic buffer bond_ready rises at the first marker and falls
-  // only after the last, and SKP blocks of every length parse with no code error.
+  // only after the last, and SKP blocks of every length parse with no code error. LOW = 0 and
+  // HIGH = 31 stop adds and drops. A marker also waits at the buffer's head, with SKP words
+  // added in its place, until the fill reaches TARGET, so TARGET is set to 0 as well.
   task automatic check_marker_train();
     int markers;
     int rises;
@@ -1728,7 +1893,7 @@ module pgen_lane_tb;
     logic previous;
     logic lock_lost;
     logic [31:0] status;
-    cfg_write(REG_EB_LEVELS, {11'd0, 5'd31, 3'd0, 5'(eb_target), 8'd0});
+    cfg_write(REG_EB_LEVELS, {11'd0, 5'd31, 16'd0});
     tick(4);
     clear_sticky();
     markers = u_far_end.markers_out;
@@ -2024,10 +2189,14 @@ module pgen_lane_tb;
   // repeated. Drive and expect seeds are equal, so received word k meets expected word k. The
   // far end inverts bit k % 40 of received word k, so every compare gives a fail record whose
   // index and error bits name the word, and whose cycle gives the queue level at that compare.
-  localparam int QUEUE_REPEATS = 3000;
-  // Half full at the first compare, the queue covers the ten-word swing of a SKP interval
-  // with this many words to spare each way
-  localparam int QUEUE_SPARE = 3;
+  localparam int QUEUE_REPEATS = 4000;
+  // The queue holds 13 words at the first compare, where the elastic buffer's fill is TARGET.
+  // A later word reaches the compare earlier or later by the change since then of the
+  // buffer's fill, which stays between TARGET - 8 and HIGH + 2 = TARGET + 3, and of the far
+  // end's latency, which moves by up to two words with varying SKP block lengths. The queue
+  // must stay three words clear of empty and of full at every depth.
+  localparam int QUEUE_LOWEST = 3;
+  localparam int QUEUE_HIGHEST = pgen_pkg::EXPECT_DEPTH - 3;
 
   task automatic build_queue_program(int buffer);
     logic [127:0] word;
@@ -2094,10 +2263,10 @@ module pgen_lane_tb;
     $display("expect queue %0d..%0d words at the compares, lowest at word %0d (EB_DEPTH %0d)", level_min, level_max,
              min_index, pgen_pkg::EB_DEPTH);
     $display("FIGURE expect_queue_min %0d", level_min);
-    if (level_min < QUEUE_SPARE || level_max > pgen_pkg::EXPECT_DEPTH - QUEUE_SPARE)
+    $display("FIGURE expect_queue_max %0d", level_max);
+    if (level_min < QUEUE_LOWEST || level_max > QUEUE_HIGHEST)
       fail($sformatf("expect queue %0d..%0d words at the compares, %0d..%0d allowed (lowest at word %0d, EB_DEPTH %0d)",
-                     level_min, level_max, QUEUE_SPARE, pgen_pkg::EXPECT_DEPTH - QUEUE_SPARE, min_index,
-                     pgen_pkg::EB_DEPTH));
+                     level_min, level_max, QUEUE_LOWEST, QUEUE_HIGHEST, min_index, pgen_pkg::EB_DEPTH));
   endtask
 
   task automatic wait_skp(int delay);
@@ -2174,6 +2343,7 @@ module pgen_lane_tb;
     tick(200);
     far_every_word = 1'b0;
     check_eb_band();
+    check_far_end_followed();
     read_counters(bits, bit_errors, word_errors, overflow, lost);
     $display("queue: %0d bits compared, %0d word errors, %0d bit errors, %0d expected words, EB_DEPTH %0d", bits,
              word_errors, bit_errors, QUEUE_REPEATS, pgen_pkg::EB_DEPTH);
@@ -2200,9 +2370,14 @@ module pgen_lane_tb;
     void'($value$plusargs("ppm=%d", ppm));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    far_vary_skp = $test$plusargs("skp_vary");
     run_name = $sformatf("test=%s,ppm=%0d", test_name, ppm);
     if ($test$plusargs("seed="))
       run_name = $sformatf("%s,seed=%0d", run_name, seed);
+    if (far_vary_skp)
+      run_name = $sformatf("%s,skp_vary", run_name);
+    if (test_name == "queue130")
+      run_name = $sformatf("%s,EB_DEPTH=%0d", run_name, pgen_pkg::EB_DEPTH);
     random_state = seed * 32'h2545_F491 + 32'h1234_5677;
     random_state = next_random(random_state);
     fail_stutter = test_name == "vectors8" || test_name == "reset_core" || test_name == "workload";

@@ -17,15 +17,24 @@ proc pin_net {inst pin} {
 }
 
 foreach {clock index} $scan_chains {
-  # Scan flops of this clock, in bands of four rows, west to east and back
-  set flops {}
+  # Scan flops of this clock, in bands of four rows, back and forth
+  # The last band runs toward the scan output pin, because the chain's last flop drives that
+  # pin in function mode as well, and the top carries it on to its own north edge.
+  set placed {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key $inst]
+    lappend placed [list [expr {$y / $band}] $x $inst]
+  }
+  set last_band [tcl::mathfunc::max {*}[lmap entry $placed {lindex $entry 0}]]
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  set east [expr {[$pin_box xMin] > [[$block getDieArea] dx] / 2}]
+  set flops {}
+  foreach entry $placed {
+    lassign $entry row x inst
+    set eastward [expr {($last_band - $row) % 2 == 0 ? $east : !$east}]
+    lappend flops [list $row [expr {$eastward ? $x : -$x}] $inst]
   }
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]

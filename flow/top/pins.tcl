@@ -58,9 +58,25 @@ set fill_high [concat [lrange [ports_like {fill_data*}] 128 end] [ports_like fil
 place_row [lreverse $fill_low] north [expr {$middle - 1.5 * $pitch - [llength $fill_low] * $pitch}] $pitch
 place_row $fill_high north [expr {$middle + 1.5 * $pitch}] $pitch
 
-# Scan on the north edge, east of the fill group
-set scan [concat [ports_like scan_en] [ports_like {scan_in*}] [ports_like {scan_out*}]]
-place_row $scan north [expr {$middle + ([llength $fill_high] + 20) * $pitch}] $pitch
+# Scan on the north edge on both sides of the fill group
+# A lane's receive chain leaves through its scan output in function mode too, on the receive
+# clock with 300 ps of output delay, so each lane's chains come out on the side of the fill
+# group nearer to it: the top's own chains and lanes 0 to 3 to the west, lanes 4 to 7 to the
+# east. From the far west lane to one group east of the fill ports the wire took 280 ps.
+set scan_west [ports_like scan_en]
+set scan_east {}
+foreach direction {in out} {
+  for {set chain 0} {$chain < 18} {incr chain} {
+    if {$chain < 10} {
+      lappend scan_west "scan_${direction}\[$chain\]"
+    } else {
+      lappend scan_east "scan_${direction}\[$chain\]"
+    }
+  }
+}
+set fill_west [expr {$middle - 1.5 * $pitch - [llength $fill_low] * $pitch}]
+place_row $scan_west north [expr {$fill_west - ([llength $scan_west] + 20) * $pitch}] $pitch
+place_row $scan_east north [expr {$middle + ([llength $fill_high] + 20) * $pitch}] $pitch
 
 # Fail stream and global start at the top of the west edge, APB below them
 set west [concat [ports_like global_start] [ports_like fail_valid] [ports_like fail_ready] [ports_like {fail_data*}]]
