@@ -32,7 +32,10 @@ EB_DEPTH_JOBS ?= 4
 EB_DEPTH_CPUS ?= 0-$(shell echo $$(($(EB_DEPTH_JOBS) - 1)))
 EB_DEPTH_RATES := 300 -300 -800 -1300 -1800 -2300 -2800 -3300 -3800 -4300 -4800 -5300
 eb_depth_runs = $(foreach rate,$(EB_DEPTH_RATES),$(foreach seed,$(2),$(foreach far,steady vary,$(1)_$(rate)_$(seed)_$(far))))
-EB_DEPTH_RUNS := $(call eb_depth_runs,12,1 2 3 4) $(call eb_depth_runs,16,1 2) $(call eb_depth_runs,24,1 2)
+# The last run is a case in which a SKP word with nothing behind it, if output, runs the
+# buffer empty ahead of a start's marker.
+EB_DEPTH_RUNS := $(call eb_depth_runs,12,1 2 3 4) $(call eb_depth_runs,16,1 2) $(call eb_depth_runs,24,1 2) \
+	12_-4038_59_vary
 
 .PHONY: eb_depths
 

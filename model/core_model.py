@@ -150,6 +150,11 @@ class ElasticBufferReader:
             return SKP_WORD
         self.adding = False
 
+        # a SKP word with nothing behind it is output again while the fill is below LOW
+        if fill == 1 and self.words[0].skp and level < self.low:
+            self.adds += 1
+            return SKP_WORD
+
         if fill == 0:
             self.started = False
             self.underflows += 1

@@ -275,15 +275,19 @@ module eb
   // write slots left empty between the two plus one for the drift. The fill seen at the head
   // can already hold the gaps of the sets written behind it, and those gaps are made up at
   // their own add points.
+  // A SKP word with nothing behind it stays at the head and is output again while the fill
+  // is below LOW, since the word that follows can still be crossing. This holds the buffer over the write gaps of a
+  // start's SKP and marker blocks, which follow each other directly.
   // A marker waits at the head, with a SKP word output in its place every cycle, until the
   // fill reaches TARGET. The marker then always leaves with TARGET words behind it, so its
-  // time through the buffer no longer depends on the fill that the SKP and marker gaps in
+  // time through the buffer does not depend on the fill that the SKP and marker gaps in
   // front of it left, and no SKP word follows it to refill them. The deskew FIFO drops the
   // words added in front of the marker.
   logic pause;
   logic read_due;
   logic marker_wait;
   logic skp_add;
+  logic skp_hold;
   logic take_add;
   logic take_drop;
   logic take_head;
@@ -296,7 +300,8 @@ module eb
   assign empty_read = read_due & ~has_one & ~take_add;
   assign marker_wait = has_one & head.marker & below_target;
   assign skp_add = has_one & (head.skp | head.skp_point) & (adding ? adds_left != '0 : below_low);
-  assign take_add = read_due & (marker_wait | skp_add);
+  assign skp_hold = has_one & head.skp & ~has_two & below_low;
+  assign take_add = read_due & (marker_wait | skp_add | skp_hold);
   assign take_drop = read_due & has_one & ~take_add & head.skp & above_high & has_two;
   assign take_head = read_due & has_one & ~take_add & ~take_drop;
 
@@ -372,9 +377,9 @@ module eb
         started <= 1'b0;
       end
 
-      adding <= (take_add & ~marker_wait) | (adding & pause);
+      adding <= (read_due & skp_add) | (adding & pause);
 
-      if (take_add & ~marker_wait) begin
+      if (read_due & skp_add) begin
         if (adding) begin
           adds_left <= adds_left - 6'd1;
         end else begin

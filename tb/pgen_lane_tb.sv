@@ -1163,7 +1163,9 @@ module pgen_lane_tb;
     int ceiling_level;
     eb_poll = 1'b0;
     tick(4);
-    floor_level = eb_target - 8 > 1 ? eb_target - 8 : 1;
+    // A 24-byte SKP block leaves a write gap of six slots behind its SKP word, so from a fill
+    // two below TARGET only the SKP word is left, and the buffer holds it at the head
+    floor_level = eb_target - 9 > 1 ? eb_target - 9 : 1;
     ceiling_level = eb_high + 2;
     $display("elastic buffer fill %0d..%0d over %0d samples, band %0d..%0d", eb_min, eb_max, eb_samples,
              floor_level, ceiling_level);
