@@ -44,6 +44,7 @@ include flow/top/top.mk
 include flow/eco.mk
 include flow/checks.mk
 include flow/sweep.mk
+include flow/bond_runs.mk
 include flow/release_checks.mk
 include flow/handoff.mk
 include flow/mutant_equivalence.mk

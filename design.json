@@ -170,7 +170,7 @@
       "+test=reset_core +ppm=-5300",
       "+test=reset_apb +ppm=300",
       "+test=reset_rx +ppm=mixed",
-      "+test=bond_prbs +mode=130 +ppm=0 +seed=1",
+      "+test=bond_prbs +mode=130 +ppm=0 +seed=1 +skewed_setups=2",
       "+test=restart_prbs +mode=130 +ppm=0 +seed=1"
     ]
   },

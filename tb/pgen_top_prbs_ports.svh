@@ -1,4 +1,4 @@
-  // PRBS programs through the ports: bonding found by steps, and starts from idle and in play
+  // PRBS programs through the ports: bonding found by steps, and starts from idle, in play and sharing a marker
 
   localparam int TRACKED_VECTORS = 256;
   localparam int LINE_BITS_KEPT = 2080;
@@ -11,6 +11,9 @@
   localparam int RESTART_DELAY = 70;
   localparam int RESTART_LEAD = 60;
   localparam int FAULT_WATCH = 460;
+  localparam int SKEW_WORDS = 2;
+  localparam int SHARED_GAPS = 6;
+  localparam int SWAP_BEAT = 10;
 
   // Line monitor: pin cycles of each lane's marker and of the vectors behind it. In
   // 128b/130b mode vector n begins at payload bit 40n after the marker block, and the
@@ -19,6 +22,7 @@
   logic [LANES-1:0] line_mode = '0;
   bit line_after_marker [LANES] = '{default: 0};
   int line_marker [LANES] = '{default: -1};
+  int line_markers [LANES] = '{default: 0};
   int line_vectors [LANES] = '{default: 0};
   int line_vector_cycle [LANES][TRACKED_VECTORS];
   bit line_history [LANES][LINE_BITS_KEPT];
@@ -38,6 +42,7 @@
 
   function automatic void line_marker_seen(input int lane, input int at);
     line_marker[lane] = at;
+    line_markers[lane]++;
     line_vectors[lane] = 0;
     line_payload[lane] = 0;
     line_after_marker[lane] = 1'b1;
@@ -110,6 +115,19 @@
     end
   endfunction
 
+  // A core reset stops the line, so the monitor looks for the block grid again afterwards
+  function automatic void line_restart();
+    for (int lane = 0; lane < LANES; lane++) begin
+      line_on[lane] = 1'b0;
+      line_aligned[lane] = 1'b0;
+      line_bits[lane] = 0;
+      line_marker[lane] = -1;
+      line_markers[lane] = 0;
+      line_vectors[lane] = 0;
+      line_after_marker[lane] = 1'b0;
+    end
+  endfunction
+
   always @(negedge clk_core) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (!line_on[lane]) continue;
@@ -124,6 +142,7 @@
 
   logic [127:0] built [$];
   int built_vectors = 0;
+  int built_first_beat = 0;
 
   function automatic logic [127:0] prbs_word(input bit expected);
     logic [127:0] word;
@@ -187,6 +206,7 @@
         fail_check($sformatf("lane %0d: fill beat %0d not taken in 5000 cycles", lane, beat));
         break;
       end
+      if (beat == 0) built_first_beat = cycle + 1;
       @(negedge clk_core);
     end
     fill_valid = 1'b0;
@@ -222,8 +242,10 @@
     return {1'b0, value == 0 ? 31'h1 : value};
   endfunction
 
+  int draw_offset = 0;
+
   function automatic int draw(input int index, input int range);
-    return int'(seed_fraction(seed, 100 + index) * range);
+    return int'(seed_fraction(seed, 100 + draw_offset + index) * range);
   endfunction
 
   function automatic int first_lane(input logic [LANES-1:0] lanes);
@@ -235,10 +257,12 @@
   task automatic prbs_bring_up(input logic [LANES-1:0] lanes);
     logic [31:0] data;
     int began;
+    line_restart();
     rst_core_n = 1'b0;
     presetn = 1'b0;
     rx_rst_n = '0;
     core_in_reset = 1'b1;
+    core_reset_cycle = cycle;
     repeat (6) @(negedge pclk);
     @(negedge clk_core);
     rst_core_n = 1'b1;
@@ -290,6 +314,7 @@
   function automatic void forget_line();
     for (int lane = 0; lane < LANES; lane++) begin
       line_marker[lane] = -1;
+      line_markers[lane] = 0;
       line_vectors[lane] = 0;
       line_after_marker[lane] = 1'b0;
     end
@@ -394,17 +419,17 @@
              marker_lead, vector_lag[0]);
   endtask
 
-  // The first expected word enters the queue at R - 6 in 8b/10b mode and two cycles later in
-  // 128b/130b mode, so its vector is in the TX port register at R - 7 or R - 5. R is
-  // S + BOND_START for the start whose marker left earliest, and the vectors keep their
-  // distance from the marker at every start.
+  // A lane acts on the release at R + d, and the marker's word (in 128b/130b mode the marker
+  // slot's word) is at the pins at S + 9 + d, so the release acts BOND_START - 9 cycles after
+  // that word at every start. The first expected word enters the queue at R + d - 6 in
+  // 8b/10b mode and at R + d - 12 in 128b/130b mode, one cycle after its vector is at the pins.
   task automatic place_expected(input int bond_start);
     int goal;
-    goal = bond_start - (prbs_mode ? 5 : 7) - marker_lead;
+    goal = bond_start - 9 - (prbs_mode ? 13 : 7);
     expect_vector = -1;
     for (int n = 0; n < CAL_VECTORS; n++) if (vector_lag[n] <= goal) expect_vector = n;
-    $display("placement: first expected word on vector %0d, at the pins %0d cycles after the marker for a release %0d cycles after it",
-             expect_vector, expect_vector >= 0 ? vector_lag[expect_vector] : 0, bond_start - marker_lead);
+    $display("placement: first expected word on vector %0d, at the pins %0d cycles after the marker for a release acting %0d cycles after it",
+             expect_vector, expect_vector >= 0 ? vector_lag[expect_vector] : 0, bond_start - 9);
     if (expect_vector < 3) begin
       fail_check($sformatf("bench: the release at BOND_START %0d leaves no room for a prologue", bond_start));
       expect_vector = 3;
@@ -495,35 +520,164 @@
     end
   endtask
 
+  // Starts that share a marker. A pair is a start and a second one gap cycles later, of which
+  // only the second is released. Gaps of 2 and more come from global_start alone, and a gap
+  // of 1 from a CTRL.start write with a global_start edge one cycle behind it. Lane 0 has a
+  // burst waiting on its loaded idle buffer at every pair, and the first start's swap lets
+  // its first beat in at G + 10 (the swap after S + 2 opens fill_ready after S + 5), which
+  // dates that start at the ports.
+
+  int ctrl_latency = 0;
+
+  // A CTRL.start write, and for a gap above 0 a global_start edge that many cycles after the
+  // write takes effect. The write takes effect a fixed number of core edges after the first
+  // edge that follows its setup pclk edge, which a write alone measures (ctrl_latency).
+  task automatic ctrl_start(input int gap, output int first_edge);
+    fork
+      begin
+        repeat (4) @(negedge pclk);
+        apb_write(REG_CTRL, 32'h101);
+      end
+      begin
+        @(posedge psel);
+        @(posedge pclk);
+        @(posedge clk_core);
+        @(negedge clk_core);
+        first_edge = cycle;
+        if (gap > 0) begin
+          while (cycle < first_edge + ctrl_latency + gap - 1) @(negedge clk_core);
+          global_start = 1'b1;
+          @(negedge clk_core);
+          global_start = 1'b0;
+          start_cycle = cycle;
+        end
+      end
+    join
+  endtask
+
+  // Gap 0 is a CTRL.start write alone
+  task automatic shared_pair(input logic [LANES-1:0] lanes, input int gap, input int index, input string what);
+    int first_start;
+    int first_edge;
+    int marker_due;
+    repeat (draw(500 + index, 100)) @(negedge clk_core);
+    forget_line();
+    fork
+      fill_built(0);
+      begin
+        if (gap <= 1) begin
+          ctrl_start(gap, first_edge);
+        end else begin
+          pulse_start();
+          first_start = start_cycle;
+          repeat (gap - 2) @(negedge clk_core);
+          pulse_start();
+        end
+      end
+    join
+    if (gap == 0) begin
+      start_cycle = built_first_beat - SWAP_BEAT;
+      ctrl_latency = start_cycle - first_edge;
+      $display("%s: took effect at edge %0d, %0d edges after the first core edge behind its setup edge", what, start_cycle,
+               ctrl_latency);
+    end
+    if (gap <= 1) first_start = start_cycle - gap;
+    if (built_first_beat != first_start + SWAP_BEAT) begin
+      fail_check($sformatf("%s: lane 0's waiting burst took its first beat at edge %0d, expected %0d for a first start sampled at %0d",
+                           what, built_first_beat, first_start + SWAP_BEAT, first_start));
+    end
+    $display("%s: start edges %0d and %0d, %0d markers at the pins, the last %0d cycles after the later seq_start",
+             what, first_start, start_cycle, line_markers[0], line_marker[0] - start_cycle - 4);
+
+    // An 8b/10b start shares the marker of a start one cycle ahead of it, which left at S + 9
+    marker_due = start_cycle + 4 + (gap == 1 ? 9 : 10);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!prbs_mode && (line_marker[lane] != marker_due || (gap == 1 && line_markers[lane] != 1))) begin
+        fail_check($sformatf("%s: lane %0d sent %0d markers, the last at cycle %0d, expected %s at %0d", what, lane, line_markers[lane],
+                             line_marker[lane], gap == 1 ? "one" : "the later start's own", marker_due));
+      end
+    end
+
+    check_release(lanes, what);
+    wait_program_sent(lanes, 2000);
+    repeat (bond_middle + 60) @(negedge clk_core);
+    check_fail_records(what);
+  endtask
+
+  // Every pair and the start through CTRL.start compare the program once each
+  task automatic shared_starts(input logic [LANES-1:0] lanes, input string what, output int count);
+    fill_built(0);
+    count = 0;
+    for (int gap = 2; gap <= SHARED_GAPS; gap++) begin
+      shared_pair(lanes, gap, count++, $sformatf("%s, starts %0d cycles apart", what, gap));
+    end
+    shared_pair(lanes, 0, count++, {what, ", CTRL.start alone"});
+    shared_pair(lanes, 1, count++, {what, ", starts 1 cycle apart"});
+  endtask
+
   // One BOND_START for a setup: found once by steps, then starts at drawn cycles, each
-  // with every lane ready at the release and every word compared
+  // with every lane ready at the release and every word compared. The plain setups of a run
+  // come first, then the skewed ones, whose odd lanes have two words (80 bits) more channel
+  // delay. Every setup after the first brings the engine up again, with the far ends' bit
+  // slips drawn anew.
+
+  function automatic void bond_setups(output int plain, output int skewed);
+    if (!$value$plusargs("plain_setups=%d", plain)) plain = 1;
+    if (!$value$plusargs("skewed_setups=%d", skewed)) skewed = 0;
+  endfunction
 
   task automatic run_bond_prbs();
+    int plain;
+    int skewed;
+    prbs_settings();
+    bond_setups(plain, skewed);
+    for (int setup = 0; setup < plain + skewed; setup++) bond_setup(setup, setup >= plain);
+  endtask
+
+  task automatic bond_setup(input int setup, input bit skewed);
     logic [LANES-1:0] lanes;
     int width;
+    int least;
+    int count;
+    string what;
     lanes = '1;
-    prbs_settings();
+    what = $sformatf("setup %0d", setup + 1);
+    draw_offset = 1000 * setup;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (setup > 0) far_slip[lane] = draw(400 + lane, 40);
+      far_delay[lane] = skewed && lane % 2 == 1 ? SKEW_WORDS : 0;
+    end
+    $display("%s: %s, far-end delays %0d %0d %0d %0d %0d %0d %0d %0d words, bit slips %0d %0d %0d %0d %0d %0d %0d %0d", what,
+             skewed ? "skewed" : "plain", far_delay[0], far_delay[1], far_delay[2], far_delay[3], far_delay[4], far_delay[5],
+             far_delay[6], far_delay[7], far_slip[0], far_slip[1], far_slip[2], far_slip[3], far_slip[4], far_slip[5], far_slip[6],
+             far_slip[7]);
     prbs_bring_up(lanes);
     calibrate_prbs(lanes);
+
+    // A lane is ready while its marker leads the release by 0 to 7 words, so the lanes share
+    // eight values less the words between the earliest and the latest marker: one for own
+    // delays within a word, three with the skew. A marker that moves by a word from one
+    // start to the next can take one more value off each end.
     width = bond_high - bond_low + 1;
-    // Far ends within a word of each other use up one word of the skew that the deskew
-    // FIFO leaves, so four values keep three words free
-    if (ppm == "0" && width < 4) fail_check($sformatf("every lane ready over %0d values of BOND_START, fewer than 4", width));
+    least = 8 - (skewed ? 1 + SKEW_WORDS : 1) - 2;
+    $display("%s: every lane ready over %0d values of BOND_START", what, width);
+    if (ppm == "0" && width < least) fail_check($sformatf("%s: every lane ready over %0d values of BOND_START, fewer than %0d", what, width, least));
+
     place_expected(bond_middle);
     build_prbs_program(expect_vector, BOND_REPEATS);
     fill_built_all();
     apb_write(REG_BOND_START, bond_middle);
     apb_write(REG_CNT_CTRL, 32'hFF00);
-
     for (int index = 0; index < BOND_STARTS; index++) begin
       prbs_start(draw(200 + index, 200));
-      check_release(lanes, $sformatf("bond start %0d of %0d", index + 1, BOND_STARTS));
+      check_release(lanes, $sformatf("%s, start %0d of %0d", what, index + 1, BOND_STARTS));
       wait_program_sent(lanes, 2000);
       repeat (bond_middle + 60) @(negedge clk_core);
-      check_fail_records($sformatf("bond start %0d of %0d", index + 1, BOND_STARTS));
+      check_fail_records($sformatf("%s, start %0d of %0d", what, index + 1, BOND_STARTS));
     end
-    check_prbs_counters(lanes, BOND_STARTS * BOND_REPEATS, "bond starts");
-    check_prbs_sticky(lanes, "bond starts");
+    shared_starts(lanes, what, count);
+    check_prbs_counters(lanes, (BOND_STARTS + count) * BOND_REPEATS, {what, " starts"});
+    check_prbs_sticky(lanes, {what, " starts"});
   endtask
 
   // A start in mid-compare: the second run must compare as one from idle

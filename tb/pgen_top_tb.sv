@@ -825,6 +825,12 @@ module pgen_top_tb;
       $finish;
     end
     if (test == "bond_prbs" || test == "restart_prbs" || test == "rx_idle") watchdog_ns = 200000.0;
+    if (test == "bond_prbs") begin
+      int plain;
+      int skewed;
+      bond_setups(plain, skewed);
+      watchdog_ns = 100000.0 * (1 + plain + skewed);
+    end
     if (test == "rx_idle" || test == "reset_rx") rx_idle_settings();
     $display("run test=%s ppm=%s period %.4f ns", test, ppm, core_period);
     settings_ready = 1'b1;

@@ -138,7 +138,7 @@ clean_top:
 # abstract exists, early sign-off and the floorplan checks of both levels.
 CI_OUT := build/ci
 
-ci: cases_check ci_function ci_lane ci_top mutant_equivalence
+ci: cases_check ci_function ci_lane ci_top mutant_equivalence eb_depths bond_depths
 
 # Bench cases, written by the models; the committed ones must match what the models write now
 .PHONY: cases cases_check
