@@ -189,3 +189,9 @@ signoff: gds views top_gds
 	signoff run signoff/pgen_top.toml --out $(SIGNOFF_OUT)/pgen_top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
+
+# Cells by unit of both synthesized netlists, for the specification's tables (outside the checks)
+.PHONY: unit_cells
+unit_cells:
+	python3 scripts/unit_cells.py build/lane/synth/pgen_lane.v --top pgen_lane
+	python3 scripts/unit_cells.py build/top/synth/pgen_top.v --top pgen_top

@@ -128,14 +128,17 @@ if {[llength $added]} {
 # (-41 ps), and repair could not better it by sizing or adding. Its repair buffers go, and
 # the timing repair buffers the path again from the bare wire. The design repair is left out
 # here, because it buffers such a wire for slew alone, with small cells close together
-# (-298 ps on lane 0's receive scan output). Only missing endpoints are touched.
+# (-298 ps on lane 0's receive scan output). The round takes every endpoint within the
+# repair's own 5 ps margin, since a long wire-bound path that routing left just above zero
+# (the register file's read decode at +3.7 ps) gains as much from it as a missing one.
+set setup_margin 5.0
 set worst [worst_slack -max]
 puts [format "worst setup slack before the setup round: %.1f ps" $worst]
-if {$worst < 0} {
+if {$worst < $setup_margin} {
   eco_begin
   hold_port_nets
   set stale {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -slack_max $setup_margin] {
     foreach point [get_property $path points] {
       set cell [[get_property $point pin] instance]
       set name [get_full_name $cell]
@@ -150,7 +153,7 @@ if {$worst < 0} {
   }
   # A handful of endpoints: area counts for little here
   set_opt_config -area_per_period 20
-  repair_timing -setup -setup_margin 5 -skip_pin_swap -sequence "buffer,size"
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -sequence "buffer,size"
   release_port_nets
   eco_end setup
 }
