@@ -253,7 +253,7 @@ RELEASE_DELAY_MAX = 6
 # The first expected word enters the expect queue so that the first compare finds this many
 # words queued, 8b/10b first; its vector's expected word reaches the queue READ_TO_QUEUE edges
 # after the read
-EXPECT_QUEUED = (7, 13)
+EXPECT_QUEUED = (7, 12)
 READ_TO_QUEUE = 7
 
 
@@ -295,7 +295,7 @@ class ReleaseTiming:
 
 def first_expected_read(act_edge, mode_130b):
     """Edge E0 of the read of the vector with a start's first expected word, for a lane that
-    acts on the release at act_edge: R + d - 13 in 8b/10b, R + d - 19 in 128b/130b."""
+    acts on the release at act_edge: R + d - 13 in 8b/10b, R + d - 18 in 128b/130b."""
     return act_edge + 1 - EXPECT_QUEUED[int(mode_130b)] - READ_TO_QUEUE
 
 

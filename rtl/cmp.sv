@@ -1,6 +1,6 @@
 // Comparator with expect queue, PRBS31 checker, error counters and fail FIFO
 //
-// In vector mode every received data word is compared with the head of a 24-word queue
+// In vector mode every received data word is compared with the head of a 20-word queue
 // of expected words and masks, filled by the sequencer. In PRBS mode the first 31
 // received bits seed a PRBS31 generator, which then predicts every later bit. The masked
 // differences are counted over a pipeline (popcount in three stages, then the 48-bit
@@ -68,7 +68,7 @@ module cmp
                           & (queue_count == (QUEUE_BITS+1)'(QUEUE_SLOTS)) & ~queue_pop;
   assign queue_push = expect_valid & collecting & ~cmp_prbs & ~queue_full_hit;
 
-  // An entry is written once in 24 pushes, so each has a clock gate that opens for its
+  // An entry is written once in 20 pushes, so each has a clock gate that opens for its
   // write; scan shift opens every gate.
   for (genvar i = 0; i < QUEUE_SLOTS; i++) begin : g_queue
     logic                 entry_clk;

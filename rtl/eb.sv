@@ -276,8 +276,11 @@ module eb
   // can already hold the gaps of the sets written behind it, and those gaps are made up at
   // their own add points.
   // A SKP word with nothing behind it stays at the head and is output again while the fill
-  // is below LOW, since the word that follows can still be crossing. This holds the buffer over the write gaps of a
-  // start's SKP and marker blocks, which follow each other directly.
+  // is below LOW, since the word that follows can still be crossing. This holds the buffer
+  // over the write gaps of a start's SKP and marker blocks, which follow each other directly.
+  // A SKP word whose next word is a marker is no add point: an add run there ends on its
+  // count with the fill above TARGET, since the words written during the run count as well,
+  // and the marker would then reach the head a cycle or two after the fill reached TARGET.
   // A marker waits at the head, with a SKP word output in its place every cycle, until the
   // fill reaches TARGET. The marker then always leaves with TARGET words behind it, so its
   // time through the buffer does not depend on the fill that the SKP and marker gaps in
@@ -286,6 +289,7 @@ module eb
   logic pause;
   logic read_due;
   logic marker_wait;
+  logic marker_next;
   logic skp_add;
   logic skp_hold;
   logic take_add;
@@ -299,7 +303,9 @@ module eb
   assign read_due = started & ~pause;
   assign empty_read = read_due & ~has_one & ~take_add;
   assign marker_wait = has_one & head.marker & below_target;
-  assign skp_add = has_one & (head.skp | head.skp_point) & (adding ? adds_left != '0 : below_low);
+  assign marker_next = has_two & after_head.marker;
+  assign skp_add = has_one & (head.skp | head.skp_point) & ~marker_next
+                   & (adding ? adds_left != '0 : below_low);
   assign skp_hold = has_one & head.skp & ~has_two & below_low;
   assign take_add = read_due & (marker_wait | skp_add | skp_hold);
   assign take_drop = read_due & has_one & ~take_add & head.skp & above_high & has_two;

@@ -10,7 +10,7 @@ package pgen_pkg;
 `endif
 
   // Expect queue depth in words; the first expected word leads the release by half of it
-  localparam int EXPECT_DEPTH = 24;
+  localparam int EXPECT_DEPTH = 20;
 
   localparam int WORD_BITS = 40;
   localparam int PROG_BITS = 128;

@@ -7,10 +7,10 @@ module pgen_lane_tb;
 
   // The program's first expected word enters the expect queue EXPECT_QUEUED - 1 cycles before
   // the edge at which the lane acts on the release, so that the first compare, one cycle
-  // after that edge, finds 7 (8b/10b) or 13 (128b/130b) words queued. A vector read at edge
+  // after that edge, finds 7 (8b/10b) or 12 (128b/130b) words queued. A vector read at edge
   // E0 puts its expected word into the queue at E0 + 7.
   localparam int READ_TO_QUEUE = 7;
-  localparam int EXPECT_QUEUED [2] = '{7, 13};
+  localparam int EXPECT_QUEUED [2] = '{7, 12};
 
   // The deskew FIFO holds the marker and seven words, so the marker must reach its head one
   // to seven cycles before the lane acts on the release. The lane acts d = 0 to 6 cycles after
@@ -1163,9 +1163,10 @@ module pgen_lane_tb;
     int ceiling_level;
     eb_poll = 1'b0;
     tick(4);
-    // A 24-byte SKP block leaves a write gap of six slots behind its SKP word, so from a fill
-    // two below TARGET only the SKP word is left, and the buffer holds it at the head
-    floor_level = eb_target - 9 > 1 ? eb_target - 9 : 1;
+    // From a rest three below TARGET, a 24-byte SKP block's six empty write slots behind its
+    // SKP word and a read pause take the fill ten below TARGET, or down to the SKP word alone,
+    // which the buffer holds at its head
+    floor_level = eb_target - 10 > 1 ? eb_target - 10 : 1;
     ceiling_level = eb_high + 2;
     $display("elastic buffer fill %0d..%0d over %0d samples, band %0d..%0d", eb_min, eb_max, eb_samples,
              floor_level, ceiling_level);
@@ -2192,7 +2193,7 @@ module pgen_lane_tb;
   // far end inverts bit k % 40 of received word k, so every compare gives a fail record whose
   // index and error bits name the word, and whose cycle gives the queue level at that compare.
   localparam int QUEUE_REPEATS = 4000;
-  // The queue holds 13 words at the first compare, where the elastic buffer's fill is TARGET.
+  // The queue holds 12 words at the first compare, where the elastic buffer's fill is TARGET.
   // A later word reaches the compare earlier or later by the change since then of the
   // buffer's fill, which stays between TARGET - 8 and HIGH + 2 = TARGET + 3, and of the far
   // end's latency, which moves by up to two words with varying SKP block lengths. The queue

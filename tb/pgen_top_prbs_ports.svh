@@ -422,10 +422,10 @@
   // A lane acts on the release at R + d, and the marker's word (in 128b/130b mode the marker
   // slot's word) is at the pins at S + 9 + d, so the release acts BOND_START - 9 cycles after
   // that word at every start. The first expected word enters the queue at R + d - 6 in
-  // 8b/10b mode and at R + d - 12 in 128b/130b mode, one cycle after its vector is at the pins.
+  // 8b/10b mode and at R + d - 11 in 128b/130b mode, one cycle after its vector is at the pins.
   task automatic place_expected(input int bond_start);
     int goal;
-    goal = bond_start - 9 - (prbs_mode ? 13 : 7);
+    goal = bond_start - 9 - (prbs_mode ? 12 : 7);
     expect_vector = -1;
     for (int n = 0; n < CAL_VECTORS; n++) if (vector_lag[n] <= goal) expect_vector = n;
     $display("placement: first expected word on vector %0d, at the pins %0d cycles after the marker for a release acting %0d cycles after it",
