@@ -9,7 +9,9 @@ work on the first release's open items, and S16 to S19 by working the smaller to
 release 1.1 through placement and routing, each as its row says. S20 to S23 came from the
 power recovery of release 1.2, S24 to S30 from the spare cells and the review of 1.2 in
 release 1.3, and S31 to S37 from defects of release 1.3 found by working starts, far-end rates,
-resets and transmit enables through the benches, repaired together in release 1.4.
+resets and transmit enables through the benches, repaired together in release 1.4. S38 to
+S41 come from starts with skew, shared markers, other elastic-buffer depths and far ends
+that vary their SKP blocks, and from the layout, repaired together in release 1.5.
 The lane bench is ``tb/pgen_lane_tb.sv`` and the top bench ``tb/pgen_top_tb.sv``. Runs are
 named by their plusargs.
 
@@ -474,11 +476,9 @@ named by their plusargs.
        while the release kept its distance from the start, so no ``BOND_START`` served every
        start of a setup (a lane late in 1 to 6 of 12 starts)
      - serious
-     - each lane acts on the release w = 0 to 3 cycles after sampling it, w being its marker's
-       wait for the block phase, and holds its judgement for ``BOND_STATUS``, which loads four
-       cycles after the release. An add run at a SKP word refills only that set's own write
-       gap and one word, so the gaps of the start's SKP and marker blocks are refilled behind
-       the marker and no longer move it
+     - each lane acts on the release d cycles after sampling it, d being its marker's delay
+       beyond the earliest that a start allows, and holds its judgement for ``BOND_STATUS``,
+       which loads seven cycles after the release (as repaired in S38)
      - ``test=bond_prbs,mode=130,ppm=0,seed=1`` of the top (``BOND_START`` found once from the
        whole ready range, then 12 starts at random cycles), and the mixed-rate run of
        ``make bench_extra``
@@ -506,9 +506,8 @@ named by their plusargs.
        came directly ahead of it, moved the compared stream, and the expect queue ran empty
        in mid-run in 5 of 16 runs
      - serious
-     - a SKP word whose next word is a crossed marker is no add point, add runs at SKP words
-       are capped as in S32, and in 128b/130b mode the first expected word is placed two
-       cycles later. The queue stays within 3 to 13 words at depths 12, 16 and 24
+     - add runs at SKP words are capped at their set's own write gap and one word, and the
+       start's gaps are refilled in front of the marker while it waits at the head (S38, S39)
      - ``make eb_depths`` (``test=queue130`` at depths 12, 16 and 24, queue level checked
        within 3 to 13 at every compare)
    * - S36
@@ -527,3 +526,49 @@ named by their plusargs.
        capture line words
      - every lane run (first enable after reset, reopenings 4 to 100 cycles apart, and in
        play in ``test=vectors8`` and ``test=phases``)
+   * - S38
+     - a marker's time through the elastic buffer followed the fill that the start's SKP and
+       marker gaps left (3 to 5 words at depth 16, 1 to 3 at 12, 11 to 13 at 24), and a start
+       that shared an earlier start's marker counted w = 0 although that marker left up to
+       three cycles early. One ``BOND_START`` then missed a lane in up to 4 of 12 starts with 3
+       words of skew or at depth 24, and at starts that shared a marker
+     - serious
+     - a marker waits at the head of the elastic buffer until the fill reaches TARGET, the
+       SKP word directly ahead of it adding nothing, and each lane acts on the release d
+       cycles after sampling it, d being its marker's delay
+       beyond the earliest cycle that a start allows (0 to 6 in 128b/130b mode, 0 or 1 in
+       8b/10b). ``BOND_STATUS`` loads seven cycles after the release
+     - ``test=bond_prbs,mode=130,ppm=0,seed=1,skewed_setups=2`` of the top (one plain and two
+       skewed setups, 12 starts each, then pairs of starts 1 to 6 cycles apart) and the 20
+       runs of ``make bond_depths``; the lane bench checks the edge at which the lane acts in
+       every loopback play, with shared starts in ``test=phases`` and ``test=vectors8``
+   * - S39
+     - the expect queue's level depended on the SKP words refilled behind the marker, which
+       differ with the depth, and with far ends that vary their SKP block lengths a 16-word
+       queue moved over 1 to 14 words. A received word found it empty in mid-run, and every
+       later word was compared with the expected word before its own
+     - serious
+     - no SKP word follows the marker, the queue holds 20 words, and in 128b/130b mode 12
+       are queued at the first compare
+     - ``make eb_depths`` (193 ``test=queue130`` runs at depths 12, 16 and 24, steady and
+       varying far ends, the queue checked within 3 to 17 words at every compare) and
+       ``test=long130,ppm=-5300,skp_vary`` of the lane
+   * - S40
+     - an add run could end on a SKP word with nothing behind it while a start's marker was
+       still crossing. The read then found the buffer empty, waited for TARGET and let the
+       marker go two cycles late, so the lane missed its release (depth 12, a 24-byte SKP
+       block)
+     - serious
+     - a SKP word with nothing behind it stays at the head, output again, while the fill is
+       below LOW
+     - run ``12_-4038_59_vary`` of ``make eb_depths``, and the fill band checked down to
+       TARGET - 9 in every ``test=queue130`` run
+   * - S41
+     - the lanes' receive scan outputs crossed the top to one group of scan ports east of the
+       fill ports, up to about 350 um of wire after about 160 um inside the lane, and lane 1's
+       met its function-mode output delay by 0.7 ps
+     - minor (layout)
+     - each lane's scan chains end with their last band running toward the chain's output
+       pin, and the top's scan ports stand on both sides of the fill group, nearer to their
+       lanes
+     - sign-off check ``slack`` of the top (``runs/release_1_5.rst``)

@@ -110,25 +110,25 @@ on ``clk_core``.
      - FF (ps)
      - count
    * - top registers
-     - 376.9 to 478.6
-     - 215.0 to 269.8
-     - 3,014
+     - 361.1 to 460.3
+     - 208.1 to 272.5
+     - 3,017
    * - SRAM clock pins
-     - 415.6 to 440.1
-     - 251.5 to 267.7
+     - 405.0 to 433.3
+     - 249.8 to 263.5
      - 18
    * - lane registers, all eight lanes
-     - 434.6 to 464.9
-     - 263.3 to 287.4
-     - 37,600
+     - 415.2 to 450.8
+     - 254.3 to 280.6
+     - 40,216
 
 The insertion limit is 0.595 ns and the skew limit across the lanes 100 ps. The registers of
-all eight lanes lie within 30.3 ps (SS) and 24.1 ps (FF) of each other, gated registers and
-spare flops included. The latest top registers are the register file's lane data (478.6 ps at
-SS). The receive clocks reach their registers at most 187.5 ps (SS) and 107.0 ps (FF) after the
-``rx_clkN`` pin, with at most 10.7 ps (SS) and 6.7 ps (FF) of skew in a lane. These figures come
-from the flat timing sessions func-SS and func-FF of the release 1.4 build
-(``runs/release_1_4.rst``), as the own clock report (``make clock_report``) reads them. The SRAMs' clock pin loads come from their typical model,
+all eight lanes lie within 35.6 ps (SS) and 26.3 ps (FF) of each other, gated registers and
+spare flops included. The latest top registers are in the register file (460.3 ps at SS). The
+receive clocks reach their registers at most 189.4 ps (SS) and 109.1 ps (FF) after the
+``rx_clkN`` pin, with at most 17.7 ps (SS) and 12.4 ps (FF) of skew in a lane. These figures
+come from the flat timing sessions func-SS and func-FF of the release 1.5 build
+(``runs/release_1_5.rst``), as the own clock report (``make clock_report``) reads them. The SRAMs' clock pin loads come from their typical model,
 so the SRAM rows are estimates at SS and FF. Inside the lane alone, the lane's sign-off report
 of release 1.2 put the mean arrival at its port registers 173.9 ps (SS) and 100.8 ps (FF) after
 its own ``clk_core`` pin, and 156.4 ps and 90.7 ps after ``rx_clk``.
@@ -236,9 +236,10 @@ The link partner at the far end decides what can be compared.
   lane's word format, with its own SKP ordered sets. In 8b/10b mode a word carries 32
   sequence bits in its four data bytes, and the SKP sets also give the commas that the
   receiver locks and frames on.
-* The markers of the eight lanes must reach the engine within 7 words of each other. The
-  elastic buffers use up to 4 of these, which leaves about 2.8 ns for PHY, channel and far-end
-  skew.
+* The markers of the eight lanes must reach the engine within 7 words of each other. A
+  lane's marker moves by up to 2 words from one start to the next inside the engine, which
+  leaves about 2.8 ns (3 words) for PHY, channel and far-end skew with a word of margin on
+  each side of the calibrated ``BOND_START``.
 
 
 PHY-edge pin order
@@ -401,7 +402,7 @@ Power and supply
 ----------------
 
 The engine has one supply, ``VDD`` with its return ``VSS``, and the figures below count for
-both rails. They come from the recorded sign-off reports of both levels on the release 1.4 build (``runs/release_1_4.rst``), on the sustained workload (test ``workload``), mode
+both rails. They come from the recorded sign-off reports of both levels on the release 1.5 build (``runs/release_1_5.rst``), on the sustained workload (test ``workload``), mode
 func, at the typical corner, with activity from a simulation without cell delays, so glitch
 power is left out. The top's run counts each lane with the power of the lane's own run. The
 SRAMs have a typical model only and their power is what that model states, so the SRAM share
@@ -414,24 +415,25 @@ and every figure that includes it are estimates.
    * - part of one engine
      - power (mW)
      - source
-   * - the top's own cells (clock 1.96, registers 1.07, logic 2.62)
-     - 5.64
+   * - the top's own cells (clock 1.98, registers 1.08, logic 2.59)
+     - 5.65
      - top sign-off, check ``power``
-   * - eight lanes, 12.84 each
-     - 102.68
+   * - eight lanes, 12.97 each
+     - 103.76
      - lane sign-off, check ``power``
    * - 18 SRAMs (estimate)
      - 155.78
      - top sign-off, macro power less the lanes
    * - engine (estimate)
-     - 264.10
+     - 265.19
      - top sign-off, ``power_mw``
 
-At 0.70 V the engine draws 377 mA, and the four engines of the chip 1.06 W and 1.51 A (all
+At 0.70 V the engine draws 379 mA, and the four engines of the chip 1.06 W and 1.52 A (all
 estimates). The lane's figure comes from its run at zero ppm offset and the top's from its
 mixed-offset run. Release 1.1 drew 18.05 mW a lane and 309.46 mW for the engine, and release
 1.2 12.64 and 262.53 mW. The spare cells and the faster TX port stage of 1.3 add 0.025 mW a
-lane and 0.33 mW to the engine, and the block-lock search of 1.4 0.17 mW a lane. The clock
+lane and 0.33 mW to the engine, the block-lock search of 1.4 0.17 mW a lane and the 20-word
+expect queue and release logic of 1.5 0.13 mW a lane. The clock
 gates of release 1.2 took the lane's sequential power from 10.67 to 6.92 mW and its clock
 tree's from 3.69 to 2.43 mW (``runs/power_recovery.rst``). Of the SRAMs' figure, 102 mW is
 the fixed allowance that the limits add per macro and 51.5 mW the clock pin, which their
@@ -450,20 +452,21 @@ with ideal supplies at its level's own feed points (the lane's M6 pins, the top'
      - top (limit 2.5%, estimate)
      - sum (limit 3%, estimate)
    * - ``VDD``
-     - 0.27%
-     - 1.00% (6.97 mV)
-     - 1.26%
+     - 0.28%
+     - 1.13% (7.93 mV)
+     - 1.41%
    * - ``VSS``
-     - 0.25%
-     - 1.62% (11.33 mV)
-     - 1.87%
+     - 0.27%
+     - 1.66% (11.61 mV)
+     - 1.93%
 
 The figures are those of check ``ir`` in the recorded sign-off reports of both levels on the
-release 1.4 build (``runs/release_1_4.rst``), and the sums are those of the
+release 1.5 build (``runs/release_1_5.rst``), and the sums are those of the
 own check's script (``scripts/ir_sum.py``, as ``make ir_sum`` runs it), which adds the two
 levels rail by rail from these reports. The top's drop rests on the SRAMs' estimated power.
-In release 1.3 the top read 1.37% (``VDD``) and 1.70% (``VSS``); where the worst points of 1.4
-lie was not read. Maps of the top's drop on each rail are
+In release 1.4 the top read 1.00% (``VDD``) and 1.62% (``VSS``). The worst points lie at a
+``clk_core`` tree buffer of the register file at (243.2, 253.0) um on ``VDD`` and at a leaf
+buffer of the first column at (8.0, 223.0) um on ``VSS``. Maps of the top's drop on each rail are
 ``runs/pgen_top_ir_vdd.png`` and ``runs/pgen_top_ir_vss.png``, drawn by ``scripts/ir_map.py``.
 
 The top's drop assumes the bump plan below, and the package must provide it. The bumps lie on
@@ -521,11 +524,12 @@ Compare start
    each start, and step ``BOND_START`` over the whole range in which every lane shows its
    marker at the deskew head. The release must come after the latest lane's marker and within
    7 words of the earliest one. Take the middle of that range, because a lane's marker can
-   arrive up to 4 words earlier or later from one start to the next as its elastic buffer
-   moves within its band, so the first value at which every lane is ready has no margin. Then
-   place the first expected word seven cycles ahead of the release (five in 128b/130b mode),
-   which in 8b/10b mode means ``BOND_START`` = n + 18 plus the SKP slots before vector n, where
-   n is the program vector that carries it (see ``interface.rst``).
+   arrive a word earlier or later from one start to the next as the receive clock's phase
+   and the block phase move, so the first value at which every lane is ready has no margin.
+   Then place the first expected word seven cycles ahead of the release in 8b/10b mode and
+   twelve in 128b/130b mode, which in 8b/10b mode means ``BOND_START`` = n + 17 plus the SKP
+   slots before vector n, where n is the program vector that carries it (see
+   ``interface.rst``).
 
 Play
    Pulse ``global_start`` (or write ``CTRL.start``). After the release, ``BOND_STATUS`` reads

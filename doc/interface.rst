@@ -455,13 +455,13 @@ Writes to read-only registers are ignored without an error.
      - rw
      - 0
      - [15:0] compare-start cycle, in core cycles after ``seq_start``, at least 1. The lanes
-       act on the release up to 3 cycles later in 128b/130b mode (see the cycle relations)
+       act on the release up to 6 cycles later (see the cycle relations)
    * - 0x010
      - ``BOND_STATUS``
      - ro
      - 0
      - [7:0] each lane's judgement of the release (1 when it was ready), [8] release done,
-       loaded four cycles after the release. Both are cleared by every start
+       loaded seven cycles after the release. Both are cleared by every start
    * - 0x014
      - ``CNT_CTRL``
      - wo
@@ -662,23 +662,30 @@ The relations below hold on every lane at once. R is the edge at which the lanes
    * - write of ``CTRL.start`` taking effect at edge W
      - as a ``global_start`` sampled at W, so S = W + 4
    * - ``seq_start`` at S, 8b/10b
-     - SKP word in the TX port register at S + 9, marker at S + 10, first program read
-       E0 = S + 5. The marker's wait w is 0
+     - marker in the TX port register at S + 9 + d. A start sends its SKP word at S + 9 and
+       its marker at S + 10, so d = 1, and its first program read is E0 = S + 5 (S + 6 with
+       ``SKP_INTERVAL`` = 1, where a SKP slot follows the marker). A start sampled one cycle
+       after an earlier one shares that start's marker, which went out at S + 9, so d = 0 and
+       E0 = S + 4
    * - ``seq_start`` at S, 128b/130b
-     - marker slot's word in the TX port register at S + 12 + w, where w is 0 to 3, set by the
-       block phase, which is the same on every lane. The marker block begins in that word, or
-       in the next one when the block boundary falls on a word boundary. First program read
-       E0 = S + 9 + w or S + 10 + w. A start that shares an earlier start's SKP and marker
-       blocks has w = 0
+     - marker slot's word in the TX port register at S + 9 + d. The marker block begins in
+       that word, or in the next one when the block boundary falls on a word boundary. A start
+       waits for the block phase, which is the same on every lane, so its own marker slot is
+       at S + 12 to S + 15 and d = 3 to 6. A start that shares an earlier start's SKP and
+       marker blocks finds its marker slot at S + 9 to S + 14, d = 0 to 5. The first program
+       read is E0 = S + 6 + d when the marker block begins 10 or 20 bits into the marker slot's
+       word and E0 = S + 7 + d when it begins later, which puts a start's own first read at
+       S + 9 to S + 12
    * - ``seq_start`` at S
      - ``bond_release`` sampled by the lanes at R = S + ``BOND_START``, which act on it at
-       R + w. The top loads ``BOND_STATUS`` at R + 4
-   * - ``bond_release`` acting at R + w, lane ready
-     - marker popped at R + w. The first word behind it is compared at R + w + 1 as index 0,
-       or later if no word arrives then. ``stat_comparing`` high after R + w
-   * - ``bond_release`` acting at R + w, lane not ready
-     - late or deskew-overflow pulse after R + w, sticky bit after R + w + 1, ``stat_fault``
-       after R + w + 2
+       R + d, or at R if the marker has not left by then. The top loads ``BOND_STATUS`` at
+       R + 7
+   * - ``bond_release`` acting at R + d, lane ready
+     - marker popped at R + d. The first word behind it is compared at R + d + 1 as index 0,
+       or later if no word arrives then. ``stat_comparing`` high after R + d
+   * - ``bond_release`` acting at R + d, lane not ready
+     - late or deskew-overflow pulse after R + d, sticky bit after R + d + 1, ``stat_fault``
+       after R + d + 2
    * - write of ``CTRL.tx_enable`` = 1 taking effect at edge W
      - ``tx_data`` carries line words from W + 1, first ``tx_fwd`` rise at W + 2, which
        captures the word loaded at W + 1
@@ -716,16 +723,15 @@ The relations below hold on every lane at once. R is the edge at which the lanes
    * - ``IRQ_STATUS`` bit set at edge X with its enable set
      - core-side interrupt at X + 1, ``irq`` after two more ``pclk`` edges
 
-Program authors place expected words so that the 16-word expect queue is about half full
-when compares begin. In 8b/10b mode the first expected word must be written into the queue at
-R - 6, so that seven words are queued at the first compare at R + 1 and an eighth arrives in
-that cycle. In 128b/130b mode the elastic buffer refills the write gaps of the start's SKP
-and marker blocks behind the marker, so the first data word is compared a few cycles later,
-and the first expected word is written two cycles later, at R + w - 4. A vector read at E0
-reaches the queue at E0 + 7, so that vector is read at E0 = R - 13 in 8b/10b mode and at
-E0 = R + w - 11 in 128b/130b mode. In 8b/10b mode vector n of the program (counted
-from 0) is read at S + 5 + n plus one cycle for every SKP slot before it, which gives
-``BOND_START`` = n + 18 plus those SKP slots.
+Program authors place expected words so that the 20-word expect queue has room on both sides
+of its level when compares begin. In 8b/10b mode the first expected word must be written into
+the queue at R + d - 6, so that seven words are queued at the first compare at R + d + 1 and
+an eighth arrives in that cycle. In 128b/130b mode it is written at R + d - 11, so that
+twelve words are queued, because the queue moves further in that mode (see the
+specification). A vector read at E0 reaches the queue at E0 + 7, so that vector is read at
+E0 = R + d - 13 in 8b/10b mode and at E0 = R + d - 18 in 128b/130b mode. In 8b/10b mode
+vector n of the program (counted from 0) is read at S + 5 + n plus one cycle for every SKP
+slot before it, which gives ``BOND_START`` = n + 17 plus those SKP slots.
 
 
 Where requests meet
@@ -789,10 +795,10 @@ Where requests meet
        counters in the clear cycle is in neither. The overflow bit is cleared only by a clear
    * - counter about to pass 2^48 - 1
      - all three counters keep their values from then on and the overflow bit sets
-   * - marker entering the deskew FIFO, or the FIFO overflowing, at edge R + w itself
-     - the release acts on the FIFO as it stood before R + w, which is also what ``BOND_STATUS``
-       shows, so the two always agree. A marker that arrives at R + w finds the release first:
-       the lane is late and does not compare. A lane that was ready before R + w is released
+   * - marker entering the deskew FIFO, or the FIFO overflowing, at edge R + d itself
+     - the release acts on the FIFO as it stood before R + d, which is also what ``BOND_STATUS``
+       shows, so the two always agree. A marker that arrives at R + d finds the release first:
+       the lane is late and does not compare. A lane that was ready before R + d is released
        and compares, and the overflow does not happen
    * - lane register read on the lane bus in the cycle after a write to it
      - returns the old value

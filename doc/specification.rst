@@ -24,39 +24,42 @@ input ``lane_id[2:0]``. The one sizing constant is ``EB_DEPTH`` in ``rtl/pgen_pk
 elastic buffer depth in lane words. It must be even and between 12 and 24, and it is 16.
 
 The top was planned at 15,000 cells of its own and the lane at 26,000. Synthesis gives the
-top 11,206 and the lane 26,443 at ``EB_DEPTH`` = 16. Every planned unit is there with its
-whole job, so the top's estimate was simply high. The lane's expect queue holds 16 words
+top 8,773 and the lane 26,604 at ``EB_DEPTH`` = 16, by the count below (the sign-off command
+counts 26,609 for the lane). Every planned unit is there with its
+whole job, so the top's estimate was simply high. The lane's expect queue holds 20 words
 where 8 were planned (see Expect queue below). Cells by unit, from the synthesized netlists
-of the signed-off build, with each gate counted with the registers or memory that it feeds:
+of the release 1.5 build (``make unit_cells``, ``scripts/unit_cells.py``), with each gate
+counted with the nearest register, memory or lane input that it feeds:
 
-============== ========= ========
-top unit       instances cells
-============== ========= ========
-``prog_bank``  8         4,704
-``fail_log``   1         2,392
-``regs``       1         2,221
-``fill``       1         1,351
-``apb_slave``  1         310
-``bond``       1         173
-``start``      1         27
-other                    28
-total                    11,206
-============== ========= ========
+==================== ========= ========
+top unit             instances cells
+==================== ========= ========
+``prog_bank``        8         2,601
+``fail_log``         1         1,707
+to the lanes' inputs           1,418
+``regs``             1         1,306
+``fill``             1         1,198
+``apb_slave``        1         293
+``bond``             1         150
+``start``            1         19
+other                          81
+total                          8,773
+==================== ========= ========
 
 ============== ========
 lane unit      cells
 ============== ========
-``cmp``        6,764
-``rx_dec``     5,656
-``eb``         3,857
-``tx_enc``     3,561
-``seq``        2,920
-``regs``       1,856
-``rx_align``   908
-``deskew``     774
-``tx_phy``     122
-other          25
-total          26,443
+``rx_dec``     7,715
+``cmp``        5,615
+``tx_enc``     3,481
+``eb``         3,419
+``seq``        2,943
+``regs``       1,749
+``rx_align``   900
+``deskew``     482
+``tx_phy``     85
+other          215
+total          26,604
 ============== ========
 
 Each word of elastic buffer depth costs about 200 cells, and the register file's copies of
@@ -235,19 +238,24 @@ Starting a program
 The sequencer registers ``seq_start`` at its input, and the scheduler decides the slots
 from the next cycle. Every start sends a SKP directly ahead of its marker, so that a start
 never stretches the SKP cadence (see the transmit schedule below). In 8b/10b mode the start
-takes a SKP slot, the marker the slot after it, directly before the first vector, and the
-first program word is read five cycles after the lane samples ``seq_start``. Every start
-sends its own SKP word and marker, except a start in the marker's own slot, which shares it.
+takes a SKP slot and the marker the slot after it, and the first program word is read five
+cycles after the lane samples ``seq_start``. The first vector follows the marker directly,
+except with ``SKP_INTERVAL`` = 1, where the cadence puts a SKP slot between them and the
+first read comes six cycles after the start. Every start sends its own SKP word and marker,
+except a start in the marker's own slot, which shares it.
 
 In 128b/130b mode ordered-set blocks must begin on a block boundary, so the start waits for
 the next boundary, sends a SKP block there and the marker block at the boundary after it.
 The first program word is read 9 to 12 cycles after the lane samples ``seq_start``,
 depending on the block phase. A start that comes while an earlier start still waits for its
-SKP or marker block shares them. The block phase counts from reset in both modes, whatever
+SKP or marker block shares them. Its marker then leaves sooner after it than a marker of its
+own could, by up to three cycles. The block phase counts from reset in both modes, whatever
 the configuration, so all lanes that left reset together have the same phase and start on
-the same cycle. The marker's wait w, 0 to 3 cycles beyond the shortest, is set by the same
-phase, and each lane applies the bond release w cycles after it samples it (see deskew and
-bonding below).
+the same cycle.
+
+The marker therefore leaves between 0 and 6 cycles after the earliest cycle that any start
+allows. Each lane counts this delay d from its own start to its marker slot and applies the
+bond release d cycles after it samples it (see deskew and bonding below).
 
 Transmit schedule
 ~~~~~~~~~~~~~~~~~
@@ -426,12 +434,16 @@ every core cycle:
 
 * In 128b/130b mode one core cycle in 65 outputs nothing, to match the 64 words in 65
   cycles of the receive side.
-* Add: the head is a SKP word or carries ``skp_point``, or the last word output was a marker,
-  and the fill is below LOW. A SKP word is output and the head stays. This repeats every
-  cycle until the fill reaches TARGET, but at a SKP word for at most that set's own write
-  gap plus one word. Each entry carries the write slots left empty in front of it, so the
-  word behind a SKP word tells the gap of the SKP set alone. A SKP word whose next word is a
-  marker that has crossed is no add point.
+* Add: the head is a SKP word or carries ``skp_point``, and the fill is below LOW. A SKP
+  word is output and the head stays. This repeats every cycle until the fill reaches
+  TARGET, but for at most the set's own write gap plus one word. Each entry carries the
+  write slots left empty in front of it, so the word behind a SKP word tells the gap of the
+  SKP set alone. A SKP word with nothing behind it is also output again, with the head
+  kept, while the fill is below LOW, because the next word may still be crossing. A SKP
+  word whose next word is a marker that has crossed is no add point, so that the marker
+  reaches the head below TARGET and leaves in the cycle that the fill reaches it.
+* Marker: the head is a marker and the fill is below TARGET. A SKP word is output and the
+  marker stays, every cycle until the fill reaches TARGET.
 * Drop: the head is a SKP word, the fill is above HIGH and a second word is there. The SKP
   word is discarded and the word behind it is output in the same cycle.
 * Otherwise the head is output. A read with nothing to output is an EB underflow, and the
@@ -445,19 +457,16 @@ blocks.
 
 A marker block costs the buffer about as much, but brings no SKP word. Its 130 bits and the
 payload dropped in front of it leave a write gap of three or four words, and the marker word
-is written at the end of that gap. We therefore make the cycle after a marker an add point.
-Because every start sends a SKP block directly ahead of its marker block, and a regular SKP
-block can come a block or two before that, the gaps of later sets are often already in the
-fill when a SKP word reaches the head. The cap on a SKP word's add run and the rule that the
-SKP word directly ahead of a marker adds nothing keep those gaps out of the adds in front of
-the marker, so they are refilled after it.
-The marker leaves the buffer in the same cycle as without the add, so its arrival at the
-deskew FIFO does not depend on the fill, and the added SKP words queue behind it there like
-any other word. Adding in front of the marker instead would delay it by the number of words
-added, which differs from one start to the next. An add after a marker is taken even when the
-next word has not crossed yet, because it only outputs a SKP word. For example, a marker that
-leaves with a seen fill of 1 is followed by SKP words until the fill is back at TARGET, where
-the buffer would otherwise run empty a few cycles later.
+is written at the end of that gap. The start's SKP block directly ahead of it adds its own
+gap, so a marker reaches the head with a fill that depends on those gaps, on where the
+block boundaries fall in the received words and on the depth. The marker's wait at the head
+takes all of that out: the marker always leaves with TARGET words written behind it, so its
+time through the buffer depends only on when those words arrive, and the same holds at
+every start and every accepted depth. The SKP words output while it waits go to the deskew
+FIFO ahead of the marker, which drops them. For example, a marker that reaches the head
+with a seen fill of 3 and a TARGET of 10 waits about six cycles, and the word behind it then
+leaves with the fill at TARGET, so no refill follows the marker and the compares start
+directly behind it.
 
 A reset of either side resets both halves of the buffer, each through its own reset
 synchronizer fed from the raw receive reset and a registered copy of the core reset. The
@@ -471,30 +480,33 @@ Deskew and bonding
 The compare-start cycle is the top's ``BOND_START`` register, counted in core cycles from
 ``seq_start``. The top's bonding control counts to it and sends ``bond_release`` so that it
 reaches all eight lanes in that very cycle through equal pipeline depth, with no round trip
-through the lanes. A new start restarts the count. Each lane acts on the release w cycles
-after it samples it, where w is its marker's wait for the block phase (0 in 8b/10b mode, 0 to
-3 in 128b/130b mode, equal on every lane). The release then keeps one distance from the
-marker's departure at every start, so one ``BOND_START`` serves every start of a setup. A
-lane takes w from the cycles between its ``seq_start`` and its marker slot. A start that
-shares an earlier start's marker counts w as 0, and a release that comes before the marker
-has left acts at once and finds the lane late. A release in the start cycle itself
-(``BOND_START`` = 0) never starts a compare, because the start empties the deskew FIFO.
+through the lanes. A new start restarts the count. Each lane acts on the release d cycles
+after it samples it, where d is its marker's delay beyond the earliest cycle that any start
+allows (see starting a program). A lane takes d from the cycles between its ``seq_start``
+and its marker slot, so d is 1 for an 8b/10b start and 3 to 6 for a 128b/130b start's own
+marker, set by the block phase and equal on every lane, and smaller for a start that shares
+an earlier start's marker. The release then keeps one distance from the marker's departure
+at every start, and since the elastic buffer lets every marker go with TARGET words behind
+it, also from the marker's arrival at the deskew FIFO, so one ``BOND_START`` serves every
+start of a setup. A release that comes before the marker has left acts at once and finds the
+lane late. A release in the start cycle itself (``BOND_START`` = 0) never starts a compare,
+because the start empties the deskew FIFO.
 
 Before a release, each lane's deskew FIFO drops words until a marker arrives, holds the
 marker at its head and queues later words (SKP words included) behind it. A later marker
 replaces the held one. ``bond_ready`` is high while the marker is at the head and the FIFO
 has not overflowed. From the release to the next start it holds the lane's judgement of the
-release instead, 1 for a good release, and the top loads ``BOND_STATUS`` from it four cycles
-after the release, once every lane has acted. A marker that arrives up to 7 words before the release fits. An eighth
+release instead, 1 for a good release, and the top loads ``BOND_STATUS`` from it seven
+cycles after the release, once every lane has acted. A marker that arrives up to 7 words before the release fits. An eighth
 word behind the marker is an overflow, which empties the FIFO and is reported at once. The
 lane then waits for the next marker, which clears the overflow.
 
 At the release a ready lane pops the marker. From then on a word leaves the FIFO only when
 a word arrives from the elastic buffer, and an empty FIFO passes the arriving word straight
 on. The FIFO therefore keeps the depth it had at the release, and every lane delays its
-stream by the words it held, which is what lines the eight lanes up. With w = 0 the release
-acts in the cycle it reaches the lane pin, unregistered, because a marker 7 words early would
-overflow during one more cycle. The first compare comes one cycle after the release acts. A lane whose marker is late or whose FIFO overflowed
+stream by the words it held, which is what lines the eight lanes up. With d = 0 the release
+acts in the cycle it reaches the lane pin. The first compare comes one cycle after the
+release acts. A lane whose marker is late or whose FIFO overflowed
 records that in its status, is not compared and stays parked until the next start. The top
 only gathers ``bond_ready`` as status. The PRBS31 check starts the same way, so a far end
 that sends its own PRBS31 also sends a marker ahead of it.
@@ -505,7 +517,7 @@ Compare
 Compare follows the tester's vector model, which needs a far end that loops the tester's
 own words back. A vector carries what is driven and what is expected in the same tester
 cycle, and the program author places expected words at the calibrated round-trip latency.
-A start empties the 16-word expect queue, which then takes the expected words, with their
+A start empties the 20-word expect queue, which then takes the expected words, with their
 masks resolved, of the vectors that the new program reads. The sequencer marks the start in
 the expected stream, and the expected words of vectors read before it, which still reach the
 comparator up to nine cycles after the start, are dropped ahead of the mark. Transmit SKP slots carry no expected word and received SKP words and markers are not
@@ -517,18 +529,17 @@ ends in 128b/130b mode, and the last received words of any program whose expecte
 trail its drive words, do this, so ``expect underrun`` is normal at the end of a run.
 
 The queue must not start empty, because received words also arrive early now and then, and
-it must have room for words that arrive late. In 128b/130b mode each SKP block stops the
-expected words for three to four cycles at the transmitter, and about a round trip later
-the elastic buffer's refill after the same block stops the compares for up to eight cycles,
-so the queue level swings by about ten words within every SKP interval. The program author
-therefore places the first expected word so that it enters the queue ``EXPECT_DEPTH``/2 - 1
-= 7 cycles before the lane acts on the release. The queue then holds 7 words, with an
-eighth arriving, at the first compare one cycle after the release. In 128b/130b mode the
-SKP words that refill the start's SKP and marker gaps come first behind the marker, so the
-first expected word enters two cycles later, 5 cycles before the release acts. The queue
-then stays between 3 and 13 words at every accepted elastic-buffer depth (measured by the
-lane bench's ``queue130`` runs at depths 12, 16 and 24). The exact cycle relation is in
-``interface.rst``.
+it must have room for words that arrive late. A received word reaches the compare earlier or
+later as the elastic buffer's fill and the far end's latency move, and in 128b/130b mode
+each SKP block also stops the expected words for three to four cycles at the transmitter
+about a round trip before the refill after the same block stops the compares. The program
+author places the first expected word so that it enters the queue 7 cycles before the lane
+acts on the release in 8b/10b mode, where the queue then holds 7 words, with an eighth
+arriving, at the first compare one cycle after the release. In 128b/130b mode the queue
+moves much further, so the first expected word enters 12 cycles before the release acts and
+the queue holds 12 words at the first compare. It then stays between 3 and 17 words at every
+accepted elastic-buffer depth and every SKP block length that a far end may send (see the
+sizes below). The exact cycle relation is in ``interface.rst``.
 
 A far end that sends its own PRBS31 on its own clock is checked by the self-seeding PRBS31
 mode (``cmp_prbs``) instead, which needs no expected stream. In 8b/10b mode the checker takes
@@ -613,16 +624,18 @@ Sizes and margins
        24-byte SKP block among the 16, and 5 into ``stat_locked``
    * - ``EB_DEPTH``
      - 16
-     - the planned depth. With the reset levels of 10, 10 and 11 the fill keeps 2 words from
-       the bottom and 1 word from the top at +300 and -5,300 ppm in both modes
+     - the planned depth. With the reset levels of 10, 10 and 11 the fill keeps 1 word from
+       the top, and at the bottom it comes down to a SKP word that the buffer holds (a
+       margin of 0 words), at +300 and -5,300 ppm in both modes
    * - deskew FIFO
      - 8 words
-     - marker plus 7 words. The elastic buffer bands of two lanes differ by up to 4 words,
-       which leaves 3 words (2.8 ns) for PHY, channel and far-end skew
+     - marker plus 7 words. A lane's marker moves by up to 2 words from one start to the
+       next, which leaves 3 words (2.8 ns) for PHY, channel and far-end skew and a word of
+       margin each way
    * - expect queue
-     - 16 words
-     - half full at the first compare, which covers the ten-word swing of a 128b/130b SKP
-       interval with three words to spare each way
+     - 20 words
+     - 12 words at the first compare in 128b/130b mode, after which the queue stays between
+       3 and 17 words, also with far ends that vary their SKP blocks
    * - fail FIFO
      - 4 records
      - a burst of four failing words on all eight lanes at once is kept whole
@@ -665,19 +678,25 @@ Elastic buffer depth
    LOW - 1 after a short SKP block. With 9, 10 and 11, for example, the lane bench read a
    seen fill of 2 in 35 of 240 seeds of ``test=prbs130,ppm=-5300``.
 
-   The three cases that had no margin at a depth of 12 work out as follows.
+   The cases that bound the buffer work out as follows.
 
    * A far end that has added two groups of 0xAA sends a 24-byte SKP block of 4.85 word
      times, which costs 3.85 words. From a seen fill of 9 after the last add point, the
      block, the drift over a SKP interval at -5,300 ppm (107 words x 5.3 x 10^-3 = 0.6 word)
      and the read pause against the receive gap (1 word) leave 3.6 words, so the seen fill
-     falls to 3 at the lowest, a margin of 2 words.
-   * A marker block brings no SKP word, and its write gap of three or four words lies in
-     front of the marker word, where the add after the marker does not help. From 9, a gap
-     of four words, the read pause (1 word) and the crossing lag growing from three words to
-     four (1 word) take the seen fill to 3, again a margin of 2 words. At a depth of 12 the
-     fill could rest at LOW - 1 = 5 before the gap and run empty, which the lane bench met
-     in 4 of 240 seeds of ``test=prbs130,ppm=-5300``.
+     falls to 3.
+   * A far end may also change its SKP block lengths from one block to the next, between 8 and
+     24 bytes, while it follows its clock. An add run is held to its set's own gap, and the
+     lane bench saw the seen fill rest at 7, two below its level, between add points. A
+     24-byte block then leaves six empty write slots behind its SKP word, and the seen fill
+     falls to 1, the SKP word alone. That is a margin of 0 words in the measure above. The
+     buffer does not run empty there, because a SKP word with nothing behind it stays at the
+     head and is output again while the fill is below LOW. The write gap always lies behind
+     the set's SKP word, so every fall of this kind ends on such a word.
+   * A start sends its SKP block directly ahead of its marker block, whose write gap of three
+     or four words lies in front of the marker word. The buffer drains through both gaps to
+     the start's SKP word, which holds the head as above, and the marker then waits at the
+     head until the fill is back at TARGET.
    * Above HIGH the seen fill can sit at 10 without a drop and gain a word of read pause or
      write burst before the next SKP word reaches the head, since the drift at +300 ppm is
      only 0.03 word a SKP interval. At a seen fill of 11 and 4 words crossing the true fill
@@ -691,26 +710,45 @@ Elastic buffer depth
    write ``EB_LEVELS``. Over 240 seeds each of ``test=prbs130`` and ``test=prbs8`` at +300
    and -5,300 ppm, the lane bench read a seen fill between 3 and 11 words in 128b/130b mode
    and between 7 and 10 in 8b/10b mode, where the case lowers HIGH to TARGET to force a
-   drop, with no underflow or overflow.
+   drop, with no underflow or overflow. ``make eb_depths`` runs the lane bench's ``queue130``
+   case at depths 12, 16 and 24, from +300 to -5,300 ppm, with far ends that keep their SKP
+   blocks and with far ends that vary them. Its 193 runs read a lowest seen fill of 1 at
+   depths 12 and 16 and 9 at 24 (TARGET - 9), and no underflow or overflow.
 
 Deskew FIFO
-   Markers leave every lane in the same cycle, so their arrival spread at the deskew FIFOs
-   comes from the lanes' round trips. Each elastic buffer keeps its seen fill between
-   LOW - 2, where an add point refills it, and HIGH, which is 8 to 11 words with the reset
-   levels, and the crossing lag adds a word, so two buffers differ by up to 4 words. The rest
-   is PHY, channel and far-end skew, for which 3 words remain in the 7 that fit behind the
-   marker.
+   Markers leave every lane in the same cycle, and each lane acts on the release a fixed
+   number of cycles after its marker left, so the marker's arrival at the deskew FIFO, and
+   with it the FIFO's depth at the release, follows the lane's round trip. Every elastic
+   buffer lets its marker go with TARGET words behind it, so the buffer's fill at the marker
+   does not enter. What still moves a marker from one start to the next is where the data
+   block behind it falls in the received words, since the marker block begins 10 to 40 bits
+   into its slot's word while d counts whole cycles, and the crossing of the write pointer
+   into the core clock. Together they moved a lane's marker by up to 2 words over a setup's
+   starts (traced on lane 3 of a depth-24 run of ``make bond_depths``,
+   ``runs/release_1_5.rst``). Of the 8 depths that the FIFO allows at the release (the marker
+   alone to the marker and 7 words), 2 go to that movement and 3 to PHY, channel and far-end
+   skew, which leaves a calibrated range of at least 3 values, whose middle has a word of
+   margin each way. The top bench's ``bond_prbs`` runs of ``make bond_depths`` (depths 12, 16
+   and 24) found ranges of 6 to 8 values at 0 ppm without skew, 4 to 6 with the odd lanes 2
+   words later than the even ones and 4 to 6 with far ends at mixed rates, and every start at
+   the middle found every lane ready.
 
 Expect queue
    After the release the expected and the compared streams drift against each other by the
-   elastic buffer's movement within its band, the 128b/130b pause phases (1 word) and the
-   SKP block transient. At the transmitter a SKP block stops expected words for three to
-   four cycles, and a round trip later the add after the same block stops compares for up
-   to eight, because the seen fill lags the true fill by three to four words. In the lane
-   bench's 128b/130b loopback runs at +300 and -5,300 ppm the queue level moved between 3
-   and 15 with an 8-word lead. A lead of 7 cycles at the release, which is about 8 words at
-   the first compare, keeps it inside the 16 words. An 8-word queue with a four-word lead
-   over- and underran in every 128b/130b loopback run.
+   elastic buffer's movement within its band (TARGET - 9 to TARGET + 3 words seen), the far
+   end's latency, which moves by up to two words when the far end varies its SKP block
+   lengths, the 128b/130b pause phases (1 word) and the SKP block transient. At the
+   transmitter a SKP block stops expected words for three to four cycles, and about a round
+   trip later the refill after the same block stops the compares. In the lane bench's
+   128b/130b runs with far ends that vary their SKP blocks, a 16-word queue with 9 words at
+   the first compare moved between 1 and 14 words and ran empty in mid-run in 4 of 600
+   runs; with 10 words it reached 15, and with 11 it overran. The queue therefore holds 20
+   words, with 12 at the first compare in 128b/130b mode. Over the 193 runs of ``make
+   eb_depths`` (depths 12, 16 and 24, +300 to -5,300 ppm, steady and varying far ends) and
+   210 more with varying far ends (seeds 5 to 11) it stayed between 3 and 17 words, 3 words
+   from empty and from full. A 24-word queue would keep 4 and 6 words, but its routed
+   cells took 64.1% of the lane's rows, against the 58% that the lane is planned at. An
+   8-word queue with a four-word lead over- and underran in every 128b/130b loopback run.
 
 Fail FIFO
    The top serves each lane at least once in eight cycles. When every lane fails at once,
@@ -734,8 +772,11 @@ Lane outline
    and taps. At 58.4%
    that needs 8,660 um2 of core, and 1:3 on the die gives the outline that is built: a core
    of 53.028 by 163.35 um (982 sites by 605 rows) inside a die of 55.188 by 165.51 um, or
-   9,134 um2. The die must stay within 9,200 um2, which leaves room for about 1% more cells
-   at this utilization.
+   9,134 um2. The die must stay within 9,200 um2. The lane has since grown (the block-lock
+   search of release 1.4, the 20-word expect queue of 1.5), and its routed cells and taps
+   take 5,352 um2, 61.8% of the rows, above the planned 58% and the band of 55 to 61% that
+   the own check ``lane_outline`` holds it to. The 9,200 um2 would give 0.7% more rows, not
+   the 7% that 58% needs.
 
 Fill rate
    The fill stream delivers one 128-bit program word a cycle for all eight lanes together,
@@ -749,10 +790,11 @@ Fill rate
 Floorplan
 ---------
 
-The lane is a 1:3 outline with its short edge south to the PHY, at 58% utilization of the
-routed cells, routed on M1 to M6. The south edge carries the PHY pins, the TX group west of
-the RX group, each clock pin in the middle of its group. All other pins are on the north
-edge. The receive domain is kept in the southern third, so that the ``rx_clk`` tree is short.
+The lane is a 1:3 outline with its short edge south to the PHY, planned at 58% utilization of
+the routed cells (61.8% in release 1.5, see the lane outline above), routed on M1 to M6. The
+south edge carries the PHY pins, the TX group west of the RX group, each clock pin in the
+middle of its group. All other pins are on the north edge. The receive domain is kept in the
+southern third, so that the ``rx_clk`` tree is short.
 
 The top places the eight lanes in a row along its south edge, lane 0 west, in one
 orientation and at most 10 um apart, above a thin strip of rows for the port buffers. Each

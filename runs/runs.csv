@@ -92,3 +92,11 @@ top,eco_trial_irq_mask,eco,26.0,0,13.4,,0,,2026-12-21 53add69 trial ECO on the r
 lane,repair_1_4,signoff,40.3,0,10.2,0,0,5116,2026-12-22 12bda04 signoff run --record: SIGNOFF PASS; power 12.835 mW; utilization 59.7%; lock search bound 150 rx_clk cycles (148 measured)
 top,route_eco_setup_round,eco,-297.9,,9.0,4,0,3935,2026-12-22 efb7e55 design repair after taking the scan outputs' repair buffers off left scan_out[3] at -297.9 ps; six variants tried on the routed database
 top,repair_1_4,signoff,13.6,0,7.6,4,0,3935,2026-12-22 12bda04 signoff run --record: SIGNOFF PASS; engine 264.10 mW; tx_data +34.8 ps setup SS, +29.6 ps hold FF; global route 10 edges over at the first route, 4 after repair
+top,scan_outputs_5d93617,route,-58.0,-95.5,8.4,,0,,2026-12-23 5d93617 lanes rebuilt with the marker wait: lane 0's receive scan output to scan_out[3] -58.0 ps after the route ECO (lane pin 400 ps after rx_clk; 350 um to the one scan port group)
+top,scan_outputs_serpentine,signoff_timing,0.7,0,7.7,,,,2026-12-23 5d93617 lane chain's last band toward its output pin (368 ps at the lane pin): top sign-off timing +0.7 ps on lane 1's scan_out[5]
+top,scan_ports_split,eco,57.1,0,,,0,,2026-12-23 7dcfd05 scan ports on both sides of the fill group: +57.1 ps before the route ECO's setup round
+lane,queue24,signoff,44.7,0,11.8,0,0,5502,2026-12-23 7dcfd05 24-word expect queue: SIGNOFF PASS but for record; own check utilization 64.1% of routed cells (band 55 to 61%)
+top,route_eco_margin,eco,18.3,0,14.1,,0,,2026-12-23 7f23765 setup round within the repair's 5 ps margin on the routed database: register file read decode +3.7 -> +18.3 ps
+lane,queue20_trial,final,14.7,0,12.4,,0,,2026-12-23 bf1a834 trial build with a 20-word queue: own check utilization 61.6% (61.5% without the add cap)
+lane,repair_1_5,signoff,34.5,0,12.4,0,0,5299,2026-12-23 9981a4a signoff run --record: SIGNOFF PASS; power 12.97 mW; utilization 61.8% (own check band 55 to 61% fails)
+top,repair_1_5,signoff,30.1,0,12.7,9,0,4071,2026-12-23 9981a4a signoff run --record: SIGNOFF PASS; engine 265.19 mW; tx_data +30.1 ps setup SS, +16.1 ps hold FF; global route 9 edges over at the first route, 9 after repair

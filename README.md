@@ -15,35 +15,36 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the
 plan in `doc/design_review.rst`.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 repairs seven defects of release 1.3 and lays out both levels again with the
-repaired RTL. Each repair has a test in the project's benches that fails on 1.3 and passes
-now. `runs/release_1_4.rst` is the record, review rows S31 to S37 hold the failing cases, and
-the specification and interface give the new behaviour where it changed:
+Release 1.5 repairs two defects of release 1.4 and lays out both levels again with the
+repaired RTL. Each repair has a test in the project's benches that fails on 1.4 and passes
+now. `runs/release_1_5.rst` is the record, review rows S38 to S41 hold the failing cases, and
+the specification, interface and integration notes give the new behaviour where it changed:
 
-- the SKP cadence runs on through starts and counts the marker, and every start sends a SKP
-  directly ahead of its marker, so the line never goes longer than `SKP_INTERVAL` without a
-  SKP (the first program read moves to S + 5 in 8b/10b mode and S + 9 to S + 12 in 128b/130b
-  mode);
-- each lane applies the bond release w = 0 to 3 cycles after sampling it, w being its
-  128b/130b marker's wait for the block phase, and holds its judgement for `BOND_STATUS`, so
-  one `BOND_START` serves every start of a setup; the elastic buffer's add run at a SKP word
-  refills only that set's own write gap and one word, so the start's SKP and marker gaps are
-  refilled behind the marker;
-- 128b/130b block lock searches all 65 even positions at once and comes within 150 `rx_clk`
-  cycles at every far-end rate (1.3: up to 20,061);
-- a start while expected words are being read drops the old program's expected words;
-- in 128b/130b mode the first expected word is placed two cycles later, and the expect queue
-  stays within 3 to 13 words at elastic-buffer depths 12, 16 and 24;
-- the lock status reads 0 while the receive reset is held, whether `rx_clk` runs or not;
-- the `tx_fwd` gate opens one edge later, so the PHY's first word after `tx_enable` is a line
-  word.
+- a marker waits at the head of the elastic buffer until the fill reaches TARGET, so it
+  always leaves with TARGET words behind it, and each lane acts on the release d cycles after
+  sampling it, d being its marker's delay beyond the earliest cycle that a start allows (0 to
+  6 in 128b/130b mode, a start that shares an earlier start's marker included, 0 or 1 in
+  8b/10b mode). One `BOND_START`, found once, serves every start with markers within 3 words
+  of each other, at elastic-buffer depths 12, 16 and 24 and for starts that share a marker.
+  `BOND_STATUS` loads seven cycles after the release;
+- no SKP word follows the marker any more, the expect queue holds 20 words (16 before) with
+  12 queued at the first compare in 128b/130b mode, and it stays within 3 to 17 words at
+  every accepted depth, also with far ends that vary their SKP block lengths from 8 to 24
+  bytes;
+- a SKP word with nothing behind it stays at the head of the elastic buffer while the fill is
+  below LOW, so a start's SKP and marker gaps cannot run the buffer empty ahead of the marker;
+- each lane's scan chains end toward their output pins, the top's scan ports stand on both
+  sides of the fill group, and the top's route ECO repairs setup within its 5 ps margin.
 
-Release 1.4 is the build of commit `bdc3b84`, made from a clean checkout beside the locked
-files, on which `signoff run --release` passes at both levels with the lock compared (lane 29
-checks, top 31). The clean build reproduced the recorded runs' DEFs bit for bit, and the own
-checks pass on it. Later commits add only its records.
+The first program read after a start with `SKP_INTERVAL` = 1 is at S + 6, where a SKP slot
+follows the marker, and the interface states the release relations for every start.
+
+Release 1.4 (commit `bdc3b84`, `runs/release_1_4.rst`) repaired seven defects of 1.3: the SKP
+cadence through starts, the bond release against the block phase, a parallel 128b/130b block
+lock within 150 `rx_clk` cycles, the expected words of a restarted program, the lock status in
+receive reset and the `tx_fwd` opening.
 
 Release 1.3 (commit `9c22fab`, `runs/release_1_3.rst`, `runs/spare_cells.rst`) put spare cells
 into both levels for metal-only ECOs and added the ECO stage and its base-layer check. Its
@@ -64,36 +65,35 @@ notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| lane power on its workload, typical corner | at most 15.0 mW | 12.84 mW (12.67 in 1.3) | lane sign-off |
-| engine power on its workload, typical corner | at most 285.0 mW | 264.10 mW (262.86 in 1.3), estimate (SRAM models) | top sign-off |
+| lane power on its workload, typical corner | at most 15.0 mW | 12.97 mW (12.84 in 1.4) | lane sign-off |
+| engine power on its workload, typical corner | at most 285.0 mW | 265.19 mW (264.10 in 1.4), estimate (SRAM models) | top sign-off |
 | 128b/130b block lock | 150 `rx_clk` cycles (1,650 in 1.3's specification) | at most 148 measured | lane bench |
 | SKP spacing on the line, markers included | `SKP_INTERVAL` | 46 slots (8b/10b), 32 blocks (128b/130b) | lane bench |
-| expect queue over a run, elastic-buffer depths 12, 16, 24 | 3 to 13 words | 3 to 13 | `make eb_depths` |
-| `BOND_START` range with every lane ready, 0 ppm, 128b/130b | at least 4 values | 6 or 7 (3 in 1.3) | top bench `bond_prbs` |
-| spare cells, each level | 1 to 2% of the cells, at least 16 flops | lane 274 (1.05% of its 26,026 logic cells, 0.9% of its 30,495 routed cells), 18 flops; top 210 (2.4% of its logic), 18 flops | placement stage, `spares.txt` |
-| lane cells (planned) | 26,000 | 26,026 synthesized (23,717 in 1.3) | lane sign-off |
-| top's own cells (planned) | 15,000 | 8,756 synthesized | top sign-off |
+| expect queue over a run, elastic-buffer depths 12, 16, 24, far ends that keep or vary their SKP blocks | 3 words from empty and from full (3 to 17 of 20) | 3 to 17 words over 193 runs, and over 210 more with varying far ends | `make eb_depths` |
+| `BOND_START` range with every lane ready, 128b/130b, depths 12, 16, 24 | 8 - spread - 2 values (5 at 0 ppm, 3 with 3 words of skew), every start at its middle ready | 6 to 8 values at 0 ppm, 4 to 6 with 3 words of skew or at mixed rates; every start ready | top bench `bond_prbs`, `make bond_depths` |
+| spare cells, each level | 1 to 2% of the cells, at least 16 flops | lane 274 (1.03% of its 26,609 logic cells, 0.87% of its 31,544 placed cells), 18 flops; top 210 (2.4% of its logic), 18 flops | placement stage, `spares.txt` |
+| lane cells (planned) | 26,000 | 26,609 synthesized (26,026 in 1.4) | lane sign-off |
+| top's own cells (planned) | 15,000 | 8,773 synthesized | top sign-off |
 | lane die area | at most 9,200 um2 | 9,134 um2 (55.188 x 165.51 um) | lane sign-off |
-| lane setup and hold, routed, every mode and corner | >= 0 | +40.3 ps, +10.2 ps | lane sign-off |
+| lane setup and hold, routed, every mode and corner | >= 0 | +34.5 ps (`bond_release` into the comparator), +12.4 ps | lane sign-off |
 | top die area | at most 135,000 um2 | 133,916 um2 (492.048 x 272.16 um) | top sign-off |
-| top setup and hold, routed, through the lane's views | >= 0 | +13.6 ps (`scan_out[9]` output), +65.0 ps into a register (`fail_ready` to the fail log); hold +7.6 ps | top sign-off |
-| transmit outputs at the top (setup SS, hold FF) | 1.1's +28.9 ps and +13.5 ps | +34.8 ps, +29.6 ps | top sign-off |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | pass in four sessions: setup +12.4 ps (SS), hold +9.3 ps (FF) | own checks |
-| elastic buffer fill at the reset levels | 2 words from the bottom, 1 from the top | 2 to 11 words over the lane bench's runs | lane sign-off, bench figures |
+| top setup and hold, routed, through the lane's views | >= 0 | +30.1 ps (`tx_data1[0]` output), +38.4 ps into a register (the register file's read decode); hold +12.7 ps | top sign-off |
+| transmit outputs at the top (setup SS, hold FF) | 1.1's +28.9 ps and +13.5 ps | +30.1 ps, +16.1 ps | top sign-off |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | pass in four sessions: setup +28.4 ps (SS), hold +12.8 ps (FF) | own checks |
+| elastic buffer fill at the reset levels (seen fill, depth 16) | 1 word from the top; at the bottom no read runs empty | 1 to 10 words over `make eb_depths` (1 is a SKP word that the buffer holds at its head, a margin of 0 words in the specification's measure), 3 to 10 in the lane bench's sign-off runs | `make eb_depths`, lane sign-off |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane and top sign-off |
 | `tx_latency_cycles`, spread over the lanes | <= 9, 0 | 6, 0 (top bench and the routed netlists) | top sign-off, own checks |
-| `clk_core` insertion, skew across lanes (gated registers included) | 595 ps, 100 ps | 478.6 ps, 30.3 ps (SS) | own checks |
-| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 187.5 ps, 10.7 ps (SS) | own checks |
-| Gray pointer buses, datapath and spread, both corners | 470 ps, 120 ps | 165.7 ps, 13.7 ps (SS); 75.0 ps, 6.1 ps (FF) | own checks, `runs/gray_skew.rst` |
+| `clk_core` insertion, skew across lanes (gated registers included) | 595 ps, 100 ps | 460.3 ps, 35.6 ps (SS) | own checks |
+| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 189.4 ps, 17.7 ps (SS) | own checks |
+| Gray pointer buses, datapath and spread, both corners | 470 ps, 120 ps | 164.1 ps, 14.5 ps (SS); 74.5 ps, 7.6 ps (FF) | own checks, `runs/gray_skew.rst` |
 | SLVT share, each level | 32% | 0% | own checks |
-| lane outline and utilization of routed cells | 1:3, 58% (band 55 to 61%) | 1:2.999, 59.7% | own checks |
+| lane outline and utilization of routed cells | 1:3, 58% (band 55 to 61%) | 1:2.999, 61.8%: fails the band (the 20-word expect queue, see Known weaknesses) | own checks |
 | channels between lanes | 10 um | 4.860 um | own checks |
-| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.27%, 0.25%; top 1.00%, 1.62%; sum 1.26%, 1.87% (VDD, VSS) | sign-off, own checks |
+| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.28%, 0.27%; top 1.13%, 1.66%; sum 1.41%, 1.93% (VDD, VSS) | sign-off, own checks |
 | DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | sign-off |
 | mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 28 of 30 and 19 of 20 caught, top 27 of 30 and 19 of 20 (survivors in Known weaknesses) | sign-off |
 
-"Sign-off" and "own checks" name the recorded runs of release 1.4 (`runs/release_1_4.rst`),
-which the clean-checkout release runs reproduced figure for figure.
+"Sign-off" and "own checks" name the recorded runs of release 1.5 (`runs/release_1_5.rst`).
 
 ## Building and testing
 
@@ -143,7 +143,7 @@ timing models, outside the own checks.
   `FAIL_KEPT` + top `FAIL_LOST` + the lanes' `FAIL_LOST` = failing words is checked.
 - Mutants on the clock gates of release 1.2 survive the sign-off command's draw, within its
   bars, because the benches simulate without delays. In the lane, `carry_mid[k]` stuck at 1 in
-  a counter gate's enable (`rtl/cmp.sv:322`) keeps the gate open and changes only power, and a
+  a counter gate's enable (`rtl/cmp.sv:326`) keeps the gate open and changes only power, and a
   gate's clock inverted (`rtl/clock_gate.sv:9`, the word-error counter's gate) loads the
   counter's upper parts half a cycle early, which the bench cannot see. At the top a lane copy's
   gate clock inverted (`u_regs.g_copy[3]`) is of the same kind. `!rst_n` stuck at 1 in the
@@ -170,23 +170,46 @@ timing models, outside the own checks.
 - The lane's timing models are 17.7 ps (setup) and 17.9 ps (hold) more pessimistic than flat
   timing on the transmit outputs at SS, from clock reconvergence pessimism (23.0 ps on hold in
   1.2, review row S23). The top meets these outputs on the models.
-- The top's global route leaves 4 gcell edges over the router's adjusted capacity after its
-  repair (10 at the first route), against 3 in 1.1 and 12 in 1.3; detailed routing closes them
-  with no violation. In 1.3 the edges sat on the columns of the M5 supply straps over lane 3,
-  where about 320 signal nets and six clock nets cross the tree strip, and seven trials did not
-  reach 3 (`runs/spare_cells.rst`). Where the 1.4 edges sit was not read. Only the tree's root nets keep the double-spaced rule now, so the
-  lower tree levels have no extra spacing against crosstalk, which no check judges.
-- The lane's worst hold at sign-off is +10.2 ps (FF), on the receive chain's scan input from its
-  port. Flat timing at the top, where that port is driven by the previous chain, passes.
-- The top's worst output setup is a receive scan output (`scan_out[9]`, +13.6 ps at SS) in
-  function mode. These outputs cross the top to the north edge, and their figure moves by tens
-  of ps with small changes upstream: the route ECO's setup round reached +9.8 ps only after six
-  other forms of it left -46.7 to -312.3 ps (`runs/release_1_4.rst`). The top's worst hold is
-  +7.6 ps (FF, `fill_data[199]`).
-- The lane's spares are 1.05% of its synthesized cells but 0.9% of its routed cells since the
-  block-lock search added about 2,300 cells; the spare islands were not added to.
-- Both benches take longer under the sign-off command's simulator than its aim of 40 s (49 s
-  and 43 s), which it notes only; gate-level and mutant runs take longer for it.
+- The top's global route leaves 9 gcell edges over the router's adjusted capacity after its
+  repair (9 at the first route), against 3 in 1.1, 12 in 1.3 and 4 in 1.4; detailed routing
+  closes them with no violation. The router's tightest area is at (181, 173) um, in the tree
+  strip over lane 3, where the 1.3 edges sat on the M5 supply straps (`runs/spare_cells.rst`);
+  where each 1.5 edge sits was not read. Only the tree's root nets keep the double-spaced rule,
+  so the lower tree levels have no extra spacing against crosstalk, which no check judges.
+- The lane's routed cells and taps take 61.8% of its rows, above the planned 58% and outside
+  the band of 55 to 61% that the own check `lane_outline` holds, which therefore fails (59.7% in
+  1.4). The 20-word expect queue and the release logic took the cell area from 5,116 to
+  5,299 um2 (sign-off's figure); the die stays at 9,134 um2 under its 9,200 um2 limit, which
+  leaves no room to bring the share back. A
+  24-word queue, with more margin in the queue, took 64.1%.
+- The expect queue's band over `make eb_depths` and 210 more runs, 3 to 17 words, meets the
+  lane bench's bound of three words from empty and from full exactly, so a longer sweep may
+  find a run that fails that check without losing a word.
+- A lane's marker still moves by up to about 2 words from one start to the next inside the
+  engine, so with 3 words of skew the calibrated `BOND_START` range can be as narrow as 3
+  values (4 to 6 seen). The top bench bonds with 2 words of extra delay on the odd lanes only,
+  and its far ends keep their SKP blocks. A far end that lengthens or shortens the SKP block
+  directly ahead of a start's marker moves that marker by up to 1.6 words, which counts
+  against the PHY and far-end skew budget.
+- On 1.4's RTL the new top runs fail through the shared-marker pairs at every depth and through
+  the random starts at depth 24; the random starts with skew at depths 12 and 16 passed on 1.4
+  in the bench's setups. The 8b/10b pair that shares a marker passes on 1.4 as well, so it
+  checks the new release relation, not the 1.4 defect.
+- At the bottom of the elastic buffer the margin is 0 words in the specification's measure (a
+  seen fill of 1 at depth 16): the fill then is the SKP word that the buffer holds at its head.
+  No run read the buffer empty.
+- The top's worst setup is on the transmit outputs (+30.1 ps at SS, `tx_data1[0]`) and, inside,
+  on the register file's read decode (+38.4 ps), a wire-bound path across the die that routing
+  left at +3.7 ps in a trial and that the route ECO's setup round took to +18.3 ps there. The
+  receive scan outputs, which crossed the top to one scan port group before, now meet their
+  function-mode output delay by about 60 ps. The top's worst hold is +12.7 ps (FF, `pwdata[17]`
+  into the APB side) and the transmit outputs' +16.1 ps.
+- The lane's spares are 1.03% of its synthesized cells and 0.87% of its placed cells since the
+  block-lock search and the larger expect queue; the spare islands were not added to.
+- The top bench takes 70 s under the sign-off command's simulator against its aim of 40 s (43 s
+  in 1.4), which it notes only; gate-level and mutant runs take longer for it. Of the growth,
+  the `bond_prbs` run with its skewed setups and shared pairs takes about 12 s (20 s against
+  8 s, timed alone under that simulator).
 - The lane's lock probes catch the three mutants of the new search at this bench's alignment.
   One of them (`rtl/rx_block.sv:279`) would escape the 20-byte probe if the far end's block phase
   put the SKP header at bit 32 or 38 of the receive word.
