@@ -129,6 +129,23 @@ ps at FF), the clock report (``clk_core`` 460.3 ps insertion and 35.6 ps across 
 SS, ``rx_clk`` 189.4 ps and 17.7 ps), the Gray report (164.1 ps and 14.5 ps at SS), SLVT share
 0%, IR sums 1.41% and 1.93%, and the bump plan.
 
+Release runs
+------------
+
+A clean clone of ``9981a4a`` beside the locked files, with an empty build folder and an empty
+``HOME``, built both levels (``make all``, ``make top_gds``), and was then brought to
+``3e9b38f``, which adds only documents and records, for the runs. Its DEFs equal the recorded
+runs' byte for byte. ``signoff run --release``:
+
+========= ========================= ==========================
+level     verdict                   record
+========= ========================= ==========================
+pgen_lane SIGNOFF PASS, 29 checks   21 of 21 figures within 2%
+pgen_top  SIGNOFF PASS, 31 checks   19 of 19 figures within 2%
+========= ========================= ==========================
+
+``make ci`` passed from a clean clone of ``3e9b38f`` in 17.3 minutes, beside the release runs.
+
 Not run or not met
 ------------------
 

@@ -41,6 +41,13 @@ the specification, interface and integration notes give the new behaviour where 
 The first program read after a start with `SKP_INTERVAL` = 1 is at S + 6, where a SKP slot
 follows the marker, and the interface states the release relations for every start.
 
+Release 1.5 is the build of commit `3e9b38f`, made from a clean checkout beside the locked
+files, on which `signoff run --release` passes at both levels with the lock and the record
+compared (lane 29 checks, top 31). Its layout inputs are those of `9981a4a`, where the clean
+build was made; it reproduced the recorded runs' DEFs bit for bit. Later commits add only its
+records. The own checks pass on it but for `lane_outline` (utilization 61.8%, see Known
+weaknesses).
+
 Release 1.4 (commit `bdc3b84`, `runs/release_1_4.rst`) repaired seven defects of 1.3: the SKP
 cadence through starts, the bond release against the block phase, a parallel 128b/130b block
 lock within 150 `rx_clk` cycles, the expected words of a restarted program, the lock status in
