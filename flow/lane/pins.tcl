@@ -44,8 +44,8 @@ proc place_span {names edge x0 x1} {
 }
 
 set middle [expr {$die_width / 2.0}]
-set left $core_margin
-set right [expr {$die_width - $core_margin}]
+set left $pin_margin
+set right [expr {$die_width - $pin_margin}]
 
 # South edge
 # TX group west of the RX group, each clock pin in the middle of its group

@@ -3,8 +3,10 @@
 # Floorplan
 # Routed cells grow 8 to 24% over the scan netlist (clock tree, hold and timing repair). With the
 # 16-word elastic buffer a routed pass held 5,057 um2 of cells and taps on the old 961 x 593
-# outline. The outline is now fixed at 58.4% of that area, 1:3 on the die, which gives a
-# 53.028 x 163.35 um core inside a 55.188 x 165.51 um die.
+# outline. The outline is now fixed at 58.4% of that area, 1:3 on the die: 55.188 x 165.51 um.
+# The rows reach to 0.54 um (two rows) from the die's edges, a 54.108 x 164.43 um core: the
+# lane has no supply ring, and the top cuts its own rows 1.35 um (y) and 2.16 um (x) away from
+# it. The pins keep to the span of a 1.08 um margin, where they stood before.
 set outline_ratio 3.0
 set target_utilization 0.58
 set utilization_band 0.03
@@ -12,9 +14,10 @@ set routed_growth 0.16
 # From placement to routing the lane grew 2% on this outline (clock tree, hold and timing
 # repair). The placement check allows up to 8%.
 set placed_growth 0.08
-set fixed_rows 605
-set fixed_sites 982
-set core_margin 1.08
+set fixed_rows 609
+set fixed_sites 1002
+set core_margin 0.54
+set pin_margin 1.08
 set site_width 0.054
 set row_height 0.27
 set phy_region_share 0.3333
