@@ -11,7 +11,9 @@ power recovery of release 1.2, S24 to S30 from the spare cells and the review of
 release 1.3, and S31 to S37 from defects of release 1.3 found by working starts, far-end rates,
 resets and transmit enables through the benches, repaired together in release 1.4. S38 to
 S41 come from starts with skew, shared markers, other elastic-buffer depths and far ends
-that vary their SKP blocks, and from the layout, repaired together in release 1.5.
+that vary their SKP blocks, and from the layout, repaired together in release 1.5. S42 and
+S43 come from reading release 1.5 against its targets and from a sweep of ``BOND_START`` over
+many starts, mended in release 1.6.
 The lane bench is ``tb/pgen_lane_tb.sv`` and the top bench ``tb/pgen_top_tb.sv``. Runs are
 named by their plusargs.
 
@@ -572,3 +574,25 @@ named by their plusargs.
        pin, and the top's scan ports stand on both sides of the fill group, nearer to their
        lanes
      - sign-off check ``slack`` of the top (``runs/release_1_5.rst``)
+   * - S42
+     - the lane's routed cells and taps took 61.8% of its rows, outside the band of 55 to 61%
+       around the planned 58%. 1,479 of the 1,563 hold buffers on scan inputs stood on shift
+       paths from one clock gate's registers to another's, whose clocks share only the tree
+       above both gates
+     - minor (layout)
+     - the scan chains run through one clock gate's flops at a time (hold buffers 2,138 to
+       655), and the rows reach to 0.54 um from the lane's edges (8,897 um2 of rows in the
+       same die): 58.8%
+     - own check ``lane_outline`` and the lane's sign-off (``runs/release_1_6.rst``)
+   * - S43
+     - the documents gave a lane's marker 2 words of movement from start to start and 3 words
+       for PHY, channel and far-end skew, with no point or measure for the skew. The marker
+       moved by 3 words at depths 12 and 24, and markers 2.9 words apart in serial bit time
+       (3.3 to 3.8 words between the words that end them) left a lane late at the middle of
+       the calibrated range
+     - minor (documents)
+     - the specification and integration notes give 3 words of movement and a skew allowance
+       of 2 words, counted between the receive clock edges at which the words that end the
+       lanes' marker blocks reach the ``rx_data`` pins (1 word, 0.94 ns, in serial bit time)
+     - a sweep of ``BOND_START`` outside the benches, described in ``runs/release_1_6.rst``;
+       no bench test was added

@@ -14,11 +14,11 @@ Lane partition
 
 The lane is hardened once, from ``designs/pgen_lane.json``, and placed eight times. It has
 no parameter, and its lane number arrives on ``lane_id``, which the top ties to a constant
-for each instance. Its outline is 55.188 by 165.51 um around a core of 982 sites by 605 rows,
-with the short edge south. It routes on M1 to M6, keeps its signal pins on M5 and presents its
-supply pins on M6 straps. These sizes, and the top's below, are those of the routed layouts of
-the clean-checkout build of release 1.3 (``runs/release_1_3.rst``), in the sign-off reports of
-both levels and the top's routed DEF.
+for each instance. Its outline is 55.188 by 165.51 um around a core of 1,002 sites by 609
+rows, whose rows reach to 0.54 um from the edges, with the short edge south. It routes on M1
+to M6, keeps its signal pins on M5 and presents its supply pins on M6 straps. These sizes, and
+the top's below, are those of the routed layouts of release 1.6 (``runs/release_1_6.rst``), in
+the sign-off reports of both levels and the top's routed DEF.
 
 The south edge carries the PHY pins, the TX group (``tx_data``, ``tx_fwd``) west of the RX
 group (``rx_data``, ``rx_clk``, ``rx_rst_n``), each clock pin in the middle of its group (see
@@ -110,25 +110,25 @@ on ``clk_core``.
      - FF (ps)
      - count
    * - top registers
-     - 361.1 to 460.3
-     - 208.1 to 272.5
+     - 361.2 to 461.6
+     - 205.7 to 271.2
      - 3,017
    * - SRAM clock pins
-     - 405.0 to 433.3
-     - 249.8 to 263.5
+     - 396.5 to 424.9
+     - 244.0 to 257.6
      - 18
    * - lane registers, all eight lanes
-     - 415.2 to 450.8
-     - 254.3 to 280.6
+     - 416.7 to 443.6
+     - 255.3 to 272.5
      - 40,216
 
 The insertion limit is 0.595 ns and the skew limit across the lanes 100 ps. The registers of
-all eight lanes lie within 35.6 ps (SS) and 26.3 ps (FF) of each other, gated registers and
-spare flops included. The latest top registers are in the register file (460.3 ps at SS). The
-receive clocks reach their registers at most 189.4 ps (SS) and 109.1 ps (FF) after the
-``rx_clkN`` pin, with at most 17.7 ps (SS) and 12.4 ps (FF) of skew in a lane. These figures
-come from the flat timing sessions func-SS and func-FF of the release 1.5 build
-(``runs/release_1_5.rst``), as the own clock report (``make clock_report``) reads them. The SRAMs' clock pin loads come from their typical model,
+all eight lanes lie within 26.9 ps (SS) and 17.2 ps (FF) of each other, gated registers and
+spare flops included. The latest top registers are in the register file (461.6 ps at SS). The
+receive clocks reach their registers at most 184.7 ps (SS) and 105.2 ps (FF) after the
+``rx_clkN`` pin, with at most 17.9 ps (SS) and 10.8 ps (FF) of skew in a lane. These figures
+come from the flat timing sessions func-SS and func-FF of the release 1.6 build
+(``runs/release_1_6.rst``), as the own clock report (``make clock_report``) reads them. The SRAMs' clock pin loads come from their typical model,
 so the SRAM rows are estimates at SS and FF. Inside the lane alone, the lane's sign-off report
 of release 1.2 put the mean arrival at its port registers 173.9 ps (SS) and 100.8 ps (FF) after
 its own ``clk_core`` pin, and 156.4 ps and 90.7 ps after ``rx_clk``.
@@ -236,10 +236,14 @@ The link partner at the far end decides what can be compared.
   lane's word format, with its own SKP ordered sets. In 8b/10b mode a word carries 32
   sequence bits in its four data bytes, and the SKP sets also give the commas that the
   receiver locks and frames on.
-* The markers of the eight lanes must reach the engine within 7 words of each other. A
-  lane's marker moves by up to 2 words from one start to the next inside the engine, which
-  leaves about 2.8 ns (3 words) for PHY, channel and far-end skew with a word of margin on
-  each side of the calibrated ``BOND_START``.
+* The markers of the eight lanes must reach the engine within 7 words of each other, the
+  deskew FIFO's window. Skew between markers counts here between the receive clock edges at
+  which the words that end the lanes' marker blocks reach the ``rx_data`` pins. A lane's
+  marker moves by up to 3 words from one start to the next inside the engine, which leaves
+  2 words (1.9 ns) of that skew for PHY, channel and far end, with a word of margin on each
+  side of the calibrated ``BOND_START``. Each PHY frames its words on its own, so markers
+  that lie s apart in serial bit time reach the pins in words up to one word further apart:
+  in serial bit time the allowance is 1 word (0.94 ns).
 
 
 PHY-edge pin order
@@ -310,7 +314,7 @@ asynchronous clear, have no scan twin and stay out of the chains.
    * - 0
      - the top's ``clk_core`` registers
      - ``clk_core``
-     - 2,990
+     - 2,997
    * - 1
      - the top's ``pclk`` registers
      - ``pclk``
@@ -318,21 +322,24 @@ asynchronous clear, have no scan twin and stay out of the chains.
    * - 2 + 2L
      - lane L's ``clk_core`` registers (L = 0 to 7)
      - ``clk_core``
-     - 4,641
+     - 4,995
    * - 3 + 2L
      - lane L's receive registers
      - ``rx_clkL``
-     - 2,371
+     - 2,764
 
 Every scan flop has only an inverting output, so a chain of an odd length inverts and a pattern
-shifted in comes out complemented after as many shifts as the chain is long. Chain 0 holds an
-even number of flops and passes the pattern unchanged. The longest chains take 4,641 shifts, which is 46.4 us at the shift period of
-10 ns that the scan shift mode times every clock at. The shift clocks enter at their own ports,
+shifted in comes out complemented after as many shifts as the chain is long. Only the lanes'
+receive chains hold an even number of flops and pass the pattern unchanged. The longest chains
+take 4,995 shifts, which is 49.95 us at the shift period of 10 ns that the scan shift mode
+times every clock at. The shift clocks enter at their own ports,
 so in test the chip must drive ``rx_clk0`` to ``rx_clk7`` with the shift clock as well, which
 the PHY normally drives from its CDRs. ``tx_fwdN`` runs during shift, because ``scan_en`` holds
 every lane's clock gate open. The lengths come from the own scan flush check (``make
 scan_flush``, ``scripts/scan_flush.py``), which traced every chain in the routed netlists of the
-release 1.3 build and shifted 256 bits through each without error. The spare flops stand on no
+release 1.6 build and shifted 256 bits through each without error. Inside a lane each chain
+runs through the flops of one clock gate at a time, so that few shift paths cross between
+gated branches of the tree. The spare flops stand on no
 chain (see `Spare cells and metal-only ECOs`_).
 
 
@@ -402,7 +409,8 @@ Power and supply
 ----------------
 
 The engine has one supply, ``VDD`` with its return ``VSS``, and the figures below count for
-both rails. They come from the recorded sign-off reports of both levels on the release 1.5 build (``runs/release_1_5.rst``), on the sustained workload (test ``workload``), mode
+both rails. They come from the recorded sign-off reports of both levels on the release 1.6
+build (``runs/release_1_6.rst``), on the sustained workload (test ``workload``), mode
 func, at the typical corner, with activity from a simulation without cell delays, so glitch
 power is left out. The top's run counts each lane with the power of the lane's own run. The
 SRAMs have a typical model only and their power is what that model states, so the SRAM share
@@ -415,25 +423,26 @@ and every figure that includes it are estimates.
    * - part of one engine
      - power (mW)
      - source
-   * - the top's own cells (clock 1.98, registers 1.08, logic 2.59)
-     - 5.65
+   * - the top's own cells (clock 1.94, registers 1.08, logic 2.53)
+     - 5.55
      - top sign-off, check ``power``
-   * - eight lanes, 12.97 each
-     - 103.76
+   * - eight lanes, 12.94 each
+     - 103.55
      - lane sign-off, check ``power``
    * - 18 SRAMs (estimate)
      - 155.78
      - top sign-off, macro power less the lanes
    * - engine (estimate)
-     - 265.19
+     - 264.88
      - top sign-off, ``power_mw``
 
-At 0.70 V the engine draws 379 mA, and the four engines of the chip 1.06 W and 1.52 A (all
+At 0.70 V the engine draws 378 mA, and the four engines of the chip 1.06 W and 1.51 A (all
 estimates). The lane's figure comes from its run at zero ppm offset and the top's from its
 mixed-offset run. Release 1.1 drew 18.05 mW a lane and 309.46 mW for the engine, and release
 1.2 12.64 and 262.53 mW. The spare cells and the faster TX port stage of 1.3 add 0.025 mW a
 lane and 0.33 mW to the engine, the block-lock search of 1.4 0.17 mW a lane and the 20-word
-expect queue and release logic of 1.5 0.13 mW a lane. The clock
+expect queue and release logic of 1.5 0.13 mW a lane; the layout of 1.6, with fewer hold buffers, reads
+0.03 mW less a lane. The clock
 gates of release 1.2 took the lane's sequential power from 10.67 to 6.92 mW and its clock
 tree's from 3.69 to 2.43 mW (``runs/power_recovery.rst``). Of the SRAMs' figure, 102 mW is
 the fixed allowance that the limits add per macro and 51.5 mW the clock pin, which their
@@ -452,21 +461,21 @@ with ideal supplies at its level's own feed points (the lane's M6 pins, the top'
      - top (limit 2.5%, estimate)
      - sum (limit 3%, estimate)
    * - ``VDD``
-     - 0.28%
-     - 1.13% (7.93 mV)
-     - 1.41%
-   * - ``VSS``
      - 0.27%
-     - 1.66% (11.61 mV)
-     - 1.93%
+     - 1.00% (6.99 mV)
+     - 1.27%
+   * - ``VSS``
+     - 0.31%
+     - 1.75% (12.25 mV)
+     - 2.06%
 
 The figures are those of check ``ir`` in the recorded sign-off reports of both levels on the
-release 1.5 build (``runs/release_1_5.rst``), and the sums are those of the
+release 1.6 build (``runs/release_1_6.rst``), and the sums are those of the
 own check's script (``scripts/ir_sum.py``, as ``make ir_sum`` runs it), which adds the two
 levels rail by rail from these reports. The top's drop rests on the SRAMs' estimated power.
-In release 1.4 the top read 1.00% (``VDD``) and 1.62% (``VSS``). The worst points lie at a
-``clk_core`` tree buffer of the register file at (243.2, 253.0) um on ``VDD`` and at a leaf
-buffer of the first column at (8.0, 223.0) um on ``VSS``. Maps of the top's drop on each rail are
+In release 1.5 the top read 1.13% (``VDD``) and 1.66% (``VSS``). The worst points lie among
+program buffer 4's read-stage registers at (281.2, 257.3) um on ``VDD`` and at a leaf buffer of
+the first ``clk_core`` column at (8.1, 224.1) um on ``VSS``. Maps of the top's drop on each rail are
 ``runs/pgen_top_ir_vdd.png`` and ``runs/pgen_top_ir_vss.png``, drawn by ``scripts/ir_map.py``.
 
 The top's drop assumes the bump plan below, and the package must provide it. The bumps lie on
@@ -523,9 +532,10 @@ Compare start
    ``BOND_START`` is found once for a setup. Play a short program, read ``BOND_STATUS`` after
    each start, and step ``BOND_START`` over the whole range in which every lane shows its
    marker at the deskew head. The release must come after the latest lane's marker and within
-   7 words of the earliest one. Take the middle of that range, because a lane's marker can
-   arrive a word earlier or later from one start to the next as the receive clock's phase
-   and the block phase move, so the first value at which every lane is ready has no margin.
+   7 words of the earliest one. Take the middle of that range, because a lane's marker
+   arrives at cycles up to 3 words apart from one start to the next as the receive clock's
+   phase and the block phase move, so the first value at which every lane is ready has no
+   margin.
    Then place the first expected word seven cycles ahead of the release in 8b/10b mode and
    twelve in 128b/130b mode, which in 8b/10b mode means ``BOND_START`` = n + 17 plus the SKP
    slots before vector n, where n is the program vector that carries it (see
@@ -623,12 +633,11 @@ Partition abstracts
 
 The lane's abstract (``pgen_lane.lef``) is a block of 55.188 by 165.51 um with 379 signal pins,
 224 inputs and 155 outputs, all on M5: 83 on the south edge (see `PHY-edge pin order`_) and
-296 on the north edge. ``VDD`` has 30 and ``VSS`` 31 M6 straps, 0.288 um wide, across the lane
-at a pitch of 5.4 um for each rail. M1 to M6 are blocked over the whole outline, together with
-the threshold-voltage layers, so the top routes over the lane on M7 only. The abstract is that
-of the release 1.3 build, the same as 1.2's. The insertion and period figures below were read
-on the timing models of release 1.2 and not read again in 1.3, whose lane tree differs only in
-the ``tx_fwd`` gate's place.
+296 on the north edge. ``VDD`` and ``VSS`` have 31 M6 straps each, 0.288 um wide, across the
+lane at a pitch of 5.4 um for each rail. M1 to M6 are blocked over the whole outline,
+together with the threshold-voltage layers, so the top routes over the lane on M7 only. The
+abstract is that of the release 1.6 build, whose signal pins stand where they stood in 1.3.
+The insertion and period figures below were read on the timing models of the same build.
 
 The lane's timing models hold one cell, ``pgen_lane``, in the libraries ``pgen_lane_slow`` (SS,
 0.63 V, 100 C), ``pgen_lane_typical`` (TT, 0.70 V, 25 C) and ``pgen_lane_fast`` (FF, 0.77 V,
@@ -662,10 +671,10 @@ The lane's timing models hold one cell, ``pgen_lane``, in the libraries ``pgen_l
 
 ``scan_en`` has no arc, because func mode holds it at 0, so the models time the functional
 mode only. ``prog_data[127:126]`` have no arc either, since the lane does not read them. At the
-smallest slew the lane's ``clk_core`` insertion reads 136.5 to 166.5 ps (SS) and 80.1 to
-101.1 ps (FF), with the registers behind the lane's clock gates among them, and its internal
-paths set a minimum period of 864.3 ps (SS) and 454.5 ps (FF). ``rx_clk`` reads 126.3 to
-145.9 ps (SS) and 78.0 to 88.0 ps (FF).
+smallest slew the lane's ``clk_core`` insertion reads 136.0 to 168.9 ps (SS) and 82.2 to
+101.3 ps (FF), with the registers behind the lane's clock gates among them, and its internal
+paths set a minimum period of 901.5 ps (SS) and 464.4 ps (FF). ``rx_clk`` reads 128.8 to
+153.7 ps (SS) and 77.1 to 91.0 ps (FF).
 
 To see how closely the models stand in for the lane, boundary paths are timed both ways by
 ``make model_compare`` (``scripts/model_compare.tcl`` and ``scripts/model_compare.py``). The

@@ -629,9 +629,10 @@ Sizes and margins
        margin of 0 words), at +300 and -5,300 ppm in both modes
    * - deskew FIFO
      - 8 words
-     - marker plus 7 words. A lane's marker moves by up to 2 words from one start to the
-       next, which leaves 3 words (2.8 ns) for PHY, channel and far-end skew and a word of
-       margin each way
+     - marker plus 7 words. A lane's marker moves by up to 3 words from one start to the
+       next, which leaves 2 words (1.9 ns) for PHY, channel and far-end skew, counted between
+       the receive clock edges that bring the words ending the lanes' marker blocks (1 word,
+       0.94 ns, in serial bit time), and a word of margin each way
    * - expect queue
      - 20 words
      - 12 words at the first compare in 128b/130b mode, after which the queue stays between
@@ -723,15 +724,20 @@ Deskew FIFO
    does not enter. What still moves a marker from one start to the next is where the data
    block behind it falls in the received words, since the marker block begins 10 to 40 bits
    into its slot's word while d counts whole cycles, and the crossing of the write pointer
-   into the core clock. Together they moved a lane's marker by up to 2 words over a setup's
-   starts (traced on lane 3 of a depth-24 run of ``make bond_depths``,
-   ``runs/release_1_5.rst``). Of the 8 depths that the FIFO allows at the release (the marker
-   alone to the marker and 7 words), 2 go to that movement and 3 to PHY, channel and far-end
-   skew, which leaves a calibrated range of at least 3 values, whose middle has a word of
-   margin each way. The top bench's ``bond_prbs`` runs of ``make bond_depths`` (depths 12, 16
-   and 24) found ranges of 6 to 8 values at 0 ppm without skew, 4 to 6 with the odd lanes 2
-   words later than the even ones and 4 to 6 with far ends at mixed rates, and every start at
-   the middle found every lane ready.
+   into the core clock. Together they move a lane's marker by up to 3 words over a setup's
+   starts: 3 at elastic-buffer depths 12 and 24, at most 2 at depth 16 and none in 8b/10b
+   mode, over 18 setups a depth at 0 ppm with ``BOND_START`` stepped over the range and ten
+   random starts at each value (``runs/release_1_6.rst``). Of the 8 depths that the FIFO
+   allows at the release (the marker alone to the marker and 7 words), 3 go to that
+   movement and 2 to PHY, channel and far-end skew, which leaves a calibrated range of at
+   least 3 values, whose middle has a word of margin each way. That skew counts between the
+   receive clock edges at which the words that end the lanes' marker blocks reach the
+   ``rx_data`` pins. Each PHY frames its words on its own, so markers that lie s apart in
+   serial bit time reach the pins in words up to a word further apart or nearer, and in
+   serial bit time the allowance is 1 word (0.94 ns). The top bench's ``bond_prbs`` runs of
+   ``make bond_depths`` (depths 12, 16 and 24) found ranges of 6 to 8 values at 0 ppm
+   without skew, 4 to 6 with the odd lanes 2 words later than the even ones and 4 to 6 with
+   far ends at mixed rates, and every start at the middle found every lane ready.
 
 Expect queue
    After the release the expected and the compared streams drift against each other by the
@@ -769,14 +775,15 @@ Lane outline
    utilization that is 26,000 x 0.16 / 0.58 = 7,170 um2, which at 1:3 is 49 by 147 um (48.978
    by 146.88 um on the site and row grid). With the 16-word elastic buffer the lane
    synthesized to 28,009 cells in a first pass, and that routed lane held 5,057 um2 of cells
-   and taps. At 58.4%
-   that needs 8,660 um2 of core, and 1:3 on the die gives the outline that is built: a core
-   of 53.028 by 163.35 um (982 sites by 605 rows) inside a die of 55.188 by 165.51 um, or
-   9,134 um2. The die must stay within 9,200 um2. The lane has since grown (the block-lock
-   search of release 1.4, the 20-word expect queue of 1.5), and its routed cells and taps
-   take 5,352 um2, 61.8% of the rows, above the planned 58% and the band of 55 to 61% that
-   the own check ``lane_outline`` holds it to. The 9,200 um2 would give 0.7% more rows, not
-   the 7% that 58% needs.
+   and taps. At 58.4% that needs 8,660 um2 of core, and 1:3 on the die gives the outline
+   that is built: a die of 55.188 by 165.51 um, or 9,134 um2, which must stay within 9,200
+   um2. The lane has since grown (the block-lock search of release 1.4, the 20-word expect
+   queue of 1.5). Its rows reach to 0.54 um from the die's edges, a core of 54.108 by
+   164.43 um (1,002 sites by 609 rows, 8,897 um2), and its scan chains run through one clock
+   gate's flops at a time, since a shift path between two gates' branches misses hold and
+   takes a buffer (655 hold buffers against 2,138 with chains across the gates). The routed
+   cells and taps take 5,233 um2, 58.8% of the rows, within the band of 55 to 61% that the
+   own check ``lane_outline`` holds (release 1.6, ``runs/release_1_6.rst``).
 
 Fill rate
    The fill stream delivers one 128-bit program word a cycle for all eight lanes together,
@@ -791,7 +798,7 @@ Floorplan
 ---------
 
 The lane is a 1:3 outline with its short edge south to the PHY, planned at 58% utilization of
-the routed cells (61.8% in release 1.5, see the lane outline above), routed on M1 to M6. The
+the routed cells (58.8% in release 1.6, see the lane outline above), routed on M1 to M6. The
 south edge carries the PHY pins, the TX group west of the RX group, each clock pin in the
 middle of its group. All other pins are on the north edge. The receive domain is kept in the
 southern third, so that the ``rx_clk`` tree is short.

@@ -9,7 +9,9 @@ package pgen_pkg;
   localparam int EB_DEPTH = 16;
 `endif
 
-  // Expect queue depth in words; the first expected word leads the release by half of it
+  // Expect queue depth in words. The first expected word enters the queue 7 cycles before the
+  // lane acts on the release in 8b/10b mode and 12 in 128b/130b mode, so the queue holds 7 or 12
+  // words at the first compare.
   localparam int EXPECT_DEPTH = 20;
 
   localparam int WORD_BITS = 40;

@@ -10,20 +10,20 @@ the skew of both trees. Limits: 470 ps datapath, 120 ps spread.
 ====== ======================== ==== ============= =========== ======
 corner bus                      bits datapath (ps) spread (ps) result
 ====== ======================== ==== ============= =========== ======
-SS     ``u_lane0/u_eb.wr_gray`` 5    164.1         14.5        pass
-SS     ``u_lane1/u_eb.wr_gray`` 5    164.1         14.5        pass
-SS     ``u_lane2/u_eb.wr_gray`` 5    164.1         14.5        pass
-SS     ``u_lane3/u_eb.wr_gray`` 5    164.1         14.5        pass
-SS     ``u_lane4/u_eb.wr_gray`` 5    164.1         14.5        pass
-SS     ``u_lane5/u_eb.wr_gray`` 5    164.1         14.5        pass
-SS     ``u_lane6/u_eb.wr_gray`` 5    164.1         14.5        pass
-SS     ``u_lane7/u_eb.wr_gray`` 5    164.1         14.5        pass
-FF     ``u_lane0/u_eb.wr_gray`` 5    74.5          7.6         pass
-FF     ``u_lane1/u_eb.wr_gray`` 5    74.5          7.6         pass
-FF     ``u_lane2/u_eb.wr_gray`` 5    74.5          7.6         pass
-FF     ``u_lane3/u_eb.wr_gray`` 5    74.5          7.6         pass
-FF     ``u_lane4/u_eb.wr_gray`` 5    74.5          7.6         pass
-FF     ``u_lane5/u_eb.wr_gray`` 5    74.5          7.6         pass
-FF     ``u_lane6/u_eb.wr_gray`` 5    74.5          7.6         pass
-FF     ``u_lane7/u_eb.wr_gray`` 5    74.5          7.6         pass
+SS     ``u_lane0/u_eb.wr_gray`` 5    164.9         11.5        pass
+SS     ``u_lane1/u_eb.wr_gray`` 5    164.9         11.5        pass
+SS     ``u_lane2/u_eb.wr_gray`` 5    164.9         11.5        pass
+SS     ``u_lane3/u_eb.wr_gray`` 5    164.9         11.5        pass
+SS     ``u_lane4/u_eb.wr_gray`` 5    164.9         11.5        pass
+SS     ``u_lane5/u_eb.wr_gray`` 5    164.9         11.5        pass
+SS     ``u_lane6/u_eb.wr_gray`` 5    164.9         11.5        pass
+SS     ``u_lane7/u_eb.wr_gray`` 5    164.9         11.5        pass
+FF     ``u_lane0/u_eb.wr_gray`` 5    75.0          4.9         pass
+FF     ``u_lane1/u_eb.wr_gray`` 5    75.0          4.9         pass
+FF     ``u_lane2/u_eb.wr_gray`` 5    75.0          4.9         pass
+FF     ``u_lane3/u_eb.wr_gray`` 5    75.0          4.9         pass
+FF     ``u_lane4/u_eb.wr_gray`` 5    75.0          4.9         pass
+FF     ``u_lane5/u_eb.wr_gray`` 5    75.0          4.9         pass
+FF     ``u_lane6/u_eb.wr_gray`` 5    75.0          4.9         pass
+FF     ``u_lane7/u_eb.wr_gray`` 5    75.0          4.9         pass
 ====== ======================== ==== ============= =========== ======

@@ -100,3 +100,6 @@ top,route_eco_margin,eco,18.3,0,14.1,,0,,2026-12-23 7f23765 setup round within t
 lane,queue20_trial,final,14.7,0,12.4,,0,,2026-12-23 bf1a834 trial build with a 20-word queue: own check utilization 61.6% (61.5% without the add cap)
 lane,repair_1_5,signoff,34.5,0,12.4,0,0,5299,2026-12-23 9981a4a signoff run --record: SIGNOFF PASS; power 12.97 mW; utilization 61.8% (own check band 55 to 61% fails)
 top,repair_1_5,signoff,30.1,0,12.7,9,0,4071,2026-12-23 9981a4a signoff run --record: SIGNOFF PASS; engine 265.19 mW; tx_data +30.1 ps setup SS, +16.1 ps hold FF; global route 9 edges over at the first route, 9 after repair
+lane,scan_by_gate_trial,final,20.8,0,12.2,,0,5248,2026-12-23 8ae7c55 trial at seven threads: chains by clock gate with the 1.08 um core margin; 715 hold buffers; own check utilization 60.6%
+lane,release_1_6,signoff,33.4,0,13.4,0,0,5179,2026-12-23 8ae7c55 signoff run --record: SIGNOFF PASS; power 12.94 mW; utilization 58.8% (own check band 55 to 61% passes); 655 hold buffers
+top,release_1_6,signoff,40.6,0,15.0,6,0,3739,2026-12-23 8ae7c55 signoff run --record: SIGNOFF PASS; engine 264.88 mW; tx_data +40.6 ps setup SS, +20.4 ps hold FF; global route 4 edges over at the first route, 6 after repair

@@ -15,6 +15,38 @@ The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst` and the review of the
 plan in `doc/design_review.rst`.
 
+## Release 1.6
+
+Release 1.6 brings the lane's routed utilization back to the planned 58% and corrects the
+documents on how far a lane's marker moves and where the lanes' skew is counted.
+`runs/release_1_6.rst` is the record.
+
+- Each lane's scan chains run through the flops of one clock gate at a time (the ungated
+  flops in pieces of the outline). A shift path between two gates' branches shares only the
+  tree above both, and most such paths took a hold buffer. The lane's hold buffers fell from
+  2,138 to 655.
+- The lane's rows reach to 0.54 um from its edges (1.08 um before): 1,002 sites by 609 rows,
+  8,897 um2 of rows in the same 55.188 by 165.51 um die. Its signal pins stand where they
+  stood.
+- Together the lane's routed cells and taps take 58.8% of its rows (61.8% in 1.5), and the
+  own check `lane_outline` passes. Both levels were laid out again. The benches and the
+  synthesized netlists of both levels are those of 1.5 (the RTL differs by a comment), and
+  the bond release and expect-queue runs at elastic-buffer depths 12, 16 and 24 (`make
+  eb_depths`, `make bond_depths`, both in `make ci`) pass.
+- A lane's marker moves by up to 3 words from one start to the next inside the engine (3
+  seen at depths 12 and 24, 2 at 16, none in 8b/10b mode), so the lanes' skew allowance is 2
+  words, counted between the receive clock edges at which the words that end the lanes'
+  marker blocks reach the `rx_data` pins, and 1 word (0.94 ns) in serial bit time, since
+  each PHY frames its words on its own. The documents gave 2 words of movement and 3 of
+  skew, with no point or measure; they now give these figures, and `rtl/pgen_pkg.sv` states
+  the expect queue's lead as it is.
+
+No scripts or patches of ECOs or metal changes were left behind by the new layout: the top's
+route ECO is a stage of the flow, and the 1.3 trials run at `9c22fab` as before.
+
+Both levels pass `signoff run --record` on the layouts of commit `8ae7c55`, and the own checks
+pass on them, `lane_outline` included.
+
 ## Release 1.5
 
 Release 1.5 repairs two defects of release 1.4 and lays out both levels again with the
@@ -26,8 +58,9 @@ the specification, interface and integration notes give the new behaviour where 
   always leaves with TARGET words behind it, and each lane acts on the release d cycles after
   sampling it, d being its marker's delay beyond the earliest cycle that a start allows (0 to
   6 in 128b/130b mode, a start that shares an earlier start's marker included, 0 or 1 in
-  8b/10b mode). One `BOND_START`, found once, serves every start with markers within 3 words
-  of each other, at elastic-buffer depths 12, 16 and 24 and for starts that share a marker.
+  8b/10b mode). One `BOND_START`, found once, serves every start with markers within the skew
+  allowance (2 words, see release 1.6), at elastic-buffer depths 12, 16 and 24 and for starts that
+  share a marker.
   `BOND_STATUS` loads seven cycles after the release;
 - no SKP word follows the marker any more, the expect queue holds 20 words (16 before) with
   12 queued at the first compare in 128b/130b mode, and it stays within 3 to 17 words at
@@ -45,8 +78,8 @@ Release 1.5 is the build of commit `3e9b38f`, made from a clean checkout beside 
 files, on which `signoff run --release` passes at both levels with the lock and the record
 compared (lane 29 checks, top 31). Its layout inputs are those of `9981a4a`, where the clean
 build was made; it reproduced the recorded runs' DEFs bit for bit. Later commits add only its
-records. The own checks pass on it but for `lane_outline` (utilization 61.8%, see Known
-weaknesses).
+records. The own checks passed on it but for `lane_outline` (utilization 61.8%), which
+release 1.6 mends.
 
 Release 1.4 (commit `bdc3b84`, `runs/release_1_4.rst`) repaired seven defects of 1.3: the SKP
 cadence through starts, the bond release against the block phase, a parallel 128b/130b block
@@ -72,35 +105,35 @@ notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
 
 | target (the specification's) | limit | measured | run |
 |---|---|---|---|
-| lane power on its workload, typical corner | at most 15.0 mW | 12.97 mW (12.84 in 1.4) | lane sign-off |
-| engine power on its workload, typical corner | at most 285.0 mW | 265.19 mW (264.10 in 1.4), estimate (SRAM models) | top sign-off |
+| lane power on its workload, typical corner | at most 15.0 mW | 12.94 mW (12.97 in 1.5) | lane sign-off |
+| engine power on its workload, typical corner | at most 285.0 mW | 264.88 mW (265.19 in 1.5), estimate (SRAM models) | top sign-off |
 | 128b/130b block lock | 150 `rx_clk` cycles (1,650 in 1.3's specification) | at most 148 measured | lane bench |
 | SKP spacing on the line, markers included | `SKP_INTERVAL` | 46 slots (8b/10b), 32 blocks (128b/130b) | lane bench |
 | expect queue over a run, elastic-buffer depths 12, 16, 24, far ends that keep or vary their SKP blocks | 3 words from empty and from full (3 to 17 of 20) | 3 to 17 words over 193 runs, and over 210 more with varying far ends | `make eb_depths` |
-| `BOND_START` range with every lane ready, 128b/130b, depths 12, 16, 24 | 8 - spread - 2 values (5 at 0 ppm, 3 with 3 words of skew), every start at its middle ready | 6 to 8 values at 0 ppm, 4 to 6 with 3 words of skew or at mixed rates; every start ready | top bench `bond_prbs`, `make bond_depths` |
-| spare cells, each level | 1 to 2% of the cells, at least 16 flops | lane 274 (1.03% of its 26,609 logic cells, 0.87% of its 31,544 placed cells), 18 flops; top 210 (2.4% of its logic), 18 flops | placement stage, `spares.txt` |
+| `BOND_START` range with every lane ready, 128b/130b, depths 12, 16, 24 | 8 - skew - 3 values, skew counted between the words that end the markers (4 with far ends within a word, 3 with 2 words of skew), every start at its middle ready | 6 to 8 values at 0 ppm, 4 to 6 with 3 words of skew or at mixed rates; every start ready | top bench `bond_prbs`, `make bond_depths` |
+| spare cells, each level | 1 to 2% of the cells, at least 16 flops | lane 274 (1.03% of its 26,609 logic cells, 0.92% of its 29,945 placed cells), 18 flops; top 210 (2.4% of its logic), 18 flops | placement stage, `spares.txt` |
 | lane cells (planned) | 26,000 | 26,609 synthesized (26,026 in 1.4) | lane sign-off |
 | top's own cells (planned) | 15,000 | 8,773 synthesized | top sign-off |
 | lane die area | at most 9,200 um2 | 9,134 um2 (55.188 x 165.51 um) | lane sign-off |
-| lane setup and hold, routed, every mode and corner | >= 0 | +34.5 ps (`bond_release` into the comparator), +12.4 ps | lane sign-off |
+| lane setup and hold, routed, every mode and corner | >= 0 | +33.4 ps (elastic-buffer entry to its head register), +13.4 ps | lane sign-off |
 | top die area | at most 135,000 um2 | 133,916 um2 (492.048 x 272.16 um) | top sign-off |
-| top setup and hold, routed, through the lane's views | >= 0 | +30.1 ps (`tx_data1[0]` output), +38.4 ps into a register (the register file's read decode); hold +12.7 ps | top sign-off |
-| transmit outputs at the top (setup SS, hold FF) | 1.1's +28.9 ps and +13.5 ps | +30.1 ps, +16.1 ps | top sign-off |
-| flat timing across the hierarchy, SS and FF, both modes | >= 0 | pass in four sessions: setup +28.4 ps (SS), hold +12.8 ps (FF) | own checks |
+| top setup and hold, routed, through the lane's views | >= 0 | +40.6 ps (`tx_data4[18]` output), +54.5 ps into a register (the register file's read data); hold +15.0 ps | top sign-off |
+| transmit outputs at the top (setup SS, hold FF) | 1.1's +28.9 ps and +13.5 ps | +40.6 ps, +20.4 ps | top sign-off |
+| flat timing across the hierarchy, SS and FF, both modes | >= 0 | pass in four sessions: setup +30.8 ps (SS), hold +14.2 ps (FF) | own checks |
 | elastic buffer fill at the reset levels (seen fill, depth 16) | 1 word from the top; at the bottom no read runs empty | 1 to 10 words over `make eb_depths` (1 is a SKP word that the buffer holds at its head, a margin of 0 words in the specification's measure), 3 to 10 in the lane bench's sign-off runs | `make eb_depths`, lane sign-off |
 | `lane_gbps` (both benches) | >= 42.5 | 42.51 | lane and top sign-off |
 | `tx_latency_cycles`, spread over the lanes | <= 9, 0 | 6, 0 (top bench and the routed netlists) | top sign-off, own checks |
-| `clk_core` insertion, skew across lanes (gated registers included) | 595 ps, 100 ps | 460.3 ps, 35.6 ps (SS) | own checks |
-| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 189.4 ps, 17.7 ps (SS) | own checks |
-| Gray pointer buses, datapath and spread, both corners | 470 ps, 120 ps | 164.1 ps, 14.5 ps (SS); 74.5 ps, 7.6 ps (FF) | own checks, `runs/gray_skew.rst` |
+| `clk_core` insertion, skew across lanes (gated registers included) | 595 ps, 100 ps | 461.6 ps, 26.9 ps (SS) | own checks |
+| `rx_clk` insertion, skew in a lane | 350 ps, 80 ps | 184.7 ps, 17.9 ps (SS) | own checks |
+| Gray pointer buses, datapath and spread, both corners | 470 ps, 120 ps | 164.9 ps, 11.5 ps (SS); 75.0 ps, 4.9 ps (FF) | own checks, `runs/gray_skew.rst` |
 | SLVT share, each level | 32% | 0% | own checks |
-| lane outline and utilization of routed cells | 1:3, 58% (band 55 to 61%) | 1:2.999, 61.8%: fails the band (the 20-word expect queue, see Known weaknesses) | own checks |
+| lane outline and utilization of routed cells | 1:3, 58% (band 55 to 61%) | 1:2.999, 58.8% (61.8% in 1.5) | own checks |
 | channels between lanes | 10 um | 4.860 um | own checks |
-| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.28%, 0.27%; top 1.13%, 1.66%; sum 1.41%, 1.93% (VDD, VSS) | sign-off, own checks |
+| IR drop, lane and top, each rail | 0.5% and 2.5% (3% in all) | lane 0.27%, 0.31%; top 1.00%, 1.75%; sum 1.27%, 2.06% (VDD, VSS) | sign-off, own checks |
 | DRC, LVS (both levels) | clean | clean at both levels (DRC on the command's sample of windows) | sign-off |
 | mutants, coverage, gate-level runs | the command's bars | pass at both levels; lane 28 of 30 and 19 of 20 caught, top 27 of 30 and 19 of 20 (survivors in Known weaknesses) | sign-off |
 
-"Sign-off" and "own checks" name the recorded runs of release 1.5 (`runs/release_1_5.rst`).
+"Sign-off" and "own checks" name the recorded runs of release 1.6 (`runs/release_1_6.rst`).
 
 ## Building and testing
 
@@ -177,25 +210,21 @@ timing models, outside the own checks.
 - The lane's timing models are 17.7 ps (setup) and 17.9 ps (hold) more pessimistic than flat
   timing on the transmit outputs at SS, from clock reconvergence pessimism (23.0 ps on hold in
   1.2, review row S23). The top meets these outputs on the models.
-- The top's global route leaves 9 gcell edges over the router's adjusted capacity after its
-  repair (9 at the first route), against 3 in 1.1, 12 in 1.3 and 4 in 1.4; detailed routing
-  closes them with no violation. The router's tightest area is at (181, 173) um, in the tree
-  strip over lane 3, where the 1.3 edges sat on the M5 supply straps (`runs/spare_cells.rst`);
-  where each 1.5 edge sits was not read. Only the tree's root nets keep the double-spaced rule,
+- The top's global route leaves 6 gcell edges over the router's adjusted capacity after its
+  repair (4 at the first route), against 3 in 1.1, 12 in 1.3, 4 in 1.4 and 9 in 1.5; detailed
+  routing closes them with no violation. The router's tightest area was at (181, 173) um in
+  1.3, in the tree strip over lane 3, where the edges sat on the M5 supply straps
+  (`runs/spare_cells.rst`); where each 1.6 edge sits was not read. Only the tree's root nets keep the double-spaced rule,
   so the lower tree levels have no extra spacing against crosstalk, which no check judges.
-- The lane's routed cells and taps take 61.8% of its rows, above the planned 58% and outside
-  the band of 55 to 61% that the own check `lane_outline` holds, which therefore fails (59.7% in
-  1.4). The 20-word expect queue and the release logic took the cell area from 5,116 to
-  5,299 um2 (sign-off's figure); the die stays at 9,134 um2 under its 9,200 um2 limit, which
-  leaves no room to bring the share back. A
-  24-word queue, with more margin in the queue, took 64.1%.
 - The expect queue's band over `make eb_depths` and 210 more runs, 3 to 17 words, meets the
   lane bench's bound of three words from empty and from full exactly, so a longer sweep may
   find a run that fails that check without losing a word.
-- A lane's marker still moves by up to about 2 words from one start to the next inside the
-  engine, so with 3 words of skew the calibrated `BOND_START` range can be as narrow as 3
-  values (4 to 6 seen). The top bench bonds with 2 words of extra delay on the odd lanes only,
-  and its far ends keep their SKP blocks. A far end that lengthens or shortens the SKP block
+- A lane's marker moves by up to 3 words from one start to the next inside the engine, which
+  leaves 2 words of skew between the words that end the markers, about 1 word (0.94 ns) in
+  serial bit time. In a probe outside the benches (`runs/release_1_6.rst`), markers 2.9 words
+  apart in serial time (3.3 to 3.8 words between those words) left a delayed lane late at the middle of the calibrated range in 2 of 72 setups at
+  depths 16 and 24. The top bench bonds with 2 words of extra delay on the odd lanes only
+  (ranges of 4 to 6 values seen), and its far ends keep their SKP blocks. A far end that lengthens or shortens the SKP block
   directly ahead of a start's marker moves that marker by up to 1.6 words, which counts
   against the PHY and far-end skew budget.
 - On 1.4's RTL the new top runs fail through the shared-marker pairs at every depth and through
@@ -205,16 +234,18 @@ timing models, outside the own checks.
 - At the bottom of the elastic buffer the margin is 0 words in the specification's measure (a
   seen fill of 1 at depth 16): the fill then is the SKP word that the buffer holds at its head.
   No run read the buffer empty.
-- The top's worst setup is on the transmit outputs (+30.1 ps at SS, `tx_data1[0]`) and, inside,
-  on the register file's read decode (+38.4 ps), a wire-bound path across the die that routing
-  left at +3.7 ps in a trial and that the route ECO's setup round took to +18.3 ps there. The
-  receive scan outputs, which crossed the top to one scan port group before, now meet their
-  function-mode output delay by about 60 ps. The top's worst hold is +12.7 ps (FF, `pwdata[17]`
-  into the APB side) and the transmit outputs' +16.1 ps.
-- The lane's spares are 1.03% of its synthesized cells and 0.87% of its placed cells since the
+- The top's worst setup is on the transmit outputs (+40.6 ps at SS, `tx_data4[18]`) and, inside,
+  on the register file's read data (+54.5 ps). The register file's read decode, a wire-bound
+  path across the die, was left at +3.7 ps by routing in a 1.5 trial; the route ECO's setup
+  round repairs every endpoint within its 5 ps margin, and in 1.6 found +33.7 ps before the
+  round, so the round did not run. Every output of the top, the receive scan outputs among
+  them, meets its function-mode output delay by at least the +40.6 ps above. The top's worst
+  hold is +15.0 ps (FF, a shift path of the fill stream's port register) and the transmit
+  outputs' +20.4 ps.
+- The lane's spares are 1.03% of its synthesized cells and 0.92% of its placed cells since the
   block-lock search and the larger expect queue; the spare islands were not added to.
-- The top bench takes 70 s under the sign-off command's simulator against its aim of 40 s (43 s
-  in 1.4), which it notes only; gate-level and mutant runs take longer for it. Of the growth,
+- The top bench took 54 s under the sign-off command's simulator in the 1.6 record run (70 s in
+  1.5's, 43 s in 1.4's) against its aim of 40 s, which it notes only; gate-level and mutant runs take longer for it. Of the growth,
   the `bond_prbs` run with its skewed setups and shared pairs takes about 12 s (20 s against
   8 s, timed alone under that simulator).
 - The lane's lock probes catch the three mutants of the new search at this bench's alignment.
