@@ -127,6 +127,24 @@ report (``clk_core`` 461.6 ps insertion and 26.9 ps across the lanes at SS, ``rx
 ps and 17.9 ps), the Gray report (164.9 ps and 11.5 ps at SS), SLVT share 0%, IR sums 1.27%
 and 2.06%, the bump plan and the transmit latency (6 cycles on every lane).
 
+Release runs
+------------
+
+A clean clone of ``96576b4`` beside the locked files, with an empty build folder and an empty
+``HOME``, built both levels (``make all``, ``make top_gds``). Its routed DEFs of both levels
+equal the recorded runs' byte for byte; the GDS files differ as files and were not compared
+further. ``signoff run --release``:
+
+========= ========================= ==========================
+level     verdict                   record
+========= ========================= ==========================
+pgen_lane SIGNOFF PASS, 29 checks   21 of 21 figures within 2%
+pgen_top  SIGNOFF PASS, 31 checks   19 of 19 figures within 2%
+========= ========================= ==========================
+
+``make ci`` (through ``.ci/run``) passed from a clean clone of ``96576b4`` in 12.4 minutes,
+beside the release build.
+
 Not run or not met
 ------------------
 

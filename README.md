@@ -37,15 +37,19 @@ documents on how far a lane's marker moves and where the lanes' skew is counted.
   seen at depths 12 and 24, 2 at 16, none in 8b/10b mode), so the lanes' skew allowance is 2
   words, counted between the receive clock edges at which the words that end the lanes'
   marker blocks reach the `rx_data` pins, and 1 word (0.94 ns) in serial bit time, since
-  each PHY frames its words on its own. The documents gave 2 words of movement and 3 of
-  skew, with no point or measure; they now give these figures, and `rtl/pgen_pkg.sv` states
-  the expect queue's lead as it is.
+  each PHY frames its words on its own. The specification and integration notes give these
+  figures, and the comment on `EXPECT_DEPTH` gives the first expected word's lead (7 cycles
+  in 8b/10b mode, 12 in 128b/130b mode).
 
 No scripts or patches of ECOs or metal changes were left behind by the new layout: the top's
 route ECO is a stage of the flow, and the 1.3 trials run at `9c22fab` as before.
 
-Both levels pass `signoff run --record` on the layouts of commit `8ae7c55`, and the own checks
-pass on them, `lane_outline` included.
+Release 1.6 is the build of commit `96576b4`, made from a clean checkout beside the locked
+files, on which `signoff run --release` passes at both levels with the lock and the record
+compared (lane 29 checks, top 31). Its layout inputs are those of `8ae7c55`, and the clean
+build reproduced the recorded runs' DEFs byte for byte. Later commits add only its records.
+The own checks pass on the recorded build whose DEFs it reproduced, `lane_outline` included,
+so both levels are signed off.
 
 ## Release 1.5
 
@@ -110,7 +114,7 @@ notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
 | 128b/130b block lock | 150 `rx_clk` cycles (1,650 in 1.3's specification) | at most 148 measured | lane bench |
 | SKP spacing on the line, markers included | `SKP_INTERVAL` | 46 slots (8b/10b), 32 blocks (128b/130b) | lane bench |
 | expect queue over a run, elastic-buffer depths 12, 16, 24, far ends that keep or vary their SKP blocks | 3 words from empty and from full (3 to 17 of 20) | 3 to 17 words over 193 runs, and over 210 more with varying far ends | `make eb_depths` |
-| `BOND_START` range with every lane ready, 128b/130b, depths 12, 16, 24 | 8 - skew - 3 values, skew counted between the words that end the markers (4 with far ends within a word, 3 with 2 words of skew), every start at its middle ready | 6 to 8 values at 0 ppm, 4 to 6 with 3 words of skew or at mixed rates; every start ready | top bench `bond_prbs`, `make bond_depths` |
+| `BOND_START` range with every lane ready, 128b/130b, depths 12, 16, 24 | 8 - skew - 3 values, skew counted between the words that end the markers (4 with far ends within a word, 3 with 2 words of skew), every start at its middle ready | 6 to 8 values at 0 ppm, 4 to 6 with the odd lanes 2 words later or at mixed rates; every start ready | top bench `bond_prbs`, `make bond_depths` |
 | spare cells, each level | 1 to 2% of the cells, at least 16 flops | lane 274 (1.03% of its 26,609 logic cells, 0.92% of its 29,945 placed cells), 18 flops; top 210 (2.4% of its logic), 18 flops | placement stage, `spares.txt` |
 | lane cells (planned) | 26,000 | 26,609 synthesized (26,026 in 1.4) | lane sign-off |
 | top's own cells (planned) | 15,000 | 8,773 synthesized | top sign-off |
@@ -147,7 +151,7 @@ notes (`runs/closure_third_pass.rst`, `doc/integration.rst`).
     make pin_order # doc/pin_order.rst from the routed DEFs
     make top_bumps # the top's bump feed points for the IR run, from its routed DEF, into signoff/pgen_top.toml
     make sweep     # every bench test over 240 (lane) or 40 (top) seeds, outside CI
-    make eb_depths # the lane's expect-queue runs at elastic-buffer depths 12, 16 and 24, outside CI
+    make eb_depths # the lane's expect-queue runs at elastic-buffer depths 12, 16 and 24 (in CI)
     make bench_extra               # the top bench runs kept out of the sign-off set, outside CI
     make cases     # the bench cases in tests/cases from the models
     make mutant_equivalence        # proof that the top's surviving register-file mutant is equivalent
@@ -160,9 +164,9 @@ sign-off command's lock, design, bench, mutant and coverage checks on both level
 lane flow through global placement with its stop checks (an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), equivalence
 of the synthesized lane with its RTL, the early constraint checks of both levels, both
-floorplan checks and the mutant equivalence proofs. It took 12.7 minutes from a clean clone
-of release 1.4's branch while the top's sign-off shared the machine (26 minutes in 1.3 beside
-the release runs). The build writes into `build/`, which may be a link to a cache folder.
+floorplan checks, the mutant equivalence proofs and the elastic-buffer and bonding runs at
+depths 12, 16 and 24 (`make eb_depths`, `make bond_depths`). It took 12.4 minutes from a clean
+clone of release 1.6's commit `96576b4` while that commit's release build shared the machine. The build writes into `build/`, which may be a link to a cache folder.
 
 The top's flow ends with an ECO on the routed database (`flow/top/route_eco.tcl`): it
 extracts the wires, brings each clock branch to the lanes' registers with delay cells,
